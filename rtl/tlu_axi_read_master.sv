@@ -1,0 +1,244 @@
+// AXI read master
+module tlu_axi_read_master (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         axi_rst_n,
+  input  logic         scan_en,
+
+  input  logic         issue_valid,
+  output logic         issue_ready,
+  input  logic [6:0]   issue_id,
+  input  logic [39:0]  issue_address,
+
+  input  logic [5:0]   color_query,
+  output logic         color_busy,
+  input  logic [5:0]   meta_query,
+  output logic         meta_busy,
+
+  output logic         beat_valid,
+  output logic [6:0]   beat_id,
+  output logic [511:0] beat_data,
+  output logic         meta_reserve,
+  output logic         axi_error_event,
+  output logic         stray_event,
+
+  output logic         axi_arvalid,
+  input  logic         axi_arready,
+  output logic [6:0]   axi_arid,
+  output logic [39:0]  axi_araddr,
+  input  logic         axi_rvalid,
+  output logic         axi_rready,
+  input  logic [6:0]   axi_rid,
+  input  logic [511:0] axi_rdata,
+  input  logic [1:0]   axi_rresp,
+  input  logic         axi_rlast
+);
+
+  logic         ar_valid_q;
+  logic [6:0]   ar_id_q;
+  logic [39:0]  ar_address_q;
+  logic         ar_owned_q;
+  logic         skid_valid_q;
+  logic [6:0]   skid_id_q;
+  logic [39:0]  skid_address_q;
+  logic         out_free;
+  logic         ar_load;
+  logic         ar_clk;
+  logic         issue_fire;
+  logic         handshake_valid_q;
+  logic [6:0]   handshake_id_q;
+  logic         handshake_owned_q;
+  logic [127:0] in_flight_q;
+  logic [127:0] owned_q;
+  logic         rready_q;
+  logic         r_fire;
+  logic         rvalid_q;
+  logic [6:0]   rid_q;
+  logic [1:0]   rresp_q;
+  logic [511:0] rdata_q;
+  logic [7:0]   rdata_clk;
+  logic         hit_in_flight;
+  logic         hit_owned;
+  logic [6:0]   color_id;
+  logic [6:0]   meta_id;
+
+  // Hold a new request in the skid while the output register is stalled
+  assign issue_ready = ~skid_valid_q & rst_n;
+  assign issue_fire = issue_valid & issue_ready;
+  assign out_free = ~ar_valid_q | axi_arready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || !axi_rst_n) begin
+      skid_valid_q <= 1'b0;
+    end else if (out_free) begin
+      skid_valid_q <= 1'b0;
+    end else if (issue_fire) begin
+      skid_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!skid_valid_q) begin
+      skid_id_q <= issue_id;
+      skid_address_q <= issue_address;
+    end
+  end
+
+  // Hold the AR register until the L2 accepts it, through a core reset
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n) begin
+      ar_valid_q <= 1'b0;
+    end else if (out_free) begin
+      ar_valid_q <= skid_valid_q | issue_fire;
+    end
+  end
+
+  // Load the request fields through a clock gate, so that arready, which arrives late, drives
+  // one gate instead of the field multiplexers
+  assign ar_load = (out_free & (skid_valid_q | issue_fire)) | ~axi_rst_n;
+
+  tlu_clock_gate u_ar_gate (
+    .clk         (clk),
+    .enable      (ar_load),
+    .test_enable (scan_en),
+    .gated_clk   (ar_clk)
+  );
+
+  always_ff @(posedge ar_clk) begin
+    if (!axi_rst_n) begin
+      ar_id_q <= '0;
+      ar_address_q <= '0;
+    end else if (skid_valid_q) begin
+      ar_id_q <= skid_id_q;
+      ar_address_q <= skid_address_q;
+    end else begin
+      ar_id_q <= issue_id;
+      ar_address_q <= issue_address;
+    end
+  end
+
+  // Mark requests issued since the last core reset
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ar_owned_q <= 1'b0;
+    end else if (out_free) begin
+      ar_owned_q <= skid_valid_q | issue_fire;
+    end
+  end
+
+  assign axi_arvalid = ar_valid_q;
+  assign axi_arid = ar_id_q;
+  assign axi_araddr = ar_address_q;
+
+  // Register the AR handshake
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n) begin
+      handshake_valid_q <= 1'b0;
+      handshake_id_q <= '0;
+    end else begin
+      handshake_valid_q <= ar_valid_q & axi_arready;
+      handshake_id_q <= ar_id_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      handshake_owned_q <= 1'b0;
+    end else begin
+      handshake_owned_q <= ar_owned_q;
+    end
+  end
+
+  // Capture R beats. The capture and the ID table run on the L2 interface reset, so a beat taken
+  // in the cycle before rready falls for a core reset is still retired
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n) begin
+      rready_q <= 1'b0;
+      rvalid_q <= 1'b0;
+    end else begin
+      rready_q <= rst_n;
+      rvalid_q <= r_fire;
+    end
+  end
+
+  assign axi_rready = rready_q;
+  assign r_fire = axi_rvalid & rready_q;
+
+  always_ff @(posedge clk) begin
+    rid_q <= axi_rid;
+    rresp_q <= axi_rresp;
+  end
+
+  // Gate the beat register by 64-bit groups
+  for (genvar g = 0; g < 8; g++) begin : g_rdata
+    tlu_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (r_fire),
+      .test_enable (scan_en),
+      .gated_clk   (rdata_clk[g])
+    );
+
+    logic [63:0] group_q;
+
+    always_ff @(posedge rdata_clk[g]) begin
+      group_q <= axi_rdata[64*g +: 64];
+    end
+
+    assign rdata_q[64*g +: 64] = group_q;
+  end
+
+  // Look up the beat's ID
+  assign hit_in_flight = in_flight_q[rid_q];
+  assign hit_owned = owned_q[rid_q];
+  assign beat_valid = rvalid_q & hit_in_flight & hit_owned & rst_n;
+  assign beat_id = rid_q;
+  assign beat_data = rdata_q;
+  assign meta_reserve = rvalid_q & rid_q[6];
+  assign axi_error_event = beat_valid & (rresp_q != 2'b00);
+  assign stray_event = rvalid_q & ~hit_in_flight;
+
+  // Update the ID table: set at the handshake, clear when the beat returns
+  for (genvar i = 0; i < 128; i++) begin : g_table
+    logic set_entry;
+    logic clear_entry;
+
+    assign set_entry = handshake_valid_q & (handshake_id_q == 7'(i));
+    assign clear_entry = rvalid_q & (rid_q == 7'(i));
+
+    always_ff @(posedge clk) begin
+      if (!axi_rst_n) begin
+        in_flight_q[i] <= 1'b0;
+      end else if (set_entry) begin
+        in_flight_q[i] <= 1'b1;
+      end else if (clear_entry) begin
+        in_flight_q[i] <= 1'b0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        owned_q[i] <= 1'b0;
+      end else if (set_entry) begin
+        owned_q[i] <= handshake_owned_q;
+      end
+    end
+  end
+
+  // Answer ID queries, counting requests not yet in the table
+  assign color_id = {1'b0, color_query};
+  assign meta_id = {1'b1, meta_query};
+
+  assign color_busy = in_flight_q[color_id]
+                    | (handshake_valid_q & (handshake_id_q == color_id))
+                    | (ar_valid_q & (ar_id_q == color_id))
+                    | (skid_valid_q & (skid_id_q == color_id));
+
+  assign meta_busy = in_flight_q[meta_id]
+                   | (handshake_valid_q & (handshake_id_q == meta_id))
+                   | (ar_valid_q & (ar_id_q == meta_id))
+                   | (skid_valid_q & (skid_id_q == meta_id));
+
+  logic unused_rlast;
+  assign unused_rlast = axi_rlast;
+
+endmodule

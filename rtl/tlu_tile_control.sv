@@ -1,0 +1,107 @@
+// Tile walk control
+module tlu_tile_control (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        start,
+  input  logic [28:0] start_meta_base,
+  input  logic [25:0] start_color_base,
+  input  logic [15:0] start_tile_count,
+  input  logic        ring_in_reset,
+
+  output logic        tile_valid,
+  input  logic        tile_ready,
+  output logic [28:0] tile_meta_address,
+  output logic [25:0] tile_color_address,
+
+  input  logic        tile_done,
+  input  logic        pointer_error_event,
+  input  logic        axi_error_event,
+  input  logic        stray_event,
+
+  output logic        busy,
+  output logic [15:0] tiles_done,
+  output logic        pointer_error,
+  output logic        axi_error,
+  output logic        stray_beat
+);
+
+  logic        walk_active_q;
+  logic [15:0] tile_count_q;
+  logic [15:0] tiles_started_q;
+  logic [15:0] tiles_done_q;
+  logic [28:0] meta_address_q;
+  logic [25:0] color_address_q;
+  logic        pointer_error_q;
+  logic        axi_error_q;
+  logic        stray_beat_q;
+  logic        tile_fire;
+  logic        walk_end;
+
+  // Offer the next tile until the count is reached or the ring is in reset
+  assign tile_valid = walk_active_q & (tiles_started_q != tile_count_q) & ~ring_in_reset;
+  assign tile_fire = tile_valid & tile_ready;
+  assign tile_meta_address = meta_address_q;
+  assign tile_color_address = color_address_q;
+
+  // End the walk when every started tile has been sent
+  assign walk_end = (tiles_done_q == tiles_started_q) & ((tiles_started_q == tile_count_q) | ring_in_reset);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      walk_active_q <= 1'b0;
+      tile_count_q <= '0;
+      tiles_started_q <= '0;
+      tiles_done_q <= '0;
+    end else if (start) begin
+      walk_active_q <= start_tile_count != 16'd0;
+      tile_count_q <= start_tile_count;
+      tiles_started_q <= '0;
+      tiles_done_q <= '0;
+    end else begin
+      if (walk_end) begin
+        walk_active_q <= 1'b0;
+      end
+      if (tile_fire) begin
+        tiles_started_q <= tiles_started_q + 16'd1;
+      end
+      if (tile_done) begin
+        tiles_done_q <= tiles_done_q + 16'd1;
+      end
+    end
+  end
+
+  // Step the tile addresses
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      meta_address_q <= '0;
+      color_address_q <= '0;
+    end else if (start) begin
+      meta_address_q <= start_meta_base;
+      color_address_q <= start_color_base;
+    end else if (tile_fire) begin
+      meta_address_q <= meta_address_q + 29'd1;
+      color_address_q <= color_address_q + 26'd1;
+    end
+  end
+
+  // Hold the sticky errors of the walk
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      pointer_error_q <= 1'b0;
+      axi_error_q <= 1'b0;
+      stray_beat_q <= 1'b0;
+    end else begin
+      pointer_error_q <= pointer_error_q | pointer_error_event;
+      axi_error_q <= axi_error_q | axi_error_event;
+      stray_beat_q <= stray_beat_q | stray_event;
+    end
+  end
+
+  assign busy = walk_active_q;
+  assign tiles_done = tiles_done_q;
+  assign pointer_error = pointer_error_q;
+  assign axi_error = axi_error_q;
+  assign stray_beat = stray_beat_q;
+
+endmodule

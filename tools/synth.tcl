@@ -1,0 +1,56 @@
+# Synthesis of one level
+
+set top       $::env(SYNTH_TOP)
+set results   $::env(SYNTH_RESULTS)
+set sources   $::env(SYNTH_SOURCES)
+set sdc       $::env(SYNTH_SDC)
+set libraries $::env(SYNTH_LIBERTY)
+set macros    $::env(SYNTH_MACRO_LIBERTY)
+set threads   [expr {[info exists ::env(SYNTH_THREADS)] ? $::env(SYNTH_THREADS) : 4}]
+file mkdir $results
+puts "synth: $top into $results"
+
+# Read the cells, slow corner first so that it sets the units, macros last
+set_thread_count $threads
+read_liberty {*}$libraries
+read_liberty {*}$macros
+
+# Bar cells without a scan twin, scan and gate cells that layout places, and the platform's sizes for congestion
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
+set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
+
+# Read the design
+set rtl_options [list -top $top]
+foreach parameter [expr {[info exists ::env(SYNTH_PARAMETERS)] ? $::env(SYNTH_PARAMETERS) : ""}] {
+    lappend rtl_options -parameter $parameter
+}
+foreach box [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}] {
+    lappend rtl_options -blackbox $box
+}
+read_rtl {*}$rtl_options {*}$sources
+
+# Keep every register of the text, each in its own polarity
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# Build register arrays of any size, since the write queues are registers
+set_memory_limit 1000000
+
+# Constrain in the functional mode
+read_sdc -read_dir /opt/signoff $sdc
+
+# Keep the instantiated clock gates, enabled or not
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+if {[llength $gates]} {
+    set_dont_touch $gates
+}
+puts "synth: [llength $gates] instantiated clock gates kept"
+
+synthesize -effort medium
+write_netlist $results/$top.v
+report_results > $results/results.rpt
+report_cell_usage > $results/cells.rpt
+report_checks -path_count 20 > $results/paths.rpt
+
+puts "synth: done"

@@ -1,0 +1,59 @@
+# Synthesis and layout tools
+
+GATESYN   ?= gatesyn
+LAYPNR    ?= /usr/local/bin/laypnr
+FLOW_HOME ?= /opt/orfs/flow
+THREADS   ?= 8
+
+ASAP7_LIB := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+VT_TAGS   := LVT RVT SLVT
+SLOW_LIBERTY := $(foreach vt,$(VT_TAGS), \
+    $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# Synthesis: $(call synthesize,TOP,SOURCES,SDC,RESULTS,PARAMETERS,BLACKBOXES,MACRO_LIBERTY)
+define synthesize
+	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_RESULTS='$(4)' \
+	SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_MACRO_LIBERTY='$(7)' \
+	SYNTH_LIBERTY='$(SLOW_LIBERTY)' SYNTH_THREADS=$(THREADS) \
+	$(GATESYN) $(ROOT)/tools/synth.tcl 2>&1 | tee $(4)/synth.log; test $${PIPESTATUS[0]} -eq 0
+endef
+
+# Layout through the stock flow: $(call layout,CONFIG,WORK,NETLIST,SDC,TARGET,CORES)
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
+define layout
+	mkdir -p $(2)/results/asap7/$(notdir $(2))/base
+	rm -f $(2)/results/asap7/$(notdir $(2))/base/1_synth.* $(2)/results/asap7/$(notdir $(2))/base/[23]_*
+	cp -p $(3) $(2)/results/asap7/$(notdir $(2))/base/1_2_yosys.v
+	cp -p $(4) $(2)/results/asap7/$(notdir $(2))/base/1_2_yosys.sdc
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) \
+	    OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(3) NUM_CORES=$(6) \
+	    DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	    -o $(2)/results/asap7/$(notdir $(2))/base/1_2_yosys.v \
+	    -o $(2)/results/asap7/$(notdir $(2))/base/1_2_yosys.sdc \
+	    $(5)
+endef
+
+# Placed timing: $(call placed_timing,DATABASE,SDC,REPORTS,EXTRA_LIBERTY)
+define placed_timing
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TIMING_DB=$(1) TIMING_SDC=$(2) TIMING_REPORTS=$(3) \
+	TIMING_LIBERTY='$(SLOW_LIBERTY) $(4)' \
+	$(LAYPNR) -exit $(ROOT)/flow/common/placed_timing.tcl 2>&1 | tee $(3)/timing.log
+endef
+
+# Picture of a placed database: $(call picture,DATABASE,OUTPUT_STEM,MACRO_LEFS)
+define picture
+	EXPORT_DB=$(1) EXPORT_DEF=$(2).def $(LAYPNR) -exit $(ROOT)/flow/common/write_def.tcl > $(2).def.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(2).def PICTURE_PNG=$(2).png \
+	PICTURE_LEFS='$(3)' openroad -exit $(ROOT)/flow/common/picture.tcl > $(2).png.log 2>&1
+endef
+
+# One stage of the stock flow on existing results: $(call flow_step,CONFIG,WORK,NETLIST,TARGET,CORES)
+define flow_step
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) \
+	    OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(3) NUM_CORES=$(5) \
+	    DONT_USE_CELLS='$(FLOW_DONT_USE)' $(4)
+endef

@@ -1,0 +1,88 @@
+# Quadrant partition constraints
+
+# Select the mode
+set mode func
+if {[info exists ::SIGNOFF_MODE]} {
+    set mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+if {$mode ni {func shift}} {
+    error "tlu_quadrant.sdc: unknown mode $mode"
+}
+
+# Core clock
+if {$mode eq "func"} {
+    set core_period 943
+} else {
+    set core_period 10000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 30 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Test controls
+# Hold scan_en and test_mode at their mode's value, so that functional paths are timed in func and shift paths in shift.
+if {$mode eq "func"} {
+    set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports test_mode]
+} else {
+    set_case_analysis 1 [get_ports scan_en]
+    set_case_analysis 1 [get_ports test_mode]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Typical-only SRAM views
+# The tile buffer banks have only a typical view, so they carry twice the cells' derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_*]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_*]
+
+# Drivers and loads
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+# Port budgets
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+set budgets {
+    core_rst_n            input   400
+    fill_valid            input   400
+    fill_buffer           input   400
+    fill_block            input   400
+    fill_pair             input   400
+    fill_last             input   400
+    fill_count            input   400
+    fill_pointer          input   400
+    fill_color            input   400
+    fill_ready            output  600
+    read_req_valid        input   450
+    read_req_buffer       input   450
+    read_req_quad         input   450
+    read_req_pair         input   450
+    read_release_valid    input   450
+    read_release_buffer   input   450
+    read_ready            output  450
+    read_data_valid       output  450
+    read_data             output  450
+    read_full             output  450
+    read_older            output  450
+    scan_in               input   400
+    scan_out              output  400
+}
+
+foreach {pattern direction delay} $budgets {
+    set ports [get_ports $pattern]
+    if {$direction eq "input"} {
+        set_input_delay {*}$outside -max $delay $ports
+        set_input_delay {*}$outside -min 0 $ports
+    } else {
+        set_output_delay {*}$outside -max $delay $ports
+        set_output_delay {*}$outside -min 0 $ports
+    }
+}

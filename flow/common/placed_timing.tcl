@@ -1,0 +1,41 @@
+# Placed timing report
+
+set platform $::env(PLATFORM_DIR)
+set database $::env(TIMING_DB)
+set sdc $::env(TIMING_SDC)
+set reports $::env(TIMING_REPORTS)
+file mkdir $reports
+
+# Load the slow corner and the placed design
+foreach library $::env(TIMING_LIBERTY) {
+    read_liberty $library
+}
+read_db $database
+read_sdc $sdc
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# Report setup at the slow corner
+report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt
+report_checks -path_delay max -group_path_count 400 -format end -digits 1 > $reports/setup_ends.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold_paths.rpt
+set wns [sta::worst_slack_cmd max]
+set tns [sta::total_negative_slack_cmd max]
+puts [format "timing: setup WNS %.1f ps, TNS %.1f ps" [sta::time_sta_ui $wns] [sta::time_sta_ui $tns]]
+check_setup -verbose > $reports/check_setup.rpt
+
+# Count cells by threshold, taps and fill aside
+set counts [dict create L 0 R 0 SL 0]
+set total 0
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match TAPCELL* $master] || [string match FILLER* $master] || [string match DECAP* $master]} {
+        continue
+    }
+    incr total
+    if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> threshold]} {
+        dict incr counts $threshold
+    }
+}
+puts [format "timing: %d placed cells, LVT %d, RVT %d, SLVT %d (%.1f%%)" $total \
+    [dict get $counts L] [dict get $counts R] [dict get $counts SL] [expr {100.0 * [dict get $counts SL] / $total}]]

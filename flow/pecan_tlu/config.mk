@@ -1,0 +1,45 @@
+# Loader top-level layout settings
+
+export DESIGN_NAME     = pecan_tlu
+export DESIGN_NICKNAME = pecan_tlu
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+QUADRANT_VIEWS ?= $(abspath $(FLOW_DIR)/../../build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base)
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE      = $(abspath $(FLOW_DIR)/../../constraints/pecan_tlu.sdc)
+
+# Cells and corner
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+# Partition abstract, metadata buffer and reorder buffer
+export ADDITIONAL_LEFS = $(QUADRANT_VIEWS)/tlu_quadrant.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(QUADRANT_VIEWS)/tlu_quadrant_typ.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Outline
+export DIE_AREA  = 0 0 400 200
+export CORE_AREA = 1.08 1.08 398.952 198.72
+
+# Floorplan, pins and grid
+export FOOTPRINT_TCL       = $(abspath $(FLOW_DIR)/floorplan.tcl)
+export PDN_TCL             = $(abspath $(FLOW_DIR)/grid.tcl)
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M7
+
+# Scan
+export POST_FLOORPLAN_TCL    = $(abspath $(FLOW_DIR)/../common/scan_cells.tcl)
+export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/scan_chains.tcl)
+
+# Placement
+export PLACE_DENSITY      = 0.60
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1

@@ -1,0 +1,6 @@
+# Top-level floorplan
+
+set here [file dirname [info script]]
+source $here/macros.tcl
+source $here/pins.tcl
+source $here/regions.tcl

@@ -1,0 +1,92 @@
+# Top-level scan chain stitching by location
+
+set block [ord::get_db_block]
+set chain_count 8
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc output_net {block inst} {
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block "[$inst getName]_scan"]
+        [$inst findITerm QN] connect $net
+    }
+    return $net
+}
+
+# Split the top's scan flops by clock
+set ring_names {}
+foreach cell [all_registers -cells -clock ring_clk] {
+    dict set ring_names [[sta::sta_to_db_inst $cell] getName] 1
+}
+set core_flops {}
+set ring_flops {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[dict exists $ring_names [$inst getName]]} {
+        lappend ring_flops [concat $inst [centre $inst]]
+    } else {
+        lappend core_flops [concat $inst [centre $inst]]
+    }
+}
+puts "scan: [llength $core_flops] core flops, [llength $ring_flops] ring flops"
+
+# Order the ring chain from the west corner, ending away from a synchronizer's first stage
+set ring_flops [lsort -integer -index 1 $ring_flops]
+while {[llength $ring_flops] > 1 && [string match *stage1* [[lindex $ring_flops end 0] getName]]} {
+    set ring_flops [linsert [lrange $ring_flops 0 end-1] 0 [lindex $ring_flops end]]
+}
+
+# Cut the core flops into bands of equal count; each chain then enters the north-west partition
+# Chain heads lie by the west corner, so each band is walked from west to east.
+set core_flops [lsort -integer -decreasing -index 2 $core_flops]
+set total [llength $core_flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set band [lrange $core_flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
+    lappend chains [lsort -integer -index 1 $band]
+}
+lappend chains $ring_flops
+
+# Find where each chain leaves the top's share: the first partition's scan input, or the ring chain's port
+set first [$block findInst u_quadrant0]
+if {$first eq "NULL"} {
+    error "scan: no u_quadrant0"
+}
+for {set chain 0} {$chain <= $chain_count} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        $input connect $previous
+    }
+
+    # Detach the chain's far end from the scan input net, then thread the flops in between
+    if {$chain < $chain_count} {
+        set far [$first findITerm "scan_in\[$chain\]"]
+        $far disconnect
+    } else {
+        set far [$block findBTerm "scan_out\[$chain\]"]
+        set tied [$far getNet]
+        $far disconnect
+        if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+            set iterms [$tied getITerms]
+            if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [[lindex $iterms 0] getInst]
+                odb::dbNet_destroy $tied
+            }
+        }
+    }
+    foreach entry [lindex $chains $chain] {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $previous
+        set previous [output_net $block $inst]
+    }
+    $far connect $previous
+    puts "scan: chain $chain of [llength [lindex $chains $chain]] top flops"
+}

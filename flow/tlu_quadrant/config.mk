@@ -1,0 +1,41 @@
+# Quadrant partition layout settings
+
+export DESIGN_NAME     = tlu_quadrant
+export DESIGN_NICKNAME = tlu_quadrant
+export PLATFORM        = asap7
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE      = $(abspath $(FLOW_DIR)/../../constraints/tlu_quadrant.sdc)
+
+# Cells and corner
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+# Tile buffer banks
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# Outline: 40 rows of M4 pin tracks high, width on the 0.432 um grid of sites and M5 tracks
+export DIE_AREA  = 0 0 129.6 86.4
+export CORE_AREA = 1.08 1.08 128.52 85.32
+
+# Floorplan, pins and grid
+export MACRO_PLACEMENT_TCL = $(abspath $(FLOW_DIR)/macros.tcl)
+export FOOTPRINT_TCL       = $(abspath $(FLOW_DIR)/pins.tcl)
+export PDN_TCL             = $(abspath $(FLOW_DIR)/grid.tcl)
+export MACRO_PLACE_HALO    = 1.0 1.0
+export MACRO_ROWS_HALO_X   = 1.0
+export MACRO_ROWS_HALO_Y   = 1.0
+export MIN_ROUTING_LAYER   = M2
+export MAX_ROUTING_LAYER   = M6
+
+# Scan
+export POST_FLOORPLAN_TCL    = $(abspath $(FLOW_DIR)/../common/scan_cells.tcl)
+export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/scan_chains.tcl)
+
+# Placement
+export PLACE_DENSITY      = 0.62
+export GPL_TIMING_DRIVEN  = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export TNS_END_PERCENT    = 100

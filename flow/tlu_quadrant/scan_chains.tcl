@@ -1,0 +1,70 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+set chain_count 8
+
+# Collect the scan flops with their centres
+set flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+set total [llength $flops]
+if {$total < $chain_count} {
+    error "scan: only $total scan flops"
+}
+
+# Cut the partition into horizontal bands of equal flop count, one chain each
+# A chain runs east along the upper half of its band and back west along the lower half, so that both of its ends
+# lie by the spine-facing edge where the scan pins are.
+set flops [lsort -integer -decreasing -index 2 $flops]
+set chains {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set first [expr {$chain * $total / $chain_count}]
+    set last [expr {($chain + 1) * $total / $chain_count - 1}]
+    set band [lrange $flops $first $last]
+    set middle [expr {[llength $band] / 2}]
+    set outward [lsort -integer -increasing -index 1 [lrange $band 0 [expr {$middle - 1}]]]
+    set back [lsort -integer -decreasing -index 1 [lrange $band $middle end]]
+    lappend chains [concat $outward $back]
+}
+
+# Stitch each chain from scan_in to scan_out
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+    set input [$block findBTerm "scan_in\[$chain\]"]
+    set output [$block findBTerm "scan_out\[$chain\]"]
+    if {$input eq "NULL" || $output eq "NULL"} {
+        error "scan: ports of chain $chain missing"
+    }
+    set previous [$input getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$chain"]
+        $input connect $previous
+    }
+    foreach entry [lindex $chains $chain] {
+        set inst [lindex $entry 0]
+        [$inst findITerm SI] connect $previous
+        set next [[$inst findITerm QN] getNet]
+        if {$next eq "NULL"} {
+            set next [odb::dbNet_create $block "[$inst getName]_scan"]
+            [$inst findITerm QN] connect $next
+        }
+        set previous $next
+    }
+
+    # Move the output port from its tie onto the last flop's net
+    set tied [$output getNet]
+    $output disconnect
+    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
+        set iterms [$tied getITerms]
+        if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+            odb::dbInst_destroy [[lindex $iterms 0] getInst]
+            odb::dbNet_destroy $tied
+        }
+    }
+    $output connect $previous
+    puts "scan: chain $chain of [llength [lindex $chains $chain]] flops"
+}
+puts "scan: $total flops in $chain_count chains"

@@ -1,0 +1,336 @@
+// L2 read model
+`timescale 1ns/1ps
+
+module tlu_tb_l2 #(
+  parameter logic [31:0] SEED = 32'h1234_5678
+) (
+  input  logic         clk,
+  input  logic         arvalid,
+  output logic         arready,
+  input  logic [6:0]   arid,
+  input  logic [39:0]  araddr,
+  output logic         rvalid,
+  input  logic         rready,
+  output logic [6:0]   rid,
+  output logic [511:0] rdata,
+  output logic [1:0]   rresp,
+  output logic         rlast
+);
+
+  import tlu_reference_pkg::*;
+  import tlu_tb_pkg::*;
+
+  typedef struct packed {
+    logic [6:0]  id;
+    logic [63:0] due;
+    logic [7:0]  surface_index;
+    line_ref_t   line;
+    logic        stray;
+    logic        held;
+    logic [1:0]  response;
+  } beat_t;
+
+  beat_t pending[$];
+  beat_t current;
+  bit presenting;
+  bit in_flight[128];
+  logic [31:0] random_state;
+
+  bit previous_arvalid;
+  bit previous_arready;
+  logic [6:0] previous_arid;
+  logic [39:0] previous_araddr;
+  int request_first_cycle;
+  bit hold_released;
+  longint hold_start;
+  bit hold_armed;
+  bit second_tile_returned;
+  int tile_half[int];
+
+  // Draw from the model's own random sequence
+  function automatic int draw(input int low, input int high);
+    random_state = next_state(random_state);
+    return low + int'(random_state % 32'(high - low + 1));
+  endfunction
+
+  function automatic logic [31:0] draw_word();
+    random_state = next_state(random_state);
+    return random_state;
+  endfunction
+
+  initial begin
+    presenting = 0;
+    in_flight = '{default: 0};
+    random_state = SEED;
+    previous_arvalid = 0;
+    previous_arready = 0;
+    previous_arid = '0;
+    previous_araddr = '0;
+    request_first_cycle = 0;
+    hold_released = 0;
+    hold_start = 0;
+    hold_armed = 0;
+    second_tile_returned = 0;
+    arready = 1'b0;
+    rvalid = 1'b0;
+    rid = '0;
+    rdata = '0;
+    rresp = '0;
+    rlast = 1'b0;
+  end
+
+  // Choose the next beat among those that are due
+  function automatic int choose_beat();
+    int candidates[$];
+    int metadata_candidates[$];
+    for (int i = 0; i < pending.size(); i++) begin
+      if (!pending[i].held && pending[i].due <= 64'(core_cycle)) begin
+        candidates.push_back(i);
+        if (pending[i].line.kind == LINE_METADATA) begin
+          metadata_candidates.push_back(i);
+        end
+      end
+    end
+    if (l2_metadata_burst && metadata_candidates.size() > 0) begin
+      return metadata_candidates[draw(0, metadata_candidates.size() - 1)];
+    end
+    if (candidates.size() == 0) begin
+      return -1;
+    end
+    return candidates[draw(0, candidates.size() - 1)];
+  endfunction
+
+  function automatic logic [511:0] beat_data(input logic stray, input int surface_index, input line_ref_t line);
+    logic [511:0] data;
+    surface_t surface;
+    if (stray) begin
+      for (int i = 0; i < 16; i++) begin
+        data[32*i +: 32] = draw_word();
+      end
+      return data;
+    end
+    surface = surfaces[surface_index];
+    if (!line.aligned) begin
+      return '0;
+    end
+    if (line.kind == LINE_METADATA) begin
+      return metadata_line(surface, int'(line.tile), int'(line.line));
+    end
+    return color_line(surface, int'(line.tile), int'(line.plane), int'(line.block));
+  endfunction
+
+  // Check an accepted read and queue its beat
+  function automatic void accept_request(input logic [6:0] id, input logic [39:0] address);
+    beat_t beat;
+    int surface_index;
+    line_ref_t found;
+    int latency;
+    longint edge_cycle;
+    int key;
+    edge_cycle = core_cycle + 1;
+    l2_requests++;
+    if (in_flight[id]) begin
+      fail($sformatf("l2: ID %0d issued again while its beat is still outstanding", id));
+    end
+    if (!find_line(address, surface_index, found) || !found.aligned) begin
+      fail($sformatf("l2: read of address %h outside every surface line (ID %0d)", address, id));
+      found.kind = LINE_NONE;
+    end else if (found.kind == LINE_METADATA) begin
+      if (id != 7'(64 + found.line) && id != 7'(96 + found.line)) begin
+        fail($sformatf("l2: metadata line %0d of tile %0d read with ID %0d", found.line, found.tile, id));
+      end
+      key = 65536 * surface_index + int'(found.tile);
+      if (!tile_half.exists(key)) begin
+        tile_half[key] = int'(id[5]);
+      end else if (tile_half[key] != int'(id[5])) begin
+        fail($sformatf("l2: metadata lines of tile %0d read with IDs of both buffer halves", found.tile));
+      end
+      if (!l2_started_tiles.exists(key)) begin
+        l2_started_tiles[key] = request_first_cycle;
+        if (surface_index == l2_frozen_surface) begin
+          fail($sformatf("l2: metadata of tile %0d requested after the ring reset had stopped the walk", found.tile));
+        end
+      end
+      if (l2_hold_walk == surface_index && found.tile == 1 && found.line >= 4 && !hold_released && hold_armed) begin
+        hold_released = 1;
+        $display("[%0t] l2: second tile metadata requested, held metadata beats released", $realtime);
+      end
+    end else begin
+      if (id >= 7'd64) begin
+        fail($sformatf("l2: color line read with metadata ID %0d", id));
+      end
+      if (int'(found.plane) >= block_planes(surfaces[surface_index], int'(found.tile), int'(found.block))) begin
+        fail($sformatf("l2: plane %0d of block %0d tile %0d read though no pixel has that many fragments",
+                       found.plane, found.block, found.tile));
+      end
+    end
+    latency = draw(l2_latency_min, l2_latency_max);
+    if (l2_metadata_burst && found.kind == LINE_METADATA) begin
+      latency = 47 - int'(edge_cycle % 16);
+    end
+    beat = '0;
+    beat.id = id;
+    beat.due = 64'(edge_cycle + longint'(latency));
+    beat.surface_index = 8'(surface_index < 0 ? 0 : surface_index);
+    beat.line = found;
+    beat.stray = 1'b0;
+    beat.held = 1'b0;
+    if (l2_hold_walk == surface_index && found.kind == LINE_METADATA && found.tile == 0 && found.line >= 8
+        && !hold_released) begin
+      beat.held = 1'b1;
+      if (!hold_armed) begin
+        hold_armed = 1;
+        hold_start = core_cycle;
+      end
+    end
+    if (draw(0, 1023) < l2_error_rate) begin
+      beat.response = draw(0, 1) == 0 ? 2'b10 : 2'b11;
+    end else begin
+      beat.response = 2'b00;
+    end
+    in_flight[id] = 1;
+    l2_in_flight++;
+    pending.push_back(beat);
+  endfunction
+
+  // Build a beat for an ID that is not in flight
+  function automatic beat_t stray_beat();
+    beat_t beat;
+    logic [6:0] id;
+    beat = '0;
+    for (int attempt = 0; attempt < 16; attempt++) begin
+      id = 7'(draw(0, 127));
+      if (!in_flight[id] && !(arvalid && arid == id)) begin
+        beat.id = id;
+        beat.stray = 1'b1;
+        beat.due = 64'(core_cycle);
+        return beat;
+      end
+    end
+    beat.held = 1'b1;
+    return beat;
+  endfunction
+
+  // Serve one cycle of both channels
+  task automatic serve_cycle();
+    int chosen;
+    bit ready_now;
+
+    // Keep the bus idle until power-up reset has acted on the outputs
+    if (l2_power_up) begin
+      arready <= 1'b0;
+      rvalid <= 1'b0;
+      previous_arvalid = 0;
+      previous_arready = 0;
+      return;
+    end
+
+    // Check R readiness against the core reset
+    if (core_reset_low_edges >= 3 && rready) begin
+      fail("l2: axi_rready high while the core domain is in reset");
+    end
+    if (core_reset_high_edges >= 3 && !rready) begin
+      fail("l2: axi_rready low while the core domain is out of reset");
+    end
+
+    // Check that a waiting request holds still
+    if (previous_arvalid && !previous_arready) begin
+      if (!arvalid) begin
+        fail($sformatf("l2: axi_arvalid withdrawn before arready (ID %0d)", previous_arid));
+      end else if (arid != previous_arid || araddr != previous_araddr) begin
+        fail($sformatf("l2: AR request changed before arready (ID %0d to %0d)", previous_arid, arid));
+      end
+    end
+    if (arvalid && !(previous_arvalid && !previous_arready)) begin
+      request_first_cycle = int'(core_cycle);
+      if (core_reset_low_edges >= 3 || (core_reset_low_edges == 0 && core_reset_high_edges < 3)) begin
+        fail($sformatf("l2: new AR request (ID %0d) while the core domain is in reset", arid));
+      end
+    end
+
+    // Release held metadata beats
+    if (hold_armed && !hold_released && core_cycle - hold_start > longint'(l2_hold_cycles)) begin
+      hold_released = 1;
+      $display("[%0t] l2: hold time over, held metadata beats released", $realtime);
+    end
+    if (hold_released) begin
+      for (int i = 0; i < pending.size(); i++) begin
+        if (pending[i].held) begin
+          pending[i].held = 1'b0;
+          pending[i].due = 64'(core_cycle + longint'(draw(0, 24)));
+        end
+      end
+    end
+
+    // Present a beat
+    if (!presenting) begin
+      if (l2_stray_requests > 0 && rready && core_reset_high_edges >= 3 && draw(0, 63) == 0) begin
+        current = stray_beat();
+        if (!current.held) begin
+          presenting = 1;
+          l2_stray_requests--;
+        end
+      end
+      if (!presenting) begin
+        chosen = choose_beat();
+        if (chosen >= 0) begin
+          current = pending[chosen];
+          pending.delete(chosen);
+          presenting = 1;
+        end
+      end
+      if (presenting && current.due > 64'(core_cycle)) begin
+        fail($sformatf("bench: L2 beat for ID %0d presented before it was due", current.id));
+      end
+      if (presenting) begin
+        rid <= current.id;
+        rdata <= beat_data(current.stray, int'(current.surface_index), current.line);
+        rresp <= current.response;
+      end
+    end
+    rvalid <= presenting;
+    rlast <= presenting;
+
+    // Retire a beat that transfers at the next edge
+    if (presenting && rready) begin
+      if (current.stray) begin
+        l2_stray_beats++;
+      end else begin
+        in_flight[current.id] = 0;
+        l2_in_flight--;
+        if (current.response != 2'b00) begin
+          l2_error_beats++;
+        end
+        if (int'(current.surface_index) == l2_hold_walk && current.line.kind == LINE_METADATA) begin
+          if (current.line.tile == 1) begin
+            second_tile_returned = 1;
+          end else if (current.line.tile == 0 && second_tile_returned) begin
+            l2_interleaved++;
+          end
+        end
+      end
+      presenting = 0;
+    end
+
+    // Accept a request at the next edge
+    ready_now = !l2_arready_force_low && draw(0, 99) >= l2_arready_stall;
+    if (presenting && current.stray && arvalid && arid == current.id) begin
+      ready_now = 0;
+    end
+    arready <= ready_now;
+    if (arvalid && ready_now) begin
+      accept_request(arid, araddr);
+    end
+    previous_arvalid = arvalid;
+    previous_arready = ready_now;
+    previous_arid = arid;
+    previous_araddr = araddr;
+  endtask
+
+  always begin
+    @(posedge clk);
+    @(negedge clk);
+    serve_cycle();
+  end
+
+endmodule

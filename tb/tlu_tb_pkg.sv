@@ -1,0 +1,209 @@
+// Testbench shared state
+`timescale 1ns/1ps
+
+package tlu_tb_pkg;
+
+  import tlu_reference_pkg::*;
+
+  localparam int ERROR_LIMIT = 20;
+  localparam int PORTS = 4;
+
+  typedef struct packed {
+    surface_t    surface;
+    logic [15:0] tile;
+    logic [7:0]  walk;
+  } tile_entry_t;
+
+  // Run state
+  int errors;
+  longint core_cycle;
+  longint ring_cycle;
+  longint last_progress_cycle;
+  bit finished;
+  bit stopped;
+
+  // Surfaces that the L2 model serves
+  surface_t surfaces[$];
+
+  // Tiles that the read ports must show, in order, since the last core reset
+  tile_entry_t tile_stream[$];
+  int tiles_consumed[PORTS];
+  longint full_rise_cycle[PORTS][$];
+  int reset_epoch;
+
+  // Reset pins as sampled at their clock edges
+  int core_reset_low_edges;
+  int core_reset_high_edges;
+  int ring_reset_low_edges;
+  int ring_reset_high_edges;
+
+  // L2 model settings
+  int l2_latency_min;
+  int l2_latency_max;
+  int l2_arready_stall;
+  int l2_error_rate;
+  bit l2_metadata_burst;
+  bit l2_arready_force_low;
+  bit l2_power_up;
+  int l2_stray_requests;
+  int l2_hold_walk;
+  int l2_hold_cycles;
+  int l2_frozen_surface;
+
+  // L2 model records
+  int l2_in_flight;
+  int l2_requests;
+  int l2_error_beats;
+  int l2_stray_beats;
+  int l2_interleaved;
+  int l2_started_tiles[int];
+
+  // Shader model settings
+  bit shader_shuffle;
+  int shader_gap_rate;
+  int shader_start_delay;
+  int shader_release_delay;
+  bit shader_snoop;
+  bit shader_bogus_release;
+  int shader_snoop_reads;
+  int shader_bogus_releases;
+  int shader_both_full_releases;
+  int shader_both_full_selections;
+
+  // Ring controller queues
+  typedef struct packed {
+    logic        valid;
+    logic [31:0] word;
+    logic        dropped;
+    logic [63:0] send_cycle;
+  } ring_item_t;
+
+  ring_item_t ring_send_queue[$];
+  logic [31:0] ring_results[$];
+  int ring_words_out;
+
+  // Write-back bus
+  bit writeback_enable;
+  int writeback_beats;
+
+  // Set every shared variable before the first clock edge
+  function automatic void initialize();
+    errors = 0;
+    core_cycle = 0;
+    ring_cycle = 0;
+    last_progress_cycle = 0;
+    finished = 0;
+    stopped = 0;
+    tiles_consumed = '{default: 0};
+    reset_epoch = 0;
+    core_reset_low_edges = 1;
+    core_reset_high_edges = 0;
+    ring_reset_low_edges = 1;
+    ring_reset_high_edges = 0;
+    l2_latency_min = 32;
+    l2_latency_max = 48;
+    l2_arready_stall = 0;
+    l2_error_rate = 0;
+    l2_metadata_burst = 0;
+    l2_arready_force_low = 0;
+    l2_power_up = 1;
+    l2_stray_requests = 0;
+    l2_hold_walk = -1;
+    l2_hold_cycles = 400;
+    l2_frozen_surface = -1;
+    l2_in_flight = 0;
+    l2_requests = 0;
+    l2_error_beats = 0;
+    l2_stray_beats = 0;
+    l2_interleaved = 0;
+    shader_shuffle = 0;
+    shader_gap_rate = 0;
+    shader_start_delay = 0;
+    shader_release_delay = 0;
+    shader_snoop = 0;
+    shader_bogus_release = 0;
+    shader_snoop_reads = 0;
+    shader_bogus_releases = 0;
+    shader_both_full_releases = 0;
+    shader_both_full_selections = 0;
+    ring_words_out = 0;
+    writeback_enable = 1;
+    writeback_beats = 0;
+    surfaces.delete();
+    tile_stream.delete();
+    l2_started_tiles.delete();
+    ring_send_queue.delete();
+    ring_results.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      full_rise_cycle[port].delete();
+    end
+  endfunction
+
+  function automatic void stop_run(input string reason);
+    if (!stopped) begin
+      stopped = 1;
+      $display("[%0t] run stopped: %s", $realtime, reason);
+      $display("BENCH FAIL");
+      $finish(0);
+    end
+  endfunction
+
+  function automatic void fail(input string message);
+    errors++;
+    if (errors <= ERROR_LIMIT) begin
+      $display("[%0t] ERROR %s", $realtime, message);
+    end
+    if (errors == ERROR_LIMIT) begin
+      stop_run("too many errors");
+    end
+  endfunction
+
+  function automatic void note_progress();
+    last_progress_cycle = core_cycle;
+  endfunction
+
+  function automatic logic [31:0] next_state(input logic [31:0] state);
+    logic [31:0] x;
+    x = state;
+    x = x ^ (x << 13);
+    x = x ^ (x >> 17);
+    x = x ^ (x << 5);
+    return x;
+  endfunction
+
+  // Find the surface and line that an address names
+  function automatic bit find_line(input logic [39:0] address, output int surface_index, output line_ref_t found);
+    surface_index = -1;
+    found = '0;
+    for (int i = 0; i < surfaces.size(); i++) begin
+      found = decode_address(surfaces[i], address);
+      if (found.kind != LINE_NONE) begin
+        surface_index = i;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Restart the expected tile order after a core reset
+  function automatic void restart_stream();
+    tile_stream.delete();
+    for (int port = 0; port < PORTS; port++) begin
+      tiles_consumed[port] = 0;
+      full_rise_cycle[port].delete();
+    end
+    reset_epoch++;
+  endfunction
+
+  function automatic int min_consumed();
+    int least;
+    least = tiles_consumed[0];
+    for (int port = 1; port < PORTS; port++) begin
+      if (tiles_consumed[port] < least) begin
+        least = tiles_consumed[port];
+      end
+    end
+    return least;
+  endfunction
+
+endpackage

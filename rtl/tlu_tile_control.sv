@@ -27,6 +27,7 @@ module tlu_tile_control (
 );
 
   logic        walk_active_q;
+  logic        walk_stopping_q;
   logic [15:0] tile_count_q;
   logic [15:0] tiles_started_q;
   logic [15:0] tiles_done_q;
@@ -38,14 +39,14 @@ module tlu_tile_control (
   logic        tile_fire;
   logic        walk_end;
 
-  // Offer the next tile until the count is reached or the ring is in reset
-  assign tile_valid = walk_active_q & (tiles_started_q != tile_count_q) & ~ring_in_reset;
+  // Offer the next tile until the count is reached or a ring reset has stopped the walk
+  assign tile_valid = walk_active_q & (tiles_started_q != tile_count_q) & ~ring_in_reset & ~walk_stopping_q;
   assign tile_fire = tile_valid & tile_ready;
   assign tile_meta_address = meta_address_q;
   assign tile_color_address = color_address_q;
 
   // End the walk when every started tile has been sent
-  assign walk_end = (tiles_done_q == tiles_started_q) & ((tiles_started_q == tile_count_q) | ring_in_reset);
+  assign walk_end = (tiles_done_q == tiles_started_q) & ((tiles_started_q == tile_count_q) | ring_in_reset | walk_stopping_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -68,6 +69,17 @@ module tlu_tile_control (
       if (tile_done) begin
         tiles_done_q <= tiles_done_q + 16'd1;
       end
+    end
+  end
+
+  // Remember a ring reset until the walk ends, so that a short one still ends the walk
+  always_ff @(posedge clk) begin
+    if (!rst_n || start) begin
+      walk_stopping_q <= 1'b0;
+    end else if (walk_end) begin
+      walk_stopping_q <= 1'b0;
+    end else if (ring_in_reset & walk_active_q) begin
+      walk_stopping_q <= 1'b1;
     end
   end
 

@@ -8,7 +8,6 @@ CORES ?= 8
 include $(ROOT)/tools/tools.mk
 
 # Design sources
-QUADRANT_DEPTH   ?= 4
 QUADRANT_SOURCES ?= $(ROOT)/rtl/tlu_quadrant.sv $(ROOT)/rtl/tlu_fill_input.sv $(ROOT)/rtl/tlu_pointer_expand.sv \
                     $(ROOT)/rtl/tlu_write_queue.sv $(ROOT)/rtl/tlu_buffer_state.sv $(ROOT)/rtl/tlu_read_port.sv \
                     $(ROOT)/rtl/tlu_bank_ram.sv $(ROOT)/rtl/tlu_clock_gate.sv
@@ -27,7 +26,7 @@ synth-quadrant: $(QUADRANT_SYNTH)/tlu_quadrant.v
 
 $(QUADRANT_SYNTH)/tlu_quadrant.v: $(QUADRANT_SOURCES) $(ROOT)/constraints/tlu_quadrant.sdc $(ROOT)/tools/synth.tcl
 	mkdir -p $(QUADRANT_SYNTH)
-	$(call synthesize,tlu_quadrant,$(QUADRANT_SOURCES),$(ROOT)/constraints/tlu_quadrant.sdc,$(QUADRANT_SYNTH),WRITE_QUEUE_DEPTH=$(QUADRANT_DEPTH),,$(ASAP7_LIB)/fakeram7_128x64.lib)
+	$(call synthesize,tlu_quadrant,$(QUADRANT_SOURCES),$(ROOT)/constraints/tlu_quadrant.sdc,$(QUADRANT_SYNTH),,,$(ASAP7_LIB)/fakeram7_128x64.lib)
 
 place-quadrant: $(QUADRANT_SYNTH)/tlu_quadrant.v
 	$(call layout,$(ROOT)/flow/tlu_quadrant/config.mk,$(BUILD)/tlu_quadrant,$(QUADRANT_SYNTH)/tlu_quadrant.v,$(ROOT)/constraints/tlu_quadrant.sdc,place,$(CORES))
@@ -56,3 +55,56 @@ timing-top:
 	mkdir -p $(BUILD)/pecan_tlu/timing
 	$(call placed_timing,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.sdc,$(BUILD)/pecan_tlu/timing,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib $(QUADRANT_RESULTS)/tlu_quadrant_typ.lib)
 	$(call picture,$(TOP_RESULTS)/3_place.odb,$(BUILD)/pecan_tlu/timing/placed,$(QUADRANT_RESULTS)/tlu_quadrant.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef)
+
+# Flow CI of the quadrant partition: synthesis to global placement, then the placement gate, the floorplan and
+# scan check and the equivalence check
+CI         := $(ROOT)/build/ci
+CI_RESULTS := $(CI)/tlu_quadrant/results/asap7/tlu_quadrant/base
+CI_DB      := $(CI_RESULTS)/3_3_place_gp.odb
+
+.PHONY: ci-flow ci-synth ci-place ci-gate ci-floorplan ci-equivalence
+
+# Run one CI step into its own log: $(call ci_step,TITLE,TARGET,stop|continue)
+define ci_step
+	@echo "ci-flow: $(1) ..."; \
+	start=$$(date +%s); \
+	if $(MAKE) --no-print-directory $(2) > $(CI)/$(2).log 2>&1; then \
+	    grep -h -E '^(gate|floorplan|equivalence): .* (PASS|FAIL)' $(CI)/$(2).log | sed 's/^/ci-flow:   /'; \
+	    echo "ci-flow: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+	else \
+	    tail -n 25 $(CI)/$(2).log | sed 's/^/ci-flow:   | /'; \
+	    echo "ci-flow: $(1) FAILED in $$(( $$(date +%s) - start )) s, log $(CI)/$(2).log"; \
+	    echo "$(1)" >> $(CI)/failed; \
+	    if [ "$(3)" = stop ]; then echo "ci-flow: FAIL ($(1)) after $$(( $$(date +%s) - $$(cat $(CI)/start) )) s"; exit 1; fi; \
+	fi
+endef
+
+ci-flow:
+	@rm -rf $(CI) && mkdir -p $(CI) && date +%s > $(CI)/start
+	$(call ci_step,synthesis,ci-synth,stop)
+	$(call ci_step,floorplan and global placement,ci-place,stop)
+	$(call ci_step,placement gate,ci-gate,continue)
+	$(call ci_step,floorplan and scan check,ci-floorplan,continue)
+	$(call ci_step,equivalence with the RTL,ci-equivalence,continue)
+	@elapsed=$$(( $$(date +%s) - $$(cat $(CI)/start) )); \
+	if [ -s $(CI)/failed ]; then echo "ci-flow: FAIL ($$(paste -sd, $(CI)/failed | sed 's/,/, /g')) after $$elapsed s"; exit 1; fi; \
+	echo "ci-flow: PASS after $$elapsed s"
+
+ci-synth:
+	mkdir -p $(CI)/tlu_quadrant/synth
+	$(call synthesize,tlu_quadrant,$(QUADRANT_SOURCES),$(ROOT)/constraints/tlu_quadrant.sdc,$(CI)/tlu_quadrant/synth,,,$(ASAP7_LIB)/fakeram7_128x64.lib)
+
+ci-place:
+	$(call layout,$(ROOT)/flow/tlu_quadrant/config.mk,$(CI)/tlu_quadrant,$(CI)/tlu_quadrant/synth/tlu_quadrant.v,$(ROOT)/constraints/tlu_quadrant.sdc,$(CI_DB),$(CORES))
+
+ci-gate:
+	$(call placement_gate,$(CI_DB),$(ROOT)/constraints/tlu_quadrant.sdc,$(ASAP7_LIB)/fakeram7_128x64.lib)
+
+ci-floorplan:
+	$(call floorplan_check,$(CI_DB),$(ROOT)/flow/tlu_quadrant/config.mk)
+
+ci-equivalence:
+	$(call equivalence,tlu_quadrant,$(QUADRANT_SOURCES),$(CI_DB),$(CI)/equivalence,$(ASAP7_LIB)/fakeram7_128x64.lib)
+
+# Protocol models, outside CI
+include $(ROOT)/model/model.mk

@@ -57,3 +57,34 @@ define flow_step
 	    OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(3) NUM_CORES=$(5) \
 	    DONT_USE_CELLS='$(FLOW_DONT_USE)' $(4)
 endef
+
+# Placement gate: $(call placement_gate,DATABASE,SDC,EXTRA_LIBERTY)
+define placement_gate
+	GATE_DB=$(1) GATE_SDC=$(2) GATE_LIBERTY='$(SLOW_LIBERTY) $(3)' $(LAYPNR) -exit $(ROOT)/flow/common/placement_gate.tcl
+endef
+
+# Floorplan and scan check: $(call floorplan_check,DATABASE,CONFIG)
+define floorplan_check
+	CHECK_DB=$(1) CHECK_CONFIG=$(2) $(LAYPNR) -exit $(ROOT)/flow/common/floorplan_check.tcl
+endef
+
+# Equivalence of a placed netlist with the RTL: $(call equivalence,TOP,SOURCES,DATABASE,WORK,MACRO_LIBERTY)
+# eqcheck refuses paths through links and inputs in its own folder, so it runs in the real folder with inputs in in/.
+EQCHECK ?= eqcheck
+comma := ,
+empty :=
+space := $(empty) $(empty)
+define equivalence
+	rm -rf $(4) && mkdir -p $(4)/in
+	NETLIST_DB=$(3) NETLIST_VERILOG=$(4)/in/net.v $(LAYPNR) -exit $(ROOT)/flow/common/functional_netlist.tcl
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY) $(5),--lib $(lib)) --remove-port scan_out \
+	    --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(2)
+	{ cat $(ROOT)/tools/eqcheck_$(1).yaml; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIBERTY) $(5)))]"; \
+	  echo "threads: $(THREADS)"; } > $(4)/job.yaml
+	cd $$(readlink -f $(4)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -n 5 $(4)/run.log; \
+	if [ $$status -eq 0 ]; then echo "equivalence: $(1) after layout against its RTL PASS"; \
+	else echo "equivalence: $(1) after layout against its RTL FAIL (eqcheck exit $$status)"; fi; \
+	exit $$status
+endef

@@ -56,8 +56,7 @@ timing-top:
 	$(call placed_timing,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.sdc,$(BUILD)/pecan_tlu/timing,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib $(QUADRANT_RESULTS)/tlu_quadrant_typ.lib)
 	$(call picture,$(TOP_RESULTS)/3_place.odb,$(BUILD)/pecan_tlu/timing/placed,$(QUADRANT_RESULTS)/tlu_quadrant.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef)
 
-# Flow CI of the quadrant partition: synthesis to global placement, then the placement gate, the floorplan and
-# scan check and the equivalence check
+# Flow CI of the quadrant partition, up to global placement
 CI         := $(ROOT)/build/ci
 CI_RESULTS := $(CI)/tlu_quadrant/results/asap7/tlu_quadrant/base
 CI_DB      := $(CI_RESULTS)/3_3_place_gp.odb

@@ -1,7 +1,7 @@
 // Quadrant partition
 module tlu_quadrant #(
   // Pixels per bank queue, 4 to 6
-  parameter int WRITE_QUEUE_DEPTH = 4
+  parameter int WRITE_QUEUE_DEPTH = 6
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -17,8 +17,8 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
 # Outline: 40 rows of M4 pin tracks high, width on the 0.432 um grid of sites and M5 tracks
-export DIE_AREA  = 0 0 129.6 86.4
-export CORE_AREA = 1.08 1.08 128.52 85.32
+export DIE_AREA  = 0 0 151.2 86.4
+export CORE_AREA = 1.08 1.08 150.12 85.32
 
 # Floorplan, pins and grid
 export MACRO_PLACEMENT_TCL = $(abspath $(FLOW_DIR)/macros.tcl)

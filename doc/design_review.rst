@@ -7,9 +7,90 @@ it and were given only the requirements and the plan. Each finding came with
 a failing case worked through the plan, and the plan was then fixed. The
 fixes are part of *Pecan-TLU specification* and *Pecan-TLU interface*.
 
-The tests are runs of the top-level testbench, named by their plusargs. None
-of the tests or runs below has been run yet, so each result reads "not yet
-run" until it has.
+Most findings are covered by runs of the top-level testbench, which are
+named by their ``+test`` plusarg. At the time of writing all ten runs pass,
+and the workload run prints ``FIGURE tile_cycles 159.4`` (run: ``signoff run
+signoff/pecan_tlu.toml --only lock,design,bench``). The floorplan check of
+the top, the global route of the top and the IR check have not been run yet,
+so the findings that rest on them are open.
+
+
+Testbench runs
+==============
+
+Every run checks the following throughout:
+
+* every tile at every read port, word for word against the reference model,
+  with read data exactly five cycles after each request,
+* the full and older flags, the alternation of the buffers and the order of
+  the tiles at each port,
+* that a released buffer is not shown full again for 64 cycles,
+* every write-back beat, two cycles after it entered,
+* every ring word that leaves the node, against a model of the node,
+* at the L2 model, that no ID is issued again while its beat is outstanding,
+  that a waiting AR request stays unchanged until ``axi_arready``, that each
+  metadata line uses the ID of its line and half, that no plane is read that
+  no pixel needs, and that no request is made during a core reset,
+* ``readN_ready`` and ``axi_rready`` against the reset timing, and the
+  STATUS register after each walk.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it adds
+   * - ``+test=workload``
+     - 40 tiles, seven in eight with up to two fragments per pixel, L2
+       latency 32 to 48 cycles reordered across IDs, metadata beats returned
+       at times back to back. The mean tile period from tile 0 to tile 39,
+       complete at every port, must be at most 160 cycles, and the number of
+       L2 reads must be exact.
+   * - ``+test=random``
+     - Tiles of one to four fragments, with invalid sample pointers in one
+       walk and none in the next. The run fails unless every record position,
+       pixel, fragment count and invalid pointer occurs. L2 latency 16 to 96
+       cycles with AR stalls, a shader that reads in shuffled order.
+   * - ``+test=l2_stress``
+     - L2 latency 4 to 160 cycles, AR stalls, error responses and stray
+       beats. Tile 0's later metadata lines are held until tile 1's metadata
+       has been requested, so the two tiles' returns interleave. Checks the
+       STATUS error and stray bits, then a clean walk.
+   * - ``+test=shader_order``
+     - A slow shader over walks of three and five tiles back to back, then
+       one of one tile. Requires releases and choices with both buffers full,
+       and releases of buffers that are not full.
+   * - ``+test=snoop``
+     - 16 tiles of the workload with reads of buffers that are not full in
+       every free cycle. The tile period from tile 2 to tile 15 must stay at
+       most 160 cycles.
+   * - ``+test=core_reset``
+     - Two core resets, each with 30 or more reads in flight. In the first
+       a request waits on AR with ``axi_arready`` held low across the reset,
+       and the next walk is started while the core is in reset. In the
+       second the pin is released just after a clock edge and the walk is
+       started in the first cycles after the reset. Every old read must return.
+   * - ``+test=ring_reset``
+     - Two ring resets in mid-walk. No metadata of a new tile may be
+       requested later than 30 core cycles after the pin falls. After each
+       reset a word is sent in the last dropped and the first accepted ring
+       cycle, with the pin released just before and just after an edge, and
+       a new walk follows.
+   * - ``+test=ring_registers``
+     - Every register and unused indices, read-only and masked bits,
+       forwarding of requests, responses and idle words, a gap between a
+       header and its data word, words around two ring resets, a start of no
+       tiles, then a short walk.
+   * - ``+test=reset_overlap``
+     - Core and ring resets overlapping in both orders, with 30 or more
+       reads in flight, each followed by a checked walk.
+   * - ``+test=start_pending``
+     - A start during a walk, a second start while one is pending, a start
+       of no tiles, and the registers rewritten straight after a start.
+
+No run forces the late outcome of a synchronizer's first stage, because the
+simulator resolves every flop at once. Releasing the pin just before or just
+after a clock edge gives the early outcome in both cases.
 
 
 Plan review
@@ -17,13 +98,13 @@ Plan review
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 29 7 29 22 8
+   :widths: 5 27 7 25 26 10
 
    * - ID
      - Failing case
      - Severity
      - Fix, or reason for none
-     - Covered by
+     - Test or run
      - Result
    * - R1
      - A core reset in mid-tile leaves 30 to 45 reads at the L2, which is
@@ -34,21 +115,19 @@ Plan review
      - The IDs in flight survive a core reset. Beats of IDs that no current
        request owns are discarded, and no ID is issued again before its old
        beat has returned.
-     - ``+test=core_reset``, with 30 or more reads in flight, an L2 model
-       that keeps returning them after the reset, and every later tile
-       checked
-     - not yet run
+     - ``+test=core_reset`` and ``+test=reset_overlap``, with old beats
+       returning after the reset and every later tile checked
+     - pass
    * - R2
      - With the reorder buffer on the spine level with the channel, its
        register files block M1 to M4, and the 289-bit write-back bus has
-       only the 187 M6 tracks of the 12 um band, shared with the slices'
-       read data.
+       only the M6 tracks of the band, shared with the slices' read data.
      - high
      - A band across the spine at the height of the channel is kept free of
        macros, and the reorder buffer lies in two groups of four slices
        above and below it.
-     - The floorplan check in CI (band clear), and a global route of the
-       top with no overflow in the band
+     - The floorplan check of the top (band clear), and a global route of
+       the top with no overflow in the band
      - not yet run
    * - R3
      - A ring reset clears the registers while the core still builds
@@ -60,10 +139,10 @@ Plan review
        through a handshake. A ring reset leaves that copy, and the core ends
        the walk after its started tiles. A core reset clears it, and the
        loader waits for the next start.
-     - ``+test=core_reset`` and ``+test=ring_reset``, each in mid-traffic,
-       with a start and a register access in the first cycle after the
-       reset ends
-     - not yet run
+     - ``+test=core_reset`` (start during and just after the reset, register
+       read after it) and ``+test=ring_reset`` (walk stopped at its started
+       tiles, write in the first accepted cycle, then a start)
+     - pass
    * - R4
      - A core reset of 16 cycles clears the write-back stations and loses
        18 beats of the blend unit's bus. A ring word sent in the cycle after
@@ -73,10 +152,11 @@ Plan review
        number of cycles after its pin rises, ready outputs stay low until
        then, and the ring controller sends nothing in those cycles. Case 6
        below corrects the number.
-     - ``+test=writeback``, beat for beat through a core reset, and
-       ``+test=ring_reset``, with ring words at the last dropped and the
-       first accepted cycle
-     - not yet run
+     - Write-back beats checked in every run, through the resets of
+       ``+test=core_reset``. Ring words at the last dropped and the first
+       accepted cycle in ``+test=ring_reset`` and ``+test=ring_registers``,
+       early synchronizer outcome only
+     - pass
    * - R5
      - A walk of five tiles fills buffers 0, 1, 0, 1, 0, and the next walk
        starts at buffer 0 again. A late shader with both buffers full then
@@ -85,30 +165,30 @@ Plan review
      - Each quadrant fills its buffers strictly in turn from a toggle that
        only a core reset clears, and the read port shows which full buffer
        is older.
-     - ``+test=slow_shader``, with two walks of odd length back to back and
-       the tile order checked at each read port
-     - not yet run
+     - ``+test=shader_order``, walks of three and five tiles back to back
+       with a slow shader, buffer order and tile order checked at each port
+     - pass
    * - R6
      - 22 metadata beats back to back hold the metadata-buffer port while
        the scheduler needs 4 line reads and the distributor 11 block reads.
        The loser stalls AR or R, and a tile takes about 166 cycles.
      - medium
      - Plane counts are decoded as metadata is written, so the scheduler
-       never reads the macros. Writes win the port, metadata requests are
-       at most one in four issues, and the distributor holds the records of
-       two groups of four blocks.
+       never reads the macros. Writes win the port, metadata requests are at
+       least four issue cycles apart, and the distributor holds the records
+       of two groups of four blocks.
      - ``+test=workload``, with metadata beats at times back to back and at
        most 160 cycles per tile
-     - not yet run
+     - pass, 159.4 cycles per tile
    * - R7
      - At the start of a walk the metadata of tiles 0 and 1 are both in
        flight under IDs 64 to 85, and a late line of tile 0 lands in tile
        1's half of the buffer.
      - medium
      - Metadata line i of buffer half h uses ID 64 + 32h + i.
-     - ``+test=l2_errors``, with the first two tiles' metadata returns
-       interleaved and reordered
-     - not yet run
+     - ``+test=l2_stress``, with tile 0's later metadata returned after
+       tile 1's
+     - pass
    * - R8
      - The SRAMs alone draw 124 mW over about 0.08 mm2 (1.55 W/mm2). The
        review put a point-fed grid at that density at about 2.7% drop,
@@ -117,8 +197,7 @@ Plan review
      - medium
      - The 3% is shared out as 0.5% in a partition and 2.5% in the top, and
        each bump is modelled as its pad footprint on the M9 straps.
-     - The IR check of the sign-off run at both levels, with the routed
-       grid of the first full pass
+     - The IR check of the sign-off run at both levels
      - not yet run
    * - R9
      - If reads won at a bank, a shader that reads a loading buffer once in
@@ -128,9 +207,9 @@ Plan review
      - low
      - The write wins, and a read of a buffer that is not full returns
        undefined data with the usual latency.
-     - ``+test=slow_shader``, with reads of a loading buffer in every cycle,
-       the tile rate and each full tile checked
-     - not yet run
+     - ``+test=snoop``, with reads of buffers that are not full in every
+       free cycle, the tile rate and every full tile checked
+     - pass
    * - R10
      - Twelve 40-bit records packed from bit 0 put record 6 in bits 279 to
        240, across the two metadata macros, so macro 1 holds only five whole
@@ -138,9 +217,9 @@ Plan review
      - low
      - Records 0 to 5 lie in bits 239 to 0 and records 6 to 11 in bits 495
        to 256 of a metadata line.
-     - ``+test=random_tiles``, with every record position, checked against
-       the reference model, which uses the same layout
-     - not yet run
+     - ``+test=random``, with every record position, against the reference
+       model, which uses the same layout
+     - pass
    * - R11
      - Each step of WRITE_QUEUE_DEPTH adds about 1,070 flops and 1,600
        cells, and depth 4 already holds the tile rate, so raising it to
@@ -151,27 +230,29 @@ Plan review
      - No change to the rule, because the requirements accept depths 4 to 6
        and a deeper queue gives the write path more slack. The count that
        is compared with 21,000 is the placed one, taps and fill aside.
-     - The depth record in runs/, with synthesized and placed counts at
-       each depth tried and the reason for the chosen depth
-     - not yet run
+     - The run record *Write-queue depth*, with synthesized and placed
+       counts at each depth and the reason for the chosen depth
+     - Depth 6 chosen, 16,461 placed cells. Its 63.0% utilization fails the
+       floorplan check, which is open
 
 
 Second review
 =============
 
 A second reading of the plan against the requirements gave six more cases.
-Nothing was run for it. Each case held for the plan as it then stood, in the
-section named below, and the fix is now part of the specification.
+Nothing was run for the reading itself. Each case held for the plan as it
+then stood, in the section named below, and the fix is now part of the
+specification.
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 30 14 26 17 8
+   :widths: 5 27 13 24 21 10
 
    * - Case
      - Failing case
      - Where it held
      - Fix
-     - Covered by
+     - Test or run
      - Result
    * - 1
      - With ``axi_arready`` held low by the L2, a core reset drops
@@ -180,10 +261,11 @@ section named below, and the fix is now part of the specification.
        returns a beat that the table does not know.
      - Clocks, resets and modes, and the AXI read master
      - The AR register is reset only by ``axi_aresetn`` and holds its
-       request until the L2 accepts it. The ID is then recorded as in
-       flight, and its beat is discarded.
-     - ``+test=core_reset``, with ``axi_arready`` low across the reset
-     - not yet run
+       request until the L2 accepts it. The ID stays in flight, and its beat
+       is discarded.
+     - ``+test=core_reset``, with ``axi_arready`` low across the reset and
+       the request checked unchanged until it is accepted
+     - pass
    * - 2
      - A start during a walk fetches the rest of the current tile from the
        new surface. If the acknowledge waited for the walk's end instead,
@@ -193,9 +275,8 @@ section named below, and the fix is now part of the specification.
      - A start copies the registers into a pending set that later writes do
        not touch. The core loads it only between walks, and a start while
        one is pending is dropped with a STATUS bit.
-     - ``+test=ring_access``, with a start during a walk, a start while one
-       is pending and writes during the handshake
-     - not yet run
+     - ``+test=start_pending``
+     - pass
    * - 3
      - With reset asserted asynchronously into synchronous resets,
        ``axi_rready`` can miss the edge at which the ID logic enters reset.
@@ -206,8 +287,9 @@ section named below, and the fix is now part of the specification.
        changes only on clock edges and is timed to every flop, the
        partitions' included.
      - Setup and hold of the internal reset nets in the sign-off timing
-       run, and ``+test=core_reset``
-     - not yet run
+       run. ``+test=core_reset`` asserts the pin between edges, which the
+       simulator cannot show failing.
+     - timing not yet run, run passes
    * - 4
      - After a release the pins show the buffer full and older for about
        four cycles. A shader that picks its next tile from the flags reads
@@ -216,10 +298,10 @@ section named below, and the fix is now part of the specification.
      - Partition units and the read stations
      - The output station clears the released buffer's full flag and points
        the older flag at the other buffer from the cycle after the release.
-       A release of a buffer that is not shown full is ignored.
-     - ``+test=slow_shader``, with the flags checked in the cycle after
-       each release, and releases of buffers that are not full
-     - not yet run
+       A release of a buffer that is not full is ignored.
+     - ``+test=shader_order``, with the flags checked after each release
+       and releases of buffers that are not full
+     - pass
    * - 5
      - A core reset inside a ring reset, with 40 color reads in flight,
        clears the ID table as at power-up. An old beat for ID 5 is then
@@ -227,9 +309,8 @@ section named below, and the fix is now part of the specification.
      - Clocks, resets and modes
      - Only ``axi_aresetn``, asserted with the L2's own reset, clears the
        table. No combination of core and ring resets does.
-     - ``+test=ring_reset``, with a core reset inside the ring reset and
-       reads in flight
-     - not yet run
+     - ``+test=reset_overlap``, both orders, 30 or more reads in flight
+     - pass
    * - 6
      - When the first synchronizer stage resolves late, the ring node
        leaves reset a cycle later than promised, and a word sent in the
@@ -237,6 +318,50 @@ section named below, and the fix is now part of the specification.
      - Clocks, resets and modes
      - A port's reset ends two or three cycles after its pin rises, and the
        ring controller sends nothing for three cycles.
-     - ``+test=ring_reset``, with both outcomes of the first stage, the late
-       one forced on the synchronizer
-     - not yet run
+     - ``+test=ring_reset`` and ``+test=ring_registers``, early outcome
+       only. The late outcome is not forced in any run.
+     - pass, late outcome untested
+
+
+Protocol models
+===============
+
+The two protocol models found three counterexamples that became rules of the
+specification. Their other counterexamples come from fault variants that
+restate findings R1 and cases 1 and 5, whose rows above name their runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 29 25 31 10
+
+   * - Case
+     - Counterexample
+     - Rule
+     - Test or run
+     - Result
+   * - P3
+     - With the ID marked at the handshake, ID 64 waits in the AR register
+       across a core reset. The new walk sees it free and issues it again,
+       and the old beat is taken as the new tile's metadata.
+     - An ID is in flight from the cycle its request enters the AR stage.
+     - ``+test=core_reset``, with a request held on AR across the reset
+       and the next walk started during the reset. The L2 model fails any
+       ID issued while its beat is outstanding. The old beat is not forced
+       to return first.
+     - pass
+   * - M4
+     - ``axi_aresetn`` asserted alone in mid-walk loses the metadata read
+       that the walk waits for, and the loader hangs.
+     - ``axi_aresetn`` is asserted only while the core is in reset.
+     - No run asserts ``axi_aresetn`` with reads in flight. Every run
+       asserts it only at power-up, together with both resets.
+     - not tested
+   * - P4
+     - With slots freed when the whole tile is sent, a tile that needs more
+       color reads than there are slots waits for a slot that only its own
+       end would free.
+     - Slots are freed per block.
+     - Every run, because a tile of two fragments needs up to 128 color
+       reads against 64 slots. ``+test=random`` adds blocks of four planes.
+       No run loads a tile with four fragments in every pixel.
+     - pass

@@ -49,8 +49,9 @@ Clocks and resets
    * - ``axi_aresetn``
      - in
      - 1
-     - L2 interface reset, synchronous to ``core_clk``. It is asserted only
-       with the L2's own reset, as at power-up.
+     - L2 interface reset, synchronous to ``core_clk``. Assert it only with
+       the L2's own reset and only while ``core_rst_n`` is low, as at
+       power-up.
 
 AXI read master (north)
 -----------------------
@@ -87,7 +88,7 @@ AXI read master (north)
    * - ``axi_rready``
      - out
      - 1
-     - High whenever the core domain is out of reset
+     - High whenever the core domain is out of reset (see Resets)
    * - ``axi_rid``
      - in
      - 7
@@ -157,7 +158,8 @@ N is 0 to 3, and port N serves tile quadrant N.
      - out
      - 256
      - Bits 64pix+32s+31 to 64pix+32s hold sample 2p+s of pixel pix of the
-       quad (pix = 2y[0] + x[0])
+       quad (pix = 2y[0] + x[0]). Holds the last word read while
+       ``readN_data_valid`` is low.
    * - ``readN_full``
      - out
      - 2
@@ -213,7 +215,7 @@ Control ring (west corner)
    * - ``ring_out_data``
      - out
      - 32
-     - Ring word
+     - Ring word, undefined while ``ring_out_valid`` is low
 
 Scan and test (west)
 --------------------
@@ -352,8 +354,16 @@ y = 4(block / 4) + 2(quad / 2) + (pixel / 2).
 
 At the partition, a read request made in cycle c returns its data in cycle
 c+3, and ``read_full`` bit b falls two cycles after an accepted release of b.
+A release of a buffer that is full empties it, whether or not the shader has
+seen it full yet, so the shader must release only a buffer that it has seen
+full. A release of a buffer that is not full is ignored.
+
 A pair is accepted only while its buffer is empty or loading and the queues
-have room.
+have room. Once the pair with ``fill_last`` has been accepted, the buffer
+takes no pair until it has become full and been released. The order of the
+pairs within a tile is free, as long as the last pair sent carries
+``fill_last``. ``read_full`` bit b rises once every word of the tile has been
+written.
 
 
 Quad reads
@@ -374,13 +384,19 @@ into buffer n mod 2 of every quadrant, across walks. ``readN_full`` bit b
 rises when all words of the tile in buffer b are written. While both buffers
 are full, ``readN_older`` names the one that became full first. While one is
 full, it names that one. While neither is full, it has no meaning, but it is
-never unknown after a reset.
+never unknown after a reset. If both became full in one cycle, it would name
+buffer 0, which cannot happen with tiles of 128 pairs per quadrant.
 
 A release of buffer b made in cycle c, while ``readN_full`` shows b full in
 cycle c, empties it. Buffer b then reads as not full from cycle c+1, and
 ``readN_older`` names the other buffer from cycle c+1. A tile that finds its
 buffer full waits until the shader releases it, so the tile rate then
 follows the shader.
+
+The station passes on only a release of a buffer that ``readN_full`` shows
+full in that cycle. Any other release is dropped at the station, also one
+made in the few cycles before a filling buffer is shown full, so an early
+release can never empty a tile that the shader has not seen.
 
 
 Write-back bus
@@ -402,8 +418,10 @@ unchanged until ``axi_arready`` is high. Every beat is one line. R is never
 stalled, so ``axi_rready`` is high in every cycle in which the core domain is
 out of reset. The order of requests on AR is free, within these rules:
 
-* An ID is issued only when no request with that ID is in flight, so at
-  most one beat per ID is ever outstanding.
+* An ID is in flight from the cycle in which its request enters the
+  master's AR stage until its beat is accepted on R, through every core and
+  ring reset. An ID is issued only when it is not in flight, so at most one
+  beat per ID is ever outstanding.
 * IDs 86 to 95 and 118 to 127 are never issued.
 * Metadata line i of tile t is read from META_BASE + 2048t + 64i under ID
   64 + 32h + i, where h is the buffer half of the tile. Tiles alternate
@@ -450,20 +468,21 @@ at edge k is sampled downstream at edge k+1. Words can arrive back to back.
    * - Kind 01 or 10, hop count not 0
      - The header with the hop count less one, then the data word unchanged
    * - Kind 01, hop count 0
-     - The register is written with the data word. The node sends a
-       response header (kind 11, hop count 0, same index) and then the data
-       word as received.
+     - The register is written with the data word. The node sends the
+       header with its kind changed to 11 and then the data word as
+       received.
    * - Kind 10, hop count 0
-     - A response header (kind 11, hop count 0, same index) and then the
-       register's value in place of the data word
+     - The header with its kind changed to 11, and then the register's value
+       in place of the data word
    * - Kind 11
-     - The header and its data word unchanged
+     - The header and its data word unchanged, with no change to the hop
+       count
    * - Kind 00
-     - The header unchanged. No data word follows.
+     - The header unchanged, bits 29 to 0 included. No data word follows.
 
 A read returns the value after all writes whose data word arrived earlier.
-A write to a read-only or unused index is ignored, and the response still
-echoes the data word.
+The index is compared in all 8 bits. A write to a read-only or unused index
+is ignored, and the response still echoes the data word.
 
 Registers
 ---------
@@ -536,25 +555,29 @@ All registers are cleared by a ring reset, and by nothing else.
    * - 0
      - Busy
      - core
-     - Set when the core loads a walk of one or more tiles. Cleared when the
-       walk's last tile has been sent to the quadrants, or its last started
-       tile after a ring reset, and by a core reset.
+     - Set when the core loads a walk of one or more tiles. Cleared when all
+       four quadrants have taken the last pair of the walk's last tile, or
+       of its last started tile after a ring reset, and by a core reset.
+       Also reads 1 from the core's load of a start until the ring side has
+       seen it, so that a start never reads as neither pending nor busy.
    * - 1
      - Start pending
      - ring
-     - Set when a start is taken into the pending set. Cleared once the core
-       has taken it, and by a ring reset. From a start that is taken until
-       the end of its walk, bit 0 or bit 1 reads 1 in each read.
+     - Set when a start is taken into the pending set. Cleared once the
+       returned status shows that the core has loaded it, and by a ring
+       reset. From a start that is taken until the end of its walk, bit 0 or
+       bit 1 reads 1 in each read.
    * - 2
      - Pointer error
      - core
-     - Sticky. Set when a pixel with a sample pointer at or above its count
-       is sent. Cleared when the core loads a walk, and by a core reset.
+     - Sticky. Set when a pixel pair with a sample pointer at or above its
+       pixel's count is read from the reorder buffer. Cleared when the core
+       loads a walk, and by a core reset.
    * - 3
      - AXI error
      - core
      - Sticky. Set by a beat that is used and has a response other than
-       OKAY. Cleared as bit 2.
+       OKAY. Discarded and stray beats never set it. Cleared as bit 2.
    * - 4
      - Start dropped
      - ring
@@ -571,16 +594,20 @@ All registers are cleared by a ring reset, and by nothing else.
    * - 31 to 16
      - Tiles completed
      - core
-     - Tiles sent in the current or last walk. Cleared when the core loads a
-       walk, and by a core reset.
+     - Tiles of the current or last walk whose last pair all four quadrants
+       have taken. Cleared when the core loads a walk, and by a core reset.
 
-The core-domain bits of STATUS are at most eight ``ring_clk`` cycles old when
-they are read.
+The core-domain bits of STATUS come from a snapshot that is refreshed about
+every seven ``ring_clk`` cycles, so they are at most eight cycles old when
+they are read. After a ring reset they read 0 until the first snapshot
+arrives. During a core reset they show the loader's reset values.
 
 A start command copies META_BASE, COLOR_BASE and TILE_COUNT into the pending
-set. The core takes the pending set as its walk once it is idle, at once if
-no walk is running. A start with TILE_COUNT of 0 loads the configuration and
-clears the core STATUS bits but fetches nothing.
+set. The core takes the pending set as its walk once it is idle, within a
+few ``ring_clk`` cycles if no walk is running. A start with TILE_COUNT of 0
+is taken like any other (bit 4 is cleared), loads the configuration and
+clears the core STATUS bits, but fetches nothing. Bit 0 then reads 1 only
+until the ring side has seen the load.
 
 
 Resets
@@ -609,7 +636,7 @@ occur in silicon, and a test must pass with either.
      - at edge 3 or 4
      - from edge 3 or 4
    * - ``readN_ready`` and ``axi_rready``
-     - low from the cycle after edge 2 or 3
+     - low from the cycle after edge 3 or 4
      - high from the cycle after edge 3 or 4
    * - Ring words
      - dropped from edge 3 or 4
@@ -621,11 +648,14 @@ sends is sampled at edge 4 or later, and is always accepted. ``ring_out_valid``
 is low from edge 3 or 4 after ``ring_rst_n`` falls until the first accepted
 word leaves the node.
 
-``axi_aresetn`` is sampled by a register, so the ID table and the AR register
-are cleared at the second edge after it falls, and ``axi_arvalid`` rises no
-earlier than the second edge after it rises. Integration must hold
-``core_rst_n`` low for as long as ``axi_aresetn`` is low, because the L2
-drops all reads in flight with its own reset.
+``axi_aresetn`` is sampled by a register (bypassed when ``test_mode`` is 1),
+so the ID table and the AR register are cleared at the second edge after it
+falls, and ``axi_arvalid`` rises no earlier than the second edge after it
+rises. Integration must assert ``axi_aresetn`` only while ``core_rst_n`` is
+low, and hold ``core_rst_n`` low for as long as ``axi_aresetn`` is low. The
+L2 drops all reads in flight with its own reset, and ``axi_aresetn`` alone in
+mid-walk would clear the table under reads that the loader still waits for,
+so the loader would hang until a core reset.
 
 No transfer during reset
 ------------------------
@@ -643,11 +673,13 @@ No port accepts a transfer while the logic behind it is in reset.
        ``readN_data_valid`` and both ``readN_full`` bits are low.
    * - ``axi_`` R
      - ``axi_rready`` is low in a core reset. The L2 keeps its beats until
-       the reset ends.
+       the reset ends. The R capture register is not in a core reset, so a
+       beat taken in the last cycle before ``axi_rready`` falls is retired
+       and discarded.
    * - ``axi_`` AR
-     - The AR register is not in a core or ring reset. A request that waits
-       when a core reset begins stays until the L2 accepts it, and no new
-       request is made until the reset ends.
+     - The AR output register is not in a core or ring reset. A request that
+       waits there when a core reset begins stays until the L2 accepts it,
+       and no new request is made until the reset ends.
    * - ``ring_in_``
      - Words are dropped in a ring reset. ``ring_out_valid`` is low.
    * - ``wb_in``
@@ -666,8 +698,8 @@ of all quadrants are empty, the buffer toggles start again at buffer 0, and
 the core STATUS bits and the tile count read 0. The ring registers keep their
 values, and the ring works through the reset. A start made during the reset,
 or pending when it began, is loaded once the reset ends. A start that the
-core had already taken is either lost with the walk or loaded again after the
-reset, and which one happens is free. Reads in flight on AXI still return
+core had already loaded is lost with its walk and is not loaded again. Reads
+in flight on AXI still return
 after the reset and are discarded, and no ID is issued again before its old
 beat has returned. A walk started after the reset therefore fetches only
 fresh data.
@@ -679,7 +711,9 @@ All ring registers and STATUS bit 4 are cleared, and a pending start is
 withdrawn. A pending start is either taken whole by the core or not at all,
 and which one happens is free. The core keeps its copy of the configuration,
 requests no new tile, and ends the walk once the tiles already started have
-been sent, even when the ring reset is over by then. The quadrants keep
+been sent, even when the ring reset is over by then. A tile is started when
+its first metadata request is issued, and no tile is started later than 30
+``core_clk`` cycles after ``ring_rst_n`` falls. The quadrants keep
 their buffers, and the read ports work through the reset. A request whose
 header or data word is dropped by the reset is lost, with no response.
 
@@ -706,13 +740,15 @@ Requests that meet
        ``readN_data_valid`` in the usual cycle, and the load is not delayed.
    * - Read of an empty buffer
      - Undefined data in the usual cycle
-   * - Read in the same cycle as the release of its buffer
-     - The read goes first and returns the tile's data
-   * - Read after the release of its buffer
+   * - Read in the same cycle as the release of its buffer, or in one of
+       the two cycles after it
+     - The read goes first and returns the released tile's data
+   * - Read three or more cycles after the release of its buffer
      - Undefined data in the usual cycle
-   * - Release of a buffer that ``readN_full`` does not show full,
-       including a second release of one buffer
-     - Ignored
+   * - Release of a buffer that ``readN_full`` does not show full in that
+       cycle, including a second release of one buffer and one made just
+       before a filling buffer is shown full
+     - Dropped at the station. The buffer keeps its state.
    * - Beat whose ID is not in flight
      - Discarded. STATUS bit 5 is set.
    * - Beat with a response other than OKAY

@@ -102,13 +102,15 @@ Top units
    * - Configuration crossing
      - Holds the pending set of a start command and passes it to the core
        domain under a request and acknowledge handshake. Returns status the
-       same way.
+       same way, and the core's acknowledge of a start travels back inside
+       that status.
    * - Tile control
      - Walks the tiles from the core domain's own copy of the configuration,
        and keeps the walk's status and the per-quadrant buffer toggle.
    * - AXI read master
-     - Arbitrates metadata and color requests onto AR, steers R beats by ID
-       and keeps the table of IDs in flight.
+     - Holds each request in the AR output register, with a one-entry buffer
+       behind it, until the L2 accepts it. Steers R beats by ID through a
+       capture register and keeps the table of IDs in flight.
    * - Metadata buffer
      - Two fakeram7_64x256. A 512-bit beat writes its low half to macro 0
        and its high half to macro 1 at one address, so a tile uses 22
@@ -118,9 +120,9 @@ Top units
    * - Fetch scheduler
      - Takes each block's plane count from a small table that is filled as
        metadata beats are written, so it never reads the metadata macros.
-       Allocates slots from a 64-entry free list and issues the planes of one
-       block after another, at most one metadata request in every four
-       issues while color requests wait.
+       Allocates color slots in ring order and issues the planes of one
+       block after another. Metadata requests are spaced as described
+       below.
    * - Reorder buffer
      - Eight fakeregfile_64x64 slices of 64 bits, one beat per address, so
        slot n is address n of all eight slices. The 64-bit part c of a plane-k
@@ -128,12 +130,11 @@ Top units
        of one pixel pair from different planes lie in different slices.
    * - Distributor
      - Reads each slice at its own address, assembles two pixels for each
-       quadrant per cycle and frees a block's slots once the block is sent.
-       It reads the pointers from the metadata buffer and holds the records
-       of the current and the next group of four blocks, so a burst of
-       metadata writes does not starve it. A tile's half of the metadata
-       buffer is held until its last block is sent. Its outputs to the
-       partitions are registers.
+       quadrant per cycle and frees the slots of each group of four blocks
+       once it has read the group. It reads the pointers from the metadata buffer and holds the
+       records of the current and the next group of four blocks, so a burst
+       of metadata writes does not starve it. Its outputs to the partitions
+       are registers, fed from a queue of three entries per quadrant.
    * - Read stations
      - One register stage each way for each read port, by the south edge.
        The output stage masks the full flag of a buffer that is being
@@ -145,14 +146,73 @@ Top units
      - SRAMs, clock gates, reset synchronizers and the ring-to-core
        synchronizers.
 
-With at most two planes, quadrant q reads pixel pair (t + 2q) mod 8 of its
-block in cycle t, which uses slices (t + 2q) and (t + 2q + 1) mod 8. The four
-quadrants then use all eight slices and do not collide. A block with three or
-four planes takes extra cycles.
-
 The metadata IDs name the buffer half (line i of half h uses ID 64 + 32h + i),
 so ID - 64 is the metadata-buffer address of the beat. Color IDs 0 to 63 are
 the reorder-buffer slots.
+
+Read master and IDs
+-------------------
+
+The table of IDs in flight has 128 entries, each with an in-flight bit and an
+owned bit. An ID counts as in flight, and as owned, from the cycle in which
+its request is loaded into the AR stage. The table sets its bits at the
+handshake, and the check that an ID is free also looks at the AR output
+register, the buffer behind it and the registered handshake, so an ID that
+waits in the AR stage is never issued a second time. The in-flight bit is
+cleared when the beat with that ID is accepted on R. A core reset clears
+every owned bit, also that of a request still waiting in the AR register. A
+beat whose ID is in flight but not owned is discarded, and a beat whose ID is
+not in flight is a stray, discarded with a STATUS bit.
+
+The AR output register holds its request until ``axi_arready``, through a core
+reset, because AXI forbids withdrawing a request and the L2 is not reset with
+the loader. Only ``axi_aresetn`` clears it. The request in the buffer behind
+it has not reached the L2, so a core reset clears that buffer.
+
+``axi_rready`` follows the internal core reset one cycle late. The R capture
+register and the ID table are reset by ``axi_aresetn`` alone, so a beat taken
+in the cycle in which ``axi_rready`` is still high is retired in the table and
+discarded. ``axi_aresetn`` may only be asserted while the core is in reset, as
+at power-up. Asserted alone in mid-walk it would clear the table under reads
+that the loader still waits for, and the loader would hang until a core reset.
+
+Scheduling
+----------
+
+The free list is a ring of the 64 slots from head to tail, because the
+distributor frees slots in the order in which they were allocated. After a
+core reset the scheduler waits at the head while that slot's ID is still in
+flight, until the old beat has returned, and does not skip it.
+
+Metadata requests are issued at least four issue cycles apart at all times,
+and one is issued first whenever the spacing allows it. A run of metadata
+requests back to back would fill the metadata-buffer port with writes for up
+to 22 cycles and starve the distributor's record reads. A tile's metadata
+requests therefore span at least 85 issue cycles, which the 160-cycle tile
+period leaves room for.
+
+Distribution
+------------
+
+With at most two planes, quadrant q reads pixel pair (t + 2q) mod 8 of its
+block in cycle t, which uses slices (t + 2q) and (t + 2q + 1) mod 8. The four
+quadrants then use all eight slices and do not collide. When any block of a
+group of four (one block for each quadrant) has three or four planes, the
+whole group takes two cycles per pixel pair: planes 0 and 1 in the first, and
+planes 2 and 3 from the slices two further on in the second.
+
+A slot's written flag is set at the same clock edge as its reorder-buffer
+write, so the distributor never reads a slot in the cycle of its write and no
+bypass is needed. Slots are freed per block: the four blocks of a group
+release their slots together after the group's last read, and the free list
+takes them in one cycle. Freeing per tile instead would hang the loader,
+because a tile can need more color reads than there are slots (up to 128 with
+two planes, 256 with four).
+
+A tile's half of the metadata buffer is released when the record reads of its
+last group have been issued, since the records then travel down the pipeline
+with the group. ``fill_ready`` from each partition enters the distributor's
+issue logic directly, which sets the budget of that port.
 
 
 Partition units
@@ -181,20 +241,23 @@ Partition units
        {y[3:1], x[3:1]}. Bits 31 to 0 of a word hold sample 2p and bits 63
        to 32 sample 2p+1.
    * - Buffer state
-     - Each buffer is empty, loading or full. It becomes loading when its
-       first pair is accepted and full when every word of the tile has been
-       written. A release by the shader empties it.
+     - Each buffer is empty, loading, draining or full. It becomes loading
+       when its first pair is accepted and draining when its last pair is
+       accepted. It becomes full once the four queues of the buffer are
+       empty, so every word of the tile has been written. A release by the
+       shader empties a full buffer.
    * - Read port
      - A request reads one word of the four banks of one buffer and returns
        samples 2p and 2p+1 of the quad's four pixels, 256 bits. The port
        shows the two full flags and which full buffer holds the older tile.
 
 Reads and writes meet at a bank only when the shader reads a buffer that is
-loading. The write then wins and the read returns undefined data with the
+not full. The write then wins and the read returns undefined data with the
 usual latency, so a wrong read cannot stall a load.
 
-A pair for a full buffer waits at the fill input, with ``fill_ready`` low,
-until the shader releases that buffer.
+A pair is accepted only for a buffer that is empty or loading. A pair for a
+draining or full buffer waits at the fill input, with ``fill_ready`` low,
+until that buffer has been filled and released.
 
 WRITE_QUEUE_DEPTH is planned at 4 and accepted from 4 to 6. Each depth in
 that range holds the tile rate. The chosen value is given under Measured
@@ -263,7 +326,7 @@ Tile rate
      - 512 words per quadrant over four banks of the buffer
    * - Metadata-buffer port
      - 22 write cycles and about 32 read cycles per tile
-     - The spacing of metadata requests keeps write bursts short
+     - Metadata requests are at least four issue cycles apart
    * - Slot life
      - about 80 cycles
      - 64 slots at 0.8 color beats per cycle
@@ -274,17 +337,22 @@ Tile rate
      - 2 cycles
      - Two stations, no back pressure
 
-A slot is held from its request until its block is sent. Of the 80 cycles of
-slot life, about 24 are spent outside the L2 (the request and return
-registers, the wait for the block's other plane and for its turn at the
-quadrant, and the eight cycles in which the block is sent). The L2 round trip
-must therefore stay under about 56 cycles at full rate. The sustained
+A slot is held from its request until its block has been read. Of the 80
+cycles of slot life, about 24 are spent outside the L2 (the request and
+return registers, the wait for the block's other plane and for its turn at
+the quadrant, and the eight cycles in which the block is read). The L2 round
+trip must therefore stay under about 56 cycles at full rate. The sustained
 workload's L2 model returns reads after 32 to 48 cycles, reordered across
 IDs, one beat per cycle, so it leaves at least eight cycles of margin.
 
 The scheduler issues the planes of a block together and the blocks in order,
 because a block whose planes were requested far apart would hold its first
 slot for longer than the free list allows.
+
+Tiles with three or four fragments in some pixels are slower and carry no
+rate target. A tile with four fragments in every pixel needs 22 + 256 beats
+on R, so it takes at least 278 cycles, and its groups take 16 cycles each to
+distribute. No run measures that rate.
 
 
 Clocks, resets and modes
@@ -340,8 +408,8 @@ release, so the internal reset changes only on clock edges and is timed to
 every flop like data, the partitions' flops included. ``axi_aresetn`` is
 synchronous to ``core_clk`` and is registered once. Every other flop has a
 synchronous reset, because no ASAP7 scan flop has an asynchronous one. In
-``shift`` mode (``test_mode`` = 1) the synchronizers are bypassed and the
-internal reset follows the pin.
+``shift`` mode (``test_mode`` = 1) the synchronizers and the ``axi_aresetn``
+register are bypassed and each internal reset follows its pin.
 
 Because the first synchronizer stage can resolve a cycle late, the logic
 behind a port leaves reset two or three cycles after the pin rises. Ready
@@ -350,7 +418,8 @@ port are in *Pecan-TLU interface*, section Resets.
 
 The L2 serves ten shader cores and is not reset with this loader, so reads in
 flight still return after a core or ring reset. Only ``axi_aresetn``, which
-is asserted with the L2's own reset, clears the state that tracks them.
+is asserted with the L2's own reset and only while the core is in reset,
+clears the state that tracks them.
 
 .. list-table:: State cleared by each reset
    :header-rows: 1
@@ -364,7 +433,8 @@ is asserted with the L2's own reset, clears the state that tracks them.
      - cleared
      - kept
      - kept
-   * - Scheduler, free list, reorder-buffer and distributor state
+   * - Scheduler, free list, reorder-buffer and distributor state, the
+       buffer behind the AR register
      - cleared
      - kept
      - kept
@@ -376,13 +446,21 @@ is asserted with the L2's own reset, clears the state that tracks them.
      - cleared
      - kept
      - cleared
-   * - IDs in flight and the AR output register
+   * - IDs in flight, the AR output register, the R capture register
      - kept
      - kept
      - cleared
-   * - Ring registers, pending start, ring STATUS bit
+   * - Core side of the start and status handshakes
+     - kept
      - kept
      - cleared
+   * - Ring registers, pending-start flag and its request, ring STATUS bit
+     - kept
+     - cleared
+     - kept
+   * - Data of the pending set
+     - kept
+     - kept (no reset)
      - kept
    * - Write-back stations
      - kept (no reset)
@@ -393,14 +471,18 @@ A core reset alone leaves the loader idle until the next start. A request
 that waits on AR when the reset begins stays valid until the L2 accepts it,
 because AXI forbids withdrawing it. After the reset, each beat whose ID is in
 flight but no longer owned is discarded, and no ID is issued again until its
-old beat has returned. A start that was pending when the core reset began is
-loaded once the reset ends.
+old beat has returned. The core side of the start handshake is not in the
+core reset, so a start that the core had loaded before the reset is not
+loaded again, and a start that was still pending when the reset began is
+loaded once it ends.
 
 A ring reset alone clears the ring registers and withdraws a pending start,
-but leaves the core's copy alone. The core sees the ring reset through a
-synchronizer, requests no new tile and ends the walk once the tiles already
-started have been sent, even if the ring reset is over by then. A tile is
-started once its first metadata request has been issued.
+but leaves the core's copy alone. A ring-domain flop of the internal ring
+reset is synchronized into the core domain, which sees the reset about one
+ring cycle and two core cycles after the internal ring reset asserts. The
+core latches it, requests no new tile and ends the walk once the tiles
+already started have been sent, even if the ring reset is over by then. A
+tile is started once its first metadata request has been issued.
 
 Overlapping core and ring resets do no more than the two alone, and neither
 clears the IDs in flight.
@@ -410,21 +492,28 @@ Configuration copy
 
 The core domain does not read the ring registers directly. A start command
 (CONTROL bit 0) copies META_BASE, COLOR_BASE and TILE_COUNT into a pending
-set of held data and raises a request level toward the core through a
-two-flop synchronizer. Later ring writes leave the pending set alone and are
-not blocked. The core loads its own copy from the pending set only between
-walks, and returns an acknowledge through a two-flop synchronizer, after
-which the ring side drops the request. A start while one is pending is
-dropped and sets a sticky STATUS bit.
+set of held data. A start is taken whenever none is pending. Later ring
+writes leave the pending set alone and are not blocked, and a start while one
+is pending is dropped and sets a sticky STATUS bit.
 
-The held data of the pending set is not cleared by a ring reset. The reset
-withdraws the request only, because the core may be sampling the held data at
-that moment. A start pending at a ring reset is thus either taken whole or
-not at all.
+The ring side raises its request toward the core through a two-flop
+synchronizer once the returned status shows the acknowledge of the previous
+start withdrawn. The core loads its own copy from the pending set only
+between walks and out of core reset, and its start pulse follows one cycle
+after the copy's registers load. The core's acknowledge travels back inside
+the status snapshot, with no synchronizer of its own, and the ring side drops
+its request when the status shows the load. Busy in STATUS reads as busy or
+acknowledge, so software never sees a start as neither pending nor busy.
 
-Status (busy, sticky error bits and the tile count) returns to the ring domain
-as held data under its own request and acknowledge handshake, refreshed
-continuously.
+The held data of the pending set has no reset. A ring reset withdraws the
+request and the pending flag only, because the core may be sampling the held
+data at that moment. A start pending at a ring reset is thus either taken
+whole or not at all.
+
+Status (busy, the acknowledge, the sticky error bits and the tile count)
+returns to the ring domain as a snapshot of held data under its own request
+and acknowledge handshake, refreshed about every seven ring cycles.
+
 
 Scan and clock gating
 ---------------------
@@ -567,9 +656,11 @@ across both levels.
 file and the ring side of the crossings, which sit in the north strip by that
 corner.
 
-Only held data, the request and acknowledge bits and the ring-reset level
-cross between the domains, each request, acknowledge and level through a
-two-flop synchronizer. The crossing paths are constrained by a maximum delay
+Only held data, the start request, the status request and acknowledge, and
+the ring-reset level cross between the domains. The held data are the
+pending set and the status snapshot, which also carries the core's
+acknowledge of a start. Each request, acknowledge and level passes a two-flop
+synchronizer. The crossing paths are constrained by a maximum delay
 of one ``core_clk`` period and carry no hold check, because the receiving
 side reads the held data no earlier than two cycles of its clock after
 the synchronized request changes.
@@ -578,28 +669,23 @@ the synchronized request changes.
 Sizes and margins
 =================
 
-The figures in this section are estimates for planning. The wire and cell
-delays are computed from the SS Liberty tables of the kit's LVT cells and the
-platform's layer resistance and capacitance, not from a run. They are to be
-replaced by measured figures at RTL freeze.
+The planning figures in this section are estimates. The wire and cell delays
+are computed from the SS Liberty tables of the kit's LVT cells and the
+platform's layer resistance and capacitance, not from a run.
 
 Die
 ---
 
-A partition holds eight banks of 361 um2 each (2,890 um2) and about 21,000
-cells. At an assumed mean of 0.18 um2 per placed cell, which holds if about a
-third of the cells are scan flops (0.36 um2) and the rest average 0.09 um2,
-the cells take 3,780 um2. At 54% utilization the partition needs 6,670 /
-0.54, about 12,400 um2.
+A partition holds eight banks of 361 um2 each (2,890 um2) and was estimated
+at about 21,000 cells. At an assumed mean of 0.18 um2 per placed cell, which
+holds if about a third of the cells are scan flops (0.36 um2) and the rest
+average 0.09 um2, the cells take 3,780 um2. At 54% utilization the partition
+then needs 6,670 / 0.54, about 12,400 um2.
 
-The top's 16,000 cells take about 2,900 um2, of which about 600 um2 are
-the stations in the strips and the channel. The spine then holds about
-2,300 um2 of cells and 4,985 um2 of macros (two 64x256 and eight register
-files), which at 54% need 13,500 um2. Over the 183 um of height between the
-strips that is a spine about 74 um wide. It is widened to 90 um so that the
-two metadata macros (66.5 um side by side) keep their halos, the AXI pins fit
-over it and the fill fanout and the macro-free band have room. The spine's
-utilization is then about 44%.
+The outline in the layout settings is narrower than that estimate. Its height
+is 86.4 um and its width 129.6 um, on the grid of sites and pin tracks, which
+gives a core of 10,735.5 um2. The partitions are placed in two rows around the
+channel, and the spine takes the width between them.
 
 .. list-table::
    :header-rows: 1
@@ -608,26 +694,34 @@ utilization is then about 44%.
      - Width (um)
      - Height (um)
    * - Partition
-     - 145
-     - 85.5
+     - 129.6
+     - 86.4
    * - Spine
-     - 90
-     - 183
+     - 123.5
+     - 183.6
    * - Channel between partition rows
-     - 290 (both sides)
-     - 12
+     - 259.2 (both sides)
+     - 10.8
    * - West and east strips
-     - 10
+     - 8.64
      - 200
-   * - North and south strips
+   * - South and north strips
      - 400
-     - 8.5
+     - 6.48 and 9.92
    * - Die
-     - 2 x 145 + 90 + 2 x 10 = 400
-     - 2 x 85.5 + 12 + 2 x 8.5 = 200
+     - 8.64 + 2 x 129.6 + 123.5 + 8.66 = 400
+     - 6.48 + 2 x 86.4 + 10.8 + 9.92 = 200
 
-The die is then 400 x 200 um (0.080 mm2), the 2:1 rectangle that the
-requirements ask for. The partitions take 62% of it.
+The die is 400 x 200 um (0.080 mm2), the 2:1 rectangle that the requirements
+ask for, and the partitions take 56% of it. The top's 16,000 cells take about
+2,900 um2, of which about 600 um2 are the stations in the strips and the
+channel. The spine's 22,700 um2 hold about 2,300 um2 of cells and 4,985 um2
+of macros (two 64x256 and eight register files), so it is about 32% used.
+The metadata macros (66.5 um side by side) keep their halos, and the AXI pins,
+the fill fanout and the macro-free band have room.
+
+How full the partition outline is depends on WRITE_QUEUE_DEPTH, as given
+under Measured figures.
 
 Routing and pins
 ----------------
@@ -641,11 +735,11 @@ Routing and pins
      - Capacity
    * - Write-back bus in the channel
      - 289 wires
-     - 250 tracks on M4 and 187 on M6 in 12 um
+     - 225 tracks on M4 and 168 on M6 in 10.8 um
    * - Write-back bus over the spine
      - 289 wires
      - The same, because the band is free of macros. Over a register file,
-       which blocks M1 to M4, only the 187 tracks of M6 would remain.
+       which blocks M1 to M4, only the 168 tracks of M6 would remain.
    * - Pins on a partition's spine-facing edge
      - 307 (``fill_``, clock, reset and scan)
      - About 17 um of edge with a pin on every other M4 and M6 track
@@ -657,7 +751,8 @@ Routing and pins
      - About 17 um of M7
    * - ``axi_`` pins
      - 573 pins on the north edge
-     - About 32 um over the 90 um spine on M5 and M7
+     - About 32 um over the 123.5 um spine on M5 and M7
+
 
 IR drop
 -------
@@ -693,97 +788,161 @@ Top boundary
 Partition port budgets
 ----------------------
 
-The partition's port budgets follow from the 943 ps period, the 30 ps setup
-uncertainty and what the top spends on each boundary path. The planning
-figures at SS, with the 5% derate, are:
+The partition is timed against one constraint set in all four placements.
+Its port delays are counted from the mean clock arrival at the partition's
+registers, so the insertion delay of the clock tree is part of no budget.
+Each budget is the share of the 943 ps period that the top may spend outside
+the partition's pins. The partition keeps the rest, less the 30 ps setup
+uncertainty.
 
-* about 70 ps from clock to output of a flop and 15 ps of setup,
-* about 75 ps per 100 um of buffered wire on M4 to M7.
-
-Delays are measured from the clock edge at the flops on both sides, which the
-balanced tree makes the same edge. The input and output delays below are
-maxima. The minimum input and output delays are zero, because the top's
-share of a path cannot be negative, and the 8 ps hold uncertainty is added by
-the constraints.
+The ``fill_`` pins and the clock pin are on the spine-facing edge (west in R0,
+east in MY), and the ``read_`` pins are centred on the south edge. Mirroring
+about the vertical axis keeps every pin's distance to the spine and to the
+south edge, so the worst distance is the same in every placement and one
+budget serves all four copies.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 22 22 8 8 8 8
+   :widths: 28 32 40
 
-   * - Group
-     - Other end in the top
-     - Top's share (estimate)
-     - Budget
+   * - Interface
+     - Far end in the top
+     - Worst distance
+   * - ``fill_``, ``core_rst_n``, ``scan_``
+     - Distributor and reset synchronizer, middle of the spine
+     - About 62 um across half the spine and about 50 um along it to the
+       middle of an upper partition's edge, so about 110 um
+   * - ``read_``
+     - Read stations in the south strip
+     - One partition height and the channel (97 um) from an upper
+       partition's south edge, on M7 over the lower partition
+
+The derivation takes a repeated M4 to M7 wire at SS as 1.5 ps/um, a
+register's clock to output at SS as 60 ps and the top's share of clock skew
+as 50 ps, half of the 100 ps allowed at the flops across both levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 9 33 9 9 10
+
+   * - Ports
+     - Direction
+     - Outside path (ps)
+     - Outside time (ps)
      - Budget (ps)
-     - Left to the partition (ps)
-     - Top's margin (ps)
+     - Partition keeps (ps)
    * - ``fill_valid``, ``fill_buffer``, ``fill_block``, ``fill_pair``,
-       ``fill_last``, ``fill_count``, ``fill_pointer``, ``fill_color``
-       (input)
-     - Distributor output register at the middle of the spine, up to 115 um
-     - 70 clock to output, 86 wire, 156 in all
-     - 0.30 T
-     - 283
-     - 630
-     - 127
-   * - ``fill_ready`` (output)
-     - Distributor handshake and slice-read logic, up to 115 um
-     - 86 wire, about 300 logic, 15 setup, about 400 in all
-     - 0.60 T
-     - 566
-     - 347
-     - 166
+       ``fill_last``, ``fill_count``, ``fill_pointer``, ``fill_color``,
+       ``core_rst_n``
+     - input
+     - Clock to output 60, 110 um of wire 165, skew 50
+     - 275
+     - 400
+     - 513
+   * - ``fill_ready``
+     - output
+     - 110 um of wire 165, the distributor's issue logic about 350, skew
+       50, setup 35
+     - 600
+     - 600
+     - 313
    * - ``read_req_valid``, ``read_req_buffer``, ``read_req_quad``,
        ``read_req_pair``, ``read_release_valid``, ``read_release_buffer``
-       (input)
-     - South input station, up to 105 um for an upper quadrant
-     - 70 clock to output, 79 wire, 149 in all
-     - 0.30 T
-     - 283
-     - 630
-     - 134
+     - input
+     - Clock to output 60, 97 um of wire 146, skew 50
+     - 256
+     - 450
+     - 463
    * - ``read_ready``, ``read_data_valid``, ``read_data``, ``read_full``,
-       ``read_older`` (output)
-     - South output station, up to 105 um for an upper quadrant
-     - 79 wire, 30 flag mask, 15 setup, 124 in all
-     - 0.30 T
-     - 283
-     - 630
-     - 159
-   * - ``core_rst_n`` (input)
-     - The top's reset synchronizer and its tree to four partitions
-     - 70 clock to output, about 150 tree, 220 in all
-     - 0.35 T
-     - 330
-     - 583
-     - 110
-   * - ``scan_in`` (input), ``scan_out`` (output), ``shift`` only
-     - Previous or next chain segment, up to 200 um (quadrant 1 to 2)
-     - 70 clock to output, 150 wire, 220 in all
-     - 0.30 of 10 ns
-     - 3,000
-     - 6,970
-     - 2,780
-   * - ``scan_en``, ``test_mode``
-     - Constant in each mode
+       ``read_older``
+     - output
+     - 97 um of wire 146, skew 50, station setup 35
+     - 231
+     - 450
+     - 463
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - Chain link to the neighbouring partition or the top
      - none
-     - none
-     - none
-     - none
-     - none
+     - 400
+     - 513
 
-T is the 943 ps period. What is left to the partition is the period less the
-uncertainty and the budget. The ``fill_`` inputs and the read requests land
-on the partition's first register, so they need far less than 630 ps, and
-their margin lies inside the partition.
+The budget is the maximum input or output delay in the constraints. Every
+minimum delay is 0 ps, so hold at the pins counts only the skew between the
+two levels, and the 8 ps hold uncertainty is added by the constraints. The
+same values hold in ``shift``, where the period is 10 ns. ``scan_en`` and
+``test_mode`` are held at their mode's value and have no delay.
 
-One constraint set holds in every orientation. Each group's budget is taken
-from its worst placement (an upper quadrant for the read groups, and the
-mid-edge pin position for ``fill_``). MY mirrors the partition about its
-vertical axis only, so each pin keeps its edge and its distance from the
-spine and from the south edge. The order of the read pins along the south
-edge is reversed in the west quadrants, and the top's south pins of
-``read0_`` and ``read2_`` follow that order.
+Every input is registered at the partition's pins and every output comes from
+a register, so the partition needs under 150 ps of its share on each port
+path. The spare time lies with the top, which must also buffer 300 ``fill_``
+and 260 ``read_`` bits across the spine and the lower partitions.
+
+
+Protocol models
+===============
+
+The AXI ID, slot and reset rules were model-checked in two Murphi models
+before the RTL was written. ``make model`` runs both outside CI, and
+``make model-faults`` runs their fault variants, each of which must fail.
+The document *Protocol models*, kept with the models, gives their contents,
+their counterexamples and how to run them.
+
+The message model treats every unit as a set of atomic message handlers and
+lets resets, ``axi_aresetn`` and the L2 act at any moment. The pipeline model
+steps the scheduler, reorder buffer and distributor one core cycle at a time,
+with all of their tables and only the stalls and bypasses given in this
+specification. Both check:
+
+* that no ID is issued while a read with that ID is still at the L2,
+* that every accepted beat lands in the half or slot that expects exactly its
+  tile, block and plane, and that every discarded beat is stale,
+* that each quadrant's tiles reach the shader in walk order across walks, and
+  that the older flag always names a full buffer,
+* that the loader can always return to idle once resets stop, and never
+  reaches a state with no move.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - Model
+     - Size
+     - States
+     - Result (``make model``, 4 threads)
+   * - Messages
+     - Two color slots, two metadata halves of one line each (four IDs), two
+       blocks per tile, two quadrants, one or two planes per block, walks of
+       three tiles, at most one read per ID at the L2
+     - 2,478,000
+     - No error found, 76 s
+   * - Pipeline
+     - The same, with walks of two tiles
+     - 1,518,690
+     - No error found, 55 s
+
+The models leave out more than two planes, more than one metadata line per
+tile, pixel pairs and the slice schedule (the pipeline model sends one fill
+per block), the partitions' write queues and read port, data other than the
+labels of each read, the STATUS bits and ``axi_rresp``. The message model
+takes the start handshake as one step and has no cycle timing. The pipeline
+model has no ring reset, no ``axi_aresetn`` and no start handshake (a walk
+starts whenever the loader is idle). Its check of progress finds a hang but
+not a livelock.
+
+The pipeline model spaces metadata requests only while the oldest tile with
+color requests left has its plane counts. The RTL spaces them at all times
+(see Scheduling), which the model does not check, and it has not been run
+with that rule.
+
+The rules that the models settled are stated in the sections above. Three of
+them came from counterexamples: an ID is in flight from the AR register (see
+Read master and IDs), ``axi_aresetn`` is asserted only with a core reset
+(same section), and slots are freed per block (see Distribution). The others
+confirm rules of the plan: the ID table survives every core and ring reset,
+the AR register is never withdrawn, a beat must be owned to be used, and a
+slot's written flag is set with its write. The testbench run that covers each
+case is named in *Pecan-TLU design review*.
 
 
 Targets
@@ -814,49 +973,51 @@ Targets
      - At most 160 cycles per tile in the sustained workload
 
 The testbench prints ``FIGURE tile_cycles N`` in its workload run, where N is
-the mean number of cycles per tile over the sustained run.
+the mean number of cycles per tile from the cycle in which tile 0 is complete
+at every port to the cycle in which tile 39 is.
 
 
 Measured figures
 ================
 
-The following places are filled from runs. None of them has been measured
-yet.
-
 .. list-table::
    :header-rows: 1
+   :widths: 26 20 24 30
 
    * - Figure
      - Estimate
-     - Synthesized
-     - Placed
-   * - ``tlu_quadrant`` cells
+     - Measured
+     - Run
+   * - Tile rate (cycles per tile)
+     - 160 or less
+     - 159.4
+     - Workload run of the testbench, ``signoff run
+       signoff/pecan_tlu.toml --only lock,design,bench``
+   * - WRITE_QUEUE_DEPTH
+     - 4 (4 to 6 accepted)
+     - 6
+     - *Write-queue depth*
+   * - ``tlu_quadrant`` cells at depth 6
      - about 21,000
-     - not yet measured
-     - not yet measured
+     - 14,659 synthesized, 16,461 placed
+     - *Write-queue depth*
+   * - ``tlu_quadrant`` utilization at depth 6
+     - 54%
+     - 63.0% of the 10,735.5 um2 core
+     - *Write-queue depth*
    * - ``pecan_tlu`` own cells
      - about 16,000
      - not yet measured
-     - not yet measured
-   * - WRITE_QUEUE_DEPTH
-     - 4 (4 to 6 accepted)
-     - not yet chosen
-     - not yet chosen
-   * - Partition area at 54% (um2)
-     - about 12,400
-     - not yet measured
-     - not yet measured
-   * - Tile rate (cycles per tile)
-     - 160 or less
-     - not yet measured
-     - not yet measured
+     - none yet
 
 The cell count that is compared with 21,000 is the placed one, taps and fill
-aside. WRITE_QUEUE_DEPTH is set within 4 to 6, once cells are counted, to
-bring the partition nearest 21,000 cells, and the counts at each depth tried
-are kept with the runs. The outline is fixed at RTL freeze from the measured
-partition area at 54% and the top's share, and it never grows.
+aside. WRITE_QUEUE_DEPTH is set within 4 to 6 to bring the partition nearest
+21,000 cells, which is depth 6, and the counts at each depth are kept with
+the runs. The partition stays about 22% below the estimate at that depth, and
+no logic was added to close the gap.
 
-The protocol models of the AXI ID and slot rules have not been run yet. Their
-findings, the decisions they called for and what they leave out are added
-here once they have.
+The outline was sized at depth 4, where it was 54.3% full. At depth 6 it is
+63.0% full, above the 54% target, and the floorplan check fails on
+utilization. The outline must be fixed at RTL freeze from the partition's
+utilization, and it never grows afterwards. Until it is set for the chosen
+depth, this miss stays open.

@@ -51,7 +51,7 @@ module tlu_read_station (
       quadrant_release_valid <= 1'b0;
     end else begin
       quadrant_req_valid     <= shader_req_valid & shader_ready;
-      quadrant_release_valid <= shader_release_valid & shader_ready;
+      quadrant_release_valid <= |release_now;
     end
   end
 
@@ -62,13 +62,13 @@ module tlu_read_station (
     quadrant_release_buffer <= shader_release_buffer;
   end
 
-  // Decode a release accepted in this cycle
-  assign release_now[0] = shader_release_valid & shader_ready & ~shader_release_buffer;
-  assign release_now[1] = shader_release_valid & shader_ready & shader_release_buffer;
+  // Decode a release accepted in this cycle.
+  // Only a buffer that the pins show full can be released: a buffer that fills while an early
+  // release is on its way to the quadrant would otherwise lose its tile.
+  assign release_now[0] = shader_release_valid & shader_ready & ~shader_release_buffer & shader_full[0];
+  assign release_now[1] = shader_release_valid & shader_ready & shader_release_buffer & shader_full[1];
 
-  // Hide a released buffer until the quadrant's own flag has dropped.
-  // The mask follows the quadrant's flag rather than a cycle count, so a
-  // release of a buffer that is not full clears again at once.
+  // Hide a released buffer until the quadrant's own flag has dropped
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       release_mask <= 2'b00;

@@ -88,3 +88,15 @@ define equivalence
 	else echo "equivalence: $(1) after layout against its RTL FAIL (eqcheck exit $$status)"; fi; \
 	exit $$status
 endef
+
+# DEF of a database, for sign-off's early run: $(call write_def,DATABASE,DEF)
+define write_def
+	EXPORT_DB=$(1) EXPORT_DEF=$(2) $(LAYPNR) -exit $(ROOT)/flow/common/write_def.tcl > $(2).log 2>&1
+endef
+
+# Timing view of a finished partition, one corner a session, with its abstract where ABSTRACT_LEF is given:
+# $(call timing_view,DATABASE,SPEF,SDC,LIBERTY,LIBRARY_NAME,VIEW_LIB,ABSTRACT_LEF)
+define timing_view
+	VIEW_DB=$(1) VIEW_SPEF=$(2) VIEW_SDC=$(3) VIEW_LIBERTY='$(4)' VIEW_LIBRARY=$(5) VIEW_LIB=$(6) VIEW_LEF='$(7)' \
+	$(LAYPNR) -exit $(ROOT)/flow/common/timing_view.tcl 2>&1 | tee $(6).log; test $${PIPESTATUS[0]} -eq 0
+endef

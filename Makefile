@@ -107,3 +107,9 @@ ci-equivalence:
 
 # Protocol models, outside CI
 include $(ROOT)/model/model.mk
+
+# Continuous integration
+include $(ROOT)/ci.mk
+
+# Quadrant partition after placement
+include $(ROOT)/flow/tlu_quadrant/targets.mk

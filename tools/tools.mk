@@ -100,3 +100,12 @@ define timing_view
 	VIEW_DB=$(1) VIEW_SPEF=$(2) VIEW_SDC=$(3) VIEW_LIBERTY='$(4)' VIEW_LIBRARY=$(5) VIEW_LIB=$(6) VIEW_LEF='$(7)' \
 	$(LAYPNR) -exit $(ROOT)/flow/common/timing_view.tcl 2>&1 | tee $(6).log; test $${PIPESTATUS[0]} -eq 0
 endef
+
+# Picture of a placed database about WIDTH pixels wide: $(call small_picture,DATABASE,OUTPUT_STEM,MACRO_LEFS,WIDTH)
+# The viewer leaves out cells narrower than a pixel, so the layout is drawn at three times the width and shrunk.
+define small_picture
+	EXPORT_DB=$(1) EXPORT_DEF=$(2).def $(LAYPNR) -exit $(ROOT)/flow/common/write_def.tcl > $(2).def.log 2>&1
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(2).def PICTURE_PNG=$(2)_large.png \
+	PICTURE_WIDTH=$$(( 3 * $(4) )) PICTURE_LEFS='$(3)' openroad -exit $(ROOT)/flow/common/picture.tcl > $(2).png.log 2>&1
+	magick $(2)_large.png -resize $(4)x $(2).png
+endef

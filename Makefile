@@ -113,3 +113,6 @@ include $(ROOT)/ci.mk
 
 # Quadrant partition after placement
 include $(ROOT)/flow/tlu_quadrant/targets.mk
+
+# Loader top level after placement
+include $(ROOT)/flow/pecan_tlu/targets.mk

@@ -56,12 +56,33 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # Clock domain crossings
-# Configuration and status cross as held data under a request and acknowledge handshake through two-flop
-# synchronizers, so every crossing path is bounded to one core period and carries no hold check.
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
+# Configuration crosses from the ring registers to the core as held data under a request and acknowledge
+# handshake, and status returns the same way. Each crossing below is bounded to one core period, well under the
+# two destination cycles that a request spends in its synchronizer, and has no hold check.
+
+# Bound the start request into its synchronizer
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_config_crossing.start_request*] -to [get_cells u_config_crossing.u_start_request_sync.stage1*]
+set_false_path -hold -from [get_cells u_config_crossing.start_request*] -to [get_cells u_config_crossing.u_start_request_sync.stage1*]
+
+# Bound the held configuration into the core's copy, which loads only once the request has been synchronized
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_config_crossing.pending_*] -to [get_clocks core_clk]
+set_false_path -hold -from [get_cells u_config_crossing.pending_*] -to [get_clocks core_clk]
+
+# Bound the ring reset flag into its synchronizer
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_config_crossing.ring_reset_level*] -to [get_cells u_config_crossing.u_ring_reset_sync.stage1*]
+set_false_path -hold -from [get_cells u_config_crossing.ring_reset_level*] -to [get_cells u_config_crossing.u_ring_reset_sync.stage1*]
+
+# Bound the status acknowledge into its synchronizer
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_config_crossing.status_acknowledge*] -to [get_cells u_config_crossing.u_status_acknowledge_sync.stage1*]
+set_false_path -hold -from [get_cells u_config_crossing.status_acknowledge*] -to [get_cells u_config_crossing.u_status_acknowledge_sync.stage1*]
+
+# Bound the status request into its synchronizer
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_config_crossing.status_request*] -to [get_cells u_config_crossing.u_status_request_sync.stage1*]
+set_false_path -hold -from [get_cells u_config_crossing.status_request*] -to [get_cells u_config_crossing.u_status_request_sync.stage1*]
+
+# Bound the held status snapshot into the ring's status registers, which capture it only under the synchronized request
+set_max_delay $core_period -ignore_clock_latency -from [get_cells u_config_crossing.status_snapshot*] -to [get_clocks ring_clk]
+set_false_path -hold -from [get_cells u_config_crossing.status_snapshot*] -to [get_clocks ring_clk]
 
 # Port budgets
 source /opt/signoff/sdc.tcl

@@ -6,16 +6,18 @@ if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 } elseif {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(LAYOUT_SDC_MODE)]} {
+    set mode $::env(LAYOUT_SDC_MODE)
 }
-if {$mode ni {func shift}} {
+if {$mode ni {func shift layout}} {
     error "tlu_quadrant.sdc: unknown mode $mode"
 }
 
 # Core clock
-if {$mode eq "func"} {
-    set core_period 943
-} else {
+if {$mode eq "shift"} {
     set core_period 10000
+} else {
+    set core_period 943
 }
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 30 [get_clocks core_clk]
@@ -23,10 +25,11 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # Test controls
 # Hold scan_en and test_mode at their mode's value, so that functional paths are timed in func and shift paths in shift.
+# The layout mode leaves them free, so that the layout flow repairs hold on shift paths together with functional paths.
 if {$mode eq "func"} {
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {$mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_en]
     set_case_analysis 1 [get_ports test_mode]
 }

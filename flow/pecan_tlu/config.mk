@@ -5,7 +5,8 @@ export DESIGN_NICKNAME = pecan_tlu
 export PLATFORM        = asap7
 
 FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
-QUADRANT_VIEWS ?= $(abspath $(FLOW_DIR)/../../build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base)
+QUADRANT_ABSTRACT ?= $(abspath $(FLOW_DIR)/../../build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base)
+QUADRANT_TIMING   ?= $(abspath $(FLOW_DIR)/../../build/flow/tlu_quadrant/views)
 export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
 export SDC_FILE      = $(abspath $(FLOW_DIR)/../../constraints/pecan_tlu.sdc)
 
@@ -14,17 +15,18 @@ export ASAP7_USE_VT = LVT RVT SLVT
 export CORNER       = WC
 
 # Partition abstract, metadata buffer and reorder buffer
-export ADDITIONAL_LEFS = $(QUADRANT_VIEWS)/tlu_quadrant.lef \
+export ADDITIONAL_LEFS = $(QUADRANT_ABSTRACT)/tlu_quadrant.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
-export ADDITIONAL_LIBS = $(QUADRANT_VIEWS)/tlu_quadrant_typ.lib \
+export ADDITIONAL_LIBS = $(QUADRANT_TIMING)/tlu_quadrant_slow.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
 export GDS_ALLOW_EMPTY = fake.*
 
-# Outline
-export DIE_AREA  = 0 0 400 200
-export CORE_AREA = 1.08 1.08 398.952 198.72
+# Outline: 2:1, two partition rows around a 10.8 um channel with 8.64 um strips, two columns around an 86.4 um spine
+# with 6.48 um strips; the die is a multiple of 2.16 um high and of 0.432 um wide.
+export DIE_AREA  = 0 0 401.76 200.88
+export CORE_AREA = 1.08 1.08 400.68 199.8
 
 # Floorplan, pins and grid
 export FOOTPRINT_TCL       = $(abspath $(FLOW_DIR)/floorplan.tcl)
@@ -36,10 +38,15 @@ export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M7
 
 # Scan
-export POST_FLOORPLAN_TCL    = $(abspath $(FLOW_DIR)/../common/scan_cells.tcl)
+export POST_FLOORPLAN_TCL    = $(abspath $(FLOW_DIR)/scan_cells.tcl)
+export TOP_SDC_FILE          = $(abspath $(FLOW_DIR)/../../constraints/pecan_tlu.sdc)
 export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/scan_chains.tcl)
 
 # Placement
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
+# Let timing weight the nets but keep none of the placer's repairs: each pass buffered long nets at provisional
+# places, and the next pass added buffers beside them. Setup is repaired once, after detailed placement.
+export GPL_KEEP_OVERFLOW  = 0
+export POST_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/repair_setup.tcl)
 export GPL_ROUTABILITY_DRIVEN = 1

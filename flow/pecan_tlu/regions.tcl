@@ -1,65 +1,73 @@
-# Write-back station regions
+# Station regions
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
-# Find the channel between the partition rows
-set rows {}
-set strip_west [$core xMax]
-set strip_east [$core xMin]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "tlu_quadrant"} {
-        set box [$inst getBBox]
-        lappend rows [$box yMin] [$box yMax]
-        set strip_west [expr {min($strip_west, [$box xMin])}]
-        set strip_east [expr {max($strip_east, [$box xMax])}]
-    }
-}
-set rows [lsort -integer -unique $rows]
-set channel_bottom [lindex $rows 1]
-set channel_top [lindex $rows 2]
-
-# Hold each station at its own end of the channel
-# Each station has the whole period between the two stations but only its edge's budget to its pins, so the placer
-# would otherwise pull it inward along the bus.
-set station_length [ord::microns_to_dbu 30.0]
-foreach station {u_writeback_west u_writeback_east} side {west east} {
-    if {$side eq "west"} {
-        set left [$core xMin]
-        set right [expr {$left + $station_length}]
-    } else {
-        set right [$core xMax]
-        set left [expr {$right - $station_length}]
-    }
-    set region [odb::dbRegion_create $block ${station}_region]
+proc fence {block name boxes stations} {
+    set region [odb::dbRegion_create $block ${name}_region]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region $left $channel_bottom $right $channel_top
-
-    # Add the edge strip beside the partitions, where the bus pins that lie above and below the channel are
-    set pins_low $channel_top
-    set pins_high $channel_bottom
-    foreach bterm [$block getBTerms] {
-        if {[string match [expr {$side eq "west" ? "wb_in*" : "wb_out*"}] [$bterm getName]]} {
-            set box [[lindex [$bterm getBPins] 0] getBBox]
-            set pins_low [expr {min($pins_low, [$box yMin])}]
-            set pins_high [expr {max($pins_high, [$box yMax])}]
-        }
+    foreach box $boxes {
+        odb::dbBox_create $region {*}$box
     }
-    if {$side eq "west"} {
-        odb::dbBox_create $region $left $pins_low $strip_west $pins_high
-    } else {
-        odb::dbBox_create $region $strip_east $pins_low $right $pins_high
-    }
-    set group [odb::dbGroup_create $region ${station}_group]
+    set group [odb::dbGroup_create $region ${name}_group]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match "${station}.*" [$inst getName]]} {
-            $group addInst $inst
-            incr members
+        foreach station $stations {
+            if {[string match "${station}.*" [$inst getName]]} {
+                $group addInst $inst
+                incr members
+            }
         }
     }
     if {$members == 0} {
-        error "regions: no cells of $station"
+        error "regions: no cells of $stations"
     }
-    puts "regions: $members cells of $station held at the $side end of the channel"
+    set area 0.0
+    foreach box $boxes {
+        lassign $box left bottom right top
+        set area [expr {$area + [ord::dbu_to_microns [expr {$right - $left}]] * [ord::dbu_to_microns [expr {$top - $bottom}]]}]
+    }
+    puts [format "regions: %d cells of %s in %s, %.0f um2" $members [join $stations ", "] $name $area]
+}
+
+# Find the partition columns and the channel between the partition rows
+set columns [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "tlu_quadrant"} {
+        dict set columns [$inst getName] [$inst getBBox]
+    }
+}
+set channel_bottom [[dict get $columns u_quadrant2] yMax]
+set channel_top [[dict get $columns u_quadrant0] yMin]
+set west_edge [[dict get $columns u_quadrant0] xMin]
+set east_edge [[dict get $columns u_quadrant1] xMax]
+
+# Hold each write-back station at its own end of the channel
+# Each station has the whole period between the two stations but only its edge's budget to its pins, so the placer
+# would otherwise pull it inward along the bus. The side strip between the fence and the pins stays open for the
+# port buffers and inverters, which join no group and would otherwise be pushed out of the fence, far from their pins.
+set station_length [ord::microns_to_dbu 30.0]
+fence $block writeback_west [list [list $west_edge $channel_bottom [expr {$west_edge + $station_length}] $channel_top]] u_writeback_west
+fence $block writeback_east [list [list [expr {$east_edge - $station_length}] $channel_bottom $east_edge $channel_top]] u_writeback_east
+
+# Hold the read stations of each column in the south strip, under the read pins of both its partitions
+# The fence spans the read pins with some room on each side, and leaves a band of eight rows along the edge
+# open for the port buffers and inverters.
+set south_bottom [expr {[$core yMin] + [ord::microns_to_dbu 2.16]}]
+set south_top [[dict get $columns u_quadrant2] yMin]
+set margin [ord::microns_to_dbu 16.0]
+foreach name {read_west read_east} stations {{u_read_station0 u_read_station2} {u_read_station1 u_read_station3}} {
+    set left [$core xMax]
+    set right [$core xMin]
+    foreach station $stations {
+        regexp {[0-9]+$} $station port
+        foreach bterm [$block getBTerms] {
+            if {[string match "read${port}_*" [$bterm getName]]} {
+                set box [[lindex [$bterm getBPins] 0] getBBox]
+                set left [expr {min($left, [$box xMin])}]
+                set right [expr {max($right, [$box xMax])}]
+            }
+        }
+    }
+    fence $block $name [list [list [expr {$left - $margin}] $south_bottom [expr {$right + $margin}] $south_top]] $stations
 }

@@ -36,20 +36,44 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength $core_flops] core flops, [llength $ring_flops] ring flops"
 
+# Order flops as a snake of strips ten rows high, from the north: west to east, then back
+# Every scan hop adds its wire to the load of a functional output, so neighbours in a chain must lie close.
+proc snake {flops} {
+    set strip [expr {10 * 270}]
+    set top [lindex [lsort -integer -decreasing -index 2 $flops] 0 2]
+    set keyed {}
+    foreach entry $flops {
+        set row [expr {($top - [lindex $entry 2]) / $strip}]
+        set x [expr {$row % 2 ? -[lindex $entry 1] : [lindex $entry 1]}]
+        lappend keyed [list $row $x $entry]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+    return [lmap item $keyed {lindex $item 2}]
+}
+
+proc hop_length {flops} {
+    set total 0
+    foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+        incr total [expr {abs([lindex $from 1] - [lindex $to 1]) + abs([lindex $from 2] - [lindex $to 2])}]
+    }
+    return [ord::dbu_to_microns $total]
+}
+
 # Order the ring chain from the west corner, ending away from a synchronizer's first stage
-set ring_flops [lsort -integer -index 1 $ring_flops]
+set ring_flops [snake $ring_flops]
 while {[llength $ring_flops] > 1 && [string match *stage1* [[lindex $ring_flops end 0] getName]]} {
     set ring_flops [linsert [lrange $ring_flops 0 end-1] 0 [lindex $ring_flops end]]
 }
 
-# Cut the core flops into bands of equal count; each chain then enters the north-west partition
-# Chain heads lie by the west corner, so each band is walked from west to east.
+# Cut the core flops into bands of equal count from the north, each walked as a snake
+# Each chain then enters the north-west partition.
 set core_flops [lsort -integer -decreasing -index 2 $core_flops]
 set total [llength $core_flops]
 set chains {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set band [lrange $core_flops [expr {$chain * $total / $chain_count}] [expr {($chain + 1) * $total / $chain_count - 1}]]
-    lappend chains [lsort -integer -index 1 $band]
+    lappend chains [snake $band]
 }
 lappend chains $ring_flops
 
@@ -88,5 +112,5 @@ for {set chain 0} {$chain <= $chain_count} {incr chain} {
         set previous [output_net $block $inst]
     }
     $far connect $previous
-    puts "scan: chain $chain of [llength [lindex $chains $chain]] top flops"
+    puts [format "scan: chain %d of %d top flops, %.0f um between them" $chain [llength [lindex $chains $chain]] [hop_length [lindex $chains $chain]]]
 }

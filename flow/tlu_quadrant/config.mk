@@ -16,6 +16,18 @@ export CORNER       = WC
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 
+# Repair corners: setup at SS, hold at SS and FF
+# The banks have a typical view only, which both corners read.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Constraints and wire values
+# The layout mode times shift paths beside functional ones, so that hold repair covers the scan chains.
+export LAYOUT_SDC_MODE       = layout
+export PARTITION_SDC         = $(SDC_FILE)
+export LAYER_PARASITICS_FILE = $(abspath $(FLOW_DIR)/clock_rc.tcl)
+
 # Outline: 40 rows of M4 pin tracks high, width on the 0.432 um grid of sites and M5 tracks
 export DIE_AREA  = 0 0 151.2 86.4
 export CORE_AREA = 1.08 1.08 150.12 85.32
@@ -39,3 +51,15 @@ export PLACE_DENSITY      = 0.62
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT    = 100
+
+# Clock tree
+# The banks leave core_clk for the tree build and join its register leaves afterwards. Repair runs in the
+# hook, after the constraints are read again against the built tree.
+export PRE_CTS_TCL            = $(abspath $(FLOW_DIR)/cts_banks_off.tcl)
+export POST_CTS_TCL           = $(abspath $(FLOW_DIR)/cts_repair.tcl)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+
+# Timing repair, after the tree and at global route
+# Hold keeps 5 ps in hand, which flat timing of the top was seen to take from a partition.
+export HOLD_SLACK_MARGIN = 5

@@ -19,17 +19,21 @@ set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
 
 # Set the geometry
 # Each buffer's four banks face one logic channel, the left column mirrored so that its pins face right.
+# Rows stand one pin grid apart, because the lowest pin of an upper bank (rd_out[0], 48 nm above its edge) can
+# only be reached over the bank below when they abut. Columns that meet back to back keep two sites between
+# their M4 obstructions, as a gap under the M4 spacing is a routing violation.
 set bank_width 16.72
 set bank_height 21.6
 set channel 16.0
 set pin_grid 2.16
 set site 0.108
+set back_gap [expr {2 * $site}]
 set top_row [expr {floor(($core_top - $bank_height) / $pin_grid) * $pin_grid}]
-set rows [list [expr {$top_row - $bank_height}] $top_row]
+set rows [list [expr {$top_row - $bank_height - $pin_grid}] $top_row]
 set right_edge [expr {floor($core_right / $site) * $site}]
 set columns {}
 set x [expr {$right_edge - $bank_width}]
-foreach orient {R0 MY R0 MY} gap [list $channel 0 $channel 0] {
+foreach orient {R0 MY R0 MY} gap [list $channel $back_gap $channel $back_gap] {
     set x [expr {floor($x / $site) * $site}]
     set columns [linsert $columns 0 [list $x $orient]]
     set x [expr {$x - $gap - $bank_width}]

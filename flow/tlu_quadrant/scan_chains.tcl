@@ -32,6 +32,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Stitch each chain from scan_in to scan_out
+set port_buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     set output [$block findBTerm "scan_out\[$chain\]"]
@@ -64,7 +65,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
             odb::dbNet_destroy $tied
         }
     }
-    $output connect $previous
+
+    # Drive the output port through a buffer of its own beside the pin, kept through repair
+    set buffer [odb::dbInst_create $block $port_buffer_master scan_out_buffer_$chain]
+    set port_net [odb::dbNet_create $block scan_out_port_$chain]
+    [$buffer findITerm A] connect $previous
+    [$buffer findITerm Y] connect $port_net
+    $output connect $port_net
+    set pin_box [[lindex [$output getBPins] 0] getBBox]
+    $buffer setLocation [expr {[$pin_box xMax] + [ord::microns_to_dbu 1.0]}] [$pin_box yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
     puts "scan: chain $chain of [llength [lindex $chains $chain]] flops"
 }
+global_connect
 puts "scan: $total flops in $chain_count chains"

@@ -12,6 +12,8 @@ module tlu_axi_read_master (
 
   input  logic [5:0]   color_query,
   output logic         color_busy,
+  input  logic [5:0]   color_query_next,
+  output logic         color_busy_next,
   input  logic [5:0]   meta_query,
   output logic         meta_busy,
 
@@ -60,6 +62,7 @@ module tlu_axi_read_master (
   logic         hit_in_flight;
   logic         hit_owned;
   logic [6:0]   color_id;
+  logic [6:0]   color_next_id;
   logic [6:0]   meta_id;
 
   // Hold a new request in the skid while the output register is stalled
@@ -164,9 +167,15 @@ module tlu_axi_read_master (
   assign axi_rready = rready_q;
   assign r_fire = axi_rvalid & rready_q;
 
+  // Reset the beat ID with the table it indexes, so that no look-up is unknown after power-up
   always_ff @(posedge clk) begin
-    rid_q <= axi_rid;
-    rresp_q <= axi_rresp;
+    if (!axi_rst_n) begin
+      rid_q <= '0;
+      rresp_q <= '0;
+    end else begin
+      rid_q <= axi_rid;
+      rresp_q <= axi_rresp;
+    end
   end
 
   // Gate the beat register by 64-bit groups
@@ -227,6 +236,12 @@ module tlu_axi_read_master (
   // Answer ID queries, counting requests not yet in the table
   assign color_id = {1'b0, color_query};
   assign meta_id = {1'b1, meta_query};
+  assign color_next_id = {1'b0, color_query_next};
+
+  assign color_busy_next = in_flight_q[color_next_id]
+                         | (handshake_valid_q & (handshake_id_q == color_next_id))
+                         | (ar_valid_q & (ar_id_q == color_next_id))
+                         | (skid_valid_q & (skid_id_q == color_next_id));
 
   assign color_busy = in_flight_q[color_id]
                     | (handshake_valid_q & (handshake_id_q == color_id))

@@ -10,14 +10,16 @@ module tlu_distributor (
   input  logic           meta_read_grant,
   input  logic [511:0]   meta_read_data,
 
-  input  logic [6:0]     arrived_pointer,
+  input  logic [63:0]    arrived,
   output logic [6:0]     tail,
+  output logic           free_valid,
+  output logic [63:0]    free_mask,
   output logic [7:0]     slice_read_enable,
   output logic [47:0]    slice_read_address,
   input  logic [511:0]   slice_read_data,
 
-  output logic           release_valid,
-  output logic           release_half,
+  output logic           records_read,
+  output logic           records_half,
   output logic           tile_done,
   output logic           pointer_error_event,
 
@@ -45,7 +47,8 @@ module tlu_distributor (
   logic [23:0]   prepared_base_q;
   logic [7:0]    prepared_planes_q;
   logic [4:0]    prepared_total_q;
-  logic [6:0]    prepared_end_q;
+  logic [63:0]   prepared_mask_q;
+  logic [63:0]   slot_mask;
   logic          prepared_double_q;
   logic [3:0]    prepared_index_q;
 
@@ -53,6 +56,7 @@ module tlu_distributor (
   logic [23:0]   current_base_q;
   logic [7:0]    current_planes_q;
   logic [4:0]    current_total_q;
+  logic [63:0]   current_mask_q;
   logic          current_double_q;
   logic [3:0]    current_index_q;
   logic [2:0]    step_q;
@@ -65,7 +69,7 @@ module tlu_distributor (
   logic [1:0]    half_ready_q;
   logic [4:0]    total;
   logic          prepare;
-  logic          arrived;
+  logic          prepared_arrived;
   logic          take;
   logic          start_now;
   logic          active;
@@ -157,6 +161,13 @@ module tlu_distributor (
   assign prepare = half_ready_q[prepare_group_q[0]] & ~prepared_q;
   assign total = half_total_q[prepare_group_q[0]];
 
+  for (genvar i = 0; i < 64; i++) begin : g_slot
+    logic [5:0] offset;
+
+    assign offset = 6'(i) - prepare_pointer_q[5:0];
+    assign slot_mask[i] = 7'(offset) < 7'(total);
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       prepared_q <= 1'b0;
@@ -180,7 +191,7 @@ module tlu_distributor (
       end
       prepared_planes_q <= half_planes_q[prepare_group_q[0]];
       prepared_total_q <= total;
-      prepared_end_q <= prepare_pointer_q + 7'(total);
+      prepared_mask_q <= slot_mask;
       prepared_double_q <= half_double_q[prepare_group_q[0]];
       prepared_index_q <= prepare_group_q[3:0];
     end
@@ -188,8 +199,8 @@ module tlu_distributor (
 
   // Start a group once all its color beats have arrived. An idle distributor issues the first step
   // from the prepared registers in the same cycle
-  assign arrived = (arrived_pointer - tail_q) >= (prepared_end_q - tail_q);
-  assign start_now = prepared_q & arrived & ~current_q;
+  assign prepared_arrived = &(arrived | ~prepared_mask_q);
+  assign start_now = prepared_q & prepared_arrived & ~current_q;
   assign active = current_q | start_now;
   assign active_base = current_q ? current_base_q : prepared_base_q;
   assign active_planes = current_q ? current_planes_q : prepared_planes_q;
@@ -198,7 +209,7 @@ module tlu_distributor (
   assign active_total = current_q ? current_total_q : prepared_total_q;
   assign final_step = (step_q == 3'd7) & (~active_double | second_q);
   assign group_done = go & final_step;
-  assign take = prepared_q & arrived & (~current_q | group_done);
+  assign take = prepared_q & prepared_arrived & (~current_q | group_done);
 
   // Step through the eight pixel pairs. A group with a block of more than two planes takes two
   // cycles per pair: planes 0 and 1, then planes 2 and 3 from the slices two further on, which
@@ -234,6 +245,7 @@ module tlu_distributor (
       current_base_q <= prepared_base_q;
       current_planes_q <= prepared_planes_q;
       current_total_q <= prepared_total_q;
+      current_mask_q <= prepared_mask_q;
       current_double_q <= prepared_double_q;
       current_index_q <= prepared_index_q;
     end
@@ -251,8 +263,10 @@ module tlu_distributor (
   end
 
   assign tail = tail_q;
-  assign release_valid = group_done & (active_index == 4'd15);
-  assign release_half = group_q[4];
+  assign free_valid = group_done;
+  assign free_mask = current_mask_q;
+  assign records_read = group_done & (active_index == 4'd15);
+  assign records_half = group_q[4];
 
   // Address the slices: lane 2q+m carries plane m (or 2+m on the second pass) of quadrant q
   assign rotation = step_q + {second_q, 1'b0};

@@ -14,12 +14,14 @@ module tlu_fetch_scheduler (
   input  logic [5:0]   line_planes,
   output logic [43:0]  line_valid,
 
-  input  logic         release_valid,
-  input  logic         release_half,
+  input  logic         records_read,
+  input  logic         records_half,
   input  logic [6:0]   tail,
 
   output logic [5:0]   color_query,
   input  logic         color_busy,
+  output logic [5:0]   color_query_next,
+  input  logic         color_busy_next,
   output logic [5:0]   meta_query,
   input  logic         meta_busy,
 
@@ -30,16 +32,18 @@ module tlu_fetch_scheduler (
 
   output logic         alloc_valid,
   output logic [5:0]   alloc_slot,
-  output logic [1:0]   alloc_plane,
-  output logic [6:0]   head
+  output logic [1:0]   alloc_plane
 );
 
   logic [1:0]  half_busy_q;
   logic [1:0]  color_todo_q;
+  logic [1:0]  records_read_q;
+  logic [1:0]  release_now;
   logic [25:0] color_base_q [2];
   logic [21:0] line_valid_q [2];
   logic [1:0]  planes_q [2][64];
-  logic [63:0] block_valid [2];
+  logic [127:0] block_valid;
+  logic [1:0]  block_planes_flat [128];
 
   logic        meta_active_q;
   logic        meta_half_q;
@@ -48,14 +52,18 @@ module tlu_fetch_scheduler (
 
   logic        color_half_q;
   logic [5:0]  color_block_q;
+  logic [6:0]  walk_next_q;
   logic [1:0]  color_plane_q;
+  logic        block_ready_q;
+  logic [1:0]  block_planes_q;
+  logic        block_advance;
 
   logic [6:0]  head_q;
+  logic [5:0]  head_next_q;
+  logic        head_busy_q;
   logic [1:0]  meta_gap_q;
 
   logic        tile_fire;
-  logic        block_ready;
-  logic [1:0]  block_planes;
   logic        slots_full;
   logic        color_candidate;
   logic        meta_candidate;
@@ -69,6 +77,24 @@ module tlu_fetch_scheduler (
   assign tile_ready = ~meta_active_q & ~half_busy_q[meta_half_q];
   assign tile_fire = tile_valid & tile_ready;
 
+  // Free a half once the distributor has sent its tile's last group and every color request of
+  // the tile has issued
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      records_read_q <= '0;
+    end else begin
+      for (int h = 0; h < 2; h++) begin
+        if (records_read && records_half == 1'(h)) begin
+          records_read_q[h] <= 1'b1;
+        end else if (release_now[h]) begin
+          records_read_q[h] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  assign release_now = records_read_q & ~color_todo_q;
+
   // Track the halves
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -77,7 +103,7 @@ module tlu_fetch_scheduler (
       for (int h = 0; h < 2; h++) begin
         if (tile_fire && meta_half_q == 1'(h)) begin
           half_busy_q[h] <= 1'b1;
-        end else if (release_valid && release_half == 1'(h)) begin
+        end else if (release_now[h]) begin
           half_busy_q[h] <= 1'b0;
         end
       end
@@ -114,7 +140,7 @@ module tlu_fetch_scheduler (
         for (int l = 0; l < 22; l++) begin
           if (line_written && line_half == 1'(h) && line_index == 5'(l)) begin
             line_valid_q[h][l] <= 1'b1;
-          end else if (release_valid && release_half == 1'(h)) begin
+          end else if (release_now[h]) begin
             line_valid_q[h][l] <= 1'b0;
           end
         end
@@ -131,7 +157,8 @@ module tlu_fetch_scheduler (
         end
       end
 
-      assign block_valid[h][b] = line_valid_q[h][b / 3];
+      assign block_valid[64*h + b] = line_valid_q[h][b / 3];
+      assign block_planes_flat[64*h + b] = planes_q[h][b];
     end
   end
 
@@ -166,29 +193,43 @@ module tlu_fetch_scheduler (
   assign meta_query = {meta_half_q, meta_line_q};
   assign meta_candidate = meta_active_q & ~meta_busy;
 
-  // Walk the planes of each block of the oldest tile
-  assign block_ready = block_valid[color_half_q][color_block_q];
-  assign block_planes = planes_q[color_half_q][color_block_q];
-  assign last_plane = color_plane_q == block_planes;
+  // Walk the planes of each block of the oldest tile. The plane count and ready flag of the
+  // block in hand are registered, looked up for both the current and the next block, so that
+  // the table look-up stays off the issue decision. A line written now is seen a cycle later
+  assign last_plane = color_plane_q == block_planes_q;
+  assign block_advance = color_issue & last_plane;
   assign slots_full = (head_q[6] != tail[6]) & (head_q[5:0] == tail[5:0]);
   assign color_query = head_q[5:0];
-  assign color_candidate = color_todo_q[color_half_q] & block_ready & ~slots_full & ~color_busy;
+  assign color_query_next = head_next_q;
+  assign color_candidate = color_todo_q[color_half_q] & block_ready_q & ~slots_full & ~head_busy_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       color_half_q <= 1'b0;
       color_block_q <= '0;
+      walk_next_q <= 7'd1;
       color_plane_q <= '0;
     end else if (color_issue) begin
       if (!last_plane) begin
         color_plane_q <= color_plane_q + 2'd1;
       end else begin
         color_plane_q <= '0;
-        color_block_q <= color_block_q + 6'd1;
-        if (color_block_q == 6'd63) begin
-          color_half_q <= ~color_half_q;
-        end
+        {color_half_q, color_block_q} <= walk_next_q;
+        walk_next_q <= walk_next_q + 7'd1;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      block_ready_q <= 1'b0;
+      block_planes_q <= '0;
+    end else if (block_advance) begin
+      block_ready_q <= block_valid[walk_next_q];
+      block_planes_q <= block_planes_flat[walk_next_q];
+    end else begin
+      block_ready_q <= block_valid[{color_half_q, color_block_q}];
+      block_planes_q <= block_planes_flat[{color_half_q, color_block_q}];
     end
   end
 
@@ -219,14 +260,28 @@ module tlu_fetch_scheduler (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_q <= '0;
+      head_next_q <= 6'd1;
     end else if (color_issue) begin
       head_q <= head_q + 7'd1;
+      head_next_q <= head_next_q + 6'd1;
+    end
+  end
+
+  // Register whether the head slot's ID is still in flight, looked up for the current and the next
+  // head. An ID becomes busy only when this walk issues it, so a flag one cycle old can only be
+  // late to clear, never late to set
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_busy_q <= 1'b1;
+    end else if (color_issue) begin
+      head_busy_q <= color_busy_next;
+    end else begin
+      head_busy_q <= color_busy;
     end
   end
 
   assign alloc_valid = color_issue;
   assign alloc_slot = head_q[5:0];
   assign alloc_plane = color_plane_q;
-  assign head = head_q;
 
 endmodule

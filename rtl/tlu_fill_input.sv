@@ -16,6 +16,7 @@ module tlu_fill_input (
   output logic         pair_valid,
   input  logic         pair_ready,
   output logic         pair_buffer,
+  output logic [3:0]   pair_target,
   output logic [3:0]   pair_block,
   output logic [2:0]   pair_index,
   output logic         pair_last,
@@ -24,7 +25,7 @@ module tlu_fill_input (
   output logic [255:0] pair_color
 );
 
-  localparam int PayloadWidth = 285;
+  localparam int PayloadWidth = 289;
 
   logic [PayloadWidth-1:0] incoming;
   logic [PayloadWidth-1:0] main_payload;
@@ -34,9 +35,14 @@ module tlu_fill_input (
   logic                    skid_valid_next;
   logic                    accept;
   logic                    main_free;
+  logic [3:0]              incoming_target;
+
+  // Decode the pair of bank queues ahead of the register, one-hot by buffer and row parity
+  assign incoming_target = 4'b0001 << {fill_buffer, fill_pair[0]};
 
   // Pack the fill fields
-  assign incoming = {fill_buffer, fill_block, fill_pair, fill_last, fill_count, fill_pointer, fill_color};
+  assign incoming = {incoming_target, fill_buffer, fill_block, fill_pair, fill_last, fill_count, fill_pointer,
+                     fill_color};
 
   // Decide where the incoming pair goes
   assign accept = fill_valid & fill_ready;
@@ -74,6 +80,6 @@ module tlu_fill_input (
 
   // Unpack the main stage
   assign pair_valid = main_valid;
-  assign {pair_buffer, pair_block, pair_index, pair_last, pair_count, pair_pointer, pair_color} = main_payload;
+  assign {pair_target, pair_buffer, pair_block, pair_index, pair_last, pair_count, pair_pointer, pair_color} = main_payload;
 
 endmodule

@@ -53,6 +53,8 @@ module tlu_loader_core (
   logic [39:0]  issue_address;
   logic [5:0]   color_query;
   logic         color_busy;
+  logic [5:0]   color_query_next;
+  logic         color_busy_next;
   logic [5:0]   meta_query;
   logic         meta_busy;
 
@@ -64,9 +66,10 @@ module tlu_loader_core (
   logic         alloc_valid;
   logic [5:0]   alloc_slot;
   logic [1:0]   alloc_plane;
-  logic [6:0]   head;
   logic [6:0]   tail;
-  logic [6:0]   arrived_pointer;
+  logic [63:0]  arrived;
+  logic         free_valid;
+  logic [63:0]  free_mask;
 
   logic         slice_write_enable;
   logic [5:0]   slice_write_address;
@@ -85,8 +88,8 @@ module tlu_loader_core (
   logic         meta_read_grant;
   logic [511:0] meta_read_data;
 
-  logic         release_valid;
-  logic         release_half;
+  logic         records_read;
+  logic         records_half;
 
   tlu_tile_control u_tile_control (
     .clk                 (clk),
@@ -123,11 +126,13 @@ module tlu_loader_core (
     .line_index         (line_index),
     .line_planes        (line_planes),
     .line_valid         (line_valid),
-    .release_valid      (release_valid),
-    .release_half       (release_half),
+    .records_read       (records_read),
+    .records_half       (records_half),
     .tail               (tail),
     .color_query        (color_query),
     .color_busy         (color_busy),
+    .color_query_next   (color_query_next),
+    .color_busy_next    (color_busy_next),
     .meta_query         (meta_query),
     .meta_busy          (meta_busy),
     .issue_valid        (issue_valid),
@@ -136,8 +141,7 @@ module tlu_loader_core (
     .issue_address      (issue_address),
     .alloc_valid        (alloc_valid),
     .alloc_slot         (alloc_slot),
-    .alloc_plane        (alloc_plane),
-    .head               (head)
+    .alloc_plane        (alloc_plane)
   );
 
   tlu_axi_read_master u_axi_master (
@@ -151,6 +155,8 @@ module tlu_loader_core (
     .issue_address   (issue_address),
     .color_query     (color_query),
     .color_busy      (color_busy),
+    .color_query_next (color_query_next),
+    .color_busy_next (color_busy_next),
     .meta_query      (meta_query),
     .meta_busy       (meta_busy),
     .beat_valid      (beat_valid),
@@ -215,10 +221,9 @@ module tlu_loader_core (
     .read_data       (slice_read_data),
     .arrive_valid    (beat_valid & ~beat_id[6]),
     .arrive_slot     (beat_id[5:0]),
-    .alloc_valid     (alloc_valid),
-    .alloc_slot      (alloc_slot),
-    .head            (head),
-    .arrived_pointer (arrived_pointer)
+    .free_valid      (free_valid),
+    .free_mask       (free_mask),
+    .arrived         (arrived)
   );
 
   tlu_distributor u_distributor (
@@ -230,13 +235,15 @@ module tlu_loader_core (
     .meta_read_address   (meta_read_address),
     .meta_read_grant     (meta_read_grant),
     .meta_read_data      (meta_read_data),
-    .arrived_pointer     (arrived_pointer),
+    .arrived             (arrived),
     .tail                (tail),
+    .free_valid          (free_valid),
+    .free_mask           (free_mask),
     .slice_read_enable   (slice_read_enable),
     .slice_read_address  (slice_read_address),
     .slice_read_data     (slice_read_data),
-    .release_valid       (release_valid),
-    .release_half        (release_half),
+    .records_read        (records_read),
+    .records_half        (records_half),
     .tile_done           (tile_done),
     .pointer_error_event (pointer_error_event),
     .fill_valid          (fill_valid),

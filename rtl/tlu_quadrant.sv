@@ -37,6 +37,8 @@ module tlu_quadrant #(
   logic         pair_ready;
   logic         pair_taken;
   logic         pair_buffer;
+  logic [3:0]   pair_target;
+  logic [3:0]   pair_space;
   logic [3:0]   pair_block;
   logic [2:0]   pair_index;
   logic         pair_last;
@@ -44,8 +46,6 @@ module tlu_quadrant #(
   logic [15:0]  pair_pointer;
   logic [255:0] pair_color;
   logic [5:0]   pair_quad;
-  logic [2:0]   bank_low;
-  logic [2:0]   bank_high;
 
   logic [1:0][127:0] pixel_samples;
 
@@ -67,6 +67,10 @@ module tlu_quadrant #(
   // Tie off scan, because the chains are stitched after placement
   assign scan_out = '0;
 
+  // Keep the inputs that only the stitched chains and the bank decode would use
+  logic unused_inputs;
+  assign unused_inputs = ^{test_mode, scan_in, pair_index[0]};
+
   // Register and skid the fill port
   tlu_fill_input u_fill_input (
     .clk          (core_clk),
@@ -83,6 +87,7 @@ module tlu_quadrant #(
     .pair_valid   (pair_valid),
     .pair_ready   (pair_ready),
     .pair_buffer  (pair_buffer),
+    .pair_target  (pair_target),
     .pair_block   (pair_block),
     .pair_index   (pair_index),
     .pair_last    (pair_last),
@@ -101,13 +106,17 @@ module tlu_quadrant #(
     );
   end
 
-  // Map the pair to its banks, pixel 2j to x[0] = 0 and pixel 2j+1 to x[0] = 1, both at y[0] = j[0]
+  // Map the pair to its banks, pixel 2j to x[0] = 0 and pixel 2j+1 to x[0] = 1, both at y[0] = j[0].
+  // Target t = {buffer, j[0]} is the queue pair 2t and 2t+1, decoded one-hot in the fill input
   assign pair_quad = {pair_block[3:2], pair_index[2], pair_block[1:0], pair_index[1]};
-  assign bank_low = {pair_buffer, pair_index[0], 1'b0};
-  assign bank_high = {pair_buffer, pair_index[0], 1'b1};
 
-  // Take the pair when its buffer is open and both queues have room
-  assign pair_ready = accepting[pair_buffer] & queue_space[bank_low] & queue_space[bank_high];
+  // Take the pair when its buffer is open and both queues have room. The room of every target
+  // comes from registers, so the pair's own fields only pick one of four flags
+  for (genvar t = 0; t < 4; t++) begin : g_target
+    assign pair_space[t] = accepting[t / 2] & queue_space[2*t] & queue_space[2*t + 1];
+  end
+
+  assign pair_ready = |(pair_target & pair_space);
   assign pair_taken = pair_valid & pair_ready;
 
   // Queue every bank's pixels ahead of its port
@@ -115,7 +124,7 @@ module tlu_quadrant #(
     logic       bank_enable;
     logic [6:0] bank_address;
 
-    assign queue_push[k] = pair_taken & (pair_buffer == 1'(k / 4)) & (pair_index[0] == 1'((k / 2) % 2));
+    assign queue_push[k] = pair_valid & pair_target[k / 2] & pair_space[k / 2];
 
     tlu_write_queue #(
       .DEPTH (WRITE_QUEUE_DEPTH)

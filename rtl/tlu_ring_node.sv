@@ -92,8 +92,13 @@ module tlu_ring_node (
     end
   end
 
+  // Load the outgoing data only with a word, so that it is known from reset on and holds between words
   always_ff @(posedge clk) begin
-    ring_out_data <= expect_data ? data_out : header_out;
+    if (!rst_n) begin
+      ring_out_data <= '0;
+    end else if (ring_in_valid) begin
+      ring_out_data <= expect_data ? data_out : header_out;
+    end
   end
 
 endmodule

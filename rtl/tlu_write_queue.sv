@@ -24,6 +24,8 @@ module tlu_write_queue #(
   logic [DEPTH-1:0]                 read_slot;
   logic [CountWidth-1:0]            count;
   logic [CountWidth-1:0]            count_next;
+  logic [CountWidth-1:0]            count_popped;
+  logic [CountWidth-1:0]            count_pushed;
   logic                             second_word;
   logic                             pop;
   logic [DEPTH-1:0][EntryWidth-1:0] selected;
@@ -56,9 +58,12 @@ module tlu_write_queue #(
     end
   end
 
-  // Retire a pixel with its second word
+  // Retire a pixel with its second word. The flags are worked out for both outcomes of the push,
+  // which arrives late, so that it only selects between them
   assign pop = !empty & second_word;
-  assign count_next = count + CountWidth'(push) - CountWidth'(pop);
+  assign count_popped = count - CountWidth'(pop);
+  assign count_pushed = count_popped + CountWidth'(1);
+  assign count_next = push ? count_pushed : count_popped;
 
   // Advance slots, count and flags
   always_ff @(posedge clk) begin
@@ -80,8 +85,8 @@ module tlu_write_queue #(
         second_word <= !second_word;
       end
       count <= count_next;
-      has_space <= count_next != CountWidth'(DEPTH);
-      empty <= count_next == '0;
+      has_space <= push ? (count_pushed != CountWidth'(DEPTH)) : (count_popped != CountWidth'(DEPTH));
+      empty <= !push && count_popped == '0;
     end
   end
 

@@ -85,7 +85,9 @@
       "+test=ring_reset",
       "+test=ring_registers",
       "+test=reset_overlap",
-      "+test=start_pending"
+      "+test=start_pending",
+      "+test=four_fragments",
+      "+test=two_planes"
     ],
     "timescale": "1ns/1ps"
   },

@@ -484,6 +484,8 @@ module pecan_tlu_tb;
       /* verilator lint_on ZERODLY */
     end
     core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    l2_metadata_arrival.delete();
     $display("[%0t] core reset released just %s a clock edge", $realtime, late ? "after" : "before");
   endtask
 
@@ -562,6 +564,7 @@ module pecan_tlu_tb;
     @(negedge core_clk);
     axi_aresetn = 1'b1;
     core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
     @(posedge ring_clk);
     #(RING_PERIOD / 2.0);
     ring_rst_n = 1'b1;
@@ -658,6 +661,7 @@ module pecan_tlu_tb;
     surface_t surface;
     l2_latency_min = 4;
     l2_latency_max = 160;
+    l2_random_pick = 1;
     l2_arready_stall = 35;
     l2_error_rate = 40;
     l2_stray_requests = 4;
@@ -719,6 +723,8 @@ module pecan_tlu_tb;
     surface_t surface;
     real rate;
     shader_snoop = 1;
+    shader_eager = 1;
+    shader_release_storm = 1;
     surface = make_surface(8, FRAGMENTS_WORKLOAD, 16, 0);
     start_walk(surface);
     wait_consumed("snooped walk");
@@ -728,6 +734,13 @@ module pecan_tlu_tb;
              shader_snoop_reads, rate);
     if (rate > 160.0) begin
       fail($sformatf("snoop: %0.1f cycles per tile, above 160", rate));
+    end
+    $display("[%0t] snoop: %0d tiles read from their last words on from the cycle they showed full", $realtime,
+             shader_eager_tiles);
+    $display("[%0t] snoop: %0d releases of filling buffers, %0d of them in the cycle before the buffer showed full",
+             $realtime, shader_storm_releases, shader_storm_before_full);
+    if (shader_eager_tiles != 4 * 16 || shader_storm_before_full < 4 * 14) begin
+      fail("snoop: too few tiles read at once or released in the cycle before they showed full");
     end
   endtask
 
@@ -743,13 +756,22 @@ module pecan_tlu_tb;
     surface = make_surface(9, FRAGMENTS_TWO, 24, 0);
     start_walk(surface);
     wait_checked(2, 30);
-    l2_arready_force_low = 1;
-    waited = 0;
-    while (!(axi_arvalid && !axi_arready) && waited < 400) begin
-      @(posedge core_clk);
-      waited++;
+
+    // Let the held request go and try again while returns have drained the reads in flight below 30
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      l2_arready_force_low = 1;
+      waited = 0;
+      while (!(axi_arvalid && !axi_arready) && waited < 400) begin
+        @(posedge core_clk);
+        waited++;
+      end
+      repeat (2) @(posedge core_clk);
+      if (l2_in_flight >= 30 || attempt == 7) begin
+        break;
+      end
+      l2_arready_force_low = 0;
+      wait_checked(2, 36);
     end
-    repeat (2) @(posedge core_clk);
     in_flight = l2_in_flight;
     core_reset_assert();
     if (in_flight < 30 || !axi_arvalid) begin
@@ -787,7 +809,130 @@ module pecan_tlu_tb;
     if (l2_in_flight != 0) begin
       fail($sformatf("core reset: %0d reads never returned", l2_in_flight));
     end
+
+    // Hold metadata ID 64 on AR through a reset, then take it once and return its old beat first
+    surface = make_surface(28, FRAGMENTS_TWO, 24, 0);
+    l2_hold_id = 64;
+    l2_hold_skip = 1;
+    l2_hold_cycles_seen = 0;
+    start_walk(surface);
+    waited = 0;
+    while (l2_hold_cycles_seen < 20 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!(axi_arvalid && axi_arid == 7'd64)) begin
+      fail($sformatf("core reset: ID 64 not held on AR (arvalid %0d, arid %0d)", axi_arvalid, axi_arid));
+    end
+    in_flight = l2_in_flight;
+    core_reset_assert();
+    surface = make_surface(29, FRAGMENTS_TWO, 6, 0);
+    start_walk(surface);
+    core_reset_release(0);
+    repeat (60) @(posedge core_clk);
+    if (!(axi_arvalid && axi_arid == 7'd64)) begin
+      fail("core reset: the request of ID 64 did not stay on AR through the reset");
+    end
+    l2_hold_accept = 1;
+    waited = 0;
+    while (!l2_hold_returned && waited < 400) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!l2_hold_returned) begin
+      fail("core reset: the old beat of ID 64 never returned");
+    end
+    $display("[%0t] core reset: ID 64 held %0d cycles with %0d reads in flight at the reset", $realtime,
+             l2_hold_cycles_seen, in_flight);
+    wait_consumed("walk after the reset with ID 64 held");
+    check_status("after the reset with ID 64 held", 0, 0, 0, 0, 0, 0, 6);
     $display("[%0t] %0d write-back beats checked", $realtime, writeback_beats);
+  endtask
+
+  // Tiles of four fragments, late metadata lines and tiles that wait for a slow shader
+  task automatic test_four_fragments();
+    surface_t surface;
+    int expected_requests;
+    int requests;
+    real rate;
+
+    // Four fragments in every pixel, 256 color reads against 64 slots
+    l2_latency_min = 32;
+    l2_latency_max = 48;
+    requests = l2_requests;
+    surface = make_surface(30, FRAGMENTS_FOUR, 4, 0);
+    start_walk(surface);
+    wait_consumed("walk of four-fragment tiles");
+    check_status("after four-fragment tiles", 0, 0, 0, 0, 0, 0, 4);
+    expected_requests = 4 * (METADATA_LINES + 4 * TILE_BLOCKS);
+    if (l2_requests - requests != expected_requests) begin
+      fail($sformatf("four fragments: %0d L2 reads, expected %0d", l2_requests - requests, expected_requests));
+    end
+    rate = tile_rate(0, 3);
+    $display("[%0t] four fragments: %0.1f cycles per tile", $realtime, rate);
+    if (rate < 278.0) begin
+      fail($sformatf("four fragments: %0.1f cycles per tile, below the 278 that R allows", rate));
+    end
+
+    // Metadata line 5 late in every tile, with plane counts that differ between tiles
+    l2_slow_line = 5;
+    l2_slow_extra = 150;
+    l2_late_colors = 0;
+    surface = make_surface(31, FRAGMENTS_ANY, 6, 0);
+    start_walk(surface);
+    wait_consumed("walk with metadata line 5 late");
+    check_status("after late metadata lines", 0, 0, 0, 0, 0, 0, 6);
+    $display("[%0t] late metadata: %0d color reads issued within eight cycles of their metadata line", $realtime,
+             l2_late_colors);
+    l2_slow_line = -1;
+
+    // Slow shader, so that four-plane tiles wait at the partitions for a release
+    shader_start_delay = 200;
+    shader_release_delay = 400;
+    surface = make_surface(32, FRAGMENTS_FOUR, 4, 0);
+    start_walk(surface);
+    wait_consumed("four-fragment walk with a slow shader");
+    check_status("after four-fragment tiles with a slow shader", 0, 0, 0, 0, 0, 0, 4);
+
+    // Sustained tiles again, with every return at 32 to 48 cycles
+    shader_start_delay = 0;
+    shader_release_delay = 0;
+    surface = make_surface(34, FRAGMENTS_WORKLOAD, 24, 0);
+    start_walk(surface);
+    wait_consumed("sustained walk");
+    check_status("after the sustained walk", 0, 0, 0, 0, 0, 0, 24);
+    rate = tile_rate(16, 37);
+    $display("[%0t] sustained: %0.1f cycles per tile", $realtime, rate);
+    if (rate > 160.0) begin
+      fail($sformatf("sustained: %0.1f cycles per tile, above 160", rate));
+    end
+  endtask
+
+  // Sustained tiles in which every block has two planes, with the workload's metadata returns and then without
+  task automatic test_two_planes();
+    surface_t surface;
+    real rate;
+    l2_metadata_burst = 1;
+    surface = make_surface(35, FRAGMENTS_TWO, 20, 0);
+    start_walk(surface);
+    wait_consumed("two-plane walk with bunched metadata");
+    check_status("after the first two-plane walk", 0, 0, 0, 0, 0, 0, 20);
+    rate = tile_rate(0, 19);
+    $display("[%0t] two planes, metadata bunched: %0.1f cycles per tile", $realtime, rate);
+    if (rate > 160.0) begin
+      fail($sformatf("two planes: %0.1f cycles per tile with bunched metadata, above 160", rate));
+    end
+
+    l2_metadata_burst = 0;
+    surface = make_surface(36, FRAGMENTS_TWO, 20, 0);
+    start_walk(surface);
+    wait_consumed("two-plane walk");
+    check_status("after the second two-plane walk", 0, 0, 0, 0, 0, 0, 20);
+    rate = tile_rate(20, 39);
+    $display("[%0t] two planes: %0.1f cycles per tile", $realtime, rate);
+    if (rate > 160.0) begin
+      fail($sformatf("two planes: %0.1f cycles per tile, above 160", rate));
+    end
   endtask
 
   // Ring reset alone in mid-traffic, with both synchronizer outcomes
@@ -1004,6 +1149,8 @@ module pecan_tlu_tb;
       "ring_registers": test_ring_registers();
       "reset_overlap": test_reset_overlap();
       "start_pending": test_start_pending();
+      "four_fragments": test_four_fragments();
+      "two_planes": test_two_planes();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1;

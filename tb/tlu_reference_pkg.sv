@@ -15,11 +15,12 @@ package tlu_reference_pkg;
   localparam int PLANE_BYTES = 4096;
   localparam int LINE_BYTES = 64;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     FRAGMENTS_ONE,
     FRAGMENTS_TWO,
     FRAGMENTS_WORKLOAD,
-    FRAGMENTS_ANY
+    FRAGMENTS_ANY,
+    FRAGMENTS_FOUR
   } fragment_mix_t;
 
   typedef struct packed {
@@ -77,6 +78,7 @@ package tlu_reference_pkg;
       FRAGMENTS_ONE: return 1;
       FRAGMENTS_TWO: return 1 + int'(hash[15]);
       FRAGMENTS_WORKLOAD: return (tile % 8 == 0) ? 1 : 1 + int'(hash[15]);
+      FRAGMENTS_FOUR: return 4;
       default: return 1 + int'(hash[14:0]) % (1 + int'(block_hash));
     endcase
   endfunction

@@ -27,6 +27,8 @@ module tlu_tb_l2 #(
     line_ref_t   line;
     logic        stray;
     logic        held;
+    logic        stale;
+    logic        first;
     logic [1:0]  response;
   } beat_t;
 
@@ -83,6 +85,13 @@ module tlu_tb_l2 #(
   function automatic int choose_beat();
     int candidates[$];
     int metadata_candidates[$];
+    int earliest[$];
+    int oldest;
+    for (int i = 0; i < pending.size(); i++) begin
+      if (pending[i].first && pending[i].due <= 64'(core_cycle)) begin
+        return i;
+      end
+    end
     for (int i = 0; i < pending.size(); i++) begin
       if (!pending[i].held && pending[i].due <= 64'(core_cycle)) begin
         candidates.push_back(i);
@@ -97,7 +106,23 @@ module tlu_tb_l2 #(
     if (candidates.size() == 0) begin
       return -1;
     end
-    return candidates[draw(0, candidates.size() - 1)];
+    if (l2_random_pick) begin
+      return candidates[draw(0, candidates.size() - 1)];
+    end
+
+    // Serve the beats due longest first, so that each keeps near its drawn latency
+    oldest = candidates[0];
+    for (int c = 1; c < candidates.size(); c++) begin
+      if (pending[candidates[c]].due < pending[oldest].due) begin
+        oldest = candidates[c];
+      end
+    end
+    for (int c = 0; c < candidates.size(); c++) begin
+      if (pending[candidates[c]].due == pending[oldest].due) begin
+        earliest.push_back(candidates[c]);
+      end
+    end
+    return earliest[draw(0, earliest.size() - 1)];
   endfunction
 
   function automatic logic [511:0] beat_data(input logic stray, input int surface_index, input line_ref_t line);
@@ -168,6 +193,9 @@ module tlu_tb_l2 #(
     if (l2_metadata_burst && found.kind == LINE_METADATA) begin
       latency = 47 - int'(edge_cycle % 16);
     end
+    if (found.kind == LINE_METADATA && int'(found.line) == l2_slow_line) begin
+      latency += l2_slow_extra;
+    end
     beat = '0;
     beat.id = id;
     beat.due = 64'(edge_cycle + longint'(latency));
@@ -175,6 +203,20 @@ module tlu_tb_l2 #(
     beat.line = found;
     beat.stray = 1'b0;
     beat.held = 1'b0;
+    beat.stale = longint'(request_first_cycle) < core_release_cycle;
+    beat.first = 1'b0;
+    if (l2_hold_id >= 0 && int'(id) == l2_hold_id) begin
+      if (l2_hold_skip > 0) begin
+        l2_hold_skip--;
+      end else if (l2_hold_accept) begin
+        beat.first = 1'b1;
+        beat.due = 64'(edge_cycle + 1);
+        l2_hold_id = -1;
+        l2_hold_accept = 0;
+        $display("[%0t] l2: held request of ID %0d accepted after %0d cycles, its beat returns first", $realtime, id,
+                 l2_hold_cycles_seen);
+      end
+    end
     if (l2_hold_walk == surface_index && found.kind == LINE_METADATA && found.tile == 0 && found.line >= 8
         && !hold_released) begin
       beat.held = 1'b1;
@@ -191,6 +233,26 @@ module tlu_tb_l2 #(
     in_flight[id] = 1;
     l2_in_flight++;
     pending.push_back(beat);
+  endfunction
+
+  // Check that a color read follows the metadata line that gives its block's planes
+  function automatic void check_color_order(input logic [39:0] address);
+    int surface_index;
+    // The metadata line field of a color line is unused
+    /* verilator lint_off UNUSEDSIGNAL */
+    line_ref_t found;
+    /* verilator lint_on UNUSEDSIGNAL */
+    longint key;
+    if (!find_line(address, surface_index, found) || found.kind != LINE_COLOR || !found.aligned) begin
+      return;
+    end
+    key = metadata_key(surface_index, int'(found.tile), int'(found.block) / 3);
+    if (!l2_metadata_arrival.exists(key)) begin
+      fail($sformatf("l2: plane %0d of block %0d tile %0d requested before metadata line %0d of the tile returned",
+                     found.plane, found.block, found.tile, found.block / 3));
+    end else if (core_cycle - l2_metadata_arrival[key] <= 8) begin
+      l2_late_colors++;
+    end
   endfunction
 
   // Build a beat for an ID that is not in flight
@@ -246,6 +308,7 @@ module tlu_tb_l2 #(
       if (core_reset_low_edges >= 3 || (core_reset_low_edges == 0 && core_reset_high_edges < 3)) begin
         fail($sformatf("l2: new AR request (ID %0d) while the core domain is in reset", arid));
       end
+      check_color_order(araddr);
     end
 
     // Release held metadata beats
@@ -298,6 +361,13 @@ module tlu_tb_l2 #(
       end else begin
         in_flight[current.id] = 0;
         l2_in_flight--;
+        if (current.first) begin
+          l2_hold_returned = 1;
+        end
+        if (current.line.kind == LINE_METADATA && !current.stale && core_reset_low_edges == 0) begin
+          l2_metadata_arrival[metadata_key(int'(current.surface_index), int'(current.line.tile),
+                                           int'(current.line.line))] = core_cycle + 1;
+        end
         if (current.response != 2'b00) begin
           l2_error_beats++;
         end
@@ -314,6 +384,12 @@ module tlu_tb_l2 #(
 
     // Accept a request at the next edge
     ready_now = !l2_arready_force_low && draw(0, 99) >= l2_arready_stall;
+    if (l2_hold_id >= 0 && arvalid && int'(arid) == l2_hold_id && l2_hold_skip == 0) begin
+      ready_now = l2_hold_accept;
+      if (!l2_hold_accept) begin
+        l2_hold_cycles_seen++;
+      end
+    end
     if (presenting && current.stray && arvalid && arid == current.id) begin
       ready_now = 0;
     end

@@ -30,6 +30,7 @@ package tlu_tb_pkg;
   int tiles_consumed[PORTS];
   longint full_rise_cycle[PORTS][$];
   int reset_epoch;
+  longint core_release_cycle;
 
   // Reset pins as sampled at their clock edges
   int core_reset_low_edges;
@@ -43,12 +44,18 @@ package tlu_tb_pkg;
   int l2_arready_stall;
   int l2_error_rate;
   bit l2_metadata_burst;
+  bit l2_random_pick;
   bit l2_arready_force_low;
   bit l2_power_up;
   int l2_stray_requests;
   int l2_hold_walk;
   int l2_hold_cycles;
   int l2_frozen_surface;
+  int l2_slow_line;
+  int l2_slow_extra;
+  int l2_hold_id;
+  int l2_hold_skip;
+  bit l2_hold_accept;
 
   // L2 model records
   int l2_in_flight;
@@ -57,6 +64,10 @@ package tlu_tb_pkg;
   int l2_stray_beats;
   int l2_interleaved;
   int l2_started_tiles[int];
+  longint l2_metadata_arrival[longint];
+  int l2_late_colors;
+  int l2_hold_cycles_seen;
+  bit l2_hold_returned;
 
   // Shader model settings
   bit shader_shuffle;
@@ -69,6 +80,11 @@ package tlu_tb_pkg;
   int shader_bogus_releases;
   int shader_both_full_releases;
   int shader_both_full_selections;
+  bit shader_release_storm;
+  bit shader_eager;
+  int shader_storm_releases;
+  int shader_storm_before_full;
+  int shader_eager_tiles;
 
   // Ring controller queues
   typedef struct packed {
@@ -96,6 +112,7 @@ package tlu_tb_pkg;
     stopped = 0;
     tiles_consumed = '{default: 0};
     reset_epoch = 0;
+    core_release_cycle = 0;
     core_reset_low_edges = 1;
     core_reset_high_edges = 0;
     ring_reset_low_edges = 1;
@@ -105,12 +122,21 @@ package tlu_tb_pkg;
     l2_arready_stall = 0;
     l2_error_rate = 0;
     l2_metadata_burst = 0;
+    l2_random_pick = 0;
     l2_arready_force_low = 0;
     l2_power_up = 1;
     l2_stray_requests = 0;
     l2_hold_walk = -1;
     l2_hold_cycles = 400;
     l2_frozen_surface = -1;
+    l2_slow_line = -1;
+    l2_slow_extra = 0;
+    l2_hold_id = -1;
+    l2_hold_skip = 0;
+    l2_hold_accept = 0;
+    l2_late_colors = 0;
+    l2_hold_cycles_seen = 0;
+    l2_hold_returned = 0;
     l2_in_flight = 0;
     l2_requests = 0;
     l2_error_beats = 0;
@@ -126,12 +152,18 @@ package tlu_tb_pkg;
     shader_bogus_releases = 0;
     shader_both_full_releases = 0;
     shader_both_full_selections = 0;
+    shader_release_storm = 0;
+    shader_eager = 0;
+    shader_storm_releases = 0;
+    shader_storm_before_full = 0;
+    shader_eager_tiles = 0;
     ring_words_out = 0;
     writeback_enable = 1;
     writeback_beats = 0;
     surfaces.delete();
     tile_stream.delete();
     l2_started_tiles.delete();
+    l2_metadata_arrival.delete();
     ring_send_queue.delete();
     ring_results.delete();
     for (int port = 0; port < PORTS; port++) begin
@@ -193,6 +225,11 @@ package tlu_tb_pkg;
       full_rise_cycle[port].delete();
     end
     reset_epoch++;
+  endfunction
+
+  // Key of one metadata line of one tile of one surface
+  function automatic longint metadata_key(input int surface_index, input int tile, input int line);
+    return 64'(surface_index) * 64'd2097152 + 64'(tile) * 64'd32 + 64'(line);
   endfunction
 
   function automatic int min_consumed();

@@ -51,6 +51,7 @@ module tlu_tb_shader #(
   int expected_fill_buffer;
   longint release_cycle[2];
   longint bogus_release_cycle;
+  longint storm_cycle[2];
   logic [1:0] previous_full;
   int epoch;
   longint wait_until;
@@ -74,6 +75,7 @@ module tlu_tb_shader #(
     expected_fill_buffer = 0;
     release_cycle = '{default: -1000};
     bogus_release_cycle = -1;
+    storm_cycle = '{default: -1000};
     previous_full = '0;
     epoch = 0;
     wait_until = 0;
@@ -93,6 +95,29 @@ module tlu_tb_shader #(
     end
   end
 
+  // Read the words in the reverse of their write order, in which quadrant q takes the pairs of a block from pair 2q on
+  function automatic void plan_latest_first();
+    bit placed[WORDS];
+    int count;
+    int pair;
+    int quad;
+    placed = '{default: 0};
+    count = 0;
+    for (int block = 15; block >= 0; block--) begin
+      for (int step = 7; step >= 0; step--) begin
+        pair = (step + 2 * PORT) % 8;
+        quad = 8 * (2 * (block / 4) + pair / 4) + 2 * (block % 4) + (pair / 2) % 2;
+        for (int sample_pair = 0; sample_pair < 2; sample_pair++) begin
+          if (!placed[2 * quad + sample_pair]) begin
+            placed[2 * quad + sample_pair] = 1;
+            order[count] = 2 * quad + sample_pair;
+            count++;
+          end
+        end
+      end
+    end
+  endfunction
+
   // Set up the read order of one tile
   function automatic void plan_reads();
     int swap;
@@ -100,7 +125,9 @@ module tlu_tb_shader #(
     for (int i = 0; i < WORDS; i++) begin
       order[i] = i;
     end
-    if (shader_shuffle) begin
+    if (shader_eager) begin
+      plan_latest_first();
+    end else if (shader_shuffle) begin
       for (int i = WORDS - 1; i > 0; i--) begin
         other = 7'(draw(0, i));
         swap = order[i];
@@ -222,9 +249,19 @@ module tlu_tb_shader #(
             end
             expected_fill_buffer = 1 - b;
             full_rise_cycle[PORT].push_back(core_cycle);
+            if (storm_cycle[b] == core_cycle - 1) begin
+              shader_storm_before_full++;
+            end
             if (shader_bogus_release && full[1-b] == 1'b0 && core_cycle > release_cycle[1-b] + 16) begin
               bogus_release_cycle = core_cycle + longint'(draw(2, 12));
             end
+          end
+        end
+
+        // Check that a buffer empties only in the cycle after its release
+        for (int b = 0; b < 2; b++) begin
+          if (previous_full[b] && !full[b] && release_cycle[b] != core_cycle - 1) begin
+            fail($sformatf("port %0d: buffer %0d emptied with no release in the cycle before", PORT, b));
           end
         end
         previous_full = full;
@@ -265,8 +302,19 @@ module tlu_tb_shader #(
               if (full == 2'b11) begin
                 shader_both_full_selections++;
               end
-              wait_until = core_cycle + longint'(draw(0, shader_start_delay / 4));
-              state = SHADER_WAIT_START;
+              if (shader_eager) begin
+                plan_reads();
+                issue = 1;
+                request.buffer = 1'(selected);
+                request.word = 7'(order[0]);
+                request.check = 1'b1;
+                issued = 1;
+                shader_eager_tiles++;
+                state = SHADER_READING;
+              end else begin
+                wait_until = core_cycle + longint'(draw(0, shader_start_delay / 4));
+                state = SHADER_WAIT_START;
+              end
             end
           end
           SHADER_WAIT_START: begin
@@ -311,6 +359,15 @@ module tlu_tb_shader #(
             release_target = 1'(expected_fill_buffer);
             shader_bogus_releases++;
           end
+        end
+
+        // Release the filling buffer in every cycle until it shows full, which must all be dropped
+        if (shader_release_storm && !do_release && full[expected_fill_buffer] == 1'b0
+            && core_cycle > release_cycle[expected_fill_buffer] + 16) begin
+          do_release = 1;
+          release_target = 1'(expected_fill_buffer);
+          storm_cycle[expected_fill_buffer] = core_cycle;
+          shader_storm_releases++;
         end
 
         // Read a buffer that is not full

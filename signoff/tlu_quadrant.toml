@@ -60,3 +60,10 @@ output_ns = [0.0, 0.400]
 [[timing.port]]
 name = "core_rst_n"
 input_ns = [0.0, 0.400]
+
+# Partition bench, for fill and read cases that the top cannot reach
+[[extra_bench]]
+top = "tlu_quadrant_tb"
+files = ["tb/tlu_quadrant_tb.sv"]
+plusargs = ["+test=queues +seed=1", "+test=older +seed=2", "+test=complete +seed=3", "+test=misuse +seed=4"]
+timescale = "1ns/1ps"

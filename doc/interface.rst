@@ -618,6 +618,12 @@ Timing at the pins
 
 Edge n is the n-th rising edge of the domain's clock after the reset pin
 changes. Each reset pin must stay low for at least four cycles of its clock.
+At power-up, ``core_rst_n``, ``ring_rst_n`` and ``axi_aresetn`` must be low
+together for at least six ``ring_clk`` cycles before any of them rises.
+Because assertion is synchronized too, no flop takes its reset value before
+its synchronizer has seen the pin low, and a shorter power-up reset can let
+the core take a start from ring-domain flops that still hold their power-up
+state.
 The first synchronizer stage can take the new value at edge 1 or, when it
 resolves late, at edge 2, so each figure below has two values. Both can
 occur in silicon, and a test must pass with either.

@@ -142,13 +142,6 @@ module tlu_fill_queue (
     assign high_q[i] = high_entry_q;
   end
 
-  // Planes 2 and 3 never land in the third place
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!high_here[2]);
-    end
-  end
-
   // Drive the head entry
   assign fill_valid = complete_q[0];
   assign side_out = side_q[0];

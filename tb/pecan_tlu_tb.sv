@@ -555,11 +555,13 @@ module pecan_tlu_tb;
     return -1;
   endfunction
 
-  // Bring both domains out of power-up reset
+  // Bring both domains out of power-up reset. Every reset is held for six ring cycles, so that the
+  // synchronized assertion has reached each domain from any power-up state before the first release.
   task automatic power_up();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     axi_aresetn = 1'b0;
+    repeat (6) @(posedge ring_clk);
     repeat (10) @(posedge core_clk);
     @(negedge core_clk);
     axi_aresetn = 1'b1;

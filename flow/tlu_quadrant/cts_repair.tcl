@@ -42,7 +42,7 @@ puts "cts: [llength $leaves] ungated leaf nets"
 
 # Give each bank a clock buffer of its own, fed three levels above the leaf whose driver is nearest its pin
 # A bank clock pin loads 25 fF, and the bank inputs need 50 ps of hold while they have over 400 ps of setup
-# to spare. Clocking the banks 25 to 50 ps ahead of the registers that feed them spares most hold buffers there,
+# to spare. Clocking the banks 30 to 90 ps ahead of the registers that feed them spares most hold buffers there,
 # and the read data, which leaves the bank 200 ps after its clock, gains that setup time.
 set bank_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
 set bank_index 0

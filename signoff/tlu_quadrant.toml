@@ -67,3 +67,9 @@ top = "tlu_quadrant_tb"
 files = ["tb/tlu_quadrant_tb.sv"]
 plusargs = ["+test=queues +seed=1", "+test=older +seed=2", "+test=complete +seed=3", "+test=misuse +seed=4"]
 timescale = "1ns/1ps"
+
+# Test control without a use inside the partition
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset comes already synchronized from the top, whose synchronizer bypass is the only user of test_mode; the pin stays so that every placement carries the same test controls as the top"

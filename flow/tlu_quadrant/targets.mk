@@ -45,3 +45,8 @@ final-quadrant:
 	$(MAKE) --no-print-directory finish-quadrant
 	$(MAKE) --no-print-directory gds-quadrant
 	$(MAKE) --no-print-directory views-quadrant
+
+# Picture of the routed partition for the run records
+picture-quadrant-routed:
+	mkdir -p $(QUADRANT_WORK)/pictures
+	$(call small_picture,$(QUADRANT_RESULTS)/6_final.odb,$(QUADRANT_WORK)/pictures/tlu_quadrant_routed,$(PLATFORM_LEF)/fakeram7_128x64.lef,800)

@@ -2,21 +2,28 @@
 Pecan-TLU design review
 =========================
 
-The plan was reviewed before any design work by reviewers who had no part in
-it and were given only the requirements and the plan. Each finding came with
-a failing case worked through the plan, and the plan was then fixed. The
-fixes are part of *Pecan-TLU specification* and *Pecan-TLU interface*.
+This table keeps the findings of the plan's review (R1 to R11) and the cases
+of its second review, each with its failing case, severity, fix and the test
+or run that covers it. The fixes are part of *Pecan-TLU specification* and
+*Pecan-TLU interface*.
 
 Most findings are covered by runs of the top-level testbench, which are
-named by their ``+test`` plusarg. At the time of writing all ten runs pass,
-and the workload run prints ``FIGURE tile_cycles 159.4`` (run: ``signoff run
-signoff/pecan_tlu.toml --only lock,design,bench``). The floorplan check of
-the top, the global route of the top and the IR check have not been run yet,
-so the findings that rest on them are open.
+named by their ``+test`` plusarg, and a few by runs of the partition
+testbench. All twelve top-level runs and
+all four partition runs pass in the sign-off run quad_release1 of the
+partition (``signoff run signoff/tlu_quadrant.toml``, every check), which
+runs the top-level testbench around the partition. The workload run prints
+``FIGURE tile_cycles 152.1`` there. The same run passed the twelve top-level
+runs at gate level, after synthesis and after layout, from zero, all-ones and
+two random power-up states.
+
+The floorplan check of the top and the global route of the top have not been
+run yet, so the finding that rests on them is open. The IR check has been run
+on the partition only.
 
 
-Testbench runs
-==============
+Top-level testbench
+===================
 
 Every run checks the following throughout:
 
@@ -24,15 +31,24 @@ Every run checks the following throughout:
   with read data exactly five cycles after each request,
 * the full and older flags, the alternation of the buffers and the order of
   the tiles at each port,
-* that a released buffer is not shown full again for 64 cycles,
+* that a released buffer is not shown full again for 64 cycles, and that a
+  buffer is shown empty only in the cycle after a release of it,
 * every write-back beat, two cycles after it entered,
 * every ring word that leaves the node, against a model of the node,
 * at the L2 model, that no ID is issued again while its beat is outstanding,
   that a waiting AR request stays unchanged until ``axi_arready``, that each
   metadata line uses the ID of its line and half, that no plane is read that
-  no pixel needs, and that no request is made during a core reset,
+  no pixel needs, that no color line is requested before the metadata line
+  with its block's plane count has returned, and that no request is made
+  during a core reset,
 * ``readN_ready`` and ``axi_rready`` against the reset timing, and the
   STATUS register after each walk.
+
+The L2 model returns one beat per cycle. It serves the beats that are due
+oldest first and picks at random among beats due in the same cycle, except
+in ``+test=l2_stress``, which picks at random among all due beats. Unless a
+run states otherwise, reads return after 32 to 48 cycles. Every run starts
+with all three resets low together for six ``ring_clk`` cycles.
 
 .. list-table::
    :header-rows: 1
@@ -41,35 +57,42 @@ Every run checks the following throughout:
    * - Run
      - What it adds
    * - ``+test=workload``
-     - 40 tiles, seven in eight with up to two fragments per pixel, L2
-       latency 32 to 48 cycles reordered across IDs, metadata beats returned
-       at times back to back. The mean tile period from tile 0 to tile 39,
-       complete at every port, must be at most 160 cycles, and the number of
-       L2 reads must be exact.
+     - 40 tiles, seven in eight with up to two fragments per pixel,
+       metadata beats returned at times back to back. The mean tile period
+       from tile 0 to tile 39, complete at every port, must be at most 160
+       cycles, and the number of L2 reads must be exact.
    * - ``+test=random``
      - Tiles of one to four fragments, with invalid sample pointers in one
        walk and none in the next. The run fails unless every record position,
-       pixel, fragment count and invalid pointer occurs. L2 latency 16 to 96
-       cycles with AR stalls, a shader that reads in shuffled order.
+       pixel, fragment count and invalid pointer occurs and some block has
+       four planes. L2 latency 16 to 96 cycles with AR stalls, a shader that
+       reads in shuffled order.
    * - ``+test=l2_stress``
-     - L2 latency 4 to 160 cycles, AR stalls, error responses and stray
-       beats. Tile 0's later metadata lines are held until tile 1's metadata
-       has been requested, so the two tiles' returns interleave. Checks the
-       STATUS error and stray bits, then a clean walk.
+     - L2 latency 4 to 160 cycles with a random choice among due beats, AR
+       stalls, error responses and stray beats. Tile 0's later metadata lines
+       are held until tile 1's metadata has been requested, so the two tiles'
+       returns interleave. Checks the STATUS error and stray bits, then a
+       clean walk.
    * - ``+test=shader_order``
      - A slow shader over walks of three and five tiles back to back, then
        one of one tile. Requires releases and choices with both buffers full,
        and releases of buffers that are not full.
    * - ``+test=snoop``
      - 16 tiles of the workload with reads of buffers that are not full in
-       every free cycle. The tile period from tile 2 to tile 15 must stay at
-       most 160 cycles.
+       every free cycle, and a release of the filling buffer in every cycle
+       until it shows full. Every tile is read from its last-written words on
+       in the first cycle that it shows full. The tile period from tile 2 to
+       tile 15 must stay at most 160 cycles, and at least 56 of the dropped
+       releases must fall in the cycle just before the buffer shows full.
    * - ``+test=core_reset``
-     - Two core resets, each with 30 or more reads in flight. In the first
-       a request waits on AR with ``axi_arready`` held low across the reset,
-       and the next walk is started while the core is in reset. In the
-       second the pin is released just after a clock edge and the walk is
-       started in the first cycles after the reset. Every old read must return.
+     - Three core resets with L2 latency 40 to 56 cycles. In the first, with
+       30 or more reads in flight, a request waits on AR with
+       ``axi_arready`` held low across the reset, and the next walk is
+       started while the core is in reset. In the second the pin is released
+       just after a clock edge and the walk is started in the first cycles
+       after the reset. In the third, metadata ID 64 is held on AR across the
+       reset, accepted after it, and its old beat is returned one cycle
+       later. Every old read must return.
    * - ``+test=ring_reset``
      - Two ring resets in mid-walk. No metadata of a new tile may be
        requested later than 30 core cycles after the pin falls. After each
@@ -87,10 +110,75 @@ Every run checks the following throughout:
    * - ``+test=start_pending``
      - A start during a walk, a second start while one is pending, a start
        of no tiles, and the registers rewritten straight after a start.
+   * - ``+test=four_fragments``
+     - Four tiles with four fragments in every pixel (256 color reads
+       against 64 slots), which must take at least 278 cycles each and use
+       exactly the expected number of L2 reads. Then a walk with metadata
+       line 5 returned 150 cycles late in every tile, four-fragment tiles
+       that wait for a slow shader, and 24 tiles of the workload whose tile
+       period from tile 16 to tile 37 must stay at most 160 cycles.
+   * - ``+test=two_planes``
+     - Two walks of 20 tiles in which every block has two planes, the first
+       with the workload's bunched metadata returns and the second without.
+       Each must stay at most 160 cycles per tile.
 
 No run forces the late outcome of a synchronizer's first stage, because the
 simulator resolves every flop at once. Releasing the pin just before or just
 after a clock edge gives the early outcome in both cases.
+
+
+Partition testbench
+===================
+
+The partition testbench drives the ``fill_`` and ``read_`` ports of
+``tlu_quadrant`` directly, for cases that the loader never makes: full write
+queues, both buffers full in one cycle, and reads in the first cycle that a
+buffer shows full. A shader process reads every full buffer and releases it
+alongside each run. Every run checks throughout:
+
+* ``fill_ready``, ``read_ready``, ``read_data_valid`` and ``read_full``
+  against the reset, and that no output is unknown and ``scan_out`` is 0,
+* that a buffer shows full only once the last pair of its tile has been
+  sent, and falls from full exactly two cycles after an accepted release,
+* the older flag against the order in which the buffers became full,
+* every read of a full buffer against a model of the buffers, with data
+  exactly three cycles after the request, and ``read_data`` held while
+  ``read_data_valid`` is low,
+* that ``fill_ready`` falls only after a transfer, and that no bank pair
+  takes more pairs than its write queues can hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - What it adds
+   * - ``+test=queues``
+     - 16 tiles, each sent into one bank row, half of them as bursts without
+       gaps from idle queues. A burst must be taken for at least
+       WRITE_QUEUE_DEPTH + 2 pairs before the first stall, and must drain at
+       one word per cycle in each bank of the row.
+   * - ``+test=older``
+     - 48 trials of two short tiles back to back, most after a lone tile in
+       buffer 1. The run fails unless both buffers become full in one cycle
+       with the older flag at 1 before, and in adjacent cycles in both
+       orders.
+   * - ``+test=complete``
+     - 24 tiles whose last pair goes to one bank row while the queues of
+       the other row are full. Every tile must be read from its last-written
+       words on in the first cycle that it shows full.
+   * - ``+test=misuse``
+     - Reads of loading buffers and releases of buffers that are not full,
+       then four core resets in mid-tile with one buffer full, reads in
+       flight and a pair held on the port, each followed by a whole tile
+       sent from the first cycle after the reset.
+
+With both testbenches, the RTL of ``tlu_quadrant`` has every line and branch
+covered in quad_release1 (97.8% of lines and 97.7% of branches with the
+top-level testbench alone). All 30 drawn mutants and 19 of 20 control
+mutants are caught. The survivor is the push term of a write-queue entry's
+clock-gate enable stuck at 1 (bank 5, entry 2). It loads only an entry that
+is free, no run tells it apart, and it stays listed.
 
 
 Plan review
@@ -128,7 +216,8 @@ Plan review
        above and below it.
      - The floorplan check of the top (band clear), and a global route of
        the top with no overflow in the band
-     - not yet run
+     - Band placed free of macros from y = 92.8 to 108.0 um (*Top level:
+       floorplan and placement*). Check and route not yet run
    * - R3
      - A ring reset clears the registers while the core still builds
        addresses from them, and a core reset clears copies loaded on write
@@ -179,7 +268,8 @@ Plan review
        of two groups of four blocks.
      - ``+test=workload``, with metadata beats at times back to back and at
        most 160 cycles per tile
-     - pass, 159.4 cycles per tile
+     - pass, 152.1 cycles per tile in quad_release1 (152.5 in *Tile rate
+       in the sustained workload*)
    * - R7
      - At the start of a walk the metadata of tiles 0 and 1 are both in
        flight under IDs 64 to 85, and a late line of tile 0 lands in tile
@@ -198,7 +288,7 @@ Plan review
      - The 3% is shared out as 0.5% in a partition and 2.5% in the top, and
        each bump is modelled as its pad footprint on the M9 straps.
      - The IR check of the sign-off run at both levels
-     - not yet run
+     - Partition 0.43% of its 0.5% (sign-off run quad_release1). Top not yet run
    * - R9
      - If reads won at a bank, a shader that reads a loading buffer once in
        four cycles would stretch that quadrant's load to 171 cycles, and
@@ -231,9 +321,12 @@ Plan review
        and a deeper queue gives the write path more slack. The count that
        is compared with 21,000 is the placed one, taps and fill aside.
      - The run record *Write-queue depth*, with synthesized and placed
-       counts at each depth and the reason for the chosen depth
-     - Depth 6 chosen, 16,461 placed cells. Its 63.0% utilization fails the
-       floorplan check, which is open
+       counts at each depth and the reason for the chosen depth, and
+       *Quadrant partition: first pass to GDS* for the routed count
+     - Depth 6 chosen. 13,395, 15,180 and 16,461 cells at placement for
+       depths 4, 5 and 6, all below 21,000. The routed partition has 19,066,
+       of which 2,098 are hold buffers, mostly on scan paths. The outline was
+       widened to 151.2 um, where the floorplan check passes at 53.9%
 
 
 Second review
@@ -289,7 +382,8 @@ specification.
      - Setup and hold of the internal reset nets in the sign-off timing
        run. ``+test=core_reset`` asserts the pin between edges, which the
        simulator cannot show failing.
-     - timing not yet run, run passes
+     - Partition timing passes at every corner (sign-off run
+       quad_release1). Top timing not yet run. Run passes
    * - 4
      - After a release the pins show the buffer full and older for about
        four cycles. A shader that picks its next tile from the flags reads
@@ -300,7 +394,8 @@ specification.
        the older flag at the other buffer from the cycle after the release.
        A release of a buffer that is not full is ignored.
      - ``+test=shader_order``, with the flags checked after each release
-       and releases of buffers that are not full
+       and releases of buffers that are not full, and ``+test=snoop``, with
+       a release of the filling buffer in every cycle until it shows full
      - pass
    * - 5
      - A core reset inside a ring reset, with 40 color reads in flight,
@@ -345,9 +440,10 @@ restate findings R1 and cases 1 and 5, whose rows above name their runs.
        and the old beat is taken as the new tile's metadata.
      - An ID is in flight from the cycle its request enters the AR stage.
      - ``+test=core_reset``, with a request held on AR across the reset
-       and the next walk started during the reset. The L2 model fails any
-       ID issued while its beat is outstanding. The old beat is not forced
-       to return first.
+       and the next walk started during the reset, and with metadata ID 64
+       held on AR across a reset and its old beat returned straight after
+       it is accepted. The L2 model fails any ID issued while its beat is
+       outstanding.
      - pass
    * - M4
      - ``axi_aresetn`` asserted alone in mid-walk loses the metadata read
@@ -362,6 +458,7 @@ restate findings R1 and cases 1 and 5, whose rows above name their runs.
        end would free.
      - Slots are freed per block.
      - Every run, because a tile of two fragments needs up to 128 color
-       reads against 64 slots. ``+test=random`` adds blocks of four planes.
-       No run loads a tile with four fragments in every pixel.
+       reads against 64 slots. ``+test=random`` adds blocks of four planes,
+       and ``+test=four_fragments`` tiles with four fragments in every pixel
+       (256 color reads).
      - pass

@@ -215,7 +215,8 @@ Control ring (west corner)
    * - ``ring_out_data``
      - out
      - 32
-     - Ring word, undefined while ``ring_out_valid`` is low
+     - Ring word. Holds the last word sent while ``ring_out_valid`` is
+       low, and is 0 from a ring reset until the first word after it.
 
 Scan and test (west)
 --------------------
@@ -271,10 +272,16 @@ pair of ``read<q>_``.
      - 1
      - Synchronous reset from the top's synchronizer, used as a plain
        synchronous reset
-   * - ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
      - As at the top
+   * - ``test_mode``
+     - in
+     - 1
+     - Not read inside the partition, whose reset comes already
+       synchronized from the top. The pin is kept so that every placement
+       carries the same test controls as the top.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
@@ -651,8 +658,8 @@ occur in silicon, and a test must pass with either.
 The ring has no ready signal, so the ring controller must send nothing in the
 three ``ring_clk`` cycles after ``ring_rst_n`` rises. The first word that it
 sends is sampled at edge 4 or later, and is always accepted. ``ring_out_valid``
-is low from edge 3 or 4 after ``ring_rst_n`` falls until the first accepted
-word leaves the node.
+and ``ring_out_data`` are 0 from edge 3 or 4 after ``ring_rst_n`` falls until
+the first accepted word leaves the node.
 
 ``axi_aresetn`` is sampled by a register (bypassed when ``test_mode`` is 1),
 so the ID table and the AR register are cleared at the second edge after it

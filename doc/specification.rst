@@ -98,7 +98,9 @@ Top units
      - Function
    * - Ring node
      - Receives, forwards and answers ring words, and holds the register
-       file, all in the ring domain.
+       file, all in the ring domain. Its output data register loads only
+       with a word, so it holds the last word sent and is 0 after a ring
+       reset.
    * - Configuration crossing
      - Holds the pending set of a start command and passes it to the core
        domain under a request and acknowledge handshake. Returns status the
@@ -125,20 +127,23 @@ Top units
        below.
    * - Reorder buffer
      - Eight fakeregfile_64x64 slices of 64 bits, one beat per address, so
-       slot n is address n of all eight slices. The 64-bit part c of a plane-k
-       beat (pixel pair c) is written to slice (c + k) mod 8, so the colors
-       of one pixel pair from different planes lie in different slices.
+       slot n is address n of all eight slices. The 64-bit part c of a
+       plane-k beat (pixel pair c) is written to slice (c + k) mod 8, so the
+       colors of one pixel pair from different planes lie in different
+       slices. An arrival flag for each slot shows that its beat has come.
    * - Distributor
-     - Reads each slice at its own address, assembles two pixels for each
-       quadrant per cycle and frees the slots of each group of four blocks
-       once it has read the group. It reads the pointers from the metadata buffer and holds the
-       records of the current and the next group of four blocks, so a burst
+     - Starts a group of four blocks once the arrival flags of all its
+       slots are set, reads each slice at its own address, assembles two
+       pixels for each quadrant per cycle and frees the group's slots once
+       it has read the group. It reads the pointers from the metadata buffer
+       and holds the records of the current and the next group, so a burst
        of metadata writes does not starve it. Its outputs to the partitions
        are registers, fed from a queue of three entries per quadrant.
    * - Read stations
-     - One register stage each way for each read port, by the south edge.
-       The output stage masks the full flag of a buffer that is being
-       released, as *Pecan-TLU interface* describes.
+     - One register stage each way for each read port, in the south strip.
+       The input stage passes on only a release of a buffer that the pins
+       show full, and the output stage masks the full flag of a buffer that
+       is being released, as *Pecan-TLU interface* describes.
    * - Write-back stations
      - The two 289-bit pipeline stations of the west-to-east bus. They have
        no reset, and the bus keeps its beats through a core reset.
@@ -184,6 +189,13 @@ distributor frees slots in the order in which they were allocated. After a
 core reset the scheduler waits at the head while that slot's ID is still in
 flight, until the old beat has returned, and does not skip it.
 
+The scheduler holds the plane count and ready flag of the current and the
+next block, and the in-flight check of the head slot and the slot after it,
+in registers, so the issue decision contains no table lookup. A metadata
+line written in one cycle is seen by the scheduler in the next. The
+registered in-flight flag can be a cycle late to clear but never late to
+set, because an ID becomes busy only when the scheduler itself issues it.
+
 Metadata requests are issued at least four issue cycles apart at all times,
 and one is issued first whenever the spacing allows it. A run of metadata
 requests back to back would fill the metadata-buffer port with writes for up
@@ -201,18 +213,24 @@ group of four (one block for each quadrant) has three or four planes, the
 whole group takes two cycles per pixel pair: planes 0 and 1 in the first, and
 planes 2 and 3 from the slices two further on in the second.
 
-A slot's written flag is set at the same clock edge as its reorder-buffer
-write, so the distributor never reads a slot in the cycle of its write and no
-bypass is needed. Slots are freed per block: the four blocks of a group
-release their slots together after the group's last read, and the free list
-takes them in one cycle. Freeing per tile instead would hang the loader,
-because a tile can need more color reads than there are slots (up to 128 with
-two planes, 256 with four).
+A slot's arrival flag is set when its beat is registered, a cycle ahead of
+the reorder-buffer write. The earliest read of the slot is registered two
+cycles after the flag is set, so the distributor never reads a slot before
+its write and no bypass is needed. A group starts as soon as the flags of all
+of its own slots are set, whatever the state of the slots before it.
 
-A tile's half of the metadata buffer is released when the record reads of its
-last group have been issued, since the records then travel down the pipeline
-with the group. ``fill_ready`` from each partition enters the distributor's
-issue logic directly, which sets the budget of that port.
+Slots are freed per group of four blocks. The four blocks release their slots
+together after the group's last read, which also clears their arrival flags,
+and the free list takes them in one cycle. Freeing per tile instead would
+hang the loader, because a tile can need more color reads than there are
+slots (up to 128 with two planes, 256 with four).
+
+A tile's half of the metadata buffer is released once the distributor has
+sent the tile's last group and the scheduler has issued every color request
+of the tile. A release at the last record read was tried and taken out,
+because it starved the distributor's record reads. ``fill_ready`` from each
+partition enters the distributor's issue logic directly, which sets the
+budget of that port.
 
 
 Partition units
@@ -226,7 +244,9 @@ Partition units
      - Function
    * - Fill input
      - Register and skid stage on the ``fill_`` port. Its ready output comes
-       from a register.
+       from a register. The target queue pair is decoded ahead of the
+       register, and the room of each queue is worked out for both outcomes
+       of its push, so the accept decision stays short.
    * - Pointer expansion
      - Sample s of a pixel takes the color of the fragment that pointer s
        names. A pointer at or above the pixel's count selects fragment 0
@@ -259,9 +279,9 @@ A pair is accepted only for a buffer that is empty or loading. A pair for a
 draining or full buffer waits at the fill input, with ``fill_ready`` low,
 until that buffer has been filled and released.
 
-WRITE_QUEUE_DEPTH is planned at 4 and accepted from 4 to 6. Each depth in
-that range holds the tile rate. The chosen value is given under Measured
-figures.
+WRITE_QUEUE_DEPTH is 6. The plan set it at 4 and accepts 4 to 6, and each
+depth in that range holds the tile rate. Depth 6 brings the placed partition
+nearest the first estimate of its cell count, as Measured figures shows.
 
 
 Pipeline and cycle budgets
@@ -342,8 +362,10 @@ cycles of slot life, about 24 are spent outside the L2 (the request and
 return registers, the wait for the block's other plane and for its turn at
 the quadrant, and the eight cycles in which the block is read). The L2 round
 trip must therefore stay under about 56 cycles at full rate. The sustained
-workload's L2 model returns reads after 32 to 48 cycles, reordered across
-IDs, one beat per cycle, so it leaves at least eight cycles of margin.
+workload's L2 model returns reads after 32 to 48 cycles, one beat per cycle.
+It serves the beats that are due oldest first and picks at random among beats
+due in the same cycle, so the order still varies across IDs and each beat
+keeps near its drawn latency. This leaves at least eight cycles of margin.
 
 The scheduler issues the planes of a block together and the blocks in order,
 because a block whose planes were requested far apart would hold its first
@@ -352,7 +374,9 @@ slot for longer than the free list allows.
 Tiles with three or four fragments in some pixels are slower and carry no
 rate target. A tile with four fragments in every pixel needs 22 + 256 beats
 on R, so it takes at least 278 cycles, and its groups take 16 cycles each to
-distribute. No run measures that rate.
+distribute. The testbench run ``+test=four_fragments`` fails if such tiles
+take fewer than 278 cycles each, and its measured rate is given under
+Measured figures.
 
 
 Clocks, resets and modes
@@ -416,6 +440,12 @@ behind a port leaves reset two or three cycles after the pin rises. Ready
 outputs rise one cycle after that. The exact cycles and the rules for each
 port are in *Pecan-TLU interface*, section Resets.
 
+At power-up, ``core_rst_n``, ``ring_rst_n`` and ``axi_aresetn`` must be held
+low together for at least six ``ring_clk`` cycles, as the interface states.
+No flop takes its reset value before its synchronizer has seen the pin low,
+and a shorter reset can let the core take a start from ring-domain flops that
+still hold their power-up state.
+
 The L2 serves ten shader cores and is not reset with this loader, so reads in
 flight still return after a core or ring reset. Only ``axi_aresetn``, which
 is asserted with the L2's own reset and only while the core is in reset,
@@ -454,7 +484,8 @@ clears the state that tracks them.
      - kept
      - kept
      - cleared
-   * - Ring registers, pending-start flag and its request, ring STATUS bit
+   * - Ring registers, pending-start flag and its request, ring STATUS bit,
+       ring output register
      - kept
      - cleared
      - kept
@@ -595,39 +626,50 @@ keep their order and the read pins stay on the south edge.
 
 The metadata macros and the scheduler sit at the north end of the spine by
 the AXI pins, where the dependent fetch loop (metadata write, count decode,
-plane request) wants them. The distributor sits at the middle of the die, at
-the same distance from all four partitions. The reorder buffer lies in two
-groups of four slices just above and just below a band across the spine at
-the height of the channel. The band is kept free of macros, because the
-write-back bus must cross the spine there on M4 and M6.
+plane request) wants them. The low half of each beat goes to the west macro,
+under the low half of the read data pins. The distributor sits at the middle
+of the die, at the same distance from all four partitions. The reorder buffer
+lies in two groups of four slices, with their lower edges at y = 108.0 um
+and y = 64.8 um. Between them a band from y = 92.8 to 108.0 um,
+which covers the channel (95.04 to 105.84 um), is kept free of macros,
+because the write-back bus must cross the spine there on M4 and M6.
 
 The write-back bus enters on the west edge at the channel and crosses the die
-in the channel between the partition rows. Its first station is by the west
-edge and its second by the east edge. The read pins are on each partition's
+in the channel between the partition rows. Its two stations are fenced in the
+first and last 30 um of the channel. The read pins are on each partition's
 south edge. The upper quadrants' read wires cross the lower partitions on
-M7, which the partitions leave free, to the stations in the south strip.
-Inside a partition the banks are placed toward the south edge by the read
-pins, and the write queues between them and the fill pins.
+M7, which the partitions leave free, to the stations in the south strip. The
+read stations of each column are fenced in the south strip under the read
+pins of its two partitions, and each ``read<q>_`` port lies straight under
+the read pins of ``u_quadrant<q>``, the lower quadrant's pins two tracks east
+of the upper one's.
+
+Inside a partition the eight banks stand in the two northmost rows, in four
+columns on the side away from the fill pins. Each buffer's four banks face
+one 16 um logic channel. The fill input, the write queues and the read port
+lie in the rows south of the banks and toward the fill pins, above the read
+pins in the middle of the south edge.
 
 .. list-table:: Pin sides
    :header-rows: 1
 
    * - Pins
      - Side
-   * - ``axi_``, ``core_clk``, ``core_rst_n``, ``axi_aresetn``
-     - North, over the spine
+   * - ``axi_``, ``core_clk``
+     - North, over the spine, with the clock at its middle
    * - ``read0_``, ``read2_``
-     - South, west half
+     - South, under the west partitions' read pins
    * - ``read1_``, ``read3_``
-     - South, east half
+     - South, under the east partitions' read pins
    * - ``wb_in``
      - West, at the channel
    * - ``wb_out``
      - East, at the channel
-   * - ``ring_in_``, ``ring_out_``, ``ring_clk``, ``ring_rst_n``
-     - West, at the north-west corner
+   * - ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``ring_in_``,
+       ``ring_out_``
+     - West, from the north-west corner down
    * - ``scan_``, ``test_mode``
-     - West
+     - West, below the ring pins
    * - Partition ``fill_`` and ``core_clk``
      - Spine-facing edge, clock pin at its middle
    * - Partition ``read_``
@@ -648,9 +690,9 @@ Clocking
 down the spine to the middle of the die and branches from there to the four
 partition clock pins. Each pin lies at the middle of its partition's
 spine-facing edge, so the four pins are symmetric about the centre of the die
-and the branches to them are of equal length. The top balances its flops
-to the partitions' insertion delay, so skew at flops stays within 100 ps
-across both levels.
+(to within 24 nm as placed) and the branches to them are of equal length. The
+top balances its flops to the partitions' insertion delay, so skew at flops
+stays within 100 ps across both levels.
 
 ``ring_clk`` enters at the west corner and drives the ring node, the register
 file and the ring side of the crossings, which sit in the north strip by that
@@ -669,23 +711,32 @@ the synchronized request changes.
 Sizes and margins
 =================
 
-The planning figures in this section are estimates. The wire and cell delays
-are computed from the SS Liberty tables of the kit's LVT cells and the
-platform's layer resistance and capacitance, not from a run.
+The planning figures in this section are estimates, apart from the outline
+and floorplan sizes, which are those of the layout settings. The wire and
+cell delays are computed from the SS Liberty tables of the kit's LVT cells
+and the platform's layer resistance and capacitance, not from a run.
 
 Die
 ---
 
-A partition holds eight banks of 361 um2 each (2,890 um2) and was estimated
-at about 21,000 cells. At an assumed mean of 0.18 um2 per placed cell, which
-holds if about a third of the cells are scan flops (0.36 um2) and the rest
-average 0.09 um2, the cells take 3,780 um2. At 54% utilization the partition
-then needs 6,670 / 0.54, about 12,400 um2.
+A partition holds eight banks of 361 um2 each (2,890 um2). The plan's first
+estimate was about 21,000 cells. At an assumed mean of 0.18 um2 per placed
+cell, which holds if about a third of the cells are scan flops (0.36 um2) and
+the rest average 0.09 um2, the cells take 3,780 um2, and at 54% utilization
+the partition needs 6,670 / 0.54, about 12,400 um2.
 
-The outline in the layout settings is narrower than that estimate. Its height
-is 86.4 um and its width 129.6 um, on the grid of sites and pin tracks, which
-gives a core of 10,735.5 um2. The partitions are placed in two rows around the
-channel, and the spine takes the width between them.
+The outline is sized from the placed partition instead. At WRITE_QUEUE_DEPTH
+6 the placed partition, banks and tap cells included, takes about 6,760 um2
+(63.0% of the 10,735.5 um2 core of the earlier outline, 129.6 um wide, in
+*Write-queue depth*). At 54% that needs a core of about 12,500 um2. The
+height stays at 86.4 um, 40 steps of the 2.16 um pin grid, and the width is
+151.2 um on the 0.432 um grid of sites and M5 tracks. The core lies 1.08 um
+inside each edge and is 149.04 x 84.24 um (12,555.1 um2). The outline is not
+frozen. It is fixed at RTL freeze, which has not been declared, and it never
+grows afterwards.
+
+The partitions are placed in two rows around the channel, and the spine takes
+the width between them.
 
 .. list-table::
    :header-rows: 1
@@ -694,34 +745,35 @@ channel, and the spine takes the width between them.
      - Width (um)
      - Height (um)
    * - Partition
-     - 129.6
+     - 151.2
      - 86.4
    * - Spine
-     - 123.5
+     - 86.4
      - 183.6
    * - Channel between partition rows
-     - 259.2 (both sides)
+     - 302.4 (151.2 each side)
      - 10.8
    * - West and east strips
+     - 6.48
+     - 200.88
+   * - North and south strips
+     - 401.76
      - 8.64
-     - 200
-   * - South and north strips
-     - 400
-     - 6.48 and 9.92
    * - Die
-     - 8.64 + 2 x 129.6 + 123.5 + 8.66 = 400
-     - 6.48 + 2 x 86.4 + 10.8 + 9.92 = 200
+     - 6.48 + 2 x 151.2 + 86.4 + 6.48 = 401.76
+     - 8.64 + 2 x 86.4 + 10.8 + 8.64 = 200.88
 
-The die is 400 x 200 um (0.080 mm2), the 2:1 rectangle that the requirements
-ask for, and the partitions take 56% of it. The top's 16,000 cells take about
-2,900 um2, of which about 600 um2 are the stations in the strips and the
-channel. The spine's 22,700 um2 hold about 2,300 um2 of cells and 4,985 um2
-of macros (two 64x256 and eight register files), so it is about 32% used.
-The metadata macros (66.5 um side by side) keep their halos, and the AXI pins,
-the fill fanout and the macro-free band have room.
+The die is 401.76 x 200.88 um (0.0807 mm2), exactly the 2:1 rectangle that
+the requirements ask for, and the partitions take 64.7% of it. The west
+partitions sit 24 nm east of the strip edge, so that their mirrored M5 pins
+land on the top's tracks. The spine's 15,860 um2 hold 4,985 um2 of macros (two
+64x256 and eight register files), 31% of it. The metadata macros stand
+against the two sides of the spine at its north end, with a 17.7 um logic
+channel between them. Each group of reorder slices is 49.4 um wide and
+centred on the spine, and each pair of slices faces one 8 um logic channel.
 
-How full the partition outline is depends on WRITE_QUEUE_DEPTH, as given
-under Measured figures.
+The plan estimated the top's own logic at about 16,000 cells and 2,900 um2.
+Synthesis and placement give many more, as Measured figures shows.
 
 Routing and pins
 ----------------
@@ -740,18 +792,22 @@ Routing and pins
      - 289 wires
      - The same, because the band is free of macros. Over a register file,
        which blocks M1 to M4, only the 168 tracks of M6 would remain.
+   * - ``wb_in`` and ``wb_out`` pins
+     - 289 pins on each side edge
+     - About 28 um of edge centred on the channel, on every other M4 track
    * - Pins on a partition's spine-facing edge
      - 307 (``fill_``, clock, reset and scan)
-     - About 17 um of edge with a pin on every other M4 and M6 track
+     - About 59 um of the 86.4 um edge, centred, on every fourth M4 track
    * - ``read_`` pins of a partition
      - 272 pins on its south edge
-     - About 26 um of edge on every other M5 track
+     - About 52 um of edge, centred, on every fourth M5 track
    * - Upper read wires over a lower partition
      - 272 wires
      - About 17 um of M7
-   * - ``axi_`` pins
-     - 573 pins on the north edge
-     - About 32 um over the 123.5 um spine on M5 and M7
+   * - ``axi_`` pins and ``core_clk``
+     - 575 pins on the north edge
+     - About 80 um of the 86.4 um spine on M5, controls on every other
+       track next to the clock and read data on every third
 
 
 IR drop
@@ -810,8 +866,8 @@ budget serves all four copies.
      - Worst distance
    * - ``fill_``, ``core_rst_n``, ``scan_``
      - Distributor and reset synchronizer, middle of the spine
-     - About 62 um across half the spine and about 50 um along it to the
-       middle of an upper partition's edge, so about 110 um
+     - About 43 um across half the spine and up to about 83 um along it,
+       to the northmost pin of an upper partition's edge, so about 125 um
    * - ``read_``
      - Read stations in the south strip
      - One partition height and the channel (97 um) from an upper
@@ -835,15 +891,15 @@ as 50 ps, half of the 100 ps allowed at the flops across both levels.
        ``fill_last``, ``fill_count``, ``fill_pointer``, ``fill_color``,
        ``core_rst_n``
      - input
-     - Clock to output 60, 110 um of wire 165, skew 50
-     - 275
+     - Clock to output 60, 125 um of wire 188, skew 50
+     - 298
      - 400
      - 513
    * - ``fill_ready``
      - output
-     - 110 um of wire 165, the distributor's issue logic about 350, skew
+     - 125 um of wire 188, the distributor's issue logic about 350, skew
        50, setup 35
-     - 600
+     - 623
      - 600
      - 313
    * - ``read_req_valid``, ``read_req_buffer``, ``read_req_quad``,
@@ -877,6 +933,13 @@ Every input is registered at the partition's pins and every output comes from
 a register, so the partition needs under 150 ps of its share on each port
 path. The spare time lies with the top, which must also buffer 300 ``fill_``
 and 260 ``read_`` bits across the spine and the lower partitions.
+
+The budgets were set when the spine was wider and the ``fill_`` pins lay
+closer to the middle of the edge. With the pins spread over 59 um of the
+edge, the estimated outside time of ``fill_ready`` is about 23 ps over its
+budget. The budget has not been changed. The placed top meets setup at SS
+with ideal clocks (*Top level: floorplan and placement*), and the path has
+not yet been timed with the top's clock tree.
 
 
 Protocol models
@@ -980,44 +1043,160 @@ at every port to the cycle in which tile 39 is.
 Measured figures
 ================
 
+Loader
+------
+
 .. list-table::
    :header-rows: 1
-   :widths: 26 20 24 30
+   :widths: 26 18 26 30
 
    * - Figure
-     - Estimate
+     - Estimate or limit
      - Measured
      - Run
-   * - Tile rate (cycles per tile)
+   * - Tile rate, ``+test=workload`` (cycles per tile)
      - 160 or less
-     - 159.4
-     - Workload run of the testbench, ``signoff run
-       signoff/pecan_tlu.toml --only lock,design,bench``
+     - 152.1
+     - Sign-off run quad_release1 (``signoff run signoff/tlu_quadrant.toml``,
+       every check), at commit 810bf84. The record *Tile rate in the
+       sustained workload* gives 152.5 at its own commit.
+   * - Tile rate, ``+test=two_planes`` (every block with two planes)
+     - 160 or less
+     - 153.4, and 153.5 with bunched metadata
+     - quad_release1. The same record gives 152.9 and 153.3.
+   * - Tile rate, sustained phase of ``+test=four_fragments``
+     - 160 or less
+     - 152.6
+     - quad_release1
+   * - Tile rate, four fragments in every pixel
+     - 278 or more (R channel)
+     - 336.7
+     - quad_release1
    * - WRITE_QUEUE_DEPTH
      - 4 (4 to 6 accepted)
      - 6
      - *Write-queue depth*
-   * - ``tlu_quadrant`` cells at depth 6
+   * - ``tlu_quadrant`` cells at placement, taps aside, at depths 4, 5 and 6
      - about 21,000
-     - 14,659 synthesized, 16,461 placed
-     - *Write-queue depth*
-   * - ``tlu_quadrant`` utilization at depth 6
-     - 54%
-     - 63.0% of the 10,735.5 um2 core
-     - *Write-queue depth*
+     - 13,395, 15,180 and 16,461
+     - *Write-queue depth*, in the earlier 129.6 um outline
+   * - ``tlu_quadrant`` cells after layout, taps and fill aside
+     - about 21,000
+     - 19,066, of which 2,098 are hold buffers
+     - quad_release1 and *Quadrant partition: first pass to GDS*
+   * - ``tlu_quadrant`` utilization
+     - 54% at RTL freeze, 52% to 56% in the floorplan check
+     - 53.9% after global placement. 55.6% after layout, taps aside, which
+       is 56.0% with them.
+     - ``make ci-flow`` at commit 810bf84, and quad_release1
    * - ``pecan_tlu`` own cells
      - about 16,000
-     - not yet measured
-     - none yet
+     - 28,674 synthesized, macros included, and 39,456 placed, taps aside
+     - *Top level: floorplan and placement*
+
+The tile rates of the two commits differ by up to 1.1 cycles per tile.
+Between them the testbench's power-up reset was lengthened and an assertion
+was taken out of the distributor's fill queue, and the loader's logic did not
+change.
 
 The cell count that is compared with 21,000 is the placed one, taps and fill
 aside. WRITE_QUEUE_DEPTH is set within 4 to 6 to bring the partition nearest
-21,000 cells, which is depth 6, and the counts at each depth are kept with
-the runs. The partition stays about 22% below the estimate at that depth, and
-no logic was added to close the gap.
+21,000 cells, which is depth 6. At placement it stays 4,539 cells (22%)
+below the estimate, and no logic was added to close the gap. The routed
+partition has 19,066 cells, of which 2,098 are hold buffers added after the
+clock tree and at global route, mostly on scan paths.
 
-The outline was sized at depth 4, where it was 54.3% full. At depth 6 it is
-63.0% full, above the 54% target, and the floorplan check fails on
-utilization. The outline must be fixed at RTL freeze from the partition's
-utilization, and it never grows afterwards. Until it is set for the chosen
-depth, this miss stays open.
+The outline was first sized at depth 4, where it was 54.3% full, and then
+widened to 151.2 um for depth 6. It is not yet frozen.
+
+Partition sign-off
+------------------
+
+The figures below are from the sign-off run quad_release1 of
+``tlu_quadrant`` (``signoff run signoff/tlu_quadrant.toml``, every check, on
+the layout of *Quadrant partition: first pass to GDS*), which passed all 27
+of its checks. Its record is *Quadrant partition: whole sign-off*. Paths
+that touch the banks rest on their typical-only views and are estimates, and
+so are the power and the IR drop.
+
+.. list-table:: Slack, ``func`` mode (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+     - Clock latency
+   * - SS
+     - +154.1
+     - +29.5
+     - 269
+   * - TT
+     - +227.4
+     - +16.3
+     - 190
+   * - FF
+     - +248.3
+     - +6.3
+     - 146
+
+The worst setup path at SS runs from the ``fill_valid`` pin into the fill
+input register, and the worst hold path at FF is a scan link between two
+write-queue flops. In ``shift`` mode the hold slacks are the same and setup
+has over 9.2 ns. The latency is the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Clock skew at the registers, SS
+     - 28 ps
+     - 100 ps across both levels
+   * - Skew of the port registers about the mean, SS
+     - 14 ps
+     - 47 ps
+   * - Clock slew, TT
+     - 28 ps
+     - 60 ps
+   * - Static IR drop, VDD and VSS
+     - 0.43% (3.0 mV) and 0.42%, worst at bank 5
+     - 0.5%
+   * - Power at TT on ``+test=workload``
+     - 56.4 mW, of which the banks take 48.1 mW
+     - none
+   * - Cells after synthesis, buffers and ties aside
+     - 14,722
+     -
+   * - Cells after layout, taps and fill aside
+     - 19,066
+     -
+   * - Wire
+     - 182 mm on M2 to M6, no router markers
+     -
+   * - DRC
+     - 0 violations in 258 rules (36 of 144 windows). 23,432 markers in
+       10 rules that the stock blocks also break are not judged.
+     - 0
+   * - LVS
+     - No shorts, no opens in 19,889 nets, every port labelled
+     - clean
+
+The bank power is twice the estimate under Memories (3 mW each, 24 mW for
+eight). The kit has no LVS deck, so LVS traced the layout's metal and vias to
+the cells' pins and extracted no devices, and the banks were taken as their
+LEF pins. The same run passed the testbench runs at gate level from zero,
+all-ones and two random power-up states, after synthesis and after layout.
+
+The IR limit is shared out as 0.5% in a partition and 2.5% in the top (see
+IR drop). The partition uses 0.43% of its share. The top's drop has not been
+measured, because the top has not been routed.
+
+Not yet run
+-----------
+
+The top's clock tree, route, timing with the clock tree, IR drop and
+sign-off have not been run, so the skew across both levels, the top's share
+of the IR drop and the ``fill_ready`` budget are not yet checked. RTL freeze
+has not been declared.

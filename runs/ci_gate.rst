@@ -42,16 +42,17 @@ them. Repair and detailed placement are not run.
 Result
 ======
 
-At depth 6 the run ends ``ci-flow: FAIL (floorplan and scan check) after 35
-s``. The only miss is utilization::
+The first run at depth 6 ended ``ci-flow: FAIL (floorplan and scan check)
+after 35 s``, on utilization alone::
 
     floorplan: utilization 63.0% of 10735.5 um2
     floorplan: utilization FAIL
     floorplan:   utilization 63.0% lies outside 52% to 56%
 
-The outline was sized for depth 4 (see the write-queue depth record). Every
-other check passes. The PASS line was seen on a scratch copy of the
-repository set to depth 4, where all checks passed in 32 s.
+The outline had been sized for depth 4 (see the write-queue depth record), so
+the partition was widened from 129.6 to 151.2 um. The run at commit 810bf84
+then ended ``ci-flow: PASS after 47 s``, with
+``floorplan: utilization 53.9% of 12555.1 um2``.
 
 Placement gate
 ==============
@@ -162,8 +163,8 @@ routing layers     ``MIN_ROUTING_LAYER`` M2 and ``MAX_ROUTING_LAYER`` M6 in
 =================  ==========================================================
 
 On the CI database at depth 6 the chains hold 1,000, 1,000, 1,000, 1,000,
-1,000, 1,000, 1,000 and 1,001 flops. Utilization fails there (63.0%) and the
-other checks pass. On the depth-4 database from the depth record every check
+1,000, 1,000, 1,000 and 1,001 flops. Utilization failed there (63.0%) in the
+first outline, and every check passes in the present one. On the depth-4 database from the depth record every check
 passes (54.3%, chains of 728 and 729). Each other check was seen to fail on a
 bad input made from the depth-6 CI database with the script above, where
 utilization fails as well.

@@ -45,6 +45,9 @@ Stages
      - +7.2
      - 0 router markers, 182 mm of wire
 
+The routed partition has 19,066 cells with taps and fill aside: 8,007
+flops, 2,098 hold buffers, 453 clock buffers and 18 SLVT cells (0.1%).
+
 Causes and fixes
 ================
 

@@ -160,7 +160,7 @@ begin
   return true;
 end;
 
--- Clear helpers
+-- Clear routines
 procedure clear_tile(h : half_t);
 begin
   tile[h].active := false;

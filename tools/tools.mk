@@ -109,3 +109,17 @@ define small_picture
 	PICTURE_WIDTH=$$(( 3 * $(4) )) PICTURE_LEFS='$(3)' openroad -exit $(ROOT)/flow/common/picture.tcl > $(2).png.log 2>&1
 	magick $(2)_large.png -resize $(4)x $(2).png
 endef
+
+# One stage of the stock flow with a cell list of its own: $(call flow_step_cells,CONFIG,WORK,NETLIST,TARGET,CORES,DONT_USE)
+define flow_step_cells
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(1) WORK_HOME=$(2) FLOW_HOME=$(FLOW_HOME) \
+	    OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(3) NUM_CORES=$(5) \
+	    DONT_USE_CELLS='$(6)' $(4)
+endef
+
+# Four-state simulation of a bench: $(call four_state_sim,FILE_LIST,TOP,SEED,LOG)
+# The file list holds paths relative to itself, and the seed also goes to the bench as +seed for its report.
+POPPY ?= poppy
+define four_state_sim
+	$(POPPY) sim -F $(1) --top $(2) --seed $(3) +seed=$(3) --timescale 1ns/1ps --threads 1 2>&1 | tee $(4); test $${PIPESTATUS[0]} -eq 0
+endef

@@ -116,3 +116,6 @@ include $(ROOT)/flow/tlu_quadrant/targets.mk
 
 # Loader top level after placement
 include $(ROOT)/flow/pecan_tlu/targets.mk
+
+# Four-state simulation of the top
+include $(ROOT)/tests/fourstate/fourstate.mk

@@ -5,12 +5,12 @@ CI_SIGNOFF   := $(ROOT)/build/ci/signoff
 CI_CORES     ?= 8
 CI_FUNCTION  := lock,design,bench,mutants
 
-.PHONY: ci ci-function-top ci-function-quadrant ci-early-quadrant ci-early-top ci-docs
+.PHONY: ci ci-function-top ci-function-quadrant ci-fourstate ci-early-quadrant ci-early-top ci-docs
 
 # Run every CI check; each prints its own verdict
 ci:
 	@passed=0; failed=0; names=""; \
-	for step in ci-docs ci-function-top ci-function-quadrant ci-flow ci-early-quadrant ci-early-top; do \
+	for step in ci-docs ci-function-top ci-function-quadrant ci-fourstate ci-flow ci-early-quadrant ci-early-top; do \
 	    echo "ci: $$step ..."; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -27,7 +27,7 @@ ci:
 
 # Check that the documents parse
 ci-docs:
-	for file in $(ROOT)/doc/*.rst $(ROOT)/runs/*.rst $(ROOT)/model/README.rst $(ROOT)/tools/README.rst; do \
+	for file in $(ROOT)/README.rst $(ROOT)/doc/*.rst $(ROOT)/runs/*.rst $(ROOT)/model/README.rst $(ROOT)/tools/README.rst $(ROOT)/tests/*/README.rst; do \
 	    python3 -m docutils --halt=warning $$file /dev/null || exit 1; \
 	done
 
@@ -37,6 +37,9 @@ ci-function-top:
 
 ci-function-quadrant:
 	$(SIGNOFF) run $(ROOT)/signoff/tlu_quadrant.toml --only $(CI_FUNCTION) --out $(CI_SIGNOFF)/tlu_quadrant -j $(CI_CORES)
+
+# Four-state run of the top: no control output unknown after reset, and the bench fails without a reset
+ci-fourstate: fourstate fourstate-mutant
 
 # Constraints and taps before routing: the partition on its global placement, the top on its netlist
 ci-early-quadrant:

@@ -144,10 +144,12 @@ foreach {pattern domain direction delay} $budgets {
 
 # Reset pins
 # Each reset pin enters only its own two-stage synchronizer, so its path is bounded to one period of its clock and has no hold check.
-set_input_delay {*}$core_outside 0 [get_ports core_rst_n]
+# The pins are asynchronous, so their input delay counts from the clock source and not from the tree's mean arrival,
+# which the maximum delay would otherwise take off the bound a second time.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
-set_input_delay {*}$ring_outside 0 [get_ports ring_rst_n]
+set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
 set_max_delay $ring_period -ignore_clock_latency -from [get_ports ring_rst_n]
 set_false_path -hold -from [get_ports ring_rst_n]
 

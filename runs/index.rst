@@ -98,6 +98,39 @@ level's core area. A dash means the stage did not produce the figure.
      - 12,555
      - 19,066
      - partition_signoff.rst
+   * - Top re-placed (commit 810bf84)
+     - pecan_tlu
+     - placement
+     - +81.7
+     - 0
+     - +10.2 (ideal clocks)
+     - -
+     - -
+     - 79,409
+     - 34,785
+     - top_global_route.rst
+   * - Top clock tree
+     - pecan_tlu
+     - clock tree
+     - -98.0
+     - -9,480
+     - +7.1 (FF)
+     - -
+     - -
+     - 79,409
+     - 38,495
+     - top_global_route.rst
+   * - Top global route
+     - pecan_tlu
+     - global route
+     - -146.5
+     - -51,746
+     - +7.2 (FF)
+     - 525 tracks
+     - -
+     - 79,409
+     - 39,793
+     - top_global_route.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

@@ -40,9 +40,11 @@ export MAX_ROUTING_LAYER   = M7
 # Scan
 export POST_FLOORPLAN_TCL    = $(abspath $(FLOW_DIR)/scan_cells.tcl)
 export TOP_SDC_FILE          = $(abspath $(FLOW_DIR)/../../constraints/pecan_tlu.sdc)
-export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/scan_chains.tcl)
+export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/post_global_place.tcl)
 
 # Placement
+# The router's own settings, which later stages keep, stand with the tools.
+export PRE_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/../../tools/top_layout_parts.tcl)
 export PLACE_DENSITY      = 0.60
 export GPL_TIMING_DRIVEN  = 1
 # Let timing weight the nets but keep none of the placer's repairs: each pass buffered long nets at provisional
@@ -50,3 +52,32 @@ export GPL_TIMING_DRIVEN  = 1
 export GPL_KEEP_OVERFLOW  = 0
 export POST_DETAIL_PLACE_TCL = $(abspath $(FLOW_DIR)/repair_setup.tcl)
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# Repair corners: setup at SS, hold at SS and FF
+# The SRAMs have a typical view only, which both corners read; the partition has a view for each.
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIBS) $(QUADRANT_TIMING)/tlu_quadrant_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIBS) $(QUADRANT_TIMING)/tlu_quadrant_fast.lib
+export LAYER_PARASITICS_FILE = $(abspath $(FLOW_DIR)/clock_rc.tcl)
+
+# Clock tree
+# The SRAMs leave core_clk for the tree build and join its register leaves afterwards. The partitions stay on
+# the tree, which takes their insertion delay from their timing views. Repair runs in the hook, after the
+# constraints are read again against the built tree.
+export PRE_CTS_TCL            = $(abspath $(FLOW_DIR)/cts_srams_off.tcl)
+export POST_CTS_TCL           = $(abspath $(FLOW_DIR)/cts_repair.tcl)
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+# Hold is repaired to a margin just under zero. With 5 ps, or with 0, the repair went on padding thousands of
+# scan and port paths that already met hold, and those cells overflowed the channel.
+export HOLD_SLACK_MARGIN      = -0.5
+
+# Global route
+# A route with overflow is accepted so that its congestion report and timing are written. Detailed routing is
+# started only from a global route without overflow.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Final report and layout
+export PRE_FINAL_REPORT_TCL = $(abspath $(FLOW_DIR)/final_rc.tcl)
+export ADDITIONAL_GDS       = $(QUADRANT_ABSTRACT)/6_final.gds

@@ -4,3 +4,4 @@ set here [file dirname [info script]]
 source $here/macros.tcl
 source $here/pins.tcl
 source $here/regions.tcl
+source $here/blockages.tcl

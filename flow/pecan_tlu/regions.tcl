@@ -3,9 +3,12 @@
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 
+# Fence the stations without keeping other cells out
+# Clock, hold and repair buffers join no group, so an exclusive fence pushed the stations' clock buffers and
+# the hold buffers of their inputs out of it, and their wires doubled back through the channel.
 proc fence {block name boxes stations} {
     set region [odb::dbRegion_create $block ${name}_region]
-    $region setRegionType EXCLUSIVE
+    $region setRegionType INCLUSIVE
     foreach box $boxes {
         odb::dbBox_create $region {*}$box
     }

@@ -26,3 +26,57 @@ picture-top:
 picture-quadrant:
 	mkdir -p $(TOP_PLACED)
 	$(call small_picture,$(QUADRANT_ABSTRACT)/3_place.odb,$(TOP_PLACED)/tlu_quadrant_placed,$(PLATFORM_LEF)/fakeram7_128x64.lef,800)
+
+# Loader top level from placement to GDS
+
+TOP_CONFIG  := $(ROOT)/flow/pecan_tlu/config.mk
+TOP_WORK    := $(BUILD)/pecan_tlu
+TOP_NETLIST := $(TOP_SYNTH)/pecan_tlu.v
+
+.PHONY: cts-top grt-top congestion-top def-top-global-route route-top finish-top gds-top final-top
+
+# Clock tree, with the SRAMs on the register tree and repair against the built tree
+cts-top:
+	$(call flow_step,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),do-4_1_cts do-4_cts,$(CORES))
+
+# Global route, with repair on its wires
+# Hold repair here may use the HB delay cells, which the usual list bars with the other *xp* cells: padding the
+# port paths with plain buffers crowded the channel around the west write-back station.
+TOP_ROUTE_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* *xp75_ASAP7* \
+                      INVxp67_ASAP7* NAND2xp67_ASAP7* NOR2xp67_ASAP7* AOI31xp67_ASAP7* OAI31xp67_ASAP7* \
+                      SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
+
+grt-top:
+	$(call flow_step_cells,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),do-5_1_grt,$(CORES),$(TOP_ROUTE_DONT_USE))
+
+# Overflow of the global route by region, with a picture
+TOP_CONGESTION := $(TOP_WORK)/congestion
+congestion-top:
+	mkdir -p $(TOP_CONGESTION)
+	$(call write_def,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_CONGESTION)/5_1_grt.def)
+	python3 $(ROOT)/flow/pecan_tlu/congestion.py $(TOP_WORK)/reports/asap7/pecan_tlu/base/congestion_post_recover_power.rpt \
+	    $(TOP_CONGESTION)/5_1_grt.def '$(TOP_MACRO_LEFS)' $(TOP_CONGESTION)/global_route
+
+# DEF of the global route in place of the final one, for the layout checks of sign-off before detailed routing
+def-top-global-route:
+	$(call write_def,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_RESULTS)/6_final.def)
+
+# Detailed route, antenna check and filler cells
+route-top:
+	$(call flow_step,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,$(CORES))
+
+# Final database, DEF, netlist and parasitics
+finish-top:
+	$(call flow_step,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),do-finish,$(CORES))
+
+# Stream the layout with the partitions' layouts merged and the SRAMs' empty views
+gds-top:
+	$(call flow_step,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),do-gds,$(CORES))
+
+# Every stage after placement, in order
+final-top:
+	$(MAKE) --no-print-directory cts-top
+	$(MAKE) --no-print-directory grt-top
+	$(MAKE) --no-print-directory route-top
+	$(MAKE) --no-print-directory finish-top
+	$(MAKE) --no-print-directory gds-top

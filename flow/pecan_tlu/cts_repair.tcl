@@ -1,0 +1,198 @@
+# SRAMs on the register tree, then timing repair
+
+set block [ord::get_db_block]
+
+# Collect the ungated leaf nets of the core tree with their drivers
+# Walk down from core_clk through buffers and inverters, stopping at clock gates and blocks, and keep the
+# nets of true polarity that clock registers.
+set leaves {}
+set pending [list [list [$block findNet core_clk] 0]]
+while {[llength $pending]} {
+    set pending [lassign $pending entry]
+    lassign $entry net inverted
+    set clocks_registers 0
+    foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} {
+            continue
+        }
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV)} $master kind]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pending [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+                }
+            }
+        } elseif {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "CLK"} {
+            set clocks_registers 1
+        }
+    }
+    if {$clocks_registers && !$inverted} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} {
+            lassign [$driver getAvgXY] found x y
+            lappend leaves [list $net $x $y]
+        }
+    }
+}
+if {![llength $leaves]} {
+    error "cts: no leaf nets found under core_clk"
+}
+puts "cts: [llength $leaves] ungated leaf nets under core_clk"
+
+# Give each SRAM a clock buffer of its own, fed three levels above the leaf whose driver is nearest its pins
+# The SRAM inputs need about 50 ps of hold, so clocking the SRAM a little ahead of the registers that feed it
+# spares hold buffers, and its read data, which leaves about 200 ps after the clock, gains that time.
+set sram_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+set sram_insts {}
+foreach pin $::sram_clock_pins {
+    dict lappend sram_insts [[$pin getInst] getName] $pin
+}
+set sram_index 0
+dict for {name pins} $sram_insts {
+    set inst [$block findInst $name]
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    set best ""
+    set best_distance Inf
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    set parent $best
+    for {set level 0} {$level < 3} {incr level} {
+        set driver [$parent getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set parent [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$parent eq $best} {
+        error "cts: leaf [$best getName] is not driven by a buffer"
+    }
+
+    set buffer [odb::dbInst_create $block $sram_buffer_master sram_clock_buffer_$sram_index]
+    set sram_clock [odb::dbNet_create $block sram_clock_$sram_index]
+    $sram_clock setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $sram_clock
+    foreach pin $pins {
+        $pin connect $sram_clock
+    }
+
+    # Start the buffer just outside the SRAM edge that carries the pins; detailed placement legalizes it
+    set box [$inst getBBox]
+    if {$x < ([$box xMin] + [$box xMax]) / 2} {
+        set buffer_x [expr {[$box xMin] - [ord::microns_to_dbu 2.0]}]
+    } else {
+        set buffer_x [expr {[$box xMax] + [ord::microns_to_dbu 1.5]}]
+    }
+    $buffer setLocation $buffer_x $y
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: %s (%d pins) clocked from %s over %s, leaf driver %.1f um away" $name [llength $pins] \
+        [$parent getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
+    incr sram_index
+}
+global_connect
+detailed_placement
+
+# Read the constraints again, so that port budgets count from the registers' mean arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Report the partition clock pins against the top's registers
+# A partition pin should arrive earlier than the top's registers by the partition's own insertion delay.
+proc mean_register_arrival {} {
+    set total 0.0
+    set count 0
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[string match SDFH* [get_property [get_property [get_property $pin instance] liberty_cell] name]]} {
+            set total [expr {$total + [get_property $pin arrival_max_rise]}]
+            incr count
+        }
+    }
+    expr {$total / $count}
+}
+
+proc report_partition_balance {} {
+    set total 0.0
+    set count 0
+    set earliest Inf
+    set latest -Inf
+    foreach pin [all_registers -clock core_clk -clock_pins] {
+        if {[string match SDFH* [get_property [get_property [get_property $pin instance] liberty_cell] name]]} {
+            set arrival [get_property $pin arrival_max_rise]
+            set total [expr {$total + $arrival}]
+            set earliest [expr {min($earliest, $arrival)}]
+            set latest [expr {max($latest, $arrival)}]
+            incr count
+        }
+    }
+    set mean [expr {$total / $count}]
+    puts [format "cts: %d top core registers, clock arrival mean %.1f ps, from %.1f to %.1f ps" $count $mean $earliest $latest]
+    foreach quadrant {0 1 2 3} {
+        set arrival [get_property [get_pins u_quadrant$quadrant/core_clk] arrival_max_rise]
+        puts [format "cts: u_quadrant%d/core_clk arrives at %.1f ps, %.1f ps before the top's mean" $quadrant $arrival [expr {$mean - $arrival}]]
+    }
+    foreach pin [get_pins {*/clk */rclk */wclk}] {
+        puts [format "cts: %s arrives at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+    }
+}
+report_partition_balance
+
+# Delay each partition clock pin until the partition's registers meet the top's
+# The tree builder balances a partition by the largest insertion delay in its timing view, which carries the 5%
+# late derate and grows with slew, so it clocks the partitions about 50 ps early. The partition's registers see
+# their clock 269 ps after its pin at SS, by the partition's own tree.
+set partition_latency 269.0
+set delay_master BUFx2_ASAP7_75t_R
+set top_mean [mean_register_arrival]
+foreach quadrant {0 1 2 3} {
+    set pin [get_pins u_quadrant$quadrant/core_clk]
+    set added 0
+    while {$added < 8} {
+        set gap [expr {$top_mean - [get_property $pin arrival_max_rise] - $partition_latency}]
+        if {$gap < 12.0} {
+            break
+        }
+        insert_buffer -buffer_cell $delay_master -load_pins [list u_quadrant$quadrant/core_clk] \
+            -buffer_name partition_clock_delay -net_name partition_clock_delay
+        estimate_parasitics -placement
+        incr added
+    }
+    puts [format "cts: u_quadrant%d/core_clk delayed by %d buffers, its registers %.1f ps from the top's mean" $quadrant $added \
+        [expr {[get_property $pin arrival_max_rise] + $partition_latency - $top_mean}]]
+}
+detailed_placement
+estimate_parasitics -placement
+report_partition_balance
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Free the delay cells for hold repair
+# The dont-use pattern *xp* also bars the HB delay cells, so hold repair padded the port paths with chains of
+# plain buffers: about 6,400 on wb_in and axi_rdata alone, which crowded the channel.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+# Repair setup and hold at both corners and legalize
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+# Report the result
+estimate_parasitics -placement
+report_partition_balance
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew -setup -digits 1
+report_clock_skew -hold -digits 1

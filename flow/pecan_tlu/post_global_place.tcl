@@ -1,0 +1,16 @@
+# After global placement
+
+source [file join [file dirname [info script]] scan_chains.tcl]
+
+# Lift the channel blockages
+# They only keep the spine's logic out of the channel during global placement. Repair buffers on the write-back
+# bus and the clock tree's buffers to the stations must be free to sit in the channel, or they are legalized far
+# from their wires.
+set lifted 0
+foreach blockage [[ord::get_db_block] getBlockages] {
+    if {[$blockage getInstance] eq "NULL" && [$blockage isSoft]} {
+        odb::dbBlockage_destroy $blockage
+        incr lifted
+    }
+}
+puts "blockages: $lifted channel blockages lifted after global placement"

@@ -119,3 +119,6 @@ include $(ROOT)/flow/pecan_tlu/targets.mk
 
 # Four-state simulation of the top
 include $(ROOT)/tests/fourstate/fourstate.mk
+
+# Scan shift simulation of routed netlists
+include $(ROOT)/tests/scan/scan.mk

@@ -131,6 +131,17 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 39,793
      - top_global_route.rst
+   * - Top rerun, reset pins from the clock source
+     - pecan_tlu
+     - global route
+     - +5.2
+     - 0
+     - +7.2
+     - 479 tracks
+     - -
+     - 79,409
+     - 45,942 with taps
+     - top_global_route.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

@@ -123,3 +123,8 @@ POPPY ?= poppy
 define four_state_sim
 	$(POPPY) sim -F $(1) --top $(2) --seed $(3) +seed=$(3) --timescale 1ns/1ps --threads 1 2>&1 | tee $(4); test $${PIPESTATUS[0]} -eq 0
 endef
+
+# Top floorplan check: $(call top_floorplan_check,DATABASE,CONFIG)
+define top_floorplan_check
+	CHECK_DB=$(1) CHECK_CONFIG=$(2) $(LAYPNR) -exit $(ROOT)/flow/common/top_floorplan_check.tcl
+endef

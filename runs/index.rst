@@ -148,4 +148,5 @@ inside the 401.76 x 200.88 um die; its cells are its own, the partitions
 aside.
 
 Other records: ``throughput.rst`` (tile rate and the bench's L2 model),
-``ci_gate.rst`` (the CI flow and its checks).
+``ci_gate.rst`` (the CI flow and its checks), ``top_floorplan_check.rst``
+(the top's floorplan and SLVT check).

@@ -80,3 +80,11 @@ final-top:
 	$(MAKE) --no-print-directory route-top
 	$(MAKE) --no-print-directory finish-top
 	$(MAKE) --no-print-directory gds-top
+
+# Partition placement, channel, pin sides, spine band, SLVT share and pin layers of the routed top
+TOP_CHECK_DB ?= $(TOP_RESULTS)/5_1_grt.odb
+
+.PHONY: check-top-floorplan
+
+check-top-floorplan:
+	$(call top_floorplan_check,$(TOP_CHECK_DB),$(TOP_CONFIG))

@@ -122,3 +122,6 @@ include $(ROOT)/tests/fourstate/fourstate.mk
 
 # Scan shift simulation of routed netlists
 include $(ROOT)/tests/scan/scan.mk
+
+# Sign-off of both levels
+include $(ROOT)/signoff.mk

@@ -142,6 +142,17 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 45,942 with taps
      - top_global_route.rst
+   * - Top, west station clocked from the trunk
+     - pecan_tlu
+     - global route
+     - +18.7
+     - 0
+     - +3.5
+     - 387 tracks
+     - -
+     - 79,409
+     - 45,450 with taps
+     - top_overflow.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

@@ -96,6 +96,91 @@ dict for {name pins} $sram_insts {
         [$parent getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
     incr sram_index
 }
+
+# Clock the west write-back station's gate from the trunk ahead of its branch
+# The tree reaches the west station over a branch that dips to the south edge and back, so its payload registers
+# were clocked about 50 ps after the top's mean at FF. The zero minimum delay of wb_in then took two or three hold
+# cells a bit in the station fence, which overflowed the channel. A buffer of its own, beside the driver of the
+# highest trunk net within reach of the gate, takes the gate off that branch without loading the trunk with the
+# wire to the station. The east station keeps its branch, because an earlier clock there would come off the setup
+# of the bus between the stations.
+set station_gate [$block findInst u_writeback_west.u_payload_gate.u_cell]
+set gate_clock [$station_gate findITerm CLK]
+lassign [$gate_clock getAvgXY] found gate_x gate_y
+set reach [ord::microns_to_dbu 150.0]
+set feed [$gate_clock getNet]
+set net $feed
+while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    set upper [$net getFirstOutput]
+    if {$upper eq "NULL"} {
+        break
+    }
+    lassign [$upper getAvgXY] found x y
+    if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach} {
+        set feed $net
+        set feed_x $x
+        set feed_y $y
+    }
+}
+if {$feed eq [$gate_clock getNet]} {
+    error "cts: no trunk net within reach of the west station's clock gate"
+}
+set station_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] writeback_clock_buffer_west]
+set station_clock [odb::dbNet_create $block writeback_clock_west]
+$station_clock setSigType CLOCK
+[$station_buffer findITerm A] connect $feed
+[$station_buffer findITerm Y] connect $station_clock
+$gate_clock connect $station_clock
+$station_buffer setLocation $feed_x $feed_y
+$station_buffer setPlacementStatus PLACED
+puts [format "cts: u_writeback_west's clock gate fed from %s over %s, %.1f um away" [$feed getName] \
+    [$station_buffer getName] [ord::dbu_to_microns [expr {abs($feed_x - $gate_x) + abs($feed_y - $gate_y)}]]]
+# Place each write-back station's gated clock buffers inside its fence, at the middle of their sinks
+# The fence kept out the buffers that the tree builder added under the station's clock gate, and the legalizer
+# stacked them on its inner edge, so each leaf ran its clock wire up to 20 um back along the crowded channel.
+# Leaves are placed before the buffers that drive them.
+foreach station {west east} {
+    set group [$block findGroup writeback_${station}_group]
+    set buffers {}
+    set pending [list [[[$block findInst u_writeback_$station.u_payload_gate.u_cell] findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach pin [$net getITerms] {
+            set inst [$pin getInst]
+            if {[$pin isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                lappend buffers $inst
+                lappend pending [[$inst findITerm Y] getNet]
+            }
+        }
+    }
+    foreach inst [lreverse $buffers] {
+        set total_x 0
+        set total_y 0
+        set sinks 0
+        foreach sink [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$sink isInputSignal]} {
+                lassign [$sink getAvgXY] found x y
+                incr total_x $x
+                incr total_y $y
+                incr sinks
+            }
+        }
+        if {$sinks} {
+            $inst setLocation [expr {$total_x / $sinks}] [expr {$total_y / $sinks}]
+        }
+        if {[$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+        }
+    }
+    puts "cts: [llength $buffers] clock buffers of u_writeback_$station placed in its fence"
+}
+
+# Connect the new buffers and legalize
 global_connect
 detailed_placement
 
@@ -169,6 +254,33 @@ foreach quadrant {0 1 2 3} {
     puts [format "cts: u_quadrant%d/core_clk delayed by %d buffers, its registers %.1f ps from the top's mean" $quadrant $added \
         [expr {[get_property $pin arrival_max_rise] + $partition_latency - $top_mean}]]
 }
+
+# Delay the west station's gate while wb_in still meets hold into the payload registers without hold cells
+# Each delay buffer costs the hold of wb_in about its own delay at FF, so the loop stops before the step that
+# would take the worst payload input under the floor. Whatever the gate is still clocked early comes off the
+# setup of wb_in[288] into its enable, which has about 450 ps inside the top.
+set hold_floor 5.0
+proc station_hold {} {
+    set worst Inf
+    foreach pin [get_pins u_writeback_west.payload*/D] {
+        set worst [expr {min($worst, [get_property $pin slack_min])}]
+    }
+    return $worst
+}
+set added 0
+set step 15.0
+set slack [station_hold]
+while {$added < 8 && $slack - $step >= $hold_floor} {
+    insert_buffer -buffer_cell $delay_master -load_pins [list u_writeback_west.u_payload_gate.u_cell/CLK] \
+        -buffer_name writeback_clock_delay -net_name writeback_clock_delay
+    estimate_parasitics -placement
+    set step [expr {$slack - [station_hold]}]
+    set slack [station_hold]
+    incr added
+}
+puts [format "cts: u_writeback_west's gate delayed by %d buffers, wb_in hold %.1f ps before repair" $added $slack]
+
+# Legalize the delay buffers and report the balance
 detailed_placement
 estimate_parasitics -placement
 report_partition_balance

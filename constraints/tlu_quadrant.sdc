@@ -63,7 +63,7 @@ set budgets {
     fill_count            input   400
     fill_pointer          input   400
     fill_color            input   400
-    fill_ready            output  600
+    fill_ready            output  700
     read_req_valid        input   450
     read_req_buffer       input   450
     read_req_quad         input   450
@@ -75,15 +75,28 @@ set budgets {
     read_data             output  450
     read_full             output  450
     read_older            output  450
-    scan_in               input   400
-    scan_out              output  400
+}
+
+# Let inputs change up to 25 ps before the mean
+# The top's share of skew lets its registers lead the partition's mean by up to 50 ps, of which at least 25 ps
+# come back as clock to output and wire at FF.
+set earliest_input -25
+
+# Give the scan ports the top's shift budget in shift mode
+# In shift the top allows 40% of the 10 ns period outside its own scan pins, so a chain's first and last links
+# through the top take that much and its wire too.
+set shift_scan_budget 4500
+if {$mode eq "shift"} {
+    lappend budgets scan_in input $shift_scan_budget scan_out output $shift_scan_budget
+} else {
+    lappend budgets scan_in input 400 scan_out output 400
 }
 
 foreach {pattern direction delay} $budgets {
     set ports [get_ports $pattern]
     if {$direction eq "input"} {
         set_input_delay {*}$outside -max $delay $ports
-        set_input_delay {*}$outside -min 0 $ports
+        set_input_delay {*}$outside -min $earliest_input $ports
     } else {
         set_output_delay {*}$outside -max $delay $ports
         set_output_delay {*}$outside -min 0 $ports

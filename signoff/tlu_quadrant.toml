@@ -41,25 +41,25 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "fill_ready"
-output_ns = [0.0, 0.600]
+output_ns = [0.0, 0.700]
 
 [[timing.port]]
 name = "fill_*"
-input_ns = [0.0, 0.400]
+input_ns = [-0.025, 0.400]
 
 [[timing.port]]
 name = "read_*"
-input_ns = [0.0, 0.450]
+input_ns = [-0.025, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
 name = "scan_*"
-input_ns = [0.0, 0.400]
+input_ns = [-0.025, 0.400]
 output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [0.0, 0.400]
+input_ns = [-0.025, 0.400]
 
 # Partition bench, for fill and read cases that the top cannot reach
 [[extra_bench]]

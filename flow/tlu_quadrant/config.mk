@@ -61,5 +61,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
 
 # Timing repair, after the tree and at global route
-# Hold keeps 5 ps in hand, which flat timing of the top was seen to take from a partition.
-export HOLD_SLACK_MARGIN = 5
+# Hold keeps 10 ps in hand: flat timing of a top can take 4 to 6 ps from a partition's own hold, and a margin
+# of 5 ps left 6.3 ps at the fast corner in sign-off.
+export HOLD_SLACK_MARGIN = 10

@@ -16,8 +16,8 @@ proc bus {name width} {
     return $bits
 }
 
-proc place_row {names layer edge first} {
-    upvar track_offset offset track_pitch pitch pin_step step die_width width
+proc place_row {names layer edge first step} {
+    upvar track_offset offset track_pitch pitch die_width width
     set track $first
     foreach name $names {
         set position [expr {$offset + $pitch * $track}]
@@ -44,18 +44,21 @@ place_pin -pin_name core_clk -layer M4 -location [list 0 [expr {$track_offset + 
 set upper [concat [bus scan_in 8] [bus scan_out 8] scan_en test_mode core_rst_n \
     fill_valid fill_ready fill_buffer [bus fill_block 4] [bus fill_pair 3] fill_last \
     [bus fill_count 4] [bus fill_pointer 16] [lrange [bus fill_color 256] 0 127]]
-place_row $upper M4 west [expr {$middle_row + 2 * $pin_step + ([llength $upper] - 1) * $pin_step}]
+place_row $upper M4 west [expr {$middle_row + 2 * $pin_step + ([llength $upper] - 1) * $pin_step}] $pin_step
 
 # Place the second pixel's colors below it
 set lower [lrange [bus fill_color 256] 128 255]
-place_row $lower M4 west [expr {$middle_row - 2 * $pin_step}]
+place_row $lower M4 west [expr {$middle_row - 2 * $pin_step}] $pin_step
 
 # Place the read port on the south edge, centred, controls in the middle
-# Mirroring reverses this row, so it is centred to cover the same span in every placement.
+# Mirroring reverses this row, so it is centred to cover the same span in every placement. The pins stand six
+# tracks (0.288 um) apart, because the top carries an upper partition's read port across the lower one on M7,
+# where its supply vias leave two or three tracks in some 0.57 um columns.
+set read_step 6
 set read_controls [concat read_ready read_req_valid read_req_buffer [bus read_req_quad 6] read_req_pair \
     read_release_valid read_release_buffer read_data_valid [bus read_full 2] read_older]
 set south [concat [lrange [bus read_data 256] 0 127] $read_controls [lrange [bus read_data 256] 128 255]]
-place_row $south M5 south [expr {$middle_column - ([llength $south] / 2) * $pin_step}]
+place_row $south M5 south [expr {$middle_column - ([llength $south] / 2) * $read_step}] $read_step
 
 # Check that every port has a place
 set open 0

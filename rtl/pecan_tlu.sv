@@ -312,8 +312,8 @@ module pecan_tlu (
     .core_rst_n          (core_reset_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_chain[1]),
-    .scan_out            (scan_chain[2]),
+    .scan_in             (scan_chain[3]),
+    .scan_out            (scan_chain[4]),
     .fill_valid          (fill_valid[1]),
     .fill_ready          (fill_ready[1]),
     .fill_buffer         (fill_buffer[1]),
@@ -341,8 +341,8 @@ module pecan_tlu (
     .core_rst_n          (core_reset_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_chain[2]),
-    .scan_out            (scan_chain[3]),
+    .scan_in             (scan_chain[1]),
+    .scan_out            (scan_chain[2]),
     .fill_valid          (fill_valid[2]),
     .fill_ready          (fill_ready[2]),
     .fill_buffer         (fill_buffer[2]),
@@ -370,8 +370,8 @@ module pecan_tlu (
     .core_rst_n          (core_reset_n),
     .scan_en             (scan_en),
     .test_mode           (test_mode),
-    .scan_in             (scan_chain[3]),
-    .scan_out            (scan_chain[4]),
+    .scan_in             (scan_chain[2]),
+    .scan_out            (scan_chain[3]),
     .fill_valid          (fill_valid[3]),
     .fill_ready          (fill_ready[3]),
     .fill_buffer         (fill_buffer[3]),
@@ -520,7 +520,9 @@ module pecan_tlu (
   );
 
   // Chain the core scan through the four quadrants. The ring chain and the top's
-  // own flops are stitched after placement.
+  // own flops are stitched after placement. The chains end in the north-east
+  // quadrant, whose scan pins face the north strip, so the way back to the
+  // scan_out pins at the west corner stays out of the channel.
   assign scan_chain[0]       = scan_in[7:0];
   assign scan_out[7:0]       = scan_chain[4];
   assign scan_out[8]         = 1'b0;

@@ -74,9 +74,15 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 export HOLD_SLACK_MARGIN      = -0.5
 
 # Global route
-# A route with overflow is accepted so that its congestion report and timing are written. Detailed routing is
-# started only from a global route without overflow.
+# A route with overflow is accepted so that its congestion report and timing are written. The detailed router
+# then judges it: the kept route has 37 tracks over the derated capacity, one or two at each of 36 gcell edges,
+# and routed without a marker.
+export PRE_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/route_layers.tcl)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
+# Detailed route, with a repair of hold and setup on extracted wires after it
+# The repair routes each of its rounds again, on the routed database, before filler cells.
+export POST_DETAIL_ROUTE_TCL = $(abspath $(FLOW_DIR)/../../tools/top_routed_repair.tcl)
 
 # Final report and layout
 export PRE_FINAL_REPORT_TCL = $(abspath $(FLOW_DIR)/final_rc.tcl)

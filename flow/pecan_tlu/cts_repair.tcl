@@ -255,11 +255,19 @@ foreach quadrant {0 1 2 3} {
         [expr {[get_property $pin arrival_max_rise] + $partition_latency - $top_mean}]]
 }
 
-# Delay the west station's gate while wb_in still meets hold into the payload registers without hold cells
-# Each delay buffer costs the hold of wb_in about its own delay at FF, so the loop stops before the step that
-# would take the worst payload input under the floor. Whatever the gate is still clocked early comes off the
-# setup of wb_in[288] into its enable, which has about 450 ps inside the top.
-set hold_floor 5.0
+# Delay the west station's gate until its registers are within 60 ps of the top's mean
+# Fed from the trunk, the station's registers were clocked 126 ps ahead of the latest partition registers in flat
+# timing at SS, over the 100 ps limit on skew at flops across both levels. The partitions' registers lie within
+# about 30 ps after the mean. Each delay buffer costs the hold of wb_in about its own delay, which flat timing found
+# 28 ps clear at FF, and hold repair pads the rest with cells that are moved to the side strip below.
+set station_floor [expr {[mean_register_arrival] - 60.0}]
+proc station_earliest {} {
+    set earliest Inf
+    foreach pin [get_pins u_writeback_west.payload*/CLK] {
+        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
+    }
+    return $earliest
+}
 proc station_hold {} {
     set worst Inf
     foreach pin [get_pins u_writeback_west.payload*/D] {
@@ -268,16 +276,14 @@ proc station_hold {} {
     return $worst
 }
 set added 0
-set step 15.0
-set slack [station_hold]
-while {$added < 8 && $slack - $step >= $hold_floor} {
+while {$added < 8 && [station_earliest] < $station_floor} {
     insert_buffer -buffer_cell $delay_master -load_pins [list u_writeback_west.u_payload_gate.u_cell/CLK] \
         -buffer_name writeback_clock_delay -net_name writeback_clock_delay
     estimate_parasitics -placement
-    set step [expr {$slack - [station_hold]}]
-    set slack [station_hold]
     incr added
 }
+set slack [station_hold]
+puts [format "cts: u_writeback_west's registers from %.1f ps against a floor of %.1f ps" [station_earliest] $station_floor]
 puts [format "cts: u_writeback_west's gate delayed by %d buffers, wb_in hold %.1f ps before repair" $added $slack]
 
 # Legalize the delay buffers and report the balance
@@ -295,8 +301,42 @@ report_tns -digits 1
 # plain buffers: about 6,400 on wb_in and axi_rdata alone, which crowded the channel.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 
-# Repair setup and hold at both corners and legalize
-repair_timing_helper
+# Repair setup a few cells at a time, then hold at both corners, and legalize
+# A whole repair met setup here with 1,505 new buffers where five ends missed by 20 ps, among them a repeater
+# on each bit of the upper partitions' read data, which meets setup by 370 ps and whose repeaters can only
+# stand in the channel beside the write-back bus.
+repair_timing_helper -setup -few_cells
+repair_timing_helper -hold
+
+# Move the hold cells of wb_in into the side strip, level with their pins
+# Hold repair put two cells on most bits beside the station's registers, and 560 of them in the channel
+# overflowed its horizontal tracks. In the strip each bit's chain stands between its pin and its port buffer,
+# and only one wire a bit runs on into the channel.
+set strip_x [expr {([[$block getCoreArea] xMin] + [[[$block findInst u_quadrant0] getBBox] xMin]) / 2}]
+set moved 0
+foreach bterm [$block getBTerms] {
+    if {![string match {wb_in*} [$bterm getName]]} {
+        continue
+    }
+    set pin_y [[lindex [$bterm getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_y yMin] + [$pin_y yMax]) / 2}]
+    set pending [list [$bterm getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![regexp {^(HB|BUF)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            if {[regexp {^HB} [[$inst getMaster] getName]]} {
+                $inst setLocation $strip_x $pin_y
+                incr moved
+            }
+            lappend pending [[$inst findITerm Y] getNet]
+        }
+    }
+}
+puts "cts: $moved hold cells of wb_in moved into the west side strip"
 detailed_placement
 check_placement -verbose
 

@@ -89,6 +89,8 @@ puts [format "macros: metadata logic channel %.2f um wide" [expr {$right_x - $le
 
 # Place the reorder buffer in two groups of four, above and below the band that the write-back bus crosses
 # Each pair of slices faces one logic channel, and the band stays free of macros over the channel's height.
+# The two pairs stand apart too: over a slice only M6 runs across, and two abutting slices left 2 to 6 tracks
+# a row for the colors that the distributor sends from one side of the spine to the other.
 set slices [find_by_master $block fakeregfile_64x64]
 if {[llength $slices] != 8} {
     error "macros: found [llength $slices] reorder slices, expected 8"
@@ -99,7 +101,7 @@ set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
 set slice_gap 8.0
 set band_bottom [expr {$lower_row + $quadrant_height}]
 set band_top $upper_row
-set group_width [expr {4 * $slice_width + 2 * $slice_gap}]
+set group_width [expr {4 * $slice_width + 3 * $slice_gap}]
 set group_left [snap_down [expr {$spine_middle - $group_width / 2}] 0.108]
 set above_y [snap_up [expr {$band_top + 1.08}] 2.16]
 set below_y [snap_down [expr {$band_bottom - 1.08 - $slice_height}] 2.16]
@@ -109,7 +111,7 @@ if {$above_y + $slice_height + 1.08 > $metadata_y} {
 foreach inst $slices index {0 1 2 3 4 5 6 7} {
     set position [expr {$index % 4}]
     set y [expr {$index < 4 ? $above_y : $below_y}]
-    set x [expr {$group_left + $position * $slice_width + ($position / 2 + $position % 2) * $slice_gap}]
+    set x [expr {$group_left + $position * ($slice_width + $slice_gap)}]
     set x [expr {round($x / 0.108) * 0.108}]
     place_at $inst $x $y [expr {$position % 2 == 0 ? "MY" : "R0"}]
 }

@@ -45,13 +45,17 @@ set channel_top [[dict get $columns u_quadrant0] yMin]
 set west_edge [[dict get $columns u_quadrant0] xMin]
 set east_edge [[dict get $columns u_quadrant1] xMax]
 
-# Hold each write-back station at its own end of the channel
+# Hold each write-back station near its own end of the channel
 # Each station has the whole period between the two stations but only its edge's budget to its pins, so the placer
-# would otherwise pull it inward along the bus. The side strip between the fence and the pins stays open for the
-# port buffers and inverters, which join no group and would otherwise be pushed out of the fence, far from their pins.
+# would otherwise pull it inward along the bus. The first 10 um of the channel beside each side strip stay out of
+# the fence for the port buffers and the hold cells of wb_in, which join no group. Right against the strip, the
+# fence's registers, those cells and the bus together took more horizontal tracks than the channel has.
 set station_length [ord::microns_to_dbu 30.0]
-fence $block writeback_west [list [list $west_edge $channel_bottom [expr {$west_edge + $station_length}] $channel_top]] u_writeback_west
-fence $block writeback_east [list [list [expr {$east_edge - $station_length}] $channel_bottom $east_edge $channel_top]] u_writeback_east
+set station_offset [ord::microns_to_dbu 10.0]
+fence $block writeback_west [list [list [expr {$west_edge + $station_offset}] $channel_bottom \
+    [expr {$west_edge + $station_offset + $station_length}] $channel_top]] u_writeback_west
+fence $block writeback_east [list [list [expr {$east_edge - $station_offset - $station_length}] $channel_bottom \
+    [expr {$east_edge - $station_offset}] $channel_top]] u_writeback_east
 
 # Hold the read stations of each column in the south strip, under the read pins of both its partitions
 # The fence spans the read pins with some room on each side, and leaves a band of eight rows along the edge
@@ -74,3 +78,12 @@ foreach name {read_west read_east} stations {{u_read_station0 u_read_station2} {
     }
     fence $block $name [list [list [expr {$left - $margin}] $south_bottom [expr {$right + $margin}] $south_top]] $stations
 }
+
+# Hold the core reset synchronizer in the spine, halfway between the partition rows' reset pins
+# Left free, it stood in the north strip by the reset pin, 330 um of wire from the lower east partition's reset
+# pin, which then used 397 ps of its 400 ps budget in flat timing.
+set spine_middle [expr {([[dict get $columns u_quadrant0] xMax] + [[dict get $columns u_quadrant1] xMin]) / 2}]
+set reset_middle [expr {([[dict get $columns u_quadrant0] yMin] + [[dict get $columns u_quadrant2] yMax]) / 2 + [ord::microns_to_dbu 40.0]}]
+set reset_half [ord::microns_to_dbu 5.0]
+fence $block core_reset [list [list [expr {$spine_middle - 2 * $reset_half}] [expr {$reset_middle - $reset_half}] \
+    [expr {$spine_middle + 2 * $reset_half}] [expr {$reset_middle + $reset_half}]]] u_core_reset_sync

@@ -88,3 +88,32 @@ TOP_CHECK_DB ?= $(TOP_RESULTS)/5_1_grt.odb
 
 check-top-floorplan:
 	$(call top_floorplan_check,$(TOP_CHECK_DB),$(TOP_CONFIG))
+
+# Flat timing of the routed top with the routed partition in each copy, at SS and FF in both modes
+FLAT_REPORTS    := $(TOP_WORK)/flat
+FLAT_LIBRARIES   = $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeram7_128x64.lib
+FLAT_PARTITION  := $(QUADRANT_RESULTS)/6_final
+FLAT_TOP        := $(TOP_RESULTS)/6_final
+FLAT_SKEW_PS    := 100
+
+.PHONY: flat-timing
+
+flat-timing:
+	@failed=0; \
+	for corner in slow fast; do \
+	    if [ $$corner = slow ]; then liberty='$(SLOW_LIBERTY)'; else liberty='$(subst _SS_,_FF_,$(SLOW_LIBERTY))'; fi; \
+	    for mode in func shift; do \
+	        $(MAKE) --no-print-directory flat-timing-one FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_CORNER_LIBERTY="$$liberty" || failed=1; \
+	    done; \
+	done; \
+	if [ $$failed -ne 0 ]; then echo "flat: FAIL"; exit 1; fi; \
+	echo "flat: PASS"
+
+flat-timing-one:
+	$(call flat_timing,$(FLAT_CORNER),$(FLAT_MODE),$(FLAT_CORNER_LIBERTY) $(FLAT_LIBRARIES),$(FLAT_TOP).v,$(FLAT_TOP).spef,$(FLAT_PARTITION).v,$(FLAT_PARTITION).spef,$(ROOT)/constraints/tlu_quadrant.sdc,$(FLAT_REPORTS)/$(FLAT_CORNER)_$(FLAT_MODE),$(FLAT_SKEW_PS))
+
+# Supply feed points at the assumed bump pads, from the routed top's grid, for sign-off's IR check
+.PHONY: bumps-top
+
+bumps-top:
+	python3 $(ROOT)/flow/pecan_tlu/bumps.py $(TOP_RESULTS)/6_final.def $(ROOT)/signoff/pecan_tlu.bumps.toml

@@ -1,0 +1,212 @@
+# Flat timing across the top and its partitions
+
+set reports $::env(FLAT_REPORTS)
+set corner $::env(FLAT_CORNER)
+set mode $::env(FLAT_MODE)
+file mkdir $reports
+set summary [open $reports/summary.txt w]
+
+proc note {channel text} {
+    puts $text
+    puts $channel $text
+}
+
+# Load one corner, both final netlists and the top as one design
+foreach liberty $::env(FLAT_LIBERTY) {
+    read_liberty $liberty
+}
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design pecan_tlu
+
+# Annotate the top's wires and each partition copy's own
+read_spef $::env(FLAT_TOP_SPEF)
+set copies {}
+foreach inst [get_cells -filter "ref_name == tlu_quadrant" *] {
+    set name [get_full_name $inst]
+    read_spef -path $name $::env(FLAT_PARTITION_SPEF)
+    lappend copies $name
+}
+if {[llength $copies] != 4} {
+    error "flat: found [llength $copies] partition copies, expected 4"
+}
+note $summary "flat: corner $corner, mode $mode, partition copies [join $copies {, }]"
+
+# Read the top's constraints for the mode against the built trees
+set ::SIGNOFF_MODE $mode
+set ::clock_tree_built 1
+source $::env(FLAT_SDC)
+set_propagated_clock [all_clocks]
+
+# Stop on wires left without parasitics
+report_parasitic_annotation > $reports/annotation.rpt
+set unannotated 0
+set input [open $reports/annotation.rpt]
+foreach line [split [read $input] "\n"] {
+    if {[regexp {Not annotated nets: *([0-9]+)} $line -> count]} {
+        set unannotated $count
+    }
+}
+close $input
+note $summary "flat: $unannotated nets without parasitics"
+
+# Report the worst paths of each check
+report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/hold.rpt
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+note $summary [format "flat: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
+
+# Take the partition's port budgets from its constraints
+set input [open $::env(FLAT_PARTITION_SDC)]
+set text [read $input]
+close $input
+if {![regexp {set budgets \{([^\}]*)\}} $text -> budgets]} {
+    error "flat: no budget table in $::env(FLAT_PARTITION_SDC)"
+}
+
+# Judge the scan ports in shift only
+# In the functional mode scan_en holds every scan flop on its data input, so a chain link carries nothing.
+if {$mode eq "shift"} {
+    if {![regexp {set shift_scan_budget ([0-9.]+)} $text -> scan_budget]} {
+        error "flat: no shift budget of the scan ports in $::env(FLAT_PARTITION_SDC)"
+    }
+    lappend budgets scan_in input $scan_budget scan_out output $scan_budget
+}
+
+# Find each copy's mean clock arrival at its registers, and the spread over every core-clock register
+set latest -1e9
+set earliest 1e9
+set register_count 0
+set means [dict create]
+foreach copy $copies {
+    dict set means $copy [list 0.0 0]
+}
+foreach pin [get_pins -hierarchical */CLK] {
+    if {![get_property $pin is_register_clock] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+        continue
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] == 0 || [get_full_name [lindex $clocks 0]] ne "core_clk"} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    set earliest [expr {min($earliest, $arrival)}]
+    incr register_count
+    set name [get_full_name $pin]
+    foreach copy $copies {
+        if {[string match "$copy/*" $name]} {
+            lassign [dict get $means $copy] total count
+            dict set means $copy [list [expr {$total + $arrival}] [expr {$count + 1}]]
+        }
+    }
+}
+if {$register_count == 0} {
+    error "flat: no core_clk register found"
+}
+set skew [expr {$latest - $earliest}]
+note $summary [format "flat: core_clk at %d registers of both levels from %.1f to %.1f ps, skew %.1f ps" \
+    $register_count $earliest $latest $skew]
+report_clock_skew -setup -digits 1 > $reports/skew.rpt
+report_clock_skew -hold -digits 1 >> $reports/skew.rpt
+
+# Hold each partition pin to its budget, counted from its copy's mean clock arrival
+# Only paths that a register launches count, since the reset's assertion runs from its port under a maximum
+# delay of its own, which the setup check above has already judged. An input's outside path ends by the budget
+# after that mean and no earlier than the minimum input delay. An output's outside path takes at most the budget
+# before the next edge, less the setup uncertainty, as the partition was timed.
+set period [get_property [get_clocks core_clk] period]
+if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> uncertainty]} {
+    error "flat: no setup uncertainty in $::env(FLAT_PARTITION_SDC)"
+}
+if {![regexp {set earliest_input (-?[0-9.]+)} $text -> earliest_input]} {
+    error "flat: no minimum input delay in $::env(FLAT_PARTITION_SDC)"
+}
+
+# Take the top's data inputs out of the timing graph, so that every arrival at a partition pin comes from a register
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[llength [get_property $port clocks]] == 0 && [get_full_name $port] ni {core_clk ring_clk}} {
+        lappend data_inputs $port
+    }
+}
+set_disable_timing $data_inputs
+
+set misses 0
+set checked 0
+set worst_margin 1e9
+set rows [open $reports/budgets.txt w]
+puts $rows [format "%-36s %-7s %8s %8s %8s %8s" pin direction budget outside early margin]
+foreach copy $copies {
+    lassign [dict get $means $copy] total count
+    if {$count == 0} {
+        error "flat: no registers found in $copy"
+    }
+    set mean [expr {$total / $count}]
+    note $summary [format "flat: %s registers at a mean of %.1f ps" $copy $mean]
+    foreach {pattern direction budget} $budgets {
+        foreach pin [get_pins $copy/$pattern] {
+            set name [get_full_name $pin]
+
+            # Pass by pins that no register reaches, such as pins held by case analysis
+            set values {}
+            foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall slack_max} {
+                lappend values [get_property $pin $property]
+            }
+            if {[llength [lsearch -all -regexp $values {^-?[0-9.]+(e[-+]?[0-9]+)?$}]] != 5} {
+                continue
+            }
+            lassign $values late_rise late_fall early_rise early_fall pin_slack
+            if {max(abs($late_rise), abs($late_fall), abs($early_rise), abs($early_fall), abs($pin_slack)) > 1e6} {
+                continue
+            }
+            set late_arrival [expr {max($late_rise, $late_fall)}]
+            set late_required [expr {$late_arrival + $pin_slack}]
+            set early [expr {min($early_rise, $early_fall) - $mean}]
+            incr checked
+            if {$direction eq "input"} {
+                set outside [expr {$late_arrival - $mean}]
+                set margin [expr {min($budget - $outside, $early - $earliest_input)}]
+            } else {
+                set outside [expr {$period + $mean - $uncertainty - $late_required}]
+                set margin [expr {$budget - $outside}]
+            }
+            set worst_margin [expr {min($worst_margin, $margin)}]
+            if {$margin < 0} {
+                incr misses
+            }
+            puts $rows [format "%-36s %-7s %8.1f %8.1f %8.1f %8.1f" $name $direction $budget $outside $early $margin]
+        }
+    }
+}
+close $rows
+if {$checked == 0} {
+    error "flat: no partition pin was timed"
+}
+note $summary [format "flat: %d partition pins timed, %d outside their budget, worst margin %.1f ps" $checked $misses $worst_margin]
+
+# Give the verdict
+set failed {}
+if {$unannotated > 0} {
+    lappend failed "unannotated nets"
+}
+if {$setup < 0} {
+    lappend failed "setup"
+}
+if {$hold < 0} {
+    lappend failed "hold"
+}
+if {$misses > 0} {
+    lappend failed "budgets"
+}
+if {$skew > $::env(FLAT_SKEW_LIMIT)} {
+    lappend failed "skew"
+}
+if {[llength $failed]} {
+    note $summary "flat: $corner $mode FAIL ([join $failed {, }])"
+} else {
+    note $summary "flat: $corner $mode PASS"
+}
+close $summary

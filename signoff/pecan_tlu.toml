@@ -1,4 +1,4 @@
-include = "signoff/pecan_tlu.limits.toml"
+include = ["signoff/pecan_tlu.limits.toml", "signoff/pecan_tlu.bumps.toml"]
 design = "designs/pecan_tlu.json"
 
 [files]

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+"""Supply feed points of the top at the chip's bump pads, for sign-off's IR check."""
+
+import re
+import sys
+from pathlib import Path
+
+def_path, output_path = sys.argv[1], sys.argv[2]
+
+# Bump map assumed for the chip
+# Each rail's pads stand on a 50 um square grid, the two grids offset by half a pitch, and each pad is 16 um
+# square. A pad feeds the M9 straps of its rail that pass under it, at points 1 um apart along each strap.
+PITCH = 50.0
+PAD = 16.0
+STEP = 1.0
+FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+
+# Read the die and the M9 straps of each rail from the DEF
+text = Path(def_path).read_text()
+units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+die = [float(value) / units for value in re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text).groups()]
+special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
+straps = {}
+for block in special.split(";"):
+    name = re.search(r"^\s*- (\S+)", block)
+    if not name or name.group(1) not in FIRST:
+        continue
+    rail = name.group(1)
+    for width, x1, y1, x2, y2 in re.findall(r"M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", block):
+        x2 = x1 if x2 == "*" else x2
+        y2 = y1 if y2 == "*" else y2
+        if x1 != x2:
+            continue
+        low, high = sorted((int(y1), int(y2)))
+        straps.setdefault(rail, []).append((int(x1) / units, int(width) / units, low / units, high / units))
+for rail in FIRST:
+    if not straps.get(rail):
+        sys.exit(f"bumps: no M9 straps of {rail} in {def_path}")
+    print(f"bumps: {rail} has {len(straps[rail])} M9 straps")
+
+# Place the pads and collect the points on the straps under each
+lines = ["# Supply feed points at the bump pads, written by flow/pecan_tlu/bumps.py from the routed top's DEF.",
+         "# Do not edit: run 'make bumps-top' after the grid changes.", "", "[power]"]
+for rail, (first_x, first_y) in FIRST.items():
+    points = []
+    pads = 0
+    x = first_x
+    while x + PAD / 2 <= die[2]:
+        y = first_y
+        while y + PAD / 2 <= die[3]:
+            fed = 0
+            for centre, width, low, high in straps[rail]:
+                if abs(centre - x) > PAD / 2:
+                    continue
+                step = 0
+                while y - PAD / 2 + step * STEP <= y + PAD / 2:
+                    point_y = round(y - PAD / 2 + step * STEP, 3)
+                    if low <= point_y <= high:
+                        points.append((centre, point_y))
+                        fed += 1
+                    step += 1
+            if fed == 0:
+                sys.exit(f"bumps: the {rail} pad at ({x}, {y}) um has no strap under it")
+            pads += 1
+            y += PITCH
+        x += PITCH
+    print(f"bumps: {rail} fed by {pads} pads at {len(points)} points")
+    entries = ", ".join(f'["M9", {px:.3f}, {py:.3f}]' for px, py in points)
+    lines.append(f"sources.{rail} = [{entries}]")
+Path(output_path).write_text("\n".join(lines) + "\n")
+print(f"bumps: wrote {output_path}")

@@ -33,10 +33,10 @@ gds = "build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base/6_final.gds"
 lib = { slow = "build/flow/tlu_quadrant/views/tlu_quadrant_slow.lib", typical = "build/flow/tlu_quadrant/views/tlu_quadrant_typical.lib", fast = "build/flow/tlu_quadrant/views/tlu_quadrant_fast.lib" }
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0 }
+hold = { scan_en = 0, test_mode = 0, "u_quadrant*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the chains stitched by location after placement"
+reason = "scan flops are swapped in and the chains stitched by location after placement, so each chain reaches the first partition's scan input through the top's flops"
 
 # Drivers and loads of every port
 [[timing.port]]

@@ -73,6 +73,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 # scan and port paths that already met hold, and those cells overflowed the channel.
 export HOLD_SLACK_MARGIN      = -0.5
 
+# Repairs keep the synthesized logic: no pin swaps and no rebuilt cones
+# The first routed top came out with three registers whose next state differed from the synthesized netlist
+# (u_config_crossing.status_stray_beat among them, which the testbench saw as a stray beat at gate level). The
+# global-route repair had swapped pins on 22 cells and rebuilt 20 cones of logic, and nothing else changes logic.
+export SKIP_PIN_SWAP = 1
+
 # Global route
 # A route with overflow is accepted so that its congestion report and timing are written. The detailed router
 # then judges it: the kept route has 37 tracks over the derated capacity, one or two at each of 36 gcell edges,

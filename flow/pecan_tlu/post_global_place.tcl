@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] scan_chains.tcl]
 
+# Connect the supplies of the cells that the stitching added
+global_connect
+
 # Lift the channel blockages
 # They only keep the spine's logic out of the channel during global placement. Repair buffers on the write-back
 # bus and the clock tree's buffers to the stations must be free to sit in the channel, or they are legalized far

@@ -103,6 +103,11 @@ for {set chain 0} {$chain <= $chain_count} {incr chain} {
             if {[llength $iterms] == 1 && [string match TIE* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
                 odb::dbInst_destroy [[lindex $iterms 0] getInst]
                 odb::dbNet_destroy $tied
+            } else {
+                # Rename the tie net that synthesis shared with the port, so that no inner net bears the port's name
+                # The register that still hung on it was the one register that sign-off's equivalence check found
+                # to differ from the synthesized netlist.
+                $tied rename ring_chain_tie_low
             }
         }
     }
@@ -110,6 +115,19 @@ for {set chain 0} {$chain <= $chain_count} {incr chain} {
         set inst [lindex $entry 0]
         [$inst findITerm SI] connect $previous
         set previous [output_net $block $inst]
+    }
+
+    # Drive the ring chain's scan output through a buffer of its own
+    # The port was tied low until now, so it got no port buffer, and the last flop's output also feeds its logic.
+    if {$chain == $chain_count} {
+        set last [lindex $chains $chain end 0]
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_ring_buffer]
+        set driven [odb::dbNet_create $block scan_out_ring]
+        [$buffer findITerm A] connect $previous
+        [$buffer findITerm Y] connect $driven
+        $buffer setLocation {*}[centre $last]
+        $buffer setPlacementStatus PLACED
+        set previous $driven
     }
     $far connect $previous
     puts [format "scan: chain %d of %d top flops, %.0f um between them" $chain [llength [lindex $chains $chain]] [hop_length [lindex $chains $chain]]]

@@ -47,6 +47,14 @@ if {[llength $gates]} {
 }
 puts "synth: [llength $gates] instantiated clock gates kept"
 
+# Keep the reset bypass cells as instantiated
+# Mapped anew, the bypass gained a redundant term that left the raw reset pin a path to every register.
+set bypass [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_R || ref_name =~ INVx1_ASAP7_75t_R"]
+if {[llength $bypass]} {
+    set_dont_touch $bypass
+}
+puts "synth: [llength $bypass] instantiated reset bypass cells kept"
+
 synthesize -effort medium
 write_netlist $results/$top.v
 report_results > $results/results.rpt

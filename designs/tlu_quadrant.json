@@ -40,6 +40,7 @@
       "rtl/tlu_record_store.sv",
       "rtl/tlu_reorder_buffer.sv",
       "rtl/tlu_reorder_slice.sv",
+      "rtl/tlu_reset_bypass.sv",
       "rtl/tlu_reset_sync.sv",
       "rtl/tlu_ring_node.sv",
       "rtl/tlu_ring_registers.sv",

@@ -16,6 +16,11 @@ module tlu_reset_sync (
   end
 
   // Bypass in test mode so that the tester controls the reset
-  assign reset_n = test_mode ? reset_pin_n : stage2;
+  tlu_reset_bypass u_bypass (
+    .test_mode      (test_mode),
+    .pin_n          (reset_pin_n),
+    .synchronized_n (stage2),
+    .reset_n        (reset_n)
+  );
 
 endmodule

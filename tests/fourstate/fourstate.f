@@ -19,6 +19,7 @@
 ../../rtl/tlu_record_store.sv
 ../../rtl/tlu_reorder_buffer.sv
 ../../rtl/tlu_reorder_slice.sv
+../../rtl/tlu_reset_bypass.sv
 ../../rtl/tlu_reset_sync.sv
 ../../rtl/tlu_ring_node.sv
 ../../rtl/tlu_ring_registers.sv
@@ -30,5 +31,7 @@
 ../../rtl/sram_models/fakeram7_128x64.sv
 ../../rtl/sram_models/fakeram7_64x256.sv
 ../../rtl/sram_models/fakeregfile_64x64.sv
+../../tb/cell_models/AO22x1_ASAP7_75t_R.sv
 ../../tb/cell_models/ICGx2_ASAP7_75t_R.sv
+../../tb/cell_models/INVx1_ASAP7_75t_R.sv
 pecan_tlu_fourstate_tb.sv

@@ -1,0 +1,9 @@
+// Inverter cell model for local simulation
+module INVx1_ASAP7_75t_R (
+  input  logic A,
+  output logic Y
+);
+
+  assign Y = ~A;
+
+endmodule

@@ -63,7 +63,7 @@ set budgets {
     fill_count            input   400
     fill_pointer          input   400
     fill_color            input   400
-    fill_ready            output  700
+    fill_ready            output  750
     read_req_valid        input   450
     read_req_buffer       input   450
     read_req_quad         input   450

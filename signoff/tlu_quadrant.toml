@@ -41,7 +41,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "fill_ready"
-output_ns = [0.0, 0.700]
+output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = "fill_*"

@@ -73,6 +73,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_
 # scan and port paths that already met hold, and those cells overflowed the channel.
 export HOLD_SLACK_MARGIN      = -0.5
 
+# Electrical repair keeps 20% of the slew and capacitance limits in hand
+# Sign-off's extraction found four pins of a 90 um net in the west side strip at 408 to 415 ps against the 320 ps
+# slew limit, which the flow's estimates and its own extraction had passed.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # Repairs keep the synthesized logic: no pin swaps and no rebuilt cones
 # The first routed top came out with three registers whose next state differed from the synthesized netlist
 # (u_config_crossing.status_stray_beat among them, which the testbench saw as a stray beat at gate level). The

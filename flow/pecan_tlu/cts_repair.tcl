@@ -337,6 +337,28 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "cts: $moved hold cells of wb_in moved into the west side strip"
+
+# Take the west station's valid register off the hold cells of its gate's enable
+# Both read wb_in[288]. The gate's later clock needs up to three hold cells there, and on their shared net they
+# cost the valid register, which is not behind the gate, 10 ps of setup. Hold repair at global route pads the
+# valid register alone if it needs it.
+foreach inst [$block getInsts] {
+    if {![string match {u_writeback_west.valid*} [$inst getName]]} {
+        continue
+    }
+    set data [$inst findITerm D]
+    set net [$data getNet]
+    set driver [$net getFirstOutput]
+    while {$driver ne "NULL" && [string match HB* [[[$driver getInst] getMaster] getName]]} {
+        set net [[[$driver getInst] findITerm A] getNet]
+        set driver [$net getFirstOutput]
+    }
+    if {$net ne [$data getNet]} {
+        $data disconnect
+        $data connect $net
+        puts "cts: [$inst getName] taken off the hold cells of wb_in\[288\]"
+    }
+}
 detailed_placement
 check_placement -verbose
 

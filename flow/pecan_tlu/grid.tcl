@@ -8,10 +8,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Build the spine grid: rails on M1 and M2, straps on M5, mesh on M8 and M9
 # M6 is left out of the top's grid: the partitions cut it into channels that the grid could not close.
+# The spine's logic and reorder slices dropped 14 to 18 mV of VDD (2.6%) with 0.12 um M5 straps, so the M5
+# straps are 0.216 um wide, the next width that the kit allows. M8 every 5.4 um instead of 10.8 um put a via
+# stack through M6 and M7 every 5.4 um in the channel and the spine, and global-route overflow rose tenfold.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -117,3 +117,8 @@ flat-timing-one:
 
 bumps-top:
 	python3 $(ROOT)/flow/pecan_tlu/bumps.py $(TOP_RESULTS)/6_final.def $(ROOT)/signoff/pecan_tlu.bumps.toml
+
+# Picture of the routed top for the README, 800 pixels wide
+picture-top-routed:
+	mkdir -p $(TOP_WORK)/pictures
+	$(call small_picture,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/pictures/pecan_tlu_routed,$(TOP_MACRO_LEFS),800)

@@ -17,10 +17,10 @@ while {[llength $pending]} {
         }
         set inst [$pin getInst]
         set master [[$inst getMaster] getName]
-        if {[regexp {^(BUF|INV)} $master kind]} {
+        if {[regexp {^(BUF|INV|CKINV)} $master kind]} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-                    lappend pending [list [$output getNet] [expr {$inverted ^ ($kind eq "INV")}]]
+                    lappend pending [list [$output getNet] [expr {$inverted ^ ($kind ne "BUF")}]]
                 }
             }
         } elseif {[string match SDFH* $master] && [[$pin getMTerm] getName] eq "CLK"} {
@@ -152,7 +152,7 @@ foreach station {west east} {
         set pending [lassign $pending net]
         foreach pin [$net getITerms] {
             set inst [$pin getInst]
-            if {[$pin isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            if {[$pin isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
                 lappend buffers $inst
                 lappend pending [[$inst findITerm Y] getNet]
             }
@@ -255,12 +255,15 @@ foreach quadrant {0 1 2 3} {
         [expr {[get_property $pin arrival_max_rise] + $partition_latency - $top_mean}]]
 }
 
-# Delay the west station's gate until its registers are within 60 ps of the top's mean
+# Delay the west station's gate until its registers are within 50 ps of the top's mean
 # Fed from the trunk, the station's registers were clocked 126 ps ahead of the latest partition registers in flat
 # timing at SS, over the 100 ps limit on skew at flops across both levels. The partitions' registers lie within
 # about 30 ps after the mean. Each delay buffer costs the hold of wb_in about its own delay, which flat timing found
-# 28 ps clear at FF, and hold repair pads the rest with cells that are moved to the side strip below.
-set station_floor [expr {[mean_register_arrival] - 60.0}]
+# 28 ps clear at FF, and hold repair pads the rest with cells that are moved to the side strip below. At 50 ps the
+# station took two buffers and flat timing still found 104 ps between it and the latest partition registers. At
+# 40 ps it took three, and their hold cells filled the strip and the channel's first 10 um (468 tracks of
+# overflow, 200 router markers after six passes).
+set station_floor [expr {[mean_register_arrival] - 50.0}]
 proc station_earliest {} {
     set earliest Inf
     foreach pin [get_pins u_writeback_west.payload*/CLK] {

@@ -3,7 +3,7 @@
 SIGNOFF      ?= signoff
 CI_SIGNOFF   := $(ROOT)/build/ci/signoff
 CI_CORES     ?= 8
-CI_FUNCTION  := lock,design,bench,mutants
+CI_FUNCTION  := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-function-top ci-function-quadrant ci-fourstate ci-early-quadrant ci-early-top ci-docs
 

@@ -85,3 +85,39 @@ input_ns = [0.0, 2.0]
 name = "ring_out_*"
 modes = ["shift"]
 output_ns = [0.0, 2.0]
+
+# AXI4 pin that single-beat reads never need
+[[allow]]
+what = "unread_input"
+names = ["axi_rlast"]
+reason = "every read is a single beat (integration ties the burst length to 0), so each R beat is the last one and the master has no use for RLAST; the pin stays because the port is AXI4"
+
+# Clock-domain crossings between core_clk and ring_clk, as the specification describes them (Clocks, resets and modes)
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1"]
+reason = "the core reset pin is asserted asynchronously and reaches only its two-stage synchronizer while test_mode is 0"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1"]
+reason = "the ring reset pin is asserted asynchronously and reaches only its two-stage synchronizer while test_mode is 0"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_crossing.start_request", "u_config_crossing.status_request", "u_config_crossing.status_acknowledge", "u_config_crossing.ring_reset_level"]
+reason = "the request and acknowledge of the configuration and status handshakes, and the ring reset's level, each cross through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.pending_meta_base", "u_config_crossing.pending_color_base", "u_config_crossing.pending_tile_count"]
+to = ["u_config_crossing.start_meta_base", "u_config_crossing.start_color_base", "u_config_crossing.start_tile_count"]
+reason = "the pending configuration is held while its request is raised, and the core copies it only under the synchronized request before acknowledging"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_crossing.status_snapshot"]
+to = ["u_config_crossing.status_tiles_done", "u_config_crossing.status_stray_beat", "u_config_crossing.status_axi_error", "u_config_crossing.status_pointer_error", "u_config_crossing.status_loaded", "u_config_crossing.status_busy"]
+reason = "the snapshot is held from its request until the synchronized acknowledge returns, and the ring captures it only under the synchronized request"

@@ -8,12 +8,13 @@ from pathlib import Path
 def_path, output_path = sys.argv[1], sys.argv[2]
 
 # Bump map assumed for the chip
-# Each rail's pads stand on a 50 um square grid, the two grids offset by half a pitch, and each pad is 16 um
-# square. A pad feeds the M9 straps of its rail that pass under it, at points 1 um apart along each strap.
+# Each rail's pads stand on a 50 um square grid, and the two grids share their rows, offset by half a pitch
+# along them, so that both rails are fed alike. Each pad is 16 um square and feeds the M9 straps of its rail
+# that pass under it, at points 1 um apart along each strap.
 PITCH = 50.0
 PAD = 16.0
 STEP = 1.0
-FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 50.0)}
+FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}
 
 # Read the die and the M9 straps of each rail from the DEF
 text = Path(def_path).read_text()

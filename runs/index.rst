@@ -153,10 +153,81 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 45,450 with taps
      - top_overflow.rst
+   * - Partition, read pins six tracks apart (quad_r4)
+     - tlu_quadrant
+     - SIGNOFF PASS
+     - +93.5
+     - 0
+     - +5.0 (FF)
+     - 8 edges, 1 track each
+     - 0
+     - 12,555
+     - 20,755
+     - partition_budgets.rst
+   * - Partition, fill_ready 750 ps (quad_r5), kept
+     - tlu_quadrant
+     - SIGNOFF PASS
+     - +44.9
+     - 0
+     - +7.1 (FF)
+     - 8 edges, 1 track each
+     - 0
+     - 12,555
+     - 21,565
+     - partition_budgets.rst
+   * - First routed top (commit cfbceb3)
+     - pecan_tlu
+     - GDS, flat timing
+     - +4.8 (flat)
+     - 0
+     - +5.7 (flat FF)
+     - 37 tracks
+     - 0 router markers
+     - 79,409
+     - 40,257
+     - top_route.rst
+   * - Top sign-off top_full1
+     - pecan_tlu
+     - SIGNOFF FAIL
+     - +27.7
+     - 0
+     - +9.5
+     - 124 tracks
+     - 37,060 markers in 3 rules
+     - 79,409
+     - 39,406
+     - top_signoff.rst
+   * - Top sign-off top_full2
+     - pecan_tlu
+     - SIGNOFF FAIL
+     - +15.5
+     - 0
+     - +5.2
+     - 146 tracks
+     - markers in 6 rules, and the partition's cell
+     - 79,409
+     - 39,227
+     - top_signoff.rst
+   * - Top kept layout (commit 35a59bb), flat timing
+     - pecan_tlu
+     - GDS, flat timing
+     - +12.3 (flat)
+     - 0
+     - +1.0 (flat FF)
+     - 36 tracks
+     - 0 router markers
+     - 79,409
+     - 36,723
+     - top_route.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions
 aside.
+
+Setup and hold of the sign-off rows are sign-off's figures (setup_slack_ns,
+hold_slack_ns), which time the top on the partition's views; flat rows are
+``make flat-timing``. Top cells from commit cfbceb3 on are counted after
+layout.
 
 Other records: ``throughput.rst`` (tile rate and the bench's L2 model),
 ``ci_gate.rst`` (the CI flow and its checks), ``top_floorplan_check.rst``

@@ -10,16 +10,13 @@ or run that covers it. The fixes are part of *Pecan-TLU specification* and
 Most findings are covered by runs of the top-level testbench, which are
 named by their ``+test`` plusarg, and a few by runs of the partition
 testbench. All twelve top-level runs and
-all four partition runs pass in the sign-off run quad_release1 of the
-partition (``signoff run signoff/tlu_quadrant.toml``, every check), which
-runs the top-level testbench around the partition. The workload run prints
-``FIGURE tile_cycles 152.1`` there. The same run passed the twelve top-level
-runs at gate level, after synthesis and after layout, from zero, all-ones and
-two random power-up states.
-
-The floorplan check of the top and the global route of the top have not been
-run yet, so the finding that rests on them is open. The IR check has been run
-on the partition only.
+all four partition runs pass in the sign-off run quad_r5 of the partition
+(``signoff run signoff/tlu_quadrant.toml``, every check), which runs the
+top-level testbench around the partition, and the twelve top-level runs pass
+in the top's sign-off run top_release1. The workload run prints
+``FIGURE tile_cycles 152.1`` in both. The same runs passed the twelve
+top-level runs at gate level, after synthesis and after layout, from zero,
+all-ones and two random power-up states.
 
 
 Top-level testbench
@@ -174,7 +171,7 @@ alongside each run. Every run checks throughout:
        sent from the first cycle after the reset.
 
 With both testbenches, the RTL of ``tlu_quadrant`` has every line and branch
-covered in quad_release1 (97.8% of lines and 97.7% of branches with the
+covered in quad_r5 (97.8% of lines and 97.7% of branches with the
 top-level testbench alone). All 30 drawn mutants and 19 of 20 control
 mutants are caught. The survivor is the push term of a write-queue entry's
 clock-gate enable stuck at 1 (bank 5, entry 2). It loads only an entry that
@@ -216,8 +213,11 @@ Plan review
        above and below it.
      - The floorplan check of the top (band clear), and a global route of
        the top with no overflow in the band
-     - Band placed free of macros from y = 92.8 to 108.0 um (*Top level:
-       floorplan and placement*). Check and route not yet run
+     - Band free of macros from y = 92.8 to 108.0 um; the top's floorplan
+       check passes on the routed top. Global route of the kept layout has
+       no overflow in the band (36 tracks in all, west channel and spine),
+       and the top routes with no router marker (*Top level: detailed route,
+       flat timing and skew*)
    * - R3
      - A ring reset clears the registers while the core still builds
        addresses from them, and a core reset clears copies loaded on write
@@ -268,7 +268,7 @@ Plan review
        of two groups of four blocks.
      - ``+test=workload``, with metadata beats at times back to back and at
        most 160 cycles per tile
-     - pass, 152.1 cycles per tile in quad_release1 (152.5 in *Tile rate
+     - pass, 152.1 cycles per tile in quad_r5 and top_release1 (152.5 in *Tile rate
        in the sustained workload*)
    * - R7
      - At the start of a walk the metadata of tiles 0 and 1 are both in
@@ -288,7 +288,10 @@ Plan review
      - The 3% is shared out as 0.5% in a partition and 2.5% in the top, and
        each bump is modelled as its pad footprint on the M9 straps.
      - The IR check of the sign-off run at both levels
-     - Partition 0.43% of its 0.5% (sign-off run quad_release1). Top not yet run
+     - Partition 0.43% of its 0.5% (sign-off run quad_r5). Top 2.59% on
+       VDD and 10.2% on VSS in top_release1, fed at the assumed bump pads
+       of *Pecan-TLU integration notes*, in a check that loads each
+       partition at one node in its middle: open (*Top level: sign-off*)
    * - R9
      - If reads won at a bank, a shader that reads a loading buffer once in
        four cycles would stretch that quadrant's load to 171 cycles, and
@@ -382,8 +385,9 @@ specification.
      - Setup and hold of the internal reset nets in the sign-off timing
        run. ``+test=core_reset`` asserts the pin between edges, which the
        simulator cannot show failing.
-     - Partition timing passes at every corner (sign-off run
-       quad_release1). Top timing not yet run. Run passes
+     - Partition timing passes at every corner (sign-off run quad_r5), top
+       timing in top_release1, and flat timing of both levels passes setup
+       and hold at SS and FF (``make flat-timing``). Run passes
    * - 4
      - After a release the pins show the buffer full and older for about
        four cycles. A shader that picks its next tile from the flags reads

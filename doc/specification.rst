@@ -550,7 +550,9 @@ Scan and clock gating
 ---------------------
 
 Scan is full. There are eight core-domain chains, each through the top's
-flops and then the four partitions in turn, and one ring-domain chain. A
+flops and then the partitions in the order 0, 2, 3, 1, so that the chains
+end in a partition whose scan pins face the north strip, and one ring-domain
+chain. A
 lockup latch is placed where a chain changes clock, and no chain ends on a
 synchronizer's first stage. Clock gates are the ASAP7 integrated clock gate
 behind a wrapper, with the test enable driven by ``scan_en``, on the write
@@ -632,11 +634,15 @@ of the die, at the same distance from all four partitions. The reorder buffer
 lies in two groups of four slices, with their lower edges at y = 108.0 um
 and y = 64.8 um. Between them a band from y = 92.8 to 108.0 um,
 which covers the channel (95.04 to 105.84 um), is kept free of macros,
-because the write-back bus must cross the spine there on M4 and M6.
+because the write-back bus must cross the spine there on M4 and M6. In each
+group the slices stand 8 um apart: each pair faces one logic channel with its
+pins, and the channel between the pairs has no pins, so the colors that cross
+the spine pass there rather than over a slice, where only M6 runs across.
 
 The write-back bus enters on the west edge at the channel and crosses the die
-in the channel between the partition rows. Its two stations are fenced in the
-first and last 30 um of the channel. The read pins are on each partition's
+in the channel between the partition rows. Its two stations are fenced in 30
+um of the channel each, starting 10 um in from the side strips, which leaves
+room by the pins for the port buffers and the hold cells of ``wb_in``. The read pins are on each partition's
 south edge. The upper quadrants' read wires cross the lower partitions on
 M7, which the partitions leave free, to the stations in the south strip. The
 read stations of each column are fenced in the south strip under the read
@@ -731,9 +737,7 @@ The outline is sized from the placed partition instead. At WRITE_QUEUE_DEPTH
 *Write-queue depth*). At 54% that needs a core of about 12,500 um2. The
 height stays at 86.4 um, 40 steps of the 2.16 um pin grid, and the width is
 151.2 um on the 0.432 um grid of sites and M5 tracks. The core lies 1.08 um
-inside each edge and is 149.04 x 84.24 um (12,555.1 um2). The outline is not
-frozen. It is fixed at RTL freeze, which has not been declared, and it never
-grows afterwards.
+inside each edge and is 149.04 x 84.24 um (12,555.1 um2).
 
 The partitions are placed in two rows around the channel, and the spine takes
 the width between them.
@@ -769,11 +773,55 @@ partitions sit 24 nm east of the strip edge, so that their mirrored M5 pins
 land on the top's tracks. The spine's 15,860 um2 hold 4,985 um2 of macros (two
 64x256 and eight register files), 31% of it. The metadata macros stand
 against the two sides of the spine at its north end, with a 17.7 um logic
-channel between them. Each group of reorder slices is 49.4 um wide and
-centred on the spine, and each pair of slices faces one 8 um logic channel.
+channel between them. Each group of reorder slices is 57.4 um wide and
+centred on the spine, each pair of slices faces one 8 um logic channel, and
+an 8 um channel without pins separates the pairs.
 
 The plan estimated the top's own logic at about 16,000 cells and 2,900 um2.
 Synthesis and placement give many more, as Measured figures shows.
+
+Outline at RTL freeze
+---------------------
+
+The RTL is frozen, and the outline below is fixed and never grows. After
+freeze, an RTL change needs a reason from a report, a review or a failing
+test. The outline follows from the measured areas:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Item
+     - Measured
+     - Area (um2)
+   * - Partition's cells, banks and taps after global placement
+     - 53.9% of its 12,555.1 um2 core (``make ci-flow``)
+     - 6,767
+   * - Partition outline at 54%
+     - 151.2 x 86.4 um
+     - 13,063.7
+   * - Four partitions
+     -
+     - 52,254.7
+   * - Top's standard cells after layout, taps and fill aside
+     - 36,723 cells (*Top level: detailed route, flat timing and skew*)
+     - 5,843
+   * - Top's SRAMs
+     - two 64x256 and eight 64x64 register files
+     - 4,985
+   * - Top's share: spine 86.4 um wide, channel 10.8 um, strips of 6.48 and
+       8.64 um
+     - 38.1% used
+     - 28,450.4
+   * - Die, 2:1
+     - 401.76 x 200.88 um
+     - 80,705.1
+
+The width is 2 x 151.2 + 86.4 + 2 x 6.48 = 401.76 um and the height
+2 x 86.4 + 10.8 + 2 x 8.64 = 200.88 um, exactly half the width. The spine
+is as narrow as the AXI pins over it allow (80 um of the 86.4 um), and the
+channel as high as the 2.16 um grid of partition rows allows below the
+12 um limit.
 
 Routing and pins
 ----------------
@@ -799,11 +847,13 @@ Routing and pins
      - 307 (``fill_``, clock, reset and scan)
      - About 59 um of the 86.4 um edge, centred, on every fourth M4 track
    * - ``read_`` pins of a partition
-     - 272 pins on its south edge
-     - About 52 um of edge, centred, on every fourth M5 track
+     - 273 pins on its south edge
+     - About 79 um of edge, centred, on every sixth M5 track
    * - Upper read wires over a lower partition
-     - 272 wires
-     - About 17 um of M7
+     - 273 wires
+     - About 17 um of M7, spread over 79 um, because the supply vias from
+       the partition's M6 pins to the M9 straps leave two or three M7 tracks
+       in some 0.57 um columns
    * - ``axi_`` pins and ``core_clk``
      - 575 pins on the north edge
      - About 80 um of the 86.4 um spine on M5, controls on every other
@@ -900,8 +950,8 @@ as 50 ps, half of the 100 ps allowed at the flops across both levels.
      - 125 um of wire 188, the distributor's issue logic about 350, skew
        50, setup 35
      - 623
-     - 600
-     - 313
+     - 750
+     - 163
    * - ``read_req_valid``, ``read_req_buffer``, ``read_req_quad``,
        ``read_req_pair``, ``read_release_valid``, ``read_release_buffer``
      - input
@@ -920,26 +970,36 @@ as 50 ps, half of the 100 ps allowed at the flops across both levels.
      - input, output
      - Chain link to the neighbouring partition or the top
      - none
-     - 400
-     - 513
+     - 400, and 4,500 in ``shift``
+     - 513, and 5,470 in ``shift``
 
-The budget is the maximum input or output delay in the constraints. Every
-minimum delay is 0 ps, so hold at the pins counts only the skew between the
-two levels, and the 8 ps hold uncertainty is added by the constraints. The
-same values hold in ``shift``, where the period is 10 ns. ``scan_en`` and
-``test_mode`` are held at their mode's value and have no delay.
+The budget is the maximum input or output delay in the constraints. The
+minimum output delay is 0 ps. The minimum input delay is -25 ps: the top's
+share of skew lets its registers lead the partition's mean by up to 50 ps, of
+which at least 25 ps come back as clock to output and wire at FF. The 8 ps
+hold uncertainty is added by the constraints. The same values hold in
+``shift``, where the period is 10 ns, except at the scan ports: the top
+allows 40% of the period (4.0 ns) outside its own scan pins, so a chain's
+first and last links through the top get 4.5 ns. In the functional mode
+``scan_en`` holds every chain, so the scan ports' budgets there bound nothing
+that can move. ``scan_en`` and ``test_mode`` are held at their mode's value
+and have no delay.
 
 Every input is registered at the partition's pins and every output comes from
 a register, so the partition needs under 150 ps of its share on each port
 path. The spare time lies with the top, which must also buffer 300 ``fill_``
 and 260 ``read_`` bits across the spine and the lower partitions.
 
-The budgets were set when the spine was wider and the ``fill_`` pins lay
-closer to the middle of the edge. With the pins spread over 59 um of the
-edge, the estimated outside time of ``fill_ready`` is about 23 ps over its
-budget. The budget has not been changed. The placed top meets setup at SS
-with ideal clocks (*Top level: floorplan and placement*), and the path has
-not yet been timed with the top's clock tree.
+Flat timing of the first routed top (*Top level: detailed route, flat timing
+and skew*) found ``fill_ready``'s outside path at 650 ps, over its first
+budget of 600 ps, while the partition drove the pin 152 ps after its mean.
+Later layouts of the top put it between 642 and 711 ps, because the ready
+fans out through the distributor's shifting output queue to every entry's
+load. The budget is now 750 ps, and the partition keeps 163 ps. Its register
+and port buffer drive the pin about 110 ps after the mean into the 4 fF load
+of its own constraints (sign-off run quad_r4), and 152 ps in the top. The same
+run found fill data reaching a partition 8 ps before its mean at FF, which
+set the minimum input delay.
 
 
 Protocol models
@@ -1082,17 +1142,17 @@ Loader
      - *Write-queue depth*, in the earlier 129.6 um outline
    * - ``tlu_quadrant`` cells after layout, taps and fill aside
      - about 21,000
-     - 19,066, of which 2,098 are hold buffers
-     - quad_release1 and *Quadrant partition: first pass to GDS*
+     - 21,565, of which 4,452 are hold buffers
+     - quad_r5 and *Quadrant partition: read pins, budgets and hold*
    * - ``tlu_quadrant`` utilization
      - 54% at RTL freeze, 52% to 56% in the floorplan check
-     - 53.9% after global placement. 55.6% after layout, taps aside, which
-       is 56.0% with them.
-     - ``make ci-flow`` at commit 810bf84, and quad_release1
+     - 53.9% after global placement, 57.5% after layout
+     - ``make ci-flow`` at commit 810bf84, and quad_r5
    * - ``pecan_tlu`` own cells
      - about 16,000
-     - 28,674 synthesized, macros included, and 39,456 placed, taps aside
-     - *Top level: floorplan and placement*
+     - 28,009 synthesized, and 36,723 after layout, taps and fill aside, of
+       which 3,992 are HB delay cells
+     - top_release1 and *Top level: detailed route, flat timing and skew*
 
 The tile rates of the two commits differ by up to 1.1 cycles per tile.
 Between them the testbench's power-up reset was lengthened and an assertion
@@ -1103,21 +1163,22 @@ The cell count that is compared with 21,000 is the placed one, taps and fill
 aside. WRITE_QUEUE_DEPTH is set within 4 to 6 to bring the partition nearest
 21,000 cells, which is depth 6. At placement it stays 4,539 cells (22%)
 below the estimate, and no logic was added to close the gap. The routed
-partition has 19,066 cells, of which 2,098 are hold buffers added after the
-clock tree and at global route, mostly on scan paths.
+partition has 21,565 cells, of which 4,452 are hold buffers added after the
+clock tree and at global route, on scan paths and on the inputs, which may
+change 25 ps before the mean.
 
 The outline was first sized at depth 4, where it was 54.3% full, and then
-widened to 151.2 um for depth 6. It is not yet frozen.
+widened to 151.2 um for depth 6. That is the outline frozen at RTL freeze
+(see Outline at RTL freeze).
 
 Partition sign-off
 ------------------
 
-The figures below are from the sign-off run quad_release1 of
-``tlu_quadrant`` (``signoff run signoff/tlu_quadrant.toml``, every check, on
-the layout of *Quadrant partition: first pass to GDS*), which passed all 27
-of its checks. Its record is *Quadrant partition: whole sign-off*. Paths
-that touch the banks rest on their typical-only views and are estimates, and
-so are the power and the IR drop.
+The figures below are from the sign-off run quad_r5 of ``tlu_quadrant``
+(``signoff run signoff/tlu_quadrant.toml --record``, every check, on the
+layout of *Quadrant partition: read pins, budgets and hold*), which passed
+all 27 of its checks. Paths that touch the banks rest on their typical-only
+views and are estimates, and so are the power and the IR drop.
 
 .. list-table:: Slack, ``func`` mode (ps)
    :header-rows: 1
@@ -1127,22 +1188,21 @@ so are the power and the IR drop.
      - Hold
      - Clock latency
    * - SS
-     - +154.1
-     - +29.5
-     - 269
+     - +44.9
+     - +32.6
+     - 273
    * - TT
-     - +227.4
-     - +16.3
-     - 190
+     - +87.4
+     - +18.1
+     - 194
    * - FF
-     - +248.3
-     - +6.3
-     - 146
+     - +102.9
+     - +7.1
+     - 150
 
 The worst setup path at SS runs from the ``fill_valid`` pin into the fill
-input register, and the worst hold path at FF is a scan link between two
-write-queue flops. In ``shift`` mode the hold slacks are the same and setup
-has over 9.2 ns. The latency is the mean clock arrival at the registers.
+input register. In ``shift`` mode the hold slacks are the same and setup has
+over 5.1 ns. The latency is the mean clock arrival at the registers.
 
 .. list-table::
    :header-rows: 1
@@ -1152,51 +1212,88 @@ has over 9.2 ns. The latency is the mean clock arrival at the registers.
      - Measured
      - Limit
    * - Clock skew at the registers, SS
-     - 28 ps
+     - 27 ps
      - 100 ps across both levels
    * - Skew of the port registers about the mean, SS
-     - 14 ps
+     - 13 ps
      - 47 ps
    * - Clock slew, TT
-     - 28 ps
+     - 29 ps
      - 60 ps
-   * - Static IR drop, VDD and VSS
-     - 0.43% (3.0 mV) and 0.42%, worst at bank 5
+   * - Static IR drop
+     - 0.43% (3.0 mV)
      - 0.5%
    * - Power at TT on ``+test=workload``
-     - 56.4 mW, of which the banks take 48.1 mW
+     - 56.8 mW, of which the banks take 48.1 mW
      - none
-   * - Cells after synthesis, buffers and ties aside
-     - 14,722
-     -
    * - Cells after layout, taps and fill aside
-     - 19,066
+     - 21,565
      -
    * - Wire
-     - 182 mm on M2 to M6, no router markers
+     - 186 mm on M2 to M6, no router markers
      -
    * - DRC
-     - 0 violations in 258 rules (36 of 144 windows). 23,432 markers in
-       10 rules that the stock blocks also break are not judged.
+     - 0 violations; 23,402 markers in rules that the stock blocks also
+       break are not judged
      - 0
-   * - LVS
-     - No shorts, no opens in 19,889 nets, every port labelled
-     - clean
+   * - Coverage and mutants
+     - 100% of lines and branches with the partition's own bench, 97.8% and
+       97.7% by the top-level bench alone; mutants 100% of all and 95% of
+       control (86.7% of all by the top-level bench alone)
+     - 90%; 26 of 30 and 14 of 20
 
-The bank power is twice the estimate under Memories (3 mW each, 24 mW for
-eight). The kit has no LVS deck, so LVS traced the layout's metal and vias to
-the cells' pins and extracted no devices, and the banks were taken as their
-LEF pins. The same run passed the testbench runs at gate level from zero,
+The kit has no LVS deck, so LVS traced the layout's metal and vias to the
+cells' pins and extracted no devices, and the banks were taken as their LEF
+pins. The same run passed the testbench runs at gate level from zero,
 all-ones and two random power-up states, after synthesis and after layout.
-
 The IR limit is shared out as 0.5% in a partition and 2.5% in the top (see
-IR drop). The partition uses 0.43% of its share. The top's drop has not been
-measured, because the top has not been routed.
+IR drop).
 
-Not yet run
------------
+Top level
+---------
 
-The top's clock tree, route, timing with the clock tree, IR drop and
-sign-off have not been run, so the skew across both levels, the top's share
-of the IR drop and the ``fill_ready`` budget are not yet checked. RTL freeze
-has not been declared.
+The top's figures come from its sign-off run top_release1 (*Top level:
+sign-off*) and from flat timing of both levels on the same layout (*Top
+level: detailed route, flat timing and skew*). Sign-off times the top on the
+partition's Liberty views; flat timing links both netlists and reads each
+partition copy's own parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Measured
+     - Limit
+   * - Setup at SS, sign-off / flat
+     - +28.1 ps / +12.3 ps
+     - 0
+   * - Hold at FF, sign-off / flat
+     - +7.6 ps / +1.0 ps
+     - 0
+   * - Partition pins against their budgets, flat
+     - all 2,236 inside, worst margin 5.3 ps
+     - the budgets of Partition port budgets
+   * - Skew at the core-clock registers of both levels, flat
+     - 104.0 ps at SS, 65.3 ps at FF
+     - 100 ps
+   * - Static IR drop at the assumed bump pads
+     - 2.59% on VDD, 10.2% on VSS, at a partition's middle
+     - 2.5% for the top
+   * - DRC
+     - 1,133 markers in two rules, in the supply via stacks
+     - none
+   * - Global route before detailed routing
+     - 36 tracks over the derated capacity at 36 gcell edges
+     - none, by the project's rule
+   * - Standard cells after layout, taps and fill aside
+     - 36,723, of which 3,992 are HB delay cells
+     - about 16,000 estimated
+
+Sign-off's IR check loads each partition's 56.8 mW at one node in its
+middle, so its figure there follows the distance from that node to the
+nearest via stack of each rail rather than the grid. The drop with each
+partition's current spread over its supply pins has not been computed. The
+skew over the limit lies between the west write-back station's registers,
+which are clocked early to keep ``wb_in``'s hold cells few, and the latest
+registers of the lower west partition.

@@ -208,7 +208,7 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 39,227
      - top_signoff.rst
-   * - Top kept layout (commit 35a59bb), flat timing
+   * - Top kept layout (commit 44c0f9d), flat timing
      - pecan_tlu
      - GDS, flat timing
      - +12.3 (flat)

@@ -39,18 +39,18 @@ Misses found and what followed
      - 525 M6 width, 100 M7 width and 36,435 V6 spacing markers in the
        supply via stacks (top_full1)
      - Stacks of at most six rows or two columns, cuts 0.08 um apart
-       (commit 35a59bb)
+       (commit 44c0f9d)
    * - ir
      - VDD 2.63% and VSS 10.1% (top_full1), with the ``VSS`` pads in rows of
        their own; VDD 2.61% and VSS 5.16% with the pads sharing rows and
        wider spine straps (top_full2)
-     - SRAM straps 0.312 um wide (commit 35a59bb)
+     - SRAM straps 0.312 um wide (commit 44c0f9d)
 
 top_release1
 ============
 
 ``signoff run signoff/pecan_tlu.toml --record`` on the layout of commit
-35a59bb (make ``place-top final-top`` on the partition of commit f0fc1a5,
+44c0f9d (make ``place-top final-top`` on the partition of commit f0fc1a5,
 whose own run is quad_r5) ended with ``SIGNOFF FAIL pecan_tlu (not signed
 off): 27 passed; failed: drc; open: ir``. Lines of the report::
 

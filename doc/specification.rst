@@ -697,8 +697,11 @@ down the spine to the middle of the die and branches from there to the four
 partition clock pins. Each pin lies at the middle of its partition's
 spine-facing edge, so the four pins are symmetric about the centre of the die
 (to within 24 nm as placed) and the branches to them are of equal length. The
-top balances its flops to the partitions' insertion delay, so skew at flops
-stays within 100 ps across both levels.
+top balances its flops to the partitions' insertion delay, so that skew at
+flops stays within 100 ps across both levels. The west write-back station is
+fed from the trunk and then delayed in steps of one buffer, to keep the hold
+cells of ``wb_in`` few; flat timing of the kept layout puts the skew at 104
+ps at SS (see Top level).
 
 ``ring_clk`` enters at the west corner and drives the ring node, the register
 file and the ring side of the crossings, which sit in the north strip by that

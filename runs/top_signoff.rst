@@ -115,3 +115,17 @@ the supply via stacks of that commit; the stacks were changed after it.
 Mutant survivors: ``block_valid`` stuck at 1 in the scheduler (masked by
 in-order issue) and the older flag's compare in ``u_quadrant1``'s buffer
 state (the top cannot reach it; the partition's bench catches it).
+
+make signoff
+============
+
+``make signoff`` on a clean clone of commit 6d544ae, with the pending rows
+for the DRC and the IR drop in place, rebuilt both levels and repeated the
+figures above to the picosecond (the record check passed 16 of 16 items)::
+
+    SIGNOFF PASS tlu_quadrant: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN pecan_tlu (not signed off): 27 passed; open: ir, drc; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: FAIL: flat-timing
+
+The lock check had nothing to compare in that clone. Flat timing failed on
+the skew of 104.0 ps alone.

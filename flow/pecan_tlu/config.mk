@@ -97,5 +97,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_DETAIL_ROUTE_TCL = $(abspath $(FLOW_DIR)/../../tools/top_routed_repair.tcl)
 
 # Final report and layout
-export PRE_FINAL_REPORT_TCL = $(abspath $(FLOW_DIR)/final_rc.tcl)
+# The final stage's hook edits the routed database: it rebuilds the supply via stacks and swaps one clock buffer.
+export PRE_FINAL_REPORT_TCL = $(abspath $(FLOW_DIR)/final_eco.tcl)
 export ADDITIONAL_GDS       = $(QUADRANT_ABSTRACT)/6_final.gds

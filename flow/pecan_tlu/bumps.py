@@ -6,15 +6,20 @@ import sys
 from pathlib import Path
 
 def_path, output_path = sys.argv[1], sys.argv[2]
+pad_folder = Path(sys.argv[3]) if len(sys.argv) > 3 else None
 
 # Bump map assumed for the chip
-# Each rail's pads stand on a 50 um square grid, and the two grids share their rows, offset by half a pitch
-# along them, so that both rails are fed alike. Each pad is 16 um square and feeds the M9 straps of its rail
-# that pass under it, at points 1 um apart along each strap.
+# Pads stand in rows 50 um apart, from 25 um in from the south edge. Along each row the two rails alternate
+# every 25 um from 12.5 um in from the west edge, so each rail's pads are 50 um apart in a row, and the rail that
+# comes first swaps from row to row. Each rail then has a pad within 40 um of both side edges in every row:
+# with both rails' pads on 50 um grids from 25 um in, VSS had none in the east 50 um of the die. Each pad is
+# 16 um square and feeds the M9 straps of its rail that pass under it, at points 1 um apart along each strap.
 PITCH = 50.0
 PAD = 16.0
 STEP = 1.0
-FIRST = {"VDD": (25.0, 25.0), "VSS": (50.0, 25.0)}
+FIRST_ROW = 25.0
+FIRST_X = {"VDD": (12.5, 37.5), "VSS": (37.5, 12.5)}
+SUPPLY_VOLTS = {"VDD": 0.7, "VSS": 0.0}
 
 # Read the die and the M9 straps of each rail from the DEF
 text = Path(def_path).read_text()
@@ -24,7 +29,7 @@ special = text[text.index("\nSPECIALNETS"):text.index("END SPECIALNETS")]
 straps = {}
 for block in special.split(";"):
     name = re.search(r"^\s*- (\S+)", block)
-    if not name or name.group(1) not in FIRST:
+    if not name or name.group(1) not in FIRST_X:
         continue
     rail = name.group(1)
     for width, x1, y1, x2, y2 in re.findall(r"M9 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \)", block):
@@ -34,7 +39,7 @@ for block in special.split(";"):
             continue
         low, high = sorted((int(y1), int(y2)))
         straps.setdefault(rail, []).append((int(x1) / units, int(width) / units, low / units, high / units))
-for rail in FIRST:
+for rail in FIRST_X:
     if not straps.get(rail):
         sys.exit(f"bumps: no M9 straps of {rail} in {def_path}")
     print(f"bumps: {rail} has {len(straps[rail])} M9 straps")
@@ -42,13 +47,16 @@ for rail in FIRST:
 # Place the pads and collect the points on the straps under each
 lines = ["# Supply feed points at the bump pads, written by flow/pecan_tlu/bumps.py from the routed top's DEF.",
          "# Do not edit: run 'make bumps-top' after the grid changes.", "", "[power]"]
-for rail, (first_x, first_y) in FIRST.items():
+pad_lines = {}
+for rail, row_starts in FIRST_X.items():
     points = []
     pads = 0
-    x = first_x
-    while x + PAD / 2 <= die[2]:
-        y = first_y
-        while y + PAD / 2 <= die[3]:
+    pad_lines[rail] = []
+    row = 0
+    y = FIRST_ROW
+    while y + PAD / 2 <= die[3]:
+        x = row_starts[row % 2]
+        while x + PAD / 2 <= die[2]:
             fed = 0
             for centre, width, low, high in straps[rail]:
                 if abs(centre - x) > PAD / 2:
@@ -63,10 +71,19 @@ for rail, (first_x, first_y) in FIRST.items():
             if fed == 0:
                 sys.exit(f"bumps: the {rail} pad at ({x}, {y}) um has no strap under it")
             pads += 1
-            y += PITCH
-        x += PITCH
+            pad_lines[rail].append(f"{x:.3f}, {y:.3f}, {PAD:.1f}, {SUPPLY_VOLTS[rail]:.2f}")
+            x += PITCH
+        row += 1
+        y += PITCH
     print(f"bumps: {rail} fed by {pads} pads at {len(points)} points")
     entries = ", ".join(f'["M9", {px:.3f}, {py:.3f}]' for px, py in points)
     lines.append(f"sources.{rail} = [{entries}]")
 Path(output_path).write_text("\n".join(lines) + "\n")
 print(f"bumps: wrote {output_path}")
+
+# Write each rail's pads as square sources for the own IR check, where a folder is given
+if pad_folder:
+    pad_folder.mkdir(parents=True, exist_ok=True)
+    for rail, pad_list in pad_lines.items():
+        (pad_folder / f"{rail}.vsrc").write_text("\n".join(pad_list) + "\n")
+        print(f"bumps: wrote {len(pad_list)} {rail} pads to {pad_folder / f'{rail}.vsrc'}")

@@ -23,11 +23,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 # Choose the via stacks of the floorplan or of the routed layout
 # The final stage builds the grid again on the routed layout with narrower stacks, which meet the deck: the
 # floorplan's three columns of cuts make the spine stacks' M7 pads 0.192 um wide, an even multiple of M7's minimum
-# width (M7.W.3), and its wide M6-M7 cuts over the partitions stand 34 nm apart (V6.S). Placement and routing run
-# against the wider stacks, so the narrower ones fit the routed wires.
+# width (M7.W.3), and its two wide M6-M7 cuts over the partitions stand 34 nm apart (V6.S). Placement and routing
+# run against the wider stacks, so the narrower ones fit the routed wires. Two wide cuts 45 nm apart made the
+# partition stacks' M7 pads 18 nm wider than the routed wires allowed, so those stacks keep one column.
 if {[info exists ::final_stacks] && $::final_stacks} {
     set spine_stack {-max_rows 6 -max_columns 2 -cut_pitch {0.08 0.08}}
-    set partition_stack {-max_columns 2 -cut_pitch {0.34 0.08}}
+    set partition_stack {-max_columns 1 -cut_pitch {0.08 0.08}}
 } else {
     set spine_stack {-max_rows 6 -cut_pitch {0.08 0.08}}
     set partition_stack {-max_columns 2 -cut_pitch {0.08 0.08}}

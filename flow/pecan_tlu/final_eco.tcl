@@ -104,71 +104,56 @@ foreach rail {VDD VSS} {
     }
 }
 
-# Add an M8 and an M9 strap of each rail halfway between the grid's own, joined where they cross
+# Add an M9 strap of each rail halfway between the grid's own, joined to the M8 straps that it crosses
 # The top's drop lies mostly in the M8 and M9 mesh between the bump pads, at 0.35 ohm a square. pdngen would
 # also stack every new M9 strap down to the partitions' M6 pins through M7, which the routed wires over the
-# partitions use, so the straps are drawn here. A new strap keeps 1 um from the other rail's straps and 0.1 um
-# from its pads, and is left out where it crosses no strap of the grid.
+# partitions use, so the straps are drawn here. A new strap keeps 1 um from the other rail's straps. M8 gets
+# no new straps: over the spine they loaded the routed M7 clock wires below them, the mean clock arrival at SS
+# rose from 483.6 to 486.6 ps, and the west write-back station's registers fell outside the port-skew limit.
 foreach rail {VDD VSS} {
     set other_rail [expr {$rail eq "VDD" ? "VSS" : "VDD"}]
     set via [dict get $crossing_via $rail]
     set width [[$via getBBox] getDX]
-    set added [dict create M8 {} M9 {}]
-    foreach layer {M8 M9} other {M9 M8} {
-        foreach strap [dict get $grid $rail straps_$layer] {
-            lassign $strap x1 y1 x2 y2
-            if {$layer eq "M9"} {
-                set shape [list [expr {$x1 + $half_pitch}] $y1 [expr {$x2 + $half_pitch}] $y2]
-            } else {
-                set shape [list $x1 [expr {$y1 + $half_pitch}] $x2 [expr {$y2 + $half_pitch}]]
-            }
-            lassign $shape nx1 ny1 nx2 ny2
-            if {$nx2 > [$core xMax] || $ny2 > [$core yMax]} {
-                continue
-            }
-            if {![clear_of $shape [dict get $grid $other_rail $layer] $wide_spacing]} {
-                continue
-            }
-            if {$layer eq "M8" && ![clear_of $shape [dict get $grid $other_rail M8_pads] $margin]} {
-                continue
-            }
-            set joined 0
-            foreach cross [dict get $grid $rail straps_$other] {
-                if {($layer eq "M8" && [crosses $shape $cross $width]) || ($layer eq "M9" && [crosses $cross $shape $width])} {
-                    set joined 1
-                    break
+    set added {}
+    foreach strap [dict get $grid $rail straps_M9] {
+        lassign $strap x1 y1 x2 y2
+        set shape [list [expr {$x1 + $half_pitch}] $y1 [expr {$x2 + $half_pitch}] $y2]
+        if {[lindex $shape 2] > [$core xMax] || ![clear_of $shape [dict get $grid $other_rail M9] $wide_spacing]} {
+            continue
+        }
+        set crossings {}
+        foreach horizontal [dict get $grid $rail straps_M8] {
+            if {[crosses $horizontal $shape $width]} {
+                lassign $horizontal hx1 hy1 hx2 hy2
+                set centre [list [expr {([lindex $shape 0] + [lindex $shape 2]) / 2}] [expr {($hy1 + $hy2) / 2}]]
+                lassign $centre cx cy
+                set cut [list [expr {$cx - $width / 2}] [expr {$cy - $width / 2}] [expr {$cx + $width / 2}] [expr {$cy + $width / 2}]]
+                # Join two overlapping M8 pieces once
+                if {[clear_of $cut [lmap placed $crossings {lindex $placed 1}] 0]} {
+                    lappend crossings [list $centre $cut]
                 }
             }
-            if {$joined} {
-                dict lappend added $layer $shape
-                dict with grid $rail {
-                    lappend $layer $shape
-                }
-            }
+        }
+        if {[llength $crossings] == 0} {
+            continue
+        }
+        lappend added [list $shape $crossings]
+        dict with grid $rail {
+            lappend M9 $shape
         }
     }
     set wire [odb::dbSWire_create [$block findNet $rail] ROUTED]
-    foreach layer {M8 M9} {
-        foreach shape [dict get $added $layer] {
-            odb::dbSBox_create $wire [$tech findLayer $layer] {*}$shape STRIPE
-        }
-    }
     set vias 0
-    foreach horizontal [concat [dict get $grid $rail straps_M8] [dict get $added M8]] {
-        foreach vertical [concat [dict get $grid $rail straps_M9] [dict get $added M9]] {
-            if {$horizontal ni [dict get $added M8] && $vertical ni [dict get $added M9]} {
-                continue
-            }
-            if {[crosses $horizontal $vertical $width]} {
-                lassign $horizontal hx1 hy1 hx2 hy2
-                lassign $vertical vx1 vy1 vx2 vy2
-                odb::dbSBox_create $wire $via [expr {($vx1 + $vx2) / 2}] [expr {($hy1 + $hy2) / 2}] STRIPE
-                incr vias
-            }
+    foreach strap $added {
+        lassign $strap shape crossings
+        odb::dbSBox_create $wire [$tech findLayer M9] {*}$shape STRIPE
+        foreach crossing $crossings {
+            odb::dbSBox_create $wire $via {*}[lindex $crossing 0] STRIPE
+            incr vias
         }
     }
-    dict set new_straps $rail $added
-    puts "final: $rail gets [llength [dict get $added M8]] M8 and [llength [dict get $added M9]] M9 straps, joined by $vias vias"
+    dict set new_straps $rail M9 [lmap strap $added {lindex $strap 0}]
+    puts "final: $rail gets [llength $added] M9 straps, joined to M8 by $vias vias"
 }
 
 # Collect the routed M7 metal over the partitions

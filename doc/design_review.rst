@@ -13,7 +13,7 @@ testbench. All twelve top-level runs and
 all four partition runs pass in the sign-off run quad_r5 of the partition
 (``signoff run signoff/tlu_quadrant.toml``, every check), which runs the
 top-level testbench around the partition, and the twelve top-level runs pass
-in the top's sign-off run top_release1. The workload run prints
+in the top's sign-off run top_release2. The workload run prints
 ``FIGURE tile_cycles 152.1`` in both. The same runs passed the twelve
 top-level runs at gate level, after synthesis and after layout, from zero,
 all-ones and two random power-up states.
@@ -287,11 +287,14 @@ Plan review
      - medium
      - The 3% is shared out as 0.5% in a partition and 2.5% in the top, and
        each bump is modelled as its pad footprint on the M9 straps.
-     - The IR check of the sign-off run at both levels
-     - Partition 0.43% of its 0.5% (sign-off run quad_r5). Top 2.59% on
-       VDD and 10.2% on VSS in top_release1, fed at the assumed bump pads
-       of *Pecan-TLU integration notes*, in a check that loads each
-       partition at one node in its middle: open (*Top level: sign-off*)
+     - The IR check of the sign-off run at both levels, and the top's own
+       IR check (``make ir-top``), which stands in for sign-off's at the top
+     - Partition 0.43% of its 0.5% (sign-off run quad_r5). Top 1.88% on
+       VDD and 1.84% on VSS in the own check, fed at the assumed bump pads
+       of *Pecan-TLU integration notes*. Sign-off's check reads
+       4.89% on VDD and 8.30% on VSS in top_release2, because it loads each partition at
+       the points where its pins cross its centre line: open as the tool's
+       (*Top level: final-stage edits and IR*)
    * - R9
      - If reads won at a bank, a shader that reads a loading buffer once in
        four cycles would stretch that quadrant's load to 171 cycles, and
@@ -386,7 +389,7 @@ specification.
        run. ``+test=core_reset`` asserts the pin between edges, which the
        simulator cannot show failing.
      - Partition timing passes at every corner (sign-off run quad_r5), top
-       timing in top_release1, and flat timing of both levels passes setup
+       timing in top_release2, and flat timing of both levels passes setup
        and hold at SS and FF (``make flat-timing``). Run passes
    * - 4
      - After a release the pins show the buffer full and older for about

@@ -128,8 +128,10 @@ Supply and bumps
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V. Its grid has
 followpin rails on M1 and M2, 0.216 um straps on M5 in the spine, and a mesh
-of 1.6 um straps at a 10.8 um pitch on M8 and M9 over the whole block. Each
-partition's M6 supply pins are joined to the M9 straps above it.
+of 1.6 um straps on M8 and M9 over the whole block, one of each rail every
+5.4 um where the routed layout leaves room. Each partition's M6 supply pins
+are joined to the M9 straps above them by via stacks, except where a routed
+M7 wire passes.
 
 The IR drop of the top is judged with the chip's bumps as the only feeds.
 The sign-off configuration assumes the following bump map, and
@@ -143,18 +145,26 @@ The sign-off configuration assumes the following bump map, and
      - Assumed
    * - Pads
      - 16 x 16 um, each a footprint on the M9 straps of its rail under it
-   * - ``VDD`` pads
-     - Centres on a 50 um square grid from (25, 25) um
-   * - ``VSS`` pads
-     - Centres on a 50 um square grid from (50, 25) um, in the rows of the
-       ``VDD`` pads
+   * - Rows
+     - Every 50 um from 25 um in from the south edge
+   * - Pads in a row
+     - Every 25 um from 12.5 um in from the west edge, ``VDD`` and ``VSS``
+       in turn, so each rail's pads are 50 um apart
+   * - First pad
+     - ``VDD`` in the first and third rows, ``VSS`` in the second and fourth
    * - Feed points
      - On each M9 strap under a pad, 1 um apart along the strap
 
 If the chip's bumps land elsewhere, change the map in the script and run
-``make bumps-top`` and the top's sign-off again. The 3% static drop limit per
-rail is shared out as 0.5% inside a partition and 2.5% for the top, because
-the drops of the two levels add.
+``make bumps-top``, the top's sign-off and ``make ir-top`` again. The 3%
+static drop limit per rail is shared out as 0.5% inside a partition and 2.5%
+for the top, because the drops of the two levels add.
+
+Sign-off's IR check loads each partition at the points where its supply pins
+cross its centre line, so its figure at the partitions is far above what the
+grid gives, and the item stays open in sign-off. ``make ir-top`` stands in
+for it: it spreads each partition's power over its pins and feeds the same
+pads.
 
 Scan
 ====

@@ -700,8 +700,10 @@ spine-facing edge, so the four pins are symmetric about the centre of the die
 top balances its flops to the partitions' insertion delay, so that skew at
 flops stays within 100 ps across both levels. The west write-back station is
 fed from the trunk and then delayed in steps of one buffer, to keep the hold
-cells of ``wb_in`` few; flat timing of the kept layout puts the skew at 104
-ps at SS (see Top level).
+cells of ``wb_in`` few. The tree builder fed the lower partitions through a
+smaller buffer than the upper ones, which put their registers 12 ps later,
+so the final stage swaps that buffer to its LVT twin. Flat timing of the
+final layout puts the skew at 92.5 ps at SS (see Top level).
 
 ``ring_clk`` enters at the west corner and drives the ring node, the register
 file and the ring side of the crossings, which sit in the north strip by that
@@ -871,6 +873,14 @@ over the die. The top's grid carries all of it from the bumps to the
 partitions' M6 pins, while a partition's grid spans less than 150 um. The
 3% static limit per rail is therefore shared out as 0.5% inside a partition
 and 2.5% for the top.
+
+M8 and M9 have 0.35 ohm a square, so the top's drop lies mostly in its mesh
+and in the stacks into the partitions. The floorplan builds a mesh of 1.6 um
+straps every 10.8 um for each rail, because more straps would put more via
+stacks through the M6 and M7 tracks of the channel and the spine. After
+routing, the final stage draws a second M8 and M9 strap of each rail halfway
+between the first ones and stacks the new M9 straps down to the partitions'
+pins wherever the routed M7 wires leave room.
 
 Top boundary
 ------------
@@ -1255,10 +1265,10 @@ IR drop).
 Top level
 ---------
 
-The top's figures come from its sign-off run top_release1 (*Top level:
-sign-off*) and from flat timing of both levels on the same layout (*Top
-level: detailed route, flat timing and skew*). Sign-off times the top on the
-partition's Liberty views; flat timing links both netlists and reads each
+The top's figures come from its sign-off run top_release2 (*Top level:
+final-stage edits and IR*), from flat timing of both levels on the same
+layout and from the own IR check (``make ir-top``). Sign-off times the top on
+the partition's Liberty views; flat timing links both netlists and reads each
 partition copy's own parasitics.
 
 .. list-table::
@@ -1269,22 +1279,28 @@ partition copy's own parasitics.
      - Measured
      - Limit
    * - Setup at SS, sign-off / flat
-     - +28.1 ps / +12.3 ps
+     - +28.5 ps / +17.6 ps
      - 0
    * - Hold at FF, sign-off / flat
-     - +7.6 ps / +1.0 ps
+     - +7.5 ps / +3.9 ps
      - 0
    * - Partition pins against their budgets, flat
-     - all 2,236 inside, worst margin 5.3 ps
+     - all 2,236 inside, worst margin 12.7 ps
      - the budgets of Partition port budgets
    * - Skew at the core-clock registers of both levels, flat
-     - 104.0 ps at SS, 65.3 ps at FF
+     - 91.2 ps at SS, 61.7 ps at FF
      - 100 ps
-   * - Static IR drop at the assumed bump pads
-     - 2.59% on VDD, 10.2% on VSS, at a partition's middle
+   * - Port registers about the mean clock arrival, SS
+     - 46.7 ps (west write-back station)
+     - 47.15 ps
+   * - Static IR drop at the assumed bump pads, own check
+     - 1.88% on VDD, 1.84% on VSS
+     - 2.5% for the top
+   * - Static IR drop, sign-off's check
+     - 4.89% on VDD and 8.30% on VSS, at a partition's centre line
      - 2.5% for the top
    * - DRC
-     - 1,133 markers in two rules, in the supply via stacks
+     - 0 markers outside the classes that stock blocks also break
      - none
    * - Global route before detailed routing
      - 36 tracks over the derated capacity at 36 gcell edges
@@ -1293,10 +1309,8 @@ partition copy's own parasitics.
      - 36,723, of which 3,992 are HB delay cells
      - about 16,000 estimated
 
-Sign-off's IR check loads each partition's 56.8 mW at one node in its
-middle, so its figure there follows the distance from that node to the
-nearest via stack of each rail rather than the grid. The drop with each
-partition's current spread over its supply pins has not been computed. The
-skew over the limit lies between the west write-back station's registers,
-which are clocked early to keep ``wb_in``'s hold cells few, and the latest
-registers of the lower west partition.
+Sign-off's IR check loads each partition's 56.8 mW at the 16 points where
+its supply pins cross its centre line, so one column of stacks and one M9
+strap carry it there. The own check spreads that power over the pins' grid
+nodes and feeds the same pads, and it stands in for sign-off's check, which
+stays open as the tool's.

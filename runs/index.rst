@@ -219,6 +219,39 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 36,723
      - top_route.rst
+   * - Top sign-off top_eco1 (commit d8471d9), stacks rebuilt and clock buffer swapped
+     - pecan_tlu
+     - SIGNOFF FAIL
+     - +17.4 (flat)
+     - 0
+     - +3.5 (flat FF)
+     - 36 tracks
+     - 80 router markers (M7 spacing), DRC clean
+     - 79,409
+     - 36,723
+     - top_eco.rst
+   * - Top sign-off top_eco2 (commit a978792), M8 and M9 halfway straps
+     - pecan_tlu
+     - SIGNOFF FAIL
+     - +13.3 (flat)
+     - 0
+     - +4.3 (flat FF)
+     - 36 tracks
+     - 776 V8 markers, port skew 48.1 ps
+     - 79,409
+     - 36,723
+     - top_eco.rst
+   * - Top sign-off top_release2 (commit b000a55)
+     - pecan_tlu
+     - SIGNOFF OPEN (ir)
+     - +17.6 (flat)
+     - 0
+     - +3.9 (flat FF)
+     - 36 tracks
+     - 0 router markers, DRC clean
+     - 79,409
+     - 36,723
+     - top_eco.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

@@ -5,11 +5,11 @@ pecan_tlu,core_area_um2,79408.5
 pecan_tlu,die_area_um2,80705.5
 pecan_tlu,excepted_endpoints,2735
 pecan_tlu,exceptions,21
-pecan_tlu,hold_slack_ns,0.00759
+pecan_tlu,hold_slack_ns,0.007456
 pecan_tlu,max_delays_ns,15.943
 pecan_tlu,period_ns,0.943
-pecan_tlu,power_mw,335.722
-pecan_tlu,setup_slack_ns,0.028137
+pecan_tlu,power_mw,335.7
+pecan_tlu,setup_slack_ns,0.028517
 pecan_tlu,synth_cells,28009
 pecan_tlu,timed_endpoints,43727
 pecan_tlu,wire_length_um,564698

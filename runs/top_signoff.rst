@@ -105,12 +105,13 @@ ps at FF, every partition pin inside its budget, and skew at the
 core-clock registers of both levels of 104.0 ps at SS (65.3 ps at FF), over
 the 100 ps limit by 4 ps.
 
-The IR check models each partition's 56.8 mW as one sink at the partition's
-middle (one terminal per partition in ``ir/VSS.voltage.csv``), so the drop
-there depends on how close the nearest via stack of each rail lies: on VDD a
-strap passes 0.8 um away, on VSS 3.4 um. The drop with the partition's
-current spread over its pins was not computed. The two DRC rules come from
-the supply via stacks of that commit; the stacks were changed after it.
+The IR check was read here as loading each partition's 56.8 mW at one node
+at its middle, from the one terminal per partition in
+``ir/VSS.voltage.csv``. Its current file, traced later, shows 16 load points
+where the partition's supply pins cross its centre line (*Top level:
+final-stage edits and IR*). The drop with the partition's current spread
+over its pins was not computed in this run. The two DRC rules come from the
+supply via stacks of that commit, which the final stage now builds anew.
 
 Mutant survivors: ``block_valid`` stuck at 1 in the scheduler (masked by
 in-order issue) and the older flag's compare in ``u_quadrant1``'s buffer

@@ -191,6 +191,22 @@ this run's power report, passed::
     ir: VDD worst drop 13.15 mV (1.88%) at u_loader_core.u_reorder_buffer.g_slice\[1\].u_slice.u_macro (192.6400, 121.9200) over 113587 pins, PASS
     ir: VSS worst drop 12.87 mV (1.84%) at u_loader_core.u_reorder_buffer.g_slice\[2\].u_slice.u_macro (209.0560, 121.9200) over 113587 pins, PASS
 
+make signoff
+============
+
+``make signoff`` on a clean clone of commit be601b2, on eight threads,
+rebuilt both levels and ran every step in 34 minutes::
+
+    SIGNOFF PASS tlu_quadrant: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    flat: PASS
+    SIGNOFF OPEN pecan_tlu (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, faults
+    ir: PASS
+    signoff: PASS
+
+The top's record check passed 16 of 16 figures against top_release2, flat
+timing gave the figures below again, and the own IR check read 1.88% and
+1.84% again.
+
 Figures
 =======
 

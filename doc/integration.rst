@@ -128,10 +128,10 @@ Supply and bumps
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V. Its grid has
 followpin rails on M1 and M2, 0.216 um straps on M5 in the spine, and a mesh
-of 1.6 um straps on M8 and M9 over the whole block, one of each rail every
-5.4 um where the routed layout leaves room. Each partition's M6 supply pins
-are joined to the M9 straps above them by via stacks, except where a routed
-M7 wire passes.
+of 1.6 um straps over the whole block: on M8 one of each rail every 10.8 um,
+on M9 one of each rail every 5.4 um where the other rail's straps leave
+room. Each partition's M6 supply pins are joined to the M9 straps above them
+by via stacks, except where a routed M7 wire passes.
 
 The IR drop of the top is judged with the chip's bumps as the only feeds.
 The sign-off configuration assumes the following bump map, and

@@ -878,9 +878,11 @@ M8 and M9 have 0.35 ohm a square, so the top's drop lies mostly in its mesh
 and in the stacks into the partitions. The floorplan builds a mesh of 1.6 um
 straps every 10.8 um for each rail, because more straps would put more via
 stacks through the M6 and M7 tracks of the channel and the spine. After
-routing, the final stage draws a second M8 and M9 strap of each rail halfway
-between the first ones and stacks the new M9 straps down to the partitions'
-pins wherever the routed M7 wires leave room.
+routing, the final stage draws a second M9 strap of each rail halfway
+between the first ones, joined to the M8 straps, and stacks the new straps
+down to the partitions' pins wherever the routed M7 wires leave room. New
+M8 straps were left out, because over the spine they load the routed M7
+clock wires below them.
 
 Top boundary
 ------------

@@ -151,3 +151,7 @@ define ir_check
 	if [ $$status -ne 0 ]; then tail -n 5 $(5)/ir.log; echo "ir: FAIL (the run stopped)"; exit 1; fi; \
 	grep -q '^ir: PASS' $(5)/summary.txt
 endef
+
+# Scan shift simulation: the scan test fills in its file list and thread count
+# Registers start at 0, so the outputs are known before the first pattern bit comes out.
+SCAN_SIMULATOR = $(POPPY) sim -F {list} --top scan_shift_tb --x-initial 0 --threads {threads}

@@ -4,7 +4,7 @@ SCAN_WORK              ?= $(ROOT)/build/scan
 SCAN_THREADS           ?= 4
 SCAN_QUADRANT_NETLIST  ?= $(ROOT)/build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base/6_final.v
 SCAN_TOP_NETLIST       ?= $(ROOT)/build/flow/pecan_tlu/results/asap7/pecan_tlu/base/6_final.v
-SCAN_SHIFT             := python3 $(ROOT)/tests/scan/scan_shift.py --threads $(SCAN_THREADS)
+SCAN_SHIFT              = python3 $(ROOT)/tests/scan/scan_shift.py --threads $(SCAN_THREADS) --simulate '$(SCAN_SIMULATOR)'
 
 .PHONY: scan-quadrant scan-top scan-quadrant-bad
 

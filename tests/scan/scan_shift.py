@@ -6,7 +6,7 @@ import glob
 import os
 import random
 import re
-import shutil
+import shlex
 import subprocess
 import sys
 import time
@@ -512,6 +512,11 @@ def run(command, log, cwd=None):
 
 # Comparison
 
+def bit_value(text):
+    """An observed bit, or None where the simulation shows it unknown."""
+    return int(text) if text in "01" else None
+
+
 def find_lag(pattern, observed, inverted, low, high):
     for lag in range(low, high + 1):
         if lag + len(pattern) > len(observed):
@@ -536,8 +541,8 @@ def main():
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--test-mode", default="test_mode")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--seed", type=int, default=1)
-    parser.add_argument("--verilator", default="verilator")
+    parser.add_argument("--simulate", required=True,
+                        help="simulator command, with {list} for the file list and {threads} for the threads")
     parser.add_argument("--yosys", default="yosys")
     options = parser.parse_args()
     options.netlist = os.path.abspath(options.netlist)
@@ -613,30 +618,26 @@ def main():
     cells, cell_types, physical_types = cell_models(work, modules, model_files, options.liberty_dir, options.yosys)
     say(f"cell models: {cell_types} types from Liberty, {physical_types} empty physical cells, "
         f"{len(model_files)} model files")
-    shutil.rmtree(os.path.join(work, "obj"), ignore_errors=True)
-    command = [options.verilator, "--binary", "--timing", "--top-module", "scan_shift_tb", "-Mdir", "obj",
-               "-o", "scan_shift_sim", "-j", str(options.threads), "--threads", "1",
-               "--x-initial", "unique", "--x-assign", "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "-I" + work, cells] + model_files + options.partition + [options.netlist, BENCH]
-    say("building the simulation")
-    run(command, os.path.join(work, "build.log"), cwd=work)
+    file_list = os.path.join(work, "scan_shift.f")
+    with open(file_list, "w") as handle:
+        handle.write("\n".join([f"-I{work}", cells] + model_files + options.partition + [options.netlist, BENCH]) + "\n")
 
     # Shift the patterns through
     say("shifting")
     observed_path = os.path.join(work, "observed.txt")
     if os.path.exists(observed_path):
         os.remove(observed_path)
-    run([os.path.join(work, "obj", "scan_shift_sim"), "+verilator+rand+reset+2", f"+verilator+seed+{options.seed}"],
-        os.path.join(work, "simulation.log"), cwd=work)
+    command = shlex.split(options.simulate.format(list=file_list, threads=options.threads))
+    run(command, os.path.join(work, "simulation.log"), cwd=work)
     with open(observed_path) as handle:
         rows = [line.strip() for line in handle if line.strip()]
-    if len(rows) != cycles or any(len(row) != width or set(row) - {"0", "1"} for row in rows):
-        raise NetlistError(f"{observed_path} holds {len(rows)} rows, not {cycles} of {width} bits 0 or 1")
+    if len(rows) != cycles or any(len(row) != width or set(row.lower()) - {"0", "1", "x", "z"} for row in rows):
+        raise NetlistError(f"{observed_path} holds {len(rows)} rows, not {cycles} of {width} bits 0, 1, x or z")
 
     # Compare each chain's output with its input
     passed = 0
     for chain in chains:
-        observed = [int(row[width - 1 - chain.index]) for row in rows]
+        observed = [bit_value(row[width - 1 - chain.index]) for row in rows]
         pattern = patterns[chain.index]
         seen = []
         for inverted in (0, 1):
@@ -645,7 +646,7 @@ def main():
                 seen.append(f"{lag} cycles {'inverted' if inverted else 'true'}")
         if not seen:
             for other in range(width):
-                elsewhere = [int(row[width - 1 - other]) for row in rows]
+                elsewhere = [bit_value(row[width - 1 - other]) for row in rows]
                 for inverted in (0, 1):
                     lag = find_lag(pattern, elsewhere, inverted, 0, cycles - pattern_length)
                     if other != chain.index and lag is not None:

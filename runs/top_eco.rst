@@ -195,7 +195,9 @@ make signoff
 ============
 
 ``make signoff`` on a clean clone of commit be601b2, on eight threads,
-rebuilt both levels and ran every step in 34 minutes::
+rebuilt both levels and ran every step in 34 minutes, and on a clean clone
+of commit 6ae2128, whose scan test runs in the simulator of
+``tools/README.rst``, in 30 minutes. Both ended alike::
 
     SIGNOFF PASS tlu_quadrant: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
     flat: PASS

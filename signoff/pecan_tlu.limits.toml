@@ -76,6 +76,11 @@ name = "ring_out_*"
 modes = ["func"]
 output_ns = [0.0, 2.0]
 
+# Outline at RTL freeze: 401.76 x 200.88 um, a 2:1 rectangle that never grows
+[[goal]]
+figure = "die_area_um2"
+max = 80706
+
 # One tile per 160 cycles in the sustained workload (FIGURE tile_cycles)
 [[goal]]
 figure = "bench_tile_cycles"

@@ -31,6 +31,7 @@ export CORE_AREA = 1.08 1.08 400.68 199.8
 # Floorplan, pins and grid
 export FOOTPRINT_TCL       = $(abspath $(FLOW_DIR)/floorplan.tcl)
 export PDN_TCL             = $(abspath $(FLOW_DIR)/grid.tcl)
+export POST_PDN_TCL        = $(abspath $(FLOW_DIR)/partition_stacks.tcl)
 export MACRO_PLACE_HALO    = 1.0 1.0
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
@@ -97,6 +98,7 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_ste
 export POST_DETAIL_ROUTE_TCL = $(abspath $(FLOW_DIR)/../../tools/top_routed_repair.tcl)
 
 # Final report and layout
-# The final stage's hook edits the routed database: it rebuilds the supply via stacks and swaps one clock buffer.
-export PRE_FINAL_REPORT_TCL = $(abspath $(FLOW_DIR)/final_eco.tcl)
+# The grid is complete from the floorplan on, so the final stage edits nothing; its hook only gives M8 and M9
+# their resistance.
+export PRE_FINAL_REPORT_TCL = $(abspath $(FLOW_DIR)/final_rc.tcl)
 export ADDITIONAL_GDS       = $(QUADRANT_ABSTRACT)/6_final.gds

@@ -17,33 +17,29 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.216 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 10.8 -offset 2.0
+
+# Lay M9 every 5.4 um a rail, the two rails 2.7 um apart
+# The mesh between the bump pads sets most of the top's drop, and halving the M9 pitch took it from 2.4% to
+# 1.9%. The offset centres the straps at 3.792 um (VSS) and 6.492 um (VDD) plus multiples of 5.4 um. Twice
+# either centre equals the sum of the west partitions' right edge and the east partitions' left edge
+# (157.704 + 244.080 um) modulo the pitch, so the straps cross the MY and R0 copies at the same partition x.
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 2.712
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-# Choose the via stacks of the floorplan or of the routed layout
-# The final stage builds the grid again on the routed layout with narrower stacks, which meet the deck: the
-# floorplan's three columns of cuts make the spine stacks' M7 pads 0.192 um wide, an even multiple of M7's minimum
-# width (M7.W.3), and its two wide M6-M7 cuts over the partitions stand 34 nm apart (V6.S). Placement and routing
-# run against the wider stacks, so the narrower ones fit the routed wires. Two wide cuts 45 nm apart made the
-# partition stacks' M7 pads 18 nm wider than the routed wires allowed, so those stacks keep one column.
-if {[info exists ::final_stacks] && $::final_stacks} {
-    set spine_stack {-max_rows 6 -max_columns 2 -cut_pitch {0.08 0.08}}
-    set partition_stack {-max_columns 1 -cut_pitch {0.08 0.08}}
-} else {
-    set spine_stack {-max_rows 6 -cut_pitch {0.08 0.08}}
-    set partition_stack {-max_columns 2 -cut_pitch {0.08 0.08}}
-}
 
-# Keep the via stacks' M6 pads under the 0.64 um width limit and their V6 cuts 45 nm apart
-# With cuts as wide as the M8 straps, the stacks' M6 pads were 1.6 um high, and pdngen's arrays put V6 cuts
-# 34 nm apart: sign-off's DRC counted 525 M6 width and 36,435 V6 spacing markers.
-add_pdn_connect -grid core -layers {M5 M8} {*}$spine_stack
+# Keep the via stacks inside the deck's rules
+# Two columns of cuts keep the spine stacks' M7 pads off an even multiple of M7's minimum width (M7.W.3). With
+# cuts as wide as the M8 straps, the stacks' M6 pads were 1.6 um high, and pdngen's arrays put V6 cuts 34 nm
+# apart: sign-off's DRC counted 525 M6 width and 36,435 V6 spacing markers.
+add_pdn_connect -grid core -layers {M5 M8} -max_rows 6 -max_columns 2 -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # Join each partition's M6 supply pins to the M9 straps above it
 define_pdn_grid -name partitions -voltage_domains CORE -macro -cells tlu_quadrant -halo {0 0 0 0}
-# Keep the stacks' M7 pads under the 0.64 um width limit: two columns of the wide M6-M7 cuts at most
-add_pdn_connect -grid partitions -layers {M6 M9} {*}$partition_stack
+# Stack each partition site up to the M9 strap above it
+# The partition's M6 pins stand only under the M9 straps, so every pin gets one stack. One column of the wide
+# M6-M7 cuts keeps them 45 nm apart (V6.S) and the stack's M7 pad narrow enough for the read wires beside it.
+add_pdn_connect -grid partitions -layers {M6 M9} -max_columns 1 -cut_pitch {0.08 0.08}
 
 # Strap the SRAMs on M5 over their M4 supply pins
 # The reorder slices were the worst points of both rails (18 mV of VDD, 36 mV of VSS) with 0.12 um straps, which

@@ -36,11 +36,18 @@ export CORE_AREA = 1.08 1.08 150.12 85.32
 export MACRO_PLACEMENT_TCL = $(abspath $(FLOW_DIR)/macros.tcl)
 export FOOTPRINT_TCL       = $(abspath $(FLOW_DIR)/pins.tcl)
 export PDN_TCL             = $(abspath $(FLOW_DIR)/grid.tcl)
+export POST_PDN_TCL        = $(abspath $(FLOW_DIR)/supply_pins.tcl)
 export MACRO_PLACE_HALO    = 1.0 1.0
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
+
+# Supply pin sites under the top's M9 straps, 1.6 um wide, in partition coordinates
+export SUPPLY_SITE_PITCH  = 5.4
+export SUPPLY_SITE_LENGTH = 1.6
+export SUPPLY_SITE_VDD    = 0.012
+export SUPPLY_SITE_VSS    = 2.712
 
 # Scan
 export POST_FLOORPLAN_TCL    = $(abspath $(FLOW_DIR)/../common/scan_cells.tcl)

@@ -231,26 +231,33 @@ proc report_partition_balance {} {
 }
 report_partition_balance
 
-# Delay each partition clock pin until the partition's registers meet the top's
+# Delay the four partition clock pins together until the partitions' registers meet the top's
 # The tree builder balances a partition by the largest insertion delay in its timing view, which carries the 5%
 # late derate and grows with slew, so it clocks the partitions about 50 ps early. The partition's registers see
-# their clock 269 ps after its pin at SS, by the partition's own tree.
+# their clock 269 ps after its pin at SS, by the partition's own tree. The four copies get the same number of
+# buffers, because the tree reaches their pins over equal branches: delayed one at a time against a 12 ps step,
+# one copy took a second buffer and its registers came 24 ps after the others'.
 set partition_latency 269.0
 set delay_master BUFx2_ASAP7_75t_R
 set top_mean [mean_register_arrival]
-foreach quadrant {0 1 2 3} {
-    set pin [get_pins u_quadrant$quadrant/core_clk]
-    set added 0
-    while {$added < 8} {
-        set gap [expr {$top_mean - [get_property $pin arrival_max_rise] - $partition_latency}]
-        if {$gap < 12.0} {
-            break
-        }
+proc partition_gap {top_mean partition_latency} {
+    set total 0.0
+    foreach quadrant {0 1 2 3} {
+        set total [expr {$total + $top_mean - [get_property [get_pins u_quadrant$quadrant/core_clk] arrival_max_rise] - $partition_latency}]
+    }
+    expr {$total / 4}
+}
+set added 0
+while {$added < 8 && [partition_gap $top_mean $partition_latency] >= 12.0} {
+    foreach quadrant {0 1 2 3} {
         insert_buffer -buffer_cell $delay_master -load_pins [list u_quadrant$quadrant/core_clk] \
             -buffer_name partition_clock_delay -net_name partition_clock_delay
-        estimate_parasitics -placement
-        incr added
     }
+    estimate_parasitics -placement
+    incr added
+}
+foreach quadrant {0 1 2 3} {
+    set pin [get_pins u_quadrant$quadrant/core_clk]
     puts [format "cts: u_quadrant%d/core_clk delayed by %d buffers, its registers %.1f ps from the top's mean" $quadrant $added \
         [expr {[get_property $pin arrival_max_rise] + $partition_latency - $top_mean}]]
 }

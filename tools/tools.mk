@@ -155,3 +155,15 @@ endef
 # Scan shift simulation: the scan test fills in its file list and thread count
 # Registers start at 0, so the outputs are known before the first pattern bit comes out.
 SCAN_SIMULATOR = $(POPPY) sim -F {list} --top scan_shift_tb --x-initial 0 --threads {threads}
+
+# Cells of the top by unit and kind, one database a session: $(call cell_counts,DATABASE,TABLE,TITLE)
+# The count is plain Tcl and runs on one thread; its log lies beside the table.
+define cell_counts
+	COUNTS_DB=$(1) COUNTS_TABLE=$(2) COUNTS_TITLE='$(3)' \
+	$(LAYPNR) -threads 1 -exit $(ROOT)/flow/pecan_tlu/cell_counts.tcl 2>&1 | tee $(basename $(2)).log; test $${PIPESTATUS[0]} -eq 0
+endef
+
+# Copy of a database with cells added, unplaced and unconnected: $(call stray_cells,DATABASE,OUTPUT,NAME_MASTER_PAIRS)
+define stray_cells
+	STRAY_DB=$(1) STRAY_OUTPUT=$(2) STRAY_CELLS='$(3)' $(LAYPNR) -threads 1 -exit $(ROOT)/flow/pecan_tlu/stray_cells.tcl
+endef

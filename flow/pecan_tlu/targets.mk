@@ -138,3 +138,34 @@ ir-top:
 picture-top-routed:
 	mkdir -p $(TOP_WORK)/pictures
 	$(call small_picture,$(TOP_RESULTS)/6_final.odb,$(TOP_WORK)/pictures/pecan_tlu_routed,$(TOP_MACRO_LEFS),800)
+
+# Top-level cells by unit and kind, at synthesis and after layout
+TOP_COUNTS := $(TOP_WORK)/counts
+
+.PHONY: cell-counts-top cell-counts-top-fault cell-counts-doc
+
+cell-counts-top:
+	mkdir -p $(TOP_COUNTS)
+	$(call cell_counts,$(TOP_RESULTS)/1_synth.odb,$(TOP_COUNTS)/synthesis.rst,Top-level cells at synthesis)
+	$(call cell_counts,$(TOP_RESULTS)/6_final.odb,$(TOP_COUNTS)/layout.rst,Top-level cells after layout)
+
+# Copy the tables into the specification
+cell-counts-doc: cell-counts-top
+	cp $(TOP_COUNTS)/synthesis.rst $(TOP_COUNTS)/layout.rst $(ROOT)/doc/counts/
+
+# Show the count stopping on a latch, a kind it does not know, and on a buffer of no unit
+COUNTS_STRAY := u_loader_core.u_distributor.stray_latch DHLx1_ASAP7_75t_R u_spare.stray_buffer BUFx2_ASAP7_75t_R
+
+cell-counts-top-fault:
+	mkdir -p $(TOP_COUNTS)/fault
+	$(call stray_cells,$(TOP_RESULTS)/1_synth.odb,$(TOP_COUNTS)/fault/1_synth_stray.odb,$(COUNTS_STRAY))
+	@if ( $(call cell_counts,$(TOP_COUNTS)/fault/1_synth_stray.odb,$(TOP_COUNTS)/fault/synthesis.rst,Stray cells) ) > /dev/null; then \
+	    echo "counts: the stray cells were counted, FAIL"; exit 1; \
+	fi; \
+	grep '^counts: cannot classify' $(TOP_COUNTS)/fault/synthesis.log; \
+	if grep -q '^counts: cannot classify u_loader_core.u_distributor.stray_latch (DHLx1_ASAP7_75t_R' $(TOP_COUNTS)/fault/synthesis.log \
+	   && grep -q '^counts: cannot classify u_spare.stray_buffer (BUFx2_ASAP7_75t_R' $(TOP_COUNTS)/fault/synthesis.log; then \
+	    echo "counts: both stray cells stopped the count, PASS"; \
+	else \
+	    echo "counts: the count failed for another reason, FAIL (log $(TOP_COUNTS)/fault/synthesis.log)"; exit 1; \
+	fi

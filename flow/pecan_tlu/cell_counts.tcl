@@ -34,12 +34,12 @@ foreach {key label pattern} $units {
 
 # Cells that the layout flow adds, by the names it gives them
 set origins {
-    ports  "port buffers"     {^(input|output)[0-9]+$}
-    repair "repair buffers"   {^(load_slew|rebuffer|wire|split|max_cap|max_length)[0-9]+$}
-    hold   "hold cells"       {^hold[0-9]+$}
-    clock  "clock-tree cells" {^clkbuf_|^clkload[0-9]+$|^sram_clock_buffer_[0-9]+$|^(partition|writeback)_clock_delay[0-9]+$|^writeback_clock_buffer_(west|east)$}
-    scan   "scan buffers"     {^scan_out_ring_buffer$}
-    ties   "tie copies"       {}
+    ports  "port buffers"      {^(input|output)[0-9]+$}
+    repair "repair buffers"    {^(load_slew|rebuffer|wire|split|max_cap|max_length)[0-9]+$}
+    hold   "hold repair cells" {^hold[0-9]+$}
+    clock  "clock-tree cells"  {^clkbuf_|^clkload[0-9]+$|^sram_clock_buffer_[0-9]+$|^(partition|writeback)_clock_delay[0-9]+$|^writeback_clock_buffer_(west|east)$}
+    scan   "scan buffers"      {^scan_out_ring_buffer$}
+    ties   "tie copies"        {}
 }
 set origin_keys {}
 foreach {key label pattern} $origins {
@@ -480,9 +480,13 @@ set added {}
 foreach key $origin_keys {
     lappend added "$origin_label($key) ([thousands $origin_count($key)])"
 }
+if {$unit_total(layout) > 0} {
+    set added_text "The cells added by layout are [join [lrange $added 0 end-1] {, }] and [lindex $added end]."
+} else {
+    set added_text "No cells were added by layout."
+}
 puts $file "Of the logic, [thousands $behind_flops] cells are inverters driven straight by a flop, and\
-            [thousands $before_flops] cells drive a flop's data pin. The cells added by layout are\
-            [join [lrange $added 0 end-1] {, }] and [lindex $added end]."
+            [thousands $before_flops] cells drive a flop's data pin. $added_text"
 close $file
 progress "wrote $table_path"
 puts "counts: PASS, [thousands $grand] cells in $database"

@@ -783,7 +783,89 @@ centred on the spine, each pair of slices faces one 8 um logic channel, and
 an 8 um channel without pins separates the pairs.
 
 The plan estimated the top's own logic at about 16,000 cells and 2,900 um2.
-Synthesis and placement give many more, as Measured figures shows.
+Synthesis and layout give many more, as Top-level cells shows.
+
+Top-level cells
+---------------
+
+The plan's estimate of about 16,000 cells is one figure for the top's own
+logic, the read and write-back stations included. Synthesis gives 28,009
+cells and the layout 36,723. Both counts leave out the four partitions and
+the ten SRAMs, and the layout's count also leaves out taps, fill and decap.
+The two tables below break them down by unit and by cell kind. They were
+counted on a clean build of commit 6ae2128, whose layout has the same 36,723
+cells as sign-off run top_release2, in ``1_synth.odb`` for synthesis and
+``6_final.odb`` after layout. ``make cell-counts-top`` writes both tables under
+``build/flow/pecan_tlu/counts``, and ``make cell-counts-doc`` copies them
+into this document after a new layout. The tables and the paragraph under
+each come from the count itself, while the explanation after them quotes
+their figures and must be brought up to date by hand.
+
+Cells are given to units as follows:
+
+* Flops, clock gates and the cells that the RTL instantiates keep their
+  hierarchical names, and the prefix of the name gives the unit (for
+  example ``u_loader_core.u_distributor.`` for the distributor). The beat
+  steering (``u_beat_steer``) counts with the AXI read master, and the ring
+  node, the ring registers and the configuration crossing share one row.
+* Synthesis names the rest of the logic by number only. Such a cell counts
+  with the unit that receives the largest share of its output. Every load
+  pin weighs the same, and an unnamed load, or a buffer added by layout,
+  passes on its own shares. Scan pins are left out, and a tie goes to the
+  unit listed first.
+* Where the output of an unnamed cell reaches only ports and partition
+  pins, the cell takes the shares of its drivers instead. This places the
+  inverters in front of the output ports and the ``fill_`` pins with the
+  registers that drive them. A cell that reaches no unit either way counts
+  with the wrappers, and the paragraph under each table gives how many did.
+* The cells that the layout flow inserts are recognised by the names that it
+  gives them (``hold``, ``load_slew``, ``input``, ``output``, ``rebuffer``,
+  ``clkbuf_`` and the names of the project's own clock and scan edits), and
+  form the row Added by layout. So do the tie cells that the flow copies for
+  each load, which are named after that load.
+* Hold cells are the HB delay cells wherever they sit, and the buffers that
+  hold repair inserted. An inverter that the layout adds counts as a
+  repeater, and an inverter from synthesis as logic.
+
+The count stops with an error on any cell whose master or name fits none of
+these rules. ``make cell-counts-top-fault`` adds a latch and a buffer of no
+unit to the synthesized database and passes only if the count stops on both.
+
+.. include:: counts/synthesis.rst
+
+.. include:: counts/layout.rst
+
+At synthesis the top is 12,009 cells over the estimate. The distributor
+alone has 14,856 cells, more than half of the top, and 4,882 flops, most of
+them in its four fill queues and its group records. The AXI read master follows with 4,764
+cells and the fetch scheduler with 2,352, and the read and write-back
+stations take 3,412. By kind, the 9,017 flops and 51 clock gates come with
+18,938 logic cells, and 6,562 of these are inverters right behind a flop.
+The flops that synthesis may use have only an inverted output, because the
+library's one flop with a true output has no scan twin and is barred, and
+synthesis keeps every register in its own polarity. Most register outputs
+that are read therefore pass through an inverter: 1,668 of the stations'
+1,732 logic cells are such inverters, and 3,025 of the distributor's.
+Another 5,953 logic cells drive a flop's data pin, where a register's load
+enable is built, because these flops have no enable.
+
+After layout the units' rows differ from synthesis by at most two cells,
+because repair resized cells and rewired a few loads but added no cells
+under the units' names. The 8,715 cells of the row Added by layout make up
+the whole rise from 28,009 to 36,723: 3,355 cells of hold repair, 2,321
+port buffers, 2,004 repair buffers, 506 clock-tree cells, 528 tie copies
+(511 of them on the reorder slices' mask pins) and one scan buffer. By kind,
+4,026 of them are hold cells, counting the delay cells among the port and
+repair buffers.
+
+The attribution follows the wires, not the module borders of the RTL. Logic
+that one module computes for another module's registers or macros counts
+with the unit that receives it. Of the metadata buffer's 587 logic cells,
+for example, 512 are the inverters between the AXI read master's beat
+registers and the macros' write-data pins. A unit's row can move by the
+logic that it shares with its neighbours, while the totals and the kinds do
+not depend on the attribution. Because the estimate is one figure, the rows
+can only be compared with it as a whole.
 
 Outline at RTL freeze
 ---------------------
@@ -1167,7 +1249,8 @@ Loader
      - about 16,000
      - 28,009 synthesized, and 36,723 after layout, taps and fill aside, of
        which 3,992 are HB delay cells
-     - top_release1 and *Top level: detailed route, flat timing and skew*
+     - top_release1 and *Top level: detailed route, flat timing and skew*;
+       by unit and kind in Top-level cells
 
 The tile rates of the two commits differ by up to 1.1 cycles per tile.
 Between them the testbench's power-up reset was lengthened and an assertion

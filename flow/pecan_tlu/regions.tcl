@@ -47,11 +47,14 @@ set east_edge [[dict get $columns u_quadrant1] xMax]
 
 # Hold each write-back station near its own end of the channel
 # Each station has the whole period between the two stations but only its edge's budget to its pins, so the placer
-# would otherwise pull it inward along the bus. The first 10 um of the channel beside each side strip stay out of
-# the fence for the port buffers and the hold cells of wb_in, which join no group. Right against the strip, the
-# fence's registers, those cells and the bus together took more horizontal tracks than the channel has.
+# would otherwise pull it inward along the bus. The first 6 um of the channel beside each side strip stay out of
+# the fence for the port buffers, which join no group. Right against the strip, the fence's registers, those cells
+# and the bus together took more horizontal tracks than the channel has. The fence ends 0.7 um short of the upper
+# west partition's first read pin. From 10 um in it reached 3 um past that pin, and global route ended 34 tracks
+# over capacity, 15 of them in two columns of gcells there where the registers' wires met the read data's vias;
+# from 6 um in it ended 6 tracks over.
 set station_length [ord::microns_to_dbu 30.0]
-set station_offset [ord::microns_to_dbu 10.0]
+set station_offset [ord::microns_to_dbu 6.0]
 fence $block writeback_west [list [list [expr {$west_edge + $station_offset}] $channel_bottom \
     [expr {$west_edge + $station_offset + $station_length}] $channel_top]] u_writeback_west
 fence $block writeback_east [list [list [expr {$east_edge - $station_offset - $station_length}] $channel_bottom \

@@ -41,6 +41,7 @@ export MAX_ROUTING_LAYER   = M7
 # Scan
 export POST_FLOORPLAN_TCL    = $(abspath $(FLOW_DIR)/scan_cells.tcl)
 export TOP_SDC_FILE          = $(abspath $(FLOW_DIR)/../../constraints/pecan_tlu.sdc)
+export PARTITION_SDC_FILE    = $(abspath $(FLOW_DIR)/../../constraints/tlu_quadrant.sdc)
 export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/post_global_place.tcl)
 
 # Placement

@@ -256,6 +256,38 @@ while {$added < 8 && [partition_gap $top_mean $partition_latency] >= 12.0} {
     estimate_parasitics -placement
     incr added
 }
+# Trim the copies that arrive late with faster twins of their last delay buffer
+# The tree builder reaches the two partition rows over branches that differ by 10 to 15 ps, which is less than
+# one delay buffer. A late copy's last buffer is swapped to its LVT and then its SLVT twin, one step a round,
+# while the copy arrives over 4 ps after the earliest one; the twins share footprint and pins.
+set twins {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
+for {set round 0} {$added > 0 && $round < 2} {incr round} {
+    set arrivals {}
+    foreach quadrant {0 1 2 3} {
+        lappend arrivals [get_property [get_pins u_quadrant$quadrant/core_clk] arrival_max_rise]
+    }
+    set earliest [tcl::mathfunc::min {*}$arrivals]
+    set swapped 0
+    foreach quadrant {0 1 2 3} arrival $arrivals {
+        if {$arrival - $earliest <= 4.0} {
+            continue
+        }
+        set buffer [[[[$block findInst u_quadrant$quadrant] findITerm core_clk] getNet] getFirstOutput]
+        set buffer [$buffer getInst]
+        set step [lsearch $twins [[$buffer getMaster] getName]]
+        if {$step < 0 || $step == [llength $twins] - 1} {
+            continue
+        }
+        replace_cell [$buffer getName] [lindex $twins [expr {$step + 1}]]
+        puts [format "cts: u_quadrant%d/core_clk at %.1f ps, %.1f ps after the earliest copy, %s now %s" $quadrant $arrival \
+            [expr {$arrival - $earliest}] [$buffer getName] [lindex $twins [expr {$step + 1}]]]
+        incr swapped
+    }
+    if {$swapped == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
 foreach quadrant {0 1 2 3} {
     set pin [get_pins u_quadrant$quadrant/core_clk]
     puts [format "cts: u_quadrant%d/core_clk delayed by %d buffers, its registers %.1f ps from the top's mean" $quadrant $added \
@@ -305,6 +337,10 @@ report_clock_skew -hold -digits 1
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
+
+# Bound the partitions' outputs by their budgets for the repairs below
+set ::partition_latency $partition_latency
+source [file join [file dirname [info script]] partition_budgets.tcl]
 
 # Free the delay cells for hold repair
 # The dont-use pattern *xp* also bars the HB delay cells, so hold repair padded the port paths with chains of

@@ -33,9 +33,37 @@ if {[llength $copies] != 4} {
 note $summary "flat: corner $corner, mode $mode, partition copies [join $copies {, }]"
 
 # Read the top's constraints for the mode against the built trees
+# The top's port budgets count from the mean clock arrival at its registers. Sign-off reads each partition as one
+# macro, so that mean leaves the partitions' registers out, and it is taken the same way here: read flat, the
+# partitions' 32,000 registers moved the mean 10 ps later than sign-off's, which cost the top's inputs 10 ps of
+# setup and its outputs 10 ps of hold.
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
-source $::env(FLAT_SDC)
+set input [open $::env(FLAT_SDC)]
+set constraints [read $input]
+close $input
+set hook "source /opt/signoff/sdc.tcl"
+if {[string first $hook $constraints] < 0} {
+    error "flat: $::env(FLAT_SDC) does not source the port budget procedures"
+}
+set top_only {
+rename ::clock_arrival::sinks ::clock_arrival::all_sinks
+proc ::clock_arrival::sinks {clock} {
+    set found {}
+    dict for {corner pins} [::clock_arrival::all_sinks $clock] {
+        dict for {pin time} $pins {
+            if {![string match {u_quadrant[0-3]/*} [get_full_name $pin]]} {
+                dict set found $corner $pin $time
+            }
+        }
+    }
+    return $found
+}
+}
+set output [open $reports/constraints.sdc w]
+puts $output [string map [list $hook "$hook\n$top_only"] $constraints]
+close $output
+source $reports/constraints.sdc
 set_propagated_clock [all_clocks]
 
 # Stop on wires left without parasitics

@@ -1,4 +1,4 @@
-# Partition timing view
+# Timing view of a finished level: the partition, or the top for its hand-off
 
 set view_lib $::env(VIEW_LIB)
 set library $::env(VIEW_LIBRARY)
@@ -31,9 +31,15 @@ if {!$dropped} {
 }
 puts "view: $dropped set_driving_cell lines dropped into $view_sdc"
 
-# Time the built tree with extracted wires, both test controls free
+# Time the built tree with extracted wires
+# The partition's constraints leave both test controls free in their layout mode. The top's constraints know only
+# func and shift, so VIEW_MODE names the mode for them.
 set ::clock_tree_built 1
 set ::env(LAYOUT_SDC_MODE) layout
+if {[info exists ::env(VIEW_MODE)] && $::env(VIEW_MODE) ne ""} {
+    set ::SIGNOFF_MODE $::env(VIEW_MODE)
+    puts "view: constraints in mode $::SIGNOFF_MODE"
+}
 read_spef $::env(VIEW_SPEF)
 source $view_sdc
 set_propagated_clock [all_clocks]
@@ -44,7 +50,7 @@ report_worst_slack -min -digits 1
 
 # Write the view without source latency, which the top adds itself
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $library -cell_name tlu_quadrant $view_lib
+write_timing_model -library_name $library -cell_name [[ord::get_db_block] getName] $view_lib
 puts "view: wrote $view_lib"
 
 # Write the abstract once

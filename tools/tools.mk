@@ -94,10 +94,12 @@ define write_def
 	EXPORT_DB=$(1) EXPORT_DEF=$(2) $(LAYPNR) -exit $(ROOT)/flow/common/write_def.tcl > $(2).log 2>&1
 endef
 
-# Timing view of a finished partition, one corner a session, with its abstract where ABSTRACT_LEF is given:
-# $(call timing_view,DATABASE,SPEF,SDC,LIBERTY,LIBRARY_NAME,VIEW_LIB,ABSTRACT_LEF)
+# Timing view of a finished level, one corner a session, with its abstract where ABSTRACT_LEF is given and the
+# constraints in MODE where it is given (the partition's views leave it out and take their layout mode):
+# $(call timing_view,DATABASE,SPEF,SDC,LIBERTY,LIBRARY_NAME,VIEW_LIB,ABSTRACT_LEF,MODE)
 define timing_view
 	VIEW_DB=$(1) VIEW_SPEF=$(2) VIEW_SDC=$(3) VIEW_LIBERTY='$(4)' VIEW_LIBRARY=$(5) VIEW_LIB=$(6) VIEW_LEF='$(7)' \
+	VIEW_MODE='$(8)' \
 	$(LAYPNR) -exit $(ROOT)/flow/common/timing_view.tcl 2>&1 | tee $(6).log; test $${PIPESTATUS[0]} -eq 0
 endef
 
@@ -166,4 +168,24 @@ endef
 # Copy of a database with cells added, unplaced and unconnected: $(call stray_cells,DATABASE,OUTPUT,NAME_MASTER_PAIRS)
 define stray_cells
 	STRAY_DB=$(1) STRAY_OUTPUT=$(2) STRAY_CELLS='$(3)' $(LAYPNR) -threads 1 -exit $(ROOT)/flow/pecan_tlu/stray_cells.tcl
+endef
+
+# Abstract of the finished top with supply pins made in the session from the supply nets' wiring on one layer;
+# the database is read only: $(call supply_abstract,DATABASE,LEF,SUPPLY_LAYER)
+define supply_abstract
+	ABSTRACT_DB=$(1) ABSTRACT_LEF=$(2) ABSTRACT_SUPPLY_LAYER=$(3) \
+	$(LAYPNR) -exit $(ROOT)/flow/pecan_tlu/abstract.tcl > $(2).log 2>&1; status=$$?; \
+	grep '^abstract:' $(2).log; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(2).log; echo "abstract: FAIL (the run stopped)"; exit 1; fi
+endef
+
+# Constraints of one mode written from a session with the slow and fast corners, the finished layout and its
+# wires, checked for the mode's case analysis (PORT VALUE pairs):
+# $(call mode_sdc,DATABASE,SPEF,SLOW_LIBERTY,FAST_LIBERTY,CONSTRAINTS,MODE,CASE,SDC)
+define mode_sdc
+	MODE_DB=$(1) MODE_SPEF=$(2) MODE_SLOW_LIBERTY='$(3)' MODE_FAST_LIBERTY='$(4)' MODE_CONSTRAINTS=$(5) \
+	MODE_NAME=$(6) MODE_CASE='$(7)' MODE_SDC=$(8) \
+	$(LAYPNR) -exit $(ROOT)/flow/common/mode_sdc.tcl > $(8).log 2>&1; status=$$?; \
+	grep -E '^(sdc:|worst slack)' $(8).log; \
+	if [ $$status -ne 0 ]; then tail -n 5 $(8).log; echo "sdc: $(6) FAIL (the run stopped)"; exit 1; fi
 endef

@@ -125,3 +125,6 @@ include $(ROOT)/tests/scan/scan.mk
 
 # Sign-off of both levels
 include $(ROOT)/signoff.mk
+
+# Hand-off views of both levels
+include $(ROOT)/views.mk

@@ -169,3 +169,26 @@ cell-counts-top-fault:
 	else \
 	    echo "counts: the count failed for another reason, FAIL (log $(TOP_COUNTS)/fault/synthesis.log)"; exit 1; \
 	fi
+
+# Hand-off views of the finished top: one timing view a corner in the functional mode, the abstract with supply
+# pins on M9, where the chip's bumps connect, and the constraints of each mode
+# The timing views time the partitions on their views of the same corner. scan_en and test_mode are held in both
+# modes, so the functional mode leaves out only their own arcs.
+TOP_VIEWS         := $(TOP_WORK)/views
+TOP_FINAL         := $(TOP_RESULTS)/6_final
+TOP_SRAM_LIBERTY   = $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
+TOP_SUPPLY_LAYER  := M9
+
+.PHONY: views-top modes-top
+
+views-top:
+	mkdir -p $(TOP_VIEWS)
+	$(call timing_view,$(TOP_FINAL).odb,$(TOP_FINAL).spef,$(ROOT)/constraints/pecan_tlu.sdc,$(SLOW_LIBERTY) $(TOP_SRAM_LIBERTY) $(QUADRANT_TIMING)/tlu_quadrant_slow.lib,pecan_tlu_slow,$(TOP_VIEWS)/pecan_tlu_slow.lib,,func)
+	$(call timing_view,$(TOP_FINAL).odb,$(TOP_FINAL).spef,$(ROOT)/constraints/pecan_tlu.sdc,$(subst _SS_,_TT_,$(SLOW_LIBERTY)) $(TOP_SRAM_LIBERTY) $(QUADRANT_TIMING)/tlu_quadrant_typical.lib,pecan_tlu_typical,$(TOP_VIEWS)/pecan_tlu_typical.lib,,func)
+	$(call timing_view,$(TOP_FINAL).odb,$(TOP_FINAL).spef,$(ROOT)/constraints/pecan_tlu.sdc,$(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(TOP_SRAM_LIBERTY) $(QUADRANT_TIMING)/tlu_quadrant_fast.lib,pecan_tlu_fast,$(TOP_VIEWS)/pecan_tlu_fast.lib,,func)
+	$(call supply_abstract,$(TOP_FINAL).odb,$(TOP_VIEWS)/pecan_tlu.lef,$(TOP_SUPPLY_LAYER))
+
+modes-top:
+	mkdir -p $(TOP_VIEWS)
+	$(call mode_sdc,$(TOP_FINAL).odb,$(TOP_FINAL).spef,$(SLOW_LIBERTY) $(TOP_SRAM_LIBERTY) $(QUADRANT_TIMING)/tlu_quadrant_slow.lib,$(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(TOP_SRAM_LIBERTY) $(QUADRANT_TIMING)/tlu_quadrant_fast.lib,$(ROOT)/constraints/pecan_tlu.sdc,func,scan_en 0 test_mode 0,$(TOP_VIEWS)/pecan_tlu_func.sdc)
+	$(call mode_sdc,$(TOP_FINAL).odb,$(TOP_FINAL).spef,$(SLOW_LIBERTY) $(TOP_SRAM_LIBERTY) $(QUADRANT_TIMING)/tlu_quadrant_slow.lib,$(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(TOP_SRAM_LIBERTY) $(QUADRANT_TIMING)/tlu_quadrant_fast.lib,$(ROOT)/constraints/pecan_tlu.sdc,shift,scan_en 1 test_mode 1,$(TOP_VIEWS)/pecan_tlu_shift.sdc)

@@ -50,3 +50,11 @@ final-quadrant:
 picture-quadrant-routed:
 	mkdir -p $(QUADRANT_WORK)/pictures
 	$(call small_picture,$(QUADRANT_RESULTS)/6_final.odb,$(QUADRANT_WORK)/pictures/tlu_quadrant_routed,$(PLATFORM_LEF)/fakeram7_128x64.lef,800)
+
+# Constraints of each mode for the hand-off, from a session with the finished layout at the slow and fast corners
+.PHONY: modes-quadrant
+
+modes-quadrant:
+	mkdir -p $(QUADRANT_VIEWS)
+	$(call mode_sdc,$(QUADRANT_FINAL).odb,$(QUADRANT_FINAL).spef,$(SLOW_LIBERTY) $(QUADRANT_BANK_LIBERTY),$(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(QUADRANT_BANK_LIBERTY),$(ROOT)/constraints/tlu_quadrant.sdc,func,scan_en 0 test_mode 0,$(QUADRANT_VIEWS)/tlu_quadrant_func.sdc)
+	$(call mode_sdc,$(QUADRANT_FINAL).odb,$(QUADRANT_FINAL).spef,$(SLOW_LIBERTY) $(QUADRANT_BANK_LIBERTY),$(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(QUADRANT_BANK_LIBERTY),$(ROOT)/constraints/tlu_quadrant.sdc,shift,scan_en 1 test_mode 1,$(QUADRANT_VIEWS)/tlu_quadrant_shift.sdc)

@@ -11,38 +11,146 @@ specification*, and the ports and registers are in *Pecan-TLU interface*.
 Hand-off views
 ==============
 
-``make`` writes every view from a clean checkout into ``build/``. Nothing
-below is committed.
+``make views`` writes every view of both levels into ``build/views``, the
+top's in ``pecan_tlu/`` and the partition's in ``tlu_quadrant/``. From a
+clean checkout it builds both layouts first, which took about three and a
+half minutes on four threads, and with a built tree it only writes the
+views, in about half a minute (run record *Hand-off views*). Nothing in
+``build/`` is committed. ``build/views/MANIFEST`` lists every file with its
+size and SHA-256, the commit that the views were written from, any
+uncommitted changes in the tree at the time, and whether each layout was
+built in the run or taken from ``build/flow``. The last step of ``make
+views`` is the port check (see below), and its verdict ends the manifest.
 
-.. list-table::
+.. list-table:: Views of ``pecan_tlu``, in ``build/views/pecan_tlu/``
    :header-rows: 1
-   :widths: 30 70
+   :widths: 16 28 56
 
    * - View
-     - Where ``make`` writes it
-   * - GDS, with the partitions merged
-     - ``build/flow/pecan_tlu/results/asap7/pecan_tlu/base/6_final.gds``
-   * - Netlist and DEF of the top
-     - ``6_final.v`` and ``6_final.def`` beside it
-   * - Extracted parasitics of the top
-     - ``6_final.spef`` beside it, with the partitions as cells
+     - File
+     - Built and timed with
+   * - Layout
+     - ``pecan_tlu.gds``
+     - The flow's merged stream, with the four partitions' layouts and the
+       SRAMs' empty views
+   * - Abstract
+     - ``pecan_tlu.lef``
+     - Signal pins on M4 and M5. ``VDD`` and ``VSS`` pins are the supply
+       nets' M9 straps, where the chip's bumps connect, made in the session
+       that writes the abstract, because the layout database holds no supply
+       pins. M1 to M8 and the threshold implant layers are blocked over the
+       whole outline, and M9 carries only the supply pins
+   * - Timing views
+     - ``pecan_tlu_slow.lib``, ``pecan_tlu_typical.lib``,
+       ``pecan_tlu_fast.lib``
+     - One corner a session: the SS, TT or FF cell libraries, the SRAMs'
+       typical views and the partition's view of the same corner, the top's
+       extracted parasitics, propagated clocks and the top's constraints in
+       ``func`` mode without their input drivers. Source latency is 0
+   * - Netlist
+     - ``pecan_tlu.v``
+     - The routed netlist, with the partitions and SRAMs as cells
+   * - Parasitics
+     - ``pecan_tlu_slow.spef``, ``pecan_tlu_typical.spef``,
+       ``pecan_tlu_fast.spef``
+     - The flow's one extraction of the routed top, the partitions as cells
    * - Constraints
-     - ``constraints/pecan_tlu.sdc`` (committed), with ``SIGNOFF_MODE`` set
-       to ``func`` or ``shift``
-   * - Partition abstract
-     - ``build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base/tlu_quadrant.lef``
-   * - Partition timing views
-     - ``build/flow/tlu_quadrant/views/tlu_quadrant_slow.lib``,
-       ``_typical.lib`` and ``_fast.lib``, each written in a session of its
-       own from the partition's constraints without their input drivers
-   * - Partition netlist and parasitics
-     - ``6_final.v`` and ``6_final.spef`` beside the abstract
-   * - Flat timing of both levels
-     - ``make flat-timing`` writes ``build/flow/pecan_tlu/flat/CORNER_MODE/``
+     - ``pecan_tlu_func.sdc``, ``pecan_tlu_shift.sdc``
+     - ``constraints/pecan_tlu.sdc`` read with the mode set, on the routed
+       top at SS and FF with its parasitics, then written out. Each file
+       holds the mode's clocks, case analysis on ``scan_en`` and
+       ``test_mode``, drivers, loads, derates and budgets
+
+.. list-table:: Views of ``tlu_quadrant``, in ``build/views/tlu_quadrant/``
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - View
+     - File
+     - Built and timed with
+   * - Layout
+     - ``tlu_quadrant.gds``
+     - The flow's stream, with the banks' empty views
+   * - Abstract
+     - ``tlu_quadrant.lef``
+     - The abstract that the top is built on: signal pins on M4 and M5,
+       ``VDD`` and ``VSS`` pins on M6, and M1 to M6 blocked over the outline
+   * - Timing views
+     - ``tlu_quadrant_slow.lib``, ``tlu_quadrant_typical.lib``,
+       ``tlu_quadrant_fast.lib``
+     - The views that the top is built and timed on. One corner a session:
+       the SS, TT or FF cell libraries and the banks' typical view, the
+       partition's extracted parasitics, propagated clocks and the
+       partition's constraints in their layout mode, which leaves
+       ``scan_en`` and ``test_mode`` free, without their input drivers
+   * - Netlist
+     - ``tlu_quadrant.v``
+     - The routed netlist, with the banks as cells
+   * - Parasitics
+     - ``tlu_quadrant_slow.spef``, ``tlu_quadrant_typical.spef``,
+       ``tlu_quadrant_fast.spef``
+     - The flow's one extraction of the routed partition
+   * - Constraints
+     - ``tlu_quadrant_func.sdc``, ``tlu_quadrant_shift.sdc``
+     - ``constraints/tlu_quadrant.sdc`` read with the mode set, on the routed
+       partition at SS and FF with its parasitics, then written out
+
+The platform has one set of extraction rules, so each level has one
+extraction, and its three SPEF files are the same file under each corner's
+name. The manifest says so on every run, and ``make views`` stops if the
+rules file ever holds more than one model, because each corner would then
+need its own extraction.
+
+M9 is left unblocked in the top's abstract so that the bumps can reach its
+supply pins. Keep the core's signal routing off M8 and M9 over the block, as
+*Placement in the core* says.
+
+The constraint files are written from the mode's own session, so each holds
+the mode's case analysis: ``scan_en`` and ``test_mode`` are 0 in ``func``
+and 1 in ``shift``. The port budgets count from the clock pin of the
+register nearest the mean clock arrival at SS and FF, which the files name as
+a reference pin, so they apply only to the netlist beside them.
+
+Use the top's timing views in both modes. Their arcs were timed in ``func``
+mode, in which ``scan_en`` and ``test_mode`` are held, so those two ports
+carry no arcs, and the scan ports keep theirs. The timing views leave out
+path exceptions given with ``-to`` or ``-through``, which can only make them
+tighter. At the top's ports the exception that this touches is the
+``func`` mode's false path to ``scan_out``, so those ports keep their arcs.
+The ``area`` of each timing view is its cells' area, not
+its outline, which is the ``SIZE`` of the abstract.
+
+The top's timing views see each partition through its own timing view, as
+the top's layout and sign-off do, so the paths across a partition pin use
+the partition's arcs. Paths inside a partition never appear in the top's
+view. In the views of commit 416b7bc the top's minimum period at SS, 912.3
+ps, is set by its own paths and lies above the partition's, 853.4 ps, and
+the same holds at TT and FF.
 
 The top reaches its layout through ``make synth-top place-top final-top``
 once the partition is built (``make synth-quadrant place-quadrant
-final-quadrant``). ``make signoff`` runs both levels and every check.
+final-quadrant``). ``make signoff`` runs both levels and every check, and
+``make flat-timing`` times the top with every partition copy flat, in
+``build/flow/pecan_tlu/flat/CORNER_MODE/``.
+
+Port check
+----------
+
+``flow/common/view_ports.py`` reads the port lists of ``rtl/pecan_tlu.sv``
+and ``rtl/tlu_quadrant.sv`` and compares each level's abstract and its three
+timing views with them. Every port must be there with its direction and, for
+a bus, its bits, and no other signal port may be. An abstract must also hold
+``VDD`` (``USE POWER``) and ``VSS`` (``USE GROUND``) on the supply layer (M9
+at the top, M6 in the partition), block every routing layer of its level and,
+at the top, leave M9 open. A timing view may name the supplies only as
+``pg_pin`` groups. Any line that the check cannot parse fails its view. It
+prints one ``PASS`` or ``FAIL`` line a view and exits non-zero on any
+failure. ``make views-check`` runs it on ``build/views``, and ``make
+views-check-bad`` runs it on three edited copies, each of which must fail.
+
+The check does not compare the GDS or the netlists with the abstracts, the
+arcs of the timing views with flat timing, or the constraint files with the
+committed constraints beyond the case analysis.
 
 Placement in the core
 =====================

@@ -264,4 +264,5 @@ layout.
 
 Other records: ``throughput.rst`` (tile rate and the bench's L2 model),
 ``ci_gate.rst`` (the CI flow and its checks), ``top_floorplan_check.rst``
-(the top's floorplan and SLVT check).
+(the top's floorplan and SLVT check), ``views.rst`` (the hand-off views and
+their port check).

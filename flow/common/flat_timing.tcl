@@ -67,16 +67,42 @@ source $reports/constraints.sdc
 set_propagated_clock [all_clocks]
 
 # Stop on wires left without parasitics
-report_parasitic_annotation > $reports/annotation.rpt
-set unannotated 0
+# The annotation report lists each driver whose net has no parasitics. Drivers of nets with no load, such as the
+# metadata macros' unused read bits, carry no timing and pass; any other fails the run.
+report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set input [open $reports/annotation.rpt]
-foreach line [split [read $input] "\n"] {
-    if {[regexp {Not annotated nets: *([0-9]+)} $line -> count]} {
-        set unannotated $count
+set lines [split [read $input] "\n"]
+close $input
+set listed -1
+set partial -1
+set drivers {}
+foreach line $lines {
+    if {[regexp {^Found ([0-9]+) unannotated drivers} $line -> count]} {
+        set listed $count
+    } elseif {[regexp {^Found ([0-9]+) partially unannotated drivers} $line -> count]} {
+        set partial $count
+    } elseif {[regexp {^ (\S+)$} $line -> name]} {
+        lappend drivers $name
     }
 }
-close $input
-note $summary "flat: $unannotated nets without parasitics"
+if {$listed < 0 || $partial < 0} {
+    error "flat: no annotation counts in $reports/annotation.rpt"
+}
+set unannotated $partial
+foreach name $drivers {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] == 0} {
+        set pin [get_ports -quiet $name]
+    }
+    if {[llength $pin] == 0} {
+        error "flat: annotation report names $name, which is no pin or port"
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+        incr unannotated
+    }
+}
+note $summary "flat: $unannotated loaded nets without parasitics ($listed drivers without, [expr {$listed - ($unannotated - $partial)}] of them with no load)"
 
 # Report the worst paths of each check
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/setup.rpt

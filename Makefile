@@ -61,7 +61,7 @@ CI         := $(ROOT)/build/ci
 CI_RESULTS := $(CI)/tlu_quadrant/results/asap7/tlu_quadrant/base
 CI_DB      := $(CI_RESULTS)/3_3_place_gp.odb
 
-.PHONY: ci-flow ci-synth ci-place ci-gate ci-floorplan ci-equivalence
+.PHONY: ci-flow ci-synth ci-place ci-gate ci-floorplan ci-floorplan-swapped ci-equivalence
 
 # Run one CI step into its own log: $(call ci_step,TITLE,TARGET,stop|continue)
 define ci_step
@@ -84,6 +84,7 @@ ci-flow:
 	$(call ci_step,floorplan and global placement,ci-place,stop)
 	$(call ci_step,placement gate,ci-gate,continue)
 	$(call ci_step,floorplan and scan check,ci-floorplan,continue)
+	$(call ci_step,floorplan check on swapped pins,ci-floorplan-swapped,continue)
 	$(call ci_step,equivalence with the RTL,ci-equivalence,continue)
 	@elapsed=$$(( $$(date +%s) - $$(cat $(CI)/start) )); \
 	if [ -s $(CI)/failed ]; then echo "ci-flow: FAIL ($$(paste -sd, $(CI)/failed | sed 's/,/, /g')) after $$elapsed s"; exit 1; fi; \
@@ -101,6 +102,24 @@ ci-gate:
 
 ci-floorplan:
 	$(call floorplan_check,$(CI_DB),$(ROOT)/flow/tlu_quadrant/config.mk)
+
+# Check that the floorplan check rejects a copy of the pin order with scan_en and test_mode swapped, and
+# for that reason alone
+CI_SWAPPED := $(CI)/pin_order_swapped.txt
+
+ci-floorplan-swapped:
+	mkdir -p $(CI)
+	sed -e 's/^scan_en /swapped /' -e 's/^test_mode /scan_en /' -e 's/^swapped /test_mode /' \
+	    $(ROOT)/flow/tlu_quadrant/pin_order.txt > $(CI_SWAPPED)
+	! cmp -s $(ROOT)/flow/tlu_quadrant/pin_order.txt $(CI_SWAPPED)
+	@if CHECK_PIN_ORDER=$(CI_SWAPPED) $(MAKE) --no-print-directory ci-floorplan > $(CI)/floorplan_swapped.log 2>&1; then \
+	    echo "floorplan: swapped scan_en and test_mode passed the check FAIL"; exit 1; \
+	fi; \
+	grep -A 2 '^floorplan: pin order FAIL' $(CI)/floorplan_swapped.log | sed 's/^/  /'; \
+	if ! grep -q '^floorplan: FAIL (pin order)$$' $(CI)/floorplan_swapped.log; then \
+	    echo "floorplan: swapped scan_en and test_mode failed for another reason FAIL"; exit 1; \
+	fi; \
+	echo "floorplan: swapped scan_en and test_mode caught by the pin order check PASS"
 
 ci-equivalence:
 	$(call equivalence,tlu_quadrant,$(QUADRANT_SOURCES),$(CI_DB),$(CI)/equivalence,$(ASAP7_LIB)/fakeram7_128x64.lib)

@@ -1,5 +1,7 @@
 # Partition floorplan and scan check
 
+source [file join [file dirname [info script]] pin_order.tcl]
+
 set database $::env(CHECK_DB)
 set config $::env(CHECK_CONFIG)
 set failed {}
@@ -173,6 +175,18 @@ if {$clock eq "NULL"} {
     }
 }
 verdict "pin sides" $problems
+
+# Check every pin's edge, layer and place in the order of the pin order file
+# CHECK_PIN_ORDER names another file, so that a wrong order can be shown to fail.
+set pin_order [file join [file dirname $config] pin_order.txt]
+if {[info exists ::env(CHECK_PIN_ORDER)]} {
+    set pin_order $::env(CHECK_PIN_ORDER)
+}
+puts "floorplan: pin order from $pin_order"
+if {[catch {pin_order_problems $block $pin_order} problems]} {
+    set problems [list $problems]
+}
+verdict "pin order" $problems
 
 # Check that every flop is a scan flop on scan_en
 # Repair drives scan_en through buffers and inverter pairs, so the trace passes both and counts inversions.

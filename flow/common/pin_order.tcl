@@ -168,3 +168,93 @@ proc pin_order_spacing {line} {
     }
     return $spacing
 }
+
+# Compare the placed signal pins of a block with a pin order file: edge, layer and order along each edge
+proc pin_order_problems {block path} {
+    set listed [dict create]
+    set expected [pin_order_edges [read_pin_order $path]]
+    dict for {edge pins} $expected {
+        foreach pin $pins {
+            dict set listed [lindex $pin 0] [list $edge [lindex $pin 1]]
+        }
+    }
+
+    # Find each pin's edge, layer and place along the edge
+    set die [$block getDieArea]
+    set problems {}
+    set found [dict create]
+    set placed [dict create]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {![dict exists $listed $name]} {
+            lappend problems "$name is missing from the pin order"
+            continue
+        }
+        set pins [$bterm getBPins]
+        if {[llength $pins] != 1} {
+            lappend problems "$name has [llength $pins] pins, expected one"
+            dict set found $name none
+            continue
+        }
+        set box [$bterm getBBox]
+        set layer [[lindex [[lindex $pins 0] getBoxes] 0] getTechLayer]
+        if {[$box yMax] == [$die yMax]} {
+            set edge north
+            set along [expr {[$box xMin] + [$box xMax]}]
+        } elseif {[$box yMin] == [$die yMin]} {
+            set edge south
+            set along [expr {[$box xMin] + [$box xMax]}]
+        } elseif {[$box xMin] == [$die xMin]} {
+            set edge west
+            set along [expr {-[$box yMin] - [$box yMax]}]
+        } elseif {[$box xMax] == [$die xMax]} {
+            set edge east
+            set along [expr {-[$box yMin] - [$box yMax]}]
+        } else {
+            set edge inside
+            set along 0
+        }
+        dict set found $name $edge
+        lassign [dict get $listed $name] listed_edge listed_layer
+        if {[$layer getName] ne $listed_layer} {
+            lappend problems "$name is on [$layer getName], the pin order puts it on $listed_layer"
+        }
+        if {$edge ne $listed_edge} {
+            lappend problems "$name lies $edge, the pin order puts it $listed_edge"
+        } else {
+            dict lappend placed $edge [list $name $along]
+        }
+    }
+    foreach name [dict keys $listed] {
+        if {![dict exists $found $name]} {
+            lappend problems "the pin order lists $name, which is no pin of [$block getName]"
+        }
+    }
+
+    # Walk each edge and compare the order of the pins that stand on their own edge
+    dict for {edge pins} $expected {
+        set want {}
+        foreach pin $pins {
+            set name [lindex $pin 0]
+            if {[dict exists $found $name] && [dict get $found $name] eq $edge} {
+                lappend want $name
+            }
+        }
+        set have {}
+        if {[dict exists $placed $edge]} {
+            set have [lmap pin [lsort -integer -index 1 [dict get $placed $edge]] {lindex $pin 0}]
+        }
+        set start [expr {$edge in {west east} ? "north" : "west"}]
+        set index 0
+        foreach name $have listed_name $want {
+            incr index
+            if {$name ne $listed_name} {
+                lappend problems "$edge edge: pin $index from the $start is $name, the pin order has $listed_name"
+            }
+        }
+    }
+    return $problems
+}

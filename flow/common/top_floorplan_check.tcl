@@ -1,5 +1,7 @@
 # Top floorplan check
 
+source [file join [file dirname [info script]] pin_order.tcl]
+
 set database $::env(CHECK_DB)
 set config $::env(CHECK_CONFIG)
 set failed {}
@@ -197,6 +199,18 @@ foreach bterm [$block getBTerms] {
 }
 puts "top floorplan: signal pins by edge $sides"
 verdict "pin sides" $problems
+
+# Check every pin's edge, layer and place in the order of the pin order file
+# CHECK_PIN_ORDER names another file, so that a wrong order can be shown to fail.
+set pin_order [file join [file dirname $config] pin_order.txt]
+if {[info exists ::env(CHECK_PIN_ORDER)]} {
+    set pin_order $::env(CHECK_PIN_ORDER)
+}
+puts "top floorplan: pin order from $pin_order"
+if {[catch {pin_order_problems $block $pin_order} problems]} {
+    set problems [list $problems]
+}
+verdict "pin order" $problems
 
 # Check that no SRAM lies in the band across the spine at the channel's height
 # The write-back bus crosses the spine there on M4 and M6.

@@ -81,13 +81,30 @@ final-top:
 	$(MAKE) --no-print-directory finish-top
 	$(MAKE) --no-print-directory gds-top
 
-# Partition placement, channel, pin sides, spine band, SLVT share and pin layers of the routed top
+# Partition placement, channel, pin sides and order, spine band, SLVT share and pin layers of the routed top
 TOP_CHECK_DB ?= $(TOP_RESULTS)/5_1_grt.odb
 
-.PHONY: check-top-floorplan
+.PHONY: check-top-floorplan check-top-floorplan-swapped
 
 check-top-floorplan:
 	$(call top_floorplan_check,$(TOP_CHECK_DB),$(TOP_CONFIG))
+
+# Check that the top's floorplan check rejects a copy of the pin order with axi_rready and axi_rvalid swapped,
+# and for that reason alone
+TOP_SWAPPED := $(TOP_WORK)/pin_order_swapped.txt
+
+check-top-floorplan-swapped:
+	sed -e 's/^axi_rready /swapped /' -e 's/^axi_rvalid /axi_rready /' -e 's/^swapped /axi_rvalid /' \
+	    $(ROOT)/flow/pecan_tlu/pin_order.txt > $(TOP_SWAPPED)
+	! cmp -s $(ROOT)/flow/pecan_tlu/pin_order.txt $(TOP_SWAPPED)
+	@if CHECK_PIN_ORDER=$(TOP_SWAPPED) $(MAKE) --no-print-directory check-top-floorplan > $(TOP_WORK)/floorplan_swapped.log 2>&1; then \
+	    echo "top floorplan: swapped axi_rready and axi_rvalid passed the check FAIL"; exit 1; \
+	fi; \
+	grep -A 2 '^top floorplan: pin order FAIL' $(TOP_WORK)/floorplan_swapped.log | sed 's/^/  /'; \
+	if ! grep -q '^top floorplan: FAIL (pin order)$$' $(TOP_WORK)/floorplan_swapped.log; then \
+	    echo "top floorplan: swapped axi_rready and axi_rvalid failed for another reason FAIL"; exit 1; \
+	fi; \
+	echo "top floorplan: swapped axi_rready and axi_rvalid caught by the pin order check PASS"
 
 # Flat timing of the routed top with the routed partition in each copy, at SS and FF in both modes
 FLAT_REPORTS    := $(TOP_WORK)/flat

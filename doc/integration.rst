@@ -157,33 +157,60 @@ Placement in the core
 
 The outline is a 2:1 rectangle, and the block may be placed at R0 or
 mirrored as a whole. The pins stand on the die edge on M4 (west and east) and
-M5 (north and south), on the ASAP7 routing tracks.
+M5 (north and south), on the ASAP7 routing tracks (0.048 um). The table gives
+them in the order in which they stand: the north and south edges from west to
+east, the west and east edges from north to south. A bus runs in the order of
+the bits given.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 25 45
+   :widths: 14 56 30
 
-   * - Pins
-     - Edge
-     - Place
-   * - ``axi_``, ``core_clk``
-     - North
-     - Over the spine, from about x = 160 to 242 um, clock at x = 200.9 um
-   * - ``read0_``, ``read2_``
-     - South
-     - Under the west partitions, about x = 42 to 122 um, interleaved
-   * - ``read1_``, ``read3_``
-     - South
-     - Under the east partitions, about x = 280 to 360 um, interleaved
-   * - ``wb_in``
-     - West
-     - About 28 um centred on y = 100.4 um, every other track
-   * - ``wb_out``
-     - East
-     - The same height as ``wb_in``, bit for bit
-   * - ``ring_``, resets, ``scan_``, ``test_mode``
-     - West
-     - From the north-west corner down
+   * - Edge
+     - Pins in order
+     - Place and pitch
+   * - North
+     - ``axi_rdata[0:255]``, ``axi_aresetn``, ``axi_arready``,
+       ``axi_arvalid``, ``axi_arid[6:0]``, ``axi_araddr[39:0]``,
+       ``core_clk``, ``axi_rready``, ``axi_rvalid``, ``axi_rlast``,
+       ``axi_rid[0:6]``, ``axi_rresp[0:1]``, ``axi_rdata[256:511]``
+     - Over the spine, x = 159.2 to 238.9 um, clock at x = 200.9 um.
+       Controls and clock every other track, read data every third
+   * - South, west half
+     - ``read0_`` and ``read2_`` in turn, bit by bit: ``data[255:128]``,
+       ``older``, ``full[1:0]``, ``data_valid``, ``release_buffer``,
+       ``release_valid``, ``req_pair``, ``req_quad[5:0]``, ``req_buffer``,
+       ``req_valid``, ``ready``, ``data[127:0]``
+     - Under the read pins of ``u_quadrant0`` and ``u_quadrant2``, x =
+       43.2 to 121.4 um, six tracks a port, each ``read2_`` pin two tracks
+       east of its partition pin
+   * - South, east half
+     - ``read1_`` and ``read3_`` in turn, bit by bit: ``data[0:127]``,
+       ``ready``, ``req_valid``, ``req_buffer``, ``req_quad[0:5]``,
+       ``req_pair``, ``release_valid``, ``release_buffer``, ``data_valid``,
+       ``full[0:1]``, ``older``, ``data[128:255]``
+     - Under the read pins of ``u_quadrant1`` and ``u_quadrant3``, x =
+       280.5 to 358.7 um, six tracks a port, each ``read3_`` pin two tracks
+       east of its partition pin
+   * - West
+     - ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``ring_in_valid``,
+       ``ring_in_data[0:31]``, ``ring_out_valid``, ``ring_out_data[0:31]``,
+       ``scan_en``, ``test_mode``, ``scan_in[0:8]``, ``scan_out[0:8]``
+     - Every fourth track from y = 198.9 um (2.0 um below the north-west
+       corner) down to y = 182.0 um
+   * - West
+     - ``wb_in[0:288]``
+     - Every other track from y = 114.3 um down to 86.7 um, centred on the
+       channel between the partition rows
+   * - East
+     - ``wb_out[0:288]``
+     - The same tracks as ``wb_in``, bit for bit
+
+``flow/pecan_tlu/pin_order.txt`` holds this order, and the partition's own
+is in ``flow/tlu_quadrant/pin_order.txt``. The pin scripts place the pins
+from these files, and the floorplan checks (``make ci-floorplan`` and ``make
+check-top-floorplan``) fail when a placed pin's edge, layer or place in the
+order differs from them.
 
 The block routes M2 to M7. M8 and M9 carry its supply mesh and are closed to
 the core's signal routing over the block.

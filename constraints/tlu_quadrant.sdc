@@ -53,52 +53,41 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
-set budgets {
-    core_rst_n            input   400
-    fill_valid            input   400
-    fill_buffer           input   400
-    fill_block            input   400
-    fill_pair             input   400
-    fill_last             input   400
-    fill_count            input   400
-    fill_pointer          input   400
-    fill_color            input   400
-    fill_ready            output  750
-    read_req_valid        input   450
-    read_req_buffer       input   450
-    read_req_quad         input   450
-    read_req_pair         input   450
-    read_release_valid    input   450
-    read_release_buffer   input   450
-    read_ready            output  450
-    read_data_valid       output  450
-    read_data             output  450
-    read_full             output  450
-    read_older            output  450
+# Read the budget table beside these constraints
+# The layout flow and the timing views read copies of this file from their own folders. Where a copy has no
+# table beside it, the table is read from beside the committed file, which SDC_FILE names.
+set budget_file [file join [file dirname [file normalize [info script]]] tlu_quadrant_budgets.txt]
+if {![file exists $budget_file] && [info exists ::env(SDC_FILE)]} {
+    set budget_file [file join [file dirname $::env(SDC_FILE)] tlu_quadrant_budgets.txt]
 }
+set budget_channel [open $budget_file]
+set budget_lines [split [read $budget_channel] "\n"]
+close $budget_channel
 
-# Let inputs change up to 25 ps before the mean
-# The top's share of skew lets its registers lead the partition's mean by up to 50 ps, of which at least 25 ps
-# come back as clock to output and wire at FF.
-set earliest_input -25
-
-# Give the scan ports the top's shift budget in shift mode
-# In shift the top allows 40% of the 10 ns period outside its own scan pins, so a chain's first and last links
-# through the top take that much and its wire too.
-set shift_scan_budget 4500
-if {$mode eq "shift"} {
-    lappend budgets scan_in input $shift_scan_budget scan_out output $shift_scan_budget
-} else {
-    lappend budgets scan_in input 400 scan_out output 400
-}
-
-foreach {pattern direction delay} $budgets {
+# Give each port group its delays for the mode, the layout mode taking the functional ones
+# The minimum input delay is negative because the top's share of skew lets its registers lead the partition's
+# mean by up to 50 ps, of which at least 25 ps come back as clock to output and wire at FF. The scan ports take
+# the top's shift budget in shift, where the top allows 40% of the 10 ns period outside its own scan pins.
+set budget_count 0
+foreach line $budget_lines {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {[llength $line] != 5} {
+        error "tlu_quadrant.sdc: $budget_file has a line of [llength $line] columns: $line"
+    }
+    lassign $line pattern direction func shift minimum
+    set delay [expr {$mode eq "shift" ? $shift : $func}]
     set ports [get_ports $pattern]
     if {$direction eq "input"} {
         set_input_delay {*}$outside -max $delay $ports
-        set_input_delay {*}$outside -min $earliest_input $ports
+        set_input_delay {*}$outside -min $minimum $ports
     } else {
         set_output_delay {*}$outside -max $delay $ports
-        set_output_delay {*}$outside -min 0 $ports
+        set_output_delay {*}$outside -min $minimum $ports
     }
+    incr budget_count
+}
+if {$budget_count == 0} {
+    error "tlu_quadrant.sdc: no budget in $budget_file"
 }

@@ -112,21 +112,22 @@ set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 note $summary [format "flat: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
 
-# Take the partition's port budgets from its constraints
-set input [open $::env(FLAT_PARTITION_SDC)]
-set text [read $input]
-close $input
-if {![regexp {set budgets \{([^\}]*)\}} $text -> budgets]} {
-    error "flat: no budget table in $::env(FLAT_PARTITION_SDC)"
-}
-
-# Judge the scan ports in shift only
-# In the functional mode scan_en holds every scan flop on its data input, so a chain link carries nothing.
-if {$mode eq "shift"} {
-    if {![regexp {set shift_scan_budget ([0-9.]+)} $text -> scan_budget]} {
-        error "flat: no shift budget of the scan ports in $::env(FLAT_PARTITION_SDC)"
+# Read the partition's port budgets from the table that its constraints read
+set budget_file [file join [file dirname $::env(FLAT_PARTITION_SDC)] tlu_quadrant_budgets.txt]
+set input [open $budget_file]
+set budgets {}
+foreach line [split [read $input] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
     }
-    lappend budgets scan_in input $scan_budget scan_out output $scan_budget
+    if {[llength $line] != 5} {
+        error "flat: $budget_file has a line of [llength $line] columns: $line"
+    }
+    lappend budgets {*}$line
+}
+close $input
+if {![llength $budgets]} {
+    error "flat: no budget in $budget_file"
 }
 
 # Find each copy's mean clock arrival at its registers, and the spread over every core-clock register
@@ -172,11 +173,11 @@ report_clock_skew -hold -digits 1 >> $reports/skew.rpt
 # after that mean and no earlier than the minimum input delay. An output's outside path takes at most the budget
 # before the next edge, less the setup uncertainty, as the partition was timed.
 set period [get_property [get_clocks core_clk] period]
+set input [open $::env(FLAT_PARTITION_SDC)]
+set text [read $input]
+close $input
 if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> uncertainty]} {
     error "flat: no setup uncertainty in $::env(FLAT_PARTITION_SDC)"
-}
-if {![regexp {set earliest_input (-?[0-9.]+)} $text -> earliest_input]} {
-    error "flat: no minimum input delay in $::env(FLAT_PARTITION_SDC)"
 }
 
 # Take the top's data inputs out of the timing graph, so that every arrival at a partition pin comes from a register
@@ -200,7 +201,14 @@ foreach copy $copies {
     }
     set mean [expr {$total / $count}]
     note $summary [format "flat: %s registers at a mean of %.1f ps" $copy $mean]
-    foreach {pattern direction budget} $budgets {
+    foreach {pattern direction func shift minimum} $budgets {
+        set budget [expr {$mode eq "shift" ? $shift : $func}]
+
+        # Judge the scan ports in shift only
+        # In the functional mode scan_en holds every scan flop on its data input, so a chain link carries nothing.
+        if {$mode ne "shift" && [string match scan_* $pattern]} {
+            continue
+        }
         foreach pin [get_pins $copy/$pattern] {
             set name [get_full_name $pin]
 
@@ -222,7 +230,7 @@ foreach copy $copies {
             incr checked
             if {$direction eq "input"} {
                 set outside [expr {$late_arrival - $mean}]
-                set margin [expr {min($budget - $outside, $early - $earliest_input)}]
+                set margin [expr {min($budget - $outside, $early - $minimum)}]
             } else {
                 set outside [expr {$period + $mean - $uncertainty - $late_required}]
                 set margin [expr {$budget - $outside}]

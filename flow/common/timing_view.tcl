@@ -31,6 +31,9 @@ if {!$dropped} {
 }
 puts "view: $dropped set_driving_cell lines dropped into $view_sdc"
 
+# Name the committed constraints, whose folder holds the files that the filtered copy reads
+set ::env(SDC_FILE) $::env(VIEW_SDC)
+
 # Time the built tree with extracted wires
 # The partition's constraints leave both test controls free in their layout mode. The top's constraints know only
 # func and shift, so VIEW_MODE names the mode for them.

@@ -11,6 +11,19 @@ proc note {channel text} {
     puts $channel $text
 }
 
+# Return a timing property as a number, or "" where the pin or port has no timed path
+proc timed_value {object property} {
+    set value [get_property $object $property]
+    if {![regexp {^-?[0-9.]+(e[-+]?[0-9]+)?$} $value] || abs($value) > 1e6} {
+        return ""
+    }
+    return $value
+}
+
+proc format_value {value} {
+    expr {$value eq "" ? "-" : [format %.1f $value]}
+}
+
 # Load one corner, both final netlists and the top as one design
 foreach liberty $::env(FLAT_LIBERTY) {
     read_liberty $liberty
@@ -30,7 +43,21 @@ foreach inst [get_cells -filter "ref_name == tlu_quadrant" *] {
 if {[llength $copies] != 4} {
     error "flat: found [llength $copies] partition copies, expected 4"
 }
-note $summary "flat: corner $corner, mode $mode, partition copies [join $copies {, }]"
+
+# Take each copy's orientation from the top's DEF beside its netlist
+set def_file [file rootname $::env(FLAT_TOP_NETLIST)].def
+set input [open $def_file]
+set def_text [read $input]
+close $input
+set orientations [dict create]
+foreach copy $copies {
+    if {![regexp "\\n\\s*- $copy tlu_quadrant \\+ (?:PLACED|FIXED) \\( -?\[0-9\]+ -?\[0-9\]+ \\) (\\w+)" $def_text -> orient]} {
+        error "flat: no placement of $copy in $def_file"
+    }
+    dict set orientations $copy [dict get {N R0 FN MY S R180 FS MX E R90 W R270 FE MX90 FW MY90} $orient]
+}
+unset def_text
+note $summary "flat: corner $corner, mode $mode, partition copies [join [lmap copy $copies {format "%s (%s)" $copy [dict get $orientations $copy]}] {, }]"
 
 # Read the top's constraints for the mode against the built trees
 # The top's port budgets count from the mean clock arrival at its registers. Sign-off reads each partition as one
@@ -65,44 +92,56 @@ puts $output [string map [list $hook "$hook\n$top_only"] $constraints]
 close $output
 source $reports/constraints.sdc
 set_propagated_clock [all_clocks]
+if {![info exists ::budgets]} {
+    error "flat: $::env(FLAT_SDC) leaves no budget list"
+}
+set top_budgets $::budgets
 
-# Stop on wires left without parasitics
-# The annotation report lists each driver whose net has no parasitics. Drivers of nets with no load, such as the
-# metadata macros' unused read bits, carry no timing and pass; any other fails the run.
+# Stop on loaded nets left without parasitics
+# A driver whose net has no load has no wire to annotate, so it is counted apart and passes.
 report_parasitic_annotation -report_unannotated > $reports/annotation.rpt
 set input [open $reports/annotation.rpt]
-set lines [split [read $input] "\n"]
-close $input
-set listed -1
-set partial -1
+set counts [dict create]
 set drivers {}
-foreach line $lines {
-    if {[regexp {^Found ([0-9]+) unannotated drivers} $line -> count]} {
-        set listed $count
-    } elseif {[regexp {^Found ([0-9]+) partially unannotated drivers} $line -> count]} {
-        set partial $count
-    } elseif {[regexp {^ (\S+)$} $line -> name]} {
-        lappend drivers $name
+set section ""
+foreach line [split [read $input] "\n"] {
+    if {[regexp {^Found ([0-9]+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+        set section $kind
+        dict set counts $kind $count
+    } elseif {[regexp {^\s+(\S+)$} $line -> driver] && $section ne ""} {
+        lappend drivers $section $driver
+    } elseif {[string trim $line] ne ""} {
+        error "flat: unexpected line in $reports/annotation.rpt: $line"
     }
 }
-if {$listed < 0 || $partial < 0} {
-    error "flat: no annotation counts in $reports/annotation.rpt"
+close $input
+if {![dict exists $counts unannotated] || ![dict exists $counts "partially unannotated"]} {
+    error "flat: no count of unannotated drivers in $reports/annotation.rpt"
 }
-set unannotated $partial
-foreach name $drivers {
-    set pin [get_pins -quiet $name]
-    if {[llength $pin] == 0} {
-        set pin [get_ports -quiet $name]
+set unannotated 0
+set loadless 0
+foreach {kind driver} $drivers {
+    set object [get_pins -quiet $driver]
+    if {$object eq ""} {
+        set object [get_ports -quiet $driver]
     }
-    if {[llength $pin] == 0} {
-        error "flat: annotation report names $name, which is no pin or port"
+    set net [get_nets -quiet -of_objects $object]
+    set loads 0
+    if {$net ne ""} {
+        set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] +
+                         [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
     }
-    set net [get_nets -quiet -of_objects $pin]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] > 0} {
+    if {$loads == 0 && $kind eq "unannotated"} {
+        incr loadless
+    } else {
         incr unannotated
+        puts "flat: $driver drives $loads loads without parasitics"
     }
 }
-note $summary "flat: $unannotated loaded nets without parasitics ($listed drivers without, [expr {$listed - ($unannotated - $partial)}] of them with no load)"
+if {[llength $drivers] / 2 != [dict get $counts unannotated] + [dict get $counts "partially unannotated"]} {
+    error "flat: $reports/annotation.rpt lists [expr {[llength $drivers] / 2}] drivers against its counts $counts"
+}
+note $summary "flat: $unannotated loaded nets without full parasitics, $loadless drivers without a load and without parasitics"
 
 # Report the worst paths of each check
 report_checks -path_delay max -group_path_count 20 -format full_clock_expanded -digits 1 > $reports/setup.rpt
@@ -111,11 +150,69 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set tns [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 note $summary [format "flat: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $setup $tns $hold]
+foreach {check delay} {setup max hold min} {
+    set path [lindex [find_timing_paths -path_delay $delay -group_path_count 1 -sort_by_slack] 0]
+    if {$path eq ""} {
+        error "flat: no $check path found"
+    }
+    note $summary [format "flat: worst %s path from %s to %s, slack %.1f ps" $check \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+        [get_property $path slack]]
+}
+
+# Hold the top's ports to their own budgets
+# A budget counts from the mean clock arrival, so a port meets it when its paths have slack. The time inside the
+# outline is the period less the budget and the slack, the setup uncertainty included.
+set clock_of {core core_clk ring ring_clk}
+set port_budgets [dict create]
+foreach {pattern domain direction delay} $top_budgets {
+    foreach port [get_ports $pattern] {
+        dict set port_budgets [get_full_name $port] [list [dict get $clock_of $domain] $delay]
+    }
+}
+set rows [open $reports/top_ports.txt w]
+puts $rows [format "%-24s %-9s %-9s %8s %8s %8s %8s  %s" port direction clock budget inside setup hold status]
+set port_counts [dict create met 0 missed 0 no_path 0 no_budget 0]
+set worst_port ""
+set worst_port_slack 1e9
+foreach port [lsort -dictionary [lmap port [get_ports *] {get_full_name $port}]] {
+    set direction [get_property [get_ports $port] direction]
+    if {![dict exists $port_budgets $port]} {
+        puts $rows [format "%-24s %-9s %-9s %8s %8s %8s %8s  %s" $port $direction - - - - - no_budget]
+        dict incr port_counts no_budget
+        continue
+    }
+    lassign [dict get $port_budgets $port] clock budget
+    set period [get_property [get_clocks $clock] period]
+    set late [timed_value [get_ports $port] slack_max]
+    set early [timed_value [get_ports $port] slack_min]
+    if {$late eq "" || $early eq ""} {
+        set status no_path
+        set inside ""
+    } else {
+        set inside [expr {$period - $budget - $late}]
+        set status [expr {$late < 0 || $early < 0 ? "missed" : "met"}]
+        if {$late < $worst_port_slack} {
+            set worst_port_slack $late
+            set worst_port $port
+        }
+    }
+    dict incr port_counts $status
+    puts $rows [format "%-24s %-9s %-9s %8.1f %8s %8s %8s  %s" $port $direction $clock $budget \
+        [format_value $inside] [format_value $late] [format_value $early] $status]
+}
+close $rows
+if {[dict get $port_counts met] + [dict get $port_counts missed] == 0} {
+    error "flat: no top port was timed against its budget"
+}
+note $summary [format "flat: top ports %d met, %d missed, %d without a timed path, %d without a budget, worst %s at %.1f ps" \
+    [dict get $port_counts met] [dict get $port_counts missed] [dict get $port_counts no_path] \
+    [dict get $port_counts no_budget] $worst_port $worst_port_slack]
 
 # Read the partition's port budgets from the table that its constraints read
 set budget_file [file join [file dirname $::env(FLAT_PARTITION_SDC)] tlu_quadrant_budgets.txt]
 set input [open $budget_file]
-set budgets {}
+set partition_budgets {}
 foreach line [split [read $input] "\n"] {
     if {[regexp {^\s*(#|$)} $line]} {
         continue
@@ -123,10 +220,10 @@ foreach line [split [read $input] "\n"] {
     if {[llength $line] != 5} {
         error "flat: $budget_file has a line of [llength $line] columns: $line"
     }
-    lappend budgets {*}$line
+    lappend partition_budgets {*}$line
 }
 close $input
-if {![llength $budgets]} {
+if {![llength $partition_budgets]} {
     error "flat: no budget in $budget_file"
 }
 
@@ -134,9 +231,9 @@ if {![llength $budgets]} {
 set latest -1e9
 set earliest 1e9
 set register_count 0
-set means [dict create]
-foreach copy $copies {
-    dict set means $copy [list 0.0 0]
+set spreads [dict create]
+foreach level [concat $copies top] {
+    dict set spreads $level [list 0.0 0 1e9 -1e9]
 }
 foreach pin [get_pins -hierarchical */CLK] {
     if {![get_property $pin is_register_clock] || [string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -150,13 +247,15 @@ foreach pin [get_pins -hierarchical */CLK] {
     set latest [expr {max($latest, $arrival)}]
     set earliest [expr {min($earliest, $arrival)}]
     incr register_count
+    set level top
     set name [get_full_name $pin]
     foreach copy $copies {
         if {[string match "$copy/*" $name]} {
-            lassign [dict get $means $copy] total count
-            dict set means $copy [list [expr {$total + $arrival}] [expr {$count + 1}]]
+            set level $copy
         }
     }
+    lassign [dict get $spreads $level] total count low high
+    dict set spreads $level [list [expr {$total + $arrival}] [expr {$count + 1}] [expr {min($low, $arrival)}] [expr {max($high, $arrival)}]]
 }
 if {$register_count == 0} {
     error "flat: no core_clk register found"
@@ -164,6 +263,8 @@ if {$register_count == 0} {
 set skew [expr {$latest - $earliest}]
 note $summary [format "flat: core_clk at %d registers of both levels from %.1f to %.1f ps, skew %.1f ps" \
     $register_count $earliest $latest $skew]
+lassign [dict get $spreads top] total count low high
+note $summary [format "flat: top's own core_clk registers %d, from %.1f to %.1f ps" $count $low $high]
 report_clock_skew -setup -digits 1 > $reports/skew.rpt
 report_clock_skew -hold -digits 1 >> $reports/skew.rpt
 
@@ -192,42 +293,53 @@ set_disable_timing $data_inputs
 set misses 0
 set checked 0
 set worst_margin 1e9
-set rows [open $reports/budgets.txt w]
-puts $rows [format "%-36s %-7s %8s %8s %8s %8s" pin direction budget outside early margin]
+set rows [open $reports/partition_pins.txt w]
+set groups [open $reports/partition_groups.txt w]
+set row_format "%-12s %-6s %-24s %-9s %8s %8s %8s %8s %8s %8s  %s"
+puts $rows [format $row_format copy orient pin direction budget outside early margin setup hold status]
+puts $groups [format "%-12s %-6s %-20s %-9s %8s %6s %8s  %s" copy orient group direction budget pins margin "worst pin"]
 foreach copy $copies {
-    lassign [dict get $means $copy] total count
+    set orient [dict get $orientations $copy]
+    lassign [dict get $spreads $copy] total count low high
     if {$count == 0} {
         error "flat: no registers found in $copy"
     }
     set mean [expr {$total / $count}]
-    note $summary [format "flat: %s registers at a mean of %.1f ps" $copy $mean]
-    foreach {pattern direction func shift minimum} $budgets {
+    note $summary [format "flat: %s (%s) registers at a mean of %.1f ps, from %.1f to %.1f ps" $copy $orient $mean $low $high]
+    set copy_worst 1e9
+    set copy_worst_pin ""
+    set judged [dict create]
+    foreach {pattern direction func shift minimum} $partition_budgets {
         set budget [expr {$mode eq "shift" ? $shift : $func}]
+        set group_worst 1e9
+        set group_worst_pin ""
+        set group_pins 0
+        foreach pin [lsort -dictionary [lmap pin [get_pins $copy/$pattern] {get_full_name $pin}]] {
+            dict set judged $pin 1
+            set name [string range $pin [string length $copy/] end]
 
-        # Judge the scan ports in shift only
-        # In the functional mode scan_en holds every scan flop on its data input, so a chain link carries nothing.
-        if {$mode ne "shift" && [string match scan_* $pattern]} {
-            continue
-        }
-        foreach pin [get_pins $copy/$pattern] {
-            set name [get_full_name $pin]
-
-            # Pass by pins that no register reaches, such as pins held by case analysis
-            set values {}
-            foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall slack_max} {
-                lappend values [get_property $pin $property]
-            }
-            if {[llength [lsearch -all -regexp $values {^-?[0-9.]+(e[-+]?[0-9]+)?$}]] != 5} {
+            # Judge the scan ports in shift only
+            # In the functional mode scan_en holds every scan flop on its data input, so a chain link carries nothing.
+            if {$mode ne "shift" && [string match scan_* $pattern]} {
+                puts $rows [format $row_format $copy $orient $name $direction $budget - - - - - shift_only]
                 continue
             }
-            lassign $values late_rise late_fall early_rise early_fall pin_slack
-            if {max(abs($late_rise), abs($late_fall), abs($early_rise), abs($early_fall), abs($pin_slack)) > 1e6} {
+
+            # List pins that no register reaches, such as pins held by case analysis
+            set values {}
+            foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall slack_max slack_min} {
+                lappend values [timed_value [get_pins $pin] $property]
+            }
+            lassign $values late_rise late_fall early_rise early_fall pin_slack hold_slack
+            if {"" in [lrange $values 0 4]} {
+                puts $rows [format $row_format $copy $orient $name $direction $budget - - - - - no_path]
                 continue
             }
             set late_arrival [expr {max($late_rise, $late_fall)}]
             set late_required [expr {$late_arrival + $pin_slack}]
             set early [expr {min($early_rise, $early_fall) - $mean}]
             incr checked
+            incr group_pins
             if {$direction eq "input"} {
                 set outside [expr {$late_arrival - $mean}]
                 set margin [expr {min($budget - $outside, $early - $minimum)}]
@@ -236,14 +348,41 @@ foreach copy $copies {
                 set margin [expr {$budget - $outside}]
             }
             set worst_margin [expr {min($worst_margin, $margin)}]
+            if {$margin < $group_worst} {
+                set group_worst $margin
+                set group_worst_pin $name
+            }
+            if {$margin < $copy_worst} {
+                set copy_worst $margin
+                set copy_worst_pin $name
+            }
+            set status met
             if {$margin < 0} {
                 incr misses
+                set status missed
             }
-            puts $rows [format "%-36s %-7s %8.1f %8.1f %8.1f %8.1f" $name $direction $budget $outside $early $margin]
+            puts $rows [format $row_format $copy $orient $name $direction $budget [format %.1f $outside] \
+                [format %.1f $early] [format %.1f $margin] [format %.1f $pin_slack] [format_value $hold_slack] $status]
         }
+        if {$group_pins} {
+            puts $groups [format "%-12s %-6s %-20s %-9s %8d %6d %8.1f  %s" $copy $orient $pattern $direction $budget \
+                $group_pins $group_worst $group_worst_pin]
+        }
+    }
+
+    # List the pins that no budget names
+    foreach pin [lsort -dictionary [lmap pin [get_pins $copy/*] {get_full_name $pin}]] {
+        if {![dict exists $judged $pin]} {
+            set name [string range $pin [string length $copy/] end]
+            puts $rows [format $row_format $copy $orient $name [get_property [get_pins $pin] direction] - - - - - - no_budget]
+        }
+    }
+    if {$copy_worst_pin ne ""} {
+        note $summary [format "flat: %s (%s) worst pin %s, margin %.1f ps" $copy $orient $copy_worst_pin $copy_worst]
     }
 }
 close $rows
+close $groups
 if {$checked == 0} {
     error "flat: no partition pin was timed"
 }

@@ -246,6 +246,138 @@ and at SS and FF for hold, with 30 ps of setup uncertainty on ``core_clk``,
      - 40% of the period in each mode
      - Shift at 100 MHz on both clocks
 
+Partition budgets
+=================
+
+The four copies of ``tlu_quadrant`` (``u_quadrant0`` and ``u_quadrant2`` at
+MY, ``u_quadrant1`` and ``u_quadrant3`` at R0) share one abstract, one set of
+timing views and one constraint set. Each port group's budget is the time
+that the top may spend outside the partition's pins, counted from the mean
+clock arrival at the partition's registers, so the insertion delay of the
+clock tree is part of no budget. The partition keeps the rest of the 943 ps
+period, less the 30 ps setup uncertainty. The budgets stand in one table,
+``constraints/tlu_quadrant_budgets.txt``. The partition's constraints read
+it in every mode, and flat timing holds each copy's pins to the same rows.
+
+The top's share is the estimated outside path. It takes a repeated M4 to M7
+wire at SS as 1.5 ps/um, a register's clock to output at SS as 60 ps and the
+top's share of clock skew as 50 ps, half of the 100 ps allowed at the flops
+across both levels. The wire runs from the partition pin to its far end in
+the top, as *Pecan-TLU specification* (Partition port budgets) measures it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 9 13 22 16 14
+
+   * - Ports
+     - Direction
+     - Budget, minimum (ps)
+     - Top's share (ps)
+     - Wire in the top
+     - Partition keeps (ps)
+   * - ``core_rst_n``, ``fill_valid``, ``fill_buffer``, ``fill_block``,
+       ``fill_pair``, ``fill_last``, ``fill_count``, ``fill_pointer``,
+       ``fill_color``
+     - input
+     - 400, -25
+     - 298: clock to output 60, wire 188, skew 50
+     - 125 um to the distributor and reset synchronizer in the spine
+     - 513
+   * - ``fill_ready``
+     - output
+     - 750, 0
+     - 623: wire 188, the distributor's issue logic about 350, skew 50,
+       setup 35
+     - 125 um
+     - 163
+   * - ``read_req_valid``, ``read_req_buffer``, ``read_req_quad``,
+       ``read_req_pair``, ``read_release_valid``, ``read_release_buffer``
+     - input
+     - 450, -25
+     - 256: clock to output 60, wire 146, skew 50
+     - 97 um to the read stations in the south strip, on M7 over the
+       lower partition
+     - 463
+   * - ``read_ready``, ``read_data_valid``, ``read_data``, ``read_full``,
+       ``read_older``
+     - output
+     - 450, 0
+     - 231: wire 146, skew 50, station setup 35
+     - 97 um
+     - 463
+   * - ``scan_in``
+     - input
+     - 400, -25; 4,500 in ``shift``
+     - A chain link to the neighbouring partition or the top
+     - Up to a partition width
+     - 513; 5,470 in ``shift``
+   * - ``scan_out``
+     - output
+     - 400, 0; 4,500 in ``shift``
+     - A chain link, as ``scan_in``
+     - Up to a partition width
+     - 513; 5,470 in ``shift``
+
+The minimum input delay is -25 ps because the top's share of skew lets its
+registers lead the partition's mean by up to 50 ps, of which at least 25 ps
+come back as clock to output and wire at FF. The 8 ps hold uncertainty is
+added by the constraints. The scan ports get 4.5 ns in ``shift``, since the
+top allows 40% of the 10 ns period (4.0 ns) outside its own scan pins. In the
+functional mode ``scan_en`` holds every chain, so flat timing judges the
+scan ports in ``shift`` only. ``scan_en`` and ``test_mode`` are held at
+their mode's value and have no budget.
+
+Flat timing of commit 3eb8821 (*Flat timing of both levels*) measured the
+margins below. Each is the least margin of any pin of the group in that copy
+over SS and FF in both modes. An input's margin is the smaller of the budget
+less its outside time and its earliest arrival less the minimum delay, and
+for every input group the earliest arrival at FF sets it. An output's margin
+is the budget less its outside time, least at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 16 16 16
+
+   * - Ports
+     - ``u_quadrant0`` (MY)
+     - ``u_quadrant1`` (R0)
+     - ``u_quadrant2`` (MY)
+     - ``u_quadrant3`` (R0)
+   * - ``fill_`` inputs and ``core_rst_n``
+     - 21.1
+     - 27.9
+     - 15.8
+     - 12.7
+   * - ``fill_ready``
+     - 140.1
+     - 184.6
+     - 137.7
+     - 166.1
+   * - ``read_req_``, ``read_release_``
+     - 23.6
+     - 20.0
+     - 19.3
+     - 17.7
+   * - ``read_`` outputs
+     - 62.5
+     - 80.1
+     - 193.4
+     - 198.8
+   * - ``scan_in`` (``shift``)
+     - 51.4
+     - 42.1
+     - 51.0
+     - 52.1
+   * - ``scan_out`` (``shift``)
+     - 4,042.9
+     - 147.2
+     - 4,123.7
+     - 4,087.3
+
+``read_ready`` has no timed path in any copy, because the top leaves the
+partitions' ready unused, and ``core_rst_n`` has none in ``shift``, where the
+test bypass of the top's reset synchronizer drives it from the port.
+
 Resets
 ======
 

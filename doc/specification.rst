@@ -1020,67 +1020,11 @@ budget serves all four copies.
      - One partition height and the channel (97 um) from an upper
        partition's south edge, on M7 over the lower partition
 
-The derivation takes a repeated M4 to M7 wire at SS as 1.5 ps/um, a
-register's clock to output at SS as 60 ps and the top's share of clock skew
-as 50 ps, half of the 100 ps allowed at the flops across both levels.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 9 33 9 9 10
-
-   * - Ports
-     - Direction
-     - Outside path (ps)
-     - Outside time (ps)
-     - Budget (ps)
-     - Partition keeps (ps)
-   * - ``fill_valid``, ``fill_buffer``, ``fill_block``, ``fill_pair``,
-       ``fill_last``, ``fill_count``, ``fill_pointer``, ``fill_color``,
-       ``core_rst_n``
-     - input
-     - Clock to output 60, 125 um of wire 188, skew 50
-     - 298
-     - 400
-     - 513
-   * - ``fill_ready``
-     - output
-     - 125 um of wire 188, the distributor's issue logic about 350, skew
-       50, setup 35
-     - 623
-     - 750
-     - 163
-   * - ``read_req_valid``, ``read_req_buffer``, ``read_req_quad``,
-       ``read_req_pair``, ``read_release_valid``, ``read_release_buffer``
-     - input
-     - Clock to output 60, 97 um of wire 146, skew 50
-     - 256
-     - 450
-     - 463
-   * - ``read_ready``, ``read_data_valid``, ``read_data``, ``read_full``,
-       ``read_older``
-     - output
-     - 97 um of wire 146, skew 50, station setup 35
-     - 231
-     - 450
-     - 463
-   * - ``scan_in``, ``scan_out``
-     - input, output
-     - Chain link to the neighbouring partition or the top
-     - none
-     - 400, and 4,500 in ``shift``
-     - 513, and 5,470 in ``shift``
-
-The budget is the maximum input or output delay in the constraints. The
-minimum output delay is 0 ps. The minimum input delay is -25 ps: the top's
-share of skew lets its registers lead the partition's mean by up to 50 ps, of
-which at least 25 ps come back as clock to output and wire at FF. The 8 ps
-hold uncertainty is added by the constraints. The same values hold in
-``shift``, where the period is 10 ns, except at the scan ports: the top
-allows 40% of the period (4.0 ns) outside its own scan pins, so a chain's
-first and last links through the top get 4.5 ns. In the functional mode
-``scan_en`` holds every chain, so the scan ports' budgets there bound nothing
-that can move. ``scan_en`` and ``test_mode`` are held at their mode's value
-and have no delay.
+Each budget is derived from these distances in *Pecan-TLU integration notes*
+(Partition budgets), which also gives the minimum delays and the margin that
+flat timing measured in each placement. The budgets stand in one table,
+``constraints/tlu_quadrant_budgets.txt``, which the partition's constraints
+and flat timing both read.
 
 Every input is registered at the partition's pins and every output comes from
 a register, so the partition needs under 150 ps of its share on each port
@@ -1371,7 +1315,7 @@ partition copy's own parasitics.
      - 0
    * - Partition pins against their budgets, flat
      - all 2,236 inside, worst margin 12.7 ps
-     - the budgets of Partition port budgets
+     - the budgets of *Pecan-TLU integration notes* (Partition budgets)
    * - Skew at the core-clock registers of both levels, flat
      - 91.2 ps at SS, 61.7 ps at FF
      - 100 ps

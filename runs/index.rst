@@ -252,6 +252,17 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 36,723
      - top_eco.rst
+   * - Both levels rebuilt from the pin order files and budget table (commit 3eb8821), flat timing
+     - pecan_tlu
+     - GDS, flat timing
+     - +17.6 (flat)
+     - 0
+     - +3.9 (flat FF)
+     - 36 tracks
+     - 0 router markers
+     - 79,409
+     - 36,723
+     - flat_timing.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

@@ -7,13 +7,28 @@
 # the repairs: the path from the pin to its register, with setup, may take the budget plus the capture clock's
 # lead or lag against that mean. The limits stand in the layout's constraints only; sign-off and flat timing read
 # the partition's real paths.
-set text [read [set channel [open $::env(PARTITION_SDC_FILE)]]]
+set channel [open $::env(PARTITION_SDC_FILE)]
+set text [read $channel]
 close $channel
-if {![regexp {set budgets \{([^\}]*)\}} $text -> budgets]} {
-    error "budgets: no budget table in $::env(PARTITION_SDC_FILE)"
-}
 if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> uncertainty]} {
     error "budgets: no setup uncertainty in $::env(PARTITION_SDC_FILE)"
+}
+set table [file join [file dirname $::env(PARTITION_SDC_FILE)] tlu_quadrant_budgets.txt]
+set channel [open $table]
+set budgets {}
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^\s*(#|$)} $line]} {
+        continue
+    }
+    if {[llength $line] != 5} {
+        error "budgets: $table has a line of [llength $line] columns: $line"
+    }
+    lassign $line pattern direction func
+    lappend budgets $pattern $direction $func
+}
+close $channel
+if {![llength $budgets]} {
+    error "budgets: no budget in $table"
 }
 
 set limits 0

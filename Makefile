@@ -3,7 +3,7 @@
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(ROOT)/build/flow
 SHELL := /bin/bash
-CORES ?= 8
+CORES ?= 6
 
 include $(ROOT)/tools/tools.mk
 

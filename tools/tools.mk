@@ -126,6 +126,16 @@ define four_state_sim
 	$(POPPY) sim -F $(1) --top $(2) --seed $(3) +seed=$(3) --timescale 1ns/1ps --threads 1 2>&1 | tee $(4); test $${PIPESTATUS[0]} -eq 0
 endef
 
+# Two-state build of a testbench, with the options of the sign-off runs: $(call bench_build,FILE_LIST,TOP,OBJ_DIR,LOG)
+# The list holds whole paths. A failed immediate assertion stops the run with a line that holds BENCH_ASSERTION_FAILED.
+VERILATOR ?= verilator
+BENCH_ASSERTION_FAILED := Assertion failed
+define bench_build
+	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique --top-module $(2) -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
+	    --Mdir $(3) -o bench -f $(1) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+endef
+
 # Top floorplan check: $(call top_floorplan_check,DATABASE,CONFIG)
 define top_floorplan_check
 	CHECK_DB=$(1) CHECK_CONFIG=$(2) $(LAYPNR) -exit $(ROOT)/flow/common/top_floorplan_check.tcl

@@ -139,6 +139,9 @@ include $(ROOT)/flow/pecan_tlu/targets.mk
 # Four-state simulation of the top
 include $(ROOT)/tests/fourstate/fourstate.mk
 
+# Planted faults for the RTL's simulation-only assertions
+include $(ROOT)/tests/assertions/assertions.mk
+
 # Scan shift simulation of routed netlists
 include $(ROOT)/tests/scan/scan.mk
 

@@ -142,6 +142,21 @@ module tlu_fill_queue (
     assign high_q[i] = high_entry_q;
   end
 
+`ifndef SYNTHESIS
+  // Check that planes 2 and 3 never land in the third place
+  // The check waits for the first edge in reset, because until then the entry flags hold their power-up state.
+  logic sim_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sim_reset_seen <= 1'b1;
+    end
+    if (sim_reset_seen && rst_n) begin
+      a_high_not_third: assert (!high_here[2]);
+    end
+  end
+`endif
+
   // Drive the head entry
   assign fill_valid = complete_q[0];
   assign side_out = side_q[0];

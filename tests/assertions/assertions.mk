@@ -1,0 +1,42 @@
+# Planted faults for the RTL's assertions
+
+ASSERTIONS_BUILD := $(ROOT)/build/assertions
+ASSERTIONS_LIST  := $(ROOT)/tests/assertions/top_bench.f
+ASSERTIONS_TOP   := pecan_tlu_tb
+ASSERTIONS_RUN   := +test=four_fragments +period_ns=0.943
+
+# Faults: the file that each changes, the Perl edit that plants it, and the assertion that must fire
+ASSERTIONS_FAULTS := fill-queue
+
+ASSERTIONS_FILE_fill-queue  := tlu_fill_queue.sv
+ASSERTIONS_EDIT_fill-queue  := s/assign credit_double = [^;]*;/assign credit_double = credit;/
+ASSERTIONS_LABEL_fill-queue := a_high_not_third
+
+.PHONY: assertions $(addprefix assertion-,$(ASSERTIONS_FAULTS))
+
+assertions: $(addprefix assertion-,$(ASSERTIONS_FAULTS))
+
+# Plant one fault in a copy of its file and run the testbench around it.
+# The target passes only when the run stops on the named assertion.
+$(addprefix assertion-,$(ASSERTIONS_FAULTS)): assertion-%:
+	@echo "assertions: $* planted in a copy of rtl/$(ASSERTIONS_FILE_$*)"
+	rm -rf $(ASSERTIONS_BUILD)/$* && mkdir -p $(ASSERTIONS_BUILD)/$*
+	perl -0pe '$(ASSERTIONS_EDIT_$*)' $(ROOT)/rtl/$(ASSERTIONS_FILE_$*) > $(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*)
+	@if cmp -s $(ROOT)/rtl/$(ASSERTIONS_FILE_$*) $(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*); then \
+	    echo "assertions: $* FAIL (the fault was not planted)"; exit 1; fi
+	sed -e 's#^#$(ROOT)/tests/assertions/#' \
+	    -e 's#^$(ROOT)/tests/assertions/\.\./\.\./rtl/$(ASSERTIONS_FILE_$*)$$#$(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*)#' \
+	    $(ASSERTIONS_LIST) > $(ASSERTIONS_BUILD)/$*/bench.f
+	@grep -qx '$(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*)' $(ASSERTIONS_BUILD)/$*/bench.f \
+	    || { echo "assertions: $* FAIL (the copy is not in the file list)"; exit 1; }
+	@echo "assertions: $* building the testbench"
+	$(call bench_build,$(ASSERTIONS_BUILD)/$*/bench.f,$(ASSERTIONS_TOP),$(ASSERTIONS_BUILD)/$*/obj,$(ASSERTIONS_BUILD)/$*/build.log)
+	timeout 120 $(ASSERTIONS_BUILD)/$*/obj/bench $(ASSERTIONS_RUN) > $(ASSERTIONS_BUILD)/$*/run.log 2>&1 || true
+	@if grep -q '$(BENCH_ASSERTION_FAILED).*$(ASSERTIONS_LABEL_$*)' $(ASSERTIONS_BUILD)/$*/run.log; then \
+	    grep -m 1 '$(BENCH_ASSERTION_FAILED)' $(ASSERTIONS_BUILD)/$*/run.log | sed 's/^/assertions: $*: /'; \
+	    echo "assertions: $* PASS ($(ASSERTIONS_LABEL_$*) fired on the planted fault)"; \
+	elif grep -qx 'BENCH PASS' $(ASSERTIONS_BUILD)/$*/run.log && ! grep -q 'BENCH FAIL' $(ASSERTIONS_BUILD)/$*/run.log; then \
+	    echo "assertions: $* FAIL (the run passed with the fault planted)"; exit 1; \
+	else \
+	    grep -m 3 -E 'ERROR|BENCH FAIL' $(ASSERTIONS_BUILD)/$*/run.log | sed 's/^/assertions: $*: /'; \
+	    echo "assertions: $* FAIL (the run failed without $(ASSERTIONS_LABEL_$*))"; exit 1; fi

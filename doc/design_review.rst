@@ -99,8 +99,10 @@ with all three resets low together for six ``ring_clk`` cycles.
    * - ``+test=ring_registers``
      - Every register and unused indices, read-only and masked bits,
        forwarding of requests, responses and idle words, a gap between a
-       header and its data word, words around two ring resets, a start of no
-       tiles, then a short walk.
+       header and its data word, words around two ring resets, a ring reset
+       pin low over a single ring edge with ``test_mode`` at 1 (and
+       ``scan_en`` at 0), after which every register must read as reset, a
+       start of no tiles, then a short walk.
    * - ``+test=reset_overlap``
      - Core and ring resets overlapping in both orders, with 30 or more
        reads in flight, each followed by a checked walk.

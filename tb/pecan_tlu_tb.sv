@@ -28,6 +28,7 @@ module pecan_tlu_tb;
   logic core_rst_n;
   logic ring_rst_n;
   logic axi_aresetn;
+  logic test_mode;
   realtime core_period;
   realtime core_high;
   string test_name;
@@ -135,7 +136,7 @@ module pecan_tlu_tb;
     .ring_out_valid      (ring_out_valid),
     .ring_out_data       (ring_out_data),
     .scan_en             (1'b0),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_in             (9'd0),
     .scan_out            (scan_out)
   );
@@ -198,6 +199,7 @@ module pecan_tlu_tb;
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
     axi_aresetn = 1'b0;
+    test_mode = 1'b0;
     core_period = 0.943;
     test_name = "workload";
     walk_number = 0;
@@ -520,6 +522,35 @@ module pecan_tlu_tb;
     if (echo !== data) begin
       fail($sformatf("ring: first write after the ring reset echoed %h, sent %h", echo, data));
     end
+  endtask
+
+  // In test mode the ring reset follows its pin past the synchronizer, as in a scan capture cycle (here
+  // with scan_en at 0). A pin low over a single ring edge then clears the registers at that edge, where
+  // the synchronizer alone would pass it two edges later. No word is sent for four ring cycles after
+  // the pulse, so the reads that follow expect cleared registers either way.
+  task automatic ring_reset_pulse_in_test_mode();
+    ring_drain();
+    @(negedge ring_clk);
+    test_mode = 1'b1;
+    for (int index = 2; index < 7; index++) begin
+      ring_write(index, 32'hc3c3_3c3c ^ 32'(index));
+      ring_read_checked(index);
+    end
+    ring_drain();
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.41);
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    #(RING_PERIOD * 0.41);
+    ring_rst_n = 1'b1;
+    $display("[%0t] ring reset pin low over one ring edge in test mode", $realtime);
+    repeat (4) @(posedge ring_clk);
+    for (int index = 2; index < 8; index++) begin
+      ring_read_checked(index);
+    end
+    ring_drain();
+    @(negedge ring_clk);
+    test_mode = 1'b0;
   endtask
 
   // Stop a walk's tiles at those that had started when the ring reset reached the core
@@ -1032,6 +1063,9 @@ module pecan_tlu_tb;
     for (int index = 2; index < 8; index++) begin
       ring_read_checked(index);
     end
+
+    // A ring reset pulse of one edge in test mode
+    ring_reset_pulse_in_test_mode();
 
     // Start with no tiles, which loads and does nothing
     surface = make_surface(17, FRAGMENTS_ONE, 0, 0);

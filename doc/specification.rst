@@ -1109,6 +1109,115 @@ slot's written flag is set with its write. The testbench run that covers each
 case is named in *Pecan-TLU design review*.
 
 
+Verification
+============
+
+The RTL is checked by the top-level testbench (twelve runs), by the
+partition testbench (four runs, which drive the partition's ports
+directly), by the four-state run of the top, and by the sign-off command's
+coverage and mutants at both levels. *Pecan-TLU design review* names the run
+that covers each case.
+
+Assertions
+----------
+
+Four immediate assertions check rules that no port shows directly. Each
+stands under ``ifndef SYNTHESIS``, with a flag that starts at 0 and is set at
+the first clock edge at which its reset is low. Synthesis and the reference
+of the equivalence check define ``SYNTHESIS`` and so build the same logic as
+without them, and no check runs before a reset has acted on the registers
+that it reads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Assertion
+     - Module
+     - Rule
+   * - ``a_high_not_third``
+     - ``tlu_fill_queue``
+     - Planes 2 and 3 of a fill never land in the third place of the queue.
+   * - ``a_gate_closed_without_push``
+     - ``tlu_write_queue``
+     - No entry's clock gate is enabled in a cycle without a push, so a free
+       entry keeps its old word.
+   * - ``a_issue_after_line``
+     - ``tlu_fetch_scheduler``
+     - A color request issues only for a block whose metadata line is
+       valid.
+   * - ``a_full_one_at_a_time``
+     - ``pecan_tlu``
+     - No quadrant's two buffers become full in the same cycle.
+
+The last one holds at the top only. The partition testbench makes both
+buffers full in one cycle on purpose and does not contain the top. Each
+assertion was seen to fire on a fault planted in a copy of the RTL (see
+*Assertions and planted faults*). The sign-off command's mutants are made
+from the RTL without assertions, so an assertion never catches a mutant
+there.
+
+Mutants that survive
+--------------------
+
+No run catches the three mutants below, and no test can, because each is
+equivalent from every port that its testbench drives, for the reason given.
+The sign-off command did not prove them equivalent, because its proofs start
+from a state of zeros and stop after about a minute. It sets the first aside
+by its rule for memory pins. The other two survive in the top's run.
+
+**Push term of a write-queue entry's clock gate, stuck at 1** (partition,
+``g_bank[5].u_queue``, entry 2). The entry is then loaded in every cycle in
+which it is the write slot, pushed or not. The write slot holds a pixel only
+while the queue is full. A queue becomes full only by a push in a cycle
+without a pop, that is while the head is on its first word, so the next cycle
+reads the head's second word and pops it. The register of the bank's write
+data takes that word at the same edge that reloads the entry, and the entry
+is free from that edge on. A free entry is read only while the queue is
+empty, and then only into the write-data register while the bank's write
+enable is low, which the bank ignores. The next push loads the entry with the
+same word as the design does. The mutant therefore changes only the bank's
+write-data pins while it does not write.
+
+**Bit 80 of the scheduler's block-ready table, stuck at 1** (top). Bit 80 is
+block 16 of half 1, the middle block of metadata line 5, and reads that
+line's valid bit. It is read only while the walk stands at block 16 of half
+1 or steps onto it from block 15. The walk leaves block 15 only by issuing
+block 15's last plane, which needs block 15's ready flag, read a cycle
+earlier from the same valid bit. A half's valid bits are cleared only when
+the half is released, and that needs the half's color requests all issued,
+which happens with block 63's last plane. Bit 80 is therefore 1 in every
+cycle in which it is read, and the mutant changes nothing. The same holds
+for the second and third block of every line. Only the first block of a
+line can be reached before its line is written.
+``a_issue_after_line`` checks the rule on which this rests.
+
+**Compare of the older flag with both buffers full** (top,
+``u_quadrant1.u_buffer_state``). Bit 1 of the constant in
+``full_next == 2'b11`` is inverted. The branch before it already takes
+``full_next == 2'b01``, so the mutant removes the branch that sets ``older``
+to 0 when both buffers become full in one cycle, and it shows only then, with
+``older`` at 1. At the top this never happens. A quadrant takes whole tiles
+of 128 pairs into its two buffers in turn, at most one pair a cycle, so the
+last pairs of its two buffers are at least 128 cycles apart. A buffer becomes
+full at most 14 cycles after its last pair, because each of its queues holds
+at most six pixels of two words. In the twelve runs of the top's testbench,
+measured on a copy of the buffer state that prints both figures, the last
+pairs were at least 128 cycles apart and every buffer showed full 4 cycles
+after its last pair. A core reset empties both buffers, and
+after a ring reset the tiles that had started finish whole. The top's
+testbench cannot reach the case, and its coverage shows the branch as never
+taken, so the mutant survives at the top. The partition testbench reaches it in ``+test=older``, which fails on the same
+change planted in a copy of the buffer state ("older is 1 with buffer 0 full
+from cycle 1187 and buffer 1 from cycle 1187"). ``a_full_one_at_a_time``
+checks the rule on which this rests.
+
+A third survivor of the top's earlier runs, the functional select of the
+ring reset bypass stuck at 1 (``u_ring_reset_sync.u_bypass``), differs only
+while ``test_mode`` is 1. The ring reset pulse in test mode of
+``+test=ring_registers`` now catches it (see *Pecan-TLU design review*).
+
+
 Targets
 =======
 

@@ -394,6 +394,27 @@ module pecan_tlu (
     .read_older          (quadrant_older[3])
   );
 
+`ifndef SYNTHESIS
+  // Check that a quadrant's two buffers never become full in the same cycle
+  // Each quadrant takes whole tiles of 128 pairs in turn, and a buffer's queues are empty within 14 cycles of
+  // its last pair, so the partition's case of both at once cannot arise here. The check waits for the first
+  // edge in reset, like the other assertions.
+  logic            sim_reset_seen = 1'b0;
+  logic [3:0][1:0] sim_quadrant_full_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      sim_reset_seen <= 1'b1;
+    end
+    sim_quadrant_full_q <= quadrant_full;
+    if (sim_reset_seen && core_reset_n) begin
+      for (int q = 0; q < 4; q++) begin
+        a_full_one_at_a_time: assert (!(sim_quadrant_full_q[q] == 2'b00 && quadrant_full[q] == 2'b11));
+      end
+    end
+  end
+`endif
+
   // South read stations
 
   tlu_read_station u_read_station0 (

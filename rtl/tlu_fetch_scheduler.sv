@@ -284,4 +284,20 @@ module tlu_fetch_scheduler (
   assign alloc_slot = head_q[5:0];
   assign alloc_plane = color_plane_q;
 
+`ifndef SYNTHESIS
+  // Check that a color request issues only for a block whose metadata line is written
+  // The line stays valid until its half is released, after the half's last request, so blocks 3m+1 and 3m+2
+  // always find it valid. The check waits for the first edge in reset, like the other assertions.
+  logic sim_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sim_reset_seen <= 1'b1;
+    end
+    if (sim_reset_seen && rst_n && color_issue) begin
+      a_issue_after_line: assert (line_valid_q[color_half_q][color_block_q / 6'd3]);
+    end
+  end
+`endif
+
 endmodule

@@ -50,6 +50,26 @@ module tlu_write_queue #(
     assign selected[i] = stored & {EntryWidth{read_slot[i]}};
   end
 
+`ifndef SYNTHESIS
+  // Check that no entry's clock gate opens without a push, so that a free entry keeps its old word
+  // The check waits for the first edge in reset, like the other assertions of the loader.
+  logic             sim_reset_seen = 1'b0;
+  logic [DEPTH-1:0] sim_gate_enable;
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_sim_gate
+    assign sim_gate_enable[i] = g_entry[i].u_gate.enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sim_reset_seen <= 1'b1;
+    end
+    if (sim_reset_seen && !push) begin
+      a_gate_closed_without_push: assert (sim_gate_enable == '0);
+    end
+  end
+`endif
+
   // Read the head entry through the one-hot read slot
   always_comb begin
     head = '0;

@@ -6,11 +6,23 @@ ASSERTIONS_TOP   := pecan_tlu_tb
 ASSERTIONS_RUN   := +test=four_fragments +period_ns=0.943
 
 # Faults: the file that each changes, the Perl edit that plants it, and the assertion that must fire
-ASSERTIONS_FAULTS := fill-queue
+ASSERTIONS_FAULTS := fill-queue write-queue fetch-scheduler buffer-state
 
 ASSERTIONS_FILE_fill-queue  := tlu_fill_queue.sv
 ASSERTIONS_EDIT_fill-queue  := s/assign credit_double = [^;]*;/assign credit_double = credit;/
 ASSERTIONS_LABEL_fill-queue := a_high_not_third
+
+ASSERTIONS_FILE_write-queue  := tlu_write_queue.sv
+ASSERTIONS_EDIT_write-queue  := s/\.enable      \(push & write_slot\[i\]\)/.enable      (write_slot[i])/
+ASSERTIONS_LABEL_write-queue := a_gate_closed_without_push
+
+ASSERTIONS_FILE_fetch-scheduler  := tlu_fetch_scheduler.sv
+ASSERTIONS_EDIT_fetch-scheduler  := s/assign block_valid\[64\*h \+ b\] = [^;]*;/assign block_valid[64*h + b] = 1\x27b1;/
+ASSERTIONS_LABEL_fetch-scheduler := a_issue_after_line
+
+ASSERTIONS_FILE_buffer-state  := tlu_buffer_state.sv
+ASSERTIONS_EDIT_buffer-state  := s/assign becomes_full\[b\] = draining\[b\] & queues_empty\[b\];/assign becomes_full[b] = draining[0] & queues_empty[0];/
+ASSERTIONS_LABEL_buffer-state := a_full_one_at_a_time
 
 .PHONY: assertions $(addprefix assertion-,$(ASSERTIONS_FAULTS))
 

@@ -16,7 +16,9 @@ top-level testbench around the partition, and the twelve top-level runs pass
 in the top's sign-off run top_release2. The workload run prints
 ``FIGURE tile_cycles 152.1`` in both. The same runs passed the twelve
 top-level runs at gate level, after synthesis and after layout, from zero,
-all-ones and two random power-up states.
+all-ones and two random power-up states. The ring reset pulse in test mode
+of ``+test=ring_registers`` was added after those runs and has run on the
+RTL only (*Mutants at both levels*).
 
 
 Top-level testbench
@@ -177,7 +179,10 @@ covered in quad_r5 (97.8% of lines and 97.7% of branches with the
 top-level testbench alone). All 30 drawn mutants and 19 of 20 control
 mutants are caught. The survivor is the push term of a write-queue entry's
 clock-gate enable stuck at 1 (bank 5, entry 2). It loads only an entry that
-is free, no run tells it apart, and it stays listed.
+is free, no run tells it apart, and it stays listed. Later runs set it aside
+by the sign-off command's rule for memory pins, and *Pecan-TLU
+specification*, section Verification, gives the reason that no test can
+catch it.
 
 
 Plan review

@@ -263,6 +263,19 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 36,723
      - flat_timing.rst
+   * - Mutants and coverage before and after the new test and assertions
+       (su_top, su_quad)
+     - both
+     - SIGNOFF PARTIAL (design, bench, coverage, mutants); mutants of the
+       top 90% to 93.3%
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+     - mutants.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

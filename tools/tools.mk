@@ -126,14 +126,12 @@ define four_state_sim
 	$(POPPY) sim -F $(1) --top $(2) --seed $(3) +seed=$(3) --timescale 1ns/1ps --threads 1 2>&1 | tee $(4); test $${PIPESTATUS[0]} -eq 0
 endef
 
-# Two-state build of a testbench, with the options of the sign-off runs: $(call bench_build,FILE_LIST,TOP,OBJ_DIR,LOG)
-# The list holds whole paths. A failed immediate assertion stops the run with a line that holds BENCH_ASSERTION_FAILED.
-VERILATOR ?= verilator
-BENCH_ASSERTION_FAILED := Assertion failed
-define bench_build
-	$(VERILATOR) --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -DFUNCTIONAL \
-	    --x-initial unique --x-assign unique --top-module $(2) -j 4 -MAKEFLAGS 'OPT_FAST=-O1 OPT_GLOBAL=-O1' \
-	    --Mdir $(3) -o bench -f $(1) > $(4) 2>&1 || { tail -n 20 $(4); exit 1; }
+# Testbench run for the planted faults of the RTL's assertions: $(call bench_sim,FILE_LIST,TOP,ARGUMENTS,LOG)
+# The list holds whole paths. A failed immediate assertion prints FILE:LINE and BENCH_ASSERTION_FAILED; the
+# simulator's exit code does not tell a failed bench, so the caller reads the log.
+BENCH_ASSERTION_FAILED := immediate assertion failed
+define bench_sim
+	$(POPPY) sim -F $(1) --top $(2) --timescale 1ns/1ps --threads 1 $(3) > $(4) 2>&1 || true
 endef
 
 # Top floorplan check: $(call top_floorplan_check,DATABASE,CONFIG)

@@ -5,12 +5,12 @@ CI_SIGNOFF   := $(ROOT)/build/ci/signoff
 CI_CORES     ?= 8
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function-top ci-function-quadrant ci-fourstate ci-early-quadrant ci-early-top ci-docs
+.PHONY: ci ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-early-quadrant ci-early-top ci-docs
 
 # Run every CI check; each prints its own verdict
 ci:
 	@passed=0; failed=0; names=""; \
-	for step in ci-docs ci-function-top ci-function-quadrant ci-fourstate ci-flow ci-early-quadrant ci-early-top; do \
+	for step in ci-docs ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-flow ci-early-quadrant ci-early-top; do \
 	    echo "ci: $$step ..."; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -40,6 +40,9 @@ ci-function-quadrant:
 
 # Four-state run of the top: no control output unknown after reset, and the bench fails without a reset
 ci-fourstate: fourstate fourstate-mutant
+
+# Planted faults of the RTL's assertions: each must fire
+ci-assertions: assertions
 
 # Constraints and taps before routing: the partition on its global placement, the top on its netlist
 ci-early-quadrant:

@@ -5,7 +5,8 @@ ASSERTIONS_LIST  := $(ROOT)/tests/assertions/top_bench.f
 ASSERTIONS_TOP   := pecan_tlu_tb
 ASSERTIONS_RUN   := +test=four_fragments +period_ns=0.943
 
-# Faults: the file that each changes, the Perl edit that plants it, and the assertion that must fire
+# Faults: the file that each changes, the Perl edit that plants it, and the assertion that must fire, which
+# stands in the changed file unless another file is named
 ASSERTIONS_FAULTS := fill-queue write-queue fetch-scheduler buffer-state
 
 ASSERTIONS_FILE_fill-queue  := tlu_fill_queue.sv
@@ -23,6 +24,7 @@ ASSERTIONS_LABEL_fetch-scheduler := a_issue_after_line
 ASSERTIONS_FILE_buffer-state  := tlu_buffer_state.sv
 ASSERTIONS_EDIT_buffer-state  := s/assign becomes_full\[b\] = draining\[b\] & queues_empty\[b\];/assign becomes_full[b] = draining[0] & queues_empty[0];/
 ASSERTIONS_LABEL_buffer-state := a_full_one_at_a_time
+ASSERTIONS_WHERE_buffer-state := $(ROOT)/rtl/pecan_tlu.sv
 
 .PHONY: assertions $(addprefix assertion-,$(ASSERTIONS_FAULTS))
 
@@ -41,12 +43,14 @@ $(addprefix assertion-,$(ASSERTIONS_FAULTS)): assertion-%:
 	    $(ASSERTIONS_LIST) > $(ASSERTIONS_BUILD)/$*/bench.f
 	@grep -qx '$(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*)' $(ASSERTIONS_BUILD)/$*/bench.f \
 	    || { echo "assertions: $* FAIL (the copy is not in the file list)"; exit 1; }
-	@echo "assertions: $* building the testbench"
-	$(call bench_build,$(ASSERTIONS_BUILD)/$*/bench.f,$(ASSERTIONS_TOP),$(ASSERTIONS_BUILD)/$*/obj,$(ASSERTIONS_BUILD)/$*/build.log)
-	timeout 120 $(ASSERTIONS_BUILD)/$*/obj/bench $(ASSERTIONS_RUN) > $(ASSERTIONS_BUILD)/$*/run.log 2>&1 || true
-	@if grep -q '$(BENCH_ASSERTION_FAILED).*$(ASSERTIONS_LABEL_$*)' $(ASSERTIONS_BUILD)/$*/run.log; then \
+	@echo "assertions: $* running the testbench"
+	$(call bench_sim,$(ASSERTIONS_BUILD)/$*/bench.f,$(ASSERTIONS_TOP),$(ASSERTIONS_RUN),$(ASSERTIONS_BUILD)/$*/run.log)
+	@where='$(or $(ASSERTIONS_WHERE_$*),$(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*))'; \
+	line=$$(grep -n '$(ASSERTIONS_LABEL_$*):' $$where | cut -d: -f1); \
+	if [ -z "$$line" ]; then echo "assertions: $* FAIL ($(ASSERTIONS_LABEL_$*) is not in $$where)"; exit 1; fi; \
+	if grep -q "$$(basename $$where):$$line:.*$(BENCH_ASSERTION_FAILED)" $(ASSERTIONS_BUILD)/$*/run.log; then \
 	    grep -m 1 '$(BENCH_ASSERTION_FAILED)' $(ASSERTIONS_BUILD)/$*/run.log | sed 's/^/assertions: $*: /'; \
-	    echo "assertions: $* PASS ($(ASSERTIONS_LABEL_$*) fired on the planted fault)"; \
+	    echo "assertions: $* PASS ($(ASSERTIONS_LABEL_$*) at line $$line fired on the planted fault)"; \
 	elif grep -qx 'BENCH PASS' $(ASSERTIONS_BUILD)/$*/run.log && ! grep -q 'BENCH FAIL' $(ASSERTIONS_BUILD)/$*/run.log; then \
 	    echo "assertions: $* FAIL (the run passed with the fault planted)"; exit 1; \
 	else \

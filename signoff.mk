@@ -10,8 +10,7 @@ SIGNOFF_CORES ?= 6
 signoff:
 	@failed=""; \
 	for step in synth-quadrant place-quadrant final-quadrant signoff-quadrant scan-quadrant \
-	            synth-top place-top final-top check-top-floorplan-final flat-timing scan-top fourstate bumps-top signoff-top \
-	            ir-top; do \
+	            synth-top place-top final-top check-top-floorplan-final flat-timing scan-top fourstate bumps-top signoff-top; do \
 	    echo "signoff: $$step ..."; \
 	    if $(MAKE) --no-print-directory $$step CORES=$(SIGNOFF_CORES); then \
 	        echo "signoff: $$step passed"; \

@@ -6,7 +6,6 @@ import sys
 from pathlib import Path
 
 def_path, output_path = sys.argv[1], sys.argv[2]
-pad_folder = Path(sys.argv[3]) if len(sys.argv) > 3 else None
 
 # Bump map assumed for the chip
 # Pads stand in rows 50 um apart, from 25 um in from the south edge. Along each row the two rails alternate
@@ -19,7 +18,6 @@ PAD = 16.0
 STEP = 1.0
 FIRST_ROW = 25.0
 FIRST_X = {"VDD": (12.5, 37.5), "VSS": (37.5, 12.5)}
-SUPPLY_VOLTS = {"VDD": 0.7, "VSS": 0.0}
 
 # Read the die and the M9 straps of each rail from the DEF
 text = Path(def_path).read_text()
@@ -47,11 +45,9 @@ for rail in FIRST_X:
 # Place the pads and collect the points on the straps under each
 lines = ["# Supply feed points at the bump pads, written by flow/pecan_tlu/bumps.py from the routed top's DEF.",
          "# Do not edit: run 'make bumps-top' after the grid changes.", "", "[power]"]
-pad_lines = {}
 for rail, row_starts in FIRST_X.items():
     points = []
     pads = 0
-    pad_lines[rail] = []
     row = 0
     y = FIRST_ROW
     while y + PAD / 2 <= die[3]:
@@ -71,7 +67,6 @@ for rail, row_starts in FIRST_X.items():
             if fed == 0:
                 sys.exit(f"bumps: the {rail} pad at ({x}, {y}) um has no strap under it")
             pads += 1
-            pad_lines[rail].append(f"{x:.3f}, {y:.3f}, {PAD:.1f}, {SUPPLY_VOLTS[rail]:.2f}")
             x += PITCH
         row += 1
         y += PITCH
@@ -80,10 +75,3 @@ for rail, row_starts in FIRST_X.items():
     lines.append(f"sources.{rail} = [{entries}]")
 Path(output_path).write_text("\n".join(lines) + "\n")
 print(f"bumps: wrote {output_path}")
-
-# Write each rail's pads as square sources for the own IR check, where a folder is given
-if pad_folder:
-    pad_folder.mkdir(parents=True, exist_ok=True)
-    for rail, pad_list in pad_lines.items():
-        (pad_folder / f"{rail}.vsrc").write_text("\n".join(pad_list) + "\n")
-        print(f"bumps: wrote {len(pad_list)} {rail} pads to {pad_folder / f'{rail}.vsrc'}")

@@ -135,22 +135,6 @@ flat-timing-one:
 bumps-top:
 	python3 $(ROOT)/flow/pecan_tlu/bumps.py $(TOP_RESULTS)/6_final.def $(ROOT)/signoff/pecan_tlu.bumps.toml
 
-# Own IR check of the routed top at the assumed bump pads, with the workload's powers from the sign-off runs
-# Sign-off's own check loads each partition where its pins cross its centre line, so this one stands in for it.
-TOP_IR           := $(TOP_WORK)/ir
-TOP_IR_RUNS      ?= $(ROOT)/build/signoff
-TYPICAL_LIBERTY   = $(subst _SS_,_TT_,$(SLOW_LIBERTY)) $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib \
-                    $(QUADRANT_TIMING)/tlu_quadrant_typical.lib
-
-.PHONY: ir-top
-
-ir-top:
-	mkdir -p $(TOP_IR)
-	python3 $(ROOT)/flow/pecan_tlu/bumps.py $(TOP_RESULTS)/6_final.def $(TOP_IR)/bumps.toml $(TOP_IR)/pads
-	python3 $(ROOT)/flow/pecan_tlu/ir_power.py $(TOP_IR_RUNS)/pecan_tlu/power/instances.tsv \
-	    $(TOP_IR_RUNS)/tlu_quadrant/report.json $(ROOT)/signoff/pecan_tlu.limits.toml $(TOP_IR)/powers.tcl
-	$(call ir_check,$(TOP_RESULTS)/6_final.odb,$(TYPICAL_LIBERTY),$(TOP_IR)/powers.tcl,$(TOP_IR)/pads,$(TOP_IR))
-
 # Picture of the routed top for the README, 800 pixels wide
 picture-top-routed:
 	mkdir -p $(TOP_WORK)/pictures

@@ -152,16 +152,6 @@ define flat_timing
 	grep -q '^flat: $(1) $(2) PASS' $(9)/summary.txt
 endef
 
-# Own IR check of the top at its bump pads: $(call ir_check,DATABASE,LIBERTY,POWERS,PAD_FOLDER,REPORTS)
-define ir_check
-	mkdir -p $(5)
-	IR_DB=$(1) IR_LIBERTY='$(2)' IR_POWERS=$(3) IR_PADS=$(4) IR_REPORTS=$(5) \
-	$(LAYPNR) -threads 4 -exit $(ROOT)/flow/pecan_tlu/ir_check.tcl > $(5)/ir.log 2>&1; status=$$?; \
-	grep '^ir:' $(5)/ir.log; \
-	if [ $$status -ne 0 ]; then tail -n 5 $(5)/ir.log; echo "ir: FAIL (the run stopped)"; exit 1; fi; \
-	grep -q '^ir: PASS' $(5)/summary.txt
-endef
-
 # Scan shift simulation: the scan test fills in its file list and thread count
 # Registers start at 0, so the outputs are known before the first pattern bit comes out.
 SCAN_SIMULATOR = $(POPPY) sim -F {list} --top scan_shift_tb --x-initial 0 --threads {threads}

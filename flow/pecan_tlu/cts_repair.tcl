@@ -328,6 +328,65 @@ set slack [station_hold]
 puts [format "cts: u_writeback_west's registers from %.1f ps against a floor of %.1f ps" [station_earliest] $station_floor]
 puts [format "cts: u_writeback_west's gate delayed by %d buffers, wb_in hold %.1f ps before repair" $added $slack]
 
+# Speed up the leaves that clock port registers late
+# Sign-off holds the registers on port paths within 5% of the period (47.15 ps) of the top's mean clock arrival.
+# The tree builder left the AXI master's skid_valid_q on a leaf whose registers came 46.9 ps after the mean at SS
+# (sign-off run top_release3). The driver of each leaf that clocks a port register over 40 ps after the mean is
+# swapped to its LVT and then its SLVT twin, one step a round, which brings the leaf's registers a few ps
+# earlier. Moving those registers to the nearest earlier leaf instead took them 57 ps earlier, and hold repair
+# then put a buffer on axi_arready, which took the AR clock gate's enable 7.4 ps past its setup in flat timing.
+set data_inputs {}
+foreach port [all_inputs] {
+    if {[get_full_name $port] ni {core_clk ring_clk}} {
+        lappend data_inputs $port
+    }
+}
+set port_registers {}
+foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -to [all_outputs] -startpoints_only]] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    if {$slash <= 0} {
+        continue
+    }
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]] && $inst ni $port_registers} {
+        lappend port_registers $inst
+    }
+}
+puts "cts: [llength $port_registers] port registers"
+for {set round 0} {$round < 2} {incr round} {
+    set mean [mean_register_arrival]
+    set drivers {}
+    foreach inst $port_registers {
+        set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+        if {$arrival - $mean <= 40.0} {
+            continue
+        }
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [$driver getInst] ni $drivers} {
+            lappend drivers [$driver getInst]
+        }
+        puts [format "cts: %s %.1f ps after the mean" [$inst getName] [expr {$arrival - $mean}]]
+    }
+    set swapped 0
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {[regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin] == 0 && [regsub {_ASAP7_75t_R$} $master _ASAP7_75t_L twin] == 0} {
+            continue
+        }
+        if {[[ord::get_db] findMaster $twin] eq "NULL"} {
+            continue
+        }
+        replace_cell [$driver getName] $twin
+        puts "cts: [$driver getName] now $twin"
+        incr swapped
+    }
+    if {$swapped == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
 # Legalize the delay buffers and report the balance
 detailed_placement
 estimate_parasitics -placement

@@ -2,67 +2,30 @@
 Flat timing of both levels
 ============================
 
-Both levels were built again in a scratch build folder from the scripts of
-commit 3eb8821, which place the pins from the pin order files and read the
-partition's budgets from their table (``make synth-quadrant place-quadrant
-final-quadrant``, then ``make synth-top place-top final-top``, four threads).
-``make flat-timing`` then timed the top with the routed partition in each of
-its four copies, at SS and FF in both modes. Each level carries the router's
-extracted parasitics (``6_final.spef``), read once for the top and once per
-copy. ASAP7 has one set of RC rules, which serves both corners.
+``pecan_tlu`` was timed with the routed ``tlu_quadrant`` flat in each of its
+four copies. The partition is the layout of ``make final-quadrant`` that
+sign-off run quad_r6 judges. The top was placed and routed on it from the
+scripts of commit c09fa6a with six threads (``make place-top final-top``),
+which gave the layout that sign-off run top_release4 judges. ``make
+flat-timing`` then timed both levels together at SS and FF, each in ``func``
+and ``shift``. Each level carries the router's extracted parasitics
+(``6_final.spef``), read once for the top and once per copy. ASAP7 has one
+set of RC rules, which serves both corners.
 
 The four copies share one abstract, one set of timing views and one
 constraint set. ``u_quadrant0`` and ``u_quadrant2`` stand at MY, and
-``u_quadrant1`` and ``u_quadrant3`` at R0.
+``u_quadrant1`` and ``u_quadrant3`` at R0. The pins of each copy are held to
+the partition's budget table, counted from that copy's mean clock arrival.
 
-Same layouts
-============
+The top's port budgets are counted from the mean clock arrival at the top's
+registers alone, as sign-off counts them, since sign-off reads each partition
+as one cell. Flat timing was changed to take the mean the same way. Before
+the change it counted all 40,829 core-clock registers of both levels, which
+put the reference 10 ps later.
 
-The build before the change (commit de5ff0e) and the build of commit 3eb8821
-were compared file by file. Synthesis wrote the same netlists. The DEF
-``PINS`` sections of ``2_floorplan`` and ``3_place`` were equal at both levels
-(581 pins on the partition, 2,330 on the top), and so were the whole DEF
-files. The final DEF, netlist, parasitics and written constraints of both
-levels, the partition's abstract and its three timing views were equal byte
-for byte. The GDS files differed only in their time stamps, and a layout
-comparison found them equal. The flow's final figures therefore repeat:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure (flow's final report)
-     - tlu_quadrant
-     - pecan_tlu
-   * - Setup WNS
-     - +19.0 ps
-     - +30.8 ps
-   * - Hold WNS
-     - +7.2 ps
-     - +7.7 ps
-   * - Instances
-     - 54,742
-     - 113,587
-   * - Routed wire length
-     - 185,960 um
-     - 564,698 um
-   * - Router markers
-     - 0
-     - 0
-
-The partition's constraints written by the router in ``func``, ``shift``
-and the layout mode, before and after the clock tree, were equal before and
-after the budget table. Sign-off's timing check on the routed partition
-(``signoff run signoff/tlu_quadrant.toml --only timing``) passed both times
-with ``setup_slack_ns=0.044934 hold_slack_ns=0.007064``, and its effective
-constraints and slack reports for every mode and corner were equal.
-
-Both floorplan checks passed their new pin order check on the rebuilt
-layouts. On copies of the pin order files with two neighbouring pins
-swapped, ``make ci-floorplan-swapped`` and ``make
-check-top-floorplan-swapped`` saw the check fail, for that reason alone::
-
-    floorplan:   west edge: pin 17 from the north is scan_en, the pin order has test_mode
-    top floorplan:   north edge: pin 308 from the west is axi_rready, the pin order has axi_rvalid
+This record supersedes the one for commit 3eb8821. Its figures (setup
++17.6 ps at SS, hold +3.9 ps at FF, skew 91.2 ps at SS) came from the
+earlier layouts and no longer describe the block.
 
 Results
 =======
@@ -79,82 +42,111 @@ Results
      - Top ports missed
      - Verdict
    * - SS, func
-     - +17.6
-     - +27.1
-     - 91.2
+     - +12.6
+     - +24.1
+     - 76.6
      - 2,236
-     - +25.0
+     - +9.1
      - 0
      - PASS
    * - SS, shift
-     - +5,384.0
-     - +27.1
-     - 91.2
+     - +5,395.6
+     - +24.1
+     - 76.6
      - 2,296
-     - +25.0
+     - +9.1
      - 0
      - PASS
    * - FF, func
-     - +198.5
-     - +3.9
-     - 61.7
+     - +196.0
+     - +8.3
+     - 55.0
      - 2,236
-     - +12.7
+     - +7.7
      - 0
      - PASS
    * - FF, shift
-     - +5,672.5
-     - +3.9
-     - 61.7
+     - +5,667.6
+     - +8.3
+     - 55.0
      - 2,296
-     - +12.7
+     - +7.7
      - 0
      - PASS
 
+A run fails on a loaded net without parasitics, on negative setup or hold
+slack, on a partition pin outside its budget or on skew at flops over the
+100 ps limit. A top port that misses its budget shows as negative setup or
+hold slack and fails the run through that check.
+
 Lines of ``slow_func/summary.txt`` and ``fast_func/summary.txt``::
 
-    flat: worst setup path from axi_rresp[0] to u_loader_core.u_axi_master.rresp_q[0]$_DFF_P_/D, slack 17.6 ps
-    flat: core_clk at 40829 registers of both levels from 464.9 to 556.2 ps, skew 91.2 ps
-    flat: top's own core_clk registers 8801, from 464.9 to 555.1 ps
-    flat: worst hold path from u_loader_core.u_axi_master.ar_address_q[4]$_SDFF_PP0_/QN to axi_araddr[4], slack 3.9 ps
-    flat: core_clk at 40829 registers of both levels from 254.1 to 315.8 ps, skew 61.7 ps
+    flat: setup WNS 12.6 ps, TNS 0.0 ps, hold WNS 24.1 ps
+    flat: worst setup path from axi_arready to u_loader_core.u_axi_master.u_ar_gate.u_cell/ENA, slack 12.6 ps
+    flat: core_clk at 40829 registers of both levels from 450.1 to 526.7 ps, skew 76.6 ps
+    flat: top's own core_clk registers 8801, from 450.1 to 525.2 ps
+    flat: worst hold path from u_quadrant1/g_bank[6].u_queue.g_entry[4].stored[15]$_DFF_P_/QN to u_quadrant1/g_bank[4].u_queue.g_entry[5].stored[34]$_DFF_P_/SI, slack 8.3 ps
+    flat: core_clk at 40829 registers of both levels from 244.6 to 299.6 ps, skew 55.0 ps
 
-The skew at flops across both levels stays under the 100 ps limit, with the
-top's own registers spanning 90.2 ps at SS and each copy's 28.6 ps.
+In ``func`` the worst setup path runs from the ``axi_arready`` port to the
+enable of the AR channel's clock gate. Both worst hold paths end at a scan
+input, in the top's AXI master at SS and inside ``u_quadrant1`` at FF. In
+``shift`` the worst setup path ends at ``scan_out[5]``, and the worst hold
+paths are those of ``func``. The skew at flops stays under the 100 ps limit
+at both corners.
+
+``skew.rpt`` is the timer's own skew report, which also counts clock gates
+and adds the uncertainty. Its ``core_clk`` figure at SS (277.5 ps setup
+skew, to the clock pin of the AR clock gate) is therefore not the skew at
+flops.
 
 Worst pin of each copy
 ----------------------
 
 A pin's margin is taken against its budget from the copy's mean clock
-arrival, as ``partition_pins.txt`` lists it. For inputs the earliest arrival
-at FF sets the margin.
+arrival, as ``partition_pins.txt`` lists it. The worst pins are the same in
+both modes. All but one are inputs whose margin is set by their earliest
+arrival against the -25 ps minimum delay. The exception is
+``read_data_valid`` of ``u_quadrant1`` at SS, an output whose path outside
+the partition takes 440.9 ps of its 450 ps budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Copy
+     - Mean clock arrival at SS (ps)
      - Worst pin at SS (ps)
+     - Mean clock arrival at FF (ps)
      - Worst pin at FF (ps)
    * - ``u_quadrant0`` (MY)
-     - ``read_req_valid``, +45.3
-     - ``fill_color[25]``, +21.1
+     - 512.5
+     - ``read_req_valid``, +27.9
+     - 287.1
+     - ``read_req_valid``, +7.7
    * - ``u_quadrant1`` (R0)
-     - ``read_release_buffer``, +42.6
-     - ``read_release_buffer``, +20.0
+     - 512.6
+     - ``read_data_valid``, +9.1
+     - 287.2
+     - ``read_release_valid``, +12.8
    * - ``u_quadrant2`` (MY)
-     - ``fill_color[145]``, +30.2
-     - ``fill_color[145]``, +15.8
+     - 508.1
+     - ``read_req_quad[0]``, +10.5
+     - 278.0
+     - ``read_req_quad[0]``, +8.3
    * - ``u_quadrant3`` (R0)
-     - ``read_req_quad[4]``, +25.0
-     - ``fill_color[124]``, +12.7
+     - 507.2
+     - ``fill_valid``, +10.8
+     - 277.5
+     - ``read_req_buffer``, +15.1
 
 Boundary ports
 --------------
 
 The time inside the outline is the period less the port's budget and its
 setup slack, so it includes the setup uncertainty and the capturing
-register's offset from the mean arrival. Setup is at SS in ``func`` (the scan
-ports in ``shift``), hold at FF.
+register's offset from the mean arrival. Setup is read at SS in ``func``
+(the scan ports in ``shift``), and hold at FF. ``top_ports.txt`` lists every
+port.
 
 .. list-table::
    :header-rows: 1
@@ -167,77 +159,100 @@ ports in ``shift``), hold at FF.
    * - ``axi_`` inputs
      - 500
      - 443
-     - 425.4 (``axi_rresp[0]``)
-     - +25.7
+     - 430.4 (``axi_arready``)
+     - +17.7
    * - ``axi_`` outputs
      - 500
      - 443
-     - 363.3 (``axi_rready``)
-     - +3.9
+     - 304.6 (``axi_araddr[26]``)
+     - +24.9
    * - ``read0_`` to ``read3_`` inputs
      - 350
      - 593
-     - 532.7 (``read0_release_buffer``)
-     - +36.9
+     - 434.8 (``read0_release_buffer``)
+     - +19.5
    * - ``read0_`` to ``read3_`` outputs
      - 350
      - 593
-     - 291.6 (``read0_data[209]``)
-     - +4.7
+     - 307.0 (``read2_data[254]``)
+     - +19.8
    * - ``wb_in``
      - 493
      - 450
-     - 424.5 (``wb_in[227]``)
-     - +29.6
+     - 362.0 (``wb_in[209]``)
+     - +27.3
    * - ``wb_out``
      - 493
      - 450
-     - 314.6 (``wb_out[257]``)
-     - +8.0
+     - 300.7 (``wb_out[168]``)
+     - +31.9
    * - ``ring_in_``
      - 2,000
      - 3,000
-     - 776.9 (``ring_in_valid``)
+     - 761.8 (``ring_in_valid``)
      - +8.8
    * - ``ring_out_``
      - 2,000
      - 3,000
-     - 376.5 (``ring_out_data[8]``)
-     - +49.8
+     - 362.0 (``ring_out_data[10]``)
+     - +49.4
    * - ``scan_in``, ``shift``
      - 4,000
      - 6,000
-     - 420.5 (``scan_in[2]``)
-     - +12.1
+     - 394.6 (``scan_in[7]``)
+     - +12.6
    * - ``scan_out``, ``shift``
      - 4,000
      - 6,000
-     - 616.0 (``scan_out[3]``)
-     - +56.3
+     - 604.4 (``scan_out[5]``)
+     - +62.4
 
-Changes to the check
-====================
+``scan_in`` is held to 40% of the period in ``func`` as well (377.2 ps on
+``core_clk``, 2,000 ps on ``ring_clk``) and meets it at both corners. The
+ports below have no timed path or no budget.
 
-The annotation check looked for a count that the timer's report never
-prints, so it read zero on every layout. It now reads the report, which
-lists 46 drivers without parasitics, and fails on any whose net has a load.
-None has one: they are 32 SRAM outputs (``rd_out[240]`` to ``[255]`` of both
-metadata halves), four full-adder carry outputs, eight port buffers
-(``input604`` to ``input611``), one hold buffer (``hold21714``) and one clock
-leaf buffer (``clkbuf_leaf_10_core_clk``), all driving nets without a load.
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Ports
+     - Status
+     - Reason
+   * - ``axi_rlast``
+     - No timed path in either mode
+     - Every read is a single beat, and the master does not read it.
+   * - ``scan_out[0]`` to ``scan_out[8]``
+     - No timed path in ``func``
+     - The constraints make them a false path in ``func``, because the chain
+       ends are observed in ``shift`` only, where they are judged.
+   * - ``core_clk``, ``ring_clk``
+     - No budget
+     - They are the clocks.
+   * - ``core_rst_n``, ``ring_rst_n``
+     - No budget
+     - Each enters only its own two-stage synchronizer. Its path is bounded
+       to one period of its clock with no hold check, and the setup check
+       above judges that bound.
+   * - ``scan_en``, ``test_mode``
+     - No budget
+     - Case analysis holds them at their mode's value.
+
+Parasitics
+==========
+
+Every loaded net has its parasitics (``0 loaded nets without full
+parasitics`` in every run). ``annotation.rpt`` is the same in all four runs
+and lists 46 drivers without parasitics, none of which drives a load:
+
+* 32 SRAM outputs, ``rd_out[240]`` to ``rd_out[255]`` of both metadata
+  halves
+* four full-adder carry outputs
+* eight port buffers (``input604`` to ``input611``)
+* one hold buffer (``hold20078``)
+* one clock leaf buffer (``clkbuf_leaf_5_core_clk``)
+
 Why the layout keeps the hold buffer and the clock leaf buffer, which serve
-nothing, was not traced. The worst
-paths, the top's ports and the tables are new. The pass and fail rules are
-the earlier ones.
-
-Each new failure was seen once on a bad input, outside ``make``. With one
-loaded net (``net1210``) taken out of a copy of the top's parasitics, the SS
-``func`` run ended ``flat: slow func FAIL (unannotated nets)``. With
-``fill_ready`` set back to its first budget of 600 ps in a copy of the
-budget table, the same run found ``fill_ready`` of ``u_quadrant0`` and
-``u_quadrant2`` outside it (-9.9 and -12.3 ps) and ended ``FAIL (budgets)``.
-A table line with a column missing stops both the constraints and flat
-timing with an error.
+nothing, was not traced.
 
 Not judged
 ==========
@@ -247,13 +262,17 @@ Not judged
 * ``core_rst_n`` of every copy has no register-launched path in ``shift``,
   where the test bypass of the reset synchronizer drives it from the port.
   That path is held by the port's maximum delay in the setup check.
-* ``axi_rlast`` has no timed path, because every read is a single beat and
-  the master does not read it.
-* ``scan_out`` of the top has no timed path in ``func``, where the
-  constraints make it a false path, and the partitions' scan ports are
-  judged in ``shift`` only.
-* The extraction is the router's, not sign-off's, which differs by a few
-  picoseconds.
+* The partitions' scan ports are judged in ``shift`` only, because
+  ``scan_en`` holds every chain in ``func``. ``core_clk``, ``scan_en`` and
+  ``test_mode`` of each copy have no budget.
+* The top's ports in the last table above are not judged against a
+  budget, in the modes given there.
+* The extraction is the router's, not sign-off's. Sign-off's own figures
+  for quad_r6 and top_release4 and the flow's final figures of the two
+  layouts (instances, wire length, router markers) are not in the flat
+  timing outputs and are not given here.
+* No bad input was given to the check in this run, so its failure cases
+  were not exercised on these layouts.
 
 To repeat the run, build both levels and run ``make flat-timing``. Each
 folder ``build/flow/pecan_tlu/flat/CORNER_MODE/`` then holds

@@ -276,6 +276,61 @@ level's core area. A dash means the stage did not produce the figure.
      - -
      - -
      - mutants.rst
+   * - Partition sign-off quad_r6, supply pins at the stack sites (commit 40a8481)
+     - tlu_quadrant
+     - SIGNOFF PASS
+     - +41.6
+     - 0
+     - +7.7
+     - -
+     - 0 router markers, DRC clean
+     - 12,555
+     - 21,530
+     - top_grid.rst
+   * - Top with the grid built before placement, alone (top_g1)
+     - pecan_tlu
+     - GDS, flat timing
+     - +48.7 (flat)
+     - 0
+     - +5.6 (flat FF)
+     - 32 tracks
+     - 0 router markers
+     - 79,409
+     - -
+     - top_grid.rst
+   * - Top sign-off on the grid's first layout (exp1)
+     - pecan_tlu
+     - SIGNOFF PASS (ir 1.89% and 1.97%)
+     - +26.7 (flat)
+     - 0
+     - +5.1 (flat FF)
+     - 34 tracks
+     - 0 router markers, DRC clean
+     - 79,409
+     - -
+     - top_grid.rst
+   * - Top sign-off top_release3 (exp5, commit 40a8481)
+     - pecan_tlu
+     - SIGNOFF FAIL (levels, started before quad_r6 ended)
+     - +11.6 (flat)
+     - 0
+     - +8.3 (flat FF)
+     - 7 tracks
+     - 0 router markers, DRC clean, port skew 46.9 ps
+     - 79,409
+     - 37,802
+     - top_grid.rst
+   * - Top sign-off top_release4 (exp7, commit c09fa6a)
+     - pecan_tlu
+     - SIGNOFF PASS
+     - +12.6 (flat)
+     - 0
+     - +8.3 (flat FF)
+     - 5 tracks
+     - 0 router markers, DRC clean, port skew 37.7 ps
+     - 79,409
+     - 37,873
+     - top_grid.rst, flat_timing.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

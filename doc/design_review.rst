@@ -294,14 +294,12 @@ Plan review
      - medium
      - The 3% is shared out as 0.5% in a partition and 2.5% in the top, and
        each bump is modelled as its pad footprint on the M9 straps.
-     - The IR check of the sign-off run at both levels, and the top's own
-       IR check (``make ir-top``), which stands in for sign-off's at the top
-     - Partition 0.43% of its 0.5% (sign-off run quad_r5). Top 1.88% on
-       VDD and 1.84% on VSS in the own check, fed at the assumed bump pads
-       of *Pecan-TLU integration notes*. Sign-off's check reads
-       4.89% on VDD and 8.30% on VSS in top_release2, because it loads each partition at
-       the points where its pins cross its centre line: open as the tool's
-       (*Top level: final-stage edits and IR*)
+     - The IR check of the sign-off run at both levels, with each
+       partition's supply pins at the sites where the top stacks onto them
+     - Partition 0.497% of its 0.5%, fed at its supply pin sites (sign-off
+       run quad_r6). Top 1.89% on VDD and 1.98% on VSS of its 2.5%, fed at
+       the assumed bump pads of *Pecan-TLU integration notes* (top_release4,
+       *Both levels: supply grid built before placement*)
    * - R9
      - If reads won at a bank, a shader that reads a loading buffer once in
        four cycles would stretch that quadrant's load to 171 cycles, and

@@ -74,7 +74,8 @@ views`` is the port check (see below), and its verdict ends the manifest.
    * - Abstract
      - ``tlu_quadrant.lef``
      - The abstract that the top is built on: signal pins on M4 and M5,
-       ``VDD`` and ``VSS`` pins on M6, and M1 to M6 blocked over the outline
+       ``VDD`` and ``VSS`` pins on M6 as 1.6 um sites where the top stacks
+       onto the partition, and M1 to M6 blocked over the outline
    * - Timing views
      - ``tlu_quadrant_slow.lib``, ``tlu_quadrant_typical.lib``,
        ``tlu_quadrant_fast.lib``
@@ -327,12 +328,14 @@ functional mode ``scan_en`` holds every chain, so flat timing judges the
 scan ports in ``shift`` only. ``scan_en`` and ``test_mode`` are held at
 their mode's value and have no budget.
 
-Flat timing of commit 3eb8821 (*Flat timing of both levels*) measured the
-margins below. Each is the least margin of any pin of the group in that copy
-over SS and FF in both modes. An input's margin is the smaller of the budget
-less its outside time and its earliest arrival less the minimum delay, and
-for every input group the earliest arrival at FF sets it. An output's margin
-is the budget less its outside time, least at SS.
+The margins below were measured by ``make flat-timing`` on the layouts of
+sign-off runs quad_r6 and top_release4 (*Flat timing of both levels*). Each
+is the least margin of any pin of the group in that copy over SS and FF in
+both modes. An input's margin is the smaller of the budget less its outside
+time and its earliest arrival less the minimum delay. In every input group
+the earliest arrival sets the least margin, which is found at FF except in
+the ``fill_`` and ``read_req_`` rows of ``u_quadrant3``, where it is found at
+SS. An output's margin is the budget less its outside time, least at SS.
 
 .. list-table::
    :header-rows: 1
@@ -344,35 +347,35 @@ is the budget less its outside time, least at SS.
      - ``u_quadrant2`` (MY)
      - ``u_quadrant3`` (R0)
    * - ``fill_`` inputs and ``core_rst_n``
-     - 21.1
-     - 27.9
-     - 15.8
-     - 12.7
+     - 16.8
+     - 16.8
+     - 10.6
+     - 10.8
    * - ``fill_ready``
-     - 140.1
-     - 184.6
-     - 137.7
-     - 166.1
+     - 127.7
+     - 142.4
+     - 120.3
+     - 163.3
    * - ``read_req_``, ``read_release_``
-     - 23.6
-     - 20.0
-     - 19.3
-     - 17.7
+     - 7.7
+     - 12.8
+     - 8.3
+     - 14.0
    * - ``read_`` outputs
-     - 62.5
-     - 80.1
-     - 193.4
-     - 198.8
+     - 53.2
+     - 9.1
+     - 199.0
+     - 181.2
    * - ``scan_in`` (``shift``)
-     - 51.4
-     - 42.1
-     - 51.0
-     - 52.1
+     - 46.5
+     - 54.9
+     - 91.9
+     - 56.3
    * - ``scan_out`` (``shift``)
-     - 4,042.9
-     - 147.2
-     - 4,123.7
-     - 4,087.3
+     - 3,961.6
+     - 161.6
+     - 3,966.5
+     - 3,996.4
 
 ``read_ready`` has no timed path in any copy, because the top leaves the
 partitions' ready unused, and ``core_rst_n`` has none in ``shift``, where the
@@ -396,9 +399,11 @@ Supply and bumps
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V. Its grid has
 followpin rails on M1 and M2, 0.216 um straps on M5 in the spine, and a mesh
 of 1.6 um straps over the whole block: on M8 one of each rail every 10.8 um,
-on M9 one of each rail every 5.4 um where the other rail's straps leave
-room. Each partition's M6 supply pins are joined to the M9 straps above them
-by via stacks, except where a routed M7 wire passes.
+on M9 one of each rail every 5.4 um, the rails 2.7 um apart. The whole grid
+is built before placement. Each partition's supply pins are 1.6 um sites on
+its M6 straps, every 5.4 um under the M9 straps of their rail, and each site
+is joined to its strap by one via stack. The partition's own IR drop is
+computed fed at the same sites.
 
 The IR drop of the top is judged with the chip's bumps as the only feeds.
 The sign-off configuration assumes the following bump map, and
@@ -423,15 +428,13 @@ The sign-off configuration assumes the following bump map, and
      - On each M9 strap under a pad, 1 um apart along the strap
 
 If the chip's bumps land elsewhere, change the map in the script and run
-``make bumps-top``, the top's sign-off and ``make ir-top`` again. The 3%
+``make bumps-top`` and the top's sign-off again. The 3%
 static drop limit per rail is shared out as 0.5% inside a partition and 2.5%
 for the top, because the drops of the two levels add.
 
-Sign-off's IR check loads each partition at the points where its supply pins
-cross its centre line, so its figure at the partitions is far above what the
-grid gives, and the item stays open in sign-off. ``make ir-top`` stands in
-for it: it spreads each partition's power over its pins and feeds the same
-pads.
+Sign-off's IR check loads each partition at the centres of its supply pins,
+which are the stack sites, so its figure at the top describes the grid as
+it feeds the partitions.
 
 Scan
 ====

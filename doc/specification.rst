@@ -641,8 +641,10 @@ the spine pass there rather than over a slice, where only M6 runs across.
 
 The write-back bus enters on the west edge at the channel and crosses the die
 in the channel between the partition rows. Its two stations are fenced in 30
-um of the channel each, starting 10 um in from the side strips, which leaves
-room by the pins for the port buffers and the hold cells of ``wb_in``. The read pins are on each partition's
+um of the channel each, starting 6 um in from the side strips, which leaves
+room by the pins for the port buffers. The west fence ends just short of the
+upper west partition's first read pin, because the read data's vias and the
+station's wires together overfill the channel where they meet. The read pins are on each partition's
 south edge. The upper quadrants' read wires cross the lower partitions on
 M7, which the partitions leave free, to the stations in the south strip. The
 read stations of each column are fenced in the south strip under the read
@@ -684,7 +686,7 @@ pins in the middle of the south edge.
      - Spine-facing edge
 
 Partitions route M2 to M6, with M1 left to the cells' pins and rails, and
-have their supply pins on M6. The top routes to M7, and M8 and M9 carry its
+have their supply pins on M6, at the sites where the top stacks onto them. The top routes to M7, and M8 and M9 carry its
 power grid. The top is fed where the chip's bumps land, and each bump is
 modelled as its pad footprint on the M9 straps, not along their whole length.
 
@@ -700,10 +702,14 @@ spine-facing edge, so the four pins are symmetric about the centre of the die
 top balances its flops to the partitions' insertion delay, so that skew at
 flops stays within 100 ps across both levels. The west write-back station is
 fed from the trunk and then delayed in steps of one buffer, to keep the hold
-cells of ``wb_in`` few. The tree builder fed the lower partitions through a
-smaller buffer than the upper ones, which put their registers 12 ps later,
-so the final stage swaps that buffer to its LVT twin. Flat timing of the
-final layout puts the skew at 92.5 ps at SS (see Top level).
+cells of ``wb_in`` few. After the tree is built, the four partition clock
+pins get the same number of delay buffers, until the partitions' registers
+lie near the top's mean. The tree builder reaches the two partition rows
+over branches that differ by 10 to 15 ps, less than one buffer, so the last
+buffer of a copy that arrives over 4 ps after the earliest one is swapped to
+its LVT and then its SLVT twin. The repairs after the tree also bound each
+partition output by its budget from the pin on, counted from its copy's
+register mean, which flat timing checks (see Partition port budgets).
 
 ``ring_clk`` enters at the west corner and drives the ring node, the register
 file and the ring side of the crossings, which sit in the north strip by that
@@ -790,12 +796,11 @@ Top-level cells
 
 The plan's estimate of about 16,000 cells is one figure for the top's own
 logic, the read and write-back stations included. Synthesis gives 28,009
-cells and the layout 36,723. Both counts leave out the four partitions and
+cells and the layout 37,873. Both counts leave out the four partitions and
 the ten SRAMs, and the layout's count also leaves out taps, fill and decap.
 The two tables below break them down by unit and by cell kind. They were
-counted on a clean build of commit 6ae2128, whose layout has the same 36,723
-cells as sign-off run top_release2, in ``1_synth.odb`` for synthesis and
-``6_final.odb`` after layout. ``make cell-counts-top`` writes both tables under
+counted on the layout of sign-off run top_release3, in ``1_synth.odb`` for
+synthesis and ``6_final.odb`` after layout. ``make cell-counts-top`` writes both tables under
 ``build/flow/pecan_tlu/counts``, and ``make cell-counts-doc`` copies them
 into this document after a new layout. The tables and the paragraph under
 each come from the count itself, while the explanation after them quotes
@@ -849,14 +854,15 @@ that are read therefore pass through an inverter: 1,668 of the stations'
 Another 5,953 logic cells drive a flop's data pin, where a register's load
 enable is built, because these flops have no enable.
 
-After layout the units' rows differ from synthesis by at most two cells,
-because repair resized cells and rewired a few loads but added no cells
-under the units' names. The 8,715 cells of the row Added by layout make up
-the whole rise from 28,009 to 36,723: 3,355 cells of hold repair, 2,321
-port buffers, 2,004 repair buffers, 506 clock-tree cells, 528 tie copies
-(511 of them on the reorder slices' mask pins) and one scan buffer. By kind,
-4,026 of them are hold cells, counting the delay cells among the port and
-repair buffers.
+After layout the units' rows differ from synthesis by at most five cells,
+because repair resized cells and rewired a few loads, which moves unnamed
+cells between units, but added no cells under the units' names. The 9,865
+cells of the row Added by layout make up the whole rise from 28,009 to
+37,873: 4,542 cells of hold repair, 2,323 port buffers, 1,908 repair
+buffers, 563 clock-tree cells, 528 tie copies (511 of them on the reorder
+slices' mask pins) and one scan buffer. By kind, 5,555 of them are hold
+cells, counting the delay cells among the port and repair buffers. The
+repair after detailed routing added 1,848 of the hold cells.
 
 The attribution follows the wires, not the module borders of the RTL. Logic
 that one module computes for another module's registers or macros counts
@@ -938,9 +944,8 @@ Routing and pins
      - About 79 um of edge, centred, on every sixth M5 track
    * - Upper read wires over a lower partition
      - 273 wires
-     - About 17 um of M7, spread over 79 um, because the supply vias from
-       the partition's M6 pins to the M9 straps leave two or three M7 tracks
-       in some 0.57 um columns
+     - About 440 M7 tracks under the 79 um of read pins, in the 1.1 um
+       columns between the supply stacks (see IR drop)
    * - ``axi_`` pins and ``core_clk``
      - 575 pins on the north edge
      - About 80 um of the 86.4 um spine on M5, controls on every other
@@ -957,14 +962,38 @@ partitions' M6 pins, while a partition's grid spans less than 150 um. The
 and 2.5% for the top.
 
 M8 and M9 have 0.35 ohm a square, so the top's drop lies mostly in its mesh
-and in the stacks into the partitions. The floorplan builds a mesh of 1.6 um
-straps every 10.8 um for each rail, because more straps would put more via
-stacks through the M6 and M7 tracks of the channel and the spine. After
-routing, the final stage draws a second M9 strap of each rail halfway
-between the first ones, joined to the M8 straps, and stacks the new straps
-down to the partitions' pins wherever the routed M7 wires leave room. New
-M8 straps were left out, because over the spine they load the routed M7
-clock wires below them.
+between the bump pads and in the stacks into the partitions. The grid stage
+builds the whole grid before placement: 1.6 um M8 straps every 10.8 um and
+1.6 um M9 straps every 5.4 um for each rail, the two rails' M9 straps 2.7 um
+apart. M8 stays at 10.8 um, because denser M8 put a via stack through the
+channel's and the spine's M6 and M7 every 5.4 um.
+
+Each partition is fed through stacks from the M9 straps down to its M6
+straps. The partition's supply pins are 1.6 um sites on its M6 straps, each
+under an M9 strap, and the grid stage puts one stack on every site (the
+layout stops if a site has none). The M9 offset puts the straps over the
+same partition x in the MY and R0 copies. The straps' centres lie at 3.792
+um (``VSS``) and 6.492 um (``VDD``) plus multiples of 5.4 um, and twice each
+centre equals, modulo 5.4 um, the sum of the west copies' right edge and the
+east copies' left edge (157.704 + 244.080 um). In partition coordinates the
+``VDD`` sites lie at 0.012 um and the ``VSS`` sites at 2.712 um plus
+multiples of 5.4 um, which gives 432 ``VDD`` and 448 ``VSS`` sites on the 16
+straps of each rail.
+
+The site pitch comes from the partition's current and the drop that a stack
+may take. A partition draws 56.8 mW, 81.2 mA a rail. A stack has four V6
+bars, four V7 cuts and three V8 cuts, about 6 ohm with the extraction rules'
+via resistances. At 0.25% of the supply (1.75 mV) a stack may carry 0.28 mA,
+so a partition needs at least 290 stacks a rail, 18 on each of its 16
+straps, which is a pitch of 8.4 um at most along 151 um of strap. The M9
+pitch of 5.4 um gives 27 or 28 stacks a strap at 0.19 mA each (1.2 mV). At
+10.8 um the stacks would carry 0.38 mA (2.3 mV, 0.33%).
+
+The stacks' M7 pads are 1.6 um wide, so over a partition M7 is free in
+columns 1.1 um wide between the stack columns, one column every 2.7 um. The
+upper partitions' read wires cross the lower partitions in these columns,
+about 15 tracks each, 440 tracks under the 79 um of read pins for 273 wires.
+The partition is closed with its own drop computed fed at the same sites.
 
 Top boundary
 ------------
@@ -1325,9 +1354,9 @@ widened to 151.2 um for depth 6. That is the outline frozen at RTL freeze
 Partition sign-off
 ------------------
 
-The figures below are from the sign-off run quad_r5 of ``tlu_quadrant``
+The figures below are from the sign-off run quad_r6 of ``tlu_quadrant``
 (``signoff run signoff/tlu_quadrant.toml --record``, every check, on the
-layout of *Quadrant partition: read pins, budgets and hold*), which passed
+layout of *Both levels: supply grid built before placement*), which passed
 all 27 of its checks. Paths that touch the banks rest on their typical-only
 views and are estimates, and so are the power and the IR drop.
 
@@ -1339,16 +1368,16 @@ views and are estimates, and so are the power and the IR drop.
      - Hold
      - Clock latency
    * - SS
-     - +44.9
-     - +32.6
+     - +41.6
+     - +32.9
      - 273
    * - TT
-     - +87.4
-     - +18.1
+     - +88.4
+     - +18.7
      - 194
    * - FF
-     - +102.9
-     - +7.1
+     - +104.4
+     - +7.7
      - 150
 
 The worst setup path at SS runs from the ``fill_valid`` pin into the fill
@@ -1363,34 +1392,33 @@ over 5.1 ns. The latency is the mean clock arrival at the registers.
      - Measured
      - Limit
    * - Clock skew at the registers, SS
-     - 27 ps
+     - 25 ps
      - 100 ps across both levels
    * - Skew of the port registers about the mean, SS
-     - 13 ps
+     - 12 ps
      - 47 ps
    * - Clock slew, TT
      - 29 ps
      - 60 ps
-   * - Static IR drop
-     - 0.43% (3.0 mV)
+   * - Static IR drop, fed at the supply pin sites
+     - 0.497% (3.48 mV), at the banks
      - 0.5%
    * - Power at TT on ``+test=workload``
      - 56.8 mW, of which the banks take 48.1 mW
      - none
    * - Cells after layout, taps and fill aside
-     - 21,565
+     - 21,530
      -
    * - Wire
      - 186 mm on M2 to M6, no router markers
      -
    * - DRC
-     - 0 violations; 23,402 markers in rules that the stock blocks also
+     - 0 violations; 22,946 markers in rules that the stock blocks also
        break are not judged
      - 0
    * - Coverage and mutants
-     - 100% of lines and branches with the partition's own bench, 97.8% and
-       97.7% by the top-level bench alone; mutants 100% of all and 95% of
-       control (86.7% of all by the top-level bench alone)
+     - 100% of lines and branches with the partition's own bench; mutants
+       100% of all and 100% of control
      - 90%; 26 of 30 and 14 of 20
 
 The kit has no LVS deck, so LVS traced the layout's metal and vias to the
@@ -1403,11 +1431,11 @@ IR drop).
 Top level
 ---------
 
-The top's figures come from its sign-off run top_release2 (*Top level:
-final-stage edits and IR*), from flat timing of both levels on the same
-layout and from the own IR check (``make ir-top``). Sign-off times the top on
-the partition's Liberty views; flat timing links both netlists and reads each
-partition copy's own parasitics.
+The top's figures come from its sign-off run top_release4 (*Both levels:
+supply grid built before placement*) and from flat timing of both levels on
+the same layout. Sign-off times the top on the partition's Liberty views;
+flat timing links both netlists and reads each partition copy's own
+parasitics.
 
 .. list-table::
    :header-rows: 1
@@ -1417,38 +1445,37 @@ partition copy's own parasitics.
      - Measured
      - Limit
    * - Setup at SS, sign-off / flat
-     - +28.5 ps / +17.6 ps
+     - +13.7 ps / +12.6 ps
      - 0
    * - Hold at FF, sign-off / flat
-     - +7.5 ps / +3.9 ps
+     - +8.5 ps / +8.3 ps
      - 0
    * - Partition pins against their budgets, flat
-     - all 2,236 inside, worst margin 12.7 ps
+     - all 2,236 inside, worst margin 7.7 ps
      - the budgets of *Pecan-TLU integration notes* (Partition budgets)
    * - Skew at the core-clock registers of both levels, flat
-     - 91.2 ps at SS, 61.7 ps at FF
+     - 76.6 ps at SS, 55.0 ps at FF
      - 100 ps
    * - Port registers about the mean clock arrival, SS
-     - 46.7 ps (west write-back station)
+     - 37.7 ps (the AXI master's ``skid_valid_q``)
      - 47.15 ps
-   * - Static IR drop at the assumed bump pads, own check
-     - 1.88% on VDD, 1.84% on VSS
-     - 2.5% for the top
-   * - Static IR drop, sign-off's check
-     - 4.89% on VDD and 8.30% on VSS, at a partition's centre line
+   * - Static IR drop at the assumed bump pads
+     - 1.89% on VDD, 1.98% on VSS
      - 2.5% for the top
    * - DRC
      - 0 markers outside the classes that stock blocks also break
      - none
    * - Global route before detailed routing
-     - 36 tracks over the derated capacity at 36 gcell edges
+     - 5 tracks over the derated capacity at 5 gcell edges
      - none, by the project's rule
+   * - Power at TT on ``+test=workload``, partitions included
+     - 336.0 mW
+     - none
    * - Standard cells after layout, taps and fill aside
-     - 36,723, of which 3,992 are HB delay cells
+     - 37,873
      - about 16,000 estimated
 
-Sign-off's IR check loads each partition's 56.8 mW at the 16 points where
-its supply pins cross its centre line, so one column of stacks and one M9
-strap carry it there. The own check spreads that power over the pins' grid
-nodes and feeds the same pads, and it stands in for sign-off's check, which
-stays open as the tool's.
+Sign-off loads each partition at the centres of its supply pins, which are
+the stack sites, so its IR figure describes the grid as it feeds the
+partitions. The worst ``VDD`` node lies in the spine by the lower west
+partition, the worst ``VSS`` node at reorder slice 5.

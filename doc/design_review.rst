@@ -10,10 +10,10 @@ or run that covers it. The fixes are part of *Pecan-TLU specification* and
 Most findings are covered by runs of the top-level testbench, which are
 named by their ``+test`` plusarg, and a few by runs of the partition
 testbench. All twelve top-level runs and
-all four partition runs pass in the sign-off run quad_r5 of the partition
+all four partition runs pass in the sign-off run quad_r6 of the partition
 (``signoff run signoff/tlu_quadrant.toml``, every check), which runs the
 top-level testbench around the partition, and the twelve top-level runs pass
-in the top's sign-off run top_release2. The workload run prints
+in the top's sign-off run top_release4. The workload run prints
 ``FIGURE tile_cycles 152.1`` in both. The same runs passed the twelve
 top-level runs at gate level, after synthesis and after layout, from zero,
 all-ones and two random power-up states. The ring reset pulse in test mode
@@ -222,9 +222,9 @@ Plan review
        the top with no overflow in the band
      - Band free of macros from y = 92.8 to 108.0 um; the top's floorplan
        check passes on the routed top. Global route of the kept layout has
-       no overflow in the band (36 tracks in all, west channel and spine),
-       and the top routes with no router marker (*Top level: detailed route,
-       flat timing and skew*)
+       no overflow in the band (5 tracks in all, 3 of them at the west
+       station), and the top routes with no router marker
+       (*Both levels: supply grid built before placement*)
    * - R3
      - A ring reset clears the registers while the core still builds
        addresses from them, and a core reset clears copies loaded on write
@@ -393,8 +393,8 @@ specification.
      - Setup and hold of the internal reset nets in the sign-off timing
        run. ``+test=core_reset`` asserts the pin between edges, which the
        simulator cannot show failing.
-     - Partition timing passes at every corner (sign-off run quad_r5), top
-       timing in top_release2, and flat timing of both levels passes setup
+     - Partition timing passes at every corner (sign-off run quad_r6), top
+       timing in top_release4, and flat timing of both levels passes setup
        and hold at SS and FF (``make flat-timing``). Run passes
    * - 4
      - After a release the pins show the buffer full and older for about

@@ -1321,18 +1321,17 @@ Loader
      - *Write-queue depth*, in the earlier 129.6 um outline
    * - ``tlu_quadrant`` cells after layout, taps and fill aside
      - about 21,000
-     - 21,565, of which 4,452 are hold buffers
-     - quad_r5 and *Quadrant partition: read pins, budgets and hold*
+     - 21,530, of which 4,416 are hold buffers
+     - quad_r6 and *Both levels: supply grid built before placement*
    * - ``tlu_quadrant`` utilization
      - 54% at RTL freeze, 52% to 56% in the floorplan check
      - 53.9% after global placement, 57.5% after layout
-     - ``make ci-flow`` at commit 810bf84, and quad_r5
+     - ``make ci-flow`` at commit 810bf84, and quad_r6
    * - ``pecan_tlu`` own cells
      - about 16,000
-     - 28,009 synthesized, and 36,723 after layout, taps and fill aside, of
-       which 3,992 are HB delay cells
-     - top_release1 and *Top level: detailed route, flat timing and skew*;
-       by unit and kind in Top-level cells
+     - 28,009 synthesized, and 37,873 after layout, taps and fill aside, of
+       which 5,555 are hold cells
+     - top_release4; by unit and kind in Top-level cells
 
 The tile rates of the two commits differ by up to 1.1 cycles per tile.
 Between them the testbench's power-up reset was lengthened and an assertion

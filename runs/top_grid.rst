@@ -169,9 +169,9 @@ exp7's scripts are the committed ones, and ``make place-top final-top``
 rebuilds its layout byte for byte (six threads; the partition's layout is
 the same at six and eight). It keeps 5 tracks of overflow before detailed
 routing, against 36 in top_release2, each one track over the derated
-capacity of one gcell edge with free tracks left, over the reorder slices
-under an M8 strap, in the band across the spine and beside the upper west
-partition's fill pins. The detailed router ends with no marker. No attempt
+capacity of one gcell edge with free tracks left: three in one gcell
+column of the west write-back station, one over reorder slice 6 and one
+beside the upper west partition's fill pins. The detailed router ends with no marker. No attempt
 brought the count to zero without missing another target, so the figure
 stands as a weakness.
 

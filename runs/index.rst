@@ -344,4 +344,5 @@ layout.
 Other records: ``throughput.rst`` (tile rate and the bench's L2 model),
 ``ci_gate.rst`` (the CI flow and its checks), ``top_floorplan_check.rst``
 (the top's floorplan and SLVT check), ``views.rst`` (the hand-off views and
-their port check).
+their port check), ``mutants.rst`` (the mutants and the assertions' planted
+faults), ``release.rst`` (``make signoff`` of release 1.0).

@@ -8,19 +8,23 @@ MODEL_TIMEOUT := 300
 
 MODEL_NAMES := tlu_messages tlu_pipeline
 MODEL_OPTIONS_tlu_messages := --deadlock-detection stuck
-MODEL_OPTIONS_tlu_pipeline := --deadlock-detection stuttering
+MODEL_OPTIONS_tlu_pipeline := --deadlock-detection stuttering --pack-state off
 
 # Fault variants and the error that each must end with
 MODEL_FAULTS := tlu_messages-fault1 tlu_messages-fault2 tlu_messages-fault3 tlu_messages-fault4 \
-                tlu_pipeline-fault1 tlu_pipeline-fault2 tlu_pipeline-fault3 tlu_pipeline-fault4
+                tlu_pipeline-fault1 tlu_pipeline-fault2 tlu_pipeline-fault3 tlu_pipeline-fault4 \
+                tlu_pipeline-fault5 tlu_pipeline-fault6 tlu_pipeline-fault7
 MODEL_EXPECT_tlu_messages-fault1 := beat whose ID is not in flight
 MODEL_EXPECT_tlu_messages-fault2 := beat whose ID is not in flight
 MODEL_EXPECT_tlu_messages-fault3 := accepted for a request that no current owner made
 MODEL_EXPECT_tlu_messages-fault4 := deadlock
 MODEL_EXPECT_tlu_pipeline-fault1 := beat whose ID is not in flight
 MODEL_EXPECT_tlu_pipeline-fault2 := fill carries another request's color
-MODEL_EXPECT_tlu_pipeline-fault3 := beat accepted for a request that no current owner made
+MODEL_EXPECT_tlu_pipeline-fault3 := ID reused while its old beat may still return
 MODEL_EXPECT_tlu_pipeline-fault4 := deadlock
+MODEL_EXPECT_tlu_pipeline-fault5 := no read is presented while the read limit is reached
+MODEL_EXPECT_tlu_pipeline-fault6 := read count equals the IDs in flight
+MODEL_EXPECT_tlu_pipeline-fault7 := walk without a read limit held back
 
 .PHONY: model model-faults $(addprefix model-run-,$(MODEL_NAMES)) $(addprefix model-fault-,$(MODEL_FAULTS))
 .SECONDARY:

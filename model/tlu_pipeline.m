@@ -3,6 +3,7 @@
 const
   SLOTS : 2;
   HALVES : 2;
+  IDS : SLOTS + HALVES;
   BLOCKS : 2;
   QUADRANTS : 2;
   PLANES : 2;
@@ -10,20 +11,26 @@ const
   TILES : 2;
   SEQUENCES : 2;
   META_SPACING : 3;
-  R_NONE : SLOTS + HALVES * CODES;
+  LIMIT : 2;
+  R_STRAY : SLOTS + HALVES * CODES;
+  R_NONE : R_STRAY + 1;
 
   -- Set by model.mk for the fault runs, 0 in the real model.
-  --   1  ID table cleared by a core reset
+  --   1  ID table and read count cleared by a core reset
   --   2  slot marked written in the cycle the beat is accepted, one cycle
   --      before the reorder buffer write
-  --   3  in_flight set at the AR handshake, as first planned, so that an
-  --      ID held in the AR register looks free to the scheduler
+  --   3  ID check on the table alone, as first planned, so that an ID
+  --      held in the AR stage looks free to the scheduler
   --   4  slots freed when the whole tile is sent instead of each block
+  --   5  issue_allowed loaded from the present count alone
+  --   6  read count decremented by every captured beat, strays included
+  --   7  issue_allowed loaded without its term for a limit of 0
   FAULT : 0;
 
 type
-  id_t : 0 .. SLOTS + HALVES - 1;
-  id_select_t : 0 .. SLOTS + HALVES;
+  id_t : 0 .. IDS - 1;
+  reads_t : 0 .. IDS;
+  limit_t : 0 .. LIMIT;
   slot_t : 0 .. SLOTS - 1;
   free_count_t : 0 .. SLOTS;
   half_t : 0 .. HALVES - 1;
@@ -39,10 +46,11 @@ type
   tiles_t : 0 .. TILES;
   spacing_t : 0 .. META_SPACING;
 
-  -- colour beats of each slot, then metadata beats with each plane-count code
-  r_choice_t : 0 .. SLOTS + HALVES * CODES;
+  -- colour beats of each slot, metadata beats with each plane-count code,
+  -- then a stray beat
+  r_choice_t : 0 .. R_NONE;
   release_t : 0 .. 3;
-  environment_t : enum { ENV_RUN, ENV_RESET, ENV_STOP };
+  environment_t : enum { ENV_RUN, ENV_RESET, ENV_RESET_ALL, ENV_STOP };
 
   -- 0 on the current group, 1 on the next, 2 done with the next
   lane_position_t : 0 .. 2;
@@ -53,6 +61,23 @@ type
     block : block_t;
     plane : plane_t;
     stale : boolean;
+  end;
+
+  -- Request in the AR stage
+  request_t : record
+    valid : boolean;
+    id : id_t;
+    owned : boolean;
+    tag : tag_t;
+  end;
+
+  -- Beat in the R capture register
+  beat_t : record
+    valid : boolean;
+    id : id_t;
+    stray : boolean;
+    tag : tag_t;
+    code : code_t;
   end;
 
   line_state_t : enum { LINE_WANTED, LINE_ISSUED, LINE_WRITTEN };
@@ -87,27 +112,31 @@ type
 var
   -- resets and environment
   core_reset : boolean;
+  interface_reset : boolean;
   quiet : boolean;
 
-  -- AR register and ID table
-  ar_valid : boolean;
-  ar_id : id_t;
-  ar_tag : tag_t;
+  -- AR stage, ID table and read count. ar_new marks the first cycle in which
+  -- the AR register presents its request.
+  skid : request_t;
+  ar : request_t;
+  ar_new : boolean;
+  handshake : request_t;
   in_flight : array [id_t] of boolean;
   owned : array [id_t] of boolean;
+  outstanding : reads_t;
+  issue_allowed : boolean;
 
   -- L2, one read per ID
   l2_held : array [id_t] of boolean;
   l2_tag : array [id_t] of tag_t;
 
-  -- R input register
-  r_valid : boolean;
-  r_id : id_t;
-  r_tag : tag_t;
-  r_code : code_t;
+  -- R capture register
+  rready : boolean;
+  beat : beat_t;
 
   -- tile walk and scheduler
   busy : boolean;
+  limit : limit_t;
   tiles_started : tiles_t;
   tiles_sent : tiles_t;
   next_half : half_t;
@@ -117,7 +146,8 @@ var
   free_list : array [slot_t] of slot_t;
   free_count : free_count_t;
 
-  -- reorder buffer
+  -- reorder buffer. It is not reset, but its dead words are undefined to
+  -- keep the state space small, as are those of the metadata buffer.
   slot_busy : array [slot_t] of boolean;
   slot_owner : array [slot_t] of tag_t;
   written : array [slot_t] of boolean;
@@ -136,20 +166,86 @@ var
   -- partitions and shader
   quadrant : array [quadrant_t] of quadrant_entry_t;
 
+-- A stray beat takes the ID in the AR register when the L2 holds no read
+-- with it, so that the stray can meet that request's handshake, and
+-- otherwise the lowest ID that the L2 does not hold.
+function stray_id() : id_t;
+begin
+  if ar.valid & !l2_held[ar.id] then
+    return ar.id;
+  end;
+  for i : id_t do
+    if !l2_held[i] then
+      return i;
+    end;
+  end;
+  return 0;
+end;
+
 function r_id_of(r : r_choice_t) : id_t;
 begin
   if r < SLOTS then
     return r;
+  elsif r < R_STRAY then
+    return SLOTS + (r - SLOTS) / CODES;
   end;
-  return SLOTS + (r - SLOTS) / CODES;
+  return stray_id();
 end;
 
 function r_code_of(r : r_choice_t) : code_t;
 begin
-  if r < SLOTS then
+  if r < SLOTS | r >= R_STRAY then
     return 0;
   end;
   return (r - SLOTS) % CODES;
+end;
+
+-- Beat that the L2 may return in this cycle
+function beat_possible(r : r_choice_t) : boolean;
+var id : id_t;
+begin
+  if r = R_NONE then
+    return true;
+  end;
+  id := r_id_of(r);
+  if !rready | interface_reset then
+    return false;
+  elsif r = R_STRAY then
+    return !quiet & !l2_held[id];
+  end;
+  return l2_held[id] & (r < SLOTS | r_code_of(r) = 0 | !l2_tag[id].stale);
+end;
+
+function reads_at_l2() : reads_t;
+var n : reads_t;
+begin
+  n := 0;
+  for i : id_t do
+    if l2_held[i] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function reads_in_flight() : reads_t;
+var n : reads_t;
+begin
+  n := 0;
+  for i : id_t do
+    if in_flight[i] then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function bit(b : boolean) : reads_t;
+begin
+  if b then
+    return 1;
+  end;
+  return 0;
 end;
 
 function other_half(h : half_t) : half_t;
@@ -177,13 +273,15 @@ begin
   return HALVES;
 end;
 
--- An ID is free once its old beat is back and no request with it waits in AR.
+-- An ID is free once its old beat is back and no request with it waits in
+-- the AR stage.
 function id_free(id : id_t) : boolean;
 begin
   if FAULT = 3 then
     return !in_flight[id];
   end;
-  return !in_flight[id] & !(ar_valid & ar_id = id);
+  return !in_flight[id] & !(handshake.valid & handshake.id = id)
+         & !(ar.valid & ar.id = id) & !(skid.valid & skid.id = id);
 end;
 
 -- Tile that lane q works on, or HALVES when it has none
@@ -239,11 +337,29 @@ begin
   undefine record_seq[h];
 end;
 
+procedure clear_request(var r : request_t);
+begin
+  r.valid := false;
+  undefine r.id;
+  undefine r.owned;
+  undefine r.tag;
+end;
+
+procedure clear_beat(var r : beat_t);
+begin
+  r.valid := false;
+  undefine r.id;
+  undefine r.stray;
+  undefine r.tag;
+  undefine r.code;
+end;
+
 procedure clear_slot(s : slot_t);
 begin
   slot_busy[s] := false;
   undefine slot_owner[s];
   written[s] := false;
+  undefine rob[s];
 end;
 
 procedure clear_fill(q : quadrant_t);
@@ -258,11 +374,8 @@ end;
 -- Core-domain reset values
 procedure clear_core();
 begin
-  r_valid := false;
-  undefine r_id;
-  undefine r_tag;
-  undefine r_code;
   busy := false;
+  limit := 0;
   undefine tiles_started;
   undefine tiles_sent;
   next_half := 0;
@@ -270,6 +383,7 @@ begin
   since_meta := META_SPACING;
   for h : half_t do
     clear_tile(h);
+    undefine meta[h];
   end;
   for s : slot_t do
     free_list[s] := s;
@@ -290,61 +404,71 @@ begin
   end;
 end;
 
-startstate "power up"
-  core_reset := true;
-  quiet := false;
-  ar_valid := false;
-  undefine ar_id;
-  undefine ar_tag;
+-- L2 interface reset values
+procedure clear_interface();
+begin
+  clear_request(skid);
+  clear_request(ar);
+  ar_new := false;
+  clear_request(handshake);
+  outstanding := 0;
+  rready := false;
+  clear_beat(beat);
   for id : id_t do
     in_flight[id] := false;
     owned[id] := false;
     l2_held[id] := false;
     undefine l2_tag[id];
   end;
-  for s : slot_t do
-    undefine rob[s];
-  end;
-  for h : half_t do
-    undefine meta[h];
-  end;
+end;
+
+startstate "power up"
+  core_reset := true;
+  interface_reset := true;
+  quiet := false;
+  undefine issue_allowed;
+  clear_interface();
   clear_core();
 end;
 
--- One core_clk cycle. The inputs are a core reset in the next cycle,
--- arready, the beat that the L2 returns with the plane counts that a
--- metadata beat holds, and the shader's releases. After "stop resets" the
--- environment takes every transfer at once, so that a pipeline that cannot
--- move shows as a state that only repeats itself.
+-- One core_clk cycle. The inputs are a core reset in the next cycle, with
+-- or without axi_aresetn, arready, the beat that the L2 returns (with the
+-- plane counts that a metadata beat holds) or a stray beat, the shader's
+-- releases and the read limit of a walk that starts. After "stop resets" the
+-- environment takes every transfer at once and sends no stray beat, so that a
+-- pipeline that cannot move shows as a state that only repeats itself.
 ruleset environment : environment_t; arready : boolean; r_choice : r_choice_t;
-        releases : release_t do
+        releases : release_t; limited : boolean do
 rule "cycle"
-  (environment = ENV_RUN | !quiet)
-  & (!arready | ar_valid)
-  & (r_choice = R_NONE | (!core_reset & l2_held[r_id_of(r_choice)]))
-  & (r_choice < SLOTS | r_choice = R_NONE
-     | r_code_of(r_choice) = 0 | owned[r_id_of(r_choice)])
+  (!limited | (!core_reset & !busy))
+  & (environment = ENV_RUN | !quiet)
+  & (environment != ENV_RESET_ALL | core_reset)
+  & (environment != ENV_STOP | !core_reset)
+  & (!arready | (ar.valid & !interface_reset))
+  & beat_possible(r_choice)
   & (releases % 2 = 0 | (!core_reset & quadrant[0].state[quadrant[0].older] = FULL))
   & (releases / 2 = 0 | (!core_reset & quadrant[1].state[quadrant[1].older] = FULL))
-  & (!quiet | (arready = ar_valid
-               & (r_choice != R_NONE | core_reset | forall i : id_t do !l2_held[i] end)
-               & (releases % 2 = 1 | core_reset | quadrant[0].state[quadrant[0].older] != FULL)
-               & (releases / 2 = 1 | core_reset | quadrant[1].state[quadrant[1].older] != FULL)))
+  & (!quiet | (arready = ar.valid
+               & (r_choice != R_NONE | forall i : id_t do !l2_held[i] end)
+               & (releases % 2 = 1 | quadrant[0].state[quadrant[0].older] != FULL)
+               & (releases / 2 = 1 | quadrant[1].state[quadrant[1].older] != FULL)))
 ==>
 var
   -- next-state copies, written only from current values
-  n_ar_valid : boolean;
-  n_ar_id : id_t;
-  n_ar_tag : tag_t;
+  n_skid : request_t;
+  n_ar : request_t;
+  n_ar_new : boolean;
+  n_handshake : request_t;
   n_in_flight : array [id_t] of boolean;
   n_owned : array [id_t] of boolean;
+  n_outstanding : reads_t;
+  n_issue_allowed : boolean;
   n_l2_held : array [id_t] of boolean;
   n_l2_tag : array [id_t] of tag_t;
-  n_r_valid : boolean;
-  n_r_id : id_t;
-  n_r_tag : tag_t;
-  n_r_code : code_t;
+  n_rready : boolean;
+  n_beat : beat_t;
   n_busy : boolean;
+  n_limit : limit_t;
   n_tiles_started : tiles_t;
   n_tiles_sent : tiles_t;
   n_next_half : half_t;
@@ -372,42 +496,33 @@ var
   c : code_t;
   color_waiting : boolean;
   meta_half : half_select_t;
-  issued : boolean;
+  pick_meta : boolean;
+  pick_color : boolean;
+  fire : boolean;
+  request : request_t;
+  out_free : boolean;
+  hit : boolean;
+  beat_valid : boolean;
+  count : -1 .. IDS + 1;
+  ahead : 0 .. IDS + 4;
   port_busy : boolean;
   release : array [quadrant_t] of boolean;
   done : boolean;
   id : id_t;
   reset_next : boolean;
-  r_select : id_select_t;
-  code : code_t;
 begin
   release[0] := releases % 2 = 1;
   release[1] := releases / 2 = 1;
-  reset_next := environment = ENV_RESET;
-  if r_choice = R_NONE then
-    r_select := SLOTS + HALVES;
-    code := 0;
-  else
-    r_select := r_id_of(r_choice);
-    code := r_code_of(r_choice);
-  end;
+  reset_next := environment = ENV_RESET | environment = ENV_RESET_ALL;
 
-  n_ar_valid := ar_valid;
-  if isundefined(ar_id) then
-    undefine n_ar_id;
-  else
-    n_ar_id := ar_id;
-  end;
-  n_ar_tag := ar_tag;
+  n_skid := skid;
+  n_ar := ar;
   n_in_flight := in_flight;
   n_owned := owned;
   n_l2_held := l2_held;
   n_l2_tag := l2_tag;
-  n_r_valid := false;
-  undefine n_r_id;
-  undefine n_r_tag;
-  undefine n_r_code;
   n_busy := busy;
+  n_limit := limit;
   if isundefined(tiles_started) then
     undefine n_tiles_started;
   else
@@ -437,62 +552,95 @@ begin
   n_quadrant := quadrant;
 
   -- AR handshake, also during a core reset
-  if ar_valid & arready then
-    assert !l2_held[ar_id] "ID reused while its old beat may still return";
-    n_l2_held[ar_id] := true;
-    n_l2_tag[ar_id] := ar_tag;
-    if FAULT = 3 then
-      n_in_flight[ar_id] := true;
-    end;
-    n_ar_valid := false;
-    undefine n_ar_id;
-    undefine n_ar_tag;
+  clear_request(n_handshake);
+  if ar.valid & arready then
+    assert !l2_held[ar.id] "ID reused while its old beat may still return";
+    n_l2_held[ar.id] := true;
+    n_l2_tag[ar.id] := ar.tag;
+    n_handshake.valid := true;
+    n_handshake.id := ar.id;
+    n_handshake.owned := ar.owned;
   end;
 
-  if !core_reset then
-
-    -- accept an R beat
-    if r_select < SLOTS + HALVES then
-      id := r_select;
-      t := l2_tag[id];
+  -- capture an R beat
+  clear_beat(n_beat);
+  if r_choice != R_NONE then
+    id := r_id_of(r_choice);
+    n_beat.valid := true;
+    n_beat.id := id;
+    n_beat.stray := r_choice >= R_STRAY;
+    n_beat.code := r_code_of(r_choice);
+    if r_choice < R_STRAY then
+      n_beat.tag := l2_tag[id];
       n_l2_held[id] := false;
       undefine n_l2_tag[id];
-      if !in_flight[id] then
-        error "beat whose ID is not in flight";
-      end;
-      if owned[id] then
-        assert !t.stale "beat accepted for a request that no current owner made";
-        n_r_valid := true;
-        n_r_id := id;
-        n_r_tag := t;
-        n_r_code := code;
-        if FAULT = 2 & is_color(id) then
+      if FAULT = 2 & is_color(id) & !core_reset then
+        if slot_busy[id] then
           n_written[id] := true;
         end;
-      else
-        assert t.stale "live beat discarded";
       end;
-      n_in_flight[id] := false;
-      n_owned[id] := false;
     end;
+  end;
+
+  -- look up the captured beat and retire its ID
+  beat_valid := false;
+  count := outstanding + bit(handshake.valid);
+  if beat.valid then
+    hit := in_flight[beat.id];
+    if !beat.stray & !hit then
+      error "beat whose ID is not in flight";
+    end;
+    if hit then
+      n_in_flight[beat.id] := false;
+      n_owned[beat.id] := false;
+      if !core_reset then
+        if owned[beat.id] then
+          assert !beat.tag.stale "beat accepted for a request that no current owner made";
+          beat_valid := true;
+        else
+          assert beat.tag.stale "live beat discarded";
+        end;
+      end;
+    end;
+    if hit | FAULT = 6 then
+      count := count - 1;
+    end;
+  end;
+
+  -- mark the registered handshake in flight
+  if handshake.valid then
+    n_in_flight[handshake.id] := true;
+    n_owned[handshake.id] := handshake.owned;
+  end;
+
+  -- wrap the count as the register does
+  if count < 0 then
+    count := count + IDS + 1;
+  elsif count > IDS then
+    count := count - IDS - 1;
+  end;
+  n_outstanding := count;
+
+  fire := false;
+  if !core_reset then
 
     -- write the registered beat into the reorder buffer or metadata buffer
     port_busy := false;
-    if r_valid then
-      if is_color(r_id) then
-        s := r_id;
-        assert slot_busy[s] & slot_owner[s].seq = r_tag.seq & slot_owner[s].block = r_tag.block
-               & slot_owner[s].plane = r_tag.plane "color beat written into another request's slot";
-        n_rob[s] := r_tag;
+    if beat_valid then
+      if is_color(beat.id) then
+        s := beat.id;
+        assert slot_busy[s] & slot_owner[s].seq = beat.tag.seq & slot_owner[s].block = beat.tag.block
+               & slot_owner[s].plane = beat.tag.plane "color beat written into another request's slot";
+        n_rob[s] := beat.tag;
         n_written[s] := true;
       else
-        h := r_id - SLOTS;
-        assert tile[h].active & tile[h].line = LINE_ISSUED & tile[h].seq = r_tag.seq
+        h := beat.id - SLOTS;
+        assert tile[h].active & tile[h].line = LINE_ISSUED & tile[h].seq = beat.tag.seq
                "metadata beat written into a half that does not expect it";
         port_busy := true;
-        n_meta[h] := r_tag.seq;
+        n_meta[h] := beat.tag.seq;
         n_tile[h].line := LINE_WRITTEN;
-        c := r_code;
+        c := beat.code;
         for bb : block_t do
           n_tile[h].count[bb] := c % PLANES + 1;
           c := c / PLANES;
@@ -503,6 +651,11 @@ begin
     -- start a walk whenever the loader is idle
     if !busy then
       n_busy := true;
+      if limited then
+        n_limit := LIMIT;
+      else
+        n_limit := 0;
+      end;
       n_tiles_started := 0;
       n_tiles_sent := 0;
     end;
@@ -517,8 +670,8 @@ begin
       n_tiles_started := tiles_started + 1;
     end;
 
-    -- issue one request into AR, metadata spaced among color requests
-    if !ar_valid | arready then
+    -- pick one request, metadata spaced among color requests
+    if !skid.valid then
       h := requesting_half();
       color_waiting := h != HALVES;
       if color_waiting then
@@ -530,61 +683,64 @@ begin
           meta_half := hh;
         end;
       end;
-      issued := false;
-      if meta_half != HALVES & (!color_waiting | since_meta = META_SPACING) then
-        if id_free(meta_id(meta_half)) then
-          t.seq := tile[meta_half].seq;
-          undefine t.block;
-          undefine t.plane;
-          t.stale := false;
-          n_ar_valid := true;
-          n_ar_id := meta_id(meta_half);
-          n_ar_tag := t;
-          n_owned[meta_id(meta_half)] := true;
-          if FAULT != 3 then
-            n_in_flight[meta_id(meta_half)] := true;
-          end;
-          n_tile[meta_half].line := LINE_ISSUED;
-          n_since_meta := 0;
-          issued := true;
-        end;
+      pick_meta := false;
+      pick_color := false;
+      if meta_half != HALVES & (!color_waiting | since_meta = META_SPACING)
+         & id_free(meta_id(meta_half)) then
+        pick_meta := true;
+      elsif color_waiting & free_count > 0 then
+        pick_color := id_free(free_list[0]);
       end;
-      if !issued & color_waiting & free_count > 0 then
+
+      -- hold the request back while the read limit is reached
+      if pick_meta | pick_color then
+        assert limit != 0 | issue_allowed "walk without a read limit held back";
+        fire := issue_allowed;
+      end;
+
+      -- issue it
+      if fire & pick_meta then
+        t.seq := tile[meta_half].seq;
+        undefine t.block;
+        undefine t.plane;
+        t.stale := false;
+        request.valid := true;
+        request.id := meta_id(meta_half);
+        request.owned := true;
+        request.tag := t;
+        n_tile[meta_half].line := LINE_ISSUED;
+        n_since_meta := 0;
+      elsif fire then
         s := free_list[0];
-        if id_free(s) then
-          b := tile[h].request_block;
-          p := tile[h].request_plane;
-          t.seq := tile[h].seq;
-          t.block := b;
-          t.plane := p;
-          t.stale := false;
-          n_ar_valid := true;
-          n_ar_id := s;
-          n_ar_tag := t;
-          n_owned[s] := true;
-          if FAULT != 3 then
-            n_in_flight[s] := true;
+        b := tile[h].request_block;
+        p := tile[h].request_plane;
+        t.seq := tile[h].seq;
+        t.block := b;
+        t.plane := p;
+        t.stale := false;
+        request.valid := true;
+        request.id := s;
+        request.owned := true;
+        request.tag := t;
+        n_slot_busy[s] := true;
+        n_slot_owner[s] := t;
+        n_written[s] := false;
+        n_tile[h].slot[b][p] := s;
+        if p + 1 < tile[h].count[b] then
+          n_tile[h].request_plane := p + 1;
+        else
+          n_tile[h].request_block := b + 1;
+          n_tile[h].request_plane := 0;
+        end;
+        for i : slot_t do
+          if i + 1 < free_count then
+            n_free_list[i] := free_list[i + 1];
           end;
-          n_slot_busy[s] := true;
-          n_slot_owner[s] := t;
-          n_written[s] := false;
-          n_tile[h].slot[b][p] := s;
-          if p + 1 < tile[h].count[b] then
-            n_tile[h].request_plane := p + 1;
-          else
-            n_tile[h].request_block := b + 1;
-            n_tile[h].request_plane := 0;
-          end;
-          for i : slot_t do
-            if i + 1 < free_count then
-              n_free_list[i] := free_list[i + 1];
-            end;
-          end;
-          n_free_count := free_count - 1;
-          undefine n_free_list[free_count - 1];
-          if since_meta < META_SPACING then
-            n_since_meta := since_meta + 1;
-          end;
+        end;
+        n_free_count := free_count - 1;
+        undefine n_free_list[free_count - 1];
+        if since_meta < META_SPACING then
+          n_since_meta := since_meta + 1;
         end;
       end;
     end;
@@ -662,6 +818,7 @@ begin
               n_slot_busy[s] := false;
               undefine n_slot_owner[s];
               n_written[s] := false;
+              undefine n_rob[s];
               n_free_list[n_free_count] := s;
               n_free_count := n_free_count + 1;
             end;
@@ -685,6 +842,7 @@ begin
               n_slot_busy[s] := false;
               undefine n_slot_owner[s];
               n_written[s] := false;
+              undefine n_rob[s];
               n_free_list[n_free_count] := s;
               n_free_count := n_free_count + 1;
             end;
@@ -700,6 +858,7 @@ begin
       undefine n_tile[send_half].slot;
       n_record_valid[send_half] := false;
       undefine n_record_seq[send_half];
+      undefine n_meta[send_half];
       n_send_half := other_half(send_half);
       for q : quadrant_t do
         n_lane_position[q] := n_lane_position[q] - 1;
@@ -715,30 +874,52 @@ begin
     end;
   end;
 
-  -- commit
-  ar_valid := n_ar_valid;
-  if isundefined(n_ar_id) then
-    undefine ar_id;
+  -- move requests through the skid and the AR register
+  out_free := !ar.valid | arready;
+  if out_free then
+    n_ar_new := skid.valid | fire;
+    if skid.valid then
+      n_ar := skid;
+      n_ar.owned := !core_reset;
+    elsif fire then
+      n_ar := request;
+    else
+      clear_request(n_ar);
+    end;
+    clear_request(n_skid);
   else
-    ar_id := n_ar_id;
+    n_ar_new := false;
+    if fire then
+      n_skid := request;
+    end;
   end;
-  ar_tag := n_ar_tag;
+
+  -- load the read-limit flag
+  ahead := outstanding + bit(handshake.valid) + bit(ar.valid) + bit(skid.valid) + bit(fire);
+  if FAULT = 5 then
+    n_issue_allowed := limit = 0 | outstanding < limit;
+  elsif FAULT = 7 then
+    n_issue_allowed := ahead < limit;
+  else
+    n_issue_allowed := limit = 0 | ahead < limit;
+  end;
+
+  n_rready := !core_reset;
+
+  -- commit
+  skid := n_skid;
+  ar := n_ar;
+  ar_new := n_ar_new;
+  handshake := n_handshake;
   in_flight := n_in_flight;
   owned := n_owned;
+  outstanding := n_outstanding;
+  issue_allowed := n_issue_allowed;
   l2_held := n_l2_held;
   l2_tag := n_l2_tag;
-  r_valid := n_r_valid;
-  if isundefined(n_r_id) then
-    undefine r_id;
-  else
-    r_id := n_r_id;
-  end;
-  r_tag := n_r_tag;
-  if isundefined(n_r_code) then
-    undefine r_code;
-  else
-    r_code := n_r_code;
-  end;
+  rready := n_rready;
+  beat := n_beat;
+  limit := n_limit;
   busy := n_busy;
   if isundefined(n_tiles_started) then
     undefine tiles_started;
@@ -771,20 +952,48 @@ begin
   -- core reset takes the core domain back to its reset values
   if core_reset then
     clear_core();
+    clear_request(skid);
     for i : id_t do
       owned[i] := false;
-      if FAULT = 1 then
+    end;
+    if ar.valid then
+      ar.owned := false;
+    end;
+    if handshake.valid then
+      handshake.owned := false;
+    end;
+    if FAULT = 1 then
+      for i : id_t do
         in_flight[i] := false;
       end;
+      outstanding := 0;
+    end;
+
+    -- Mark every read left from before the reset as stale. Its label is
+    -- dropped, because no check reads it, to keep the state space small.
+    for i : id_t do
       if l2_held[i] then
+        undefine l2_tag[i];
         l2_tag[i].stale := true;
       end;
     end;
-    if ar_valid then
-      ar_tag.stale := true;
+    if ar.valid then
+      undefine ar.tag;
+      ar.tag.stale := true;
+    end;
+    if beat.valid & !beat.stray then
+      undefine beat.tag;
+      beat.tag.stale := true;
+      beat.code := 0;
     end;
   end;
+
+  -- axi_aresetn resets the L2 and the AXI side of the read master
+  if interface_reset then
+    clear_interface();
+  end;
   core_reset := reset_next;
+  interface_reset := environment = ENV_RESET_ALL;
   if environment = ENV_STOP then
     quiet := true;
   end;
@@ -803,6 +1012,14 @@ invariant "older names a full buffer"
     -> quadrant[q].state[quadrant[q].older] = FULL
   end;
 
+-- The second term is the form of the read master's own assertion.
+invariant "no read is presented while the read limit is reached"
+  (ar.valid & ar_new & limit != 0)
+  -> (reads_at_l2() < limit & outstanding + bit(handshake.valid) < limit);
+
+invariant "read count equals the IDs in flight"
+  outstanding = reads_in_flight();
+
 -- Cases that must be reached
 cover "walk of two tiles with four reads outstanding"
   !core_reset & forall i : id_t do in_flight[i] end;
@@ -811,15 +1028,40 @@ cover "free list head waits for an old ID"
   !core_reset & busy & free_count > 0 & in_flight[free_list[0]] & !owned[free_list[0]];
 
 cover "request held in AR through a core reset"
-  core_reset & ar_valid;
+  core_reset & ar.valid;
 
 cover "lane one group ahead"
   lane_position[0] != lane_position[1];
 
 cover "metadata write holds the port from the distributor"
-  r_valid & !is_color(r_id) & exists hh : half_t do
+  beat.valid & !beat.stray & !is_color(beat.id) & in_flight[beat.id] & owned[beat.id] & !core_reset
+  & exists hh : half_t do
     tile[hh].active & tile[hh].line = LINE_WRITTEN & !record_valid[hh]
   end;
 
 cover "both buffers of a quadrant full"
   quadrant[0].state[0] = FULL & quadrant[0].state[1] = FULL;
+
+cover "read presented with one read to go before the limit"
+  ar.valid & ar_new & limit = LIMIT & reads_at_l2() = LIMIT - 1;
+
+cover "request held back by the read limit"
+  !core_reset & busy & limit != 0 & !issue_allowed & !skid.valid;
+
+cover "buffered request presented unowned after a core reset"
+  ar.valid & ar_new & !ar.owned;
+
+cover "core reset with a request behind a stalled AR register"
+  core_reset & skid.valid & ar.valid;
+
+cover "more reads at the L2 than the limit of the walk"
+  busy & limit != 0 & reads_at_l2() > limit;
+
+cover "stray beat captured in a limited walk"
+  beat.valid & beat.stray & busy & limit != 0;
+
+cover "stray beat looked up as the handshake of its ID is marked"
+  beat.valid & beat.stray & handshake.valid & beat.id = handshake.id;
+
+cover "axi_aresetn with reads at the L2"
+  interface_reset & reads_at_l2() > 0;

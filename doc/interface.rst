@@ -506,8 +506,8 @@ Registers
    * - 0
      - VERSION
      - RO
-     - 32'h0001_0000
-     - Constant
+     - 32'h0001_0001
+     - Constant. Release 1.0 reads 32'h0001_0000.
    * - 1
      - CONTROL
      - WO
@@ -543,7 +543,13 @@ Registers
      - RO
      - 0
      - See below
-   * - 8 to 255
+   * - 8
+     - READ_LIMIT
+     - RW
+     - 0
+     - Bits 6 to 0 hold the read limit L (see Read limit). Other bits read 0.
+       Release 1.1 only. Release 1.0 reads 0 here and ignores writes.
+   * - 9 to 255
      - none
      - none
      - 0
@@ -609,12 +615,37 @@ every seven ``ring_clk`` cycles, so they are at most eight cycles old when
 they are read. After a ring reset they read 0 until the first snapshot
 arrives. During a core reset they show the loader's reset values.
 
-A start command copies META_BASE, COLOR_BASE and TILE_COUNT into the pending
-set. The core takes the pending set as its walk once it is idle, within a
+A start command copies META_BASE, COLOR_BASE, TILE_COUNT and READ_LIMIT into
+the pending set. The core takes the pending set as its walk once it is idle, within a
 few ``ring_clk`` cycles if no walk is running. A start with TILE_COUNT of 0
 is taken like any other (bit 4 is cleared), loads the configuration and
 clears the core STATUS bits, but fetches nothing. Bit 0 then reads 1 only
 until the ring side has seen the load.
+
+Read limit
+----------
+
+READ_LIMIT is new in release 1.1. A walk runs at the limit L that READ_LIMIT
+held when its start was taken into the pending set, so a write in mid-walk
+acts from the next start. With L = 0 there is no limit, and the loader
+behaves cycle for cycle as release 1.0. With L from 1 to 127 the rule is:
+
+* A read is outstanding from the cycle in which ``axi_arvalid`` first
+  presents it until its beat is accepted on R (``axi_rvalid`` and
+  ``axi_rready`` both high), whether the beat is used or discarded.
+* A read is presented on AR only while fewer than L reads are outstanding.
+  The read being presented is not counted.
+* A beat whose ID is not in flight ends no read.
+* Reads in flight from before a core reset stay outstanding until their
+  beats return, because the L2 still holds them. After a core reset and a
+  start with a lower L, more than L reads can be outstanding, and the
+  loader then presents nothing until fewer than L are.
+
+The loader may present a read up to four cycles after the rule first allows
+it, because its count of outstanding reads falls three edges after a beat is
+accepted, but it never presents one that the rule forbids. The loader can keep up to
+108 reads in flight (64 color slots and 44 metadata lines), so a limit of 108
+or more has no effect.
 
 
 Resets
@@ -692,7 +723,13 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``axi_`` AR
      - The AR output register is not in a core or ring reset. A request that
        waits there when a core reset begins stays until the L2 accepts it,
-       and no new request is made until the reset ends.
+       and no new request is made until the reset ends. A second request can
+       wait in the buffer behind the AR register. If the AR register is free
+       (``axi_arvalid`` low, or ``axi_arready`` high) at the edge at which
+       the core reset takes effect, that request moves into it and is
+       presented, and its beat is discarded when it returns. If the AR
+       register is stalled at that edge, the request is dropped and never
+       presented.
    * - ``ring_in_``
      - Words are dropped in a ring reset. ``ring_out_valid`` is low.
    * - ``wb_in``
@@ -715,7 +752,9 @@ core had already loaded is lost with its walk and is not loaded again. Reads
 in flight on AXI still return
 after the reset and are discarded, and no ID is issued again before its old
 beat has returned. A walk started after the reset therefore fetches only
-fresh data.
+fresh data. The core's copy of READ_LIMIT is cleared with the rest of the
+configuration, and reads in flight stay outstanding for the read limit until
+their beats return.
 
 Ring reset alone
 ----------------
@@ -782,7 +821,11 @@ Requests that meet
        configuration.
    * - Register write while a start is pending or a walk runs
      - The register takes the value. Neither the pending start nor the
-       running walk changes.
+       running walk changes. This holds for READ_LIMIT too.
+   * - Start at a READ_LIMIT of L while L or more reads are still
+       outstanding from before a core reset
+     - The walk is loaded, and nothing is presented on AR until fewer than L
+       reads are outstanding.
    * - Ring access during a ring reset
      - Dropped, with no response
    * - Ring access during a core reset

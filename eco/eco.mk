@@ -54,3 +54,31 @@ eco-finish:
 	$(call flow_step,$(TOP_CONFIG),$(ECO_FLOW),$(TOP_NETLIST),do-finish do-gds FLOW_VARIANT=$(ECO_NAME),$(CORES))
 
 eco: eco-layout eco-finish
+
+# Flat timing of the ECO'd top with the unchanged partition, at SS and FF in both modes
+ECO_FLAT := $(ECO_WORK)/flat
+
+.PHONY: eco-flat-timing eco-scan
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(ECO_RESULTS)/6_final FLAT_REPORTS=$(ECO_FLAT)
+
+# Flush every chain of the ECO'd top, through the partition's netlist
+eco-scan:
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=$(ECO_WORK)/scan
+
+# Pictures of the ECO'd top with the added cells marked, the whole die and a close view
+ECO_PICTURES := $(ECO_WORK)/pictures
+
+.PHONY: eco-picture
+
+eco-picture:
+	mkdir -p $(ECO_PICTURES)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
+	PICTURE_LEFS='$(TOP_MACRO_LEFS)' PICTURE_CELLS=$(ECO_RESULTS)/eco_cells.txt PICTURE_WIDTH=2400 \
+	PICTURE_PNG=$(ECO_PICTURES)/pecan_tlu_read_limit_large.png PICTURE_ZOOM_PNG=$(ECO_PICTURES)/pecan_tlu_read_limit_eco_large.png \
+	    openroad -exit $(ECO_PATCHES)/picture.tcl > $(ECO_PICTURES)/picture.log 2>&1
+	for image in pecan_tlu_read_limit pecan_tlu_read_limit_eco; do \
+	    magick $(ECO_PICTURES)/$${image}_large.png -fill none -stroke '#ff3030' -strokewidth 3 \
+	        -draw "$$(cat $(ECO_PICTURES)/$${image}_large.png.markers)" -resize 800x $(ECO_PICTURES)/$$image.png || exit 1; \
+	done

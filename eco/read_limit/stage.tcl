@@ -44,6 +44,7 @@ foreach inst [$block getInsts] {
     if {$outputs && !$loads} {
         dict set unloaded_at_start [$inst getName] 1
     }
+    $inst setPlacementStatus LOCKED
 }
 
 # Take out the filler cells, so that new cells find free sites
@@ -428,8 +429,8 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_buffer_removal -setup_margin 20
-repair_timing -hold -skip_pin_swap -skip_cell_moves -hold_margin 10
+repair_timing -setup -skip_pin_swap -skip_gate_cloning -skip_cell_moves -skip_placing_again -skip_buffer_removal -setup_margin 20
+repair_timing -hold -skip_pin_swap -skip_cell_moves -skip_placing_again -hold_margin 10
 foreach net [$block getNets] {
     $net setDoNotTouch 0
 }
@@ -443,21 +444,9 @@ report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 -digits 1 -fields {slew cap}
 report_checks -path_delay max -group_path_count 3 -digits 1 -fields {slew cap}
 
-# Legalize the new cells alone: every start cell is locked while they find free sites
-dict for {name status} $start_status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus LOCKED
-    }
-}
+# Legalize the new cells alone: every start cell stays locked while they find free sites
 detailed_placement
 check_placement
-dict for {name status} $start_status {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        $inst setPlacementStatus $status
-    }
-}
 
 # Report the new cells' places
 foreach name [concat $eco_new_registers $eco_new_cells] {
@@ -479,7 +468,25 @@ global_connect
 global_route -end_incremental -allow_congestion
 detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
-# Write the database
+# List the cells that the ECO added, for the picture and the record
+set listing [open $::env(RESULTS_DIR)/eco_cells.txt w]
+set added 0
+foreach inst [$block getInsts] {
+    if {![dict exists $start_status [$inst getName]] && ![string match FILLER_* [$inst getName]]} {
+        puts $listing "[$inst getName] [[$inst getMaster] getName]"
+        incr added
+    }
+}
+close $listing
+note "added $added cells in all, listed in eco_cells.txt"
+
+# Give the start cells their own placement status back and write the database
+dict for {name status} $start_status {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        $inst setPlacementStatus $status
+    }
+}
 write_db $::env(RESULTS_DIR)/5_route.odb
 write_sdc $::env(RESULTS_DIR)/5_route.sdc
 note "wrote $::env(RESULTS_DIR)/5_route.odb"

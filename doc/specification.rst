@@ -171,8 +171,13 @@ not in flight is a stray, discarded with a STATUS bit.
 
 The AR output register holds its request until ``axi_arready``, through a core
 reset, because AXI forbids withdrawing a request and the L2 is not reset with
-the loader. Only ``axi_aresetn`` clears it. The request in the buffer behind
-it has not reached the L2, so a core reset clears that buffer.
+the loader. Only ``axi_aresetn`` clears it. A core reset clears the buffer
+behind it, but the AR register loads from that buffer at the same edge
+whenever it is free there (``axi_arvalid`` low or ``axi_arready`` high). The
+buffered request is then presented, unowned, and its beat is discarded when
+it returns. Only when the AR register is stalled at that edge is the buffered
+request dropped without reaching the L2. Release 1.0's text said that a core
+reset always clears the buffer, which held only in the stalled case.
 
 ``axi_rready`` follows the internal core reset one cycle late. The R capture
 register and the ID table are reset by ``axi_aresetn`` alone, so a beat taken
@@ -799,8 +804,10 @@ logic, the read and write-back stations included. Synthesis gives 28,009
 cells and the layout 37,873. Both counts leave out the four partitions and
 the ten SRAMs, and the layout's count also leaves out taps, fill and decap.
 The two tables below break them down by unit and by cell kind. They were
-counted on the layout of sign-off run top_release3, in ``1_synth.odb`` for
-synthesis and ``6_final.odb`` after layout. ``make cell-counts-top`` writes both tables under
+counted on release 1.0's layout (commit d1d52e7), which sign-off run
+top_release4 signed off, in ``1_synth.odb`` for synthesis and
+``6_final.odb`` after layout. Run top_release3 timed the same layout but
+failed its levels check, because it ran beside the partition's sign-off. ``make cell-counts-top`` writes both tables under
 ``build/flow/pecan_tlu/counts``, and ``make cell-counts-doc`` copies them
 into this document after a new layout. The tables and the paragraph under
 each come from the count itself, while the explanation after them quotes
@@ -1245,6 +1252,206 @@ A third survivor of the top's earlier runs, the functional select of the
 ring reset bypass stuck at 1 (``u_ring_reset_sync.u_bypass``), differs only
 while ``test_mode`` is 1. The ring reset pulse in test mode of
 ``+test=ring_registers`` now catches it (see *Pecan-TLU design review*).
+
+
+Release 1.1: read limit
+=======================
+
+The L2 is shared by the GPU's ten loaders, and one loader can keep up to 108
+reads in flight (64 color slots and 44 metadata lines). Release 1.1 adds the
+ring register READ_LIMIT, through which software caps that number for each
+loader. *Pecan-TLU interface* (Read limit) states the rule at the ports. The
+change is made as a functional ECO on release 1.0's routed top. The
+partition, the ports, the pins, the pin order, the outline and the grid do not
+change, and release 1.0 can still be built and signed off from the same
+checkout.
+
+Registers and logic
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 10 14 32
+
+   * - Register
+     - Bits
+     - Clock
+     - Reset
+     - Function
+   * - ``u_ring_registers.read_limit``
+     - 7
+     - ring
+     - ring reset
+     - READ_LIMIT, written at index 8 and read back through the ring node
+   * - ``u_config_crossing.pending_read_limit``
+     - 7
+     - ring
+     - none
+     - Copy taken at an accepted start, like the other ``pending_`` fields
+   * - ``u_config_crossing.start_read_limit``
+     - 7
+     - core
+     - core reset
+     - The core's copy, loaded with the rest of the walk's configuration
+   * - ``u_loader_core.u_axi_master.outstanding_q``
+     - 7
+     - core
+     - ``axi_aresetn``
+     - Reads accepted on AR and not yet returned
+   * - ``u_loader_core.u_axi_master.retire_q``
+     - 1
+     - core
+     - ``axi_aresetn``
+     - A beat whose ID was in flight was captured in the last cycle
+   * - ``u_loader_core.u_axi_master.limit_reached_q``
+     - 1
+     - core
+     - none
+     - No request may issue in this cycle
+
+The count sits beside the ID table in the AXI read master and is reset with
+it, by ``axi_aresetn`` alone, so reads in flight across a core reset stay
+counted. It rises with the registered handshake (``handshake_valid_q``),
+which is the event that sets an in-flight bit, and it falls with
+``retire_q``, which is set by a captured beat whose ID is in flight. That is
+the table's own clear condition, so a stray beat never lowers the count, and
+the count always equals the number of in-flight bits plus ``retire_q``. The
+decrement comes a cycle after the table clears its bit because the table
+look-up and the count's adder together missed setup by 46 ps in the first
+layout of the ECO (*ECO of the read limit*, in the run records). The count
+then overstates the outstanding reads by one for one cycle after each
+return, which can only hold a request back.
+
+The flag ``limit_reached_q`` is registered from::
+
+    requests_ahead = outstanding_q + handshake_valid_q + ar_valid_q + skid_valid_q
+
+so that it counts every request at every place in the AR stage (the counted
+ones, the registered handshake, the AR register and the buffer behind it),
+and from the request issued in the same cycle (``issue_fire``)::
+
+    limit_reached_q <= (L != 0) & (requests_ahead + issue_fire >= L)
+
+L is ``start_read_limit``. The late ``issue_fire`` only selects between two
+compares of ``requests_ahead``. The flag therefore rises at the edge at which
+the last allowed request issues, and no request issues while it is high.
+While L is not 0 and no reads are left from before a core reset,
+``requests_ahead`` never exceeds L. It changes only when a request moves
+between the places that it counts, when a beat returns, and when a request
+issues, and a request issues only while the flag is low, that is while the
+last cycle's ``requests_ahead`` and issue stayed below L. A read that is
+newly presented on AR is itself counted in ``ar_valid_q``, so the reads that
+were outstanding before it are fewer than L. A flag registered from the count
+alone (finding E1) lets one request issue in the cycle after the flag was
+computed and another in the cycle after that, so it exceeds L at every L.
+
+Nothing is counted or uncounted at a core reset. The flag reads the AR
+stage's flops directly, so whatever the reset does with the buffered
+request, the next flag sees it. When the AR register is free at the reset's
+edge, the buffered request moves into it and is presented, unowned, and it is
+counted in ``ar_valid_q`` and then in the count. When the AR register is
+stalled, the buffered request is dropped and leaves every flop (finding E2).
+A core reset clears ``start_read_limit``, so L is 0 until the next start, and
+the loader issues nothing before that start. The first issue comes at least
+two cycles after the start's copy is loaded, so the flag has been computed
+from the new L by then.
+
+The flag gates the handshake between the scheduler and the read master.
+In the RTL it is one AND gate on ``issue_valid`` into the master and one on
+``issue_ready`` into the scheduler, so that neither side sees a transfer
+while the flag is high. Release 1.0's netlist has no net for
+``issue_valid``: synthesis built the meta and color issue terms straight from
+the scheduler's state, and each term ANDs them with one net, ``_13003_``,
+which carries ``issue_ready`` (the buffer's free flag and the released core
+reset). The ECO therefore puts a single AND gate on that net, which gives the
+scheduler the gated ``issue_ready`` and the read master the gated issue.
+The one register that reads the buffer's free flag directly for
+``issue_ready``, ``meta_gap_q[0]``, gets its input cone from the reference
+netlist instead. The equivalence check of the ECO'd netlist against the
+reference netlist proves both.
+
+The worst path of release 1.0 in flat timing runs from ``axi_arready``
+through two gates (the AR stage's free term and the enable's OR) to the AR
+channel's clock gate. The ECO edits none of these cells and none of the
+cells of the R capture path. Its gate sits before the OR of the issue
+terms, so it adds delay only to the paths from the scheduler's state and the
+buffer's flag into the enable, which are not the worst.
+
+Cell estimate
+-------------
+
+The estimate is counted from the RTL, one ASAP7 cell for a simple gate and
+an inverter behind most flops, because a flop here has only an inverted
+output.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Part
+     - Cells
+   * - 30 scan flops
+     - 30
+   * - READ_LIMIT write enable and decode
+     - 9
+   * - Pending copy and core copy, with the core copy's reset
+     - 21
+   * - Ring read path for bits 6 to 0 and VERSION bit 0
+     - 22
+   * - Count, a 7-bit add of +1 and -1
+     - 25
+   * - ``requests_ahead``, two compares with L and the select
+     - 48
+   * - Flag gate and ``meta_gap_q`` input
+     - 6
+   * - Inverters behind the new flops
+     - 24
+   * - Logic subtotal
+     - 185
+   * - Repair buffers and hold cells, about a quarter
+     - 45
+   * - Estimate
+     - 230
+
+The ECO's sign-off holds the cells added to at most twice the estimate,
+460, and the cells moved to 0.
+
+ECO method
+----------
+
+Release 1.0's RTL and scripts stay as they are. The RTL change and the
+testbench change are patches (``eco/read_limit/rtl.patch`` and
+``tb.patch``) that ``make eco-source`` applies to a copy under
+``build/eco/read_limit/source``. Synthesis of that copy with the same script
+gives the reference netlist. The ECO stage then edits release 1.0's routed
+``6_final.odb`` in place:
+
+#. ``eco/read_limit/cones.py`` simulates both netlists from the same random
+   values at their registers, ports and macro outputs, matched by name, with
+   the flag's gate modelled on the ``issue_ready`` net. Every register,
+   clock-gate enable, macro input and output whose function differs, or
+   whose reference cone reads a new register, is new or changed. It writes
+   the edits that copy those registers' fan-in cones from the reference
+   netlist, stopping at any net that the routed design already carries with
+   the same function. The comparison is random, so it only chooses the
+   edits, and the equivalence check proves the result.
+#. ``eco/read_limit/stage.tcl`` removes the filler cells, opens an
+   incremental global route, applies the edits, adds the flag's gate, and
+   removes the cells that the rebuilt cones left without loads. Cells that
+   had no loads in release 1.0 (spare scan-input buffers and an empty clock
+   leaf) stay.
+#. Every start cell is locked. New cells are placed next to their loads,
+   ring-clocked registers next to their drivers, because that clock's leaves
+   lie only by the ring logic. New flops are scan flops, clocked from the
+   nearest ungated leaf of their clock and stitched into the chain of the
+   nearest existing register of that clock.
+#. The new logic is repaired by sizing and buffering only, with every start
+   cell and every net of start cells marked as not to be touched, and the new
+   cells are legalized on free sites.
+#. The stage fills the free sites again, routes the touched nets and writes
+   ``5_route.odb`` of its own flow variant (``read_limit``). The flow's final
+   report and stream then write the ECO's database, GDS, netlist and
+   parasitics.
 
 
 Targets

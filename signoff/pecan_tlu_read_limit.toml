@@ -128,3 +128,16 @@ scheme = "qualified"
 from = ["u_config_crossing.status_snapshot"]
 to = ["u_config_crossing.status_tiles_done", "u_config_crossing.status_stray_beat", "u_config_crossing.status_axi_error", "u_config_crossing.status_pointer_error", "u_config_crossing.status_loaded", "u_config_crossing.status_busy"]
 reason = "the snapshot is held from its request until the synchronized acknowledge returns, and the ring captures it only under the synchronized request"
+
+# Goals of the ECO: no start cell moves, and the cells added stay within twice the specification's estimate
+# of 230 (Release 1.1, Cell estimate); the cells removed are recorded
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 460
+
+[[goal]]
+figure = "cells_removed"

@@ -372,13 +372,16 @@ def main():
                 else:
                     handle.write(f"connect_pin {{{edit[1]}}} {{{edit[2]}/{edit[3]}}}\n")
             if kind == "new":
+                # Escape the brackets as synthesis's names are escaped in the database, so that the new
+                # registers are named like the old ones in the DEF and the parasitics
                 scan_cell = re.sub(r"^DFFHQN", "SDFH", cell)
-                handle.write(f"make_instance {{{name}}} {scan_cell}\n")
-                handle.write(f"lappend eco_new_registers {{{name}}}\n")
-                handle.write(f"connect_pin {{{data}}} {{{name}/D}}\n")
+                escaped = name.replace("[", "\\[").replace("]", "\\]")
+                handle.write(f"make_instance {{{escaped}}} {scan_cell}\n")
+                handle.write(f"lappend eco_new_registers {{{escaped}}}\n")
+                handle.write(f"connect_pin {{{data}}} {{{escaped}/D}}\n")
                 if output:
-                    handle.write(f"connect_pin {{{output}}} {{{name}/QN}}\n")
-                    handle.write(f"dict set eco_register_outputs {{{name}}} {{{output}}}\n")
+                    handle.write(f"connect_pin {{{output}}} {{{escaped}/QN}}\n")
+                    handle.write(f"dict set eco_register_outputs {{{escaped}}} {{{output}}}\n")
             else:
                 old = routed["instances"][name][1]["D"]
                 handle.write(f"disconnect_pin {{{old}}} {{{name}/D}}\n")

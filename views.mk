@@ -7,6 +7,17 @@ VIEW_MODES    := func shift
 RCX_RULES     := $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 QUADRANT_LIBS := $(foreach corner,$(VIEW_CORNERS),$(QUADRANT_VIEWS)/tlu_quadrant_$(corner).lib)
 
+# Top layout, its views and RTL, and the manifest's heading
+# These are release 1.0's. A later release gives its own on the command line of a make views call.
+VIEWS_TARGET           := views
+VIEWS_RELEASE          :=
+VIEWS_TOP_RESULTS      := $(TOP_RESULTS)
+VIEWS_TOP_FROM         := build/flow
+VIEWS_TOP_LAYOUT       := synth-top place-top final-top
+VIEWS_TOP_TIMING       := $(TOP_VIEWS)
+VIEWS_RTL_tlu_quadrant := $(ROOT)/rtl/tlu_quadrant.sv
+VIEWS_RTL_pecan_tlu    := $(ROOT)/rtl/pecan_tlu.sv
+
 # What the port check asks of each abstract beside its ports: the supply layer, and the layers obstructed and open
 VIEW_CHECK_tlu_quadrant := --supply-layer M6 --obstructed M1,M2,M3,M4,M5,M6
 VIEW_CHECK_pecan_tlu    := --supply-layer M9 --obstructed M1,M2,M3,M4,M5,M6,M7 --open M9
@@ -36,17 +47,18 @@ views:
 	else $(MAKE) --no-print-directory synth-quadrant && $(MAKE) --no-print-directory place-quadrant && \
 	     $(MAKE) --no-print-directory final-quadrant && echo "tlu_quadrant layout: built in this run" >> $(VIEWS_WORK)/layouts; fi
 	test -f $(QUADRANT_RESULTS)/tlu_quadrant.lef $(foreach lib,$(QUADRANT_LIBS),-a -f $(lib)) || $(MAKE) --no-print-directory views-quadrant
-	if test -f $(TOP_RESULTS)/6_final.gds; then echo "pecan_tlu layout: reused from build/flow, not built in this run" >> $(VIEWS_WORK)/layouts; \
-	else $(MAKE) --no-print-directory synth-top && $(MAKE) --no-print-directory place-top && \
-	     $(MAKE) --no-print-directory final-top && echo "pecan_tlu layout: built in this run" >> $(VIEWS_WORK)/layouts; fi
-	$(MAKE) --no-print-directory views-top
-	$(MAKE) --no-print-directory modes-top
+	if test -f $(VIEWS_TOP_RESULTS)/6_final.gds; then echo "pecan_tlu layout: reused from $(VIEWS_TOP_FROM), not built in this run" >> $(VIEWS_WORK)/layouts; \
+	else for target in $(VIEWS_TOP_LAYOUT); do $(MAKE) --no-print-directory $$target || exit 1; done && \
+	     echo "pecan_tlu layout: built in this run" >> $(VIEWS_WORK)/layouts; fi
+	$(MAKE) --no-print-directory views-top TOP_FINAL=$(VIEWS_TOP_RESULTS)/6_final TOP_VIEWS=$(VIEWS_TOP_TIMING)
+	$(MAKE) --no-print-directory modes-top TOP_FINAL=$(VIEWS_TOP_RESULTS)/6_final TOP_VIEWS=$(VIEWS_TOP_TIMING)
 	$(MAKE) --no-print-directory modes-quadrant
 	test "$$(grep -c '^DensityModel' $(RCX_RULES))" -eq 1 || \
 	    { echo "views: $(RCX_RULES) holds several extraction models; extract each corner on its own"; exit 1; }
 	$(call collect_views,tlu_quadrant,$(QUADRANT_RESULTS),$(QUADRANT_RESULTS)/tlu_quadrant.lef,$(QUADRANT_VIEWS))
-	$(call collect_views,pecan_tlu,$(TOP_RESULTS),$(TOP_VIEWS)/pecan_tlu.lef,$(TOP_VIEWS))
-	@{ echo "Pecan-TLU hand-off views, written by make views on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	$(call collect_views,pecan_tlu,$(VIEWS_TOP_RESULTS),$(VIEWS_TOP_TIMING)/pecan_tlu.lef,$(VIEWS_TOP_TIMING))
+	@{ echo "Pecan-TLU hand-off views, written by make $(VIEWS_TARGET) on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
+	  $(if $(VIEWS_RELEASE),echo "release: $(VIEWS_RELEASE)";) \
 	  echo "commit: $$(git -C $(ROOT) rev-parse HEAD 2>/dev/null || echo unknown)"; \
 	  changes=$$(git -C $(ROOT) status --porcelain 2>/dev/null); \
 	  if [ -z "$$changes" ]; then echo "tree: clean"; \
@@ -65,15 +77,16 @@ views:
 	@cat $(VIEWS)/MANIFEST
 	@$(MAKE) --no-print-directory views-check 2>&1 | tee $(VIEWS_WORK)/check.log; status=$${PIPESTATUS[0]}; \
 	grep -E '^view_ports: [0-9]+ of [0-9]+ views' $(VIEWS_WORK)/check.log | sed 's/^view_ports: /check: /' >> $(VIEWS)/MANIFEST; \
-	echo "views: $$(( $$(date +%s) - $$(cat $(VIEWS_WORK)/start) )) s"; \
+	echo "$(VIEWS_TARGET): $$(( $$(date +%s) - $$(cat $(VIEWS_WORK)/start) )) s"; \
 	exit $$status
 
-# The port check of every LEF and Liberty view in build/views against the RTL; both levels run, then the verdict
+# The port check of every LEF and Liberty view against its level's RTL; both levels run, then the verdict
 views-check:
 	@status=0; \
 	for level in tlu_quadrant pecan_tlu; do \
-	    if [ $$level = tlu_quadrant ]; then extra='$(VIEW_CHECK_tlu_quadrant)'; else extra='$(VIEW_CHECK_pecan_tlu)'; fi; \
-	    python3 $(ROOT)/flow/common/view_ports.py $(ROOT)/rtl/$$level.sv $$level $(VIEWS)/$$level/$$level.lef \
+	    if [ $$level = tlu_quadrant ]; then rtl=$(VIEWS_RTL_tlu_quadrant); extra='$(VIEW_CHECK_tlu_quadrant)'; \
+	    else rtl=$(VIEWS_RTL_pecan_tlu); extra='$(VIEW_CHECK_pecan_tlu)'; fi; \
+	    python3 $(ROOT)/flow/common/view_ports.py $$rtl $$level $(VIEWS)/$$level/$$level.lef \
 	        $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$$level/$${level}_$(corner).lib) $$extra || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "views-check: FAIL"; exit 1; fi; \
@@ -84,13 +97,13 @@ VIEWS_BAD := $(BUILD)/views_bad
 
 # Check one edited copy: $(call view_check_bad,TITLE,LEVEL,ORIGINAL,COPY,EXPECTED_LINE)
 define view_check_bad
-	@cmp -s $(3) $(4) && { echo "views-check-bad: $(1): the edit changed nothing"; exit 1; } || true
-	@echo "views-check-bad: $(1) ..."
-	@python3 $(ROOT)/flow/common/view_ports.py $(ROOT)/rtl/$(2).sv $(2) $(4) $(VIEW_CHECK_$(2)) > $(4).log 2>&1; status=$$?; \
+	@cmp -s $(3) $(4) && { echo "$@: $(1): the edit changed nothing"; exit 1; } || true
+	@echo "$@: $(1) ..."
+	@python3 $(ROOT)/flow/common/view_ports.py $(VIEWS_RTL_$(2)) $(2) $(4) $(VIEW_CHECK_$(2)) > $(4).log 2>&1; status=$$?; \
 	sed 's/^/  | /' $(4).log; \
-	if [ $$status -eq 0 ]; then echo "views-check-bad: $(1): FAIL, the check passed the edited copy"; exit 1; fi; \
-	if ! grep -qF '$(5)' $(4).log; then echo "views-check-bad: $(1): FAIL, no line '$(5)'"; exit 1; fi; \
-	echo "views-check-bad: $(1): the check failed as it should (exit $$status)"
+	if [ $$status -eq 0 ]; then echo "$@: $(1): FAIL, the check passed the edited copy"; exit 1; fi; \
+	if ! grep -qF '$(5)' $(4).log; then echo "$@: $(1): FAIL, no line '$(5)'"; exit 1; fi; \
+	echo "$@: $(1): the check failed as it should (exit $$status)"
 endef
 
 views-check-bad:

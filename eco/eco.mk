@@ -82,3 +82,29 @@ eco-picture:
 	    magick $(ECO_PICTURES)/$${image}_large.png -fill none -stroke '#ff3030' -strokewidth 3 \
 	        -draw "$$(cat $(ECO_PICTURES)/$${image}_large.png.markers)" -resize 800x $(ECO_PICTURES)/$$image.png || exit 1; \
 	done
+
+# Release 1.1 hand-off views: the ECO'd top and release 1.0's partition, written by make views into a folder of
+# their own, with the top's abstract and timing views checked against the patched RTL
+ECO_VIEWS      := $(ROOT)/build/views_$(ECO_NAME)
+ECO_VIEWS_BAD  := $(ECO_WORK)/views_bad
+ECO_TOP_VIEWS  := $(ECO_FLOW)/views
+ECO_RELEASE    := 1.1 ($(ECO_NAME) ECO on the routed top of release 1.0, partition of release 1.0)
+ECO_VIEW_SETTINGS = VIEWS=$(ECO_VIEWS) VIEWS_WORK=$(ECO_WORK)/views VIEWS_TARGET=eco-views \
+                    VIEWS_RELEASE='$(ECO_RELEASE)' VIEWS_TOP_RESULTS=$(ECO_RESULTS) \
+                    VIEWS_TOP_FROM=build/eco/$(ECO_NAME)/flow VIEWS_TOP_LAYOUT='eco-layout eco-finish' \
+                    VIEWS_TOP_TIMING=$(ECO_TOP_VIEWS) VIEWS_RTL_pecan_tlu=$(ECO_SOURCE)/rtl/pecan_tlu.sv
+
+.PHONY: eco-views eco-views-check-bad
+
+eco-views: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory views $(ECO_VIEW_SETTINGS)
+
+# Check that the port check against the patched RTL fails on a copy of the ECO'd top's abstract with one pin renamed
+eco-views-check-bad: VIEWS_RTL_pecan_tlu := $(ECO_SOURCE)/rtl/pecan_tlu.sv
+eco-views-check-bad: $(ECO_SOURCE)/patched
+	test -f $(ECO_VIEWS)/MANIFEST || $(MAKE) --no-print-directory eco-views
+	rm -rf $(ECO_VIEWS_BAD) && mkdir -p $(ECO_VIEWS_BAD)
+	sed -e 's/^  PIN axi_arvalid$$/  PIN axi_arvalid_renamed/' -e 's/^  END axi_arvalid$$/  END axi_arvalid_renamed/' \
+	    $(ECO_VIEWS)/pecan_tlu/pecan_tlu.lef > $(ECO_VIEWS_BAD)/pecan_tlu.lef
+	$(call view_check_bad,ECO top LEF with axi_arvalid renamed,pecan_tlu,$(ECO_VIEWS)/pecan_tlu/pecan_tlu.lef,$(ECO_VIEWS_BAD)/pecan_tlu.lef,axi_arvalid: missing (output))
+	@echo "$@: PASS (the check failed on the edited copy)"

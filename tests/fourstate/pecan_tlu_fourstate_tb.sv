@@ -22,6 +22,7 @@ module pecan_tlu_fourstate_tb;
   localparam logic [7:0] REGISTER_COLOR_HI = 8'd5;
   localparam logic [7:0] REGISTER_TILE_COUNT = 8'd6;
   localparam logic [7:0] REGISTER_STATUS = 8'd7;
+  localparam logic [7:0] REGISTER_READ_LIMIT = 8'd8;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -150,6 +151,10 @@ module pecan_tlu_fourstate_tb;
   int  tiles_read [4] = '{default: 0};
   int  reads_made [4] = '{default: 0};
   int  data_beats [4] = '{default: 0};
+  bit  stitched_chains = 0;
+  int  scan_out_unknown_cycles = 0;
+  int  read_limit = 0;
+  int  most_outstanding = 0;
 
   function automatic logic [511:0] random_bits();
     logic [511:0] bits;
@@ -208,7 +213,10 @@ module pecan_tlu_fourstate_tb;
       end
       if ($isunknown(axi_arvalid)) fail("axi_arvalid is unknown");
       if ($isunknown(axi_rready)) fail("axi_rready is unknown");
-      if ($isunknown(scan_out)) fail($sformatf("scan_out is unknown (%b)", scan_out));
+      if ($isunknown(scan_out)) begin
+        if (stitched_chains) scan_out_unknown_cycles++;
+        else fail($sformatf("scan_out is unknown (%b)", scan_out));
+      end
       if (axi_arvalid === 1'b1 && $isunknown({axi_arid, axi_araddr})) begin
         fail($sformatf("axi_arid or axi_araddr is unknown while axi_arvalid is high (%h %h)", axi_arid, axi_araddr));
       end
@@ -255,6 +263,9 @@ module pecan_tlu_fourstate_tb;
     end
     if (axi_rvalid && axi_rready === 1'b1) begin
       beats_returned++;
+    end
+    if (requests_issued - beats_returned > most_outstanding) begin
+      most_outstanding = requests_issued - beats_returned;
     end
     axi_arready <= $urandom_range(3) != 0;
     if (!axi_rvalid || axi_rready === 1'b1) begin
@@ -367,6 +378,11 @@ module pecan_tlu_fourstate_tb;
     int seed;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
+
+    // Count an unknown scan_out of a routed netlist instead of failing it, because each bit there is the
+    // last flop of a stitched chain, which need not have a reset
+    stitched_chains = $test$plusargs("stitched_chains");
+    if (!$value$plusargs("read_limit=%d", read_limit)) read_limit = 0;
     $display("fourstate: power-up reset for %0d ring_clk cycles", RESET_RING_CYCLES);
 
     // Hold all three resets low together, then release them between core edges
@@ -388,6 +404,9 @@ module pecan_tlu_fourstate_tb;
     ring_request(KIND_WRITE, REGISTER_COLOR_LO, 32'h9e21_c000);
     ring_request(KIND_WRITE, REGISTER_COLOR_HI, 32'h0000_0034);
     ring_request(KIND_WRITE, REGISTER_TILE_COUNT, TILE_COUNT);
+
+    // Program a read limit where one is given, so that the limit's count and flag hold requests back
+    if (read_limit != 0) ring_request(KIND_WRITE, REGISTER_READ_LIMIT, read_limit);
     ring_request(KIND_WRITE, REGISTER_CONTROL, 32'h0000_0001);
     while (ring_queue.size() > 0) @(posedge ring_clk);
     walk_started = 1;
@@ -433,6 +452,13 @@ module pecan_tlu_fourstate_tb;
     $display("fourstate: %0d AXI requests, %0d quad reads, %0d ring words, %0d write-back beats",
              requests_issued, reads_made[0] + reads_made[1] + reads_made[2] + reads_made[3],
              ring_words_seen, writeback_beats_checked);
+    if (read_limit != 0) begin
+      $display("fourstate: READ_LIMIT %0d, at most %0d AXI reads outstanding", read_limit, most_outstanding);
+    end
+    if (stitched_chains) begin
+      $display("fourstate: scan_out unknown in %0d of %0d core cycles checked, counted and not failed (stitched chains)",
+               scan_out_unknown_cycles, core_cycles_checked);
+    end
     if (errors == 0) begin
       $display("fourstate: PASS");
       $finish;

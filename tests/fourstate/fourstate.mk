@@ -30,3 +30,45 @@ fourstate-mutant:
 	    echo "fourstate-mutant: FAIL (the bench failed without naming readN_older)"; exit 1; \
 	else \
 	    echo "fourstate-mutant: PASS (the bench failed on the removed reset)"; fi
+
+# Four-state run of the routed netlists: the top's, the partition's in all four copies, the cells modelled from
+# Liberty. Each limit in FOURSTATE_READ_LIMITS gets a run of its own, 0 leaving READ_LIMIT as the reset leaves it.
+FOURSTATE_NETLIST_WORK      ?= $(FOURSTATE_BUILD)/netlist
+FOURSTATE_TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
+FOURSTATE_PARTITION_NETLIST ?= $(QUADRANT_RESULTS)/6_final.v
+FOURSTATE_READ_LIMITS       ?= 0
+FOURSTATE_NETLIST_LIST       = python3 $(ROOT)/tests/fourstate/netlist_list.py --plusarg stitched_chains \
+                               --partition $(FOURSTATE_PARTITION_NETLIST) --bench $(ROOT)/tests/fourstate/$(FOURSTATE_TOP).sv
+
+.PHONY: fourstate-netlist fourstate-netlist-bad
+
+fourstate-netlist:
+	@rm -rf $(FOURSTATE_NETLIST_WORK) && mkdir -p $(FOURSTATE_NETLIST_WORK) && date +%s > $(FOURSTATE_NETLIST_WORK)/start
+	$(FOURSTATE_NETLIST_LIST) --work $(FOURSTATE_NETLIST_WORK) $(FOURSTATE_TOP_NETLIST)
+	@failed=""; \
+	for limit in $(FOURSTATE_READ_LIMITS); do \
+	    echo "fourstate-netlist: READ_LIMIT $$limit ..."; \
+	    { echo "+read_limit=$$limit"; cat $(FOURSTATE_NETLIST_WORK)/fourstate.f; } > $(FOURSTATE_NETLIST_WORK)/limit_$$limit.f; \
+	    $(call four_state_sim,$(FOURSTATE_NETLIST_WORK)/limit_$$limit.f,$(FOURSTATE_TOP),$(FOURSTATE_SEED),$(FOURSTATE_NETLIST_WORK)/limit_$$limit.log) || \
+	        failed="$$failed $$limit"; \
+	done; \
+	elapsed=$$(( $$(date +%s) - $$(cat $(FOURSTATE_NETLIST_WORK)/start) )); \
+	if [ -n "$$failed" ]; then echo "fourstate-netlist: FAIL (READ_LIMIT$$failed) after $$elapsed s"; exit 1; fi; \
+	echo "fourstate-netlist: PASS (READ_LIMIT $(FOURSTATE_READ_LIMITS)) after $$elapsed s"
+
+# Run the bench on a copy of the top's netlist in which the ring node's expect_data flop never resets.
+# The target passes only when the bench fails on that copy and first names ring_out_data.
+FOURSTATE_CUT := $(FOURSTATE_NETLIST_WORK)/cut
+
+fourstate-netlist-bad:
+	@rm -rf $(FOURSTATE_CUT) && mkdir -p $(FOURSTATE_CUT) && date +%s > $(FOURSTATE_CUT)/start
+	python3 $(ROOT)/tests/fourstate/cut_reset.py $(FOURSTATE_TOP_NETLIST) $(FOURSTATE_CUT)/pecan_tlu.v \
+	    --register u_ring_node.expect_data --reset u_ring_reset_sync.u_bypass.u_cell
+	$(FOURSTATE_NETLIST_LIST) --work $(FOURSTATE_CUT) $(FOURSTATE_CUT)/pecan_tlu.v
+	@elapsed() { echo $$(( $$(date +%s) - $$(cat $(FOURSTATE_CUT)/start) )); }; \
+	if $(call four_state_sim,$(FOURSTATE_CUT)/fourstate.f,$(FOURSTATE_TOP),$(FOURSTATE_SEED),$(FOURSTATE_CUT)/fourstate.log); then \
+	    echo "fourstate-netlist-bad: FAIL (the bench passed without the reset) after $$(elapsed) s"; exit 1; \
+	elif ! grep -m 1 '^fourstate: ERROR' $(FOURSTATE_CUT)/fourstate.log | grep -q 'ring_out_data is unknown'; then \
+	    echo "fourstate-netlist-bad: FAIL (the bench failed without naming ring_out_data first) after $$(elapsed) s"; exit 1; \
+	else \
+	    echo "fourstate-netlist-bad: PASS (the bench failed on the cut reset) after $$(elapsed) s"; fi

@@ -108,3 +108,17 @@ eco-views-check-bad: $(ECO_SOURCE)/patched
 	    $(ECO_VIEWS)/pecan_tlu/pecan_tlu.lef > $(ECO_VIEWS_BAD)/pecan_tlu.lef
 	$(call view_check_bad,ECO top LEF with axi_arvalid renamed,pecan_tlu,$(ECO_VIEWS)/pecan_tlu/pecan_tlu.lef,$(ECO_VIEWS_BAD)/pecan_tlu.lef,axi_arvalid: missing (output))
 	@echo "$@: PASS (the check failed on the edited copy)"
+
+# Four-state run of the ECO'd top's netlist with release 1.0's partition, with READ_LIMIT at 0 and at 4
+ECO_FOURSTATE := $(ECO_WORK)/fourstate
+
+.PHONY: eco-fourstate eco-fourstate-bad
+
+eco-fourstate:
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    FOURSTATE_NETLIST_WORK=$(ECO_FOURSTATE) FOURSTATE_READ_LIMITS='0 4'
+
+# Check that the run fails on a copy of the ECO'd netlist with one register's reset cut
+eco-fourstate-bad:
+	$(MAKE) --no-print-directory fourstate-netlist-bad FOURSTATE_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    FOURSTATE_NETLIST_WORK=$(ECO_FOURSTATE)

@@ -11,7 +11,7 @@ signoff:
 	@failed=""; \
 	for step in synth-quadrant place-quadrant final-quadrant signoff-quadrant scan-quadrant \
 	            synth-top place-top final-top check-top-floorplan-final flat-timing scan-top fourstate bumps-top signoff-top \
-	            eco check-eco-floorplan eco-flat-timing eco-scan signoff-eco; do \
+	            eco check-eco-floorplan eco-flat-timing eco-scan eco-fourstate signoff-eco; do \
 	    echo "signoff: $$step ..."; \
 	    if $(MAKE) --no-print-directory $$step CORES=$(SIGNOFF_CORES); then \
 	        echo "signoff: $$step passed"; \

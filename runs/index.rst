@@ -331,6 +331,50 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 37,873
      - top_grid.rst, flat_timing.rst
+   * - Read limit ECO eco1 (pin middles, no repair)
+     - pecan_tlu_read_limit
+     - routed (ECO)
+     - -2,446 (flow)
+     - -
+     - -
+     - -
+     - -
+     - 79,409
+     - 38,007
+     - eco_read_limit.rst
+   * - Read limit ECO eco4 (repair, constraints read again)
+     - pecan_tlu_read_limit
+     - routed (ECO)
+     - -45.6 (flow)
+     - -
+     - -
+     - -
+     - -
+     - 79,409
+     - -
+     - eco_read_limit.rst
+   * - Read limit ECO eco5 (late decrement in the RTL)
+     - pecan_tlu_read_limit
+     - routed (ECO)
+     - -115.6 (flow)
+     - -
+     - -
+     - -
+     - -
+     - 79,409
+     - -
+     - eco_read_limit.rst
+   * - Read limit ECO sign-off rl_l8 (eco8)
+     - pecan_tlu_read_limit
+     - 22 checks pass (function not run)
+     - +12.3; +10.6 (flat)
+     - 0
+     - +6.8; +7.2 (flat FF)
+     - -
+     - 0 router markers, DRC clean, port skew 37.5 ps
+     - 79,409
+     - 38,100
+     - eco_read_limit.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions
@@ -345,4 +389,5 @@ Other records: ``throughput.rst`` (tile rate and the bench's L2 model),
 ``ci_gate.rst`` (the CI flow and its checks), ``top_floorplan_check.rst``
 (the top's floorplan and SLVT check), ``views.rst`` (the hand-off views and
 their port check), ``mutants.rst`` (the mutants and the assertions' planted
-faults), ``release.rst`` (``make signoff`` of release 1.0).
+faults), ``release.rst`` (``make signoff`` of the releases),
+``eco_read_limit.rst`` (release 1.1's ECO).

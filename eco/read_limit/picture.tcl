@@ -26,7 +26,7 @@ foreach net [$block getNets] {
 set listing [open $::env(PICTURE_CELLS)]
 set centres {}
 foreach line [split [read $listing] \n] {
-    set name [lindex $line 0]
+    set name [lindex [split $line " "] 0]
     if {$name eq ""} {
         continue
     }

@@ -122,3 +122,22 @@ eco-fourstate:
 eco-fourstate-bad:
 	$(MAKE) --no-print-directory fourstate-netlist-bad FOURSTATE_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
 	    FOURSTATE_NETLIST_WORK=$(ECO_FOURSTATE)
+
+# Planted faults for the read limit's assertions, in copies of the patched RTL
+ECO_ASSERTION_FAULTS := outstanding-count read-limit
+
+ASSERTIONS_FILE_outstanding-count  := tlu_axi_read_master.sv
+ASSERTIONS_EDIT_outstanding-count  := s/retire_q <= rvalid_q & hit_in_flight;/retire_q <= rvalid_q;/
+ASSERTIONS_LABEL_outstanding-count := a_outstanding_count
+ASSERTIONS_RUN_outstanding-count   := +test=l2_stress +period_ns=0.943
+
+ASSERTIONS_FILE_read-limit  := tlu_axi_read_master.sv
+ASSERTIONS_EDIT_read-limit  := s/\(issue_fire \? reached_with_issue : reached_without_issue\)/(outstanding_q >= read_limit)/
+ASSERTIONS_LABEL_read-limit := a_read_limit
+ASSERTIONS_RUN_read-limit   := +test=read_limit +period_ns=0.943
+
+.PHONY: eco-assertions
+
+eco-assertions: eco-source
+	$(MAKE) --no-print-directory assertions ASSERTIONS_SOURCE=$(ECO_SOURCE) ASSERTIONS_BUILD=$(ECO_WORK)/assertions \
+	    ASSERTIONS_FAULTS='$(ECO_ASSERTION_FAULTS)'

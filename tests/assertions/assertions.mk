@@ -1,13 +1,14 @@
 # Planted faults for the RTL's assertions
 
-ASSERTIONS_BUILD := $(ROOT)/build/assertions
+ASSERTIONS_BUILD  ?= $(ROOT)/build/assertions
+ASSERTIONS_SOURCE ?= $(ROOT)
 ASSERTIONS_LIST  := $(ROOT)/tests/assertions/top_bench.f
 ASSERTIONS_TOP   := pecan_tlu_tb
 ASSERTIONS_RUN   := +test=four_fragments +period_ns=0.943
 
 # Faults: the file that each changes, the Perl edit that plants it, and the assertion that must fire, which
 # stands in the changed file unless another file is named
-ASSERTIONS_FAULTS := fill-queue write-queue fetch-scheduler buffer-state
+ASSERTIONS_FAULTS ?= fill-queue write-queue fetch-scheduler buffer-state
 
 ASSERTIONS_FILE_fill-queue  := tlu_fill_queue.sv
 ASSERTIONS_EDIT_fill-queue  := s/assign credit_double = [^;]*;/assign credit_double = credit;/
@@ -35,16 +36,16 @@ assertions: $(addprefix assertion-,$(ASSERTIONS_FAULTS))
 $(addprefix assertion-,$(ASSERTIONS_FAULTS)): assertion-%:
 	@echo "assertions: $* planted in a copy of rtl/$(ASSERTIONS_FILE_$*)"
 	rm -rf $(ASSERTIONS_BUILD)/$* && mkdir -p $(ASSERTIONS_BUILD)/$*
-	perl -0pe '$(ASSERTIONS_EDIT_$*)' $(ROOT)/rtl/$(ASSERTIONS_FILE_$*) > $(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*)
-	@if cmp -s $(ROOT)/rtl/$(ASSERTIONS_FILE_$*) $(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*); then \
+	perl -0pe '$(ASSERTIONS_EDIT_$*)' $(ASSERTIONS_SOURCE)/rtl/$(ASSERTIONS_FILE_$*) > $(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*)
+	@if cmp -s $(ASSERTIONS_SOURCE)/rtl/$(ASSERTIONS_FILE_$*) $(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*); then \
 	    echo "assertions: $* FAIL (the fault was not planted)"; exit 1; fi
-	sed -e 's#^#$(ROOT)/tests/assertions/#' \
-	    -e 's#^$(ROOT)/tests/assertions/\.\./\.\./rtl/$(ASSERTIONS_FILE_$*)$$#$(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*)#' \
+	sed -e 's#^\.\./\.\./#$(ASSERTIONS_SOURCE)/#' \
+	    -e 's#^$(ASSERTIONS_SOURCE)/rtl/$(ASSERTIONS_FILE_$*)$$#$(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*)#' \
 	    $(ASSERTIONS_LIST) > $(ASSERTIONS_BUILD)/$*/bench.f
 	@grep -qx '$(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*)' $(ASSERTIONS_BUILD)/$*/bench.f \
 	    || { echo "assertions: $* FAIL (the copy is not in the file list)"; exit 1; }
 	@echo "assertions: $* running the testbench"
-	$(call bench_sim,$(ASSERTIONS_BUILD)/$*/bench.f,$(ASSERTIONS_TOP),$(ASSERTIONS_RUN),$(ASSERTIONS_BUILD)/$*/run.log)
+	$(call bench_sim,$(ASSERTIONS_BUILD)/$*/bench.f,$(ASSERTIONS_TOP),$(or $(ASSERTIONS_RUN_$*),$(ASSERTIONS_RUN)),$(ASSERTIONS_BUILD)/$*/run.log)
 	@where='$(or $(ASSERTIONS_WHERE_$*),$(ASSERTIONS_BUILD)/$*/$(ASSERTIONS_FILE_$*))'; \
 	line=$$(grep -n '$(ASSERTIONS_LABEL_$*):' $$where | cut -d: -f1); \
 	if [ -z "$$line" ]; then echo "assertions: $* FAIL ($(ASSERTIONS_LABEL_$*) is not in $$where)"; exit 1; fi; \

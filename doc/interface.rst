@@ -633,8 +633,11 @@ behaves cycle for cycle as release 1.0. With L from 1 to 127 the rule is:
 * A read is outstanding from the cycle in which ``axi_arvalid`` first
   presents it until its beat is accepted on R (``axi_rvalid`` and
   ``axi_rready`` both high), whether the beat is used or discarded.
-* A read is presented on AR only while fewer than L reads are outstanding.
-  The read being presented is not counted.
+* A read is first presented on AR only while fewer than L reads are
+  outstanding. The read being presented is not counted. A read that waits on
+  AR (``axi_arvalid`` high and ``axi_arready`` low) stays presented, as AXI
+  requires, even when a core reset and a start with a lower L come while it
+  waits.
 * A beat whose ID is not in flight ends no read.
 * Reads in flight from before a core reset stay outstanding until their
   beats return, because the L2 still holds them. After a core reset and a

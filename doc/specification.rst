@@ -1115,19 +1115,27 @@ specification. Both check:
        blocks per tile, two quadrants, one or two planes per block, walks of
        three tiles, at most one read per ID at the L2
      - 2,478,000
-     - No error found, 76 s
+     - No error found, 54 s
    * - Pipeline
-     - The same, with walks of two tiles
-     - 1,518,690
-     - No error found, 55 s
+     - The same, with walks of two tiles, the AR stage, the read count and
+       the read-limit flag at L = 0 or 2
+     - 2,344,516
+     - No error found, 188 s
 
 The models leave out more than two planes, more than one metadata line per
 tile, pixel pairs and the slice schedule (the pipeline model sends one fill
 per block), the partitions' write queues and read port, data other than the
 labels of each read, the STATUS bits and ``axi_rresp``. The message model
 takes the start handshake as one step and has no cycle timing. The pipeline
-model has no ring reset, no ``axi_aresetn`` and no start handshake (a walk
-starts whenever the loader is idle). Its check of progress finds a hang but
+model has no ring reset and no start handshake (a walk starts whenever the
+loader is idle), and asserts ``axi_aresetn`` only during a core reset. For
+the read limit it checks that no read is first presented while L or more are
+outstanding and that the count equals the in-flight bits plus ``retire_q``,
+from every interleaving of core resets, ``axi_aresetn``, returns and stray
+beats that it has. Its fault variant with the flag loaded from the count
+alone (finding E1) fails that check, as does the one whose count falls with
+stray beats (E3). *Protocol models* lists what it leaves out, among it every
+L but 0 and 2. Its check of progress finds a hang but
 not a livelock.
 
 The pipeline model spaces metadata requests only while the oldest tile with

@@ -124,6 +124,7 @@ var
   in_flight : array [id_t] of boolean;
   owned : array [id_t] of boolean;
   outstanding : reads_t;
+  retire : boolean;
   issue_allowed : boolean;
 
   -- L2, one read per ID
@@ -412,6 +413,7 @@ begin
   ar_new := false;
   clear_request(handshake);
   outstanding := 0;
+  retire := false;
   rready := false;
   clear_beat(beat);
   for id : id_t do
@@ -462,6 +464,7 @@ var
   n_in_flight : array [id_t] of boolean;
   n_owned : array [id_t] of boolean;
   n_outstanding : reads_t;
+  n_retire : boolean;
   n_issue_allowed : boolean;
   n_l2_held : array [id_t] of boolean;
   n_l2_tag : array [id_t] of tag_t;
@@ -582,9 +585,10 @@ begin
     end;
   end;
 
-  -- look up the captured beat and retire its ID
+  -- look up the captured beat and retire its ID; the count falls a cycle later
   beat_valid := false;
-  count := outstanding + bit(handshake.valid);
+  count := outstanding + bit(handshake.valid) - bit(retire);
+  n_retire := false;
   if beat.valid then
     hit := in_flight[beat.id];
     if !beat.stray & !hit then
@@ -603,7 +607,7 @@ begin
       end;
     end;
     if hit | FAULT = 6 then
-      count := count - 1;
+      n_retire := true;
     end;
   end;
 
@@ -914,6 +918,7 @@ begin
   in_flight := n_in_flight;
   owned := n_owned;
   outstanding := n_outstanding;
+  retire := n_retire;
   issue_allowed := n_issue_allowed;
   l2_held := n_l2_held;
   l2_tag := n_l2_tag;
@@ -967,6 +972,7 @@ begin
         in_flight[i] := false;
       end;
       outstanding := 0;
+      retire := false;
     end;
 
     -- Mark every read left from before the reset as stale. Its label is
@@ -1018,7 +1024,7 @@ invariant "no read is presented while the read limit is reached"
   -> (reads_at_l2() < limit & outstanding + bit(handshake.valid) < limit);
 
 invariant "read count equals the IDs in flight"
-  outstanding = reads_in_flight();
+  outstanding = reads_in_flight() + bit(retire);
 
 -- Cases that must be reached
 cover "walk of two tiles with four reads outstanding"

@@ -7,6 +7,11 @@ synth = "build/eco/read_limit/synth/pecan_tlu.v"
 def = "build/eco/read_limit/flow/results/asap7/pecan_tlu/read_limit/6_final.def"
 gds = "build/eco/read_limit/flow/results/asap7/pecan_tlu/read_limit/6_final.gds"
 
+# Power from the workload's unlimited phase, which runs as in release 1.0; the walk at a limit of 16 that
+# follows it in the same run would dilute the activity
+[power]
+to_ns = "workload_unlimited_end_ns"
+
 # Release 1.0's routed top, which the ECO edits in place
 [frozen]
 start = "build/flow/pecan_tlu/results/asap7/pecan_tlu/base/6_final.def"

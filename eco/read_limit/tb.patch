@@ -282,15 +282,32 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
    // Tiles of four fragments, late metadata lines and tiles that wait for a slow shader
    task automatic test_four_fragments();
      surface_t surface;
-@@ -966,6 +1164,7 @@
+@@ -966,6 +1164,24 @@
      if (rate > 160.0) begin
        fail($sformatf("two planes: %0.1f cycles per tile, above 160", rate));
      end
 +
++    // High read limits, with returns slow enough that the loader reaches them. Between them the two
++    // limits set every bit of the field but bits 0 to 2, which the smaller limits of other runs set.
++    l2_latency_min = 150;
++    l2_latency_max = 200;
++    set_read_limit(72);
++    surface = make_surface(52, FRAGMENTS_TWO, 2, 0);
++    start_walk(surface);
++    wait_consumed("two-plane walk at a read limit of 72");
++    check_status("after the walk at a read limit of 72", 0, 0, 0, 0, 0, 0, 2);
++    check_limit_reached("two-plane walk at a read limit of 72", surface, 72, 0);
++
++    set_read_limit(48);
++    surface = make_surface(53, FRAGMENTS_TWO, 2, 0);
++    start_walk(surface);
++    wait_consumed("two-plane walk at a read limit of 48");
++    check_status("after the walk at a read limit of 48", 0, 0, 0, 0, 0, 0, 2);
++    check_limit_reached("two-plane walk at a read limit of 48", surface, 48, 0);
    endtask
  
    // Ring reset alone in mid-traffic, with both synchronizer outcomes
-@@ -996,6 +1195,23 @@
+@@ -996,6 +1212,23 @@
      start_walk(next);
      wait_consumed("walk after the second ring reset");
      check_status("after the second ring reset", 0, 0, 0, 0, 0, 0, 4);
@@ -314,7 +331,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
    endtask
  
    // Ring registers, forwarding and the words around a ring reset
-@@ -1015,6 +1231,15 @@
+@@ -1015,6 +1248,15 @@
        ring_write(index, 32'h5a5a_a5a5 ^ 32'(index));
        ring_read_checked(index);
      end
@@ -330,7 +347,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
      ring_write(REGISTER_VERSION, 32'h1234_5678);
      ring_write(REGISTER_STATUS, 32'hffff_ffff);
      ring_write(9, 32'h1111_2222);
-@@ -1054,13 +1279,14 @@
+@@ -1054,13 +1296,14 @@
      ring_reset_assert();
      repeat (6) @(posedge ring_clk);
      ring_reset_release(0, REGISTER_TILE_COUNT, 32'h0000_0003);
@@ -347,7 +364,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
        ring_read_checked(index);
      end
  
-@@ -1082,6 +1308,14 @@
+@@ -1082,6 +1325,14 @@
      start_walk(surface);
      wait_consumed("walk after the ring register test");
      check_status("after the ring register test", 0, 0, 0, 0, 0, 0, 2);
@@ -362,7 +379,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
    endtask
  
    // Core and ring resets that overlap with reads in flight
-@@ -1161,6 +1395,77 @@
+@@ -1161,6 +1412,77 @@
      configure(40'h7f_1234_5800, 40'h7e_5678_c000, 16'd3);
      wait_consumed("walk with registers rewritten after its start");
      check_status("after the last walk", 0, 0, 0, 0, 0, 0, 3);

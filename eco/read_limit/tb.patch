@@ -193,7 +193,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
    endtask
  
    // Slow shader with late releases over two odd walks back to back
-@@ -879,9 +998,88 @@
+@@ -879,9 +998,107 @@
               l2_hold_cycles_seen, in_flight);
      wait_consumed("walk after the reset with ID 64 held");
      check_status("after the reset with ID 64 held", 0, 0, 0, 0, 0, 0, 6);
@@ -215,8 +215,8 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
 +    int waited;
 +    int presented;
 +    int outstanding;
-+    label = free_at_edge ? "core reset with AR free at the reset edge"
-+                         : "core reset with AR stalled at the reset edge";
++    label = free_at_edge ? "core reset with the AR register free at the reset edge"
++                         : "core reset with the AR register stalled at the reset edge";
 +    l2_latency_min = 300;
 +    l2_latency_max = 400;
 +    set_read_limit(0);
@@ -237,7 +237,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
 +    if (stalled < 4) begin
 +      fail($sformatf("%s: AR never stalled", label));
 +    end
-+    presented = l2_reset_edge_presentations;
++    presented = l2_reset_presentations;
 +    outstanding = l2_outstanding;
 +    core_reset_assert();
 +    if (outstanding < 30 || !axi_arvalid) begin
@@ -260,13 +260,32 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
 +    limited = make_surface(index + 1, FRAGMENTS_ONE, 1, 0);
 +    start_walk(limited);
 +    repeat (8) @(posedge core_clk);
++
++    // Report the case that the reset edge met
++    if (l2_reset_edge_free != free_at_edge) begin
++      fail($sformatf("%s: the AR register was %s at edge %0d, where the reset cleared the core", label,
++                     l2_reset_edge_free ? "free" : "stalled", l2_reset_edge));
++    end else if (!free_at_edge && l2_reset_presentations == presented) begin
++      $display("[%0t] %s: AR register stalled at edge %0d, no request presented in the reset", $realtime, label,
++               l2_reset_edge);
++    end else if (!free_at_edge) begin
++      fail($sformatf("%s: %0d requests presented in the reset, expected none", label,
++                     l2_reset_presentations - presented));
++    end else if (l2_reset_presentations - presented == 1 && l2_reset_edge_id >= 0) begin
++      $display("[%0t] %s: AR register free at edge %0d, buffered request of ID %0d presented once", $realtime,
++               label, l2_reset_edge, l2_reset_edge_id);
++    end else begin
++      fail($sformatf("%s: %0d requests presented in the reset, expected the buffered one at edge %0d", label,
++                     l2_reset_presentations - presented, l2_reset_edge));
++    end
++
 +    core_reset_release(0);
 +    l2_latency_min = 16;
 +    l2_latency_max = 32;
 +    check_status($sformatf("after the %s", label), 1, 0, 0, 0, 0, 0, 0);
 +    outstanding = l2_outstanding;
-+    $display("[%0t] %s: walk at a read limit of 1 loaded with %0d reads outstanding, %0d presented in the reset",
-+             $realtime, label, outstanding, l2_reset_edge_presentations - presented);
++    $display("[%0t] %s: walk at a read limit of 1 loaded with %0d reads outstanding", $realtime, label,
++             outstanding);
 +    if (outstanding < 2) begin
 +      fail($sformatf("%s: only %0d reads outstanding once the walk at a read limit of 1 had loaded", label,
 +                     outstanding));
@@ -282,7 +301,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
    // Tiles of four fragments, late metadata lines and tiles that wait for a slow shader
    task automatic test_four_fragments();
      surface_t surface;
-@@ -966,6 +1164,24 @@
+@@ -966,6 +1183,24 @@
      if (rate > 160.0) begin
        fail($sformatf("two planes: %0.1f cycles per tile, above 160", rate));
      end
@@ -307,7 +326,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
    endtask
  
    // Ring reset alone in mid-traffic, with both synchronizer outcomes
-@@ -996,6 +1212,23 @@
+@@ -996,6 +1231,23 @@
      start_walk(next);
      wait_consumed("walk after the second ring reset");
      check_status("after the second ring reset", 0, 0, 0, 0, 0, 0, 4);
@@ -331,7 +350,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
    endtask
  
    // Ring registers, forwarding and the words around a ring reset
-@@ -1015,6 +1248,15 @@
+@@ -1015,6 +1267,15 @@
        ring_write(index, 32'h5a5a_a5a5 ^ 32'(index));
        ring_read_checked(index);
      end
@@ -347,7 +366,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
      ring_write(REGISTER_VERSION, 32'h1234_5678);
      ring_write(REGISTER_STATUS, 32'hffff_ffff);
      ring_write(9, 32'h1111_2222);
-@@ -1054,13 +1296,14 @@
+@@ -1054,13 +1315,14 @@
      ring_reset_assert();
      repeat (6) @(posedge ring_clk);
      ring_reset_release(0, REGISTER_TILE_COUNT, 32'h0000_0003);
@@ -364,7 +383,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
        ring_read_checked(index);
      end
  
-@@ -1082,6 +1325,14 @@
+@@ -1082,6 +1344,14 @@
      start_walk(surface);
      wait_consumed("walk after the ring register test");
      check_status("after the ring register test", 0, 0, 0, 0, 0, 0, 2);
@@ -379,7 +398,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
    endtask
  
    // Core and ring resets that overlap with reads in flight
-@@ -1161,6 +1412,77 @@
+@@ -1161,6 +1431,77 @@
      configure(40'h7f_1234_5800, 40'h7e_5678_c000, 16'd3);
      wait_consumed("walk with registers rewritten after its start");
      check_status("after the last walk", 0, 0, 0, 0, 0, 0, 3);
@@ -460,7 +479,7 @@ diff -ruN a/tb/pecan_tlu_tb.sv b/tb/pecan_tlu_tb.sv
 diff -ruN a/tb/tlu_tb_l2.sv b/tb/tlu_tb_l2.sv
 --- a/tb/tlu_tb_l2.sv
 +++ b/tb/tlu_tb_l2.sv
-@@ -255,6 +255,40 @@
+@@ -255,6 +255,35 @@
      end
    endfunction
  
@@ -476,11 +495,6 @@ diff -ruN a/tb/tlu_tb_l2.sv b/tb/tlu_tb_l2.sv
 +    if (limit != 0 && l2_outstanding >= limit) begin
 +      fail($sformatf("l2: read of ID %0d presented with %0d reads outstanding, at a read limit of %0d",
 +                     id, l2_outstanding, limit));
-+    end
-+    if (core_reset_low_edges >= 3) begin
-+      l2_reset_edge_presentations++;
-+      $display("[%0t] l2: read of ID %0d presented %0d cycles into a core reset, %0d reads outstanding", $realtime,
-+               id, core_reset_low_edges, l2_outstanding);
 +    end
 +    l2_outstanding++;
 +    if (surface_index >= 0) begin
@@ -501,15 +515,63 @@ diff -ruN a/tb/tlu_tb_l2.sv b/tb/tlu_tb_l2.sv
    // Build a beat for an ID that is not in flight
    function automatic beat_t stray_beat();
      beat_t beat;
-@@ -309,6 +343,7 @@
+@@ -277,6 +306,8 @@
+   task automatic serve_cycle();
+     int chosen;
+     bit ready_now;
++    bit in_reset;
++    bit edge_request;
+ 
+     // Keep the bus idle until power-up reset has acted on the outputs
+     if (l2_power_up) begin
+@@ -295,6 +326,16 @@
+       fail("l2: axi_rready low while the core domain is out of reset");
+     end
+ 
++    // Find the edge at which a core reset clears the core, where axi_rready falls, and whether the AR
++    // register was free at it
++    if (core_reset_low_edges == 0) begin
++      l2_reset_edge = 0;
++    end else if (l2_reset_edge == 0 && !rready) begin
++      l2_reset_edge = core_reset_low_edges;
++      l2_reset_edge_free = !(previous_arvalid && !previous_arready);
++      l2_reset_edge_id = -1;
++    end
++
+     // Check that a waiting request holds still
+     if (previous_arvalid && !previous_arready) begin
+       if (!arvalid) begin
+@@ -303,12 +344,28 @@
+         fail($sformatf("l2: AR request changed before arready (ID %0d to %0d)", previous_arid, arid));
+       end
+     end
++
++    // Check new requests against the core reset. The buffered request may enter an AR register that is
++    // free at the edge at which the reset clears the core, once, and is counted like any other read.
+     if (arvalid && !(previous_arvalid && !previous_arready)) begin
+       request_first_cycle = int'(core_cycle);
+-      if (core_reset_low_edges >= 3 || (core_reset_low_edges == 0 && core_reset_high_edges < 3)) begin
++      in_reset = core_reset_low_edges >= 3 || (core_reset_low_edges == 0 && core_reset_high_edges < 3);
++      edge_request = (l2_reset_edge == 3 || l2_reset_edge == 4) && core_reset_low_edges == l2_reset_edge
++                     && l2_reset_edge_free && l2_reset_edge_id < 0;
++      if (in_reset) begin
++        l2_reset_presentations++;
++      end
++      if (edge_request) begin
++        l2_reset_edge_id = int'(arid);
++      end else if (in_reset) begin
          fail($sformatf("l2: new AR request (ID %0d) while the core domain is in reset", arid));
        end
        check_color_order(araddr);
 +      count_presentation(arid, araddr);
++      if (edge_request) begin
++        $display("[%0t] l2: buffered request of ID %0d presented at edge %0d of a core reset, %0d reads outstanding",
++                 $realtime, arid, l2_reset_edge, l2_outstanding);
++      end
      end
  
      // Release held metadata beats
-@@ -361,6 +396,12 @@
+@@ -361,6 +418,12 @@
        end else begin
          in_flight[current.id] = 0;
          l2_in_flight--;
@@ -525,7 +587,7 @@ diff -ruN a/tb/tlu_tb_l2.sv b/tb/tlu_tb_l2.sv
 diff -ruN a/tb/tlu_tb_pkg.sv b/tb/tlu_tb_pkg.sv
 --- a/tb/tlu_tb_pkg.sv
 +++ b/tb/tlu_tb_pkg.sv
-@@ -69,6 +69,19 @@
+@@ -69,6 +69,24 @@
    int l2_hold_cycles_seen;
    bit l2_hold_returned;
  
@@ -540,12 +602,17 @@ diff -ruN a/tb/tlu_tb_pkg.sv b/tb/tlu_tb_pkg.sv
 +  int l2_window_surface;
 +  int l2_window_peak;
 +  longint l2_drained_cycle;
-+  int l2_reset_edge_presentations;
++
++  // Edge at which the last core reset cleared the core, the AR register there and the request it took
++  int l2_reset_presentations;
++  int l2_reset_edge;
++  bit l2_reset_edge_free;
++  int l2_reset_edge_id;
 +
    // Shader model settings
    bit shader_shuffle;
    int shader_gap_rate;
-@@ -137,6 +150,12 @@
+@@ -137,6 +155,15 @@
      l2_late_colors = 0;
      l2_hold_cycles_seen = 0;
      l2_hold_returned = 0;
@@ -554,11 +621,14 @@ diff -ruN a/tb/tlu_tb_pkg.sv b/tb/tlu_tb_pkg.sv
 +    l2_window_surface = -1;
 +    l2_window_peak = 0;
 +    l2_drained_cycle = 0;
-+    l2_reset_edge_presentations = 0;
++    l2_reset_presentations = 0;
++    l2_reset_edge = 0;
++    l2_reset_edge_free = 0;
++    l2_reset_edge_id = -1;
      l2_in_flight = 0;
      l2_requests = 0;
      l2_error_beats = 0;
-@@ -164,6 +183,11 @@
+@@ -164,6 +191,11 @@
      tile_stream.delete();
      l2_started_tiles.delete();
      l2_metadata_arrival.delete();
@@ -570,7 +640,7 @@ diff -ruN a/tb/tlu_tb_pkg.sv b/tb/tlu_tb_pkg.sv
      ring_send_queue.delete();
      ring_results.delete();
      for (int port = 0; port < PORTS; port++) begin
-@@ -227,6 +251,23 @@
+@@ -227,6 +259,23 @@
      reset_epoch++;
    endfunction
  

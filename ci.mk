@@ -45,8 +45,8 @@ ci-function-eco: eco-source
 # Four-state run of the top: no control output unknown after reset, and the bench fails without a reset
 ci-fourstate: fourstate fourstate-mutant
 
-# Planted faults of the RTL's assertions: each must fire
-ci-assertions: assertions
+# Planted faults of the RTL's assertions, release 1.1's included: each must fire
+ci-assertions: assertions eco-assertions
 
 # Constraints and taps before routing: the partition on its global placement, the top on its netlist
 ci-early-quadrant:

@@ -134,7 +134,7 @@ ASSERTIONS_RUN_outstanding-count   := +test=l2_stress +period_ns=0.943
 ASSERTIONS_FILE_read-limit  := tlu_axi_read_master.sv
 ASSERTIONS_EDIT_read-limit  := s/\(issue_fire \? reached_with_issue : reached_without_issue\)/(outstanding_q >= read_limit)/
 ASSERTIONS_LABEL_read-limit := a_read_limit
-ASSERTIONS_RUN_read-limit   := +test=read_limit +period_ns=0.943
+ASSERTIONS_RUN_read-limit   := +test=start_pending +period_ns=0.943
 
 .PHONY: eco-assertions
 

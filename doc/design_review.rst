@@ -2,9 +2,10 @@
 Pecan-TLU design review
 =========================
 
-This table keeps the findings of the plan's review (R1 to R11) and the cases
-of its second review, each with its failing case, severity, fix and the test
-or run that covers it. The fixes are part of *Pecan-TLU specification* and
+This table keeps the findings of the plan's review (R1 to R11), the cases
+of its second review and the findings of release 1.1's review (E1 to E5),
+each with its failing case, severity, fix and the test or run that covers
+it. The fixes are part of *Pecan-TLU specification* and
 *Pecan-TLU interface*.
 
 Most findings are covered by runs of the top-level testbench, which are
@@ -428,6 +429,109 @@ specification.
      - ``+test=ring_reset`` and ``+test=ring_registers``, early outcome
        only. The late outcome is not forced in any run.
      - pass, late outcome untested
+
+
+Release 1.1 review
+==================
+
+The read limit of release 1.1 (*Pecan-TLU specification*, Release 1.1: read
+limit) was reviewed once as a plan, with the released design's documents and
+RTL, before its RTL was written. Its five findings are below. The release 1.1
+testbench is release 1.0's with the change in ``eco/read_limit/tb.patch``,
+run on the patched copy of the RTL, and it adds limited walks to existing
+runs, so it keeps twelve runs. In every run the L2 model counts each read
+from its first presentation on AR until its beat is accepted, lets no stray
+beat end a read, and fails any presentation made while the walk's limit L or
+more reads are outstanding. Every limited walk must also reach exactly L
+outstanding reads. The walks run at limits of 1 (``+test=l2_stress``, and
+after each core reset of ``+test=core_reset``), 2, 5 and 16
+(``+test=start_pending``), 3 (``+test=ring_registers``), 4
+(``+test=ring_reset``), 16 (``+test=workload``, after its unlimited 40
+tiles) and 48 and 72 (``+test=two_planes``), and at 0 everywhere else.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - E1
+     - L = 1, AR stage empty, ``axi_arready`` high. A flag registered from
+       the present count lets A issue in cycle 1 and B in cycle 2, because
+       at edge 2 it was still computed from the count of cycle 1. Two reads
+       are outstanding against L = 1, and likewise at every L.
+     - high
+     - The flag's next state adds to the count the AR stage's flops and the
+       request issued in the same cycle.
+     - The L2 model's check in every limited walk. ``make eco-assertions``
+       loads the flag from the count alone in a copy of the RTL, and
+       ``a_read_limit`` must fire. The pipeline model's fault variant 5
+       (flag from the count) must fail.
+     - pass
+   * - E2
+     - In release 1.0's RTL a core reset clears the buffer behind the AR
+       register, but the AR register loads the buffered request at the same
+       edge when ``axi_arready`` frees it, and presents it unowned. A count
+       that drops by one for the cleared buffer reads one low and later
+       wraps from 0 to 127. The release 1.0 specification said the reset
+       always clears the buffer.
+     - high
+     - The count moves only with the registered handshake and the returned
+       beat, and the flag reads the AR stage's flops, so nothing is counted
+       at a reset. The specification and the interface state both outcomes.
+     - ``+test=core_reset``: a core reset in mid-walk with the AR register
+       stalled at the reset edge (nothing presented in the reset) and one
+       with it free (the buffered request presented once, unowned), each
+       followed by a start at L = 1 and a checked tile. The L2 model allows
+       that one presentation only in the cycle after the reset's edge, and
+       only when the AR register was free there. Both resets take effect at
+       edge 3 in the bench, so the edge 4 outcome is not run.
+     - pass
+   * - E3
+     - L = 4 with nothing outstanding between walks. A stray beat lowers a
+       count that falls with every captured beat from 0 to 127, and every
+       later limited walk hangs.
+     - medium
+     - The count falls only with a beat whose ID is in flight, the ID
+       table's own clear condition.
+     - ``+test=l2_stress``: four stray beats between walks, a walk at L = 2
+       with six stray beats, then a walk at L = 1 that must complete.
+       ``a_outstanding_count`` holds the count to the ID table, and fires in
+       this run when a copy of the RTL counts stray beats down
+       (``make eco-assertions``). The pipeline model's fault variant 6 must
+       fail.
+     - pass
+   * - E4
+     - A walk at L = 0 with about 40 reads in flight meets a core reset, and
+       a start at L = 1 follows. About 40 reads stay outstanding against
+       L = 1 for some 40 cycles, although the loader issues nothing, so a
+       rule of never more than L outstanding fails.
+     - medium
+     - The rule is stated at presentation: a read is presented only while
+       fewer than L are outstanding.
+     - ``+test=core_reset``: both starts at L = 1 are loaded with 33 or
+       more old reads outstanding, present nothing until fewer than one
+       remains, and complete.
+     - pass
+   * - E5
+     - A difference of the reference and routed netlists removes about
+       9,900 hold, port, repair and clock-tree cells and the scan chains,
+       and adds back 18,938 logic cells under new numbers. Patching the
+       registers through ``issue_fire`` alone would also replace the
+       repaired enable cone of the AR clock gate.
+     - high
+     - The ECO copies only the new and changed registers with their cones,
+       adds one gate on ``issue_ready``, sweeps dead cells and is proved by
+       the equivalence check against the reference netlist.
+     - The ECO's sign-off rl_release1 (cells moved 0, 257 added, 30 removed,
+       equivalence against the reference netlist) and flat timing of the
+       path from ``axi_arready`` before and after (+12.6 ps and +10.6 ps,
+       through the same three cells; *Read limit ECO* run record).
+     - pass
 
 
 Protocol models

@@ -191,9 +191,23 @@ logic,timing,layout,decks``, eco8) passed every check it ran::
     figures: synth_cells=28279 die_area_um2=80706 core_area_um2=79409 cell_area_um2=5968.3 wire_length_um=5.6684e+05 power_mw=336.08 period_ns=0.943 setup_slack_ns=0.01227 hold_slack_ns=0.006752 timed_endpoints=43847 exceptions=21 excepted_endpoints=2793 max_delays_ns=15.943
     SIGNOFF PARTIAL pecan_tlu_read_limit (not signed off): 22 passed; not applicable: antenna; not run: lock, design, bench, coverage, mutants, gatesim, rebuilt, levels, goals, faults, record
 
-The whole run of the configuration, with the testbench, coverage, mutants,
-gate-level simulation and the project checks, is in *Release* (runs record
-of the releases).
+The whole run of the configuration on the same layout, rl_release1
+(``signoff run signoff/pecan_tlu_read_limit.toml --record``), added the
+testbench, gate-level simulation, coverage, mutants, the lock, the levels
+and the goals, and wrote the record's figures::
+
+    PASS  bench        16 of 16 items passed, 369 s
+    PASS  gatesim      24 of 24 items passed, 426 s
+    PASS  coverage     3 of 3 items passed, 434 s
+    PASS  mutants      2 of 2 items passed, 978 s
+    PASS  drc          3 of 3 items passed, 1251 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    SIGNOFF PASS pecan_tlu_read_limit: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Coverage was 99.7% of lines and branches, and 28 of 30 mutants and 20 of 20
+in control were caught. The layout of the record run is eco9, made at six
+threads, whose DEF is equal to eco8's.
 
 Pictures
 ========
@@ -204,8 +218,8 @@ Pictures
 
 *Release 1.1's top (eco8) with the 257 added cells circled: the count, the
 flag and the core copy at the west edge of the spine below the metadata
-macro, the ring register and the pending copy in the north-west corner, and
-repair buffers along the channel between them.*
+macro, the ring register and the pending copy in the north-west corner and
+along the north strip, and repair buffers along the channel.*
 
 .. image:: pictures/pecan_tlu_read_limit_eco.png
    :width: 600

@@ -375,6 +375,17 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 38,100
      - eco_read_limit.rst
+   * - Read limit sign-off rl_release1 (eco9)
+     - pecan_tlu_read_limit
+     - SIGNOFF PASS
+     - +12.3; +10.6 (flat)
+     - 0
+     - +6.8; +7.2 (flat FF)
+     - -
+     - 0 router markers, DRC clean, port skew 37.5 ps
+     - 79,409
+     - 38,100
+     - eco_read_limit.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

@@ -1159,8 +1159,10 @@ Verification
 The RTL is checked by the top-level testbench (twelve runs), by the
 partition testbench (four runs, which drive the partition's ports
 directly), by the four-state run of the top, and by the sign-off command's
-coverage and mutants at both levels. *Pecan-TLU design review* names the run
-that covers each case.
+coverage and mutants at both levels. Release 1.1's patched copy runs the
+same twelve runs with its testbench patch, which adds limited walks to them,
+and has its own coverage and mutants. *Pecan-TLU design review* names the
+run that covers each case.
 
 Assertions
 ----------
@@ -1194,10 +1196,33 @@ that it reads.
      - ``pecan_tlu``
      - No quadrant's two buffers become full in the same cycle.
 
-The last one holds at the top only. The partition testbench makes both
-buffers full in one cycle on purpose and does not contain the top. Each
-assertion was seen to fire on a fault planted in a copy of the RTL (see
-*Assertions and planted faults*). The sign-off command's mutants are made
+Release 1.1's patch adds two more in ``tlu_axi_read_master``, armed by the
+first edge with ``axi_aresetn`` low:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 50
+
+   * - Assertion
+     - Module
+     - Rule
+   * - ``a_outstanding_count``
+     - ``tlu_axi_read_master``
+     - The count equals the in-flight bits of the ID table plus
+       ``retire_q``.
+   * - ``a_read_limit``
+     - ``tlu_axi_read_master``
+     - At each new presentation on AR with L other than 0, the count plus
+       the registered handshake is below L.
+
+``make eco-assertions`` fires the first on a count that falls with stray
+beats (``+test=l2_stress``) and the second on a flag loaded from the count
+alone (``+test=start_pending``, finding E1).
+
+The last of release 1.0's four holds at the top only. The partition
+testbench makes both buffers full in one cycle on purpose and does not
+contain the top. Each assertion was seen to fire on a fault planted in a
+copy of the RTL (see *Assertions and planted faults*). The sign-off command's mutants are made
 from the RTL without assertions, so an assertion never catches a mutant
 there.
 
@@ -1325,8 +1350,8 @@ which is the event that sets an in-flight bit, and it falls with
 the table's own clear condition, so a stray beat never lowers the count, and
 the count always equals the number of in-flight bits plus ``retire_q``. The
 decrement comes a cycle after the table clears its bit because the table
-look-up and the count's adder together missed setup by 46 ps in the first
-layout of the ECO (*ECO of the read limit*, in the run records). The count
+look-up and the count's adder together missed setup by 46 ps in an early
+layout of the ECO (*Read limit ECO* run record). The count
 then overstates the outstanding reads by one for one cycle after each
 return, which can only hold a request back.
 
@@ -1422,7 +1447,12 @@ output.
      - 230
 
 The ECO's sign-off holds the cells added to at most twice the estimate,
-460, and the cells moved to 0.
+460, and the cells moved to 0. The ECO added 257 cells: 30 registers, 177
+cone cells copied from the reference netlist, the flag's gate and 49 repair
+and hold cells (*Read limit ECO* run record). The logic came out at 208
+cells against the 185 estimated, because the reference builds the two
+compares and the count with full adders and an inverter behind most of
+them.
 
 ECO method
 ----------

@@ -1,6 +1,49 @@
-=====================
-Release 1.0 sign-off
-=====================
+==================
+Release sign-off
+==================
+
+Release 1.1
+===========
+
+Release 1.1 is commit 4d42af7. ``make signoff`` ran on a clean clone of that
+commit, in an empty build folder, on six threads. It rebuilt release 1.0 as
+below, then patched the copy of the RTL and testbench, synthesized the
+reference netlist, ran the ECO stage on the routed top and its final report
+and stream, and ran the ECO's floorplan check, flat timing, scan shift
+simulation, four-state run of the netlist and sign-off. Every step passed::
+
+    signoff: synth-quadrant passed
+    ...
+    SIGNOFF PASS tlu_quadrant: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+    ...
+    SIGNOFF PASS pecan_tlu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+    signoff: eco ...
+    cones: 30 new registers, 8 rebuilt, 177 cells copied, 207 nets made
+    eco: added 257 cells in all, listed in eco_cells.txt
+    ...
+    top floorplan: PASS
+    flat: PASS
+    scan: pecan_tlu PASS in 12 s
+    fourstate-netlist: PASS (READ_LIMIT 0 4) after 11 s
+    ...
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pecan_tlu_read_limit: 30 passed; not applicable: lock, antenna, rebuilt, faults
+    signoff: PASS
+
+The run took 64.7 minutes. The final DEFs of both levels of release 1.0 and
+the ECO's final DEF and netlist are equal, byte for byte, to those of the
+working build, so the figures of sign-off runs quad_r6, top_release4 and
+rl_release1, and of flat timing of the ECO'd top, are the release's. Each
+record check passed against ``runs/signoff.csv``. As for release 1.0, the
+lock check is not applicable in a clone outside the project's working
+folder, and in the working checkout it passes (rl_release1). ``make ci``
+passed on a clean clone of the same commit in 10.9 minutes (9 passed, 0
+failed), with release 1.1's bench, coverage and mutants and its planted
+faults.
+
+Release 1.0
+===========
 
 Release 1.0 is commit d1d52e7. ``make signoff`` ran on a clean clone of
 that commit, in an empty build folder, on six threads (``SIGNOFF_CORES``,

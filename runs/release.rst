@@ -42,6 +42,56 @@ passed on a clean clone of the same commit in 10.9 minutes (9 passed, 0
 failed), with release 1.1's bench, coverage and mutants and its planted
 faults.
 
+Rerun on a replacement machine
+------------------------------
+
+``make signoff`` ran again on a clean clone of commit d8094ee, which
+changes only documents from 4d42af7, on a newly installed machine. The
+clone stood beside the project's locked limits, so this time the lock check
+compared them (it was not applicable in the first runs of both releases,
+whose clones had no copy of the limits beside them). It ran on six threads
+while ``make ci`` ran on eight on another clone, and took 77.3 minutes::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS tlu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    PASS  lock         2 of 2 items passed, 0 s
+    SIGNOFF PASS pecan_tlu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    cones: 30 new registers, 8 rebuilt, 177 cells copied, 207 nets made
+    eco: added 257 cells in all, listed in eco_cells.txt
+    flat: PASS
+    fourstate-netlist: PASS (READ_LIMIT 0 4) after 20 s
+    PASS  lock         1 of 1 items passed, 0 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pecan_tlu_read_limit: 31 passed; not applicable: antenna, rebuilt, faults
+    signoff: PASS
+
+Every figure that the three record checks compare equals the recorded one
+(setup +12.3 ps and hold +6.8 ps for the ECO'd top, +13.7 ps and +8.5 ps
+for release 1.0's), and flat timing of the ECO'd top gave the same lines as
+before (setup +10.6 ps at SS, hold +7.2 ps at FF, skew 76.4 ps and
+54.9 ps). The earlier machine's build was gone, so the layouts could not be
+compared byte for byte. Their SHA-256 sums from this run are kept here for
+the next comparison:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - File
+     - SHA-256, first 16 digits
+   * - tlu_quadrant 6_final.def
+     - 1b08f86015c46197
+   * - pecan_tlu 6_final.def (release 1.0)
+     - dc3245c753dd3ca9
+   * - pecan_tlu 6_final.def (release 1.1, ECO)
+     - 99a17f9318619930
+   * - pecan_tlu 6_final.v (release 1.1, ECO)
+     - 0c93a980273a281b
+
+``make ci`` on a clean clone of d8094ee passed (9 passed, 0 failed) in
+14.1 minutes with ``make signoff`` running beside it.
+
 Release 1.0
 ===========
 

@@ -89,6 +89,23 @@ define equivalence
 	exit $$status
 endef
 
+# Equivalence of a synthesized netlist with the RTL, partitions as boxes:
+# $(call netlist_equivalence,TOP,SOURCES,NETLIST,WORK,MACRO_LIBERTY,BLACKBOXES)
+define netlist_equivalence
+	rm -rf $(4) && mkdir -p $(4)/in
+	cp $(3) $(4)/in/net.v
+	$(GATESYN) ref --top $(1) $(foreach lib,$(SLOW_LIBERTY) $(5),--lib $(lib)) $(foreach box,$(6),--blackbox $(box)) \
+	    --findings $(4)/in/findings.txt -o $(4)/in/ref.v $(2)
+	{ cat $(ROOT)/tools/eqcheck_$(1).yaml; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(patsubst %,'%',$(SLOW_LIBERTY) $(5)))]"; \
+	  echo "threads: $(THREADS)"; } > $(4)/job.yaml
+	cd $$(readlink -f $(4)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; \
+	tail -n 5 $(4)/run.log; \
+	if [ $$status -eq 0 ]; then echo "equivalence: $(1) after synthesis against its RTL PASS"; \
+	else echo "equivalence: $(1) after synthesis against its RTL FAIL (eqcheck exit $$status)"; fi; \
+	exit $$status
+endef
+
 # DEF of a database, for sign-off's early run: $(call write_def,DATABASE,DEF)
 define write_def
 	EXPORT_DB=$(1) EXPORT_DEF=$(2) $(LAYPNR) -exit $(ROOT)/flow/common/write_def.tcl > $(2).log 2>&1

@@ -151,5 +151,3 @@ include $(ROOT)/signoff.mk
 # Hand-off views of both levels
 include $(ROOT)/views.mk
 
-# Release 1.1: the read limit as an ECO on release 1.0's routed top
-include $(ROOT)/eco/eco.mk

@@ -5,12 +5,12 @@ CI_SIGNOFF   := $(ROOT)/build/ci/signoff
 CI_CORES     ?= 8
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function-top ci-function-quadrant ci-function-eco ci-fourstate ci-assertions ci-early-quadrant ci-early-top ci-docs
+.PHONY: ci ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-early-quadrant ci-early-top ci-equivalence-top ci-docs
 
 # Run every CI check; each prints its own verdict
 ci:
 	@passed=0; failed=0; names=""; \
-	for step in ci-docs ci-function-top ci-function-quadrant ci-function-eco ci-fourstate ci-assertions ci-flow ci-early-quadrant ci-early-top; do \
+	for step in ci-docs ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-flow ci-early-quadrant ci-early-top ci-equivalence-top; do \
 	    echo "ci: $$step ..."; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -38,15 +38,11 @@ ci-function-top:
 ci-function-quadrant:
 	$(SIGNOFF) run $(ROOT)/signoff/tlu_quadrant.toml --only $(CI_FUNCTION) --out $(CI_SIGNOFF)/tlu_quadrant -j $(CI_CORES)
 
-# Testbench, mutants and coverage of release 1.1 on the patched copy of the RTL and testbench
-ci-function-eco: eco-source
-	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu_read_limit.toml --only $(CI_FUNCTION) --out $(CI_SIGNOFF)/pecan_tlu_read_limit -j $(CI_CORES)
-
 # Four-state run of the top: no control output unknown after reset, and the bench fails without a reset
 ci-fourstate: fourstate fourstate-mutant
 
-# Planted faults of the RTL's assertions, release 1.1's included: each must fire
-ci-assertions: assertions eco-assertions
+# Planted faults of the RTL's assertions: each must fire
+ci-assertions: assertions
 
 # Constraints and taps before routing: the partition on its global placement, the top on its netlist
 ci-early-quadrant:
@@ -54,7 +50,15 @@ ci-early-quadrant:
 	$(call write_def,$(CI_DB),$(CI)/tlu_quadrant_placed.def)
 	$(SIGNOFF) run $(ROOT)/signoff/tlu_quadrant.toml --early $(CI)/tlu_quadrant_placed.def --out $(CI_SIGNOFF)/tlu_quadrant.early -j $(CI_CORES)
 
-ci-early-top:
-	mkdir -p $(CI)/pecan_tlu/synth
-	$(call synthesize,pecan_tlu,$(TOP_SOURCES),$(ROOT)/constraints/pecan_tlu.sdc,$(CI)/pecan_tlu/synth,,tlu_quadrant,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib)
-	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu.toml --early $(CI)/pecan_tlu/synth/pecan_tlu.v --out $(CI_SIGNOFF)/pecan_tlu.early -j $(CI_CORES)
+CI_TOP_NETLIST := $(ROOT)/build/ci/pecan_tlu/synth/pecan_tlu.v
+
+ci-early-top: $(CI_TOP_NETLIST)
+	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu.toml --early $(CI_TOP_NETLIST) --out $(CI_SIGNOFF)/pecan_tlu.early -j $(CI_CORES)
+
+# The top's synthesized netlist against its RTL, the partitions as boxes
+ci-equivalence-top: $(CI_TOP_NETLIST)
+	$(call netlist_equivalence,pecan_tlu,$(TOP_SOURCES),$(CI_TOP_NETLIST),$(CI)/pecan_tlu/equivalence,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib,tlu_quadrant)
+
+$(CI_TOP_NETLIST): $(TOP_SOURCES) $(ROOT)/constraints/pecan_tlu.sdc $(ROOT)/tools/synth.tcl
+	mkdir -p $(dir $@)
+	$(call synthesize,pecan_tlu,$(TOP_SOURCES),$(ROOT)/constraints/pecan_tlu.sdc,$(dir $@),,tlu_quadrant,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib)

@@ -3,15 +3,14 @@
 SIGNOFF_RUNS  := $(ROOT)/build/signoff
 SIGNOFF_CORES ?= 6
 
-.PHONY: signoff signoff-quadrant signoff-top signoff-eco check-eco-floorplan
+.PHONY: signoff signoff-quadrant signoff-top
 
-# Build every level to GDS, release 1.0 and then release 1.1's ECO on it, run the sign-off command and the
-# project's own checks; each step runs, and the failures are listed at the end
+# Build every level to GDS, run the sign-off command and the project's own checks; each step runs, and the
+# failures are listed at the end
 signoff:
 	@failed=""; \
 	for step in synth-quadrant place-quadrant final-quadrant signoff-quadrant scan-quadrant \
-	            synth-top place-top final-top check-top-floorplan-final flat-timing scan-top fourstate bumps-top signoff-top \
-	            eco check-eco-floorplan eco-flat-timing eco-scan eco-fourstate signoff-eco; do \
+	            synth-top place-top final-top check-top-floorplan-final flat-timing scan-top fourstate bumps-top signoff-top; do \
 	    echo "signoff: $$step ..."; \
 	    if $(MAKE) --no-print-directory $$step CORES=$(SIGNOFF_CORES); then \
 	        echo "signoff: $$step passed"; \
@@ -28,13 +27,6 @@ signoff-quadrant:
 
 signoff-top:
 	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu.toml --out $(SIGNOFF_RUNS)/pecan_tlu -j $(SIGNOFF_CORES)
-
-# Release 1.1, the ECO of release 1.0's routed top, after both levels of release 1.0
-signoff-eco:
-	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu_read_limit.toml --out $(SIGNOFF_RUNS)/pecan_tlu_read_limit -j $(SIGNOFF_CORES)
-
-check-eco-floorplan:
-	$(MAKE) --no-print-directory check-top-floorplan TOP_CHECK_DB=$(ECO_RESULTS)/6_final.odb
 
 # The top's floorplan check on its final database
 check-top-floorplan-final:

@@ -99,6 +99,7 @@ module pecan_tlu (
   logic [28:0] start_meta_base;
   logic [25:0] start_color_base;
   logic [15:0] start_tile_count;
+  logic [6:0]  start_read_limit;
   logic        ring_in_reset;
   logic        busy;
   logic [15:0] tiles_done;
@@ -115,6 +116,7 @@ module pecan_tlu (
   logic [28:0] meta_base;
   logic [25:0] color_base;
   logic [15:0] tile_count;
+  logic [6:0]  read_limit;
   logic        status_busy;
   logic        status_start_pending;
   logic        status_pointer_error;
@@ -199,6 +201,7 @@ module pecan_tlu (
     .meta_base            (meta_base),
     .color_base           (color_base),
     .tile_count           (tile_count),
+    .read_limit           (read_limit),
     .status_busy          (status_busy),
     .status_start_pending (status_start_pending),
     .status_pointer_error (status_pointer_error),
@@ -216,6 +219,7 @@ module pecan_tlu (
     .ring_meta_base       (meta_base),
     .ring_color_base      (color_base),
     .ring_tile_count      (tile_count),
+    .ring_read_limit      (read_limit),
     .status_start_pending (status_start_pending),
     .status_start_dropped (status_start_dropped),
     .status_busy          (status_busy),
@@ -230,6 +234,7 @@ module pecan_tlu (
     .start_meta_base      (start_meta_base),
     .start_color_base     (start_color_base),
     .start_tile_count     (start_tile_count),
+    .start_read_limit     (start_read_limit),
     .ring_in_reset        (ring_in_reset),
     .busy                 (busy),
     .pointer_error        (pointer_error),
@@ -248,6 +253,7 @@ module pecan_tlu (
     .start_meta_base  (start_meta_base),
     .start_color_base (start_color_base),
     .start_tile_count (start_tile_count),
+    .start_read_limit (start_read_limit),
     .ring_in_reset    (ring_in_reset),
     .busy             (busy),
     .tiles_done       (tiles_done),

@@ -5,6 +5,8 @@ module tlu_axi_read_master (
   input  logic         axi_rst_n,
   input  logic         scan_en,
 
+  input  logic [6:0]   read_limit,
+  output logic         issue_allowed,
   input  logic         issue_valid,
   output logic         issue_ready,
   input  logic [6:0]   issue_id,
@@ -64,6 +66,12 @@ module tlu_axi_read_master (
   logic [6:0]   color_id;
   logic [6:0]   color_next_id;
   logic [6:0]   meta_id;
+  logic [6:0]   outstanding_q;
+  logic         retire_q;
+  logic [7:0]   requests_ahead;
+  logic         reached_without_issue;
+  logic         reached_with_issue;
+  logic         limit_reached_q;
 
   // Hold a new request in the skid while the output register is stalled
   assign issue_ready = ~skid_valid_q & rst_n;
@@ -252,6 +260,54 @@ module tlu_axi_read_master (
                    | (handshake_valid_q & (handshake_id_q == meta_id))
                    | (ar_valid_q & (ar_id_q == meta_id))
                    | (skid_valid_q & (skid_id_q == meta_id));
+
+  // Count the reads in the ID table: up with the registered handshake, down a cycle after a beat
+  // whose ID is in flight, so that a stray beat ends no read. The late decrement keeps the table
+  // look-up off the count's adder and only ever overstates the count.
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n) begin
+      retire_q <= 1'b0;
+      outstanding_q <= '0;
+    end else begin
+      retire_q <= rvalid_q & hit_in_flight;
+      outstanding_q <= outstanding_q + 7'(handshake_valid_q) - 7'(retire_q);
+    end
+  end
+
+  // Stop issuing once the reads that are counted, waiting in the AR stage or issued now reach the
+  // limit. The stage is counted from its own flops, so nothing needs counting at a core reset, and
+  // the issue of this cycle, which is late, only selects between two compares.
+  assign requests_ahead = 8'(outstanding_q) + 8'(handshake_valid_q) + 8'(ar_valid_q) + 8'(skid_valid_q);
+  assign reached_without_issue = requests_ahead >= 8'(read_limit);
+  assign reached_with_issue = requests_ahead + 8'd1 >= 8'(read_limit);
+
+  always_ff @(posedge clk) begin
+    limit_reached_q <= (read_limit != 7'd0) & (issue_fire ? reached_with_issue : reached_without_issue);
+  end
+
+  assign issue_allowed = ~limit_reached_q;
+
+`ifndef SYNTHESIS
+  // Check the count against the ID table, and the limit at each new presentation
+  logic sim_reset_seen = 1'b0;
+  logic ar_waiting_q;
+
+  always_ff @(posedge clk) begin
+    if (!axi_rst_n) begin
+      sim_reset_seen <= 1'b1;
+    end
+    ar_waiting_q <= ar_valid_q & ~axi_arready;
+  end
+
+  always_ff @(posedge clk) begin
+    if (sim_reset_seen && axi_rst_n) begin
+      a_outstanding_count: assert (outstanding_q == 7'($countones(in_flight_q)) + 7'(retire_q));
+    end
+    if (sim_reset_seen && axi_rst_n && ar_valid_q && !ar_waiting_q && read_limit != 7'd0) begin
+      a_read_limit: assert (8'(outstanding_q) + 8'(handshake_valid_q) < 8'(read_limit));
+    end
+  end
+`endif
 
   logic unused_rlast;
   assign unused_rlast = axi_rlast;

@@ -7,6 +7,7 @@ module tlu_config_crossing (
   input  logic [28:0] ring_meta_base,
   input  logic [25:0] ring_color_base,
   input  logic [15:0] ring_tile_count,
+  input  logic [6:0]  ring_read_limit,
   output logic        status_start_pending,
   output logic        status_start_dropped,
   output logic        status_busy,
@@ -23,6 +24,7 @@ module tlu_config_crossing (
   output logic [28:0] start_meta_base,
   output logic [25:0] start_color_base,
   output logic [15:0] start_tile_count,
+  output logic [6:0]  start_read_limit,
   output logic        ring_in_reset,
   input  logic        busy,
   input  logic        pointer_error,
@@ -38,6 +40,7 @@ module tlu_config_crossing (
   logic [28:0] pending_meta_base;
   logic [25:0] pending_color_base;
   logic [15:0] pending_tile_count;
+  logic [6:0]  pending_read_limit;
   logic        ring_reset_level;
   logic        status_request_synced;
   logic        status_acknowledge;
@@ -84,6 +87,7 @@ module tlu_config_crossing (
       pending_meta_base  <= ring_meta_base;
       pending_color_base <= ring_color_base;
       pending_tile_count <= ring_tile_count;
+      pending_read_limit <= ring_read_limit;
     end
   end
 
@@ -127,10 +131,12 @@ module tlu_config_crossing (
       start_meta_base  <= '0;
       start_color_base <= '0;
       start_tile_count <= '0;
+      start_read_limit <= '0;
     end else if (load) begin
       start_meta_base  <= pending_meta_base;
       start_color_base <= pending_color_base;
       start_tile_count <= pending_tile_count;
+      start_read_limit <= pending_read_limit;
     end
   end
 

@@ -9,6 +9,7 @@ module tlu_loader_core (
   input  logic [28:0]       start_meta_base,
   input  logic [25:0]       start_color_base,
   input  logic [15:0]       start_tile_count,
+  input  logic [6:0]        start_read_limit,
   input  logic              ring_in_reset,
   output logic              busy,
   output logic [15:0]       tiles_done,
@@ -51,6 +52,9 @@ module tlu_loader_core (
   logic         issue_ready;
   logic [6:0]   issue_id;
   logic [39:0]  issue_address;
+  logic         issue_allowed;
+  logic         limited_issue_valid;
+  logic         limited_issue_ready;
   logic [5:0]   color_query;
   logic         color_busy;
   logic [5:0]   color_query_next;
@@ -136,7 +140,7 @@ module tlu_loader_core (
     .meta_query         (meta_query),
     .meta_busy          (meta_busy),
     .issue_valid        (issue_valid),
-    .issue_ready        (issue_ready),
+    .issue_ready        (limited_issue_ready),
     .issue_id           (issue_id),
     .issue_address      (issue_address),
     .alloc_valid        (alloc_valid),
@@ -144,12 +148,18 @@ module tlu_loader_core (
     .alloc_plane        (alloc_plane)
   );
 
+  // Hold requests back while the read limit is reached
+  assign limited_issue_valid = issue_valid & issue_allowed;
+  assign limited_issue_ready = issue_ready & issue_allowed;
+
   tlu_axi_read_master u_axi_master (
     .clk             (clk),
     .rst_n           (rst_n),
     .axi_rst_n       (axi_rst_n),
     .scan_en         (scan_en),
-    .issue_valid     (issue_valid),
+    .read_limit      (start_read_limit),
+    .issue_allowed   (issue_allowed),
+    .issue_valid     (limited_issue_valid),
     .issue_ready     (issue_ready),
     .issue_id        (issue_id),
     .issue_address   (issue_address),

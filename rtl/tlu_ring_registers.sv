@@ -14,6 +14,7 @@ module tlu_ring_registers (
   output logic [28:0] meta_base,
   output logic [25:0] color_base,
   output logic [15:0] tile_count,
+  output logic [6:0]  read_limit,
 
   // Status fields
   input  logic        status_busy,
@@ -33,7 +34,8 @@ module tlu_ring_registers (
   localparam logic [7:0]  INDEX_COLOR_BASE_HI = 8'd5;
   localparam logic [7:0]  INDEX_TILE_COUNT    = 8'd6;
   localparam logic [7:0]  INDEX_STATUS        = 8'd7;
-  localparam logic [31:0] VERSION             = 32'h0001_0000;
+  localparam logic [7:0]  INDEX_READ_LIMIT    = 8'd8;
+  localparam logic [31:0] VERSION             = 32'h0001_0001;
 
   logic [20:0] meta_base_low;
   logic [7:0]  meta_base_high;
@@ -48,6 +50,7 @@ module tlu_ring_registers (
       color_base_low  <= '0;
       color_base_high <= '0;
       tile_count      <= '0;
+      read_limit      <= '0;
     end else if (write) begin
       if (index == INDEX_META_BASE_LO) begin
         meta_base_low <= write_data[31:11];
@@ -63,6 +66,9 @@ module tlu_ring_registers (
       end
       if (index == INDEX_TILE_COUNT) begin
         tile_count <= write_data[15:0];
+      end
+      if (index == INDEX_READ_LIMIT) begin
+        read_limit <= write_data[6:0];
       end
     end
   end
@@ -83,6 +89,7 @@ module tlu_ring_registers (
       INDEX_COLOR_BASE_HI: read_data = {24'd0, color_base_high};
       INDEX_TILE_COUNT:    read_data = {16'd0, tile_count};
       INDEX_STATUS:        read_data = {status_tiles_done, 10'd0, status_stray_beat, status_start_dropped, status_axi_error, status_pointer_error, status_start_pending, status_busy};
+      INDEX_READ_LIMIT:    read_data = {25'd0, read_limit};
       default:             read_data = 32'd0;
     endcase
   end

@@ -6,6 +6,11 @@ synth = "build/flow/pecan_tlu/synth/pecan_tlu.v"
 def = "build/flow/pecan_tlu/results/asap7/pecan_tlu/base/6_final.def"
 gds = "build/flow/pecan_tlu/results/asap7/pecan_tlu/base/6_final.gds"
 
+# Power from the workload's unlimited phase; the walk at a limit of 16 that follows it in the same run would
+# dilute the activity
+[power]
+to_ns = "workload_unlimited_end_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/pecan_tlu.sdc"]
@@ -112,8 +117,8 @@ reason = "the request and acknowledge of the configuration and status handshakes
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_crossing.pending_meta_base", "u_config_crossing.pending_color_base", "u_config_crossing.pending_tile_count"]
-to = ["u_config_crossing.start_meta_base", "u_config_crossing.start_color_base", "u_config_crossing.start_tile_count"]
+from = ["u_config_crossing.pending_meta_base", "u_config_crossing.pending_color_base", "u_config_crossing.pending_tile_count", "u_config_crossing.pending_read_limit"]
+to = ["u_config_crossing.start_meta_base", "u_config_crossing.start_color_base", "u_config_crossing.start_tile_count", "u_config_crossing.start_read_limit"]
 reason = "the pending configuration is held while its request is raised, and the core copies it only under the synchronized request before acknowledging"
 
 [[crossing]]

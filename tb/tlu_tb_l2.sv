@@ -255,6 +255,35 @@ module tlu_tb_l2 #(
     end
   endfunction
 
+  // Count a new presentation on AR against the limit of the walk that it reads for
+  function automatic void count_presentation(input logic [6:0] id, input logic [39:0] address);
+    int surface_index;
+    line_ref_t found;
+    int limit;
+    if (!find_line(address, surface_index, found)) begin
+      surface_index = -1;
+    end
+    limit = read_limit_of(surface_index);
+    if (limit != 0 && l2_outstanding >= limit) begin
+      fail($sformatf("l2: read of ID %0d presented with %0d reads outstanding, at a read limit of %0d",
+                     id, l2_outstanding, limit));
+    end
+    l2_outstanding++;
+    if (surface_index >= 0) begin
+      if (!l2_first_presented.exists(surface_index)) begin
+        l2_first_presented[surface_index] = core_cycle + 1;
+        l2_outstanding_peak[surface_index] = 0;
+      end
+      l2_last_presented[surface_index] = core_cycle + 1;
+      if (l2_outstanding > l2_outstanding_peak[surface_index]) begin
+        l2_outstanding_peak[surface_index] = l2_outstanding;
+      end
+      if (surface_index == l2_window_surface && l2_outstanding > l2_window_peak) begin
+        l2_window_peak = l2_outstanding;
+      end
+    end
+  endfunction
+
   // Build a beat for an ID that is not in flight
   function automatic beat_t stray_beat();
     beat_t beat;
@@ -277,6 +306,8 @@ module tlu_tb_l2 #(
   task automatic serve_cycle();
     int chosen;
     bit ready_now;
+    bit in_reset;
+    bit edge_request;
 
     // Keep the bus idle until power-up reset has acted on the outputs
     if (l2_power_up) begin
@@ -295,6 +326,16 @@ module tlu_tb_l2 #(
       fail("l2: axi_rready low while the core domain is out of reset");
     end
 
+    // Find the edge at which a core reset clears the core, where axi_rready falls, and whether the AR
+    // register was free at it
+    if (core_reset_low_edges == 0) begin
+      l2_reset_edge = 0;
+    end else if (l2_reset_edge == 0 && !rready) begin
+      l2_reset_edge = core_reset_low_edges;
+      l2_reset_edge_free = !(previous_arvalid && !previous_arready);
+      l2_reset_edge_id = -1;
+    end
+
     // Check that a waiting request holds still
     if (previous_arvalid && !previous_arready) begin
       if (!arvalid) begin
@@ -303,12 +344,28 @@ module tlu_tb_l2 #(
         fail($sformatf("l2: AR request changed before arready (ID %0d to %0d)", previous_arid, arid));
       end
     end
+
+    // Check new requests against the core reset. The buffered request may enter an AR register that is
+    // free at the edge at which the reset clears the core, once, and is counted like any other read.
     if (arvalid && !(previous_arvalid && !previous_arready)) begin
       request_first_cycle = int'(core_cycle);
-      if (core_reset_low_edges >= 3 || (core_reset_low_edges == 0 && core_reset_high_edges < 3)) begin
+      in_reset = core_reset_low_edges >= 3 || (core_reset_low_edges == 0 && core_reset_high_edges < 3);
+      edge_request = (l2_reset_edge == 3 || l2_reset_edge == 4) && core_reset_low_edges == l2_reset_edge
+                     && l2_reset_edge_free && l2_reset_edge_id < 0;
+      if (in_reset) begin
+        l2_reset_presentations++;
+      end
+      if (edge_request) begin
+        l2_reset_edge_id = int'(arid);
+      end else if (in_reset) begin
         fail($sformatf("l2: new AR request (ID %0d) while the core domain is in reset", arid));
       end
       check_color_order(araddr);
+      count_presentation(arid, araddr);
+      if (edge_request) begin
+        $display("[%0t] l2: buffered request of ID %0d presented at edge %0d of a core reset, %0d reads outstanding",
+                 $realtime, arid, l2_reset_edge, l2_outstanding);
+      end
     end
 
     // Release held metadata beats
@@ -361,6 +418,12 @@ module tlu_tb_l2 #(
       end else begin
         in_flight[current.id] = 0;
         l2_in_flight--;
+        l2_outstanding--;
+        if (l2_outstanding < 0) begin
+          fail($sformatf("bench: beat of ID %0d returned with no read outstanding", current.id));
+        end else if (l2_outstanding == 0) begin
+          l2_drained_cycle = core_cycle + 1;
+        end
         if (current.first) begin
           l2_hold_returned = 1;
         end

@@ -69,6 +69,24 @@ package tlu_tb_pkg;
   int l2_hold_cycles_seen;
   bit l2_hold_returned;
 
+  // Read limit of each walk, by surface, and the reads outstanding at the AR and R ports
+  int ring_read_limit;
+  int walk_read_limit[int];
+  int walk_reset_epoch[int];
+  int l2_outstanding;
+  int l2_outstanding_peak[int];
+  longint l2_first_presented[int];
+  longint l2_last_presented[int];
+  int l2_window_surface;
+  int l2_window_peak;
+  longint l2_drained_cycle;
+
+  // Edge at which the last core reset cleared the core, the AR register there and the request it took
+  int l2_reset_presentations;
+  int l2_reset_edge;
+  bit l2_reset_edge_free;
+  int l2_reset_edge_id;
+
   // Shader model settings
   bit shader_shuffle;
   int shader_gap_rate;
@@ -137,6 +155,15 @@ package tlu_tb_pkg;
     l2_late_colors = 0;
     l2_hold_cycles_seen = 0;
     l2_hold_returned = 0;
+    ring_read_limit = 0;
+    l2_outstanding = 0;
+    l2_window_surface = -1;
+    l2_window_peak = 0;
+    l2_drained_cycle = 0;
+    l2_reset_presentations = 0;
+    l2_reset_edge = 0;
+    l2_reset_edge_free = 0;
+    l2_reset_edge_id = -1;
     l2_in_flight = 0;
     l2_requests = 0;
     l2_error_beats = 0;
@@ -164,6 +191,11 @@ package tlu_tb_pkg;
     tile_stream.delete();
     l2_started_tiles.delete();
     l2_metadata_arrival.delete();
+    walk_read_limit.delete();
+    walk_reset_epoch.delete();
+    l2_outstanding_peak.delete();
+    l2_first_presented.delete();
+    l2_last_presented.delete();
     ring_send_queue.delete();
     ring_results.delete();
     for (int port = 0; port < PORTS; port++) begin
@@ -225,6 +257,23 @@ package tlu_tb_pkg;
       full_rise_cycle[port].delete();
     end
     reset_epoch++;
+  endfunction
+
+  // Limit in effect for a read of a surface. A core reset clears the core's copy at edge 3 or 4, so from
+  // the third edge on a walk started before the reset is taken at no limit.
+  function automatic int read_limit_of(input int surface_index);
+    int epoch;
+    if (surface_index < 0 || !walk_read_limit.exists(surface_index)) begin
+      return 0;
+    end
+    epoch = walk_reset_epoch[surface_index];
+    if (epoch == reset_epoch && core_reset_low_edges < 3) begin
+      return walk_read_limit[surface_index];
+    end
+    if (epoch == reset_epoch - 1 && core_reset_low_edges > 0 && core_reset_low_edges < 3) begin
+      return walk_read_limit[surface_index];
+    end
+    return 0;
   endfunction
 
   // Key of one metadata line of one tile of one surface

@@ -15,7 +15,9 @@ module tlu_tb_ring (
   localparam logic [1:0] KIND_WRITE = 2'b01;
   localparam logic [1:0] KIND_READ = 2'b10;
   localparam logic [1:0] KIND_RESPONSE = 2'b11;
-  localparam logic [31:0] VERSION = 32'h0001_0000;
+  localparam logic [31:0] VERSION = 32'h0001_0001;
+  localparam int READ_LIMIT_INDEX = 8;
+  localparam int REGISTERS = 9;
   localparam int STATUS_INDEX = 7;
 
   typedef struct packed {
@@ -26,7 +28,7 @@ module tlu_tb_ring (
   } expected_t;
 
   expected_t expected[$];
-  logic [31:0] registers[8];
+  logic [31:0] registers[REGISTERS];
   bit data_next;
   logic [1:0] header_kind;
   logic [5:0] header_hop;
@@ -49,6 +51,7 @@ module tlu_tb_ring (
       4: return 32'hffff_c000;
       5: return 32'h0000_00ff;
       6: return 32'h0000_ffff;
+      8: return 32'h0000_007f;
       default: return 32'h0000_0000;
     endcase
   endfunction
@@ -89,8 +92,11 @@ module tlu_tb_ring (
       expect_word(word, 1, 0);
     end else if (header_kind == KIND_WRITE) begin
       expect_word(word, 1, 1);
-      if (index < 8) begin
+      if (index < REGISTERS) begin
         registers[index] = word & register_mask(index);
+      end
+      if (index == READ_LIMIT_INDEX) begin
+        ring_read_limit = int'(registers[READ_LIMIT_INDEX]);
       end
     end else if (header_kind != KIND_READ) begin
       fail("ring: bench sent a data word after an idle marker");
@@ -98,7 +104,7 @@ module tlu_tb_ring (
       expect_word('0, 0, 1);
     end else if (index == 0) begin
       expect_word(VERSION, 1, 1);
-    end else if (index < 8) begin
+    end else if (index < REGISTERS) begin
       expect_word(registers[index], 1, 1);
     end else begin
       expect_word('0, 1, 1);
@@ -116,6 +122,7 @@ module tlu_tb_ring (
     if (ring_reset_low_edges > 0) begin
       expected.delete();
       registers = '{default: '0};
+      ring_read_limit = 0;
       data_next = 0;
       if (ring_reset_low_edges >= 3 && out_valid) begin
         fail("ring: word sent on ring_out while the ring domain is in reset");

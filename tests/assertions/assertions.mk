@@ -8,7 +8,7 @@ ASSERTIONS_RUN   := +test=four_fragments +period_ns=0.943
 
 # Faults: the file that each changes, the Perl edit that plants it, and the assertion that must fire, which
 # stands in the changed file unless another file is named
-ASSERTIONS_FAULTS ?= fill-queue write-queue fetch-scheduler buffer-state
+ASSERTIONS_FAULTS ?= fill-queue write-queue fetch-scheduler buffer-state outstanding-count read-limit
 
 ASSERTIONS_FILE_fill-queue  := tlu_fill_queue.sv
 ASSERTIONS_EDIT_fill-queue  := s/assign credit_double = [^;]*;/assign credit_double = credit;/
@@ -26,6 +26,16 @@ ASSERTIONS_FILE_buffer-state  := tlu_buffer_state.sv
 ASSERTIONS_EDIT_buffer-state  := s/assign becomes_full\[b\] = draining\[b\] & queues_empty\[b\];/assign becomes_full[b] = draining[0] & queues_empty[0];/
 ASSERTIONS_LABEL_buffer-state := a_full_one_at_a_time
 ASSERTIONS_WHERE_buffer-state := $(ROOT)/rtl/pecan_tlu.sv
+
+ASSERTIONS_FILE_outstanding-count  := tlu_axi_read_master.sv
+ASSERTIONS_EDIT_outstanding-count  := s/retire_q <= rvalid_q & hit_in_flight;/retire_q <= rvalid_q;/
+ASSERTIONS_LABEL_outstanding-count := a_outstanding_count
+ASSERTIONS_RUN_outstanding-count   := +test=l2_stress +period_ns=0.943
+
+ASSERTIONS_FILE_read-limit  := tlu_axi_read_master.sv
+ASSERTIONS_EDIT_read-limit  := s/\(issue_fire \? reached_with_issue : reached_without_issue\)/(outstanding_q >= read_limit)/
+ASSERTIONS_LABEL_read-limit := a_read_limit
+ASSERTIONS_RUN_read-limit   := +test=start_pending +period_ns=0.943
 
 .PHONY: assertions $(addprefix assertion-,$(ASSERTIONS_FAULTS))
 

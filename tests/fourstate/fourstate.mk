@@ -36,7 +36,7 @@ fourstate-mutant:
 FOURSTATE_NETLIST_WORK      ?= $(FOURSTATE_BUILD)/netlist
 FOURSTATE_TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
 FOURSTATE_PARTITION_NETLIST ?= $(QUADRANT_RESULTS)/6_final.v
-FOURSTATE_READ_LIMITS       ?= 0
+FOURSTATE_READ_LIMITS       ?= 0 4
 FOURSTATE_NETLIST_LIST       = python3 $(ROOT)/tests/fourstate/netlist_list.py --plusarg stitched_chains \
                                --partition $(FOURSTATE_PARTITION_NETLIST) --bench $(ROOT)/tests/fourstate/$(FOURSTATE_TOP).sv
 

@@ -434,20 +434,23 @@ specification.
 Release 1.1 review
 ==================
 
-The read limit of release 1.1 (*Pecan-TLU specification*, Release 1.1: read
-limit) was reviewed once as a plan, with the released design's documents and
-RTL, before its RTL was written. Its five findings are below. The release 1.1
-testbench is release 1.0's with the change in ``eco/read_limit/tb.patch``,
-run on the patched copy of the RTL, and it adds limited walks to existing
+The read limit of release 1.1 (*Pecan-TLU specification*, Read limit) was
+reviewed once as a plan, with release 1.0's documents and RTL, before its
+RTL was written. Its five findings are below. E5 concerns the ECO through
+which release 1.1 was made, and its run is release 1.1's sign-off.
+
+The testbench covers the read limit with limited walks added to existing
 runs, so it keeps twelve runs. In every run the L2 model counts each read
 from its first presentation on AR until its beat is accepted, lets no stray
 beat end a read, and fails any presentation made while the walk's limit L or
 more reads are outstanding. Every limited walk must also reach exactly L
 outstanding reads. The walks run at limits of 1 (``+test=l2_stress``, and
 after each core reset of ``+test=core_reset``), 2, 5 and 16
-(``+test=start_pending``), 3 (``+test=ring_registers``), 4
-(``+test=ring_reset``), 16 (``+test=workload``, after its unlimited 40
-tiles) and 48 and 72 (``+test=two_planes``), and at 0 everywhere else.
+(``+test=start_pending``, which also runs a walk at 1), 3
+(``+test=ring_registers``), 4 (``+test=ring_reset``), 16
+(``+test=workload``, after its unlimited 40 tiles) and 48 and 72
+(``+test=two_planes``), and at 0 everywhere else. The twelve runs with these
+walks passed in release 1.1's sign-off run rl_release1.
 
 .. list-table::
    :header-rows: 1
@@ -467,7 +470,7 @@ tiles) and 48 and 72 (``+test=two_planes``), and at 0 everywhere else.
      - high
      - The flag's next state adds to the count the AR stage's flops and the
        request issued in the same cycle.
-     - The L2 model's check in every limited walk. ``make eco-assertions``
+     - The L2 model's check in every limited walk. ``make assertions``
        loads the flag from the count alone in a copy of the RTL, and
        ``a_read_limit`` must fire. The pipeline model's fault variant 5
        (flag from the count) must fail.
@@ -502,7 +505,7 @@ tiles) and 48 and 72 (``+test=two_planes``), and at 0 everywhere else.
        with six stray beats, then a walk at L = 1 that must complete.
        ``a_outstanding_count`` holds the count to the ID table, and fires in
        this run when a copy of the RTL counts stray beats down
-       (``make eco-assertions``). The pipeline model's fault variant 6 must
+       (``make assertions``). The pipeline model's fault variant 6 must
        fail.
      - pass
    * - E4

@@ -134,25 +134,6 @@ final-quadrant``). ``make signoff`` runs both levels and every check, and
 ``make flat-timing`` times the top with every partition copy flat, in
 ``build/flow/pecan_tlu/flat/CORNER_MODE/``.
 
-Release 1.1
------------
-
-``make eco-views`` writes release 1.1's views into ``build/views_read_limit``
-with the same files, names and manifest as ``make views``, and a manifest line
-that names the release. The top's views are written from the read limit
-ECO's layout in ``build/eco/read_limit/flow``, and the partition's are
-release 1.0's, from ``build/flow``. The target first patches a copy of the
-RTL (``make eco-source``). It builds the ECO's layout only where it is
-missing, with ``make eco-layout eco-finish``, which needs release 1.0's routed
-top. With both layouts built it took 36 s on the ECO layout of commit 53180d0.
-The top's abstract is then the same file as release 1.0's, because the ECO
-moves no pin, blockage or supply strap.
-
-The port check reads the top's ports from the patched copy,
-``build/eco/read_limit/source/rtl/pecan_tlu.sv``, and the partition's from
-``rtl/tlu_quadrant.sv``. ``make eco-views-check-bad`` runs it on a copy of the
-top's abstract with ``axi_arvalid`` renamed, which must fail.
-
 Port check
 ----------
 
@@ -165,7 +146,7 @@ at the top, M6 in the partition), block every routing layer of its level and,
 at the top, leave M9 open. A timing view may name the supplies only as
 ``pg_pin`` groups. Any line that the check cannot parse fails its view. It
 prints one ``PASS`` or ``FAIL`` line a view and exits non-zero on any
-failure. For release 1.1 the top's RTL is the patched copy (see Release 1.1). ``make views-check`` runs it on ``build/views``, and ``make
+failure. ``make views-check`` runs it on ``build/views``, and ``make
 views-check-bad`` runs it on three edited copies, each of which must fail.
 
 The check does not compare the GDS or the netlists with the abstracts, the

@@ -507,7 +507,8 @@ Registers
      - VERSION
      - RO
      - 32'h0001_0001
-     - Constant. Release 1.0 reads 32'h0001_0000.
+     - Constant. Release 1.0, which has no READ_LIMIT, reads
+       32'h0001_0000.
    * - 1
      - CONTROL
      - WO
@@ -548,7 +549,7 @@ Registers
      - RW
      - 0
      - Bits 6 to 0 hold the read limit L (see Read limit). Other bits read 0.
-       Release 1.1 only. Release 1.0 reads 0 here and ignores writes.
+       Release 1.0 reads 0 here and ignores writes.
    * - 9 to 255
      - none
      - none
@@ -625,10 +626,10 @@ until the ring side has seen the load.
 Read limit
 ----------
 
-READ_LIMIT is new in release 1.1. A walk runs at the limit L that READ_LIMIT
-held when its start was taken into the pending set, so a write in mid-walk
-acts from the next start. With L = 0 there is no limit, and the loader
-behaves cycle for cycle as release 1.0. With L from 1 to 127 the rule is:
+A walk runs at the limit L that READ_LIMIT held when its start was taken into
+the pending set, so a write in mid-walk acts from the next start. With L = 0
+there is no limit, and the loader behaves cycle for cycle as release 1.0,
+which has no read limit. With L from 1 to 127 the rule is:
 
 * A read is outstanding from the cycle in which ``axi_arvalid`` first
   presents it until its beat is accepted on R (``axi_rvalid`` and

@@ -112,7 +112,8 @@ Top units
    * - AXI read master
      - Holds each request in the AR output register, with a one-entry buffer
        behind it, until the L2 accepts it. Steers R beats by ID through a
-       capture register and keeps the table of IDs in flight.
+       capture register, keeps the table of IDs in flight and counts the
+       reads outstanding for the read limit.
    * - Metadata buffer
      - Two fakeram7_64x256. A 512-bit beat writes its low half to macro 0
        and its high half to macro 1 at one address, so a tile uses 22
@@ -481,7 +482,8 @@ clears the state that tracks them.
      - cleared
      - kept
      - cleared
-   * - IDs in flight, the AR output register, the R capture register
+   * - IDs in flight, the count of outstanding reads, the AR output
+       register, the R capture register
      - kept
      - kept
      - cleared
@@ -527,10 +529,10 @@ Configuration copy
 ------------------
 
 The core domain does not read the ring registers directly. A start command
-(CONTROL bit 0) copies META_BASE, COLOR_BASE and TILE_COUNT into a pending
-set of held data. A start is taken whenever none is pending. Later ring
-writes leave the pending set alone and are not blocked, and a start while one
-is pending is dropped and sets a sticky STATUS bit.
+(CONTROL bit 0) copies META_BASE, COLOR_BASE, TILE_COUNT and READ_LIMIT into a
+pending set of held data. A start is taken whenever none is pending. Later
+ring writes leave the pending set alone and are not blocked, and a start while
+one is pending is dropped and sets a sticky STATUS bit.
 
 The ring side raises its request toward the core through a two-flop
 synchronizer once the returned status shows the acknowledge of the previous
@@ -1159,20 +1161,19 @@ Verification
 The RTL is checked by the top-level testbench (twelve runs), by the
 partition testbench (four runs, which drive the partition's ports
 directly), by the four-state run of the top, and by the sign-off command's
-coverage and mutants at both levels. Release 1.1's patched copy runs the
-same twelve runs with its testbench patch, which adds limited walks to them,
-and has its own coverage and mutants. *Pecan-TLU design review* names the
-run that covers each case.
+coverage and mutants at both levels. Seven of the twelve top-level runs
+include walks at a read limit. *Pecan-TLU design review* names the run that
+covers each case and the limits that each run uses.
 
 Assertions
 ----------
 
-Four immediate assertions check rules that no port shows directly. Each
-stands under ``ifndef SYNTHESIS``, with a flag that starts at 0 and is set at
-the first clock edge at which its reset is low. Synthesis and the reference
-of the equivalence check define ``SYNTHESIS`` and so build the same logic as
-without them, and no check runs before a reset has acted on the registers
-that it reads.
+Six immediate assertions check rules that no port shows directly. Each stands
+under ``ifndef SYNTHESIS``, with a flag that starts at 0 and is set at the
+first clock edge at which its reset is low (``axi_aresetn`` for the two in the
+AXI read master). Synthesis and the reference of the equivalence check define
+``SYNTHESIS`` and so build the same logic as without them, and no check runs
+before a reset has acted on the registers that it reads.
 
 .. list-table::
    :header-rows: 1
@@ -1195,17 +1196,6 @@ that it reads.
    * - ``a_full_one_at_a_time``
      - ``pecan_tlu``
      - No quadrant's two buffers become full in the same cycle.
-
-Release 1.1's patch adds two more in ``tlu_axi_read_master``, armed by the
-first edge with ``axi_aresetn`` low:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 22 50
-
-   * - Assertion
-     - Module
-     - Rule
    * - ``a_outstanding_count``
      - ``tlu_axi_read_master``
      - The count equals the in-flight bits of the ID table plus
@@ -1215,16 +1205,14 @@ first edge with ``axi_aresetn`` low:
      - At each new presentation on AR with L other than 0, the count plus
        the registered handshake is below L.
 
-``make eco-assertions`` fires the first on a count that falls with stray
-beats (``+test=l2_stress``) and the second on a flag loaded from the count
-alone (``+test=start_pending``, finding E1).
-
-The last of release 1.0's four holds at the top only. The partition
-testbench makes both buffers full in one cycle on purpose and does not
-contain the top. Each assertion was seen to fire on a fault planted in a
-copy of the RTL (see *Assertions and planted faults*). The sign-off command's mutants are made
-from the RTL without assertions, so an assertion never catches a mutant
-there.
+``a_full_one_at_a_time`` holds at the top only. The partition testbench makes
+both buffers full in one cycle on purpose and does not contain the top.
+``make assertions`` plants a fault for each assertion in a copy of the RTL and
+passes only when that assertion fires, among them a count that falls with stray beats
+(``+test=l2_stress``) and a flag loaded from the count alone
+(``+test=start_pending``, finding E1). The faults and their runs are in
+*Assertions and planted faults*. The sign-off command's mutants are made from
+the RTL without assertions, so an assertion never catches a mutant there.
 
 Mutants that survive
 --------------------
@@ -1287,17 +1275,15 @@ while ``test_mode`` is 1. The ring reset pulse in test mode of
 ``+test=ring_registers`` now catches it (see *Pecan-TLU design review*).
 
 
-Release 1.1: read limit
-=======================
+Read limit
+==========
 
 The L2 is shared by the GPU's ten loaders, and one loader can keep up to 108
-reads in flight (64 color slots and 44 metadata lines). Release 1.1 adds the
-ring register READ_LIMIT, through which software caps that number for each
+reads in flight (64 color slots and 44 metadata lines). The ring register
+READ_LIMIT, added in release 1.1, lets software cap that number for each
 loader. *Pecan-TLU interface* (Read limit) states the rule at the ports. The
-change is made as a functional ECO on release 1.0's routed top. The
-partition, the ports, the pins, the pin order, the outline and the grid do not
-change, and release 1.0 can still be built and signed off from the same
-checkout.
+read limit lies wholly in the top's logic, and the partition, the ports and
+the floorplan are those of release 1.0.
 
 Registers and logic
 -------------------
@@ -1351,7 +1337,7 @@ the table's own clear condition, so a stray beat never lowers the count, and
 the count always equals the number of in-flight bits plus ``retire_q``. The
 decrement comes a cycle after the table clears its bit because the table
 look-up and the count's adder together missed setup by 46 ps in an early
-layout of the ECO (*Read limit ECO* run record). The count
+layout of release 1.1 (*Read limit ECO* run record). The count
 then overstates the outstanding reads by one for one cycle after each
 return, which can only hold a request back.
 
@@ -1387,35 +1373,24 @@ stalled, the buffered request is dropped and leaves every flop (finding E2).
 A core reset clears ``start_read_limit``, so L is 0 until the next start, and
 the loader issues nothing before that start. The first issue comes at least
 two cycles after the start's copy is loaded, so the flag has been computed
-from the new L by then.
+from the new L by then. The flag has no reset, because it is loaded in every
+cycle. It reads 0 from the second edge at which the internal core reset is
+low, once ``start_read_limit`` has been cleared.
 
-The flag gates the handshake between the scheduler and the read master.
-In the RTL it is one AND gate on ``issue_valid`` into the master and one on
-``issue_ready`` into the scheduler, so that neither side sees a transfer
-while the flag is high. Release 1.0's netlist has no net for
-``issue_valid``: synthesis built the meta and color issue terms straight from
-the scheduler's state, and each term ANDs them with one net, ``_13003_``,
-which carries ``issue_ready`` (the buffer's free flag and the released core
-reset). The ECO therefore puts a single AND gate on that net, which gives the
-scheduler the gated ``issue_ready`` and the read master the gated issue.
-The one register that reads the buffer's free flag directly for
-``issue_ready``, ``meta_gap_q[0]``, gets its input cone from the reference
-netlist instead. The equivalence check of the ECO'd netlist against the
-reference netlist proves both.
-
-The worst path of release 1.0 in flat timing runs from ``axi_arready``
-through two gates (the AR stage's free term and the enable's OR) to the AR
-channel's clock gate. The ECO edits none of these cells and none of the
-cells of the R capture path. Its gate sits before the OR of the issue
-terms, so it adds delay only to the paths from the scheduler's state and the
-buffer's flag into the enable, which are not the worst.
+The flag gates the handshake between the scheduler and the read master
+(``issue_allowed``, the inverse of ``limit_reached_q``). It is one AND gate
+on ``issue_valid`` into the master and one on ``issue_ready`` into the
+scheduler, in ``tlu_loader_core``, so that neither side sees a transfer while
+the flag is high. The flag and its gates act only on the issue input of the
+AR stage's enable, and nothing of the limit lies between ``axi_arready`` and
+the AR channel's clock gate, the worst path of release 1.0 in flat timing.
 
 Cell estimate
 -------------
 
-The estimate is counted from the RTL, one ASAP7 cell for a simple gate and
-an inverter behind most flops, because a flop here has only an inverted
-output.
+The read limit's logic was estimated for release 1.1 from the RTL, one ASAP7
+cell for a simple gate and an inverter behind most flops, because a flop here
+has only an inverted output.
 
 .. list-table::
    :header-rows: 1
@@ -1446,51 +1421,29 @@ output.
    * - Estimate
      - 230
 
-The ECO's sign-off holds the cells added to at most twice the estimate,
-460, and the cells moved to 0. The ECO added 257 cells: 30 registers, 177
-cone cells copied from the reference netlist, the flag's gate and 49 repair
-and hold cells (*Read limit ECO* run record). The logic came out at 208
-cells against the 185 estimated, because the reference builds the two
-compares and the count with full adders and an inverter behind most of
-them.
+In release 1.1 the logic came out at 208 cells against the 185 estimated,
+because synthesis builds the two compares and the count with full adders and
+an inverter behind most of them. With 49 repair and hold cells, 257 cells
+were added in all (*Read limit ECO* run record).
 
-ECO method
-----------
+How release 1.1 was made
+------------------------
 
-Release 1.0's RTL and scripts stay as they are. The RTL change and the
-testbench change are patches (``eco/read_limit/rtl.patch`` and
-``tb.patch``) that ``make eco-source`` applies to a copy under
-``build/eco/read_limit/source``. Synthesis of that copy with the same script
-gives the reference netlist. The ECO stage then edits release 1.0's routed
-``6_final.odb`` in place:
+Release 1.1 was made as a functional ECO on release 1.0's routed top. Its RTL
+and testbench changes were kept as patches, which the build applied to a copy
+of release 1.0's sources, and synthesis of the patched copy gave a reference
+netlist. The ECO
+stage copied into release 1.0's routed database only the fan-in cones of the
+new and changed registers, and put one AND gate on the net that carried
+``issue_ready``, because release 1.0's netlist had no net for
+``issue_valid``. Every existing cell stayed locked, only the new logic was
+placed, repaired and routed, and the equivalence check proved the result
+against the reference netlist. The ECO added 257 cells, removed 30 and moved
+none, and the partition was not rebuilt. The run record *Read limit ECO*
+gives the stage, its layouts and its sign-off.
 
-#. ``eco/read_limit/cones.py`` simulates both netlists from the same random
-   values at their registers, ports and macro outputs, matched by name, with
-   the flag's gate modelled on the ``issue_ready`` net. Every register,
-   clock-gate enable, macro input and output whose function differs, or
-   whose reference cone reads a new register, is new or changed. It writes
-   the edits that copy those registers' fan-in cones from the reference
-   netlist, stopping at any net that the routed design already carries with
-   the same function. The comparison is random, so it only chooses the
-   edits, and the equivalence check proves the result.
-#. ``eco/read_limit/stage.tcl`` removes the filler cells, opens an
-   incremental global route, applies the edits, adds the flag's gate, and
-   removes the cells that the rebuilt cones left without loads. Cells that
-   had no loads in release 1.0 (spare scan-input buffers and an empty clock
-   leaf) stay.
-#. Every start cell is locked. New cells are placed next to their loads,
-   ring-clocked registers next to their drivers, because that clock's leaves
-   lie only by the ring logic. New flops are scan flops, clocked from the
-   nearest ungated leaf of their clock and stitched into the chain of the
-   nearest existing register of that clock.
-#. The new logic is repaired by sizing and buffering only, with every start
-   cell and every net of start cells marked as not to be touched, and the new
-   cells are legalized on free sites.
-#. The stage fills the free sites again, routes the touched nets and writes
-   ``5_route.odb`` of its own flow variant (``read_limit``). The flow's final
-   report and stream then write the ECO's database, GDS, netlist and
-   parasitics.
-
+The same RTL change now stands in the sources, and the top is synthesized and
+laid out from them as a whole.
 
 Targets
 =======

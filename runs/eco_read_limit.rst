@@ -3,7 +3,7 @@ Read limit ECO
 ===============
 
 Release 1.1 adds READ_LIMIT as an ECO on release 1.0's routed top
-(*Pecan-TLU specification*, Release 1.1: read limit). ``make eco`` runs the
+(*Pecan-TLU specification*, Read limit). ``make eco`` runs the
 stage ``eco/read_limit/stage.tcl`` on ``build/flow/pecan_tlu/results/.../base/6_final.odb``
 and the flow's final report and stream on its result. Eight layouts were
 made on the way to the one that went to sign-off. Each took about two

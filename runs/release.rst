@@ -85,9 +85,13 @@ the next comparison:
    * - pecan_tlu 6_final.def (release 1.0)
      - dc3245c753dd3ca9
    * - pecan_tlu 6_final.def (release 1.1, ECO)
-     - 99a17f9318619930
+     - 99a17f931861993d
    * - pecan_tlu 6_final.v (release 1.1, ECO)
      - 0c93a980273a281b
+
+The ECO's DEF was first recorded here as 99a17f9318619930, but a rebuild
+from commit 4d42af7 gave 99a17f931861993d, which agrees in the first fifteen
+digits, so the last digit had been mistyped.
 
 ``make ci`` on a clean clone of d8094ee passed (9 passed, 0 failed) in
 14.1 minutes with ``make signoff`` running beside it.

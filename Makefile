@@ -151,3 +151,5 @@ include $(ROOT)/signoff.mk
 # Hand-off views of both levels
 include $(ROOT)/views.mk
 
+# Frozen outline and pins of both levels against release 1.1
+include $(ROOT)/flow/frozen.mk

@@ -153,3 +153,6 @@ include $(ROOT)/views.mk
 
 # Frozen outline and pins of both levels against release 1.1
 include $(ROOT)/flow/frozen.mk
+
+# Measurements of cells, power, overflow and hold shift for each release
+include $(ROOT)/flow/measure.mk

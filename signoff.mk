@@ -9,8 +9,9 @@ SIGNOFF_CORES ?= 6
 # failures are listed at the end
 signoff:
 	@failed=""; \
-	for step in synth-quadrant place-quadrant final-quadrant signoff-quadrant scan-quadrant \
-	            synth-top place-top final-top check-top-floorplan-final flat-timing scan-top fourstate bumps-top signoff-top; do \
+	for step in synth-quadrant place-quadrant final-quadrant check-quadrant-floorplan-final signoff-quadrant scan-quadrant \
+	            synth-top place-top final-top check-top-floorplan-final check-frozen flat-timing scan-top fourstate \
+	            fourstate-netlist bumps-top signoff-top; do \
 	    echo "signoff: $$step ..."; \
 	    if $(MAKE) --no-print-directory $$step CORES=$(SIGNOFF_CORES); then \
 	        echo "signoff: $$step passed"; \

@@ -49,20 +49,36 @@ set core [$block getCoreArea]
 puts "floorplan: checking $database with $config"
 
 # Check utilization against 54% of the core
-# Macros and taps count, as in the flow's own figure. The band of 52% to 56% covers the outline's width steps
-# of 0.432 um (0.2 points) and what repair adds after global placement.
+# Macros and taps count, as in the flow's own figure, and filler and decap cells do not. The band of 52% to 56%
+# covers the outline's width steps of 0.432 um (0.2 points) and what repair adds after global placement. A
+# finished database (CHECK_STAGE final) also holds the cells of the later repairs, so its figure is reported and
+# not judged.
+set stage placed
+if {[info exists ::env(CHECK_STAGE)]} {
+    set stage $::env(CHECK_STAGE)
+}
+if {$stage ni {placed final}} {
+    error "floorplan: unknown CHECK_STAGE $stage"
+}
 set used 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[$master isFiller]} {
+        continue
+    }
     set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
 }
 set utilization [expr {100.0 * $used / ([$core dx] * double([$core dy]))}]
-set problems {}
-if {$utilization < 52.0 || $utilization > 56.0} {
-    lappend problems [format "utilization %.1f%% lies outside 52%% to 56%%" $utilization]
-}
 puts [format "floorplan: utilization %.1f%% of %.1f um2" $utilization [expr {[$core dx] * double([$core dy]) / 1e6}]]
-verdict "utilization" $problems
+if {$stage eq "final"} {
+    puts "floorplan: utilization not judged on a finished database"
+} else {
+    set problems {}
+    if {$utilization < 52.0 || $utilization > 56.0} {
+        lappend problems [format "utilization %.1f%% lies outside 52%% to 56%%" $utilization]
+    }
+    verdict "utilization" $problems
+}
 
 # Find the banks, by column from west to east
 set banks {}

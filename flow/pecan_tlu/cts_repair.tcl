@@ -401,6 +401,9 @@ report_tns -digits 1
 set ::partition_latency $partition_latency
 source [file join [file dirname [info script]] partition_budgets.tcl]
 
+# Reorder the scan chains by clock arrival against the built tree
+source [file join [file dirname [info script]] ../common/scan_order.tcl]
+
 # Free the delay cells for hold repair
 # The dont-use pattern *xp* also bars the HB delay cells, so hold repair padded the port paths with chains of
 # plain buffers: about 6,400 on wb_in and axi_rdata alone, which crowded the channel.

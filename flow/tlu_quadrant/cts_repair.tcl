@@ -107,6 +107,9 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
+# Reorder the scan chains by clock arrival against the built tree
+source [file join [file dirname [info script]] ../common/scan_order.tcl]
+
 # Repair setup and hold at both corners and legalize
 repair_timing_helper
 detailed_placement

@@ -58,3 +58,9 @@ modes-quadrant:
 	mkdir -p $(QUADRANT_VIEWS)
 	$(call mode_sdc,$(QUADRANT_FINAL).odb,$(QUADRANT_FINAL).spef,$(SLOW_LIBERTY) $(QUADRANT_BANK_LIBERTY),$(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(QUADRANT_BANK_LIBERTY),$(ROOT)/constraints/tlu_quadrant.sdc,func,scan_en 0 test_mode 0,$(QUADRANT_VIEWS)/tlu_quadrant_func.sdc)
 	$(call mode_sdc,$(QUADRANT_FINAL).odb,$(QUADRANT_FINAL).spef,$(SLOW_LIBERTY) $(QUADRANT_BANK_LIBERTY),$(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(QUADRANT_BANK_LIBERTY),$(ROOT)/constraints/tlu_quadrant.sdc,shift,scan_en 1 test_mode 1,$(QUADRANT_VIEWS)/tlu_quadrant_shift.sdc)
+
+# Floorplan and scan check on the finished partition, as CI runs it on the placed one but for the utilization
+.PHONY: check-quadrant-floorplan-final
+
+check-quadrant-floorplan-final:
+	CHECK_STAGE=final $(call floorplan_check,$(QUADRANT_FINAL).odb,$(QUADRANT_CONFIG))

@@ -37,8 +37,10 @@ export MACRO_PLACEMENT_TCL = $(abspath $(FLOW_DIR)/macros.tcl)
 export FOOTPRINT_TCL       = $(abspath $(FLOW_DIR)/pins.tcl)
 export PDN_TCL             = $(abspath $(FLOW_DIR)/grid.tcl)
 export POST_PDN_TCL        = $(abspath $(FLOW_DIR)/supply_pins.tcl)
-export MACRO_PLACE_HALO    = 1.0 1.0
-export MACRO_ROWS_HALO_X   = 1.0
+# The banks keep 2.5 um of their sides clear, where their pins' wires leave for the channels; at 1 um the gcells
+# at the pin edges stood one track over at global route.
+export MACRO_PLACE_HALO    = 2.5 1.0
+export MACRO_ROWS_HALO_X   = 2.5
 export MACRO_ROWS_HALO_Y   = 1.0
 export MIN_ROUTING_LAYER   = M2
 export MAX_ROUTING_LAYER   = M6
@@ -54,7 +56,8 @@ export POST_FLOORPLAN_TCL    = $(abspath $(FLOW_DIR)/../common/scan_cells.tcl)
 export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/scan_chains.tcl)
 
 # Placement
-export PLACE_DENSITY      = 0.62
+# Spread the logic below its 0.62 of release 1.1, which left gcell edges one track over at the bank columns
+export PLACE_DENSITY      = 0.56
 export GPL_TIMING_DRIVEN  = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export TNS_END_PERCENT    = 100

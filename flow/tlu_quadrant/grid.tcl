@@ -26,6 +26,8 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells [lsort -unique $bank_names] -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 1.0
+# The banks draw 48 of the partition's 57 mW, and with straps of the core's width their drop was 0.497% against
+# the 0.5% share. Straps of 0.216 um take one more M5 track from the signals at each strap over a bank.
+add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}

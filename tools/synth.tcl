@@ -16,7 +16,13 @@ read_liberty {*}$libraries
 read_liberty {*}$macros
 
 # Bar cells without a scan twin, scan and gate cells that layout places, and the platform's sizes for congestion
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
+# A level may name its own list in SYNTH_DONT_USE, such as one that frees the inverting gates of the smaller sizes.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*}
+if {[info exists ::env(SYNTH_DONT_USE)] && $::env(SYNTH_DONT_USE) ne ""} {
+    set dont_use $::env(SYNTH_DONT_USE)
+}
+set_dont_use $dont_use
+puts "synth: dont_use $dont_use"
 set_tie_cells -high {TIEHIx1_ASAP7_75t_R H} -low {TIELOx1_ASAP7_75t_R L}
 
 # Read the design

@@ -14,11 +14,17 @@ SLOW_LIBERTY := $(foreach vt,$(VT_TAGS), \
     $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
 
+# Cells that synthesis leaves alone at the top: the platform's list, but for the inverting gates of the xp5 and
+# xp67 sizes, which take the inversion of a flop's QN into the gates that read it. The xp33, xp25 and xp2 sizes,
+# the small inverters and the delay cells stay barred: with them free too the top's global route ran 1,116 tracks
+# over. The partition keeps the platform's list, where the freed sizes gave more inverters behind flops, not fewer.
+SYNTH_DONT_USE_pecan_tlu := *x1p*_ASAP7* *xp33*_ASAP7* *xp25*_ASAP7* *xp2_ASAP7* INVxp* HB*xp* SDF* ICG* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx*
+
 # Synthesis: $(call synthesize,TOP,SOURCES,SDC,RESULTS,PARAMETERS,BLACKBOXES,MACRO_LIBERTY)
 define synthesize
 	SYNTH_TOP='$(1)' SYNTH_SOURCES='$(2)' SYNTH_SDC='$(3)' SYNTH_RESULTS='$(4)' \
 	SYNTH_PARAMETERS='$(5)' SYNTH_BLACKBOXES='$(6)' SYNTH_MACRO_LIBERTY='$(7)' \
-	SYNTH_LIBERTY='$(SLOW_LIBERTY)' SYNTH_THREADS=$(THREADS) \
+	SYNTH_LIBERTY='$(SLOW_LIBERTY)' SYNTH_THREADS=$(THREADS) SYNTH_DONT_USE='$(SYNTH_DONT_USE_$(1))' \
 	$(GATESYN) $(ROOT)/tools/synth.tcl 2>&1 | tee $(4)/synth.log; test $${PIPESTATUS[0]} -eq 0
 endef
 

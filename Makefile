@@ -3,7 +3,8 @@
 ROOT  := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 BUILD := $(ROOT)/build/flow
 SHELL := /bin/bash
-CORES ?= 6
+# Layout runs repeat exactly at a fixed thread count; the release layouts were made at four
+CORES ?= 4
 
 include $(ROOT)/tools/tools.mk
 
@@ -24,7 +25,7 @@ PLATFORM_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 # Quadrant partition
 synth-quadrant: $(QUADRANT_SYNTH)/tlu_quadrant.v
 
-$(QUADRANT_SYNTH)/tlu_quadrant.v: $(QUADRANT_SOURCES) $(ROOT)/constraints/tlu_quadrant.sdc $(ROOT)/tools/synth.tcl
+$(QUADRANT_SYNTH)/tlu_quadrant.v: $(QUADRANT_SOURCES) $(ROOT)/constraints/tlu_quadrant.sdc $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
 	mkdir -p $(QUADRANT_SYNTH)
 	$(call synthesize,tlu_quadrant,$(QUADRANT_SOURCES),$(ROOT)/constraints/tlu_quadrant.sdc,$(QUADRANT_SYNTH),,,$(ASAP7_LIB)/fakeram7_128x64.lib)
 
@@ -43,7 +44,7 @@ timing-quadrant:
 # Top level, with the partition as a black box
 synth-top: $(TOP_SYNTH)/pecan_tlu.v
 
-$(TOP_SYNTH)/pecan_tlu.v: $(TOP_SOURCES) $(ROOT)/constraints/pecan_tlu.sdc $(ROOT)/tools/synth.tcl
+$(TOP_SYNTH)/pecan_tlu.v: $(TOP_SOURCES) $(ROOT)/constraints/pecan_tlu.sdc $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
 	mkdir -p $(TOP_SYNTH)
 	$(call synthesize,pecan_tlu,$(TOP_SOURCES),$(ROOT)/constraints/pecan_tlu.sdc,$(TOP_SYNTH),,tlu_quadrant,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib)
 

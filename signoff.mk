@@ -13,7 +13,7 @@ signoff:
 	            synth-top place-top final-top check-top-floorplan-final check-frozen flat-timing scan-top fourstate \
 	            fourstate-netlist bumps-top signoff-top; do \
 	    echo "signoff: $$step ..."; \
-	    if $(MAKE) --no-print-directory $$step CORES=$(SIGNOFF_CORES); then \
+	    if $(MAKE) --no-print-directory $$step; then \
 	        echo "signoff: $$step passed"; \
 	    else \
 	        echo "signoff: $$step FAILED"; failed="$$failed $$step"; \

@@ -65,9 +65,10 @@ set budget_lines [split [read $budget_channel] "\n"]
 close $budget_channel
 
 # Give each port group its delays for the mode, the layout mode taking the functional ones
-# The minimum input delay is negative because the top's share of skew lets its registers lead the partition's
-# mean by up to 50 ps, of which at least 25 ps come back as clock to output and wire at FF. The scan ports take
-# the top's shift budget in shift, where the top allows 40% of the 10 ns period outside its own scan pins.
+# The fill and read inputs may change up to 10 ps before the partition's mean clock arrival, which the top's
+# layout holds them to. The chain links may lead it by 25 ps, because a link comes from any register of the top
+# or of the neighbouring partition. The scan ports take the top's shift budget in shift, where the top allows 40%
+# of the 10 ns period outside its own scan pins.
 set budget_count 0
 foreach line $budget_lines {
     if {[regexp {^\s*(#|$)} $line]} {

@@ -280,7 +280,7 @@ the top, as *Pecan-TLU specification* (Partition port budgets) measures it.
        ``fill_pair``, ``fill_last``, ``fill_count``, ``fill_pointer``,
        ``fill_color``
      - input
-     - 400, -25
+     - 400, -10
      - 298: clock to output 60, wire 188, skew 50
      - 125 um to the distributor and reset synchronizer in the spine
      - 513
@@ -294,7 +294,7 @@ the top, as *Pecan-TLU specification* (Partition port budgets) measures it.
    * - ``read_req_valid``, ``read_req_buffer``, ``read_req_quad``,
        ``read_req_pair``, ``read_release_valid``, ``read_release_buffer``
      - input
-     - 450, -25
+     - 450, -10
      - 256: clock to output 60, wire 146, skew 50
      - 97 um to the read stations in the south strip, on M7 over the
        lower partition
@@ -319,10 +319,21 @@ the top, as *Pecan-TLU specification* (Partition port budgets) measures it.
      - Up to a partition width
      - 513; 5,470 in ``shift``
 
-The minimum input delay is -25 ps because the top's share of skew lets its
-registers lead the partition's mean by up to 50 ps, of which at least 25 ps
-come back as clock to output and wire at FF. The 8 ps hold uncertainty is
-added by the constraints. The scan ports get 4.5 ns in ``shift``, since the
+The minimum input delay of the fill and read inputs comes from the clock
+plan of the top. The top's flow brings the partitions' registers to the
+mean of its own (delay buffers on the four clock pins), and the registers
+that drive these pins stay within the top's share of skew. With the tree
+built that way, the earliest arrivals in release 1.1's flat timing at FF
+were 11.8 ps before a copy's mean (read requests) and 7.9 ps (fill data).
+The plan is therefore -10 ps, and the top's layout holds every fill and read
+pin of every copy to it: its repairs before routing give each pin a minimum
+delay that raises the pin's own hold check to the budget, and flat timing
+judges each pin against the same row. Release 1.1 had -25 ps,
+which let the top's registers lead by the whole 50 ps of its skew share, and
+the partition padded nearly every input register for it (1,756 of its 4,416
+hold cells). The chain links keep -25 ps, because a link comes from any
+register of the top or of the neighbouring partition. The 8 ps hold
+uncertainty is added by the constraints. The scan ports get 4.5 ns in ``shift``, since the
 top allows 40% of the 10 ns period (4.0 ns) outside its own scan pins. In the
 functional mode ``scan_en`` holds every chain, so flat timing judges the
 scan ports in ``shift`` only. ``scan_en`` and ``test_mode`` are held at

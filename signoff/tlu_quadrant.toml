@@ -45,11 +45,11 @@ output_ns = [0.0, 0.750]
 
 [[timing.port]]
 name = "fill_*"
-input_ns = [-0.025, 0.400]
+input_ns = [-0.010, 0.400]
 
 [[timing.port]]
 name = "read_*"
-input_ns = [-0.025, 0.450]
+input_ns = [-0.010, 0.450]
 output_ns = [0.0, 0.450]
 
 [[timing.port]]
@@ -59,7 +59,7 @@ output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = "core_rst_n"
-input_ns = [-0.025, 0.400]
+input_ns = [-0.010, 0.400]
 
 # Partition bench, for fill and read cases that the top cannot reach
 [[extra_bench]]

@@ -24,3 +24,16 @@ foreach {left right} [list $west_station_end $spine_left $spine_right $east_stat
     create_blockage -region [list $left $channel_bottom $right $channel_top] -soft
     puts [format "blockages: channel from %.2f to %.2f um kept for the bus" $left $right]
 }
+
+# Keep the spine's logic out of the north strips beside the spine
+# The strips above the upper partitions are 8.64 um high and hold few pins, and the AXI master's ID tables that
+# spread into the western one ran their read-out wires along it to the spine, hundreds of gcells over capacity.
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set core_top [ord::dbu_to_microns [$core yMax]]
+set strip_bottom [ord::dbu_to_microns [[dict get $boxes u_quadrant0] yMax]]
+foreach {left right} [list $core_left $spine_left $spine_right $core_right] {
+    create_blockage -region [list $left $strip_bottom $right $core_top] -soft
+    puts [format "blockages: north strip from %.2f to %.2f um kept clear of the spine's logic" $left $right]
+}

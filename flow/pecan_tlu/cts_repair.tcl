@@ -398,7 +398,10 @@ report_worst_slack -min -digits 1
 report_tns -digits 1
 
 # Bound the partitions' outputs by their budgets for the repairs below
+# The partition's registers see their clock a mean 147 ps after its pin at FF, 154 ps with the 5% late derate
+# that flat timing takes that mean with.
 set ::partition_latency $partition_latency
+set ::partition_latency_fast 154.0
 source [file join [file dirname [info script]] partition_budgets.tcl]
 
 # Reorder the scan chains by clock arrival against the built tree
@@ -414,7 +417,43 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 # on each bit of the upper partitions' read data, which meets setup by 370 ps and whose repeaters can only
 # stand in the channel beside the write-back bus.
 repair_timing_helper -setup -few_cells
+
+# Repair hold against the way each kind of path moves up to routed flat timing
+# From this stage to routed flat timing, hold moved by a mean of +15 ps on port paths and +25 ps at the write-back
+# stations, by -3.8 ps on partition inputs (one in twenty by more than 12 ps), and by +2 to +3 ps on scan hops and
+# other paths (Release 1.1 baseline record). So this repair takes the core ports' minimum delays 10 ps later and
+# asks 5 ps more of the partition inputs; both return to their budgets after it, and the repairs at global route
+# and after routing judge them against the budgets alone.
+set shift_ports 0
+foreach {pattern domain direction delay} $budgets {
+    if {$domain ne "core"} {
+        continue
+    }
+    set ports [get_ports $pattern]
+    if {$direction eq "input"} {
+        set_input_delay {*}$core_outside -min 10 $ports
+    } else {
+        set_output_delay {*}$core_outside -min 10 $ports
+    }
+    incr shift_ports [llength $ports]
+}
+puts "cts: $shift_ports core ports repaired against a minimum delay 10 ps later than their budget"
+set ::partition_input_margin 5.0
+source [file join [file dirname [info script]] partition_budgets.tcl]
 repair_timing_helper -hold
+foreach {pattern domain direction delay} $budgets {
+    if {$domain ne "core"} {
+        continue
+    }
+    set ports [get_ports $pattern]
+    if {$direction eq "input"} {
+        set_input_delay {*}$core_outside -min 0 $ports
+    } else {
+        set_output_delay {*}$core_outside -min 0 $ports
+    }
+}
+set ::partition_input_margin 0.0
+source [file join [file dirname [info script]] partition_budgets.tcl]
 
 # Move the hold cells of wb_in into the side strip, level with their pins
 # Hold repair put two cells on most bits beside the station's registers, and 560 of them in the channel

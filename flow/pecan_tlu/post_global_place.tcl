@@ -5,8 +5,8 @@ source [file join [file dirname [info script]] scan_chains.tcl]
 # Connect the supplies of the cells that the stitching added
 global_connect
 
-# Lift the channel blockages
-# They only keep the spine's logic out of the channel during global placement. Repair buffers on the write-back
+# Lift the channel and strip blockages
+# They only keep the spine's logic out of the channel and the north strips during global placement. Repair buffers on the write-back
 # bus and the clock tree's buffers to the stations must be free to sit in the channel, or they are legalized far
 # from their wires.
 set lifted 0
@@ -16,4 +16,4 @@ foreach blockage [[ord::get_db_block] getBlockages] {
         incr lifted
     }
 }
-puts "blockages: $lifted channel blockages lifted after global placement"
+puts "blockages: $lifted channel and strip blockages lifted after global placement"

@@ -3,8 +3,8 @@
 set block [ord::get_db_block]
 
 # Level settings
-# The port buffer at a chain's end stays where it is and takes the new last flop. As in the top's stitching, a chain
-# that leaves by a port must not end on a synchronizer's first stage.
+# The port buffer at a chain's end stays where it is and takes the new last flop. As in the top's stitching, no
+# chain segment may end on a synchronizer's first stage, whether it leaves by a port or into a partition.
 switch -- $::env(DESIGN_NAME) {
     tlu_quadrant {
         set scan_port_buffer {scan_out_buffer_*}
@@ -302,8 +302,10 @@ foreach segment $scan_segments {
         set here [dict get [lindex $walk end] out]
     }
 
-    # Keep a barred flop off a port: the last flop that may end the chain moves there
-    if {[dict get $segment to_port] && $scan_barred_last ne ""
+    # Keep a barred flop off the segment's end: the last flop that may end it moves there
+    # A synchronizer's first stage must feed a flop and nothing else, and a segment ends on a port, a partition's
+    # scan input or a latch.
+    if {$scan_barred_last ne ""
         && [string match $scan_barred_last [[dict get [lindex $order end] inst] getName]]} {
         set index [llength $order]
         while {[incr index -1] >= 0 && [string match $scan_barred_last [[dict get [lindex $order $index] inst] getName]]} {}

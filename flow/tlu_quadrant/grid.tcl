@@ -26,8 +26,10 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells [lsort -unique $bank_names] -halo {1.0 1.0 1.0 1.0}
-# The banks draw 48 of the partition's 57 mW, and with straps of the core's width their drop was 0.497% against
-# the 0.5% share. Straps of 0.216 um take one more M5 track from the signals at each strap over a bank.
-add_pdn_stripe -grid banks -layer M5 -width 0.216 -spacing 0.072 -pitch 2.7 -offset 1.0
+# The banks draw 48 of the partition's 57 mW, and at the core's 2.7 um pitch their straps left a drop of 0.497%
+# against the 0.5% share. Half that pitch takes every second M5 track pair over a bank from the signals. Straps of
+# 0.216 um at the core's pitch drop about as little, but their vias to the banks' M4 pins leave M4 shapes of twice
+# the minimum width, which the kit's deck bars (M4.W.3).
+add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offset 1.0
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}

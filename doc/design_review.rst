@@ -3,7 +3,8 @@ Pecan-TLU design review
 =========================
 
 This table keeps the findings of the plan's review (R1 to R11), the cases
-of its second review and the findings of release 1.1's review (E1 to E5),
+of its second review, the findings of release 1.1's review (E1 to E5) and
+those of release 1.2's review (P1 to P5),
 each with its failing case, severity, fix and the test or run that covers
 it. The fixes are part of *Pecan-TLU specification* and
 *Pecan-TLU interface*.
@@ -534,6 +535,99 @@ walks passed in release 1.1's sign-off run rl_release1.
        equivalence against the reference netlist) and flat timing of the
        path from ``axi_arready`` before and after (+12.6 ps and +10.6 ps,
        through the same three cells; *Read limit ECO* run record).
+     - pass
+
+
+Release 1.2 review
+==================
+
+The plan of release 1.2 (power and area recovery at both levels, with release
+1.1's function) was read once against the requirements and the project's
+records before its layout work began. Its five findings are below. None eases
+a requirement or a target. The case IDs P1 to P5 belong to this review; the
+protocol models' counterexamples further down keep their own IDs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - P1
+     - The top's repair after routing took hold at FF from -4.5 to +7.0 ps
+       with a 5 ps aim, and a flat 5 ps margin after the clock tree had
+       padded paths that already met hold with about 4,000 cells. One hold
+       repair after the tree, on estimates tuned to the routed layout,
+       cannot reach the top's target, and tuning the wire estimates for hold
+       brings back a read-data setup miss of 38 ps.
+     - high
+     - Measure the hold shift by kind of path from the tree to routed flat
+       timing, give margin after the tree only to the kinds that move, keep
+       the M5 pricing, keep a routed repair for the rest, and judge budgets
+       on routed layouts of both levels.
+     - Release 1.1 baseline record (shift by kind: ports +15.0 ps, stations
+       +25.5 ps, partition pins -3.8 ps, scan hops +2.8 ps) and the *Top hold
+       repair* record: the tree's repair takes the core ports' minimum
+       delays 10 ps later and asks 5 ps more of the partition inputs. The
+       top keeps 4,312 hold cells against at most 2,777.
+     - target missed, listed
+   * - P2
+     - Every crossing of the partition's M6 straps with the top's M9 straps
+       already has a supply pin site, so new sites need new straps, and the
+       banks leave only M5 and M6 for signals over them, with about 8 gcell
+       edges already one track over.
+     - high
+     - Share M5 and M6 over the bank columns by plan and judge every grid
+       change at the partition's global route, with the overflow in the
+       baseline.
+     - *Partition grid over the banks* record: M5 bank straps of 0.216 um take the drop
+       from 0.497% to 0.381% in the partition's sign-off run, with no new
+       M6 strap or supply site; the partition's overflow fell from 9 edges
+       to 1 by its placement.
+     - pass; 1 edge listed
+   * - P3
+     - A change of the layer derating once moved the top's overflow from 171
+       to 39 tracks, so a setting alone can read "none", and the only check
+       on pin shapes was the read-limit configuration's frozen table, which
+       leaves with the ECO.
+     - medium
+     - Measure overflow at release 1.1's derating and reduce it through cell
+       density, and hold both levels' pins, pin order and outline to release
+       1.1's layouts in the main build from a committed, generated list.
+     - ``make check-frozen`` passes on both release 1.2 layouts and
+       ``make check-frozen-moved`` fails on a copy with one pin moved one
+       track; ``make measure-overflow-quadrant`` and
+       ``make measure-overflow-top`` read the router's count at the
+       unchanged derating (*Global-route overflow of release 1.2* record).
+     - pass; overflow listed
+   * - P4
+     - If the chains are stitched after the clock tree, CI's scan check on
+       the placed partition finds no chains, and building the tree in CI
+       costs most of its time.
+     - high
+     - Keep the stitch by location after global placement and order the
+       chains again after the tree in a step of its own, held by the same
+       scan check on the finished database.
+     - CI's floorplan and scan check on the placed partition;
+       ``make check-quadrant-floorplan-final`` on the finished one;
+       ``make scan-quadrant`` and ``make scan-top`` through every chain of
+       both routed netlists (*Scan chains ordered by clock arrival* record).
+     - pass
+   * - P5
+     - At d1d52e7 and 4d42af7 ``tb/`` is release 1.0's testbench, so a
+       rebuild of either beside the new testbench lock fails its lock check
+       where the records show a pass.
+     - medium
+     - The earlier releases' lock was the two limits files alone, which are
+       unchanged. Baseline figures come from runs that leave the lock out,
+       and the README's recipe names each release's commit.
+     - *Release 1.1 baseline* record, whose sign-off runs ran the power,
+       IR and LVS groups of the partition and the power and IR groups of the
+       top, without the lock; the README's Earlier releases.
      - pass
 
 

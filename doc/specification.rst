@@ -1078,7 +1078,9 @@ load. The budget is now 750 ps, and the partition keeps 163 ps. Its register
 and port buffer drive the pin about 110 ps after the mean into the 4 fF load
 of its own constraints (sign-off run quad_r4), and 152 ps in the top. The same
 run found fill data reaching a partition 8 ps before its mean at FF, which
-set the minimum input delay.
+set the minimum input delay of release 1.0 (-25 ps). Release 1.2 plans it at
+-10 ps for the fill and read inputs, and the top's layout holds every such
+pin of every copy to it (*Pecan-TLU integration notes*, Partition budgets).
 
 
 Protocol models

@@ -386,6 +386,314 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 38,100
      - eco_read_limit.rst
+   * - Scan order on one placement, 3 ps window (partition)
+     - tlu_quadrant
+     - sign-off slack group
+     - +38.8
+     - -
+     - +5.4 (FF)
+     - -
+     - -
+     - 12,555
+     - -
+     - scan_order.rst
+   * - Scan order on one placement (top, release 1.1's partition)
+     - pecan_tlu
+     - sign-off slack group, flat timing
+     - +26.3; +21.8 (flat)
+     - -
+     - +5.5; +5.3 (flat FF)
+     - -
+     - -
+     - 79,409
+     - -
+     - scan_order.rst
+   * - s1, scan order on release 1.1's top flow
+     - pecan_tlu
+     - GDS, flat timing
+     - +26.1 (flat)
+     - 0
+     - +7.5 (flat FF)
+     - 27 edges, 29 tracks
+     - 0 router markers
+     - 79,409
+     - 37,525
+     - scan_order.rst
+   * - m0, partition inputs at 0 ps
+     - tlu_quadrant
+     - GDS
+     - +21.31 (flow)
+     - 0
+     - +7.78 (flow FF)
+     - 9 edges, 9 tracks
+     - 0 router markers
+     - 12,555
+     - 20,775
+     - partition_inputs.rst
+   * - p10, partition inputs at +10 ps
+     - tlu_quadrant
+     - GDS
+     - +17.83 (flow)
+     - 0
+     - +6.95 (flow FF)
+     - 5 edges, 5 tracks
+     - 0 router markers
+     - 12,555
+     - 20,527
+     - partition_inputs.rst
+   * - p20, partition inputs at +20 ps
+     - tlu_quadrant
+     - GDS
+     - +22.48 (flow)
+     - 0
+     - +6.52 (flow FF)
+     - 7 edges, 7 tracks
+     - 0 router markers
+     - 12,555
+     - 19,973
+     - partition_inputs.rst
+   * - m0, release 1.1's top on the 0 ps partition
+     - pecan_tlu
+     - GDS, flat timing FAIL (394 pins at FF)
+     - +43.4 (flat)
+     - 0
+     - +7.6 (flat FF)
+     - 322 edges, 371 tracks
+     - 0 router markers
+     - 79,409
+     - 39,020
+     - partition_inputs.rst
+   * - s2, release 1.1's top on c1's partition
+     - pecan_tlu
+     - GDS, flat timing FAIL (506 pins at FF)
+     - +23.0 (flat)
+     - 0
+     - +9.8 (flat FF)
+     - 334 edges, 358 tracks
+     - 0 router markers
+     - 79,409
+     - 39,485
+     - partition_inputs.rst
+   * - g1, bank straps 0.216 um, kept
+     - tlu_quadrant
+     - GDS, sign-off power and ir (0.381%)
+     - +23.10 (flow)
+     - 0
+     - +7.63 (flow FF)
+     - 6 edges, 6 tracks
+     - 0 router markers
+     - 12,555
+     - 20,489
+     - partition_grid.rst
+   * - g3, bank straps at 1.35 um
+     - tlu_quadrant
+     - GDS, sign-off power and ir (0.349%)
+     - +23.97 (flow)
+     - 0
+     - +7.08 (flow FF)
+     - 11 edges, 11 tracks
+     - 0 router markers
+     - 12,555
+     - 20,476
+     - partition_grid.rst
+   * - c1, partition with the release 1.2 changes at 0 ps
+     - tlu_quadrant
+     - GDS, sign-off power, ir and lvs (0.381%)
+     - +33.99 (flow)
+     - 0
+     - +10.76 (flow FF)
+     - 9 edges, 9 tracks
+     - 0 router markers
+     - 12,555
+     - 18,398
+     - partition_grid.rst
+   * - c1, top
+     - pecan_tlu
+     - GDS, flat timing FAIL (14 pins at FF)
+     - +7.5 (flat)
+     - 0
+     - +10.3 (flat FF)
+     - 403 edges, 451 tracks
+     - 0 router markers
+     - 79,409
+     - 38,070
+     - top_overflow_r12.rst
+   * - qd, partition density 0.56
+     - tlu_quadrant
+     - GDS
+     - +39.42 (flow)
+     - 0
+     - +9.65 (flow FF)
+     - 4 edges, 4 tracks
+     - 0 router markers
+     - 12,555
+     - 18,195
+     - top_overflow_r12.rst
+   * - qh, bank halo 2.5 um
+     - tlu_quadrant
+     - GDS
+     - +34.44 (flow)
+     - 0
+     - +11.98 (flow FF)
+     - 3 edges, 3 tracks
+     - 0 router markers
+     - 12,555
+     - 18,191
+     - top_overflow_r12.rst
+   * - c7, partition at -10 ps with density and halo
+     - tlu_quadrant
+     - GDS
+     - +44.42 (flow)
+     - 0
+     - +10.88 (flow FF)
+     - 1 edge, 1 track
+     - 0 router markers
+     - 12,555
+     - 18,030
+     - partition_inputs.rst, top_overflow_r12.rst
+   * - inv, first pass (synthesis list C)
+     - pecan_tlu
+     - routed
+     - -
+     - -
+     - -
+     - 902 edges, 1,116 tracks
+     - -
+     - 79,409
+     - -
+     - inverters.rst
+   * - inv, second pass (synthesis list D)
+     - pecan_tlu
+     - GDS
+     - -
+     - -
+     - -
+     - 117 edges, 127 tracks
+     - 0 router markers
+     - 79,409
+     - 36,257
+     - inverters.rst
+   * - c3, no relaxed minimums
+     - pecan_tlu
+     - GDS, flat timing FAIL (9 pins at FF)
+     - +12.2 (flat)
+     - 0
+     - +10.3 (flat FF)
+     - 574 edges, 616 tracks
+     - 0 router markers
+     - 79,409
+     - 38,288
+     - top_hold.rst
+   * - c4, list D on the release 1.2 partition
+     - pecan_tlu
+     - GDS, flat timing FAIL (setup, pins, skew 107.8 ps)
+     - -18.1 (flat)
+     - -488.5
+     - +7.4 (flat FF)
+     - 268 edges, 333 tracks
+     - 0 router markers
+     - 79,409
+     - 37,821
+     - inverters.rst
+   * - c5, every port relaxed, partition inputs +8 ps
+     - pecan_tlu
+     - GDS, flat timing FAIL (skew 101.6 ps, pins)
+     - +31.0 (flat)
+     - 0
+     - +10.3 (flat FF)
+     - 510 edges, 544 tracks
+     - 0 router markers
+     - 79,409
+     - 37,659
+     - top_hold.rst
+   * - c6, read-data gates fed from three levels up
+     - pecan_tlu
+     - GDS, flat timing FAIL (skew 162.7 ps, pins)
+     - +8.2 (flat)
+     - 0
+     - +9.0 (flat FF)
+     - 656 edges, 693 tracks
+     - 0 router markers
+     - 79,409
+     - 37,893
+     - top_hold.rst
+   * - c7, top
+     - pecan_tlu
+     - GDS, flat timing PASS
+     - +1.8 (flat)
+     - 0
+     - +2.3 (flat FF)
+     - 880 edges, 1,147 tracks
+     - 0 router markers
+     - 79,409
+     - 37,335
+     - top_hold.rst
+   * - c8, list D on c7's flow
+     - pecan_tlu
+     - GDS, flat timing PASS
+     - +9.6 (flat)
+     - 0
+     - +3.3 (flat FF)
+     - 342 edges, 427 tracks
+     - 0 router markers
+     - 79,409
+     - 34,671
+     - inverters.rst
+   * - c9, north-strip blockage
+     - pecan_tlu
+     - GDS, flat timing PASS
+     - +64.7 (flat)
+     - 0
+     - +7.6 (flat FF)
+     - 608 edges, 657 tracks
+     - 0 router markers
+     - 79,409
+     - 36,786
+     - top_hold.rst, top_overflow_r12.rst
+   * - c10, list D with the blockage
+     - pecan_tlu
+     - GDS, flat timing PASS
+     - +58.2 (flat)
+     - 0
+     - +5.8 (flat FF)
+     - 364 edges, 380 tracks
+     - 0 router markers
+     - 79,409
+     - 35,594
+     - inverters.rst
+   * - c11, wb_in at its budget, routed repair at 8 ps
+     - pecan_tlu
+     - GDS, flat timing PASS
+     - +33.1 (flat)
+     - 0
+     - +8.0 (flat FF)
+     - 443 edges, 477 tracks
+     - 0 router markers
+     - 79,409
+     - 38,271
+     - top_hold.rst
+   * - c12, c11 without the blockage
+     - pecan_tlu
+     - GDS, flat timing FAIL (2 pins at SS)
+     - +4.4 (flat)
+     - 0
+     - +1.8 (flat FF)
+     - 761 edges, 975 tracks
+     - 0 router markers
+     - 79,409
+     - 37,650
+     - top_hold.rst
+   * - c13, c11 with list D
+     - pecan_tlu
+     - GDS, flat timing PASS
+     - +33.1 (flat)
+     - 0
+     - +6.0 (flat FF)
+     - 358 edges, 372 tracks
+     - 0 router markers
+     - 79,409
+     - 37,080
+     - top_hold.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

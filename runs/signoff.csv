@@ -1,18 +1,20 @@
 name,figure,value
 pecan_tlu,bench_tile_cycles,152.1
-pecan_tlu,cell_area_um2,5938.1
+pecan_tlu,bench_tile_cycles_limit_16,410.4
+pecan_tlu,bench_workload_unlimited_end_ns,6184
+pecan_tlu,cell_area_um2,5617.94
 pecan_tlu,core_area_um2,79408.5
 pecan_tlu,die_area_um2,80705.5
-pecan_tlu,excepted_endpoints,2735
+pecan_tlu,excepted_endpoints,2793
 pecan_tlu,exceptions,21
-pecan_tlu,hold_slack_ns,0.008484
+pecan_tlu,hold_slack_ns,0.009613
 pecan_tlu,max_delays_ns,15.943
 pecan_tlu,period_ns,0.943
-pecan_tlu,power_mw,336.028
-pecan_tlu,setup_slack_ns,0.013685
-pecan_tlu,synth_cells,28009
-pecan_tlu,timed_endpoints,43727
-pecan_tlu,wire_length_um,562122
+pecan_tlu,power_mw,327.548
+pecan_tlu,setup_slack_ns,0.045552
+pecan_tlu,synth_cells,26933
+pecan_tlu,timed_endpoints,43847
+pecan_tlu,wire_length_um,554131
 pecan_tlu_read_limit,bench_tile_cycles,152.1
 pecan_tlu_read_limit,bench_tile_cycles_limit_16,410.4
 pecan_tlu_read_limit,bench_workload_unlimited_end_ns,6184
@@ -30,15 +32,17 @@ pecan_tlu_read_limit,synth_cells,28279
 pecan_tlu_read_limit,timed_endpoints,43847
 pecan_tlu_read_limit,wire_length_um,566838
 tlu_quadrant,bench_tile_cycles,152.1
-tlu_quadrant,cell_area_um2,4281.07
+tlu_quadrant,bench_tile_cycles_limit_16,410.4
+tlu_quadrant,bench_workload_unlimited_end_ns,6184
+tlu_quadrant,cell_area_um2,3999.47
 tlu_quadrant,core_area_um2,12555.1
 tlu_quadrant,die_area_um2,13063.7
 tlu_quadrant,excepted_endpoints,0
 tlu_quadrant,exceptions,4
-tlu_quadrant,hold_slack_ns,0.007669
+tlu_quadrant,hold_slack_ns,0.010619
 tlu_quadrant,period_ns,0.943
-tlu_quadrant,power_mw,56.8285
-tlu_quadrant,setup_slack_ns,0.041595
+tlu_quadrant,power_mw,54.9401
+tlu_quadrant,setup_slack_ns,0.048285
 tlu_quadrant,synth_cells,14731
 tlu_quadrant,timed_endpoints,33834
-tlu_quadrant,wire_length_um,185912
+tlu_quadrant,wire_length_um,191775

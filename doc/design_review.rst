@@ -573,7 +573,7 @@ protocol models' counterexamples further down keep their own IDs.
        +25.5 ps, partition pins -3.8 ps, scan hops +2.8 ps) and the *Top hold
        repair* record: the tree's repair takes the core ports' minimum
        delays 10 ps later and asks 5 ps more of the partition inputs. The
-       top keeps 4,312 hold cells against at most 2,777.
+       top keeps 4,940 hold cells against at most 2,777.
      - target missed, listed
    * - P2
      - Every crossing of the partition's M6 straps with the top's M9 straps
@@ -584,11 +584,12 @@ protocol models' counterexamples further down keep their own IDs.
      - Share M5 and M6 over the bank columns by plan and judge every grid
        change at the partition's global route, with the overflow in the
        baseline.
-     - *Partition grid over the banks* record: M5 bank straps of 0.216 um take the drop
-       from 0.497% to 0.381% in the partition's sign-off run, with no new
-       M6 strap or supply site; the partition's overflow fell from 9 edges
-       to 1 by its placement.
-     - pass; 1 edge listed
+     - *Partition grid over the banks* record: M5 bank straps at half the
+       core's pitch take the drop from 0.497% to 0.349% in sign-off run
+       r12_quadrant, with no new M6 strap or supply site; straps of 0.216 um
+       broke M4.W.3 at the bank pins. The partition's overflow fell from 9
+       edges to 2 by its placement.
+     - pass; 2 edges listed
    * - P3
      - A change of the layer derating once moved the top's overflow from 171
        to 39 tracks, so a setting alone can read "none", and the only check

@@ -1678,3 +1678,85 @@ Sign-off loads each partition at the centres of its supply pins, which are
 the stack sites, so its IR figure describes the grid as it feeds the
 partitions. The worst ``VDD`` node lies in the spine by the lower west
 partition, the worst ``VSS`` node at reorder slice 5.
+
+Release 1.2: power and area recovery
+====================================
+
+Release 1.2 keeps release 1.1's function and register interface and lays out
+both levels again. Its changes are in the layout scripts, the partition's
+budget table and the top's synthesis settings, and each is measured against
+release 1.1 rebuilt from its commit (*Release 1.1 baseline* run record).
+
+Partition inputs
+----------------
+
+The fill and read inputs take a minimum input delay of -10 ps, counted from
+the copy's mean clock arrival. The top brings the partitions' registers to
+the mean of its own, and the registers that drive these pins stay within its
+share of skew, which left the earliest arrivals of release 1.1 at 11.8 ps
+(read requests) and 7.9 ps (fill data) before a copy's mean at FF. At
+-25 ps the partition padded nearly every input register. The top's repairs
+before routing raise each fill and read pin's own hold check at FF to the
+budget, and flat timing judges each pin against it in every corner and mode
+(*Pecan-TLU integration notes*, Partition budgets).
+
+Hold repair at the top
+----------------------
+
+From the clock tree to routed flat timing, hold moved by a mean of +15 ps on
+port paths, +25 ps at the write-back stations, -3.8 ps on partition inputs
+and +2 to +3 ps on scan hops and other paths. The repair after the clock tree
+therefore takes the core ports' minimum delays 10 ps later than their
+budgets (``wb_in`` aside, whose hold cells are moved into the side strip)
+and asks 5 ps more of the partition inputs. The repairs at global route and
+after routing judge every path against its budget alone.
+
+Scan chains
+-----------
+
+The chains are stitched by location after global placement, as before, and
+ordered again after the clock tree. Each chain keeps its flops and its ends
+and walks its leaves from the latest clock arrival at FF to the earliest,
+the nearest first among leaves within 3 ps, so that a scan hop goes to a leaf
+that the clock reaches no later. No chain segment ends on a synchronizer's
+first stage.
+
+Measured sizes
+--------------
+
+The counts below are those of release 1.2's layouts (``make
+measure-cells-quadrant`` and ``make measure-cells-top``), with taps, fill,
+decap, SRAMs and partitions aside. The tables by unit and kind follow.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Planned
+     - Release 1.1
+     - Release 1.2
+   * - Partition
+     - about 21,000
+     - 21,530 (4,416 hold cells)
+     - 18,136 (986 hold cells)
+   * - Top
+     - about 16,000
+     - 38,100 (5,573 hold cells)
+     - 36,361 (4,940 hold cells)
+   * - Four partitions and the top
+     - about 100,000
+     - 124,220
+     - 108,905
+
+The total is 8,905 cells over the plan: the top is 20,361 cells over its
+estimate and the four partitions are 11,456 under theirs (2,864 each). The
+top's synthesis gives 26,947 cells, and its layout adds port buffers
+(2,323), repair buffers (2,127), hold repair cells (3,885), clock-tree cells
+(568) and tie copies (528). The estimate of about 16,000 was one figure for
+logic that synthesis builds with an inverter behind most read registers
+(*Top-level cells*) and that the layout pads for hold at the ports. Nothing
+was padded or cut.
+
+.. include:: counts/release_1_2_partition.rst
+
+.. include:: counts/release_1_2_top.rst

@@ -224,3 +224,19 @@ Not checked
   equivalence. The chains are checked for connection only.
 * Registers are compared free, so a proof does not show that each RTL
   register kept its own flop. Pairing by name ended with no answer.
+
+Top equivalence after synthesis
+===============================
+
+Release 1.2 moved the read limit into the RTL, so CI now also proves the
+top's synthesized netlist equal to its RTL (``make ci-equivalence-top``),
+with the partitions, SRAMs and clock gates as boxes compared at their pins,
+both clocks and ``scan_en`` held at 0. On the read-limit RTL it passed in
+4 s. On a copy of the netlist with one ``INVx1`` (``_29116_``) made a
+``BUFx2`` it failed, as it must::
+
+    [eqcheck] Verdict: NOT-EQUIVALENT (exit 1)
+    equivalence: pecan_tlu after synthesis against its RTL FAIL (eqcheck exit 1)
+
+``make ci`` on a clean clone of commit d7edf7c passed, 9 of 9, in 12.7
+minutes with ``CI_CORES`` at 4 and a ``make signoff`` running beside it.

@@ -694,6 +694,28 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 37,080
      - top_hold.rst
+   * - r12_quadrant (release 1.2, commit 1f84154)
+     - tlu_quadrant
+     - sign-off, SIGNOFF PASS
+     - +48.3
+     - 0
+     - +10.6
+     - 2 edges, 3 tracks
+     - 0 router markers
+     - 12,555
+     - 18,136
+     - release.rst
+   * - r12_top (release 1.2, commit 1f84154)
+     - pecan_tlu
+     - sign-off, SIGNOFF PASS
+     - +45.6
+     - 0
+     - +9.6
+     - 513 edges, 541 tracks
+     - 0 router markers
+     - 79,409
+     - 36,361
+     - release.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions
@@ -708,5 +730,6 @@ Other records: ``throughput.rst`` (tile rate and the bench's L2 model),
 ``ci_gate.rst`` (the CI flow and its checks), ``top_floorplan_check.rst``
 (the top's floorplan and SLVT check), ``views.rst`` (the hand-off views and
 their port check), ``mutants.rst`` (the mutants and the assertions' planted
-faults), ``release.rst`` (``make signoff`` of the releases),
+faults), ``release.rst`` (``make signoff`` of the releases), ``baseline.rst``
+(release 1.1 measured for release 1.2),
 ``eco_read_limit.rst`` (release 1.1's ECO).

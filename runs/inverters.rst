@@ -187,3 +187,11 @@ Trials
    * - c10
      - list D with the north-strip blockage
      - flat PASS, hold 5.8 ps at FF, 3,233 hold cells
+
+Release layout
+==============
+
+The release keeps list D at the top. ``make measure-cells-top`` counts 3,955
+inverters driven straight by a flop (6,239 in release 1.1), and 1,524 in the
+partition (1,499), whose list is the platform's. Sign-off run r12_top proves
+the routed top equal to its RTL (equiv and rtl checks).

@@ -122,3 +122,33 @@ Not checked
 * The top was not laid out again for the grid alone, since its stacks and
   the partition's sites did not change. The top's drop was not measured on
   the new partition in these trials.
+
+Release layout
+==============
+
+g1 was first taken into the release build. Its partition passed its own
+sign-off, but the top's DRC found 1,265 markers of M4.W.3 (M4 vertical
+width an even multiple of the minimum) inside the partitions, at the
+banks' pins, where the vias under the 0.216 um straps widen the M4 landing.
+The partition's own run had drawn none of those windows. The release grid is
+therefore g3's, M5 bank straps of 0.12 um at 1.35 um pitch (commit 1f84154).
+Sign-off run r12_quadrant reads::
+
+    drop/VDD 0.33286 % (at most 0.5), 2.33 mV at g_bank[5].u_bank.u_macro (141.74, 49.68)
+    drop/VSS 0.34943 % (at most 0.5), 2.45 mV at g_bank[1].u_bank.u_macro (92.06, 49.296)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2 (r12_quadrant)
+   * - Static drop, worst rail
+     - 0.497%
+     - 0.349%
+   * - Power: registers, logic, clock tree, SRAMs (mW)
+     - 4.24, 3.07, 1.47, 48.05
+     - 3.57, 2.02, 1.34, 48.01
+   * - Global-route overflow before detailed routing
+     - 9 edges
+     - 2 edges, 3 tracks

@@ -234,3 +234,12 @@ Trials
    * - c7, c9
      - partition at -10 ps, the top enforcing it
      - flat timing PASS, no pin outside
+
+Release layout
+==============
+
+In the release layouts (commit 1f84154) the partition has 986 hold cells,
+and flat timing holds all 2,236 partition pins (2,296 in ``shift``) inside
+their budgets, the worst by 18.5 ps at FF, with setup +38.1 ps at SS and
+hold +11.1 ps at FF (``make flat-timing``). Sign-off run r12_quadrant times
+the partition against the -10 ps minimum (setup +48.3 ps, hold +10.6 ps).

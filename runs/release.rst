@@ -2,6 +2,66 @@
 Release sign-off
 ==================
 
+Release 1.2
+===========
+
+Release 1.2's layouts are those of commit 1f84154, and commit d7edf7c adds
+their records. ``make signoff`` ran on a clean clone of d7edf7c, in an empty
+build folder beside the locked limits, with the layouts on four threads and
+the sign-off command on eleven (``SIGNOFF_CORES=11``). Every step passed in
+26.3 minutes::
+
+    signoff: synth-quadrant passed
+    ...
+    SIGNOFF PASS tlu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    scan: tlu_quadrant PASS in 4 s
+    ...
+    top floorplan: PASS
+    frozen: tlu_quadrant PASS
+    frozen: pecan_tlu PASS
+    flat: PASS
+    scan: pecan_tlu PASS in 13 s
+    fourstate-netlist: PASS (READ_LIMIT 0 4) after 9 s
+    ...
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS pecan_tlu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    signoff: PASS
+
+The lock check compared the limits and the testbench, and the record checks
+compared every figure with the ones that the working build's runs
+r12_quadrant and r12_top wrote into ``signoff.csv``. The clone's final DEFs
+and netlists equal the working build's byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first 16 digits
+   * - tlu_quadrant 6_final.def
+     - 82cdcc7afde1b605
+   * - tlu_quadrant 6_final.v
+     - 76547e53ba05878b
+   * - pecan_tlu 6_final.def
+     - 642daefaa34f8846
+   * - pecan_tlu 6_final.v
+     - 57170cdba49171a4
+
+``make ci`` on a clean clone of d7edf7c passed, 9 of 9, in 12.7 minutes with
+``CI_CORES`` at 4 beside the sign-off run.
+
+The sign-off command passes both levels, but three of release 1.2's targets
+stand open in ``tb/pending`` after three attempts each: the top's hold cells
+(4,940 against 2,777) and global-route overflow before detailed routing at
+both levels (partition 2 edges, top 513). Release 1.2 is therefore not
+signed off; the README gives the targets beside release 1.1's figures.
+
+The working build's first release layouts failed the top's sign-off on two
+checks, both mended before commit 1f84154: DRC found 1,265 M4.W.3 markers
+from the partition's 0.216 um bank straps (*Partition grid over the banks*),
+and the crossing check found a chain segment ending on a synchronizer's
+first stage (*Scan chains ordered by clock arrival*).
+
 Release 1.1
 ===========
 

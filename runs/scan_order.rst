@@ -223,3 +223,15 @@ Trials
    * - s1
      - start with the step
      - 3,911 hold cells, flat timing PASS, 27 overflow edges
+
+Release layout
+==============
+
+The top's sign-off on the first release layout failed its crossing check:
+a chain segment ended on ``u_config_crossing.u_start_request_sync.stage1``,
+whose output then fed ``u_quadrant0``'s ``scan_in[5]`` beside its second
+stage. The step now keeps a synchronizer's first stage off the end of every
+chain segment, not only off ports, and run r12_top passes crossings. In the
+release layouts (commit 1f84154) ``make scan-quadrant`` passes 8 of 8 chains
+and ``make scan-top`` 9 of 9, and ``make check-quadrant-floorplan-final``
+holds the reordered chains of the finished partition.

@@ -291,3 +291,20 @@ Trials
    * - c13
      - c11 with the inverter change
      - flat PASS, hold 6.0 ps at FF
+
+Release layout
+==============
+
+The release top (commit 1f84154; trial c10's settings on the release
+partition) keeps the relaxed port repair with ``wb_in`` included and the
+5 ps aim of the routed repair, which trial c11's 8 ps aim and ``wb_in`` at
+its budget did not improve on. ``make measure-cells-top`` counts 4,940 hold
+cells: 3,885 HB delay cells from hold repair and 1,055 among port and repair
+buffers. Flat timing reads hold +11.1 ps at FF and sign-off run r12_top
++9.6 ps. ``make measure-hold-top`` on the release layouts gives the shift by
+kind: scan hops +0.6 ps, partition pins +58.4 ps, write-back stations
++49.6 ps, port registers +13.1 ps and internal paths +3.3 ps (means).
+
+The target of 2,777 is missed after three attempts (scan order, repair by
+kind of path, the read-data clock), and the item stands in ``tb/pending``.
+The read data, write-back and read ports keep most of the cells.

@@ -205,3 +205,14 @@ Trials
    * - c9
      - north-strip blockage
      - north strip clear, 608 edges at the channel's west end
+
+Release layout
+==============
+
+``make measure-overflow-quadrant`` and ``make measure-overflow-top`` on the
+release layouts (commit 1f84154) read 2 edges (3 tracks) in the partition,
+with the final bank grid of half-pitch straps, and 513 edges (541 tracks) at
+the top, almost all horizontal at the west end of the channel (297 gcells,
+493 tracks), where the write-back bus meets the hold cells of ``wb_in``
+(picture ``runs/pictures/pecan_tlu_r12_congestion.png``). Detailed routing
+of both levels ends with no marker. Both items stand in ``tb/pending``.

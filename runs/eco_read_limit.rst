@@ -206,8 +206,51 @@ and the goals, and wrote the record's figures::
     SIGNOFF PASS pecan_tlu_read_limit: 30 passed; not applicable: antenna, rebuilt, faults, record
 
 Coverage was 99.7% of lines and branches, and 28 of 30 mutants and 20 of 20
-in control were caught. The layout of the record run is eco9, made at six
-threads, whose DEF is equal to eco8's.
+in control were caught.
+
+The record's figures, which stood in the sign-off record table until the
+read-limit configuration was retired with release 1.2, were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - ``bench_tile_cycles``
+     - 152.1
+   * - ``bench_tile_cycles_limit_16``
+     - 410.4
+   * - ``bench_workload_unlimited_end_ns``
+     - 6184
+   * - ``cell_area_um2``
+     - 5968.29
+   * - ``core_area_um2``
+     - 79408.5
+   * - ``die_area_um2``
+     - 80705.5
+   * - ``excepted_endpoints``
+     - 2793
+   * - ``exceptions``
+     - 21
+   * - ``hold_slack_ns``
+     - 0.006752
+   * - ``max_delays_ns``
+     - 15.943
+   * - ``period_ns``
+     - 0.943
+   * - ``power_mw``
+     - 336.132
+   * - ``setup_slack_ns``
+     - 0.01227
+   * - ``synth_cells``
+     - 28279
+   * - ``timed_endpoints``
+     - 43847
+   * - ``wire_length_um``
+     - 566838
+
+The layout of the record run is eco9, made at six threads, whose DEF is
+equal to eco8's.
 
 Pictures
 ========

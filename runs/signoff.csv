@@ -15,22 +15,6 @@ pecan_tlu,setup_slack_ns,0.045552
 pecan_tlu,synth_cells,26933
 pecan_tlu,timed_endpoints,43847
 pecan_tlu,wire_length_um,554131
-pecan_tlu_read_limit,bench_tile_cycles,152.1
-pecan_tlu_read_limit,bench_tile_cycles_limit_16,410.4
-pecan_tlu_read_limit,bench_workload_unlimited_end_ns,6184
-pecan_tlu_read_limit,cell_area_um2,5968.29
-pecan_tlu_read_limit,core_area_um2,79408.5
-pecan_tlu_read_limit,die_area_um2,80705.5
-pecan_tlu_read_limit,excepted_endpoints,2793
-pecan_tlu_read_limit,exceptions,21
-pecan_tlu_read_limit,hold_slack_ns,0.006752
-pecan_tlu_read_limit,max_delays_ns,15.943
-pecan_tlu_read_limit,period_ns,0.943
-pecan_tlu_read_limit,power_mw,336.132
-pecan_tlu_read_limit,setup_slack_ns,0.01227
-pecan_tlu_read_limit,synth_cells,28279
-pecan_tlu_read_limit,timed_endpoints,43847
-pecan_tlu_read_limit,wire_length_um,566838
 tlu_quadrant,bench_tile_cycles,152.1
 tlu_quadrant,bench_tile_cycles_limit_16,410.4
 tlu_quadrant,bench_workload_unlimited_end_ns,6184

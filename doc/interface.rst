@@ -506,9 +506,10 @@ Registers
    * - 0
      - VERSION
      - RO
-     - 32'h0001_0001
-     - Constant. Release 1.0, which has no READ_LIMIT, reads
-       32'h0001_0000.
+     - 32'h0001_0002
+     - Constant. The base layout of release 1.3, which has no DEBUG, reads
+       32'h0001_0001, as do releases 1.1 and 1.2. Release 1.0, which has no
+       READ_LIMIT, reads 32'h0001_0000.
    * - 1
      - CONTROL
      - WO
@@ -550,7 +551,13 @@ Registers
      - 0
      - Bits 6 to 0 hold the read limit L (see Read limit). Other bits read 0.
        Release 1.0 reads 0 here and ignores writes.
-   * - 9 to 255
+   * - 9
+     - DEBUG
+     - RW
+     - 0
+     - Bit 0 is ISOLATE (see Isolated tiles). Other bits read 0. The base
+       layout reads 0 here and ignores writes.
+   * - 10 to 255
      - none
      - none
      - 0
@@ -616,8 +623,8 @@ every seven ``ring_clk`` cycles, so they are at most eight cycles old when
 they are read. After a ring reset they read 0 until the first snapshot
 arrives. During a core reset they show the loader's reset values.
 
-A start command copies META_BASE, COLOR_BASE, TILE_COUNT and READ_LIMIT into
-the pending set. The core takes the pending set as its walk once it is idle, within a
+A start command copies META_BASE, COLOR_BASE, TILE_COUNT, READ_LIMIT and
+DEBUG into the pending set. The core takes the pending set as its walk once it is idle, within a
 few ``ring_clk`` cycles if no walk is running. A start with TILE_COUNT of 0
 is taken like any other (bit 4 is cleared), loads the configuration and
 clears the core STATUS bits, but fetches nothing. Bit 0 then reads 1 only
@@ -650,6 +657,32 @@ it, because its count of outstanding reads falls three edges after a beat is
 accepted, but it never presents one that the rule forbids. The loader can keep up to
 108 reads in flight (64 color slots and 44 metadata lines), so a limit of 108
 or more has no effect.
+
+
+Isolated tiles
+--------------
+
+A walk runs with the ISOLATE bit that DEBUG held when its start was taken
+into the pending set, so a write in mid-walk acts from the next start. With
+ISOLATE at 0 the loader behaves cycle for cycle as with the base layout. With
+ISOLATE at 1 the reads of one tile are seen on the L2 apart from those of any
+other tile:
+
+* A read is outstanding as under Read limit, from its first presentation on
+  AR until its beat is accepted on R.
+* No read of a tile is presented while a read of an earlier tile of the walk,
+  or a read presented before the walk's start, is outstanding. Reads that
+  were in flight at a core reset count as earlier reads for the next walk.
+* Every read of a tile is presented before any read of a later tile of the
+  walk, so tiles never interleave at the ports, even at a READ_LIMIT of 1.
+* A tile whose reads wait is not started, so it is not among the tiles
+  that the walk may still start after a ring reset (see Resets).
+
+READ_LIMIT applies within a tile as before. The loader starts the next tile
+a few cycles after the last beat of the tile before it is accepted, and each
+tile then waits for its own metadata before its colors, so an isolated walk
+runs at well under one tile per 160 cycles. ISOLATE serves debug, not
+sustained traffic.
 
 
 Resets

@@ -13,7 +13,8 @@ MODEL_OPTIONS_tlu_pipeline := --deadlock-detection stuttering --pack-state off
 # Fault variants and the error that each must end with
 MODEL_FAULTS := tlu_messages-fault1 tlu_messages-fault2 tlu_messages-fault3 tlu_messages-fault4 \
                 tlu_pipeline-fault1 tlu_pipeline-fault2 tlu_pipeline-fault3 tlu_pipeline-fault4 \
-                tlu_pipeline-fault5 tlu_pipeline-fault6 tlu_pipeline-fault7
+                tlu_pipeline-fault5 tlu_pipeline-fault6 tlu_pipeline-fault7 tlu_pipeline-fault8 \
+                tlu_pipeline-fault9 tlu_pipeline-fault10
 MODEL_EXPECT_tlu_messages-fault1 := beat whose ID is not in flight
 MODEL_EXPECT_tlu_messages-fault2 := beat whose ID is not in flight
 MODEL_EXPECT_tlu_messages-fault3 := accepted for a request that no current owner made
@@ -25,6 +26,9 @@ MODEL_EXPECT_tlu_pipeline-fault4 := deadlock
 MODEL_EXPECT_tlu_pipeline-fault5 := no read is presented while the read limit is reached
 MODEL_EXPECT_tlu_pipeline-fault6 := read count equals the IDs in flight
 MODEL_EXPECT_tlu_pipeline-fault7 := walk without a read limit held back
+MODEL_EXPECT_tlu_pipeline-fault8 := no read of a tile is presented while a read of another tile is outstanding
+MODEL_EXPECT_tlu_pipeline-fault9 := no read of a tile is presented while a read of another tile is outstanding
+MODEL_EXPECT_tlu_pipeline-fault10 := no walk without ISOLATE is held back by the isolate flag
 
 .PHONY: model model-faults $(addprefix model-run-,$(MODEL_NAMES)) $(addprefix model-fault-,$(MODEL_FAULTS))
 .SECONDARY:

@@ -25,6 +25,11 @@ const
   --   5  issue_allowed loaded from the present count alone
   --   6  read count decremented by every captured beat, strays included
   --   7  issue_allowed loaded without its term for a limit of 0
+  --   8  isolate hold loaded from the scheduler alone, without the reads
+  --      in the AR stage and at the L2
+  --   9  isolate hold loaded from the walk's ISOLATE of the cycle before,
+  --      so that the first tile of a walk sees the last walk's value
+  --  10  isolate hold loaded without its ISOLATE term
   FAULT : 0;
 
 type
@@ -138,6 +143,14 @@ var
   -- tile walk and scheduler
   busy : boolean;
   limit : limit_t;
+  isolate : boolean;
+  isolate_hold : boolean;
+
+  -- Read limit and ISOLATE for the next walk, which rules of their own set
+  -- while the loader is idle. The walk start clears them, so that they add
+  -- only idle states.
+  limit_next : boolean;
+  isolate_next : boolean;
   tiles_started : tiles_t;
   tiles_sent : tiles_t;
   next_half : half_t;
@@ -377,6 +390,7 @@ procedure clear_core();
 begin
   busy := false;
   limit := 0;
+  isolate := false;
   undefine tiles_started;
   undefine tiles_sent;
   next_half := 0;
@@ -429,21 +443,23 @@ startstate "power up"
   interface_reset := true;
   quiet := false;
   undefine issue_allowed;
+  undefine isolate_hold;
+  limit_next := false;
+  isolate_next := false;
   clear_interface();
   clear_core();
 end;
 
 -- One core_clk cycle. The inputs are a core reset in the next cycle, with
 -- or without axi_aresetn, arready, the beat that the L2 returns (with the
--- plane counts that a metadata beat holds) or a stray beat, the shader's
--- releases and the read limit of a walk that starts. After "stop resets" the
--- environment takes every transfer at once and sends no stray beat, so that a
--- pipeline that cannot move shows as a state that only repeats itself.
+-- plane counts that a metadata beat holds) or a stray beat, and the shader's
+-- releases. After "stop resets" the environment takes every transfer at once
+-- and sends no stray beat, so that a pipeline that cannot move shows as a
+-- state that only repeats itself.
 ruleset environment : environment_t; arready : boolean; r_choice : r_choice_t;
-        releases : release_t; limited : boolean do
+        releases : release_t do
 rule "cycle"
-  (!limited | (!core_reset & !busy))
-  & (environment = ENV_RUN | !quiet)
+  (environment = ENV_RUN | !quiet)
   & (environment != ENV_RESET_ALL | core_reset)
   & (environment != ENV_STOP | !core_reset)
   & (!arready | (ar.valid & !interface_reset))
@@ -472,6 +488,8 @@ var
   n_beat : beat_t;
   n_busy : boolean;
   n_limit : limit_t;
+  n_isolate : boolean;
+  n_isolate_hold : boolean;
   n_tiles_started : tiles_t;
   n_tiles_sent : tiles_t;
   n_next_half : half_t;
@@ -508,6 +526,9 @@ var
   beat_valid : boolean;
   count : -1 .. IDS + 1;
   ahead : 0 .. IDS + 4;
+  reads_idle : boolean;
+  colors_idle : boolean;
+  meta_waiting : boolean;
   port_busy : boolean;
   release : array [quadrant_t] of boolean;
   done : boolean;
@@ -526,6 +547,7 @@ begin
   n_l2_tag := l2_tag;
   n_busy := busy;
   n_limit := limit;
+  n_isolate := isolate;
   if isundefined(tiles_started) then
     undefine n_tiles_started;
   else
@@ -655,15 +677,20 @@ begin
     -- start a walk whenever the loader is idle
     if !busy then
       n_busy := true;
-      if limited then
+      if limit_next then
         n_limit := LIMIT;
       else
         n_limit := 0;
       end;
+      n_isolate := isolate_next;
       n_tiles_started := 0;
       n_tiles_sent := 0;
     end;
-    if busy & tiles_started < TILES & !tile[next_half].active then
+
+    -- take the next tile once the last one has issued its metadata request,
+    -- unless the isolate flag holds it
+    meta_waiting := exists hh : half_t do tile[hh].active & tile[hh].line = LINE_WANTED end;
+    if busy & tiles_started < TILES & !tile[next_half].active & !meta_waiting & !isolate_hold then
       n_tile[next_half].active := true;
       n_tile[next_half].seq := next_seq;
       n_tile[next_half].line := LINE_WANTED;
@@ -908,6 +935,23 @@ begin
     n_issue_allowed := limit = 0 | ahead < limit;
   end;
 
+  -- Load the isolate flag from the AR stage and the read count (requests_ahead
+  -- of 0) and the tiles with color requests left (color_todo_q). A walk
+  -- starts here in the cycle in which the RTL gives its start pulse, when
+  -- start_isolate already holds the walk's ISOLATE, so the flag takes the
+  -- value that the walk start writes.
+  reads_idle := outstanding = 0 & !handshake.valid & !ar.valid & !skid.valid;
+  colors_idle := forall hh : half_t do !(tile[hh].active & tile[hh].request_block < BLOCKS) end;
+  if FAULT = 8 then
+    n_isolate_hold := n_isolate & !colors_idle;
+  elsif FAULT = 9 then
+    n_isolate_hold := isolate & !(reads_idle & colors_idle);
+  elsif FAULT = 10 then
+    n_isolate_hold := !(reads_idle & colors_idle);
+  else
+    n_isolate_hold := n_isolate & !(reads_idle & colors_idle);
+  end;
+
   n_rready := !core_reset;
 
   -- commit
@@ -925,6 +969,12 @@ begin
   rready := n_rready;
   beat := n_beat;
   limit := n_limit;
+  isolate := n_isolate;
+  isolate_hold := n_isolate_hold;
+  if !core_reset & !busy then
+    limit_next := false;
+    isolate_next := false;
+  end;
   busy := n_busy;
   if isundefined(n_tiles_started) then
     undefine tiles_started;
@@ -1006,6 +1056,21 @@ begin
 end;
 end;
 
+-- Write READ_LIMIT and ISOLATE for the walk that starts in the next cycle
+rule "set the read limit for the next walk"
+  !core_reset & !busy & !limit_next
+==>
+begin
+  limit_next := true;
+end;
+
+rule "set ISOLATE for the next walk"
+  !core_reset & !busy & !isolate_next
+==>
+begin
+  isolate_next := true;
+end;
+
 -- Invariants
 invariant "every slot is either busy or on the free list"
   forall i : slot_t do
@@ -1025,6 +1090,18 @@ invariant "no read is presented while the read limit is reached"
 
 invariant "read count equals the IDs in flight"
   outstanding = reads_in_flight() + bit(retire);
+
+-- A read is outstanding from its presentation until its beat is captured, so
+-- at a new presentation every other outstanding read is at the L2. Reads from
+-- before a core reset are stale, and the tile numbers of one walk differ.
+invariant "no read of a tile is presented while a read of another tile is outstanding"
+  (ar.valid & ar_new & ar.owned & isolate)
+  -> forall i : id_t do
+       l2_held[i] -> (!l2_tag[i].stale & l2_tag[i].seq = ar.tag.seq)
+     end;
+
+invariant "no walk without ISOLATE is held back by the isolate flag"
+  (busy & !isolate) -> !isolate_hold;
 
 -- Cases that must be reached
 cover "walk of two tiles with four reads outstanding"
@@ -1071,3 +1148,13 @@ cover "stray beat looked up as the handshake of its ID is marked"
 
 cover "axi_aresetn with reads at the L2"
   interface_reset & reads_at_l2() > 0;
+
+cover "tile held back by the isolate flag"
+  !core_reset & busy & isolate & isolate_hold & tiles_started < TILES & !tile[next_half].active
+  & !(exists hh : half_t do tile[hh].active & tile[hh].line = LINE_WANTED end);
+
+cover "isolated walk with reads at the L2 from before a core reset"
+  !core_reset & busy & isolate & exists i : id_t do l2_held[i] & l2_tag[i].stale end;
+
+cover "request of an isolated walk held back by the read limit"
+  !core_reset & busy & isolate & limit != 0 & !issue_allowed & !skid.valid;

@@ -136,6 +136,7 @@ include $(ROOT)/flow/tlu_quadrant/targets.mk
 
 # Loader top level after placement
 include $(ROOT)/flow/pecan_tlu/targets.mk
+include $(ROOT)/eco/eco.mk
 
 # Four-state simulation of the top
 include $(ROOT)/tests/fourstate/fourstate.mk
@@ -154,6 +155,9 @@ include $(ROOT)/views.mk
 
 # Frozen outline and pins of both levels against release 1.1
 include $(ROOT)/flow/frozen.mk
+
+# Spare cell coverage of both levels
+include $(ROOT)/flow/spares.mk
 
 # Measurements of cells, power, overflow and hold shift for each release
 include $(ROOT)/flow/measure.mk

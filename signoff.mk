@@ -10,7 +10,8 @@ SIGNOFF_CORES ?= 6
 signoff:
 	@failed=""; \
 	for step in synth-quadrant place-quadrant final-quadrant check-quadrant-floorplan-final signoff-quadrant scan-quadrant \
-	            synth-top place-top final-top check-top-floorplan-final check-frozen flat-timing scan-top fourstate \
+	            synth-top place-top final-top check-top-floorplan-final check-frozen check-spares-quadrant check-spares-top \
+	            check-spares-bad flat-timing scan-top fourstate \
 	            fourstate-netlist bumps-top signoff-top; do \
 	    echo "signoff: $$step ..."; \
 	    if $(MAKE) --no-print-directory $$step; then \

@@ -39,6 +39,13 @@ define collect_views
 	for mode in $(VIEW_MODES); do cp $(4)/$(1)_$$mode.sdc $(VIEWS)/$(1)/$(1)_$$mode.sdc || exit 1; done
 endef
 
+# List one level's spares with the coverage check's verdict: $(call list_spares,LEVEL,DEF,CONFIG,ARGUMENTS)
+# The list is written before the verdict, and the manifest carries both.
+define list_spares
+	python3 $(SPARES_SCRIPT) $(2) $(3) $(4) --listing $(VIEWS_WORK)/$(1)_spares.tsv > $(VIEWS_WORK)/$(1)_spares.log 2>&1 || true
+	test -s $(VIEWS_WORK)/$(1)_spares.tsv || { cat $(VIEWS_WORK)/$(1)_spares.log; echo "views: no spares listed for $(1)"; exit 1; }
+endef
+
 # Every view from a clean checkout into build/views, the layouts built first where they are missing, the port
 # check last
 views:
@@ -57,6 +64,8 @@ views:
 	    { echo "views: $(RCX_RULES) holds several extraction models; extract each corner on its own"; exit 1; }
 	$(call collect_views,tlu_quadrant,$(QUADRANT_RESULTS),$(QUADRANT_RESULTS)/tlu_quadrant.lef,$(QUADRANT_VIEWS))
 	$(call collect_views,pecan_tlu,$(VIEWS_TOP_RESULTS),$(VIEWS_TOP_TIMING)/pecan_tlu.lef,$(VIEWS_TOP_TIMING))
+	$(call list_spares,tlu_quadrant,$(QUADRANT_RESULTS)/6_final.def,$(QUADRANT_CONFIG),$(SPARES_QUADRANT_ARGS))
+	$(call list_spares,pecan_tlu,$(VIEWS_TOP_RESULTS)/6_final.def,$(TOP_CONFIG),$(SPARES_TOP_ARGS))
 	@{ echo "Pecan-TLU hand-off views, written by make $(VIEWS_TARGET) on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  $(if $(VIEWS_RELEASE),echo "release: $(VIEWS_RELEASE)";) \
 	  echo "commit: $$(git -C $(ROOT) rev-parse HEAD 2>/dev/null || echo unknown)"; \
@@ -69,6 +78,12 @@ views:
 	         cmp -s $(VIEWS)/$$level/$${level}_slow.spef $(VIEWS)/$$level/$${level}_typical.spef; then \
 	          echo "$$level SPEF: the corners' files are alike, one extraction with the platform's single rule set"; \
 	      else echo "$$level SPEF: the corners' files differ"; fi; \
+	  done; \
+	  echo "spares (level, cell, master, x and y um, orientation, island, used by the ECO):"; \
+	  for level in tlu_quadrant pecan_tlu; do \
+	      echo "  $$level $$(tail -n 1 $(VIEWS_WORK)/$${level}_spares.log | sed 's/^spare coverage: //')"; \
+	      awk -v level=$$level '{ printf "  %-12s %-18s %-22s %9s %9s %-3s %s -\n", level, $$1, $$2, $$3, $$4, $$5, $$6 }' \
+	          $(VIEWS_WORK)/$${level}_spares.tsv; \
 	  done; \
 	  echo "files (bytes, sha256):"; \
 	  cd $(VIEWS) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | while read file; do \

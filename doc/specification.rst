@@ -1119,12 +1119,12 @@ specification. Both check:
        blocks per tile, two quadrants, one or two planes per block, walks of
        three tiles, at most one read per ID at the L2
      - 2,478,000
-     - No error found, 54 s
+     - No error found, 65 s
    * - Pipeline
-     - The same, with walks of two tiles, the AR stage, the read count and
-       the read-limit flag at L = 0 or 2
-     - 2,344,516
-     - No error found, 188 s
+     - The same, with walks of two tiles, the AR stage, the read count, the
+       read-limit flag at L = 0 or 2 and the isolate flag at ISOLATE 0 or 1
+     - 2,877,646
+     - No error found, 212 s
 
 The models leave out more than two planes, more than one metadata line per
 tile, pixel pairs and the slice schedule (the pipeline model sends one fill
@@ -1139,8 +1139,8 @@ from every interleaving of core resets, ``axi_aresetn``, returns and stray
 beats that it has. Its fault variant with the flag loaded from the count
 alone (finding E1) fails that check, as does the one whose count falls with
 stray beats (E3). *Protocol models* lists what it leaves out, among it every
-L but 0 and 2. Its check of progress finds a hang but
-not a livelock.
+L but 0 and 2. Its checks of isolated tiles are given under Isolated tiles.
+Its check of progress finds a hang but not a livelock.
 
 The pipeline model spaces metadata requests only while the oldest tile with
 color requests left has its plane counts. The RTL spaces them at all times
@@ -1446,6 +1446,187 @@ gives the stage, its layouts and its sign-off.
 
 The same RTL change now stands in the sources, and the top is synthesized and
 laid out from them as a whole.
+
+Isolated tiles
+==============
+
+The GPU's debug flow must be able to see the L2 reads of one tile at a time.
+Release 1.3 adds the ring register DEBUG for this (index 9, bit 0 ISOLATE).
+With ISOLATE at 1, no read of a tile is presented on AR while a read of an
+earlier tile of the walk, or a read presented before the walk's start, is
+outstanding. *Pecan-TLU interface* (Isolated tiles) states the rule at the
+ports, and VERSION reads 32'h0001_0002. With ISOLATE at 0 the loader runs
+cycle for cycle as release 1.2. The change lies wholly in the top's logic.
+
+Release 1.3 is made like release 1.1. The base layout is built from release
+1.2's RTL with spare cells at both levels, and the change is a metal-only ECO
+on the routed top, built from those spares. The RTL change is kept as a
+patch. ``make eco-source`` applies it to a copy of the sources under
+``build/eco/isolate/source``, and ``make eco-synth`` synthesizes the copy as
+synth-top does, which gives the reference netlist for the ECO and for the
+equivalence check.
+
+Registers and signals
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 10 14 32
+
+   * - Register
+     - Bits
+     - Clock
+     - Reset
+     - Function
+   * - ``u_ring_registers.debug_isolate``
+     - 1
+     - ring
+     - ring reset
+     - ISOLATE, written at index 9 and read back there as bit 0
+   * - ``u_config_crossing.pending_isolate``
+     - 1
+     - ring
+     - none
+     - Copy taken at an accepted start, like ``pending_read_limit``
+   * - ``u_config_crossing.start_isolate``
+     - 1
+     - core
+     - core reset
+     - The core's copy, loaded with the rest of the walk's configuration
+   * - ``u_loader_core.u_tile_control.isolate_hold_q``
+     - 1
+     - core
+     - none
+     - The next tile may not be offered in this cycle
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Port
+     - Direction and unit
+     - Function
+   * - ``reads_idle``
+     - output of ``tlu_axi_read_master``
+     - ``requests_ahead`` is 0
+   * - ``colors_idle``
+     - output of ``tlu_fetch_scheduler``
+     - ``color_todo_q`` is 0 in both halves
+   * - ``isolate``
+     - input of ``tlu_tile_control``
+     - ``start_isolate``, through ``tlu_loader_core``
+
+The flag is registered in tile control in every cycle, and it gates the tile
+offer::
+
+    reads_idle      = (outstanding_q == 0) & ~handshake_valid_q & ~ar_valid_q & ~skid_valid_q
+    colors_idle     = (color_todo_q == 2'b00)
+    isolate_hold_q <= start_isolate & ~(reads_idle & colors_idle)
+    tile_valid      = walk_active_q & (tiles_started_q != tile_count_q) & ~ring_in_reset
+                      & ~walk_stopping_q & ~isolate_hold_q
+
+``reads_idle`` is ``requests_ahead == 0`` of the read limit, written term by
+term, because a sum of 0 needs every term at 0. It covers the reads that are
+counted (``outstanding_q``, which also holds ``retire_q``'s read until the
+count falls), the registered handshake, the AR register and the buffer behind
+it. The count, the registered handshake and the AR register are reset by
+``axi_aresetn`` alone, so reads that outlive a core reset are seen.
+``colors_idle`` is 1 when no tile has a color request left to issue.
+
+Why every earlier read is seen
+------------------------------
+
+Whenever ``meta_active_q`` is 1, ``color_todo_q`` is not 0. Both are set at
+the edge that takes a tile. The half's ``color_todo_q`` bit falls at the last
+plane of block 63, which waits for metadata line 21, and line 21 is the
+tile's last metadata request, whose issue clears ``meta_active_q``. A color
+request needs its half's bit and a metadata request needs ``meta_active_q``,
+so no request is issued in a cycle in which ``colors_idle`` is 1. In the
+cycle after the flag was computed, the AR stage holds only requests that it
+held then, so a flag computed from ``reads_idle`` and ``colors_idle`` at 1
+means that every request of the earlier tiles has been presented and has
+returned, and that none is waiting.
+
+The flag is a cycle old, which can't let a second tile start. A tile taken
+in cycle t sets ``meta_active_q``, so the scheduler's ``tile_ready`` is low in
+cycle t+1. From cycle t+1 ``color_todo_q`` holds the tile's half, so the flag
+is 1 from cycle t+2 until the tile's last color request has issued. That
+request is in the AR stage from the next cycle, so ``reads_idle`` is already
+0 in the cycle in which ``colors_idle`` rises, and the flag stays 1 until the
+tile's last beat has been retired from the count.
+
+The first offer of a walk sees the walk's own ISOLATE. The core loads
+``start_isolate`` with the rest of its copy at the edge that raises the start
+pulse, and ``walk_active_q`` rises at the next edge, so the flag for the first
+offer is computed while ``start_isolate`` already holds the new value. The
+flag therefore reads ``start_isolate`` itself, and the pending set enters the
+core domain at the copy's registers alone.
+
+The flag has no reset, because it is loaded in every cycle and
+``walk_active_q`` is 0 while it may be unknown. A core reset clears
+``start_isolate``, and the flag reads 0 from the second edge at which the
+internal core reset is low. With ISOLATE at 0 the flag is 0 from the cycle
+after the start pulse, the first in which the walk can offer a tile, so every
+offer of the walk is release 1.2's.
+
+The flag leaves the read limit alone. It acts on the tile offer and the limit
+acts on the issue handshake, so READ_LIMIT holds within an isolated walk as
+before.
+
+The count falls three edges after the last beat of a tile is accepted on R,
+and the flag one edge later. The next tile can then be taken at once, its
+first metadata request issued in the next cycle and presented on AR in the
+cycle after that, so the next tile's first read comes at the earliest six
+cycles after the last beat of the tile before it.
+
+Resets and register writes
+--------------------------
+
+A core reset clears ``start_isolate``, ``color_todo_q`` and
+``meta_active_q``, and leaves the AR stage and the count, so the reads that
+were in flight before it hold the first tile of the next isolated walk until
+they have returned. A request that the reset moves from the buffer into a
+free AR register is counted in ``ar_valid_q``.
+
+A ring reset clears DEBUG, withdraws a pending start and leaves the core's
+copy. The flag acts only on ``tile_valid``, so a tile that it holds back is
+never started, and the walk ends once the tiles already started have been
+sent. No tile is started later than 30 ``core_clk`` cycles after
+``ring_rst_n`` falls, as *Pecan-TLU interface* (Ring reset alone) requires. A
+hold placed after the tile is taken would let a held tile outlive the ring
+reset.
+
+A write of DEBUG takes effect at once in the register, which reads back the
+new value. A running walk keeps the ISOLATE of its start, and a pending start
+keeps the value copied when it was taken. The next accepted start copies the
+new value.
+
+Timing
+------
+
+The flag's fan-in starts at flops (``start_isolate``, ``outstanding_q``,
+``handshake_valid_q``, ``ar_valid_q``, ``skid_valid_q`` and ``color_todo_q``)
+and ends at ``isolate_hold_q``. The gate on the offer is one AND on
+``tile_valid`` fed by that flop. ``tile_valid`` reaches only the tile take
+(``tile_fire``) in tile control and the scheduler. It is off the path from
+the ID table through the issue decision to the AR channel's clock gate, the
+worst path of release 1.0 in flat timing.
+
+Verification
+------------
+
+The pipeline model (*Protocol models*, Isolated tiles) steps the flag, the
+core's copy of ISOLATE and the scheduler's tile take as the RTL does, and
+checks that no read of a tile is presented while a read of another tile is at
+the L2, and that the flag never holds a walk at ISOLATE 0. Three planted
+faults make it fail: the flag from the scheduler alone, the flag from the
+ISOLATE of the cycle before, and the flag without its ISOLATE term. The model
+leaves out ring resets and writes of DEBUG in mid-walk, for which the
+argument above and the testbench stand.
+The testbench tests of isolated walks belong to release 1.3's testbench
+change, which the build applies to the copy after the RTL's patch. Release
+1.2's testbench, run by sign-off's lock, design and bench groups on the
+patched copy, fails only in the three VERSION reads of ``+test=ring_registers``.
 
 Targets
 =======
@@ -1760,3 +1941,249 @@ was padded or cut.
 .. include:: counts/release_1_2_partition.rst
 
 .. include:: counts/release_1_2_top.rst
+
+Spare cells
+===========
+
+Release 1.3 lays out both levels again from release 1.2's RTL and flow, with
+islands of spare cells in the base layers. A later fix then costs metal only:
+you connect spares that already stand near the logic to change, and no cell
+is added or moved. The spares change no function. Every input is tied low,
+every output is open, and the scan chains, equivalence, gate-level runs and
+four-state runs see them as constant cells that drive nothing.
+
+Mix
+---
+
+Each island holds the same mix of the kit's own cells, in the sizes and
+thresholds that the level's netlist already uses, and one tie cell whose
+output holds every spare input of the island low.
+
+.. list-table:: Mix of one island
+   :header-rows: 1
+   :widths: 16 30 30 10
+
+   * - Kind
+     - Partition
+     - Top
+     - Count
+   * - ``flop``
+     - SDFHx1_ASAP7_75t_R
+     - SDFHx1_ASAP7_75t_R
+     - 2
+   * - ``nand``
+     - NAND2x1_ASAP7_75t_R
+     - NAND2xp5_ASAP7_75t_R
+     - 2
+   * - ``nor``
+     - NOR2x1_ASAP7_75t_R
+     - NOR2xp67_ASAP7_75t_R
+     - 2
+   * - ``and``
+     - AND2x2_ASAP7_75t_R
+     - AND2x2_ASAP7_75t_R
+     - 1
+   * - ``inv``
+     - INVx1_ASAP7_75t_R
+     - INVx1_ASAP7_75t_R
+     - 2
+   * - ``buf``
+     - BUFx2_ASAP7_75t_R, BUFx4_ASAP7_75t_R
+     - BUFx2_ASAP7_75t_R, BUFx4_ASAP7_75t_R
+     - 1 each
+   * - ``ao`` (partition), ``aoi`` (top)
+     - AO22x1_ASAP7_75t_R
+     - AOI22xp5_ASAP7_75t_R
+     - 1
+   * - ``oai``
+     - OAI22x1_ASAP7_75t_R
+     - OAI22xp5_ASAP7_75t_R
+     - 1
+   * - ``xor``
+     - XOR2x2_ASAP7_75t_R
+     - XOR2xp5_ASAP7_75t_R
+     - 1
+   * - tie
+     - TIELOx1_ASAP7_75t_R
+     - TIELOx1_ASAP7_75t_R
+     - 1
+
+The top uses the xp5 and xp67 sizes that its synthesis may use, and the
+partition the x1 and x2 sizes of the platform's list. The partition's netlist
+has no AOI22, so its AND-OR spare is the AO22x1 that it does use. The kit has
+no mux cell: an AO22 or an AOI22 with an inverter on the select is the 2:1
+mux.
+
+A spare is named ``spare_<island>_<kind><n>`` with a two-digit island number,
+counted from the north-west row by row, and the island's tie cell
+``spare_<island>_tie``, which drives the net ``spare_<island>_tie_low``.
+
+What a change costs
+-------------------
+
+The kit's scan flop has only an inverted output and no reset, and a spare
+flop stays a scan flop, with SI and SE tied low. A new register therefore
+takes an inverter for its true output, and a reset takes a gate in front of
+its data pin.
+
+.. list-table:: Spares taken by one new piece of logic
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Change
+     - Spares
+   * - Register without reset
+     - 1 flop, 1 inverter
+   * - Register with a synchronous reset
+     - 1 flop, 1 gate (the data ANDed with the reset), 1 inverter
+   * - Load enable on a register
+     - 1 AO22 or AOI22, 1 inverter (the mux)
+   * - One gate of logic
+     - 1 spare of its kind, and 1 inverter where the kind has the other
+       polarity (an AND from a NAND)
+   * - A repeater on a long new wire
+     - 1 buffer
+
+One island thus takes two new registers with reset (2 flops, 2 gates and 2
+inverters) and leaves 6 gates and both buffers for their logic. A change that
+needs more uses the neighbouring islands, which stand at most one lattice
+pitch away.
+
+Islands whose area holds ``ring_clk`` registers, that is every island with
+such a register within the coverage radius below, carry the mix twice (4
+flops and 24 gates). Release 1.3's change on the ring side needs two ``ring_clk``
+registers and about 20 gates (the decode of index 9, DEBUG's read-back,
+VERSION and the copy of the pending set), counted as 2 flops and 25 gates.
+The ring corner must hold at least twice that, 4 flops and 50 gates.
+
+Grid
+----
+
+Every logic cell must have a spare of each kind within the coverage radius
+R = 25 um. The islands stand on a square lattice of pitch P. Every point of a
+lattice square lies within P/sqrt(2) of its nearest corner, so P = R sqrt(2)
+= 35.36 um. On the row and site grid this is 35.37 um (131 rows of 0.27 um,
+655 sites of 0.054 um), whose half-diagonal of 25.01 um the margin below
+covers. An island may also stand at the centre of a square. Every point then
+lies within P/2 = 17.7 um of a corner or a centre, which leaves 7.3 um of the
+radius for the spread of an island and for cells that move after the islands
+are placed.
+
+The islands are chosen after global placement, among the corners and centres,
+until every logic cell lies within R - 5 um = 20 um of one. Each step takes
+the candidate that reaches the most cells not yet reached. The 5 um cover the
+island's own spread (its cells legalize within 3.3 um of its place) and
+the cells that move after global placement: in release 1.2's layouts 287 of
+the partition's 15,041 logic cells and 130 of the top's 26,876 moved more
+than 5 um from global placement to the final layout. A cell that no candidate reaches within
+20 um is taken at 25 um. A candidate that falls in a macro, a partition, a
+fence or a place kept free moves to the nearest spot on a row outside it,
+2 um from the row's ends.
+
+The partition's lattice has a column in the middle of the west bank channel
+(x = 75.708 um) and a row at y = 8.64 um. The top's lattice lies a quarter pitch
+south-west of the die centre, so that no island stands where the clock trunk
+branches to the four partitions. On two layouts with the lattice centred on
+the die, flat timing at SS read 104 and 112 ps of skew at flops, over the
+100 ps limit, and on three shifted ones 77 to 87 ps.
+
+For coverage, a logic cell is every standard cell that is not physical (tap,
+fill, decap, tie), not a buffer or delay cell, not an inverter that layout
+added as a repeater, not a clock-tree cell or clock gate, not a spare, and not
+in an excluded fence or behind one (below).
+
+Places left out
+---------------
+
+The write-back stations' fences hold the two pipeline registers of a bus that
+passes through, and nothing that a fix would change. Their end of the channel
+is the top's most crowded place. The coverage check therefore leaves out the
+cells in these two fences and the cells whose every input comes from their
+registers through buffers (the inverters in front of ``wb_out`` and along the
+bus).
+
+The read stations hold logic that a fix could change: the input stage passes
+on only the release of a buffer that the pins show full, and the output stage
+masks the full flag of a buffer being released. Their cells are counted and
+covered.
+
+No island stands in any fence. The read stations are covered from the band of
+rows under their fences, and the core reset synchronizer from around its
+fence: with an island at that fence, flat timing at SS left ``u_quadrant0``'s
+``core_rst_n`` 10.1 ps outside its budget. Nor does an island stand at either
+end of the channel by the write-back pins, from the west edge to x = 60 um,
+where release 1.2's global route overflowed, and from the east fence to the
+east edge. Logic cells there are counted and covered from outside.
+
+Spare flops' clock pins
+-----------------------
+
+A spare flop's clock pin is tied low in the base, as are D, SI and SE. The fix
+chooses the domain, cuts the clock pin off the tie net and connects it to the
+nearest leaf net of that domain's tree, in metal only. A tied flop loads no
+tree, burns no clock power and stays out of the tree builder, which refuses a
+flop kept from repair on a clock net. Joined to a leaf in the base, a spare
+flop would also tie the ECO to that leaf's domain. The spare flops nearest
+each domain's logic lie at most 38.0 um from a ``core_clk`` leaf driver and at
+most 21.2 um from a ``ring_clk`` one (run r13, below). A spare flop far from
+the ring corner can still take ``ring_clk`` in metal, over a longer wire.
+
+Keeping the spares whole
+------------------------
+
+The islands are set down in the hook after global placement, once the scan
+chains are stitched, so no chain reaches a spare. Every spare and its tie net
+are kept from repair, sizing and buffer removal. The later steps that walk
+flops or cells know the spares by name: the scan order after the clock tree
+walks only the chains, the clock-tree repairs time registers on a clock, the
+floorplan and scan checks and the scan shift simulation count spare flops
+apart and require their inputs tied, the placement gate leaves their tied
+clock pins out of the unclocked pins, and the cell counts give them a row of
+their own.
+
+``make check-spares-quadrant`` and ``make check-spares-top`` measure the
+final layout: every logic cell's distance to the nearest spare of each kind,
+and for each clock's logic the distance to the nearest spare flop. They also
+check each island's mix, its tie and that no spare drives a net, and fail
+when any distance exceeds R. ``make check-spares-bad`` takes ``spare_12`` out
+of a copy of the top's layout and passes only if the check fails on the
+distance. ``make signoff`` runs all three beside ``check-frozen``, and the
+hand-off manifest lists every spare with its master, place and island.
+
+Measured
+--------
+
+The figures are those of run r13, the release 1.3 layouts of both levels in
+the working build (*Spare cells in the base layouts*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Partition
+     - Top
+   * - Islands (with the mix twice)
+     - 21 (0)
+     - 39 (6)
+   * - Spares and tie cells
+     - 294 and 21
+     - 630 and 39
+   * - Share of the level's cells (taps, fill and decap aside)
+     - 1.70% of 18,562
+     - 1.78% of 37,493
+   * - Spare area
+     - 40.1 um2, 0.99% of the cells' 4,057 um2
+     - 77.2 um2, 1.34% of 5,764 um2
+   * - Worst distance of a logic cell to a spare of one kind
+     - 21.2 um (``and``, ``inv``)
+     - 21.7 um (``and``)
+   * - Worst distance to a spare flop, ``core_clk`` / ``ring_clk`` logic
+     - 20.7 um / -
+     - 21.3 um / 17.0 um
+   * - Ring corner (x under 7 um, y 50 to 195 um)
+     - -
+     - 5 islands, 20 flops and 120 gates
+   * - Spares' own power at TT, all leakage
+     - 39.7 nW a copy
+     - 71.0 nW

@@ -716,6 +716,50 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 36,361
      - release.rst
+   * - r13 first top, spare lattice on the die centre
+     - pecan_tlu
+     - GDS, flat timing FAIL (setup, skew 103.8 ps)
+     - -5.2 (flat)
+     - -7.1 (flat)
+     - +8.9 (flat FF)
+     - 741 edges, 931 tracks
+     - 0 router markers
+     - 79,409
+     - 37,189
+     - spares.rst
+   * - v2, lattice shifted, islands in fences
+     - pecan_tlu
+     - GDS, flat timing FAIL (1 pin budget)
+     - +23.2 (flat)
+     - 0
+     - +10.6 (flat FF)
+     - 379 edges, 393 tracks
+     - 0 router markers
+     - 79,409
+     - -
+     - spares.rst
+   * - r13 (release 1.3 base with spares)
+     - tlu_quadrant
+     - GDS, views
+     - +27.3 (flow)
+     - 0
+     - +10.6 (flow)
+     - 2 edges, 2 tracks
+     - 0 router markers
+     - 12,555
+     - 18,562
+     - spares.rst
+   * - r13 (release 1.3 base with spares)
+     - pecan_tlu
+     - GDS, flat timing PASS
+     - +31.8 (flat)
+     - 0
+     - +10.6 (flat FF)
+     - 590 edges, 637 tracks
+     - 0 router markers
+     - 79,409
+     - 37,493
+     - spares.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions
@@ -731,5 +775,6 @@ Other records: ``throughput.rst`` (tile rate and the bench's L2 model),
 (the top's floorplan and SLVT check), ``views.rst`` (the hand-off views and
 their port check), ``mutants.rst`` (the mutants and the assertions' planted
 faults), ``release.rst`` (``make signoff`` of the releases), ``baseline.rst``
-(release 1.1 measured for release 1.2),
+(release 1.1 measured for release 1.2), ``spares.rst`` (the spare cells of
+release 1.3),
 ``eco_read_limit.rst`` (release 1.1's ECO).

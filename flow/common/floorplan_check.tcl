@@ -230,12 +230,23 @@ proc driver_port {net} {
     return ""
 }
 
+# Spare flops stay off the chains, with every input on their island's tie cell
 set problems {}
 set flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {[regexp {^(DFF|DHL|DLL)} $master]} {
         lappend problems "[$inst getName] is a $master, not a scan flop"
+    } elseif {[string match SDF* $master] && [regexp {^spare_[0-9]+_} [$inst getName]]} {
+        incr spare_flops
+        foreach pin {CLK D SE SI} {
+            set net [[$inst findITerm $pin] getNet]
+            set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+                lappend problems "spare flop [$inst getName]/$pin is not tied low"
+            }
+        }
     } elseif {[string match SDF* $master]} {
         lappend flops $inst
         if {[driver_port [[$inst findITerm SE] getNet]] ne "scan_en"} {
@@ -246,7 +257,7 @@ foreach inst [$block getInsts] {
 if {[llength $flops] == 0} {
     lappend problems "no scan flop found"
 }
-puts "floorplan: [llength $flops] scan flops"
+puts "floorplan: [llength $flops] scan flops, $spare_flops spare flops off the chains"
 verdict "scan flops" $problems
 
 # Trace each chain from scan_in to scan_out through buffers and inverters

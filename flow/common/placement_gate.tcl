@@ -60,10 +60,27 @@ if {!$constraints_read} {
     lappend problems "not run, because the constraints were not read"
 } else {
     with_output_to_variable report {check_setup -verbose}
+    set lines {}
+    set spare_clocks 0
     foreach line [split [string trim $report] "\n"] {
-        if {[string trim $line] ne ""} {
-            lappend problems [string trim $line]
+        set line [string trim $line]
+        if {[regexp {^spare_[0-9]+_flop[0-9]+/CLK$} $line]} {
+            incr spare_clocks
+        } elseif {$line ne ""} {
+            lappend lines $line
         }
+    }
+
+    # Leave out the spare flops' clock pins, which are tied low until a fix clocks them
+    # The unclocked pins' count goes too when the spares are all it counted.
+    foreach line $lines {
+        if {[regexp {There are ([0-9]+) unclocked register/latch pins} $line -> count] && $count == $spare_clocks} {
+            continue
+        }
+        lappend problems $line
+    }
+    if {$spare_clocks} {
+        puts "gate: $spare_clocks spare flops' clock pins, tied low, left out of the unclocked pins"
     }
 }
 verdict "constrained endpoints" $problems

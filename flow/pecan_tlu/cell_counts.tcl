@@ -42,6 +42,7 @@ switch -- $level {
             read         "Read stations"                     {^u_read_station[0-3]\.}
             writeback    "Write-back stations"               {^u_writeback_(west|east)\.}
             wrappers     "Reset synchronizers and wrappers"  {^u_(core|ring)_reset_sync\.|^axi_reset_registered\$}
+            spares       "Spare cells"                       {^spare_[0-9]+_}
             layout       "Added by layout"                   {}
         }
         set fallback wrappers
@@ -63,6 +64,7 @@ switch -- $level {
             buffer_state "Buffer state"                      {^u_buffer_state\.}
             read_port    "Read port"                         {^u_read_port\.}
             glue         "Partition glue"                    {}
+            spares       "Spare cells"                       {^spare_[0-9]+_}
             layout       "Added by layout"                   {}
         }
         set fallback glue
@@ -579,7 +581,8 @@ set figures [list \
     inverters_on_qn $behind_total \
     inverters_on_qn_synthesis $behind_flops(logic) \
     inverters_on_qn_layout $behind_flops(buffer) \
-    added_by_layout $unit_total(layout)]
+    added_by_layout $unit_total(layout) \
+    spares $unit_total(spares)]
 foreach {name value} $figures {
     puts "counts: figure $name $value"
 }

@@ -44,6 +44,27 @@ export TOP_SDC_FILE          = $(abspath $(FLOW_DIR)/../../constraints/pecan_tlu
 export PARTITION_SDC_FILE    = $(abspath $(FLOW_DIR)/../../constraints/tlu_quadrant.sdc)
 export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/post_global_place.tcl)
 
+# Spare cells, set down after the scan chains are stitched
+# The lattice is the partition's, a quarter pitch south-west of the die centre. Centred on the die, the top's flat
+# timing at SS read 104 and 112 ps of skew on two layouts, and 77 to 87 ps on three shifted ones. No fence holds
+# islands, and neither do the channel's ends by the write-back pins, the top's most crowded places: the west end up
+# to x = 60 um, where release 1.2's global route overflowed, and the east end from the east fence on. Islands within
+# the coverage radius of a ring_clk register carry the mix twice. The mix uses the xp5 and xp67 sizes that the top's
+# synthesis uses.
+export SPARE_RADIUS           = 25.0
+export SPARE_MARGIN           = 5.0
+export SPARE_PITCH            = 35.37
+export SPARE_ORIGIN           = 192.024 91.53
+export SPARE_LATTICE_OFFSETS  = 0.0 0.5
+export SPARE_EXCLUDED_REGIONS = writeback_west_region writeback_east_region
+export SPARE_KEEPOUT          = 1.08 86.4 60.0 114.48 359.28 86.4 400.68 114.48
+export SPARE_DOUBLE_CLOCK     = ring_clk
+export SPARE_TIE              = TIELOx1_ASAP7_75t_R
+export SPARE_MIX              = flop SDFHx1_ASAP7_75t_R 2 nand NAND2xp5_ASAP7_75t_R 2 nor NOR2xp67_ASAP7_75t_R 2 \
+                                and AND2x2_ASAP7_75t_R 1 inv INVx1_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 1 \
+                                buf BUFx4_ASAP7_75t_R 1 aoi AOI22xp5_ASAP7_75t_R 1 oai OAI22xp5_ASAP7_75t_R 1 \
+                                xor XOR2xp5_ASAP7_75t_R 1
+
 # Placement
 # The router's own settings, which later stages keep, stand with the tools.
 export PRE_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/../../tools/top_layout_parts.tcl)

@@ -9,6 +9,7 @@ from pathlib import Path
 import numpy
 
 report_path, def_path, lef_paths, output_stem = sys.argv[1], sys.argv[2], sys.argv[3].split(), sys.argv[4]
+spares_path = sys.argv[5] if len(sys.argv) > 5 else None
 
 # Read macro sizes from their LEFs
 sizes = {}
@@ -41,10 +42,17 @@ channel = (lower[3] + lower[5], upper[3])
 spine = (min(m[2] + m[4] for m in quadrants if m[2] < die[2] / 2), max(m[2] for m in quadrants if m[2] > die[2] / 2))
 slices = [m for m in macros if m[1] == "fakeregfile_64x64"]
 band = (max(m[3] + m[5] for m in slices if m[3] < channel[0]), min(m[3] for m in slices if m[3] >= channel[1]))
+west_end = 60.0
 regions = {
     "band across the spine": (spine[0], band[0], spine[1], band[1]),
     "channel west of the spine": (0.0, channel[0], spine[0], channel[1]),
     "channel east of the spine": (spine[1], channel[0], die[2], channel[1]),
+    "channel's west end": (0.0, channel[0], west_end, channel[1]),
+    "channel west of the spine, past its west end": (west_end, channel[0], spine[0], channel[1]),
+    "north strips": (0.0, upper[3] + upper[5], die[2], die[3]),
+    "west strip": (0.0, 0.0, min(m[2] for m in quadrants), die[3]),
+    "spine": (spine[0], 0.0, spine[1], die[3]),
+    "south strip": (0.0, 0.0, die[2], lower[3]),
 }
 for name, box in regions.items():
     print(f"congestion: {name} x {box[0]:.2f} to {box[2]:.2f}, y {box[1]:.2f} to {box[3]:.2f} um")
@@ -95,6 +103,11 @@ for box in regions.values():
     left, bottom, right, top = (int(round(value * scale)) for value in box)
     image[height - top:height - bottom, [left, min(right, width - 1)]] = (0, 0, 255)
     image[[height - top, min(height - bottom, height - 1)], left:right] = (0, 0, 255)
+# Mark the spare cells' islands in blue, from the spare coverage check's list
+if spares_path:
+    for line in Path(spares_path).read_text().splitlines():
+        name, master, x, y = line.split("\t")[:4]
+        fill((float(x) - 1.0, float(y) - 1.0, float(x) + 1.0, float(y) + 1.0), (0, 90, 255))
 ppm = Path(output_stem + ".ppm")
 with ppm.open("wb") as handle:
     handle.write(f"P6 {width} {height} 255\n".encode())

@@ -49,13 +49,15 @@ TOP_ROUTE_DONT_USE := *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_AS
 grt-top:
 	$(call flow_step_cells,$(TOP_CONFIG),$(TOP_WORK),$(TOP_NETLIST),do-5_1_grt,$(CORES),$(TOP_ROUTE_DONT_USE))
 
-# Overflow of the global route by region, with a picture
-TOP_CONGESTION := $(TOP_WORK)/congestion
+# Overflow of the global route by region, with a picture; CONGESTION_SPARES may name the spare coverage check's list
+# of the same layout, whose islands the picture then marks
+TOP_CONGESTION    := $(TOP_WORK)/congestion
+CONGESTION_SPARES ?=
 congestion-top:
 	mkdir -p $(TOP_CONGESTION)
 	$(call write_def,$(TOP_RESULTS)/5_1_grt.odb,$(TOP_CONGESTION)/5_1_grt.def)
 	python3 $(ROOT)/flow/pecan_tlu/congestion.py $(TOP_WORK)/reports/asap7/pecan_tlu/base/congestion_post_recover_power.rpt \
-	    $(TOP_CONGESTION)/5_1_grt.def '$(TOP_MACRO_LEFS)' $(TOP_CONGESTION)/global_route
+	    $(TOP_CONGESTION)/5_1_grt.def '$(TOP_MACRO_LEFS)' $(TOP_CONGESTION)/global_route $(CONGESTION_SPARES)
 
 # DEF of the global route in place of the final one, for the layout checks of sign-off before detailed routing
 def-top-global-route:

@@ -55,6 +55,23 @@ export SUPPLY_SITE_VSS    = 2.712
 export POST_FLOORPLAN_TCL    = $(abspath $(FLOW_DIR)/../common/scan_cells.tcl)
 export POST_GLOBAL_PLACE_TCL = $(abspath $(FLOW_DIR)/scan_chains.tcl)
 
+# Spare cells, set down after the scan chains are stitched
+# Islands stand at the corners and centres of a square lattice of 35.37 um (131 rows, 655 sites), chosen so that
+# every logic cell at global placement lies within 20 um of one, 5 um inside the coverage radius for the cells
+# that legalization and repair move. The mix uses the x1 and x2 sizes of the partition's own netlist, which has
+# no AOI22: its mux gate is AO22x1.
+export SPARE_RADIUS           = 25.0
+export SPARE_MARGIN           = 5.0
+export SPARE_PITCH            = 35.37
+export SPARE_ORIGIN           = 75.708 8.64
+export SPARE_LATTICE_OFFSETS  = 0.0 0.5
+export SPARE_EXCLUDED_REGIONS =
+export SPARE_TIE              = TIELOx1_ASAP7_75t_R
+export SPARE_MIX              = flop SDFHx1_ASAP7_75t_R 2 nand NAND2x1_ASAP7_75t_R 2 nor NOR2x1_ASAP7_75t_R 2 \
+                                and AND2x2_ASAP7_75t_R 1 inv INVx1_ASAP7_75t_R 2 buf BUFx2_ASAP7_75t_R 1 \
+                                buf BUFx4_ASAP7_75t_R 1 ao AO22x1_ASAP7_75t_R 1 oai OAI22x1_ASAP7_75t_R 1 \
+                                xor XOR2x2_ASAP7_75t_R 1
+
 # Placement
 # Spread the logic below its 0.62 of release 1.1, which left gcell edges one track over at the bank columns
 export PLACE_DENSITY      = 0.56

@@ -80,3 +80,6 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 global_connect
 puts "scan: $total flops in $chain_count chains"
+
+# Set down the spare cell islands, off the chains
+source [file join [file dirname [info script]] .. common spares.tcl]

@@ -29,6 +29,8 @@ def say(message):
 
 # Tokenize structural Verilog
 
+# Spare flops stand off the chains, every input tied
+SPARE_NAME = re.compile(r"^spare_\d+_")
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*)|(\d*'[sS]?[bBhHdDoO][0-9a-fA-FxXzZ_?]+|\d+)|(\S)")
 
 
@@ -407,9 +409,11 @@ def trace_chains(module, partitions, chain_results, scan_in, scan_out):
                     raise NetlistError(f"{name}.{scan_out}[{bit}] is not connected")
         except NetlistError as problem:
             chain.error = str(problem)
-    flops = [index for index, (cell, name, pins) in enumerate(module.instances) if cell_role(cell, partitions) == "flop"]
+    flops = [index for index, (cell, name, pins) in enumerate(module.instances)
+             if cell_role(cell, partitions) == "flop" and not SPARE_NAME.match(name)]
+    spares = sum(1 for cell, name, pins in module.instances if cell_role(cell, partitions) == "flop" and SPARE_NAME.match(name))
     missing = [module.instances[index][1] for index in flops if index not in on_chain]
-    return sorted(chains, key=lambda chain: chain.index), len(flops), missing
+    return sorted(chains, key=lambda chain: chain.index), len(flops), missing, spares
 
 
 def describe(module, endpoint):
@@ -568,18 +572,19 @@ def main():
     failures = 0
     partitions = {}
     for name, partition in partition_modules.items():
-        chains, flop_count, missing = trace_chains(partition, {}, results, options.scan_in, options.scan_out)
+        chains, flop_count, missing, spares = trace_chains(partition, {}, results, options.scan_in, options.scan_out)
         results[name] = chains
         partitions[name] = partition
-        say(f"partition {name}: {flop_count} scan flops, chain lengths {', '.join(str(c.length) for c in chains)}")
+        say(f"partition {name}: {flop_count} scan flops, chain lengths {', '.join(str(c.length) for c in chains)}, "
+            f"{spares} spare flops off the chains")
         for chain in chains:
             if chain.error:
                 say(f"partition {name} chain {chain.index}: trace FAIL, {chain.error}")
         if missing:
             say(f"partition {name}: {len(missing)} scan flops on no chain FAIL (first {missing[0]})")
             failures += 1
-    chains, flop_count, missing = trace_chains(module, partitions, results, options.scan_in, options.scan_out)
-    say(f"{top}: {flop_count} scan flops of its own in {len(chains)} chains")
+    chains, flop_count, missing, spares = trace_chains(module, partitions, results, options.scan_in, options.scan_out)
+    say(f"{top}: {flop_count} scan flops of its own in {len(chains)} chains, {spares} spare flops off the chains")
     if missing:
         say(f"{top}: {len(missing)} scan flops on no chain FAIL (first {missing[0]})")
         failures += 1

@@ -1,0 +1,75 @@
+# Spare cell coverage of both levels
+
+SPARES_SCRIPT := $(ROOT)/flow/common/spare_coverage.py
+SPARES_WORK   := $(BUILD)/spares
+SPARES_CELLS   = $(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_L_1x_220121a \
+                   asap7sc7p5t_28_SL_1x_220121a,--lef $(PLATFORM_LEF)/$(lef).lef)
+SPARES_QUADRANT_ARGS = $(SPARES_CELLS) --lef $(PLATFORM_LEF)/fakeram7_128x64.lef --clock core_clk
+SPARES_TOP_ARGS      = $(SPARES_CELLS) $(foreach lef,$(TOP_MACRO_LEFS),--lef $(lef)) --clock core_clk --clock ring_clk
+
+# Layouts to check, by default the current build's
+SPARES_QUADRANT_DEF ?= $(QUADRANT_RESULTS)/6_final.def
+SPARES_TOP_DEF      ?= $(TOP_RESULTS)/6_final.def
+
+.PHONY: check-spares-quadrant check-spares-top check-spares-bad
+
+check-spares-quadrant:
+	mkdir -p $(SPARES_WORK)
+	python3 $(SPARES_SCRIPT) $(SPARES_QUADRANT_DEF) $(QUADRANT_CONFIG) $(SPARES_QUADRANT_ARGS) \
+	    --table $(SPARES_WORK)/tlu_quadrant.txt --listing $(SPARES_WORK)/tlu_quadrant.tsv
+
+check-spares-top:
+	mkdir -p $(SPARES_WORK)
+	python3 $(SPARES_SCRIPT) $(SPARES_TOP_DEF) $(TOP_CONFIG) $(SPARES_TOP_ARGS) \
+	    --table $(SPARES_WORK)/pecan_tlu.txt --listing $(SPARES_WORK)/pecan_tlu.tsv
+
+# Check that the check rejects a copy of the top's layout with one island taken out, and for that reason alone
+# spare_12 stands in the spine's east half, among logic on every side. Without it the nearest spares of the cells
+# around it lie up to 35 um away in the release 1.3 layout. Some islands in the spine can go without a cell passing
+# 25 um, since islands there stand at both corners and centres of the lattice.
+SPARES_BAD_ISLAND ?= spare_12
+SPARES_BAD_COPY   := $(SPARES_WORK)/pecan_tlu_without_$(SPARES_BAD_ISLAND).def
+SPARES_BAD_LOG    := $(SPARES_WORK)/pecan_tlu_without_$(SPARES_BAD_ISLAND).log
+
+check-spares-bad:
+	mkdir -p $(SPARES_WORK)
+	awk -v island=$(SPARES_BAD_ISLAND) ' \
+	    /^COMPONENTS / { components = 1 } /^END COMPONENTS/ { components = 0 } \
+	    /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
+	    components && $$1 == "-" && index($$2, island "_") == 1 { removed++; next } \
+	    nets && $$1 == "-" && $$2 == island "_tie_low" { skip = 1 } \
+	    skip { if ($$0 ~ /;[ \t]*$$/) skip = 0; next } \
+	    { print } \
+	    END { if (!removed) exit 1; print "check-spares-bad: took out " removed " cells of " island > "/dev/stderr" }' \
+	    $(SPARES_TOP_DEF) > $(SPARES_BAD_COPY)
+	@if python3 $(SPARES_SCRIPT) $(SPARES_BAD_COPY) $(TOP_CONFIG) $(SPARES_TOP_ARGS) > $(SPARES_BAD_LOG) 2>&1; then \
+	    cat $(SPARES_BAD_LOG); echo "check-spares-bad: the layout without $(SPARES_BAD_ISLAND) passed the check FAIL"; exit 1; \
+	fi; \
+	sed 's/^/  /' $(SPARES_BAD_LOG); \
+	if grep -q 'island FAIL' $(SPARES_BAD_LOG) || ! grep -q 'FAIL, beyond the radius' $(SPARES_BAD_LOG) || \
+	        ! tail -n 1 $(SPARES_BAD_LOG) | grep -q '^spare coverage: FAIL, .* beyond 25.0 um$$'; then \
+	    echo "check-spares-bad: the layout without $(SPARES_BAD_ISLAND) failed the check for another reason FAIL"; exit 1; \
+	fi; \
+	echo "check-spares-bad: the layout without $(SPARES_BAD_ISLAND) caught by the coverage check PASS"
+
+# Pictures of both routed levels with every island circled, 800 pixels wide, for the run record
+# The viewer leaves out cells narrower than a pixel, so each level is drawn at three times the width and shrunk.
+SPARES_PICTURES := $(SPARES_WORK)/pictures
+
+# $(call spare_picture,DEF,LEVEL,MACRO_LEFS,LISTING,RADIUS)
+define spare_picture
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(1) \
+	PICTURE_PNG=$(SPARES_PICTURES)/$(2)_large.png PICTURE_WIDTH=2400 PICTURE_LEFS='$(3)' PICTURE_SPARES=$(4) \
+	PICTURE_MARK_WIDTH=800 PICTURE_MARK_RADIUS=$(5) openroad -exit $(ROOT)/flow/common/picture.tcl \
+	    > $(SPARES_PICTURES)/$(2).log 2>&1
+	grep '^picture:' $(SPARES_PICTURES)/$(2).log
+	magick $(SPARES_PICTURES)/$(2)_large.png -resize 800x -fill none -stroke '#0060ff' -strokewidth 2 \
+	    -draw "$$(cat $(SPARES_PICTURES)/$(2)_large.png.markers)" $(SPARES_PICTURES)/$(2)_spares.png
+endef
+
+.PHONY: picture-spares
+
+picture-spares: check-spares-quadrant check-spares-top
+	mkdir -p $(SPARES_PICTURES)
+	$(call spare_picture,$(SPARES_QUADRANT_DEF),tlu_quadrant,$(PLATFORM_LEF)/fakeram7_128x64.lef,$(SPARES_WORK)/tlu_quadrant.tsv,12)
+	$(call spare_picture,$(SPARES_TOP_DEF),pecan_tlu,$(TOP_MACRO_LEFS),$(SPARES_WORK)/pecan_tlu.tsv,7)

@@ -162,14 +162,15 @@ define top_floorplan_check
 	CHECK_DB=$(1) CHECK_CONFIG=$(2) $(LAYPNR) -exit $(ROOT)/flow/common/top_floorplan_check.tcl
 endef
 
-# Flat timing of the top with its partitions, one corner and mode a session, under FLAT_TOP_SDC:
-FLAT_TOP_SDC ?= $(ROOT)/constraints/pecan_tlu.sdc
+# Flat timing of the top with its partitions, one corner and mode a session, with FLAT_EXTRA_SDC read after the
+# top's constraints:
+FLAT_EXTRA_SDC ?=
 # $(call flat_timing,CORNER,MODE,LIBERTY,TOP_NETLIST,TOP_SPEF,PARTITION_NETLIST,PARTITION_SPEF,PARTITION_SDC,REPORTS,SKEW_LIMIT_PS)
 define flat_timing
 	mkdir -p $(9)
 	FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_LIBERTY='$(3)' FLAT_TOP_NETLIST=$(4) FLAT_TOP_SPEF=$(5) \
 	FLAT_PARTITION_NETLIST=$(6) FLAT_PARTITION_SPEF=$(7) FLAT_PARTITION_SDC=$(8) FLAT_REPORTS=$(9) \
-	FLAT_SKEW_LIMIT=$(10) FLAT_SDC=$(FLAT_TOP_SDC) \
+	FLAT_SKEW_LIMIT=$(10) FLAT_SDC=$(ROOT)/constraints/pecan_tlu.sdc FLAT_EXTRA_SDC=$(FLAT_EXTRA_SDC) \
 	$(LAYPNR) -exit $(ROOT)/flow/common/flat_timing.tcl > $(9)/flat.log 2>&1; status=$$?; \
 	cat $(9)/summary.txt; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(9)/flat.log; echo "flat: $(1) $(2) FAIL (the run stopped)"; exit 1; fi; \

@@ -5,12 +5,12 @@ CI_SIGNOFF   := $(ROOT)/build/ci/signoff
 CI_CORES     ?= 8
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-early-quadrant ci-early-top ci-equivalence-top ci-docs
+.PHONY: ci ci-function-top ci-function-quadrant ci-function-eco ci-fourstate ci-assertions ci-early-quadrant ci-early-top ci-equivalence-top ci-docs
 
 # Run every CI check; each prints its own verdict
 ci:
 	@passed=0; failed=0; names=""; \
-	for step in ci-docs ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-flow ci-early-quadrant ci-early-top ci-equivalence-top; do \
+	for step in ci-docs ci-function-top ci-function-quadrant ci-function-eco ci-fourstate ci-assertions ci-flow ci-early-quadrant ci-early-top ci-equivalence-top; do \
 	    echo "ci: $$step ..."; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -37,6 +37,11 @@ ci-function-top:
 
 ci-function-quadrant:
 	$(SIGNOFF) run $(ROOT)/signoff/tlu_quadrant.toml --only $(CI_FUNCTION) --out $(CI_SIGNOFF)/tlu_quadrant -j $(CI_CORES)
+
+# Testbench, mutants, coverage and the planted faults of the ISOLATE change, on the patched copy of the RTL and
+# testbench
+ci-function-eco: eco-source
+	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu_isolate.toml --only $(CI_FUNCTION),faults --out $(CI_SIGNOFF)/pecan_tlu_isolate -j $(CI_CORES)
 
 # Four-state run of the top: no control output unknown after reset, and the bench fails without a reset
 ci-fourstate: fourstate fourstate-mutant

@@ -17,6 +17,7 @@ VIEWS_TOP_LAYOUT       := synth-top place-top final-top
 VIEWS_TOP_TIMING       := $(TOP_VIEWS)
 VIEWS_RTL_tlu_quadrant := $(ROOT)/rtl/tlu_quadrant.sv
 VIEWS_RTL_pecan_tlu    := $(ROOT)/rtl/pecan_tlu.sv
+VIEWS_SPARES_USED      :=
 
 # What the port check asks of each abstract beside its ports: the supply layer, and the layers obstructed and open
 VIEW_CHECK_tlu_quadrant := --supply-layer M6 --obstructed M1,M2,M3,M4,M5,M6
@@ -82,8 +83,10 @@ views:
 	  echo "spares (level, cell, master, x and y um, orientation, island, used by the ECO):"; \
 	  for level in tlu_quadrant pecan_tlu; do \
 	      echo "  $$level $$(tail -n 1 $(VIEWS_WORK)/$${level}_spares.log | sed 's/^spare coverage: //')"; \
-	      awk -v level=$$level '{ printf "  %-12s %-18s %-22s %9s %9s %-3s %s -\n", level, $$1, $$2, $$3, $$4, $$5, $$6 }' \
-	          $(VIEWS_WORK)/$${level}_spares.tsv; \
+	      used=/dev/null; if [ $$level = pecan_tlu ] && [ -n "$(VIEWS_SPARES_USED)" ]; then used=$(VIEWS_SPARES_USED); fi; \
+	      awk -v level=$$level 'FNR == NR { role[$$1] = $$6; next } \
+	          { printf "  %-12s %-18s %-22s %9s %9s %-3s %s %s\n", level, $$1, $$2, $$3, $$4, $$5, $$6, ($$1 in role) ? role[$$1] : "-" }' \
+	          $$used $(VIEWS_WORK)/$${level}_spares.tsv; \
 	  done; \
 	  echo "files (bytes, sha256):"; \
 	  cd $(VIEWS) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | while read file; do \

@@ -80,3 +80,45 @@ eco-finish:
 	test -f $(ECO_RESULTS)/6_final.gds
 
 eco: eco-layout eco-finish
+
+# Flat timing of the ECO'd top with the base's partition, at SS and FF in both modes
+ECO_FLAT := $(ECO_WORK)/flat
+
+.PHONY: eco-flat-timing eco-scan eco-fourstate eco-views eco-picture
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing FLAT_TOP=$(ECO_RESULTS)/6_final FLAT_REPORTS=$(ECO_FLAT) FLAT_EXTRA_SDC=$(ROOT)/constraints/pecan_tlu_isolate.sdc
+
+# Shift through every chain of the ECO'd top, the new registers among them, through the partition's netlist
+eco-scan:
+	$(MAKE) --no-print-directory scan-top SCAN_TOP_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_WORK=$(ECO_WORK)/scan
+
+# Four-state runs of the ECO'd top's netlist with the base's partition, at ISOLATE 0 and 1
+eco-fourstate:
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    FOURSTATE_NETLIST_WORK=$(ECO_WORK)/fourstate_isolate_0 FOURSTATE_READ_LIMITS='0 4'
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_TOP_NETLIST=$(ECO_RESULTS)/6_final.v \
+	    FOURSTATE_NETLIST_WORK=$(ECO_WORK)/fourstate_isolate_1 FOURSTATE_READ_LIMITS='0 4' FOURSTATE_PLUSARGS=+isolate=1
+
+# Hand-off views of the ECO'd top and the base's partition, in a folder of their own, with the top's abstract and
+# timing views checked against the patched RTL and the spares that the change took marked in the manifest
+ECO_VIEWS := $(ROOT)/build/views_$(ECO_NAME)
+
+eco-views: $(ECO_SOURCE)/patched
+	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) VIEWS_WORK=$(ECO_WORK)/views VIEWS_TARGET=eco-views \
+	    VIEWS_RELEASE='1.3 (ISOLATE in metal on the base top; base partition)' VIEWS_TOP_RESULTS=$(ECO_RESULTS) \
+	    VIEWS_TOP_FROM=build/eco/$(ECO_NAME)/flow VIEWS_TOP_LAYOUT='eco-layout eco-finish' VIEWS_TOP_TIMING=$(ECO_FLOW)/views \
+	    VIEWS_RTL_pecan_tlu=$(ECO_SOURCE)/rtl/pecan_tlu.sv VIEWS_SPARES_USED=$(ECO_RESULTS)/eco_spares.txt
+
+# Picture of the ECO'd top with the spares that the change took circled
+ECO_PICTURES := $(ECO_WORK)/pictures
+
+eco-picture:
+	mkdir -p $(ECO_PICTURES)
+	QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 PICTURE_DEF=$(ECO_RESULTS)/6_final.def \
+	PICTURE_PNG=$(ECO_PICTURES)/pecan_tlu_isolate_large.png PICTURE_WIDTH=2400 PICTURE_LEFS='$(TOP_MACRO_LEFS)' \
+	PICTURE_SPARES=$(ECO_RESULTS)/eco_spares.txt PICTURE_MARK_WIDTH=800 PICTURE_MARK_RADIUS=3 \
+	    openroad -exit $(ROOT)/flow/common/picture.tcl > $(ECO_PICTURES)/picture.log 2>&1
+	grep '^picture:' $(ECO_PICTURES)/picture.log
+	magick $(ECO_PICTURES)/pecan_tlu_isolate_large.png -resize 800x -fill none -stroke '#ff3030' -strokewidth 2 \
+	    -draw "$$(cat $(ECO_PICTURES)/pecan_tlu_isolate_large.png.markers)" $(ECO_PICTURES)/pecan_tlu_isolate.png

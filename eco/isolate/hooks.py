@@ -281,6 +281,11 @@ def main():
     found = {}
     failed = False
     for name, expression in hooks:
+        # A copy is the buffered or inverted copy of the function with the fewest loads, taken to keep a new load,
+        # and the routing of its net again, off a busy root
+        copy = expression.startswith("copy ")
+        if copy:
+            expression = expression[len("copy "):]
         target = eval(expression, {}, helpers) & MASK
         complement = ~target & MASK
         matches = [net for net in nets if values[net] in (target, complement)]
@@ -294,6 +299,16 @@ def main():
                 roots.append(net)
         polarities = ["true" if values[net] == target else "complement" for net in roots]
         print(f"hooks: {name}: {len(matches)} nets carry it or its complement, roots {roots} ({', '.join(polarities)})")
+        if copy:
+            copies = sorted((len(routed["loads"].get(net, [])), net) for net in matches
+                            if values[net] == target and net not in roots and net not in routed["ports"])
+            if not copies:
+                print(f"hooks: FAIL, hook {name} has no copy of the true polarity")
+                failed = True
+                continue
+            found[name] = copies[0][1]
+            print(f"hooks: {name}: copy {found[name]} driven by {routed['driver'][found[name]][0]}")
+            continue
         if len(roots) != 1 or values[roots[0]] != target:
             print(f"hooks: FAIL, hook {name} needs exactly one root net, of the true polarity")
             failed = True

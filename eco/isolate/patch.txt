@@ -22,6 +22,13 @@ hook start_accept_n = ~(PORT('ring_in_valid') & Q('u_ring_node.expect_data') & Q
 hook load_n       = ~(PIN('u_core_reset_sync.u_bypass.u_cell/Y') & Q('u_config_crossing.u_start_request_sync.stage2') & ~Q('u_config_crossing.start_acknowledge') & ~Q('u_loader_core.u_tile_control.walk_active_q'))
 hook ring_valid   = PORT('ring_in_valid')
 hook ring_data    = PORT('ring_in_data[0]')
+# The AR register's flag is read through copies, since its own output is on the read limit's slowest path
+hook ar_valid     = copy Q('u_loader_core.u_axi_master.ar_valid_q')
+hook skid_valid   = copy Q('u_loader_core.u_axi_master.skid_valid_q')
+# The resets are read from leaves of their buffer trees: the core reset's root also feeds the partitions' reset pins,
+# whose budgets moved by 50 ps when the root's net was routed again
+hook core_rst_n   = copy PIN('u_core_reset_sync.u_bypass.u_cell/Y')
+hook ring_rst_n   = copy PIN('u_ring_reset_sync.u_bypass.u_cell/Y')
 
 # Decode index 9 and index 0
 gate NAND2 index_high_a    A=qn:u_ring_node.register_index[7] B=qn:u_ring_node.register_index[6]
@@ -41,7 +48,7 @@ gate NAND2 debug_write_n   A=net:write B=net:index_9
 gate INV   debug_write     A=net:debug_write_n
 gate INV   debug_value     A=flop:debug_isolate
 gate OAI22 debug_keep_n    A1=net:debug_write A2=net:debug_value B1=net:debug_write_n B2=hook:ring_data
-gate INV   ring_reset      A=pin:u_ring_reset_sync.u_bypass.u_cell/Y
+gate INV   ring_reset      A=hook:ring_rst_n
 gate NOR2  debug_next      A=net:ring_reset B=net:debug_keep_n
 flop debug_isolate ring_clk net:debug_next u_ring_registers.debug_isolate
 
@@ -56,24 +63,25 @@ flop pending_isolate ring_clk net:pending_next u_config_crossing.pending_isolate
 gate INV   load            A=hook:load_n near=hook:load_n
 gate INV   isolate_value   A=flop:start_isolate near=hook:load_n
 gate OAI22 isolate_keep_n  A1=net:load A2=net:isolate_value B1=hook:load_n B2=net:pending_value near=hook:load_n
-gate INV   core_reset      A=pin:u_core_reset_sync.u_bypass.u_cell/Y near=hook:load_n
+gate INV   core_reset      A=hook:core_rst_n near=hook:load_n
 gate NOR2  isolate_next    A=net:core_reset B=net:isolate_keep_n near=hook:load_n
 flop start_isolate core_clk net:isolate_next u_config_crossing.start_isolate near=hook:load_n
-gate BUFX4 isolate_far     A=net:isolate_value near=hook:load_n
+gate BUFX4 isolate_far_n   A=flop:start_isolate near=hook:load_n
 
 # Hold the offer while a read or a color request of the walk is left
+# The colors' term joins last, through an AOI22 that also takes the walk's ISOLATE bit, because the scheduler's
+# flags arrive late and stand far from the AXI master's.
 gate NAND2 idle_a          A=qn:u_loader_core.u_axi_master.outstanding_q[0] B=qn:u_loader_core.u_axi_master.outstanding_q[1]
 gate NAND2 idle_b          A=qn:u_loader_core.u_axi_master.outstanding_q[2] B=qn:u_loader_core.u_axi_master.outstanding_q[3]
 gate NAND2 idle_c          A=qn:u_loader_core.u_axi_master.outstanding_q[4] B=qn:u_loader_core.u_axi_master.outstanding_q[5]
 gate NAND2 idle_d          A=qn:u_loader_core.u_axi_master.outstanding_q[6] B=qn:u_loader_core.u_axi_master.handshake_valid_q
-gate NAND2 idle_e          A=qn:u_loader_core.u_axi_master.ar_valid_q B=qn:u_loader_core.u_axi_master.skid_valid_q
-gate NAND2 idle_f          A=qn:u_loader_core.u_scheduler.color_todo_q[0] B=qn:u_loader_core.u_scheduler.color_todo_q[1]
+gate NOR2  idle_e          A=hook:ar_valid B=hook:skid_valid
 gate NOR2  idle_ab         A=net:idle_a B=net:idle_b
 gate NOR2  idle_cd         A=net:idle_c B=net:idle_d
-gate NOR2  idle_ef         A=net:idle_e B=net:idle_f
 gate AND2  idle_abcd       A=net:idle_ab B=net:idle_cd
-gate NAND2 reads_left      A=net:idle_abcd B=net:idle_ef near=hook:tile_fire
-gate AND2  hold_next       A=net:isolate_far B=net:reads_left near=hook:tile_fire
+gate AND2  colors_idle     A=qn:u_loader_core.u_scheduler.color_todo_q[0] B=qn:u_loader_core.u_scheduler.color_todo_q[1]
+gate AND2  idle_e_colors   A=net:idle_e B=net:colors_idle
+gate AOI22 hold_next       A1=net:idle_abcd A2=net:idle_e_colors B1=net:isolate_far_n B2=net:isolate_far_n near=hook:tile_fire
 flop isolate_hold core_clk net:hold_next u_loader_core.u_tile_control.isolate_hold_q near=hook:tile_fire
 
 # Gate the tile offer
@@ -83,7 +91,7 @@ move hook:tile_fire net:offer_fire offer_fire
 # Read DEBUG at index 9 and the new VERSION at index 0
 gate NOR2  read_target     A=qn:u_ring_node.expect_data B=qn:u_ring_node.target_read
 gate AND2  read_valid      A=net:read_target B=hook:ring_valid
-gate AND2  read_here       A=net:read_valid B=pin:u_ring_reset_sync.u_bypass.u_cell/Y
+gate AND2  read_here       A=net:read_valid B=hook:ring_rst_n
 gate NAND2 version_0_n     A=net:read_here B=net:index_0
 gate AND2  debug_read      A=net:index_9 B=net:debug_value
 gate NAND2 debug_read_n    A=net:read_here B=net:debug_read

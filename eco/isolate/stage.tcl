@@ -492,8 +492,15 @@ if {$changed || [llength [$block getInsts]] != [dict size $start_cells]} {
 }
 
 # Read the constraints again, so that exceptions by name take in the new registers
+# They name the spare that holds the pending copy, as the sign-off configuration's crossing entries do, so both
+# must follow a change of the spares taken.
+source $::env(TOP_SDC_FILE)
 source $::env(ECO_SDC_FILE)
 set_propagated_clock [all_clocks]
+if {$isolate_pending_copy ne [[dict get $chosen pending_isolate] getName]} {
+    error "eco: the constraints name $isolate_pending_copy for the pending ISOLATE copy, the stage took\
+        [[dict get $chosen pending_isolate] getName]; name it in the constraints and the sign-off configuration"
+}
 
 # Route the touched nets again, every other wire as it stands
 set rerouted {}
@@ -559,7 +566,7 @@ report_checks -through [get_pins $new_pins] -path_delay min -group_path_count 5 
 set listing [open $::env(RESULTS_DIR)/eco_spares.txt w]
 dict for {name inst} $chosen {
     lassign [centre $inst] x y
-    puts $listing "[$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] $name"
+    puts $listing [join [list [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y] [$inst getOrient] $name] \t]
 }
 close $listing
 

@@ -91,6 +91,9 @@ set output [open $reports/constraints.sdc w]
 puts $output [string map [list $hook "$hook\n$top_only"] $constraints]
 close $output
 source $reports/constraints.sdc
+if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
+    source $::env(FLAT_EXTRA_SDC)
+}
 set_propagated_clock [all_clocks]
 if {![info exists ::budgets]} {
     error "flat: $::env(FLAT_SDC) leaves no budget list"

@@ -37,6 +37,7 @@ FOURSTATE_NETLIST_WORK      ?= $(FOURSTATE_BUILD)/netlist
 FOURSTATE_TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
 FOURSTATE_PARTITION_NETLIST ?= $(QUADRANT_RESULTS)/6_final.v
 FOURSTATE_READ_LIMITS       ?= 0 4
+FOURSTATE_PLUSARGS          ?=
 FOURSTATE_NETLIST_LIST       = python3 $(ROOT)/tests/fourstate/netlist_list.py --plusarg stitched_chains \
                                --partition $(FOURSTATE_PARTITION_NETLIST) --bench $(ROOT)/tests/fourstate/$(FOURSTATE_TOP).sv
 
@@ -48,7 +49,8 @@ fourstate-netlist:
 	@failed=""; \
 	for limit in $(FOURSTATE_READ_LIMITS); do \
 	    echo "fourstate-netlist: READ_LIMIT $$limit ..."; \
-	    { echo "+read_limit=$$limit"; cat $(FOURSTATE_NETLIST_WORK)/fourstate.f; } > $(FOURSTATE_NETLIST_WORK)/limit_$$limit.f; \
+	    { echo "+read_limit=$$limit"; for plusarg in $(FOURSTATE_PLUSARGS); do echo "$$plusarg"; done; \
+	      cat $(FOURSTATE_NETLIST_WORK)/fourstate.f; } > $(FOURSTATE_NETLIST_WORK)/limit_$$limit.f; \
 	    $(call four_state_sim,$(FOURSTATE_NETLIST_WORK)/limit_$$limit.f,$(FOURSTATE_TOP),$(FOURSTATE_SEED),$(FOURSTATE_NETLIST_WORK)/limit_$$limit.log) || \
 	        failed="$$failed $$limit"; \
 	done; \

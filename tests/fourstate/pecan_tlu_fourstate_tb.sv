@@ -23,6 +23,7 @@ module pecan_tlu_fourstate_tb;
   localparam logic [7:0] REGISTER_TILE_COUNT = 8'd6;
   localparam logic [7:0] REGISTER_STATUS = 8'd7;
   localparam logic [7:0] REGISTER_READ_LIMIT = 8'd8;
+  localparam logic [7:0] REGISTER_DEBUG = 8'd9;
 
   // Clocks and resets
   logic core_clk = 1'b0;
@@ -154,6 +155,7 @@ module pecan_tlu_fourstate_tb;
   bit  stitched_chains = 0;
   int  scan_out_unknown_cycles = 0;
   int  read_limit = 0;
+  int  isolate = 0;
   int  most_outstanding = 0;
 
   function automatic logic [511:0] random_bits();
@@ -383,6 +385,7 @@ module pecan_tlu_fourstate_tb;
     // last flop of a stitched chain, which need not have a reset
     stitched_chains = $test$plusargs("stitched_chains");
     if (!$value$plusargs("read_limit=%d", read_limit)) read_limit = 0;
+    if (!$value$plusargs("isolate=%d", isolate)) isolate = 0;
     $display("fourstate: power-up reset for %0d ring_clk cycles", RESET_RING_CYCLES);
 
     // Hold all three resets low together, then release them between core edges
@@ -407,6 +410,9 @@ module pecan_tlu_fourstate_tb;
 
     // Program a read limit where one is given, so that the limit's count and flag hold requests back
     if (read_limit != 0) ring_request(KIND_WRITE, REGISTER_READ_LIMIT, read_limit);
+
+    // Set ISOLATE where asked, which a layout without DEBUG ignores
+    if (isolate != 0) ring_request(KIND_WRITE, REGISTER_DEBUG, 32'h0000_0001);
     ring_request(KIND_WRITE, REGISTER_CONTROL, 32'h0000_0001);
     while (ring_queue.size() > 0) @(posedge ring_clk);
     walk_started = 1;
@@ -454,6 +460,9 @@ module pecan_tlu_fourstate_tb;
              ring_words_seen, writeback_beats_checked);
     if (read_limit != 0) begin
       $display("fourstate: READ_LIMIT %0d, at most %0d AXI reads outstanding", read_limit, most_outstanding);
+    end
+    if (isolate != 0) begin
+      $display("fourstate: ISOLATE 1, at most %0d AXI reads outstanding", most_outstanding);
     end
     if (stitched_chains) begin
       $display("fourstate: scan_out unknown in %0d of %0d core cycles checked, counted and not failed (stitched chains)",

@@ -18,15 +18,15 @@ pecan_tlu,wire_length_um,554131
 tlu_quadrant,bench_tile_cycles,152.1
 tlu_quadrant,bench_tile_cycles_limit_16,410.4
 tlu_quadrant,bench_workload_unlimited_end_ns,6184
-tlu_quadrant,cell_area_um2,3999.47
+tlu_quadrant,cell_area_um2,4056.81
 tlu_quadrant,core_area_um2,12555.1
 tlu_quadrant,die_area_um2,13063.7
 tlu_quadrant,excepted_endpoints,0
 tlu_quadrant,exceptions,4
-tlu_quadrant,hold_slack_ns,0.010619
+tlu_quadrant,hold_slack_ns,0.010137
 tlu_quadrant,period_ns,0.943
-tlu_quadrant,power_mw,54.9401
-tlu_quadrant,setup_slack_ns,0.048285
+tlu_quadrant,power_mw,54.9722
+tlu_quadrant,setup_slack_ns,0.060749
 tlu_quadrant,synth_cells,14731
 tlu_quadrant,timed_endpoints,33834
-tlu_quadrant,wire_length_um,191775
+tlu_quadrant,wire_length_um,191346

@@ -2,19 +2,19 @@ name,figure,value
 pecan_tlu,bench_tile_cycles,152.1
 pecan_tlu,bench_tile_cycles_limit_16,410.4
 pecan_tlu,bench_workload_unlimited_end_ns,6184
-pecan_tlu,cell_area_um2,5617.94
+pecan_tlu,cell_area_um2,5764.29
 pecan_tlu,core_area_um2,79408.5
 pecan_tlu,die_area_um2,80705.5
 pecan_tlu,excepted_endpoints,2793
 pecan_tlu,exceptions,21
-pecan_tlu,hold_slack_ns,0.009613
+pecan_tlu,hold_slack_ns,0.009316
 pecan_tlu,max_delays_ns,15.943
 pecan_tlu,period_ns,0.943
-pecan_tlu,power_mw,327.548
-pecan_tlu,setup_slack_ns,0.045552
+pecan_tlu,power_mw,328.151
+pecan_tlu,setup_slack_ns,0.038297
 pecan_tlu,synth_cells,26933
 pecan_tlu,timed_endpoints,43847
-pecan_tlu,wire_length_um,554131
+pecan_tlu,wire_length_um,558429
 tlu_quadrant,bench_tile_cycles,152.1
 tlu_quadrant,bench_tile_cycles_limit_16,410.4
 tlu_quadrant,bench_workload_unlimited_end_ns,6184

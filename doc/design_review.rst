@@ -4,7 +4,7 @@ Pecan-TLU design review
 
 This table keeps the findings of the plan's review (R1 to R11), the cases
 of its second review, the findings of release 1.1's review (E1 to E5) and
-those of release 1.2's review (P1 to P5),
+those of release 1.2's review (P1 to P5) and release 1.3's (S1 to S5),
 each with its failing case, severity, fix and the test or run that covers
 it. The fixes are part of *Pecan-TLU specification* and
 *Pecan-TLU interface*.
@@ -629,6 +629,96 @@ protocol models' counterexamples further down keep their own IDs.
      - *Release 1.1 baseline* record, whose sign-off runs ran the power,
        IR and LVS groups of the partition and the power and IR groups of the
        top, without the lock; the README's Earlier releases.
+     - pass
+
+
+Release 1.3 review
+==================
+
+The plan of release 1.3 (spare cells at both levels, and ISOLATE as a
+metal-only ECO on the routed top) was read once against the requirements,
+the plan and the project's sources and records before its work began. Its
+five findings are below. None eases a requirement or a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - S1
+     - With ISOLATE at 1 the scheduler takes tile 4 while tile 3's reads are
+       out, and a hold on its first metadata read keeps it for over 100
+       cycles. A ring reset in that window stops further offers, but tile 4
+       has started, and its read goes out long after the reset.
+     - high
+     - The hold acts on tile control's offer, so a tile that waits is never
+       taken.
+     - ``+test=ring_reset`` of the ISOLATE testbench change: a ring reset
+       while a tile waits, twice (beats released long after the reset, and
+       two cycles after the pin falls), with the 30-cycle rule checked.
+       Pipeline model fault I1. The early-release case, in which the waiting
+       tile may legally start within the 30 cycles, did not occur.
+     - pass
+   * - S2
+     - A core reset cuts an isolated walk with 40 color reads at the L2. It
+       clears the scheduler but not the count of outstanding reads, so a
+       condition from the scheduler alone lets the next walk's first read
+       go out among them.
+     - high
+     - The flag reads ``requests_ahead`` at 0, term by term, with no color
+       request left to issue. The count and the AR stage are reset by
+       ``axi_aresetn`` alone.
+     - ``+test=core_reset`` of the ISOLATE testbench change, with AR stalled
+       and with AR free at the reset edge, then an isolated walk; the L2
+       model checks the rule at the ports. Planted fault
+       ``isolate_no_reads_idle`` fails the bench.
+     - pass
+   * - S3
+     - Synthesis may fold the scheduler's metadata candidate into the pick,
+       as release 1.0 had no net for ``issue_valid``, and a gate after the
+       pick blocks colors. Either way the ECO rebuilds the pick on the top's
+       worst path, where release 1.1 missed by 115.6 ps before placement.
+     - high
+     - Gate the tile offer, off that path, from a flag registered in a spare
+       flop. The hook is named from the routed base's netlist, and folded
+       gates are rebuilt from spares.
+     - *ISOLATE in metal* record: the offer is folded into the tile take,
+       net ``_23467_`` (four loads), which gets one spare AND2. Flat timing
+       of the ECO'd top passes in all four corner and mode pairs.
+     - pass
+   * - S4
+     - Release 1.2's top overflows at the channel's west end and its trials
+       overflowed in the north strip over ``u_quadrant0``, and the partition
+       overflows at the banks' pin edges. Islands there add pin demand
+       where tracks are short.
+     - medium
+     - No island in the write-back stations' fences, which the coverage
+       check leaves out, and islands in the north strips and bank channels
+       kept only where a global route of the base with spares shows no more
+       overflow there than release 1.2 had, by place.
+     - *Spare cells* record: north strips 0 to 0 edges, partition bank
+       channel 3 to 2 tracks, spine 20 to 6 edges. Three islands in the
+       channel between x = 60 um and the spine, which coverage needs, stand
+       where overflow rose from 79 to 95 edges.
+     - pass; channel rise listed
+   * - S5
+     - The kit has no mux cell and no scan flop with reset, and its scan
+       flops have only QN, so a register with reset costs a flop, a gate and
+       an inverter. The ring side of this change alone needs two ring
+       registers and about 20 gates, and islands sized by kind run out in
+       the ring corner.
+     - medium
+     - The mix is drawn from the kit's cells, with AOI22 or OAI22 and an
+       inverter as the mux, and the ring corner's islands carry the mix
+       twice.
+     - Spare list in the views, and the *ISOLATE in metal* record: the ring
+       side took 31 gates and 2 flops of the ring corner's 120 gates and 20
+       flops.
      - pass
 
 

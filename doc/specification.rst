@@ -1623,10 +1623,85 @@ faults make it fail: the flag from the scheduler alone, the flag from the
 ISOLATE of the cycle before, and the flag without its ISOLATE term. The model
 leaves out ring resets and writes of DEBUG in mid-walk, for which the
 argument above and the testbench stand.
-The testbench tests of isolated walks belong to release 1.3's testbench
-change, which the build applies to the copy after the RTL's patch. Release
-1.2's testbench, run by sign-off's lock, design and bench groups on the
-patched copy, fails only in the three VERSION reads of ``+test=ring_registers``.
+The testbench tests of isolated walks are release 1.3's testbench change,
+which the build applies to the copy after the RTL's patch. They sit in the
+twelve existing runs: DEBUG and VERSION in ``+test=ring_registers``, mid-walk
+writes of DEBUG in ``+test=start_pending``, READ_LIMIT 1 and 16 in
+``+test=two_planes``, the ring reset while a tile waits in
+``+test=ring_reset``, the core reset with reads outstanding in
+``+test=core_reset``, stray beats in ``+test=l2_stress``, and an isolated walk
+after the limited one in ``+test=workload``. The L2 model fails a read of an
+isolated walk that is presented while a read of another tile, another walk
+or a time before a core reset is outstanding, or after a read of a later
+tile. The workload gives 152.1 cycles a tile at ISOLATE 0, as release 1.2,
+and prints the isolated walk's rate (235.9 cycles) as its own figure. Two
+planted faults, the flag without ``reads_idle`` and without ``colors_idle``,
+fail the bench; the second is caught only by ``+test=four_fragments``.
+
+The change in metal
+-------------------
+
+Every gate of the change is drawn from the base's spare cells by the stage
+``eco/isolate/stage.tcl``, from the table ``eco/isolate/patch.txt``. No cell is
+added, removed, moved or resized, and the fill stays as the base has it. The
+table names each gate's kind and inputs, and each input is a register of the
+base (its QN), a new gate, a new flop, or a net of the base that
+``eco/isolate/hooks.py`` finds by its function in the routed netlist. The
+same script models the table on the routed netlist and compares the next
+state of every register with the reference netlist over random values, and
+the equivalence check of sign-off proves the result.
+
+Synthesis folded ``tile_valid`` into the tile take. The routed base has no
+net for the offer alone: an AND2x4 (``_41316_``) forms ``tile_fire`` from the
+count compare and the rest of the offer and ``tile_ready``, and drives net
+``_23467_``, which tile control and the scheduler both read (four loads). The
+offer gate therefore stands on that net, and its loads move behind one spare
+AND2 whose other input is the flag's QN. Because ``tile_valid`` reaches
+nothing but the take, the result equals the reference.
+
+.. list-table:: Hooks in the routed base
+   :header-rows: 1
+   :widths: 26 20 54
+
+   * - Function
+     - Net
+     - Taken as
+   * - ``tile_fire``
+     - ``_23467_``
+     - the take's only root; the offer gate goes on it
+   * - not ``register_write``
+     - ``_23789_``
+     - the ring's write strobe, only as its complement
+   * - not ``start_accept``
+     - ``_24486_``
+     - enable of the pending set, only as its complement
+   * - not ``load``
+     - ``_24427_``
+     - enable of the core's copy, only as its complement
+   * - ``ring_in_valid``, ``ring_in_data[0]``
+     - ``net602``, ``net570``
+     - the input buffers' outputs
+   * - ``ar_valid_q``, ``skid_valid_q``
+     - ``net948``, ``_13884_``
+     - copies with the fewest loads, to keep the load off ``ar_valid_q``'s
+       QN, on the read limit's slowest path
+   * - internal core and ring resets
+     - ``net19154``, ``net18836``
+     - leaf copies, because the core reset's root also drives the
+       partitions' reset pins
+
+The change takes 53 spares: 4 SDFH flops, 14 NAND2, 10 NOR2, 8 AND2, 11
+inverters, 3 OAI22, 2 AOI22 and one BUFx4. The ring side (DEBUG, the pending
+copy, the decode of index 9 and index 0, the read-back of DEBUG and the new
+VERSION bits 0 and 1 in ``ring_out_data``) takes 31 gates and 2 flops from
+the ring corner's islands. The core's copy takes 6 gates and a flop there
+too, next to the load enable, and a BUFx4 drives ``start_isolate`` to the
+flag. The flag and its fan-in take 11 gates and a flop in the channel and
+spine, and the offer one AND2. Each register with reset costs a flop, an
+OAI22 as the 2:1 mux with an inverter for the select, an inverter for QN and
+a NOR2 for the reset, as *Spare cells* counts. The flops are clocked from the
+nearest leaf of their own clock's tree and stitched into a chain of that
+clock ahead of the nearest register.
 
 Targets
 =======

@@ -760,6 +760,50 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 37,493
      - spares.rst
+   * - r13_quadrant (release 1.3 base, working build)
+     - tlu_quadrant
+     - sign-off, SIGNOFF PASS
+     - +60.7
+     - 0
+     - +10.1
+     - 2 edges, 2 tracks
+     - 0 router markers
+     - 12,555
+     - 18,562
+     - release.rst
+   * - r13_top (release 1.3 base, working build)
+     - pecan_tlu
+     - sign-off, SIGNOFF PASS
+     - +38.3
+     - 0
+     - +9.3
+     - 590 edges, 637 tracks
+     - 0 router markers
+     - 79,409
+     - 37,493
+     - release.rst
+   * - ISOLATE first complete layout on r13
+     - pecan_tlu_isolate
+     - GDS, flow report
+     - -30.1 (flow)
+     - -30.1
+     - -
+     - -
+     - 0 router markers after one more round
+     - 79,409
+     - 37,493
+     - eco_isolate.rst
+   * - ISOLATE with the router held to M5
+     - pecan_tlu_isolate
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - -
+     - 75,330 router markers
+     - 79,409
+     - 37,493
+     - eco_isolate.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions

@@ -322,7 +322,5 @@ What failed or went unchecked
   timed path, from the budget bound that the top's repairs set on partition
   outputs. Flat timing finds no path there and every pin inside its budget.
   Release 1.2's report read +28.0 ps as its worst.
-* No whole sign-off run of r13 was made. The partition's groups above leave
-  out the bench, coverage, mutants, gate-level runs, DRC, grid, routing and
-  the release bars. Of the top only power and ir ran, so its DRC, LVS,
-  slack, clocks, electrical, equivalence and gate-level runs are unchecked.
+* Whole sign-off runs of r13 came after this record: r13_quadrant and
+  r13_top in the release record (*Release sign-off*), and both pass.

@@ -128,9 +128,9 @@ reason = "the request and acknowledge of the configuration and status handshakes
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_crossing.pending_meta_base", "u_config_crossing.pending_color_base", "u_config_crossing.pending_tile_count", "u_config_crossing.pending_read_limit", "spare_13_flop2"]
+from = ["u_config_crossing.pending_meta_base", "u_config_crossing.pending_color_base", "u_config_crossing.pending_tile_count", "u_config_crossing.pending_read_limit", "spare_24_flop2"]
 to = ["u_config_crossing.start_meta_base", "u_config_crossing.start_color_base", "u_config_crossing.start_tile_count", "u_config_crossing.start_read_limit", "spare_23_flop2"]
-reason = "the pending configuration, taken from the ring registers (DEBUG among them) at an accepted start (the ISOLATE bit in spare_13_flop2, whose core copy is spare_23_flop2), is held while its request is raised, and the core copies it only under the synchronized request before acknowledging"
+reason = "the pending configuration, taken from the ring registers (DEBUG among them) at an accepted start (the ISOLATE bit in spare_24_flop2, whose core copy is spare_23_flop2), is held while its request is raised, and the core copies it only under the synchronized request before acknowledging"
 
 [[crossing]]
 scheme = "qualified"

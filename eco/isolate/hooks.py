@@ -123,10 +123,26 @@ def random_value(key):
     return random.Random(seed).getrandbits(WIDTH)
 
 
+# Register buses that the table asks to hold one of a few values in most vectors, so that a decode of a bus
+# is true often enough to tell nets apart that differ only when it is
+BIASED = {}
+
+
 def source_value(key):
     if key in EQUALIZED:
         partner, group = EQUALIZED[key]
         return source_value(partner) ^ (random_value(key) & random_value("equalize:" + group))
+    if key in BIASED:
+        bus, bit, values = BIASED[key]
+        first, second = random_value("bias:" + bus + ":0"), random_value("bias:" + bus + ":1")
+        choices = [~first & ~second, first & ~second, ~first & second, first & second]
+        forced = (random_value("bias:" + bus + ":2") | random_value("bias:" + bus + ":3")) & MASK
+        value = 0
+        for index, choice in enumerate(choices):
+            if (values[index % len(values)] >> bit) & 1:
+                value |= choice
+        # A register's source is its QN, the complement of its value
+        return (~((forced & value) | (~forced & random_value(key)))) & MASK
     return random_value(key)
 
 
@@ -209,6 +225,11 @@ def read_table(path):
                 left, right, width = words[1], words[2], int(words[3])
                 for bit in range(width):
                     EQUALIZED[f"cell:{left}[{bit}]/QN"] = (f"cell:{right}[{bit}]/QN", left)
+                continue
+            if words[0] == "bias":
+                bus, width, values = words[1], int(words[2]), [int(value) for value in words[3:]]
+                for bit in range(width):
+                    BIASED[f"cell:{bus}[{bit}]/QN"] = (bus, bit, values)
                 continue
             if words[0] == "hook":
                 name, expression = line[len("hook"):].split("=", 1)

@@ -9,6 +9,7 @@
 #
 # A gate or flop with near=REF stands by the driver of REF's net, where a long wire to it would sit on a slow
 # path; the others stand in the middle of what they connect.
+# equalize A B WIDTH and bias BUS WIDTH VALUES... shape the random values of the search and the check.
 # REF is hook:NAME, net:NAME (a gate's output), flop:NAME (a new flop's QN), qn:REGISTER (a base register's QN)
 # or pin:INSTANCE/PIN (the net on a base pin). Registers are named without synthesis's suffix.
 
@@ -16,6 +17,9 @@
 # The offer is folded into the tile's handshake (tile_fire), which tile control and the scheduler both read, so the
 # gate stands on that. The counts are made equal in half of the vectors, so that the search sees the count compare.
 equalize u_loader_core.u_tile_control.tiles_started_q u_loader_core.u_tile_control.tile_count_q 16
+# The ring's index holds 0, 1, 8 or 9 in three vectors of four, so that a start command, one vector in 8,192
+# under uniform values, is seen often enough to tell the start accept from the start command alone
+bias u_ring_node.register_index 8 0 1 8 9
 hook tile_fire    = Q('u_loader_core.u_tile_control.walk_active_q') & ~Q('u_loader_core.u_tile_control.walk_stopping_q') & ~Q('u_config_crossing.u_ring_reset_sync.stage2') & DIFFER('u_loader_core.u_tile_control.tiles_started_q', 'u_loader_core.u_tile_control.tile_count_q', 16) & ~Q('u_loader_core.u_scheduler.meta_active_q') & ~((Q('u_loader_core.u_scheduler.half_busy_q[0]') & ~Q('u_loader_core.u_scheduler.meta_half_q')) | (Q('u_loader_core.u_scheduler.half_busy_q[1]') & Q('u_loader_core.u_scheduler.meta_half_q')))
 hook write_n      = ~(PORT('ring_in_valid') & Q('u_ring_node.expect_data') & Q('u_ring_node.target_write'))
 hook start_accept_n = ~(PORT('ring_in_valid') & Q('u_ring_node.expect_data') & Q('u_ring_node.target_write') & EQUAL('u_ring_node.register_index', 8, 1) & PORT('ring_in_data[0]') & ~Q('u_config_crossing.pending'))

@@ -511,6 +511,8 @@ dict for {name -} $::touched {
     }
 }
 source $::env(PRE_GLOBAL_ROUTE_TCL)
+set top_layer [expr {[info exists ::env(ECO_TOP_LAYER)] ? $::env(ECO_TOP_LAYER) : "M7"}]
+set_routing_layers -signal M2-$top_layer
 global_route -start_incremental -allow_congestion
 foreach net $rerouted {
     set wire [$net getWire]
@@ -520,7 +522,7 @@ foreach net $rerouted {
 }
 global_route -end_incremental -allow_congestion
 puts "eco: [llength $rerouted] nets routed again: [lsort [lmap net $rerouted {$net getName}]]"
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
 
 # Route the nets of any marker again from scratch
 # The router can leave a few markers where a touched net passes crowded neighbours (two shorts and three end-of-line
@@ -545,7 +547,7 @@ for {set round 1} {$round <= 3} {incr round} {
         }
     }
     global_route -end_incremental -allow_congestion
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_layer -verbose 1
 }
 
 # Report the new paths

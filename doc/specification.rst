@@ -1606,8 +1606,9 @@ Timing
 
 The flag's fan-in starts at flops (``start_isolate``, ``outstanding_q``,
 ``handshake_valid_q``, ``ar_valid_q``, ``skid_valid_q`` and ``color_todo_q``)
-and ends at ``isolate_hold_q``. The gate on the offer is one AND on
-``tile_valid`` fed by that flop. ``tile_valid`` reaches only the tile take
+and ends at ``isolate_hold_q``. The gate on the offer is one AND fed by that
+flop, on ``tile_valid`` in the RTL and on the tile take in the routed top,
+where synthesis folded the offer into it (The change in metal). ``tile_valid`` reaches only the tile take
 (``tile_fire``) in tile control and the scheduler. It is off the path from
 the ID table through the issue decision to the AR channel's clock gate, the
 worst path of release 1.0 in flat timing.
@@ -1673,7 +1674,7 @@ nothing but the take, the result equals the reference.
      - ``_23789_``
      - the ring's write strobe, only as its complement
    * - not ``start_accept``
-     - ``_24486_``
+     - ``_24487_``
      - enable of the pending set, only as its complement
    * - not ``load``
      - ``_24427_``

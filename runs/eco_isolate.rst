@@ -25,8 +25,10 @@ take's readers in tile control and the scheduler. The offer gate is one
 spare AND2 on that net. The search compares nets over random register
 values, and the two counts are made equal in half of the vectors, because a
 compare of two 16-bit counts is otherwise always true and matched 733 nets.
+For the same reason the ring's index is held at 0, 1, 8 or 9 in three
+vectors of four (below, the start accept).
 The ring's write strobe, the start accept and the load enable exist only as
-their complements (``_23789_``, ``_24486_``, ``_24427_``), which the table
+their complements (``_23789_``, ``_24487_``, ``_24427_``), which the table
 reads as they are. The table's check against the reference netlist passed
 on 10,466 registers and outputs, and ``make eco-hooks-bad`` sees it fail
 when the offer gate reads ``start_isolate`` in place of the flag.
@@ -49,8 +51,8 @@ when the offer gate reads ``start_isolate`` in place of the flag.
      - 
      - the flag and its fan-in, the offer gate
 
-The spares taken lie a median of 8.9 um and at most 37.3 um from the middle
-of what they connect. The stage routed 105 nets again: the nets with a new
+The spares taken lie a median of 8.9 um and at most 45.7 um from the middle
+of what they connect. The stage routed 106 nets again: the nets with a new
 or removed pin, the spares' tie nets, two chain nets, three clock leaves and
 the nets of the base whose loads moved.
 
@@ -59,7 +61,7 @@ Layers
 
 A comparison of the base's and the ECO'd DEF, shape by shape, finds M8, M9,
 V7 and V8 unchanged, and every layer from M1 to M7 and V1 to V6 changed
-(on M6 36 shapes removed and 162 added, on M7 10 and 41, with 11 and 69 V6
+(on M6 67 shapes removed and 193 added, on M7 19 and 53, with 23 and 87 V6
 vias), so the plan's aim of nothing changed above M5 was not met. The
 touched nets include three clock leaves and the long wires from the ring
 corner to tile control, which the router takes up to M7. A trial that held
@@ -81,14 +83,14 @@ Timing before and after
      - ECO'd top
    * - Setup at SS, func
      - +31.8 ps
-     - +14.2 ps (``ring_in_reset`` to ``meta_address_q[12]``, through the
+     - +5.4 ps (``ring_in_reset`` to ``meta_address_q[12]``, through the
        offer gate)
    * - Hold at FF
      - +10.6 ps
      - +10.6 ps
    * - Skew at flops, SS
      - 87.3 ps
-     - 84.7 ps
+     - 87.0 ps
    * - Partition pins and top ports
      - all inside
      - all inside, worst pin 6.5 ps at FF
@@ -131,6 +133,17 @@ What failed on the way
    * - -32 ps and -167 ps on the pending copy into the core's copy
      - The constraints named a spare taken in an earlier run
      - The stage stops when the constraints and its choice differ
+   * - Sign-off's equivalence (run r13_isolate_first): 162 registers differ,
+       and three of the four new registers have no partner
+     - The search had taken the start command (``_24486_``) for the start
+       accept (``_24487_``, the command without a pending start), because
+       a start command came up in 2 of 16,384 uniform vectors and the two
+       nets looked alike. The pending copy then loaded at a start that is
+       dropped, and every register behind it failed to pair
+     - The ring's index is biased to 0, 1, 8 and 9 in the search and the
+       check; the search now finds ``_24487_``. A copy of that layout with
+       the four spares renamed to the reference's registers showed the
+       pending copy alone differing
 
 Pictures
 ========

@@ -15,6 +15,23 @@ pecan_tlu,setup_slack_ns,0.038297
 pecan_tlu,synth_cells,26933
 pecan_tlu,timed_endpoints,43847
 pecan_tlu,wire_length_um,558429
+pecan_tlu_isolate,bench_tile_cycles,152.1
+pecan_tlu_isolate,bench_tile_cycles_isolate,235.9
+pecan_tlu_isolate,bench_tile_cycles_limit_16,410.4
+pecan_tlu_isolate,bench_workload_unlimited_end_ns,6184
+pecan_tlu_isolate,cell_area_um2,5764.29
+pecan_tlu_isolate,core_area_um2,79408.5
+pecan_tlu_isolate,die_area_um2,80705.5
+pecan_tlu_isolate,excepted_endpoints,2801
+pecan_tlu_isolate,exceptions,23
+pecan_tlu_isolate,hold_slack_ns,0.009309
+pecan_tlu_isolate,max_delays_ns,15.943
+pecan_tlu_isolate,period_ns,0.943
+pecan_tlu_isolate,power_mw,328.159
+pecan_tlu_isolate,setup_slack_ns,0.038435
+pecan_tlu_isolate,synth_cells,27027
+pecan_tlu_isolate,timed_endpoints,43863
+pecan_tlu_isolate,wire_length_um,559926
 tlu_quadrant,bench_tile_cycles,152.1
 tlu_quadrant,bench_tile_cycles_limit_16,410.4
 tlu_quadrant,bench_workload_unlimited_end_ns,6184

@@ -66,7 +66,7 @@ views:
 	$(call collect_views,tlu_quadrant,$(QUADRANT_RESULTS),$(QUADRANT_RESULTS)/tlu_quadrant.lef,$(QUADRANT_VIEWS))
 	$(call collect_views,pecan_tlu,$(VIEWS_TOP_RESULTS),$(VIEWS_TOP_TIMING)/pecan_tlu.lef,$(VIEWS_TOP_TIMING))
 	$(call list_spares,tlu_quadrant,$(QUADRANT_RESULTS)/6_final.def,$(QUADRANT_CONFIG),$(SPARES_QUADRANT_ARGS))
-	$(call list_spares,pecan_tlu,$(VIEWS_TOP_RESULTS)/6_final.def,$(TOP_CONFIG),$(SPARES_TOP_ARGS))
+	$(call list_spares,pecan_tlu,$(VIEWS_TOP_RESULTS)/6_final.def,$(TOP_CONFIG),$(SPARES_TOP_ARGS) $(if $(VIEWS_SPARES_USED),--used $(VIEWS_SPARES_USED)))
 	@{ echo "Pecan-TLU hand-off views, written by make $(VIEWS_TARGET) on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  $(if $(VIEWS_RELEASE),echo "release: $(VIEWS_RELEASE)";) \
 	  echo "commit: $$(git -C $(ROOT) rev-parse HEAD 2>/dev/null || echo unknown)"; \
@@ -84,9 +84,9 @@ views:
 	  for level in tlu_quadrant pecan_tlu; do \
 	      echo "  $$level $$(tail -n 1 $(VIEWS_WORK)/$${level}_spares.log | sed 's/^spare coverage: //')"; \
 	      used=/dev/null; if [ $$level = pecan_tlu ] && [ -n "$(VIEWS_SPARES_USED)" ]; then used=$(VIEWS_SPARES_USED); fi; \
-	      awk -v level=$$level 'FNR == NR { role[$$1] = $$6; next } \
+	      awk -v level=$$level -v used=$$used 'BEGIN { while ((getline line < used) > 0) { split(line, field, "\t"); role[field[1]] = field[6] } } \
 	          { printf "  %-12s %-18s %-22s %9s %9s %-3s %s %s\n", level, $$1, $$2, $$3, $$4, $$5, $$6, ($$1 in role) ? role[$$1] : "-" }' \
-	          $$used $(VIEWS_WORK)/$${level}_spares.tsv; \
+	          $(VIEWS_WORK)/$${level}_spares.tsv; \
 	  done; \
 	  echo "files (bytes, sha256):"; \
 	  cd $(VIEWS) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort | while read file; do \

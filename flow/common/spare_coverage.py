@@ -26,6 +26,7 @@ parser.add_argument("--lef", action="append", required=True, help="a LEF with ma
 parser.add_argument("--clock", action="append", required=True, help="a clock port of the level")
 parser.add_argument("--table", help="file for the table")
 parser.add_argument("--listing", help="file for the list of spares (name, master, place, island)")
+parser.add_argument("--used", help="list of spares that an ECO took, one a line, name first; they are measured as gone")
 arguments = parser.parse_args()
 
 # Read the SPARE_ settings, joining continued lines
@@ -216,6 +217,12 @@ for name in flops:
     domain_of_flop[name] = clock_net_domain.get(net, "tied" if net and net in driver_of and
                                                 cells[driver_of[net][0]]["class"].startswith("CORE TIE") else "none")
 
+# Spares that an ECO took are wired into the logic and serve no later fix
+used = set()
+if arguments.used:
+    used = {line.split()[0] for line in Path(arguments.used).read_text().splitlines() if line.strip()}
+    say(f"{len(used)} spares taken by an ECO, measured as gone")
+
 spares = {}
 for name in standard:
     found = spare_name.match(name)
@@ -316,7 +323,7 @@ for island, members in sorted(islands.items()):
         problems.append(f"{label} holds the mix {copies} times")
     for kind, names in members.items():
         for name in names:
-            if kind == "tie":
+            if kind == "tie" or name in used:
                 continue
             for pin, net in inputs_of(name):
                 if net != tie_net:
@@ -334,7 +341,7 @@ points = numpy.array([cells[name]["centre"] for name in logic])
 rows = []
 verdicts = []
 for kind in kinds:
-    names = sorted(name for name, (island, found) in spares.items() if found == kind)
+    names = sorted(name for name, (island, found) in spares.items() if found == kind and name not in used)
     if not names:
         rows.append((kind, "-", 0, None, "no spare"))
         verdicts.append(False)
@@ -357,7 +364,7 @@ for kind in kinds:
 domain_rows = []
 leaf_rows = []
 if "flop" in kinds and any(spares[name][1] == "flop" for name in spares):
-    spare_flops = sorted(name for name, (island, kind) in spares.items() if kind == "flop")
+    spare_flops = sorted(name for name, (island, kind) in spares.items() if kind == "flop" and name not in used)
     spare_places = numpy.array([cells[name]["centre"] for name in spare_flops])
     for domain in arguments.clock:
         members = [index for index, name in enumerate(logic) if domain in domains[name]]

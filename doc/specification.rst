@@ -2130,7 +2130,10 @@ such a register within the coverage radius below, carry the mix twice (4
 flops and 24 gates). Release 1.3's change on the ring side needs two ``ring_clk``
 registers and about 20 gates (the decode of index 9, DEBUG's read-back,
 VERSION and the copy of the pending set), counted as 2 flops and 25 gates.
-The ring corner must hold at least twice that, 4 flops and 50 gates.
+The ring corner must hold at least twice that, 4 flops and 50 gates. Its five
+doubled islands hold 20 flops and 120 gates, and the change as built took 2
+flops and 31 gates of them on the ring side (Isolated tiles, The change in
+metal).
 
 Grid
 ----

@@ -52,7 +52,7 @@ $(ECO_HOOKS): $(ECO_SYNTH)/pecan_tlu.v $(TOP_RESULTS)/6_final.v $(ECO_TABLE) $(E
 # Check that the table's check fails on a copy whose offer gate reads start_isolate in place of the held flag
 eco-hooks-bad: $(ECO_SYNTH)/pecan_tlu.v
 	mkdir -p $(ECO_WORK)/bad
-	sed 's/^gate AND2  offer_fire      A=hook:tile_fire B=flop:isolate_hold$$/gate AND2  offer_fire      A=hook:tile_fire B=flop:start_isolate near=hook:tile_fire/' \
+	sed 's/^\(gate AND2  offer_fire .* B=flop:\)isolate_hold /\1start_isolate /' \
 	    $(ECO_TABLE) > $(ECO_WORK)/bad/patch.txt
 	! cmp -s $(ECO_TABLE) $(ECO_WORK)/bad/patch.txt
 	@if $(call ECO_HOOKS_RUN,$(ECO_WORK)/bad/patch.txt,$(ECO_WORK)/bad/hooks.tcl) > $(ECO_WORK)/bad/hooks.log 2>&1; then \

@@ -240,3 +240,20 @@ both clocks and ``scan_en`` held at 0. On the read-limit RTL it passed in
 
 ``make ci`` on a clean clone of commit d7edf7c passed, 9 of 9, in 12.7
 minutes with ``CI_CORES`` at 4 and a ``make signoff`` running beside it.
+
+The ISOLATE change
+==================
+
+Release 1.3 adds ``make ci-function-eco``: the sign-off command's lock,
+design, bench, mutant, coverage and fault groups on the ISOLATE configuration,
+whose copy of the RTL and testbench ``make eco-source`` patches. Its two
+planted faults, the hold flag without ``reads_idle`` and without
+``colors_idle``, each fail the bench (the second only in
+``+test=four_fragments``), and the mutant draw leaves the same two survivors
+as the base's.
+
+``make ci`` on a clean clone of commit 7295cc1 passed, 10 of 10, in 25.8
+minutes with ``CI_CORES`` at 4, beside a sign-off run of the ISOLATE
+configuration on twelve threads. That is over the 20 minutes that CI aims
+at: the base's and the ISOLATE configuration's function runs took 531 s and
+570 s of it, and were not timed on a quiet machine.

@@ -2,6 +2,101 @@
 Release sign-off
 ==================
 
+Release 1.3
+===========
+
+Release 1.3's layouts and sign-off records are those of commit c34f2e5.
+``make signoff`` ran on a clean clone of c34f2e5, in an empty build folder
+beside the locked limits, with the layouts on four threads and the sign-off
+command on ten (``SIGNOFF_CORES=10``). It built both levels of the base, then
+the ISOLATE change on the base's routed top, and ran the sign-off command on
+all three configurations with the lock, and the project's own checks, in 53.8
+minutes::
+
+    signoff: synth-quadrant passed
+    ...
+    SIGNOFF PASS tlu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    scan: tlu_quadrant PASS in 3 s
+    ...
+    frozen: tlu_quadrant PASS
+    frozen: pecan_tlu PASS
+    spare coverage: PASS, every logic cell within 25.0 um of a spare of each kind
+    spare coverage: PASS, every logic cell within 25.0 um of a spare of each kind
+    check-spares-bad: the layout without spare_12 caught by the coverage check PASS
+    flat: PASS
+    scan: pecan_tlu PASS in 14 s
+    ...
+    SIGNOFF PASS pecan_tlu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    hooks: compared 10466 registers and outputs, 0 differ; cells AND2 8, AOI22 2, BUFX4 1, FLOP 4, INV 11, NAND2 14, NOR2 10, OAI22 3
+    signoff: eco-hooks-bad FAILED
+    eco: wrote .../isolate/6_1_fill.odb with 53 spares used
+    flat: PASS
+    scan: pecan_tlu PASS in 14 s
+    fourstate: ISOLATE 1, at most 25 AXI reads outstanding
+    fourstate: ISOLATE 1, at most 4 AXI reads outstanding
+    fourstate-netlist: PASS (READ_LIMIT 0 4) after 10 s
+    ...
+    PASS  frozen       11 of 11 items passed, 159 s
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 97 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pecan_tlu_isolate: 32 passed; not applicable: antenna, rebuilt
+    signoff: FAIL: eco-hooks-bad
+
+All three configurations passed, and every own check but one. ``make
+eco-hooks-bad`` edits a copy of the ECO table so that the offer gate reads
+``start_isolate`` and expects the table's check to fail. The offer gate's
+row had gained its ``near=`` field after the target was written, so the edit
+matched nothing, the copy equalled the table, and the target stopped on its
+own guard before running the check. Commit 0d2fbda mends the edit; the
+mended target fails the check on the wrong gate as it must. A second clean
+clone, of 0d2fbda, ran ``make signoff`` again in the same way, and every
+step passed in 50.9 minutes::
+
+    SIGNOFF PASS tlu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pecan_tlu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    eco-hooks-bad: PASS (the table check failed on the wrong offer gate)
+    SIGNOFF PASS pecan_tlu_isolate: 32 passed; not applicable: antenna, rebuilt
+    signoff: PASS
+
+In both runs the record checks compared every figure with the ones that
+the working build's runs r13_quadrant, r13_top and r13_isolate wrote into
+``signoff.csv``, and the clones' final DEFs and netlists equal the working
+build's byte for byte:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256, first 16 digits
+   * - tlu_quadrant 6_final.def
+     - a0533272aa810110
+   * - tlu_quadrant 6_final.v
+     - 35b9c0805d792e42
+   * - pecan_tlu 6_final.def (base)
+     - f14e405ca45c9849
+   * - pecan_tlu 6_final.v (base)
+     - aac9967dac5ec9bf
+   * - pecan_tlu 6_final.def (ISOLATE)
+     - 04680c60fa2b2cb9
+   * - pecan_tlu 6_final.v (ISOLATE)
+     - c3cd3b36919e7561
+
+The ISOLATE configuration's [frozen] figures are cells added, removed,
+resized and moved 0, and 175 nets rerouted. Its held layers are V7, M8, V8,
+M9 and V9; M1 to M7 and V1 to V6 changed.
+
+``make ci`` on a clean clone of 7295cc1 passed, 10 of 10, in 25.8 minutes
+with ``CI_CORES`` at 4, beside the working build's sign-off run of the
+ISOLATE configuration on twelve threads. The two function runs of the tops
+took 531 s (base) and 570 s (ISOLATE, with its two planted faults).
+
+The sign-off command passes all three configurations, but release 1.2's
+three open targets stand in ``tb/pending`` with their figures on the new
+layouts (the top's hold cells 5,576 against 2,777, and global-route overflow
+before detailed routing of 2 edges in the partition and 590 at the top), so
+release 1.3 is not signed off.
+
 Release 1.2
 ===========
 

@@ -235,7 +235,7 @@ both clocks and ``scan_en`` held at 0. On the read-limit RTL it passed in
 4 s. On a copy of the netlist with one ``INVx1`` (``_29116_``) made a
 ``BUFx2`` it failed, as it must: the equivalence checker found the two not
 equivalent and exited 1, and the target reported a failure of the top after
-synthesis against its RTL. The checker's own lines stand in tools/.
+synthesis against its RTL.
 
 ``make ci`` on a clean clone of commit d7edf7c passed, 9 of 9, in 12.7
 minutes with ``CI_CORES`` at 4 and a ``make signoff`` running beside it.

@@ -20,7 +20,7 @@ TOP_SYNTH        := $(BUILD)/pecan_tlu/synth
 TOP_RESULTS      := $(BUILD)/pecan_tlu/results/asap7/pecan_tlu/base
 PLATFORM_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: synth-quadrant place-quadrant abstract-quadrant timing-quadrant synth-top place-top timing-top
+.PHONY: synth-quadrant place-quadrant abstract-quadrant timing-quadrant synth-top place-top timing-top timing-top-cts
 
 # Quadrant partition
 synth-quadrant: $(QUADRANT_SYNTH)/tlu_quadrant.v
@@ -52,9 +52,14 @@ place-top: $(TOP_SYNTH)/pecan_tlu.v
 	test -f $(QUADRANT_RESULTS)/tlu_quadrant.lef || $(MAKE) abstract-quadrant
 	$(call layout,$(ROOT)/flow/pecan_tlu/config.mk,$(BUILD)/pecan_tlu,$(TOP_SYNTH)/pecan_tlu.v,$(ROOT)/constraints/pecan_tlu.sdc,place,$(CORES))
 
+# Timing of the top after its clock tree, against the propagated clocks
+timing-top-cts:
+	mkdir -p $(BUILD)/pecan_tlu/timing_cts
+	TIMING_PROPAGATED=1 $(call placed_timing,$(TOP_RESULTS)/4_cts.odb,$(ROOT)/constraints/pecan_tlu.sdc,$(BUILD)/pecan_tlu/timing_cts,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib $(BUILD)/tlu_quadrant/views/tlu_quadrant_slow.lib)
+
 timing-top:
 	mkdir -p $(BUILD)/pecan_tlu/timing
-	$(call placed_timing,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.sdc,$(BUILD)/pecan_tlu/timing,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib $(QUADRANT_RESULTS)/tlu_quadrant_typ.lib)
+	$(call placed_timing,$(TOP_RESULTS)/3_place.odb,$(TOP_RESULTS)/3_place.sdc,$(BUILD)/pecan_tlu/timing,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib $(BUILD)/tlu_quadrant/views/tlu_quadrant_slow.lib)
 	$(call picture,$(TOP_RESULTS)/3_place.odb,$(BUILD)/pecan_tlu/timing/placed,$(QUADRANT_RESULTS)/tlu_quadrant.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef)
 
 # Flow CI of the quadrant partition, up to global placement
@@ -136,7 +141,6 @@ include $(ROOT)/flow/tlu_quadrant/targets.mk
 
 # Loader top level after placement
 include $(ROOT)/flow/pecan_tlu/targets.mk
-include $(ROOT)/eco/eco.mk
 
 # Four-state simulation of the top
 include $(ROOT)/tests/fourstate/fourstate.mk

@@ -5,12 +5,12 @@ CI_SIGNOFF   := $(ROOT)/build/ci/signoff
 CI_CORES     ?= 8
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function-top ci-function-quadrant ci-function-eco ci-fourstate ci-assertions ci-early-quadrant ci-early-top ci-equivalence-top ci-docs
+.PHONY: ci ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-early-quadrant ci-early-top ci-equivalence-top ci-docs
 
 # Run every CI check; each prints its own verdict
 ci:
 	@passed=0; failed=0; names=""; \
-	for step in ci-docs ci-function-top ci-function-quadrant ci-function-eco ci-fourstate ci-assertions ci-flow ci-early-quadrant ci-early-top ci-equivalence-top; do \
+	for step in ci-docs ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-flow ci-early-quadrant ci-early-top ci-equivalence-top; do \
 	    echo "ci: $$step ..."; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -32,16 +32,13 @@ ci-docs:
 	done
 
 # Testbench and mutants at both levels
+# The 1.2 GHz grade's configurations, which hold the same RTL and benches as the 1.06 GHz grade's; the top's
+# planted faults run here too
 ci-function-top:
-	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu.toml --only $(CI_FUNCTION) --out $(CI_SIGNOFF)/pecan_tlu -j $(CI_CORES)
+	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu_1200.toml --only $(CI_FUNCTION),faults --out $(CI_SIGNOFF)/pecan_tlu_1200 -j $(CI_CORES)
 
 ci-function-quadrant:
-	$(SIGNOFF) run $(ROOT)/signoff/tlu_quadrant.toml --only $(CI_FUNCTION) --out $(CI_SIGNOFF)/tlu_quadrant -j $(CI_CORES)
-
-# Testbench, mutants, coverage and the planted faults of the ISOLATE change, on the patched copy of the RTL and
-# testbench
-ci-function-eco: eco-source
-	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu_isolate.toml --only $(CI_FUNCTION),faults --out $(CI_SIGNOFF)/pecan_tlu_isolate -j $(CI_CORES)
+	$(SIGNOFF) run $(ROOT)/signoff/tlu_quadrant_1200.toml --only $(CI_FUNCTION) --out $(CI_SIGNOFF)/tlu_quadrant_1200 -j $(CI_CORES)
 
 # Four-state run of the top: no control output unknown after reset, and the bench fails without a reset
 ci-fourstate: fourstate fourstate-mutant
@@ -53,12 +50,12 @@ ci-assertions: assertions
 ci-early-quadrant:
 	test -f $(CI_DB) || $(MAKE) --no-print-directory ci-flow
 	$(call write_def,$(CI_DB),$(CI)/tlu_quadrant_placed.def)
-	$(SIGNOFF) run $(ROOT)/signoff/tlu_quadrant.toml --early $(CI)/tlu_quadrant_placed.def --out $(CI_SIGNOFF)/tlu_quadrant.early -j $(CI_CORES)
+	$(SIGNOFF) run $(ROOT)/signoff/tlu_quadrant_1200.toml --early $(CI)/tlu_quadrant_placed.def --out $(CI_SIGNOFF)/tlu_quadrant_1200.early -j $(CI_CORES)
 
 CI_TOP_NETLIST := $(ROOT)/build/ci/pecan_tlu/synth/pecan_tlu.v
 
 ci-early-top: $(CI_TOP_NETLIST)
-	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu.toml --early $(CI_TOP_NETLIST) --out $(CI_SIGNOFF)/pecan_tlu.early -j $(CI_CORES)
+	$(SIGNOFF) run $(ROOT)/signoff/pecan_tlu_1200.toml --early $(CI_TOP_NETLIST) --out $(CI_SIGNOFF)/pecan_tlu_1200.early -j $(CI_CORES)
 
 # The top's synthesized netlist against its RTL, the partitions as boxes
 ci-equivalence-top: $(CI_TOP_NETLIST)

@@ -11,9 +11,21 @@ if {$mode ni {func shift}} {
     error "pecan_tlu.sdc: unknown mode $mode"
 }
 
+# Select the speed grade
+# One layout serves both grades. It is built at the 1.2 GHz grade, and sign-off times it at each.
+set speed_grade 1200
+if {[info exists ::SPEED_GRADE]} {
+    set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+}
+if {$speed_grade ni {1200 1060}} {
+    error "pecan_tlu.sdc: unknown speed grade $speed_grade"
+}
+
 # Clock periods
 if {$mode eq "func"} {
-    set core_period 943
+    set core_period [expr {$speed_grade eq "1200" ? 833 : 943}]
     set ring_period 5000
 } else {
     set core_period 10000

@@ -13,9 +13,23 @@ if {$mode ni {func shift layout}} {
     error "tlu_quadrant.sdc: unknown mode $mode"
 }
 
+# Select the speed grade
+# One layout serves both grades. It is built at the 1.2 GHz grade, and sign-off times it at each.
+set speed_grade 1200
+if {[info exists ::SPEED_GRADE]} {
+    set speed_grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+    set speed_grade $::env(SPEED_GRADE)
+}
+if {$speed_grade ni {1200 1060}} {
+    error "tlu_quadrant.sdc: unknown speed grade $speed_grade"
+}
+
 # Core clock
 if {$mode eq "shift"} {
     set core_period 10000
+} elseif {$speed_grade eq "1200"} {
+    set core_period 833
 } else {
     set core_period 943
 }

@@ -100,6 +100,7 @@ module pecan_tlu (
   logic [25:0] start_color_base;
   logic [15:0] start_tile_count;
   logic [6:0]  start_read_limit;
+  logic        start_isolate;
   logic        ring_in_reset;
   logic        busy;
   logic [15:0] tiles_done;
@@ -117,6 +118,7 @@ module pecan_tlu (
   logic [25:0] color_base;
   logic [15:0] tile_count;
   logic [6:0]  read_limit;
+  logic        debug_isolate;
   logic        status_busy;
   logic        status_start_pending;
   logic        status_pointer_error;
@@ -202,6 +204,7 @@ module pecan_tlu (
     .color_base           (color_base),
     .tile_count           (tile_count),
     .read_limit           (read_limit),
+    .debug_isolate        (debug_isolate),
     .status_busy          (status_busy),
     .status_start_pending (status_start_pending),
     .status_pointer_error (status_pointer_error),
@@ -220,6 +223,7 @@ module pecan_tlu (
     .ring_color_base      (color_base),
     .ring_tile_count      (tile_count),
     .ring_read_limit      (read_limit),
+    .ring_isolate         (debug_isolate),
     .status_start_pending (status_start_pending),
     .status_start_dropped (status_start_dropped),
     .status_busy          (status_busy),
@@ -235,6 +239,7 @@ module pecan_tlu (
     .start_color_base     (start_color_base),
     .start_tile_count     (start_tile_count),
     .start_read_limit     (start_read_limit),
+    .start_isolate        (start_isolate),
     .ring_in_reset        (ring_in_reset),
     .busy                 (busy),
     .pointer_error        (pointer_error),
@@ -254,6 +259,7 @@ module pecan_tlu (
     .start_color_base (start_color_base),
     .start_tile_count (start_tile_count),
     .start_read_limit (start_read_limit),
+    .start_isolate    (start_isolate),
     .ring_in_reset    (ring_in_reset),
     .busy             (busy),
     .tiles_done       (tiles_done),

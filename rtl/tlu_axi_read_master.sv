@@ -7,6 +7,7 @@ module tlu_axi_read_master (
 
   input  logic [6:0]   read_limit,
   output logic         issue_allowed,
+  output logic         reads_idle,
   input  logic         issue_valid,
   output logic         issue_ready,
   input  logic [6:0]   issue_id,
@@ -286,6 +287,9 @@ module tlu_axi_read_master (
   end
 
   assign issue_allowed = ~limit_reached_q;
+
+  // Flag requests_ahead at 0: no read outstanding and none in the AR stage
+  assign reads_idle = (outstanding_q == 7'd0) & ~handshake_valid_q & ~ar_valid_q & ~skid_valid_q;
 
 `ifndef SYNTHESIS
   // Check the count against the ID table, and the limit at each new presentation

@@ -8,6 +8,7 @@ module tlu_config_crossing (
   input  logic [25:0] ring_color_base,
   input  logic [15:0] ring_tile_count,
   input  logic [6:0]  ring_read_limit,
+  input  logic        ring_isolate,
   output logic        status_start_pending,
   output logic        status_start_dropped,
   output logic        status_busy,
@@ -25,6 +26,7 @@ module tlu_config_crossing (
   output logic [25:0] start_color_base,
   output logic [15:0] start_tile_count,
   output logic [6:0]  start_read_limit,
+  output logic        start_isolate,
   output logic        ring_in_reset,
   input  logic        busy,
   input  logic        pointer_error,
@@ -41,6 +43,7 @@ module tlu_config_crossing (
   logic [25:0] pending_color_base;
   logic [15:0] pending_tile_count;
   logic [6:0]  pending_read_limit;
+  logic        pending_isolate;
   logic        ring_reset_level;
   logic        status_request_synced;
   logic        status_acknowledge;
@@ -88,6 +91,7 @@ module tlu_config_crossing (
       pending_color_base <= ring_color_base;
       pending_tile_count <= ring_tile_count;
       pending_read_limit <= ring_read_limit;
+      pending_isolate    <= ring_isolate;
     end
   end
 
@@ -132,11 +136,13 @@ module tlu_config_crossing (
       start_color_base <= '0;
       start_tile_count <= '0;
       start_read_limit <= '0;
+      start_isolate    <= 1'b0;
     end else if (load) begin
       start_meta_base  <= pending_meta_base;
       start_color_base <= pending_color_base;
       start_tile_count <= pending_tile_count;
       start_read_limit <= pending_read_limit;
+      start_isolate    <= pending_isolate;
     end
   end
 

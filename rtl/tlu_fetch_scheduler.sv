@@ -5,6 +5,7 @@ module tlu_fetch_scheduler (
 
   input  logic         tile_valid,
   output logic         tile_ready,
+  output logic         colors_idle,
   input  logic [28:0]  tile_meta_address,
   input  logic [25:0]  tile_color_address,
 
@@ -123,6 +124,9 @@ module tlu_fetch_scheduler (
       end
     end
   end
+
+  // Flag no color request left to issue in either half
+  assign colors_idle = color_todo_q == 2'b00;
 
   always_ff @(posedge clk) begin
     if (tile_fire) begin

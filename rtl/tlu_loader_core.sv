@@ -10,6 +10,7 @@ module tlu_loader_core (
   input  logic [25:0]       start_color_base,
   input  logic [15:0]       start_tile_count,
   input  logic [6:0]        start_read_limit,
+  input  logic              start_isolate,
   input  logic              ring_in_reset,
   output logic              busy,
   output logic [15:0]       tiles_done,
@@ -53,6 +54,8 @@ module tlu_loader_core (
   logic [6:0]   issue_id;
   logic [39:0]  issue_address;
   logic         issue_allowed;
+  logic         reads_idle;
+  logic         colors_idle;
   logic         limited_issue_valid;
   logic         limited_issue_ready;
   logic [5:0]   color_query;
@@ -103,6 +106,9 @@ module tlu_loader_core (
     .start_color_base    (start_color_base),
     .start_tile_count    (start_tile_count),
     .ring_in_reset       (ring_in_reset),
+    .isolate             (start_isolate),
+    .reads_idle          (reads_idle),
+    .colors_idle         (colors_idle),
     .tile_valid          (tile_valid),
     .tile_ready          (tile_ready),
     .tile_meta_address   (tile_meta_address),
@@ -123,6 +129,7 @@ module tlu_loader_core (
     .rst_n              (rst_n),
     .tile_valid         (tile_valid),
     .tile_ready         (tile_ready),
+    .colors_idle        (colors_idle),
     .tile_meta_address  (tile_meta_address),
     .tile_color_address (tile_color_address),
     .line_written       (line_written),
@@ -159,6 +166,7 @@ module tlu_loader_core (
     .scan_en         (scan_en),
     .read_limit      (start_read_limit),
     .issue_allowed   (issue_allowed),
+    .reads_idle      (reads_idle),
     .issue_valid     (limited_issue_valid),
     .issue_ready     (issue_ready),
     .issue_id        (issue_id),

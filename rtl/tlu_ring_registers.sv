@@ -15,6 +15,7 @@ module tlu_ring_registers (
   output logic [25:0] color_base,
   output logic [15:0] tile_count,
   output logic [6:0]  read_limit,
+  output logic        debug_isolate,
 
   // Status fields
   input  logic        status_busy,
@@ -35,7 +36,8 @@ module tlu_ring_registers (
   localparam logic [7:0]  INDEX_TILE_COUNT    = 8'd6;
   localparam logic [7:0]  INDEX_STATUS        = 8'd7;
   localparam logic [7:0]  INDEX_READ_LIMIT    = 8'd8;
-  localparam logic [31:0] VERSION             = 32'h0001_0001;
+  localparam logic [7:0]  INDEX_DEBUG         = 8'd9;
+  localparam logic [31:0] VERSION             = 32'h0001_0002;
 
   logic [20:0] meta_base_low;
   logic [7:0]  meta_base_high;
@@ -51,6 +53,7 @@ module tlu_ring_registers (
       color_base_high <= '0;
       tile_count      <= '0;
       read_limit      <= '0;
+      debug_isolate   <= 1'b0;
     end else if (write) begin
       if (index == INDEX_META_BASE_LO) begin
         meta_base_low <= write_data[31:11];
@@ -69,6 +72,9 @@ module tlu_ring_registers (
       end
       if (index == INDEX_READ_LIMIT) begin
         read_limit <= write_data[6:0];
+      end
+      if (index == INDEX_DEBUG) begin
+        debug_isolate <= write_data[0];
       end
     end
   end
@@ -90,6 +96,7 @@ module tlu_ring_registers (
       INDEX_TILE_COUNT:    read_data = {16'd0, tile_count};
       INDEX_STATUS:        read_data = {status_tiles_done, 10'd0, status_stray_beat, status_start_dropped, status_axi_error, status_pointer_error, status_start_pending, status_busy};
       INDEX_READ_LIMIT:    read_data = {25'd0, read_limit};
+      INDEX_DEBUG:         read_data = {31'd0, debug_isolate};
       default:             read_data = 32'd0;
     endcase
   end

@@ -8,6 +8,9 @@ module tlu_tile_control (
   input  logic [25:0] start_color_base,
   input  logic [15:0] start_tile_count,
   input  logic        ring_in_reset,
+  input  logic        isolate,
+  input  logic        reads_idle,
+  input  logic        colors_idle,
 
   output logic        tile_valid,
   input  logic        tile_ready,
@@ -36,11 +39,12 @@ module tlu_tile_control (
   logic        pointer_error_q;
   logic        axi_error_q;
   logic        stray_beat_q;
+  logic        isolate_hold_q;
   logic        tile_fire;
   logic        walk_end;
 
   // Offer the next tile until the count is reached or a ring reset has stopped the walk
-  assign tile_valid = walk_active_q & (tiles_started_q != tile_count_q) & ~ring_in_reset & ~walk_stopping_q;
+  assign tile_valid = walk_active_q & (tiles_started_q != tile_count_q) & ~ring_in_reset & ~walk_stopping_q & ~isolate_hold_q;
   assign tile_fire = tile_valid & tile_ready;
   assign tile_meta_address = meta_address_q;
   assign tile_color_address = color_address_q;
@@ -81,6 +85,14 @@ module tlu_tile_control (
     end else if (ring_in_reset & walk_active_q) begin
       walk_stopping_q <= 1'b1;
     end
+  end
+
+  // Hold the offer of an isolated walk while an earlier read is left to issue or to return. The flag is a
+  // cycle old, which is safe: a tile taken in cycle t holds tile_ready low in t+1, and color_todo_q holds the
+  // next offer from t+2 until that tile's last request has issued. start_isolate takes the walk's value by
+  // the cycle of the start pulse, a cycle before the first offer.
+  always_ff @(posedge clk) begin
+    isolate_hold_q <= isolate & ~(reads_idle & colors_idle);
   end
 
   // Step the tile addresses

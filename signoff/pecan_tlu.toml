@@ -14,10 +14,12 @@ to_ns = "workload_unlimited_end_ns"
 [[mode]]
 name = "func"
 sdc = ["constraints/pecan_tlu.sdc"]
+vars = { SPEED_GRADE = "1060" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pecan_tlu.sdc"]
+vars = { SPEED_GRADE = "1060" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -36,6 +38,7 @@ name = "tlu_quadrant"
 lef = "build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base/tlu_quadrant.lef"
 gds = "build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base/6_final.gds"
 lib = { slow = "build/flow/tlu_quadrant/views/tlu_quadrant_slow.lib", typical = "build/flow/tlu_quadrant/views/tlu_quadrant_typical.lib", fast = "build/flow/tlu_quadrant/views/tlu_quadrant_fast.lib" }
+report = "build/signoff/tlu_quadrant/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_quadrant*/scan_in*" = 0 }
@@ -117,12 +120,23 @@ reason = "the request and acknowledge of the configuration and status handshakes
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_crossing.pending_meta_base", "u_config_crossing.pending_color_base", "u_config_crossing.pending_tile_count", "u_config_crossing.pending_read_limit"]
-to = ["u_config_crossing.start_meta_base", "u_config_crossing.start_color_base", "u_config_crossing.start_tile_count", "u_config_crossing.start_read_limit"]
-reason = "the pending configuration is held while its request is raised, and the core copies it only under the synchronized request before acknowledging"
+from = ["u_config_crossing.pending_meta_base", "u_config_crossing.pending_color_base", "u_config_crossing.pending_tile_count", "u_config_crossing.pending_read_limit", "u_config_crossing.pending_isolate"]
+to = ["u_config_crossing.start_meta_base", "u_config_crossing.start_color_base", "u_config_crossing.start_tile_count", "u_config_crossing.start_read_limit", "u_config_crossing.start_isolate"]
+reason = "the pending configuration, DEBUG among it, is held while its request is raised, and the core copies it only under the synchronized request before acknowledging"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_config_crossing.status_snapshot"]
 to = ["u_config_crossing.status_tiles_done", "u_config_crossing.status_stray_beat", "u_config_crossing.status_axi_error", "u_config_crossing.status_pointer_error", "u_config_crossing.status_loaded", "u_config_crossing.status_busy"]
 reason = "the snapshot is held from its request until the synchronized acknowledge returns, and the ring captures it only under the synchronized request"
+
+# Planted faults of the isolated walk's tile hold, each with one term left out of its condition
+[[fault]]
+name = "isolate_no_reads_idle"
+patch = "tests/faults/isolate_no_reads_idle.patch"
+fails = "bench"
+
+[[fault]]
+name = "isolate_no_colors_idle"
+patch = "tests/faults/isolate_no_colors_idle.patch"
+fails = "bench:run/test=four_fragments"

@@ -9,10 +9,12 @@ gds = "build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base/6_final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tlu_quadrant.sdc"]
+vars = { SPEED_GRADE = "1060" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tlu_quadrant.sdc"]
+vars = { SPEED_GRADE = "1060" }
 
 [[macro]]
 name = "fakeram7_128x64"

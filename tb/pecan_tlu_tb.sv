@@ -22,6 +22,7 @@ module pecan_tlu_tb;
   localparam int REGISTER_TILE_COUNT = 6;
   localparam int REGISTER_STATUS = 7;
   localparam int REGISTER_READ_LIMIT = 8;
+  localparam int REGISTER_DEBUG = 9;
 
   // Clocks and resets
   logic core_clk;
@@ -420,6 +421,7 @@ module pecan_tlu_tb;
     index = surface_index_of(surface);
     walk_read_limit[index] = ring_read_limit;
     walk_reset_epoch[index] = reset_epoch;
+    walk_isolate[index] = ring_isolate;
     for (int tile = 0; tile < int'(surface.tile_count); tile++) begin
       entry.surface = surface;
       entry.tile = 16'(tile);
@@ -432,9 +434,46 @@ module pecan_tlu_tb;
     configure(surface.meta_base, surface.color_base, surface.tile_count);
     ring_write(REGISTER_CONTROL, 32'd1);
     expect_walk(surface);
-    $display("[%0t] walk %0d started: %0d tiles, metadata at %h, colors at %h, read limit %0d", $realtime,
-             walk_number, surface.tile_count, surface.meta_base, surface.color_base, ring_read_limit);
+    $display("[%0t] walk %0d started: %0d tiles, metadata at %h, colors at %h, read limit %0d, ISOLATE %0d",
+             $realtime, walk_number, surface.tile_count, surface.meta_base, surface.color_base, ring_read_limit,
+             ring_isolate);
   endtask
+
+  task automatic set_isolate(input int isolate);
+    ring_write(REGISTER_DEBUG, 32'(isolate));
+    $display("[%0t] DEBUG written with %0d", $realtime, isolate);
+  endtask
+
+  function automatic int overlaps_of(input surface_t surface);
+    int index;
+    index = surface_index_of(surface);
+    return l2_overlaps.exists(index) ? l2_overlaps[index] : 0;
+  endfunction
+
+  // Check that an isolated walk kept its tiles apart on the L2, or that a walk at ISOLATE 0 overlapped them
+  function automatic void check_isolated(input string label, input surface_t surface, input bit isolated);
+    int overlaps;
+    overlaps = overlaps_of(surface);
+    $display("[%0t] %s: %0d reads presented while a read of another tile was outstanding, ISOLATE %0d", $realtime,
+             label, overlaps, isolated);
+    if (isolated && overlaps != 0) begin
+      fail($sformatf("%s: %0d reads presented while a read of another tile was outstanding, at ISOLATE 1", label,
+                     overlaps));
+    end
+    if (!isolated && overlaps == 0) begin
+      fail($sformatf("%s: no read presented while a read of another tile was outstanding, at ISOLATE 0", label));
+    end
+  endfunction
+
+  // Tiles of a walk that had started, counted from tile 0
+  function automatic int tiles_started(input int surface_index);
+    int started;
+    started = 0;
+    while (l2_started_tiles.exists(65536 * surface_index + started)) begin
+      started++;
+    end
+    return started;
+  endfunction
 
   task automatic set_read_limit(input int limit);
     ring_write(REGISTER_READ_LIMIT, 32'(limit));
@@ -543,8 +582,17 @@ module pecan_tlu_tb;
 
   // Release the ring reset, then send a word in the last cycle that is dropped and one in the first that counts
   task automatic ring_reset_release(input bit late, input int index, input logic [31:0] data);
-    longint first_edge;
     logic [31:0] echo;
+    ring_reset_release_request(late, 2'b01, index, data, echo);
+    if (echo !== data) begin
+      fail($sformatf("ring: first write after the ring reset echoed %h, sent %h", echo, data));
+    end
+  endtask
+
+  // Release the ring reset with a request of either kind in the first cycle that counts
+  task automatic ring_reset_release_request(input bit late, input logic [1:0] kind, input int index,
+                                            input logic [31:0] data, output logic [31:0] result);
+    longint first_edge;
     @(posedge ring_clk);
     #(RING_PERIOD / 2.0);
     if (late) begin
@@ -556,15 +604,12 @@ module pecan_tlu_tb;
     end
     ring_rst_n = 1'b1;
     ring_push(1'b1, {2'b00, 30'h15a5_0c3c}, 1, first_edge);
-    ring_push(1'b1, ring_header(2'b01, 0, index), 0, first_edge + 1);
+    ring_push(1'b1, ring_header(kind, 0, index), 0, first_edge + 1);
     ring_push(1'b1, data, 0, first_edge + 2);
     $display("[%0t] ring reset released just %s a clock edge, words sent in ring cycles %0d and %0d", $realtime,
              late ? "after" : "before", first_edge, first_edge + 1);
     ring_drain();
-    ring_result(echo);
-    if (echo !== data) begin
-      fail($sformatf("ring: first write after the ring reset echoed %h, sent %h", echo, data));
-    end
+    ring_result(result);
   endtask
 
   // In test mode the ring reset follows its pin past the synchronizer, as in a scan capture cycle (here
@@ -575,7 +620,7 @@ module pecan_tlu_tb;
     ring_drain();
     @(negedge ring_clk);
     test_mode = 1'b1;
-    for (int index = 2; index < 9; index++) begin
+    for (int index = 2; index < 10; index++) begin
       if (index != REGISTER_STATUS) begin
         ring_write(index, 32'hc3c3_3c3c ^ 32'(index));
         ring_read_checked(index);
@@ -590,7 +635,7 @@ module pecan_tlu_tb;
     ring_rst_n = 1'b1;
     $display("[%0t] ring reset pin low over one ring edge in test mode", $realtime);
     repeat (4) @(posedge ring_clk);
-    for (int index = 2; index < 9; index++) begin
+    for (int index = 2; index < 10; index++) begin
       ring_read_checked(index);
     end
     ring_drain();
@@ -676,6 +721,7 @@ module pecan_tlu_tb;
       fail($sformatf("workload: %0.1f cycles per tile, above 160", rate));
     end
     check_limit_reached("workload", surface, 0, 16);
+    check_isolated("workload", surface, 0);
 
     // Mark the end of the unlimited tiles, so that an activity window can stop there
     $display("FIGURE workload_unlimited_end_ns %0d", longint'($realtime));
@@ -698,6 +744,26 @@ module pecan_tlu_tb;
     check_limit_reached("workload at a read limit of 16", surface, 16, 0);
     rate = tile_rate(40, 49);
     $display("FIGURE tile_cycles_limit_16 %0.1f", rate);
+
+    // Sustained tiles one at a time, after the power window
+    set_read_limit(0);
+    set_isolate(1);
+    requests = l2_requests;
+    surface = make_surface(54, FRAGMENTS_WORKLOAD, 8, 0);
+    start_walk(surface);
+    wait_consumed("workload at ISOLATE 1");
+    check_status("after the workload at ISOLATE 1", 0, 0, 0, 0, 0, 0, 8);
+    expected_requests = 0;
+    for (int tile = 0; tile < 8; tile++) begin
+      expected_requests += METADATA_LINES + tile_color_beats(surface, tile);
+    end
+    if (l2_requests - requests != expected_requests) begin
+      fail($sformatf("workload at ISOLATE 1: %0d L2 reads, expected %0d", l2_requests - requests,
+                     expected_requests));
+    end
+    check_isolated("workload at ISOLATE 1", surface, 1);
+    rate = tile_rate(50, 57);
+    $display("FIGURE tile_cycles_isolate %0.1f", rate);
   endtask
 
   // Random tiles of one to four fragments with invalid pointers
@@ -839,6 +905,58 @@ module pecan_tlu_tb;
     wait_consumed("walk at a read limit of 1 after stray beats");
     check_status("after the walk at a read limit of 1 that followed stray beats", 0, 0, 0, 0, 0, 0, 1);
     check_limit_reached("walk at a read limit of 1 after stray beats", surface, 1, 0);
+    test_isolate_strays();
+  endtask
+
+  // Give stray beats while nothing is outstanding and wait until they are all out
+  task automatic give_strays(input string label, input int count, input int tiles);
+    int strays;
+    int waited;
+    strays = l2_stray_beats;
+    l2_stray_requests = count;
+    waited = 0;
+    while (l2_stray_requests > 0 && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (4) @(posedge core_clk);
+    $display("[%0t] %0d stray beats %s, %0d reads outstanding", $realtime, l2_stray_beats - strays, label,
+             l2_outstanding);
+    if (l2_stray_beats - strays != count) begin
+      fail($sformatf("isolate strays: %0d stray beats %s, expected %0d", l2_stray_beats - strays, label, count));
+    end
+    check_status($sformatf("after stray beats %s", label), 0, 0, 0, 0, 0, 1, tiles);
+  endtask
+
+  // Stray beats between isolated walks and in them
+  task automatic test_isolate_strays();
+    surface_t surface;
+    int strays;
+    set_read_limit(0);
+    set_isolate(1);
+    give_strays("before an isolated walk", 4, 1);
+
+    // Run an isolated walk that takes stray beats
+    strays = l2_stray_beats;
+    l2_stray_requests = 8;
+    surface = make_surface(55, FRAGMENTS_TWO, 3, 0);
+    start_walk(surface);
+    wait_consumed("isolated walk with stray beats");
+    $display("[%0t] %0d stray beats in the isolated walk", $realtime, l2_stray_beats - strays);
+    if (l2_stray_beats == strays) begin
+      fail("isolate strays: no stray beat in the isolated walk");
+    end
+    check_status("after the isolated walk with stray beats", 0, 0, 0, 0, 0, 1, 3);
+    check_isolated("isolated walk with stray beats", surface, 1);
+
+    // Run another after stray beats between the two
+    l2_stray_requests = 0;
+    give_strays("between isolated walks", 4, 3);
+    surface = make_surface(56, FRAGMENTS_ONE, 2, 0);
+    start_walk(surface);
+    wait_consumed("isolated walk after stray beats");
+    check_status("after the isolated walk that followed stray beats", 0, 0, 0, 0, 0, 0, 2);
+    check_isolated("isolated walk after stray beats", surface, 1);
   endtask
 
   // Slow shader with late releases over two odd walks back to back
@@ -1002,6 +1120,10 @@ module pecan_tlu_tb;
     // Lower the limit across a core reset, with the AR register stalled and then free at the reset edge
     core_reset_to_limit(0, 45);
     core_reset_to_limit(1, 47);
+
+    // Reset an isolated walk with many reads outstanding, and start an isolated walk that must wait for them
+    core_reset_to_isolate(0, 66);
+    core_reset_to_isolate(1, 68);
     $display("[%0t] %0d write-back beats checked", $realtime, writeback_beats);
   endtask
 
@@ -1099,6 +1221,82 @@ module pecan_tlu_tb;
     check_limit_reached($sformatf("walk after the %s", label), limited, 1, 0);
   endtask
 
+  // Core reset in an isolated walk with a request waiting behind a stalled AR register, then a start at
+  // ISOLATE 1 whose first read must wait until every read from before the reset has returned. The L2 holds
+  // the old reads for 300 to 400 cycles.
+  task automatic core_reset_to_isolate(input bit free_at_edge, input int index);
+    surface_t running;
+    surface_t isolated;
+    string label;
+    int stalled;
+    int waited;
+    int outstanding;
+    longint drained;
+    longint first;
+    label = free_at_edge ? "isolated core reset with the AR register free at the reset edge"
+                         : "isolated core reset with the AR register stalled at the reset edge";
+    l2_latency_min = 300;
+    l2_latency_max = 400;
+    set_read_limit(0);
+    set_isolate(1);
+    running = make_surface(index, FRAGMENTS_TWO, 6, 0);
+    start_walk(running);
+    wait_checked(tile_stream.size() - 6, 30);
+
+    // Stall AR for long enough that the next request waits behind it
+    l2_arready_force_low = 1;
+    stalled = 0;
+    waited = 0;
+    while (stalled < 4 && waited < 400) begin
+      @(posedge core_clk);
+      stalled = (axi_arvalid && !axi_arready) ? stalled + 1 : 0;
+      waited++;
+    end
+    if (stalled < 4) begin
+      fail($sformatf("%s: AR never stalled", label));
+    end
+    outstanding = l2_outstanding;
+    drained = l2_drained_cycle;
+    core_reset_assert();
+    if (outstanding < 20 || !axi_arvalid) begin
+      fail($sformatf("%s: %0d reads outstanding and arvalid %0d at the reset", label, outstanding, axi_arvalid));
+    end
+    if (free_at_edge) begin
+      repeat (2) @(posedge core_clk);
+    end else begin
+      repeat (12) @(posedge core_clk);
+    end
+    l2_arready_force_low = 0;
+
+    // Start during the reset at ISOLATE 1
+    isolated = make_surface(index + 1, FRAGMENTS_TWO, 2, 0);
+    start_walk(isolated);
+    repeat (8) @(posedge core_clk);
+    core_reset_release(0);
+    ring_read_checked(REGISTER_DEBUG);
+    l2_latency_min = 16;
+    l2_latency_max = 32;
+    check_status($sformatf("after the %s", label), 1, 0, 0, 0, 0, 0, 0);
+    outstanding = l2_outstanding;
+    $display("[%0t] %s: isolated walk loaded with %0d reads outstanding", $realtime, label, outstanding);
+    if (outstanding < 2) begin
+      fail($sformatf("%s: only %0d reads outstanding once the isolated walk had loaded", label, outstanding));
+    end
+
+    // Compare the first read of the new walk with the return of the last old read
+    wait_presented(isolated);
+    first = l2_first_presented[surface_index_of(isolated)];
+    $display("[%0t] %s: first read of the isolated walk presented in cycle %0d, the last old read returned in cycle %0d",
+             $realtime, label, first, l2_drained_cycle);
+    if (l2_drained_cycle == drained || first <= l2_drained_cycle) begin
+      fail($sformatf("%s: first read of the isolated walk presented in cycle %0d before the old reads had returned",
+                     label, first));
+    end
+    wait_consumed($sformatf("isolated walk after the %s", label));
+    check_status($sformatf("after the walk that followed the %s", label), 0, 0, 0, 0, 0, 0, 2);
+    check_isolated($sformatf("isolated walk after the %s", label), isolated, 1);
+  endtask
+
   // Tiles of four fragments, late metadata lines and tiles that wait for a slow shader
   task automatic test_four_fragments();
     surface_t surface;
@@ -1156,6 +1354,28 @@ module pecan_tlu_tb;
     if (rate > 160.0) begin
       fail($sformatf("sustained: %0.1f cycles per tile, above 160", rate));
     end
+
+    // Isolated four-fragment tiles with a slow shader. From the third tile on, a tile's colors wait for reorder
+    // slots that only a release frees, while none of its reads is outstanding.
+    shader_start_delay = 200;
+    shader_release_delay = 400;
+    set_isolate(1);
+    surface = make_surface(70, FRAGMENTS_FOUR, 5, 0);
+    start_walk(surface);
+    wait_consumed("isolated four-fragment walk with a slow shader");
+    check_status("after isolated four-fragment tiles with a slow shader", 0, 0, 0, 0, 0, 0, 5);
+    check_isolated("isolated four-fragment walk with a slow shader", surface, 1);
+
+    // Isolated tiles with fast returns
+    shader_start_delay = 0;
+    shader_release_delay = 0;
+    l2_latency_min = 2;
+    l2_latency_max = 6;
+    surface = make_surface(71, FRAGMENTS_TWO, 4, 0);
+    start_walk(surface);
+    wait_consumed("isolated walk with fast returns");
+    check_status("after the isolated walk with fast returns", 0, 0, 0, 0, 0, 0, 4);
+    check_isolated("isolated walk with fast returns", surface, 1);
   endtask
 
   // Sustained tiles in which every block has two planes, with the workload's metadata returns and then without
@@ -1201,6 +1421,26 @@ module pecan_tlu_tb;
     wait_consumed("two-plane walk at a read limit of 48");
     check_status("after the walk at a read limit of 48", 0, 0, 0, 0, 0, 0, 2);
     check_limit_reached("two-plane walk at a read limit of 48", surface, 48, 0);
+
+    // Isolated walks at read limits of 16 and 1
+    set_isolate(1);
+    set_read_limit(16);
+    surface = make_surface(57, FRAGMENTS_TWO, 2, 0);
+    start_walk(surface);
+    wait_consumed("isolated walk at a read limit of 16");
+    check_status("after the isolated walk at a read limit of 16", 0, 0, 0, 0, 0, 0, 2);
+    check_limit_reached("isolated walk at a read limit of 16", surface, 16, 0);
+    check_isolated("isolated walk at a read limit of 16", surface, 1);
+
+    l2_latency_min = 8;
+    l2_latency_max = 24;
+    set_read_limit(1);
+    surface = make_surface(58, FRAGMENTS_ONE, 2, 0);
+    start_walk(surface);
+    wait_consumed("isolated walk at a read limit of 1");
+    check_status("after the isolated walk at a read limit of 1", 0, 0, 0, 0, 0, 0, 2);
+    check_limit_reached("isolated walk at a read limit of 1", surface, 1, 0);
+    check_isolated("isolated walk at a read limit of 1", surface, 1);
   endtask
 
   // Ring reset alone in mid-traffic, with both synchronizer outcomes
@@ -1216,6 +1456,7 @@ module pecan_tlu_tb;
     next = make_surface(14, FRAGMENTS_ANY, 6, 0);
     ring_reset_release(0, REGISTER_META_LO, next.meta_base[31:0]);
     ring_read_checked(REGISTER_TILE_COUNT);
+    ring_read_checked(REGISTER_DEBUG);
     start_walk(next);
     wait_consumed("walk after the first ring reset");
     check_status("after the first ring reset", 0, 0, 0, 0, 0, 0, 6);
@@ -1228,6 +1469,7 @@ module pecan_tlu_tb;
     repeat (8) @(posedge ring_clk);
     next = make_surface(16, FRAGMENTS_TWO, 4, 0);
     ring_reset_release(1, REGISTER_COLOR_LO, next.color_base[31:0]);
+    ring_read_checked(REGISTER_DEBUG);
     start_walk(next);
     wait_consumed("walk after the second ring reset");
     check_status("after the second ring reset", 0, 0, 0, 0, 0, 0, 4);
@@ -1243,24 +1485,104 @@ module pecan_tlu_tb;
     next = make_surface(51, FRAGMENTS_TWO, 2, 0);
     ring_reset_release(0, REGISTER_COLOR_HI, {24'd0, next.color_base[39:32]});
     ring_read_checked(REGISTER_READ_LIMIT);
+    ring_read_checked(REGISTER_DEBUG);
     start_walk(next);
     wait_consumed("walk after the ring reset in a walk at a read limit of 4");
     check_status("after the ring reset in a limited walk", 0, 0, 0, 0, 0, 0, 2);
     check_limit_reached("walk at a read limit of 4 through a ring reset", running, 4, 0);
     check_limit_reached("walk after the ring reset cleared READ_LIMIT", next, 0, 4);
+    ring_reset_isolated(0, 63, 2);
+    ring_reset_isolated(1, 65, 1);
+  endtask
+
+  // Ring reset in an isolated walk while the L2 parks every beat of one tile, so that the next tile waits.
+  // The parked beats go out long after the reset, or two cycles after its pin falls, so that the waiting
+  // tile is ready just as the reset reaches the core.
+  task automatic ring_reset_isolated(input bit early_release, input int index, input int parked_tile);
+    surface_t running;
+    surface_t next;
+    string label;
+    int surface_index;
+    int started;
+    int waited;
+    label = early_release ? "ring reset as the parked tile returns" : "ring reset while a tile waits";
+    l2_latency_min = 32;
+    l2_latency_max = 48;
+    set_read_limit(0);
+    set_isolate(1);
+    running = make_surface(index, FRAGMENTS_TWO, 8, 0);
+    surface_index = surface_index_of(running);
+    l2_park_surface = surface_index;
+    l2_park_tile = parked_tile;
+    l2_park_release = 0;
+    start_walk(running);
+
+    // Hold the parked tile's metadata until the next tile has waited for a while
+    waited = 0;
+    while (l2_parked < METADATA_LINES && waited < 8000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (200) @(posedge core_clk);
+    started = tiles_started(surface_index);
+    $display("[%0t] %s: %0d beats of tile %0d parked, %0d tiles started", $realtime, label, l2_parked, parked_tile,
+             started);
+    if (l2_parked != METADATA_LINES || started != parked_tile + 1) begin
+      fail($sformatf("%s: %0d beats of tile %0d parked and %0d tiles started, expected %0d and %0d", label,
+                     l2_parked, parked_tile, started, METADATA_LINES, parked_tile + 1));
+    end
+
+    // Reset the ring, and give the parked beats back early or late
+    ring_reset_assert();
+    if (early_release) begin
+      repeat (2) @(posedge core_clk);
+      l2_park_release = 1;
+    end
+    freeze_after_ring_reset(surface_index, walk_number);
+    started = tiles_started(surface_index);
+    if (started != parked_tile + 1 + int'(early_release) && started != parked_tile + 1) begin
+      fail($sformatf("%s: %0d tiles started at the stop", label, started));
+    end
+    repeat (8) @(posedge ring_clk);
+    ring_reset_release(0, REGISTER_DEBUG, 32'h0000_0001);
+    ring_read_checked(REGISTER_DEBUG);
+    repeat (100) @(posedge core_clk);
+    l2_park_release = 1;
+
+    // Start an isolated walk, which waits for the stopped walk's started tiles
+    next = make_surface(index + 1, FRAGMENTS_ONE, 3, 0);
+    start_walk(next);
+    wait_consumed($sformatf("walk after the %s", label));
+    check_status($sformatf("after the walk that followed the %s", label), 0, 0, 0, 0, 0, 0, 3);
+    $display("[%0t] %s: %0d tiles of the stopped walk started", $realtime, label, tiles_started(surface_index));
+    if (tiles_started(surface_index) != started) begin
+      fail($sformatf("%s: %0d tiles started, %0d at the stop", label, tiles_started(surface_index), started));
+    end
+    check_isolated($sformatf("walk stopped by the %s", label), running, 1);
+    check_isolated($sformatf("walk after the %s", label), next, 1);
+    l2_park_surface = -1;
+    l2_park_release = 0;
   endtask
 
   // Ring registers, forwarding and the words around a ring reset
   task automatic test_ring_registers();
     logic [31:0] echo;
     surface_t surface;
+    surface_t single;
     int requests;
     ring_read_checked(REGISTER_VERSION);
     for (int index = 0; index < 8; index++) begin
       ring_read_checked(index);
     end
     ring_read_checked(8);
+    ring_read_checked(REGISTER_DEBUG);
+    ring_read_checked(10);
     ring_read_checked(255);
+    ring_read(REGISTER_VERSION, echo);
+    $display("[%0t] VERSION reads %h", $realtime, echo);
+    if (echo !== 32'h0001_0002) begin
+      fail($sformatf("ring: VERSION read %h, expected 00010002", echo));
+    end
     for (int index = 2; index < 7; index++) begin
       ring_write(index, 32'hffff_ffff);
       ring_read_checked(index);
@@ -1276,14 +1598,29 @@ module pecan_tlu_tb;
     end
     ring_write(REGISTER_READ_LIMIT, 32'h5a5a_a5a5 ^ 32'(REGISTER_READ_LIMIT));
     ring_read_checked(REGISTER_READ_LIMIT);
+
+    // DEBUG, whose bits 31 to 1 read 0
+    ring_write(REGISTER_DEBUG, 32'hffff_ffff);
+    ring_read(REGISTER_DEBUG, echo);
+    $display("[%0t] DEBUG reads %h after a write of all ones", $realtime, echo);
+    if (echo !== 32'h0000_0001) begin
+      fail($sformatf("ring: DEBUG read %h after a write of all ones", echo));
+    end
+    ring_write(REGISTER_DEBUG, 32'hffff_fffe);
+    ring_read(REGISTER_DEBUG, echo);
+    if (echo !== 32'h0000_0000) begin
+      fail($sformatf("ring: DEBUG read %h after a write of ffff_fffe", echo));
+    end
+    ring_write(REGISTER_DEBUG, 32'h0000_0001);
+    ring_read_checked(REGISTER_DEBUG);
     ring_write(REGISTER_VERSION, 32'h1234_5678);
     ring_write(REGISTER_STATUS, 32'hffff_ffff);
-    ring_write(9, 32'h1111_2222);
+    ring_write(10, 32'h1111_2222);
     ring_write(200, 32'h3333_4444);
     ring_write(REGISTER_CONTROL, 32'h0000_0002);
     ring_read_checked(REGISTER_VERSION);
     ring_read_checked(REGISTER_CONTROL);
-    ring_read_checked(9);
+    ring_read_checked(10);
     ring_read_checked(200);
     check_status("after a write of CONTROL without bit 0", 0, 0, 0, 0, 0, 0, 0);
 
@@ -1315,15 +1652,33 @@ module pecan_tlu_tb;
     ring_reset_assert();
     repeat (6) @(posedge ring_clk);
     ring_reset_release(0, REGISTER_TILE_COUNT, 32'h0000_0003);
-    for (int index = 2; index < 9; index++) begin
+    ring_read(REGISTER_DEBUG, echo);
+    $display("[%0t] DEBUG reads %h after the ring reset", $realtime, echo);
+    if (echo !== 32'h0000_0000) begin
+      fail($sformatf("ring: DEBUG read %h after a ring reset", echo));
+    end
+    for (int index = 2; index < 10; index++) begin
       ring_read_checked(index);
     end
     ring_write(REGISTER_READ_LIMIT, 32'h0000_0055);
+    ring_write(REGISTER_DEBUG, 32'h0000_0001);
     ring_reset_assert();
     repeat (6) @(posedge ring_clk);
     ring_reset_release(1, REGISTER_META_HI, 32'h0000_00a5);
-    for (int index = 2; index < 9; index++) begin
+    for (int index = 2; index < 10; index++) begin
       ring_read_checked(index);
+    end
+
+    // Read DEBUG in the first ring cycle that counts after each outcome
+    for (int late = 0; late < 2; late++) begin
+      ring_write(REGISTER_DEBUG, 32'h0000_0001);
+      ring_reset_assert();
+      repeat (6) @(posedge ring_clk);
+      ring_reset_release_request(1'(late), 2'b10, REGISTER_DEBUG, 32'hdead_beef, echo);
+      $display("[%0t] DEBUG reads %h in the first ring cycle after the reset", $realtime, echo);
+      if (echo !== 32'h0000_0000) begin
+        fail($sformatf("ring: DEBUG read %h in the first ring cycle after a ring reset", echo));
+      end
     end
 
     // A ring reset pulse of one edge in test mode
@@ -1345,13 +1700,19 @@ module pecan_tlu_tb;
     wait_consumed("walk after the ring register test");
     check_status("after the ring register test", 0, 0, 0, 0, 0, 0, 2);
 
-    // Run one more at a read limit of 3
+    // Run one more at a read limit of 3, and a walk of one tile at ISOLATE 1 that waits for it
     set_read_limit(3);
     surface = make_surface(38, FRAGMENTS_ONE, 1, 0);
     start_walk(surface);
-    wait_consumed("walk at a read limit of 3");
-    check_status("after the walk at a read limit of 3", 0, 0, 0, 0, 0, 0, 1);
+    set_read_limit(0);
+    set_isolate(1);
+    single = make_surface(62, FRAGMENTS_TWO, 1, 0);
+    start_walk(single);
+    wait_consumed("walk at a read limit of 3 and a walk of one tile at ISOLATE 1");
+    check_status("after the walk of one tile at ISOLATE 1", 0, 0, 0, 0, 0, 0, 1);
     check_limit_reached("walk at a read limit of 3", surface, 3, 0);
+    check_limit_reached("walk of one tile at ISOLATE 1", single, 0, 4);
+    check_isolated("walk of one tile at ISOLATE 1", single, 1);
   endtask
 
   // Core and ring resets that overlap with reads in flight
@@ -1502,6 +1863,44 @@ module pecan_tlu_tb;
     wait_consumed("walk with the limit written back to 0");
     check_status("after the walk with the limit written back to 0", 0, 0, 0, 0, 0, 0, 2);
     check_limit_reached("walk with the limit written back to 0", fifth, 0, 16);
+    test_isolate_writes();
+  endtask
+
+  // DEBUG written in mid-walk and while a start is pending
+  task automatic test_isolate_writes();
+    surface_t first;
+    surface_t second;
+    surface_t third;
+    int tiles;
+    longint written;
+    tiles = tile_stream.size();
+
+    // Set ISOLATE in mid-walk, which must wait for the next start
+    first = make_surface(59, FRAGMENTS_TWO, 4, 0);
+    start_walk(first);
+    wait_checked(tiles + 1, 0);
+    set_isolate(1);
+    written = core_cycle;
+
+    // Start an isolated walk that waits, then clear ISOLATE while it waits
+    second = make_surface(60, FRAGMENTS_TWO, 3, 0);
+    start_walk(second);
+    set_isolate(0);
+    check_status("with an isolated walk pending", 1, 1, 0, 0, 0, 0, -1);
+    wait_consumed("walks with DEBUG written in mid-walk and while a start waits");
+    check_status("after the walks with DEBUG rewritten", 0, 0, 0, 0, 0, 0, 3);
+    check_isolated("walk with ISOLATE set in mid-walk", first, 0);
+    if (!l2_last_overlap.exists(surface_index_of(first)) || l2_last_overlap[surface_index_of(first)] <= written) begin
+      fail("isolate writes: the walk at ISOLATE 0 kept no tiles overlapped after ISOLATE was set");
+    end
+    check_isolated("walk with ISOLATE cleared while it waited", second, 1);
+
+    // Run the next walk at the cleared ISOLATE
+    third = make_surface(61, FRAGMENTS_TWO, 3, 0);
+    start_walk(third);
+    wait_consumed("walk at the ISOLATE written while the walk before waited");
+    check_status("after the walk at ISOLATE 0", 0, 0, 0, 0, 0, 0, 3);
+    check_isolated("walk at the ISOLATE written while the walk before waited", third, 0);
   endtask
 
   // Run the selected test

@@ -29,8 +29,14 @@ module tlu_tb_l2 #(
     logic        held;
     logic        stale;
     logic        first;
+    logic        parked;
     logic [1:0]  response;
   } beat_t;
+
+  typedef struct {
+    int surface_index;
+    int tile;
+  } read_owner_t;
 
   beat_t pending[$];
   beat_t current;
@@ -48,6 +54,8 @@ module tlu_tb_l2 #(
   bit hold_armed;
   bit second_tile_returned;
   int tile_half[int];
+  read_owner_t read_owners[int];
+  int latest_tile[int];
 
   // Draw from the model's own random sequence
   function automatic int draw(input int low, input int high);
@@ -93,7 +101,7 @@ module tlu_tb_l2 #(
       end
     end
     for (int i = 0; i < pending.size(); i++) begin
-      if (!pending[i].held && pending[i].due <= 64'(core_cycle)) begin
+      if (!pending[i].held && !pending[i].parked && pending[i].due <= 64'(core_cycle)) begin
         candidates.push_back(i);
         if (pending[i].line.kind == LINE_METADATA) begin
           metadata_candidates.push_back(i);
@@ -205,6 +213,7 @@ module tlu_tb_l2 #(
     beat.held = 1'b0;
     beat.stale = longint'(request_first_cycle) < core_release_cycle;
     beat.first = 1'b0;
+    beat.parked = 1'b0;
     if (l2_hold_id >= 0 && int'(id) == l2_hold_id) begin
       if (l2_hold_skip > 0) begin
         l2_hold_skip--;
@@ -224,6 +233,10 @@ module tlu_tb_l2 #(
         hold_armed = 1;
         hold_start = core_cycle;
       end
+    end
+    if (surface_index == l2_park_surface && int'(found.tile) == l2_park_tile && !l2_park_release) begin
+      beat.parked = 1'b1;
+      l2_parked++;
     end
     if (draw(0, 1023) < l2_error_rate) begin
       beat.response = draw(0, 1) == 0 ? 2'b10 : 2'b11;
@@ -263,6 +276,7 @@ module tlu_tb_l2 #(
     if (!find_line(address, surface_index, found)) begin
       surface_index = -1;
     end
+    check_isolation(id, surface_index, found);
     limit = read_limit_of(surface_index);
     if (limit != 0 && l2_outstanding >= limit) begin
       fail($sformatf("l2: read of ID %0d presented with %0d reads outstanding, at a read limit of %0d",
@@ -282,6 +296,55 @@ module tlu_tb_l2 #(
         l2_window_peak = l2_outstanding;
       end
     end
+  endfunction
+
+  // Check a new presentation against the reads of other tiles that are still outstanding, and record its tile
+  function automatic void check_isolation(input logic [6:0] id, input int surface_index, input line_ref_t found);
+    int tile;
+    bit overlapped;
+    string conflict;
+    tile = surface_index < 0 ? -1 : int'(found.tile);
+    overlapped = 0;
+    conflict = "";
+    foreach (read_owners[other]) begin
+      if (read_owners[other].surface_index != surface_index || read_owners[other].tile != tile) begin
+        overlapped = 1;
+        if (conflict != "") begin
+          continue;
+        end
+        if (read_owners[other].surface_index != surface_index) begin
+          conflict = $sformatf("ID %0d of another walk or from before a core reset", other);
+        end else if (read_owners[other].tile < tile) begin
+          conflict = $sformatf("ID %0d of earlier tile %0d", other, read_owners[other].tile);
+        end else begin
+          conflict = $sformatf("ID %0d of later tile %0d", other, read_owners[other].tile);
+        end
+      end
+    end
+    if (surface_index >= 0 && overlapped) begin
+      if (!l2_overlaps.exists(surface_index)) begin
+        l2_overlaps[surface_index] = 0;
+      end
+      l2_overlaps[surface_index]++;
+      l2_last_overlap[surface_index] = core_cycle + 1;
+    end
+    if (isolate_of(surface_index) && conflict != "") begin
+      fail($sformatf("l2: read of tile %0d (ID %0d) presented at ISOLATE 1 while %s is outstanding", tile, id,
+                     conflict));
+    end
+
+    // An isolated walk starts a tile only after the last beat of the tile before, so its tiles never interleave
+    // on AR, even at a read limit of 1, where no two reads are ever outstanding together
+    if (surface_index >= 0) begin
+      if (isolate_of(surface_index) && latest_tile.exists(surface_index) && tile < latest_tile[surface_index]) begin
+        fail($sformatf("l2: read of tile %0d (ID %0d) presented at ISOLATE 1 after a read of tile %0d", tile, id,
+                       latest_tile[surface_index]));
+      end
+      if (!latest_tile.exists(surface_index) || tile > latest_tile[surface_index]) begin
+        latest_tile[surface_index] = tile;
+      end
+    end
+    read_owners[int'(id)] = '{surface_index: surface_index, tile: tile};
   endfunction
 
   // Build a beat for an ID that is not in flight
@@ -382,6 +445,18 @@ module tlu_tb_l2 #(
       end
     end
 
+    // Release parked beats back to back
+    if (l2_park_release && l2_parked > 0) begin
+      for (int i = 0; i < pending.size(); i++) begin
+        if (pending[i].parked) begin
+          pending[i].parked = 1'b0;
+          pending[i].due = 64'(core_cycle);
+        end
+      end
+      $display("[%0t] l2: %0d parked beats of tile %0d released", $realtime, l2_parked, l2_park_tile);
+      l2_parked = 0;
+    end
+
     // Present a beat
     if (!presenting) begin
       if (l2_stray_requests > 0 && rready && core_reset_high_edges >= 3 && draw(0, 63) == 0) begin
@@ -417,6 +492,7 @@ module tlu_tb_l2 #(
         l2_stray_beats++;
       end else begin
         in_flight[current.id] = 0;
+        read_owners.delete(int'(current.id));
         l2_in_flight--;
         l2_outstanding--;
         if (l2_outstanding < 0) begin

@@ -56,6 +56,9 @@ package tlu_tb_pkg;
   int l2_hold_id;
   int l2_hold_skip;
   bit l2_hold_accept;
+  int l2_park_surface;
+  int l2_park_tile;
+  bit l2_park_release;
 
   // L2 model records
   int l2_in_flight;
@@ -68,6 +71,7 @@ package tlu_tb_pkg;
   int l2_late_colors;
   int l2_hold_cycles_seen;
   bit l2_hold_returned;
+  int l2_parked;
 
   // Read limit of each walk, by surface, and the reads outstanding at the AR and R ports
   int ring_read_limit;
@@ -80,6 +84,12 @@ package tlu_tb_pkg;
   int l2_window_surface;
   int l2_window_peak;
   longint l2_drained_cycle;
+
+  // ISOLATE of each walk, by surface, and the presentations that met a read of another tile outstanding
+  int ring_isolate;
+  int walk_isolate[int];
+  int l2_overlaps[int];
+  longint l2_last_overlap[int];
 
   // Edge at which the last core reset cleared the core, the AR register there and the request it took
   int l2_reset_presentations;
@@ -152,6 +162,10 @@ package tlu_tb_pkg;
     l2_hold_id = -1;
     l2_hold_skip = 0;
     l2_hold_accept = 0;
+    l2_park_surface = -1;
+    l2_park_tile = -1;
+    l2_park_release = 0;
+    l2_parked = 0;
     l2_late_colors = 0;
     l2_hold_cycles_seen = 0;
     l2_hold_returned = 0;
@@ -160,6 +174,7 @@ package tlu_tb_pkg;
     l2_window_surface = -1;
     l2_window_peak = 0;
     l2_drained_cycle = 0;
+    ring_isolate = 0;
     l2_reset_presentations = 0;
     l2_reset_edge = 0;
     l2_reset_edge_free = 0;
@@ -193,6 +208,9 @@ package tlu_tb_pkg;
     l2_metadata_arrival.delete();
     walk_read_limit.delete();
     walk_reset_epoch.delete();
+    walk_isolate.delete();
+    l2_overlaps.delete();
+    l2_last_overlap.delete();
     l2_outstanding_peak.delete();
     l2_first_presented.delete();
     l2_last_presented.delete();
@@ -274,6 +292,12 @@ package tlu_tb_pkg;
       return walk_read_limit[surface_index];
     end
     return 0;
+  endfunction
+
+  // ISOLATE of the walk that a read belongs to. Unlike the read limit it holds for every read of the walk,
+  // also one presented in a core reset, since the isolation rule is stated at the ports.
+  function automatic bit isolate_of(input int surface_index);
+    return surface_index >= 0 && walk_isolate.exists(surface_index) && walk_isolate[surface_index] != 0;
   endfunction
 
   // Key of one metadata line of one tile of one surface

@@ -15,9 +15,10 @@ module tlu_tb_ring (
   localparam logic [1:0] KIND_WRITE = 2'b01;
   localparam logic [1:0] KIND_READ = 2'b10;
   localparam logic [1:0] KIND_RESPONSE = 2'b11;
-  localparam logic [31:0] VERSION = 32'h0001_0001;
+  localparam logic [31:0] VERSION = 32'h0001_0002;
   localparam int READ_LIMIT_INDEX = 8;
-  localparam int REGISTERS = 9;
+  localparam int DEBUG_INDEX = 9;
+  localparam int REGISTERS = 10;
   localparam int STATUS_INDEX = 7;
 
   typedef struct packed {
@@ -52,6 +53,7 @@ module tlu_tb_ring (
       5: return 32'h0000_00ff;
       6: return 32'h0000_ffff;
       8: return 32'h0000_007f;
+      9: return 32'h0000_0001;
       default: return 32'h0000_0000;
     endcase
   endfunction
@@ -98,6 +100,9 @@ module tlu_tb_ring (
       if (index == READ_LIMIT_INDEX) begin
         ring_read_limit = int'(registers[READ_LIMIT_INDEX]);
       end
+      if (index == DEBUG_INDEX) begin
+        ring_isolate = int'(registers[DEBUG_INDEX]);
+      end
     end else if (header_kind != KIND_READ) begin
       fail("ring: bench sent a data word after an idle marker");
     end else if (index == STATUS_INDEX) begin
@@ -123,6 +128,7 @@ module tlu_tb_ring (
       expected.delete();
       registers = '{default: '0};
       ring_read_limit = 0;
+      ring_isolate = 0;
       data_next = 0;
       if (ring_reset_low_edges >= 3 && out_valid) begin
         fail("ring: word sent on ring_out while the ring domain is in reset");

@@ -19,7 +19,7 @@ foreach net [[ord::get_db_block] getNets] {
 set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1400}]
 if {![info exists ::env(PICTURE_SPARES)]} {
     save_image -width $width $::env(PICTURE_PNG)
-    return
+    exit
 }
 
 # Leave the signal wires out too, so that the islands show among the cells

@@ -11,7 +11,16 @@ foreach library $::env(TIMING_LIBERTY) {
     read_liberty $library
 }
 read_db $database
+
+# Time a database with its clock tree against the propagated clocks, with port budgets from the built tree
+set propagated [expr {[info exists ::env(TIMING_PROPAGATED)] && $::env(TIMING_PROPAGATED)}]
+if {$propagated} {
+    set ::clock_tree_built 1
+}
 read_sdc $sdc
+if {$propagated} {
+    set_propagated_clock [all_clocks]
+}
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -119,17 +119,24 @@ FLAT_SKEW_PS    := 100
 
 flat-timing:
 	@failed=0; \
-	for corner in slow fast; do \
-	    if [ $$corner = slow ]; then liberty='$(SLOW_LIBERTY)'; else liberty='$(subst _SS_,_FF_,$(SLOW_LIBERTY))'; fi; \
-	    for mode in func shift; do \
-	        $(MAKE) --no-print-directory flat-timing-one FLAT_CORNER=$$corner FLAT_MODE=$$mode FLAT_CORNER_LIBERTY="$$liberty" || failed=1; \
+	for grade in 1200 1060; do \
+	    for corner in slow fast; do \
+	        if [ $$corner = slow ]; then liberty='$(SLOW_LIBERTY)'; else liberty='$(subst _SS_,_FF_,$(SLOW_LIBERTY))'; fi; \
+	        for mode in func shift; do \
+	            $(MAKE) --no-print-directory flat-timing-one FLAT_GRADE=$$grade FLAT_CORNER=$$corner FLAT_MODE=$$mode \
+	                FLAT_CORNER_LIBERTY="$$liberty" || failed=1; \
+	        done; \
 	    done; \
 	done; \
 	if [ $$failed -ne 0 ]; then echo "flat: FAIL"; exit 1; fi; \
 	echo "flat: PASS"
 
+# One grade, corner and mode; the grade selects the core clock's period in both levels' constraints
+FLAT_GRADE ?= 1200
+
+flat-timing-one: export SPEED_GRADE = $(FLAT_GRADE)
 flat-timing-one:
-	$(call flat_timing,$(FLAT_CORNER),$(FLAT_MODE),$(FLAT_CORNER_LIBERTY) $(FLAT_LIBRARIES),$(FLAT_TOP).v,$(FLAT_TOP).spef,$(FLAT_PARTITION).v,$(FLAT_PARTITION).spef,$(ROOT)/constraints/tlu_quadrant.sdc,$(FLAT_REPORTS)/$(FLAT_CORNER)_$(FLAT_MODE),$(FLAT_SKEW_PS))
+	$(call flat_timing,$(FLAT_CORNER),$(FLAT_MODE),$(FLAT_CORNER_LIBERTY) $(FLAT_LIBRARIES),$(FLAT_TOP).v,$(FLAT_TOP).spef,$(FLAT_PARTITION).v,$(FLAT_PARTITION).spef,$(ROOT)/constraints/tlu_quadrant.sdc,$(FLAT_REPORTS)/$(FLAT_GRADE)_$(FLAT_CORNER)_$(FLAT_MODE),$(FLAT_SKEW_PS))
 
 # Supply feed points at the assumed bump pads, from the routed top's grid, for sign-off's IR check
 .PHONY: bumps-top

@@ -1,21 +1,10 @@
-include = ["signoff/pecan_tlu.limits.toml", "signoff/pecan_tlu.bumps.toml"]
-design = "designs/pecan_tlu_isolate.json"
+include = ["signoff/pecan_tlu_1200.limits.toml", "signoff/pecan_tlu.bumps.toml"]
+design = "designs/pecan_tlu_1200.json"
 
-# The patched copy's netlist is the reference of the equivalence check
 [files]
-synth = "build/eco/isolate/synth/pecan_tlu.v"
-def = "build/eco/isolate/flow/results/asap7/pecan_tlu/isolate/6_final.def"
-gds = "build/eco/isolate/flow/results/asap7/pecan_tlu/isolate/6_final.gds"
-
-# The base's routed top, which the change edits in metal alone
-# The change rewires spares and existing pins and routes the nets that it touched. The router's repair of those
-# nets moved wires of their neighbours on M1 to M7 and their vias V1 to V6, so those layers are not held. M8 and M9
-# carry only the supply grid, which the change leaves alone, with V7 and V8 between them and M7.
-[frozen]
-start = "build/flow/pecan_tlu/results/asap7/pecan_tlu/base/6_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
-layers = ["V7", "M8", "V8", "M9", "V9"]
-reason = "release 1.3's ISOLATE change is made in metal on the base's routed top, on spare cells laid down in the base"
+synth = "build/flow/pecan_tlu/synth/pecan_tlu.v"
+def = "build/flow/pecan_tlu/results/asap7/pecan_tlu/base/6_final.def"
+gds = "build/flow/pecan_tlu/results/asap7/pecan_tlu/base/6_final.gds"
 
 # Power from the workload's unlimited phase; the walk at a limit of 16 that follows it in the same run would
 # dilute the activity
@@ -24,11 +13,13 @@ to_ns = "workload_unlimited_end_ns"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/pecan_tlu.sdc", "constraints/pecan_tlu_isolate.sdc"]
+sdc = ["constraints/pecan_tlu.sdc"]
+vars = { SPEED_GRADE = "1200" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/pecan_tlu.sdc", "constraints/pecan_tlu_isolate.sdc"]
+sdc = ["constraints/pecan_tlu.sdc"]
+vars = { SPEED_GRADE = "1200" }
 
 [[macro]]
 name = "fakeram7_64x256"
@@ -47,6 +38,7 @@ name = "tlu_quadrant"
 lef = "build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base/tlu_quadrant.lef"
 gds = "build/flow/tlu_quadrant/results/asap7/tlu_quadrant/base/6_final.gds"
 lib = { slow = "build/flow/tlu_quadrant/views/tlu_quadrant_slow.lib", typical = "build/flow/tlu_quadrant/views/tlu_quadrant_typical.lib", fast = "build/flow/tlu_quadrant/views/tlu_quadrant_fast.lib" }
+report = "build/signoff/tlu_quadrant_1200/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "u_quadrant*/scan_in*" = 0 }
@@ -64,8 +56,8 @@ load_ff = 4.0
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.377]
-output_ns = [0.0, 0.377]
+input_ns = [0.0, 0.333]
+output_ns = [0.0, 0.333]
 
 [[timing.port]]
 name = "scan_*"
@@ -128,9 +120,9 @@ reason = "the request and acknowledge of the configuration and status handshakes
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_config_crossing.pending_meta_base", "u_config_crossing.pending_color_base", "u_config_crossing.pending_tile_count", "u_config_crossing.pending_read_limit", "spare_24_flop2"]
-to = ["u_config_crossing.start_meta_base", "u_config_crossing.start_color_base", "u_config_crossing.start_tile_count", "u_config_crossing.start_read_limit", "spare_23_flop2"]
-reason = "the pending configuration, taken from the ring registers (DEBUG among them) at an accepted start (the ISOLATE bit in spare_24_flop2, whose core copy is spare_23_flop2), is held while its request is raised, and the core copies it only under the synchronized request before acknowledging"
+from = ["u_config_crossing.pending_meta_base", "u_config_crossing.pending_color_base", "u_config_crossing.pending_tile_count", "u_config_crossing.pending_read_limit", "u_config_crossing.pending_isolate"]
+to = ["u_config_crossing.start_meta_base", "u_config_crossing.start_color_base", "u_config_crossing.start_tile_count", "u_config_crossing.start_read_limit", "u_config_crossing.start_isolate"]
+reason = "the pending configuration, DEBUG among it, is held while its request is raised, and the core copies it only under the synchronized request before acknowledging"
 
 [[crossing]]
 scheme = "qualified"
@@ -141,27 +133,10 @@ reason = "the snapshot is held from its request until the synchronized acknowled
 # Planted faults of the isolated walk's tile hold, each with one term left out of its condition
 [[fault]]
 name = "isolate_no_reads_idle"
-build = "patch -p1 -d build/eco/isolate/source < eco/isolate/fault_no_reads_idle.patch"
+patch = "tests/faults/isolate_no_reads_idle.patch"
 fails = "bench"
 
 [[fault]]
 name = "isolate_no_colors_idle"
-build = "patch -p1 -d build/eco/isolate/source < eco/isolate/fault_no_colors_idle.patch"
+patch = "tests/faults/isolate_no_colors_idle.patch"
 fails = "bench:run/test=four_fragments"
-
-# Goals of a metal-only change: no cell added, removed, moved or resized
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0

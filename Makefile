@@ -20,12 +20,12 @@ TOP_SYNTH        := $(BUILD)/pecan_tlu/synth
 TOP_RESULTS      := $(BUILD)/pecan_tlu/results/asap7/pecan_tlu/base
 PLATFORM_LEF     := $(FLOW_HOME)/platforms/asap7/lef
 
-.PHONY: synth-quadrant place-quadrant abstract-quadrant timing-quadrant synth-top place-top timing-top timing-top-cts
+.PHONY: synth-quadrant place-quadrant abstract-quadrant timing-quadrant synth-top place-top timing-top timing-top-cts timing-top-grt
 
 # Quadrant partition
 synth-quadrant: $(QUADRANT_SYNTH)/tlu_quadrant.v
 
-$(QUADRANT_SYNTH)/tlu_quadrant.v: $(QUADRANT_SOURCES) $(ROOT)/constraints/tlu_quadrant.sdc $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
+$(QUADRANT_SYNTH)/tlu_quadrant.v: $(QUADRANT_SOURCES) $(ROOT)/constraints/tlu_quadrant.sdc $(ROOT)/constraints/tlu_quadrant_budgets.txt $(ROOT)/tools/synth.tcl $(ROOT)/tools/tools.mk
 	mkdir -p $(QUADRANT_SYNTH)
 	$(call synthesize,tlu_quadrant,$(QUADRANT_SOURCES),$(ROOT)/constraints/tlu_quadrant.sdc,$(QUADRANT_SYNTH),,,$(ASAP7_LIB)/fakeram7_128x64.lib)
 
@@ -56,6 +56,11 @@ place-top: $(TOP_SYNTH)/pecan_tlu.v
 timing-top-cts:
 	mkdir -p $(BUILD)/pecan_tlu/timing_cts
 	TIMING_PROPAGATED=1 $(call placed_timing,$(TOP_RESULTS)/4_cts.odb,$(ROOT)/constraints/pecan_tlu.sdc,$(BUILD)/pecan_tlu/timing_cts,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib $(BUILD)/tlu_quadrant/views/tlu_quadrant_slow.lib)
+
+# Timing of the top on its global route
+timing-top-grt:
+	mkdir -p $(BUILD)/pecan_tlu/timing_grt
+	TIMING_PROPAGATED=1 TIMING_GLOBAL_ROUTE=1 $(call placed_timing,$(TOP_RESULTS)/5_1_grt.odb,$(ROOT)/constraints/pecan_tlu.sdc,$(BUILD)/pecan_tlu/timing_grt,$(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib $(BUILD)/tlu_quadrant/views/tlu_quadrant_slow.lib)
 
 timing-top:
 	mkdir -p $(BUILD)/pecan_tlu/timing

@@ -540,14 +540,12 @@ module pecan_tlu (
   // Write-back stations by the west and east edges
   tlu_writeback_station u_writeback_west (
     .clk     (core_clk),
-    .scan_en (scan_en),
     .bus_in  (wb_in),
     .bus_out (writeback_middle)
   );
 
   tlu_writeback_station u_writeback_east (
     .clk     (core_clk),
-    .scan_en (scan_en),
     .bus_in  (writeback_middle),
     .bus_out (wb_out)
   );

@@ -20,6 +20,7 @@ module tlu_axi_read_master (
   input  logic [5:0]   meta_query,
   output logic         meta_busy,
 
+  output logic         beat_arriving,
   output logic         beat_valid,
   output logic [6:0]   beat_id,
   output logic [511:0] beat_data,
@@ -48,7 +49,6 @@ module tlu_axi_read_master (
   logic [39:0]  skid_address_q;
   logic         out_free;
   logic         ar_load;
-  logic         ar_clk;
   logic         issue_fire;
   logic         handshake_valid_q;
   logic [6:0]   handshake_id_q;
@@ -62,6 +62,7 @@ module tlu_axi_read_master (
   logic [1:0]   rresp_q;
   logic [511:0] rdata_q;
   logic [7:0]   rdata_clk;
+  logic         beat_possible;
   logic         hit_in_flight;
   logic         hit_owned;
   logic [6:0]   color_id;
@@ -69,7 +70,8 @@ module tlu_axi_read_master (
   logic [6:0]   meta_id;
   logic [6:0]   outstanding_q;
   logic         retire_q;
-  logic [7:0]   requests_ahead;
+  logic [4:0]   reached_at;
+  logic [2:0]   stage_count;
   logic         reached_without_issue;
   logic         reached_with_issue;
   logic         limit_reached_q;
@@ -105,27 +107,23 @@ module tlu_axi_read_master (
     end
   end
 
-  // Load the request fields through a clock gate, so that arready, which arrives late, drives
-  // one gate instead of the field multiplexers
-  assign ar_load = (out_free & (skid_valid_q | issue_fire)) | ~axi_rst_n;
+  // Load the request fields when the AR register is free
+  // arready arrives late from the L2, so it only selects the last multiplexer ahead of each field and reaches no
+  // clock gate.
+  assign ar_load = out_free & (skid_valid_q | issue_fire);
 
-  tlu_clock_gate u_ar_gate (
-    .clk         (clk),
-    .enable      (ar_load),
-    .test_enable (scan_en),
-    .gated_clk   (ar_clk)
-  );
-
-  always_ff @(posedge ar_clk) begin
+  always_ff @(posedge clk) begin
     if (!axi_rst_n) begin
       ar_id_q <= '0;
       ar_address_q <= '0;
-    end else if (skid_valid_q) begin
-      ar_id_q <= skid_id_q;
-      ar_address_q <= skid_address_q;
-    end else begin
-      ar_id_q <= issue_id;
-      ar_address_q <= issue_address;
+    end else if (ar_load) begin
+      if (skid_valid_q) begin
+        ar_id_q <= skid_id_q;
+        ar_address_q <= skid_address_q;
+      end else begin
+        ar_id_q <= issue_id;
+        ar_address_q <= issue_address;
+      end
     end
   end
 
@@ -187,11 +185,15 @@ module tlu_axi_read_master (
     end
   end
 
-  // Gate the beat register by 64-bit groups
+  // Gate the beat register by 64-bit groups while a read is outstanding or in the AR stage
+  // rvalid arrives late from the L2, so the gates are enabled from registers alone. A beat can only return for a
+  // read that requests_ahead counts, and the register's contents are used only under rvalid_q.
+  assign beat_possible = ~reads_idle;
+
   for (genvar g = 0; g < 8; g++) begin : g_rdata
     tlu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (r_fire),
+      .enable      (beat_possible),
       .test_enable (scan_en),
       .gated_clk   (rdata_clk[g])
     );
@@ -208,6 +210,7 @@ module tlu_axi_read_master (
   // Look up the beat's ID
   assign hit_in_flight = in_flight_q[rid_q];
   assign hit_owned = owned_q[rid_q];
+  assign beat_arriving = rvalid_q;
   assign beat_valid = rvalid_q & hit_in_flight & hit_owned & rst_n;
   assign beat_id = rid_q;
   assign beat_data = rdata_q;
@@ -278,9 +281,16 @@ module tlu_axi_read_master (
   // Stop issuing once the reads that are counted, waiting in the AR stage or issued now reach the
   // limit. The stage is counted from its own flops, so nothing needs counting at a core reset, and
   // the issue of this cycle, which is late, only selects between two compares.
-  assign requests_ahead = 8'(outstanding_q) + 8'(handshake_valid_q) + 8'(ar_valid_q) + 8'(skid_valid_q);
-  assign reached_without_issue = requests_ahead >= 8'(read_limit);
-  assign reached_with_issue = requests_ahead + 8'd1 >= 8'(read_limit);
+  // Compare the count with the limit for each number of requests that the stage and an issue can add, so that
+  // the stage's flags and the issue only select among results ready early. The sum of all four terms ahead of one
+  // compare took 71 ps more than the period.
+  for (genvar k = 0; k < 5; k++) begin : g_reached
+    assign reached_at[k] = 8'(outstanding_q) + 8'(k) >= 8'(read_limit);
+  end
+
+  assign stage_count = 3'(handshake_valid_q) + 3'(ar_valid_q) + 3'(skid_valid_q);
+  assign reached_without_issue = reached_at[stage_count];
+  assign reached_with_issue = reached_at[stage_count + 3'd1];
 
   always_ff @(posedge clk) begin
     limit_reached_q <= (read_limit != 7'd0) & (issue_fire ? reached_with_issue : reached_without_issue);
@@ -301,6 +311,17 @@ module tlu_axi_read_master (
       sim_reset_seen <= 1'b1;
     end
     ar_waiting_q <= ar_valid_q & ~axi_arready;
+  end
+
+  // Check the selected compares against the sum that they stand for
+  logic [7:0] requests_ahead;
+
+  assign requests_ahead = 8'(outstanding_q) + 8'(handshake_valid_q) + 8'(ar_valid_q) + 8'(skid_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (sim_reset_seen && axi_rst_n) begin
+      a_reached: assert (reached_without_issue == (requests_ahead >= 8'(read_limit)));
+    end
   end
 
   always_ff @(posedge clk) begin

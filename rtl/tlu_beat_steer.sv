@@ -4,6 +4,7 @@ module tlu_beat_steer (
   input  logic         rst_n,
   input  logic         scan_en,
 
+  input  logic         beat_arriving,
   input  logic         beat_valid,
   input  logic [6:0]   beat_id,
   input  logic [511:0] beat_data,
@@ -53,11 +54,13 @@ module tlu_beat_steer (
     end
   end
 
-  // Load the write register only for accepted beats
+  // Load the write register in each cycle that a beat arrives
+  // The gates take the registered beat flag rather than beat_valid, whose ID table look-up came too late for a
+  // clock gate's enable. The register is read only in the cycle after an accepted beat, under slice_write_enable.
   for (genvar s = 0; s < 8; s++) begin : g_data
     tlu_clock_gate u_gate (
       .clk         (clk),
-      .enable      (beat_valid),
+      .enable      (beat_arriving),
       .test_enable (scan_en),
       .gated_clk   (data_clk[s])
     );

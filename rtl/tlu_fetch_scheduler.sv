@@ -55,9 +55,14 @@ module tlu_fetch_scheduler (
   logic [5:0]  color_block_q;
   logic [6:0]  walk_next_q;
   logic [1:0]  color_plane_q;
-  logic        block_ready_q;
-  logic [1:0]  block_planes_q;
+  logic        block_ready;
+  logic [1:0]  block_planes;
   logic        block_advance;
+  logic        advance_q;
+  logic        next_ready_q;
+  logic [1:0]  next_planes_q;
+  logic        here_ready_q;
+  logic [1:0]  here_planes_q;
 
   logic [6:0]  head_q;
   logic [5:0]  head_next_q;
@@ -200,12 +205,12 @@ module tlu_fetch_scheduler (
   // Walk the planes of each block of the oldest tile. The plane count and ready flag of the
   // block in hand are registered, looked up for both the current and the next block, so that
   // the table look-up stays off the issue decision. A line written now is seen a cycle later
-  assign last_plane = color_plane_q == block_planes_q;
+  assign last_plane = color_plane_q == block_planes;
   assign block_advance = color_issue & last_plane;
   assign slots_full = (head_q[6] != tail[6]) & (head_q[5:0] == tail[5:0]);
   assign color_query = head_q[5:0];
   assign color_query_next = head_next_q;
-  assign color_candidate = color_todo_q[color_half_q] & block_ready_q & ~slots_full & ~head_busy_q;
+  assign color_candidate = color_todo_q[color_half_q] & block_ready & ~slots_full & ~head_busy_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -224,18 +229,27 @@ module tlu_fetch_scheduler (
     end
   end
 
+  // Look up both blocks that the next cycle can need, and let the issue decision only choose between registers
+  // Synthesis folds a select between two look-ups into the 128-entry table's decode, which put the whole look-up
+  // behind the issue decision.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      block_ready_q <= 1'b0;
-      block_planes_q <= '0;
-    end else if (block_advance) begin
-      block_ready_q <= block_valid[walk_next_q];
-      block_planes_q <= block_planes_flat[walk_next_q];
+      advance_q <= 1'b0;
+      next_ready_q <= 1'b0;
+      next_planes_q <= '0;
+      here_ready_q <= 1'b0;
+      here_planes_q <= '0;
     end else begin
-      block_ready_q <= block_valid[{color_half_q, color_block_q}];
-      block_planes_q <= block_planes_flat[{color_half_q, color_block_q}];
+      advance_q <= block_advance;
+      next_ready_q <= block_valid[walk_next_q];
+      next_planes_q <= block_planes_flat[walk_next_q];
+      here_ready_q <= block_valid[{color_half_q, color_block_q}];
+      here_planes_q <= block_planes_flat[{color_half_q, color_block_q}];
     end
   end
+
+  assign block_ready = advance_q ? next_ready_q : here_ready_q;
+  assign block_planes = advance_q ? next_planes_q : here_planes_q;
 
   // Space metadata requests at least four issue cycles apart, so that metadata writes never
   // hold the buffer port long enough to starve the distributor's record reads

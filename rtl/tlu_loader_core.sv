@@ -65,6 +65,7 @@ module tlu_loader_core (
   logic [5:0]   meta_query;
   logic         meta_busy;
 
+  logic         beat_arriving;
   logic         beat_valid;
   logic [6:0]   beat_id;
   logic [511:0] beat_data;
@@ -177,6 +178,7 @@ module tlu_loader_core (
     .color_busy_next (color_busy_next),
     .meta_query      (meta_query),
     .meta_busy       (meta_busy),
+    .beat_arriving   (beat_arriving),
     .beat_valid      (beat_valid),
     .beat_id         (beat_id),
     .beat_data       (beat_data),
@@ -199,6 +201,7 @@ module tlu_loader_core (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
+    .beat_arriving       (beat_arriving),
     .beat_valid          (beat_valid),
     .beat_id             (beat_id),
     .beat_data           (beat_data),

@@ -40,17 +40,18 @@ module tlu_tile_control (
   logic        axi_error_q;
   logic        stray_beat_q;
   logic        isolate_hold_q;
+  logic        tiles_left_q;
   logic        tile_fire;
   logic        walk_end;
 
   // Offer the next tile until the count is reached or a ring reset has stopped the walk
-  assign tile_valid = walk_active_q & (tiles_started_q != tile_count_q) & ~ring_in_reset & ~walk_stopping_q & ~isolate_hold_q;
+  assign tile_valid = walk_active_q & tiles_left_q & ~ring_in_reset & ~walk_stopping_q & ~isolate_hold_q;
   assign tile_fire = tile_valid & tile_ready;
   assign tile_meta_address = meta_address_q;
   assign tile_color_address = color_address_q;
 
   // End the walk when every started tile has been sent
-  assign walk_end = (tiles_done_q == tiles_started_q) & ((tiles_started_q == tile_count_q) | ring_in_reset | walk_stopping_q);
+  assign walk_end = (tiles_done_q == tiles_started_q) & (~tiles_left_q | ring_in_reset | walk_stopping_q);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -73,6 +74,19 @@ module tlu_tile_control (
       if (tile_done) begin
         tiles_done_q <= tiles_done_q + 16'd1;
       end
+    end
+  end
+
+  // Keep the compare of the started tiles with the count in a register
+  // The 16-bit compare took about 280 ps of the tile offer's path into the scheduler. The register is loaded with
+  // the compare that the next count will give, from the count and the started tiles, which are both registers.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tiles_left_q <= 1'b0;
+    end else if (start) begin
+      tiles_left_q <= start_tile_count != 16'd0;
+    end else if (tile_fire) begin
+      tiles_left_q <= tiles_started_q + 16'd1 != tile_count_q;
     end
   end
 
@@ -121,6 +135,20 @@ module tlu_tile_control (
       stray_beat_q <= stray_beat_q | stray_event;
     end
   end
+
+`ifndef SYNTHESIS
+  // Check the registered compare against the counts it stands for
+  logic sim_reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      sim_reset_seen <= 1'b1;
+    end
+    if (sim_reset_seen && rst_n) begin
+      a_tiles_left: assert (tiles_left_q == (tiles_started_q != tile_count_q));
+    end
+  end
+`endif
 
   assign busy = walk_active_q;
   assign tiles_done = tiles_done_q;

@@ -1,30 +1,19 @@
 // Write-back bus station
 module tlu_writeback_station (
   input  logic         clk,
-  input  logic         scan_en,
   input  logic [288:0] bus_in,
   output logic [288:0] bus_out
 );
 
   logic         valid;
   logic [287:0] payload;
-  logic         payload_clk;
 
-  // Register the valid bit every cycle
+  // Register the bus every cycle
+  // The payload is defined at the output only with the valid bit, so it needs no load enable, and the valid bit,
+  // which has only the loader's share of the edge budget, drives one register rather than 288 selects or a clock
+  // gate's enable.
   always_ff @(posedge clk) begin
     valid <= bus_in[288];
-  end
-
-  // Gate the payload clock on the incoming valid bit
-  tlu_clock_gate u_payload_gate (
-    .clk         (clk),
-    .enable      (bus_in[288]),
-    .test_enable (scan_en),
-    .gated_clk   (payload_clk)
-  );
-
-  // Load the payload of a valid beat
-  always_ff @(posedge payload_clk) begin
     payload <= bus_in[287:0];
   end
 

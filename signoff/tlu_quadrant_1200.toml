@@ -43,7 +43,7 @@ load_ff = 4.0
 
 [[timing.port]]
 name = "fill_ready"
-output_ns = [0.0, 0.750]
+output_ns = [0.0, 0.660]
 
 [[timing.port]]
 name = "fill_*"

@@ -22,7 +22,11 @@ if {$propagated} {
     set_propagated_clock [all_clocks]
 }
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_GLOBAL_ROUTE)] && $::env(TIMING_GLOBAL_ROUTE)} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 
 # Report setup at the slow corner
 report_checks -path_delay max -group_path_count 30 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/setup_paths.rpt

@@ -92,6 +92,9 @@ export PRE_CTS_TCL            = $(abspath $(FLOW_DIR)/cts_srams_off.tcl)
 export POST_CTS_TCL           = $(abspath $(FLOW_DIR)/cts_repair.tcl)
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -max_skew 40
+# Every repair keeps 15 ps of setup in hand, hold repair too, so that hold cells land only where the path can spare
+# them at SS.
+export SETUP_SLACK_MARGIN     = 15
 # Hold is repaired to a margin just under zero. With 5 ps, or with 0, the repair went on padding thousands of
 # scan and port paths that already met hold, and those cells overflowed the channel.
 export HOLD_SLACK_MARGIN      = -0.5

@@ -97,68 +97,31 @@ dict for {name pins} $sram_insts {
     incr sram_index
 }
 
-# Clock the west write-back station's gate from the trunk ahead of its branch
-# The tree reaches the west station over a branch that dips to the south edge and back, so its payload registers
-# were clocked about 50 ps after the top's mean at FF. The zero minimum delay of wb_in then took two or three hold
-# cells a bit in the station fence, which overflowed the channel. A buffer of its own, beside the driver of the
-# highest trunk net within reach of the gate, takes the gate off that branch without loading the trunk with the
-# wire to the station. The east station keeps its branch, because an earlier clock there would come off the setup
-# of the bus between the stations.
-set station_gate [$block findInst u_writeback_west.u_payload_gate.u_cell]
-set gate_clock [$station_gate findITerm CLK]
-lassign [$gate_clock getAvgXY] found gate_x gate_y
-set reach [ord::microns_to_dbu 150.0]
-set feed [$gate_clock getNet]
-set net $feed
-while {1} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
-        break
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-    set upper [$net getFirstOutput]
-    if {$upper eq "NULL"} {
-        break
-    }
-    lassign [$upper getAvgXY] found x y
-    if {abs($x - $gate_x) + abs($y - $gate_y) <= $reach} {
-        set feed $net
-        set feed_x $x
-        set feed_y $y
-    }
-}
-if {$feed eq [$gate_clock getNet]} {
-    error "cts: no trunk net within reach of the west station's clock gate"
-}
-set station_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] writeback_clock_buffer_west]
-set station_clock [odb::dbNet_create $block writeback_clock_west]
-$station_clock setSigType CLOCK
-[$station_buffer findITerm A] connect $feed
-[$station_buffer findITerm Y] connect $station_clock
-$gate_clock connect $station_clock
-$station_buffer setLocation $feed_x $feed_y
-$station_buffer setPlacementStatus PLACED
-puts [format "cts: u_writeback_west's clock gate fed from %s over %s, %.1f um away" [$feed getName] \
-    [$station_buffer getName] [ord::dbu_to_microns [expr {abs($feed_x - $gate_x) + abs($feed_y - $gate_y)}]]]
-# Place each write-back station's gated clock buffers inside its fence, at the middle of their sinks
-# The fence kept out the buffers that the tree builder added under the station's clock gate, and the legalizer
-# stacked them on its inner edge, so each leaf ran its clock wire up to 20 um back along the crowded channel.
-# Leaves are placed before the buffers that drive them.
+# Place the clock buffers that serve only a write-back station inside its fence, at the middle of their sinks
+# The legalizer stacked them on the fence's inner edge, so each leaf ran its clock wire up to 20 um back along the
+# crowded channel. Leaves are placed before the buffers that drive them.
 foreach station {west east} {
     set group [$block findGroup writeback_${station}_group]
     set buffers {}
-    set pending [list [[[$block findInst u_writeback_$station.u_payload_gate.u_cell] findITerm GCLK] getNet]]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        foreach pin [$net getITerms] {
-            set inst [$pin getInst]
-            if {[$pin isInputSignal] && [regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
-                lappend buffers $inst
-                lappend pending [[$inst findITerm Y] getNet]
+    foreach inst [$block getInsts] {
+        if {![string match "u_writeback_${station}.*" [$inst getName]] || ![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [$driver getInst] in $buffers} {
+            continue
+        }
+        set only_station 1
+        foreach sink [[$driver getNet] getITerms] {
+            if {[$sink isInputSignal] && ![string match "u_writeback_${station}.*" [[$sink getInst] getName]]} {
+                set only_station 0
             }
         }
+        if {$only_station && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            lappend buffers [$driver getInst]
+        }
     }
-    foreach inst [lreverse $buffers] {
+    foreach inst $buffers {
         set total_x 0
         set total_y 0
         set sinks 0
@@ -294,47 +257,12 @@ foreach quadrant {0 1 2 3} {
         [expr {[get_property $pin arrival_max_rise] + $partition_latency - $top_mean}]]
 }
 
-# Delay the west station's gate until its registers are within 50 ps of the top's mean
-# Fed from the trunk, the station's registers were clocked 126 ps ahead of the latest partition registers in flat
-# timing at SS, over the 100 ps limit on skew at flops across both levels. The partitions' registers lie within
-# about 30 ps after the mean. Each delay buffer costs the hold of wb_in about its own delay, which flat timing found
-# 28 ps clear at FF, and hold repair pads the rest with cells that are moved to the side strip below. At 50 ps the
-# station took two buffers and flat timing still found 104 ps between it and the latest partition registers. At
-# 40 ps it took three, and their hold cells filled the strip and the channel's first 10 um (468 tracks of
-# overflow, 200 router markers after six passes).
-set station_floor [expr {[mean_register_arrival] - 50.0}]
-proc station_earliest {} {
-    set earliest Inf
-    foreach pin [get_pins u_writeback_west.payload*/CLK] {
-        set earliest [expr {min($earliest, [get_property $pin arrival_max_rise])}]
-    }
-    return $earliest
-}
-proc station_hold {} {
-    set worst Inf
-    foreach pin [get_pins u_writeback_west.payload*/D] {
-        set worst [expr {min($worst, [get_property $pin slack_min])}]
-    }
-    return $worst
-}
-set added 0
-while {$added < 8 && [station_earliest] < $station_floor} {
-    insert_buffer -buffer_cell $delay_master -load_pins [list u_writeback_west.u_payload_gate.u_cell/CLK] \
-        -buffer_name writeback_clock_delay -net_name writeback_clock_delay
-    estimate_parasitics -placement
-    incr added
-}
-set slack [station_hold]
-puts [format "cts: u_writeback_west's registers from %.1f ps against a floor of %.1f ps" [station_earliest] $station_floor]
-puts [format "cts: u_writeback_west's gate delayed by %d buffers, wb_in hold %.1f ps before repair" $added $slack]
-
-# Speed up the leaves that clock port registers late
-# Sign-off holds the registers on port paths within 5% of the period (47.15 ps) of the top's mean clock arrival.
-# The tree builder left the AXI master's skid_valid_q on a leaf whose registers came 46.9 ps after the mean at SS
-# (sign-off run top_release3). The driver of each leaf that clocks a port register over 40 ps after the mean is
-# swapped to its LVT and then its SLVT twin, one step a round, which brings the leaf's registers a few ps
-# earlier. Moving those registers to the nearest earlier leaf instead took them 57 ps earlier, and hold repair
-# then put a buffer on axi_arready, which took the AR clock gate's enable 7.4 ps past its setup in flat timing.
+# Feed the clock gates of port registers from higher in the tree
+# A gate's registers see the gate's own delay and its branch's on top of the leaf that feeds the gate, so in
+# release 1.3 the AXI read data and the read stations' data reached their clock about 70 ps after the registers'
+# mean, from which the port budgets count. That took most of the top's hold cells on the port paths and about
+# 87 ps of skew at flops. Each gate that clocks port registers is moved up the tree one buffer level at a time,
+# while its port registers arrive more than 15 ps after the mean and the upper buffer stands within 150 um.
 set data_inputs {}
 foreach port [all_inputs] {
     if {[get_full_name $port] ni {core_clk ring_clk}} {
@@ -354,12 +282,81 @@ foreach pin [concat [get_fanout -from $data_inputs -endpoints_only] [get_fanin -
     }
 }
 puts "cts: [llength $port_registers] port registers"
+
+proc gated_registers {gate port_registers} {
+    set found {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach pin [$net getITerms] {
+            if {![$pin isInputSignal]} {
+                continue
+            }
+            set inst [$pin getInst]
+            if {[regexp {^(BUF|INV|CKINV)} [[$inst getMaster] getName]]} {
+                lappend pending [[$inst findITerm Y] getNet]
+            } elseif {$inst in $port_registers} {
+                lappend found $inst
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {insts} {
+    set total 0.0
+    foreach inst $insts {
+        set total [expr {$total + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
+    }
+    expr {$total / [llength $insts]}
+}
+
+set reach [ord::microns_to_dbu 150.0]
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
+    }
+    set registers [gated_registers $gate $port_registers]
+    if {![llength $registers]} {
+        continue
+    }
+    set clock_pin [$gate findITerm CLK]
+    lassign [$clock_pin getAvgXY] found gate_x gate_y
+    set before [expr {[mean_arrival $registers] - [mean_register_arrival]}]
+    set levels 0
+    while {[mean_arrival $registers] - [mean_register_arrival] > 15.0 && $levels < 3} {
+        set driver [[$clock_pin getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set upper [[[$driver getInst] findITerm A] getNet]
+        set upper_driver [$upper getFirstOutput]
+        if {$upper_driver eq "NULL"} {
+            break
+        }
+        lassign [$upper_driver getAvgXY] found x y
+        if {abs($x - $gate_x) + abs($y - $gate_y) > $reach} {
+            break
+        }
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        estimate_parasitics -placement
+        incr levels
+    }
+    puts [format "cts: %s clocks %d port registers %.1f ps after the mean, %.1f ps after %d levels up" [$gate getName] \
+        [llength $registers] $before [expr {[mean_arrival $registers] - [mean_register_arrival]}] $levels]
+}
+
+# Speed up the leaves that clock port registers late
+# The driver of each leaf that clocks a port register over 15 ps after the mean is swapped to its LVT and then its
+# SLVT twin, one step a round, which brings the leaf's registers a few ps earlier. Moving those registers to the
+# nearest earlier leaf instead took them 57 ps earlier in release 1.2, and hold repair then padded the port's path.
 for {set round 0} {$round < 2} {incr round} {
     set mean [mean_register_arrival]
     set drivers {}
     foreach inst $port_registers {
         set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
-        if {$arrival - $mean <= 40.0} {
+        if {$arrival - $mean <= 15.0} {
             continue
         }
         set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
@@ -485,27 +482,6 @@ foreach bterm [$block getBTerms] {
 }
 puts "cts: $moved hold cells of wb_in moved into the west side strip"
 
-# Take the west station's valid register off the hold cells of its gate's enable
-# Both read wb_in[288]. The gate's later clock needs up to three hold cells there, and on their shared net they
-# cost the valid register, which is not behind the gate, 10 ps of setup. Hold repair at global route pads the
-# valid register alone if it needs it.
-foreach inst [$block getInsts] {
-    if {![string match {u_writeback_west.valid*} [$inst getName]]} {
-        continue
-    }
-    set data [$inst findITerm D]
-    set net [$data getNet]
-    set driver [$net getFirstOutput]
-    while {$driver ne "NULL" && [string match HB* [[[$driver getInst] getMaster] getName]]} {
-        set net [[[$driver getInst] findITerm A] getNet]
-        set driver [$net getFirstOutput]
-    }
-    if {$net ne [$data getNet]} {
-        $data disconnect
-        $data connect $net
-        puts "cts: [$inst getName] taken off the hold cells of wb_in\[288\]"
-    }
-}
 detailed_placement
 check_placement -verbose
 

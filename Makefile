@@ -168,5 +168,8 @@ include $(ROOT)/flow/frozen.mk
 # Spare cell coverage of both levels
 include $(ROOT)/flow/spares.mk
 
+# Input paths to clock gate enables of both levels
+include $(ROOT)/flow/gate_enables.mk
+
 # Measurements of cells, power, overflow and hold shift for each release
 include $(ROOT)/flow/measure.mk

@@ -166,22 +166,43 @@ measure-power-fault:
 	    echo "power: the run failed for another reason, FAIL (log $(MEASURE_FAULTS)/power.log)"; exit 1; \
 	fi
 
-# Show the overflow count stopping on a congestion report with its first entry taken out
-measure-overflow-fault:
-	rm -rf $(MEASURE_FAULTS)/reports && mkdir -p $(MEASURE_FAULTS)/reports
-	report=$$(sed -n 's/^global_route .*-congestion_report_file \([^ ]*\).*/\1/p' $(call logs_of,$(MEASURE_TOP_START))/5_1_grt.log | tail -n 1); \
-	test -n "$$report" && report=$$(basename "$$report") && \
-	sed '1,4d' $(call reports_of,$(MEASURE_TOP_START))/$$report > $(MEASURE_FAULTS)/reports/$$report
-	@if python3 $(ROOT)/flow/common/overflow.py $(call logs_of,$(MEASURE_TOP_START))/5_1_grt.log $(MEASURE_FAULTS)/reports \
-	        $(MEASURE_FAULTS)/overflow.txt --count '$(ROUTE_OVERFLOW_COUNT)' > $(MEASURE_FAULTS)/overflow.log; then \
-	    echo "overflow: the short report passed, FAIL"; exit 1; \
+# Show the overflow count stopping on a congestion report with its first entry taken out, and on a route log with
+# the router's counts taken out, at both levels
+# The report cut is the one whose route the count of the layout as it is reads.
+# $(call overflow_fault,LAYOUT,LEVEL)
+define overflow_fault
+	rm -rf $(MEASURE_FAULTS)/$(2)_reports && mkdir -p $(MEASURE_FAULTS)/$(2)_reports
+	python3 $(ROOT)/flow/common/overflow.py $(call logs_of,$(1))/5_1_grt.log $(call reports_of,$(1)) \
+	    $(MEASURE_FAULTS)/$(2)_as_is.txt --count '$(ROUTE_OVERFLOW_COUNT)' > $(MEASURE_FAULTS)/$(2)_as_is.log || \
+	    { cat $(MEASURE_FAULTS)/$(2)_as_is.log; echo "overflow: $(2) as it is gave no count, FAIL"; exit 1; }
+	report=$$(sed -n 's/^report //p' $(MEASURE_FAULTS)/$(2)_as_is.txt); \
+	test -n "$$report" && sed '1,4d' $$report > $(MEASURE_FAULTS)/$(2)_reports/$$(basename $$report)
+	@if python3 $(ROOT)/flow/common/overflow.py $(call logs_of,$(1))/5_1_grt.log $(MEASURE_FAULTS)/$(2)_reports \
+	        $(MEASURE_FAULTS)/$(2)_overflow.txt --count '$(ROUTE_OVERFLOW_COUNT)' > $(MEASURE_FAULTS)/$(2)_overflow.log; then \
+	    echo "overflow: $(2)'s short report passed, FAIL"; exit 1; \
 	fi; \
-	tail -n 1 $(MEASURE_FAULTS)/overflow.log; \
-	if grep -q "^overflow: FAIL, the report's .* do not match the router's" $(MEASURE_FAULTS)/overflow.log; then \
-	    echo "overflow: the short report was refused, PASS"; \
+	tail -n 1 $(MEASURE_FAULTS)/$(2)_overflow.log; \
+	if grep -q "^overflow: FAIL, the report's .* do not match the router's" $(MEASURE_FAULTS)/$(2)_overflow.log; then \
+	    echo "overflow: $(2)'s short report was refused, PASS"; \
 	else \
-	    echo "overflow: the count failed for another reason, FAIL (log $(MEASURE_FAULTS)/overflow.log)"; exit 1; \
+	    echo "overflow: $(2)'s count failed for another reason, FAIL (log $(MEASURE_FAULTS)/$(2)_overflow.log)"; exit 1; \
 	fi
+	grep -vE '$(ROUTE_OVERFLOW_COUNT)' $(call logs_of,$(1))/5_1_grt.log > $(MEASURE_FAULTS)/$(2)_uncounted.log
+	@if python3 $(ROOT)/flow/common/overflow.py $(MEASURE_FAULTS)/$(2)_uncounted.log $(call reports_of,$(1)) \
+	        $(MEASURE_FAULTS)/$(2)_uncounted.txt --count '$(ROUTE_OVERFLOW_COUNT)' > $(MEASURE_FAULTS)/$(2)_uncounted.out; then \
+	    echo "overflow: $(2)'s log without counts passed, FAIL"; exit 1; \
+	fi; \
+	tail -n 1 $(MEASURE_FAULTS)/$(2)_uncounted.out; \
+	if grep -q "^overflow: FAIL, the router printed no overflow count after any of the" $(MEASURE_FAULTS)/$(2)_uncounted.out; then \
+	    echo "overflow: $(2)'s log without counts was refused, PASS"; \
+	else \
+	    echo "overflow: $(2)'s log without counts failed for another reason, FAIL (log $(MEASURE_FAULTS)/$(2)_uncounted.out)"; exit 1; \
+	fi
+endef
+
+measure-overflow-fault:
+	$(call overflow_fault,$(MEASURE_QUADRANT_LAYOUT),tlu_quadrant)
+	$(call overflow_fault,$(MEASURE_TOP_START),pecan_tlu)
 
 # Show the clock-tree session stopping on the constraints from before the tree, and the comparison stopping on a
 # table without write-back stations

@@ -23,17 +23,26 @@ check-spares-top:
 	python3 $(SPARES_SCRIPT) $(SPARES_TOP_DEF) $(TOP_CONFIG) $(SPARES_TOP_ARGS) \
 	    --table $(SPARES_WORK)/pecan_tlu.txt --listing $(SPARES_WORK)/pecan_tlu.tsv
 
-# Check that the check rejects a copy of the top's layout with one island taken out, and for that reason alone
-# spare_12 stands in the spine's east half, among logic on every side. Without it the nearest spares of the cells
-# around it lie up to 35 um away in the release 1.3 layout. Some islands in the spine can go without a cell passing
-# 25 um, since islands there stand at both corners and centres of the lattice.
-SPARES_BAD_ISLAND ?= spare_12
-SPARES_BAD_COPY   := $(SPARES_WORK)/pecan_tlu_without_$(SPARES_BAD_ISLAND).def
-SPARES_BAD_LOG    := $(SPARES_WORK)/pecan_tlu_without_$(SPARES_BAD_ISLAND).log
+# Check that the check rejects a copy of each level's layout with one island taken out, and for that reason alone
+# The island taken is the one whose loss leaves the largest distance from a logic cell to its nearest spare of a
+# kind, as the check measures it on the layout given. The copy must fail on distance alone, with that distance and
+# cell in the row of that kind, and the layout as it is must pass.
+SPARES_BAD := $(SPARES_WORK)/bad
 
-check-spares-bad:
-	mkdir -p $(SPARES_WORK)
-	awk -v island=$(SPARES_BAD_ISLAND) ' \
+# $(call spares_bad,LEVEL,DEF,CONFIG,ARGUMENTS)
+define spares_bad
+	mkdir -p $(SPARES_BAD)
+	@if ! python3 $(SPARES_SCRIPT) $(2) $(3) $(4) --island-losses $(SPARES_BAD)/$(1)_losses.tsv \
+	        > $(SPARES_BAD)/$(1).log 2>&1; then \
+	    sed 's/^/  /' $(SPARES_BAD)/$(1).log; \
+	    echo "check-spares-bad: $(1) fails the check as it is, so no island's loss can be told apart FAIL"; exit 1; \
+	fi; \
+	read -r island distance kind cell x y < $(SPARES_BAD)/$(1)_losses.tsv || \
+	    { echo "check-spares-bad: no island listed in $(SPARES_BAD)/$(1)_losses.tsv FAIL"; exit 1; }; \
+	distance=$$(printf '%.1f' $$distance); \
+	echo "check-spares-bad: $(1): chose $$island, whose loss leaves $$distance um from $$cell ($$x, $$y) to its nearest $$kind"; \
+	copy=$(SPARES_BAD)/$(1)_without_$$island.def; \
+	awk -v island=$$island ' \
 	    /^COMPONENTS / { components = 1 } /^END COMPONENTS/ { components = 0 } \
 	    /^NETS / { nets = 1 } /^END NETS/ { nets = 0 } \
 	    components && $$1 == "-" && index($$2, island "_") == 1 { removed++; next } \
@@ -41,16 +50,29 @@ check-spares-bad:
 	    skip { if ($$0 ~ /;[ \t]*$$/) skip = 0; next } \
 	    { print } \
 	    END { if (!removed) exit 1; print "check-spares-bad: took out " removed " cells of " island > "/dev/stderr" }' \
-	    $(SPARES_TOP_DEF) > $(SPARES_BAD_COPY)
-	@if python3 $(SPARES_SCRIPT) $(SPARES_BAD_COPY) $(TOP_CONFIG) $(SPARES_TOP_ARGS) > $(SPARES_BAD_LOG) 2>&1; then \
-	    cat $(SPARES_BAD_LOG); echo "check-spares-bad: the layout without $(SPARES_BAD_ISLAND) passed the check FAIL"; exit 1; \
+	    $(2) > $$copy || { echo "check-spares-bad: $$island not found in $(2) FAIL"; exit 1; }; \
+	log=$${copy%.def}.log; \
+	if python3 $(SPARES_SCRIPT) $$copy $(3) $(4) > $$log 2>&1; then \
+	    cat $$log; echo "check-spares-bad: $(1) without $$island passed the check FAIL"; exit 1; \
 	fi; \
-	sed 's/^/  /' $(SPARES_BAD_LOG); \
-	if grep -q 'island FAIL' $(SPARES_BAD_LOG) || ! grep -q 'FAIL, beyond the radius' $(SPARES_BAD_LOG) || \
-	        ! tail -n 1 $(SPARES_BAD_LOG) | grep -q '^spare coverage: FAIL, .* beyond 25.0 um$$'; then \
-	    echo "check-spares-bad: the layout without $(SPARES_BAD_ISLAND) failed the check for another reason FAIL"; exit 1; \
+	sed 's/^/  /' $$log; \
+	if grep -q 'island FAIL' $$log || ! grep -q 'FAIL, beyond the radius' $$log || \
+	        ! tail -n 1 $$log | grep -q '^spare coverage: FAIL, .* beyond [0-9.]* um$$' || \
+	        ! grep "^spare coverage: $$kind " $$log | grep -qF -- " $$distance  $$cell at ("; then \
+	    echo "check-spares-bad: $(1) without $$island failed the check for another reason FAIL"; exit 1; \
 	fi; \
-	echo "check-spares-bad: the layout without $(SPARES_BAD_ISLAND) caught by the coverage check PASS"
+	echo "check-spares-bad: $(1) without $$island caught by the coverage check PASS"
+endef
+
+.PHONY: check-spares-bad-quadrant check-spares-bad-top
+
+check-spares-bad: check-spares-bad-top check-spares-bad-quadrant
+
+check-spares-bad-quadrant:
+	$(call spares_bad,tlu_quadrant,$(SPARES_QUADRANT_DEF),$(QUADRANT_CONFIG),$(SPARES_QUADRANT_ARGS))
+
+check-spares-bad-top:
+	$(call spares_bad,pecan_tlu,$(SPARES_TOP_DEF),$(TOP_CONFIG),$(SPARES_TOP_ARGS))
 
 # Pictures of both routed levels with every island circled, 800 pixels wide, for the run record
 # The viewer leaves out cells narrower than a pixel, so each level is drawn at three times the width and shrunk.

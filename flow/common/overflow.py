@@ -29,24 +29,51 @@ except OSError as error:
     fail(f"cannot read {arguments.log}: {error}")
 print(f"overflow: read {arguments.log}, {len(log)} lines")
 
-# Take the last route of the stage: its report file and the router's own count after it
+# Split the log into its routes: the full route and each incremental update, each with its report and the
+# router's own count after it
+# An update names no report of its own when the full route's name is kept, so it inherits the last one given.
+routes = []
 report_name = None
-message = None
-for line in log:
-    found = re.search(r"^global_route\b.*-congestion_report_file (\S+)", line)
+for number, line in enumerate(log, start=1):
+    found = re.search(r"^global_route\b(.*)$", line)
     if found:
-        report_name = Path(found.group(1)).name
-        message = None
+        if "-start_incremental" in found.group(1):
+            continue
+        report = re.search(r"-congestion_report_file (\S+)", found.group(1))
+        if report:
+            report_name = Path(report.group(1)).name
+        routes.append({"line": number, "report": report_name, "count": None, "notes": []})
+        continue
+    if not routes:
         continue
     found = count_pattern.search(line)
     if found:
-        message = (int(found.group(1)), int(found.group(2)), line.strip())
-if report_name is None:
-    fail(f"no global_route command with a congestion report in {arguments.log}")
-if message is None:
-    fail(f"no overflow count of the router after the last global_route command in {arguments.log}")
-edges, tracks, message_line = message
-print(f"overflow: last route wrote {report_name}: {message_line}")
+        routes[-1]["count"] = (int(found.group(1)), int(found.group(2)), line.strip())
+    elif re.search(r"overflow", line, flags=re.I):
+        routes[-1]["notes"].append(line.strip())
+if not routes:
+    fail(f"no global_route command in {arguments.log}")
+counted = [index for index, route in enumerate(routes) if route["count"]]
+if not counted:
+    fail(f"the router printed no overflow count after any of the {len(routes)} routes in {arguments.log}")
+print(f"overflow: {len(routes)} routes in the stage, {len(counted)} with the router's count")
+
+# Take the count of the last route that printed one, and name every later route that printed none
+last = counted[-1]
+route = routes[last]
+if route["report"] is None:
+    fail(f"the route at line {route['line']} of {arguments.log} names no congestion report")
+report_name = route["report"]
+edges, tracks, message_line = route["count"]
+uncounted = routes[last + 1:]
+print(f"overflow: route {last + 1} of {len(routes)} (line {route['line']}) wrote {report_name}: {message_line}")
+for index, later in enumerate(uncounted, start=last + 2):
+    print(f"overflow: route {index} of {len(routes)} (line {later['line']}, {later['report']}) printed no count")
+    for note in later["notes"]:
+        print(f"overflow:   {note}")
+if uncounted:
+    print(f"overflow: the count is that of route {last + 1}, because the router printed none for the "
+          f"{len(uncounted)} after it")
 
 # Read the report, which lists each gcell with edges over capacity and the tracks over on them
 # A gcell can hold edges over capacity on more than one layer, so the report lists no more gcells than the router
@@ -78,5 +105,7 @@ if report_tracks != tracks or gcells > edges:
 
 Path(arguments.summary).write_text(
     f"overflow_edges {edges}\noverflow_tracks {tracks}\noverflow_gcells {gcells}\n"
-    f"overflow_horizontal {horizontal}\noverflow_vertical {vertical}\nreport {report_path}\n")
-print(f"overflow: PASS, {edges} gcell edges over the adjusted capacity by {tracks} tracks, in {gcells} gcells")
+    f"overflow_horizontal {horizontal}\noverflow_vertical {vertical}\nreport {report_path}\n"
+    f"route {last + 1} of {len(routes)}\nroutes_uncounted {len(uncounted)}\n")
+after = f", after route {last + 1} of {len(routes)}" if uncounted else ""
+print(f"overflow: PASS, {edges} gcell edges over the adjusted capacity by {tracks} tracks, in {gcells} gcells{after}")

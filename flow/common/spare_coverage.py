@@ -27,6 +27,7 @@ parser.add_argument("--clock", action="append", required=True, help="a clock por
 parser.add_argument("--table", help="file for the table")
 parser.add_argument("--listing", help="file for the list of spares (name, master, place, island)")
 parser.add_argument("--used", help="list of spares that an ECO took, one a line, name first; they are measured as gone")
+parser.add_argument("--island-losses", help="file for each island's worst distance with that island gone, worst first")
 arguments = parser.parse_args()
 
 # Read the SPARE_ settings, joining continued lines
@@ -236,7 +237,8 @@ def driven_from_fence(name):
         return False
     for net in inputs:
         source = driver_of.get(net)
-        while source and re.match(r"^(BUF|HB)", cells[source[0]]["master"]):
+        while source and (re.match(r"^(BUF|HB)", cells[source[0]]["master"]) or (
+                re.match(r"^(INV|CKINV)", cells[source[0]]["master"]) and repeater_name.match(source[0]))):
             upstream = pin_net.get((source[0], "A"))
             source = driver_of.get(upstream) if upstream else None
         if not source or source[0] not in fenced:
@@ -358,6 +360,46 @@ for kind in kinds:
     verdicts.append(nearest[worst] <= radius)
     if kind == "flop":
         flop_nearest = nearest
+
+# Measure, for each island, the worst distance that its loss leaves
+# Each kind keeps every logic cell's nearest and second-nearest island, so that taking one island out is a lookup.
+losses = {}
+if arguments.island_losses:
+    for kind in kinds:
+        by_island = {}
+        for name, (island, found) in spares.items():
+            if found == kind and name not in used:
+                by_island.setdefault(island, []).append(cells[name]["centre"])
+        if not by_island:
+            continue
+        order = sorted(by_island)
+        reach = numpy.full((len(points), len(order)), numpy.inf)
+        for column, island in enumerate(order):
+            places = numpy.array(by_island[island])
+            for start in range(0, len(places), 64):
+                block = places[start:start + 64]
+                distance = numpy.hypot(points[:, None, 0] - block[None, :, 0], points[:, None, 1] - block[None, :, 1])
+                reach[:, column] = numpy.minimum(reach[:, column], distance.min(axis=1))
+        ranked = numpy.argsort(reach, axis=1)
+        first = reach[numpy.arange(len(points)), ranked[:, 0]]
+        second = numpy.full(len(points), numpy.inf)
+        if len(order) > 1:
+            second = reach[numpy.arange(len(points)), ranked[:, 1]]
+        for column, island in enumerate(order):
+            left = numpy.where(ranked[:, 0] == column, second, first)
+            worst = int(left.argmax())
+            if island not in losses or left[worst] > losses[island][0]:
+                losses[island] = (float(left[worst]), kind, logic[worst])
+    if not losses:
+        fail("no island holds a spare whose loss can be measured")
+    with open(arguments.island_losses, "w") as listing:
+        for island, (distance, kind, name) in sorted(losses.items(), key=lambda item: (-item[1][0], item[0])):
+            centre = cells[name]["centre"]
+            listing.write(f"spare_{island:02d}\t{distance:.6f}\t{kind}\t{name}\t{centre[0]:.2f}\t{centre[1]:.2f}\n")
+    worst_island = max(losses, key=lambda island: (losses[island][0], -island))
+    distance, kind, name = losses[worst_island]
+    say(f"losing one island: spare_{worst_island:02d} leaves the largest distance, {distance:.1f} um from {name} to "
+        f"its nearest {kind}; listed for all {len(losses)} islands in {arguments.island_losses}")
 
 # For each domain, the spare flops nearest its logic cells, and the metal from each of them to a leaf of the domain's
 # tree: the driver of a net that clocks registers

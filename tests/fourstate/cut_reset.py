@@ -87,24 +87,28 @@ def main():
                 else:
                     following.append(bits[0])
         frontier = following
-    if len(found) != 1:
+    # A gate may take the reset net on more than one pin, and all of them are tied together
+    if not found or len({(index, net) for index, pin, net, level in found}) != 1:
         places = ", ".join(f"{module.instances[index][1]}.{pin}" for index, pin, net, level in found)
         fail(f"{len(found)} reset pins in the cone of {options.register} ({places or 'none'})")
-    index, pin, net, level = found[0]
+    index, _, net, level = found[0]
     cell, name, pins = module.instances[index]
 
-    # Tie the pin to the level that the reset has when released
+    # Tie the pins to the level that the reset has when released
     escaped = "\\" + name + " " if not re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", name) else name
     start = text.find(f" {cell} {escaped} (")
     end = text.find(");", start)
     if start < 0 or end < 0:
         fail(f"instance {name} not found in the text")
-    block, count = re.subn(rf"\.{pin}\({re.escape(net)}\)", f".{pin}(1'b{level})", text[start:end])
-    if count != 1:
-        fail(f"{name}.{pin}({net}) found {count} times")
+    block = text[start:end]
+    for _, pin, _, _ in found:
+        block, count = re.subn(rf"\.{pin}\({re.escape(net)}\)", f".{pin}(1'b{level})", block)
+        if count != 1:
+            fail(f"{name}.{pin}({net}) found {count} times")
     with open(options.output, "w") as handle:
         handle.write(text[:start] + block + text[end:])
-    print(f"cut_reset: {name}.{pin} ({cell}) tied to 1'b{level}, was {net} from {options.reset}")
+    tied = ", ".join(pin for _, pin, _, _ in found)
+    print(f"cut_reset: {name}.{tied} ({cell}) tied to 1'b{level}, was {net} from {options.reset}")
     print(f"cut_reset: wrote {options.output}")
     return 0
 

@@ -32,10 +32,13 @@ fourstate-mutant:
 	    echo "fourstate-mutant: PASS (the bench failed on the removed reset)"; fi
 
 # Four-state run of the routed netlists: the top's, the partition's in all four copies, the cells modelled from
-# Liberty. Each limit in FOURSTATE_READ_LIMITS gets a run of its own, 0 leaving READ_LIMIT as the reset leaves it.
+# Liberty. Each pair of an ISOLATE value in FOURSTATE_ISOLATE and a limit in FOURSTATE_READ_LIMITS gets a run of
+# its own, 0 leaving DEBUG or READ_LIMIT as the reset leaves it. At ISOLATE 1 the bench reads DEBUG back and fails
+# on a netlist without it.
 FOURSTATE_NETLIST_WORK      ?= $(FOURSTATE_BUILD)/netlist
 FOURSTATE_TOP_NETLIST       ?= $(TOP_RESULTS)/6_final.v
 FOURSTATE_PARTITION_NETLIST ?= $(QUADRANT_RESULTS)/6_final.v
+FOURSTATE_ISOLATE           ?= 0 1
 FOURSTATE_READ_LIMITS       ?= 0 4
 FOURSTATE_PLUSARGS          ?=
 FOURSTATE_NETLIST_LIST       = python3 $(ROOT)/tests/fourstate/netlist_list.py --plusarg stitched_chains \
@@ -47,16 +50,20 @@ fourstate-netlist:
 	@rm -rf $(FOURSTATE_NETLIST_WORK) && mkdir -p $(FOURSTATE_NETLIST_WORK) && date +%s > $(FOURSTATE_NETLIST_WORK)/start
 	$(FOURSTATE_NETLIST_LIST) --work $(FOURSTATE_NETLIST_WORK) $(FOURSTATE_TOP_NETLIST)
 	@failed=""; \
-	for limit in $(FOURSTATE_READ_LIMITS); do \
-	    echo "fourstate-netlist: READ_LIMIT $$limit ..."; \
-	    { echo "+read_limit=$$limit"; for plusarg in $(FOURSTATE_PLUSARGS); do echo "$$plusarg"; done; \
-	      cat $(FOURSTATE_NETLIST_WORK)/fourstate.f; } > $(FOURSTATE_NETLIST_WORK)/limit_$$limit.f; \
-	    $(call four_state_sim,$(FOURSTATE_NETLIST_WORK)/limit_$$limit.f,$(FOURSTATE_TOP),$(FOURSTATE_SEED),$(FOURSTATE_NETLIST_WORK)/limit_$$limit.log) || \
-	        failed="$$failed $$limit"; \
+	for isolate in $(FOURSTATE_ISOLATE); do \
+	    for limit in $(FOURSTATE_READ_LIMITS); do \
+	        run=isolate_$${isolate}_limit_$$limit; \
+	        echo "fourstate-netlist: ISOLATE $$isolate, READ_LIMIT $$limit ..."; \
+	        { echo "+isolate=$$isolate"; echo "+read_limit=$$limit"; \
+	          for plusarg in $(FOURSTATE_PLUSARGS); do echo "$$plusarg"; done; \
+	          cat $(FOURSTATE_NETLIST_WORK)/fourstate.f; } > $(FOURSTATE_NETLIST_WORK)/$$run.f; \
+	        $(call four_state_sim,$(FOURSTATE_NETLIST_WORK)/$$run.f,$(FOURSTATE_TOP),$(FOURSTATE_SEED),$(FOURSTATE_NETLIST_WORK)/$$run.log) || \
+	            failed="$$failed, ISOLATE $$isolate READ_LIMIT $$limit"; \
+	    done; \
 	done; \
 	elapsed=$$(( $$(date +%s) - $$(cat $(FOURSTATE_NETLIST_WORK)/start) )); \
-	if [ -n "$$failed" ]; then echo "fourstate-netlist: FAIL (READ_LIMIT$$failed) after $$elapsed s"; exit 1; fi; \
-	echo "fourstate-netlist: PASS (READ_LIMIT $(FOURSTATE_READ_LIMITS)) after $$elapsed s"
+	if [ -n "$$failed" ]; then echo "fourstate-netlist: FAIL ($${failed#, }) after $$elapsed s"; exit 1; fi; \
+	echo "fourstate-netlist: PASS (ISOLATE $(FOURSTATE_ISOLATE), READ_LIMIT $(FOURSTATE_READ_LIMITS)) after $$elapsed s"
 
 # Run the bench on a copy of the top's netlist in which the ring node's expect_data flop never resets.
 # The target passes only when the bench fails on that copy and first names ring_out_data.

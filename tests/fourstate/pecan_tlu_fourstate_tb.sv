@@ -9,12 +9,14 @@ module pecan_tlu_fourstate_tb;
   localparam int RUN_LIMIT_CORE_CYCLES = 40000;
   localparam int STATUS_POLLS = 20;
   localparam int MESSAGE_LIMIT = 20;
+  localparam int RESPONSE_RING_CYCLES = 40;
 
   localparam logic [1:0] KIND_IDLE = 2'b00;
   localparam logic [1:0] KIND_WRITE = 2'b01;
   localparam logic [1:0] KIND_READ = 2'b10;
   localparam logic [1:0] KIND_RESPONSE = 2'b11;
 
+  localparam logic [7:0] REGISTER_VERSION = 8'd0;
   localparam logic [7:0] REGISTER_CONTROL = 8'd1;
   localparam logic [7:0] REGISTER_META_LO = 8'd2;
   localparam logic [7:0] REGISTER_META_HI = 8'd3;
@@ -332,6 +334,9 @@ module pecan_tlu_fourstate_tb;
   logic [31:0] ring_queue[$];
   logic [31:0] last_status = '0;
   int          status_responses = 0;
+  logic [31:0] last_response = '0;
+  logic [7:0]  last_response_index = '0;
+  int          responses = 0;
   bit          ring_data_next = 0;
   logic [31:0] ring_header = '0;
 
@@ -359,6 +364,11 @@ module pecan_tlu_fourstate_tb;
         ring_data_next = ring_out_data[31:30] != KIND_IDLE;
       end else begin
         ring_data_next = 0;
+        if (ring_header[31:30] == KIND_RESPONSE) begin
+          last_response = ring_out_data;
+          last_response_index = ring_header[7:0];
+          responses++;
+        end
         if (ring_header[31:30] == KIND_RESPONSE && ring_header[7:0] == REGISTER_STATUS) begin
           last_status = ring_out_data;
           status_responses++;
@@ -366,6 +376,23 @@ module pecan_tlu_fourstate_tb;
       end
     end
   end
+
+  // Read one register and wait for its response
+  task automatic ring_read(input logic [7:0] index, output logic [31:0] data, output bit answered);
+    int responses_before;
+    responses_before = responses;
+    ring_request(KIND_READ, index, 32'h0);
+    answered = 0;
+    data = 'x;
+    while (ring_queue.size() > 0) @(posedge ring_clk);
+    for (int cycle = 0; cycle < RESPONSE_RING_CYCLES && !answered; cycle++) begin
+      @(posedge ring_clk);
+      if (responses > responses_before && last_response_index == index) begin
+        answered = 1;
+        data = last_response;
+      end
+    end
+  endtask
 
   function automatic bit all_tiles_read();
     foreach (tiles_read[port]) begin
@@ -378,6 +405,9 @@ module pecan_tlu_fourstate_tb;
   initial begin
     int responses_before;
     int seed;
+    logic [31:0] version;
+    logic [31:0] debug;
+    bit answered;
 
     if (!$value$plusargs("seed=%d", seed)) seed = 0;
 
@@ -411,8 +441,21 @@ module pecan_tlu_fourstate_tb;
     // Program a read limit where one is given, so that the limit's count and flag hold requests back
     if (read_limit != 0) ring_request(KIND_WRITE, REGISTER_READ_LIMIT, read_limit);
 
-    // Set ISOLATE where asked, which a layout without DEBUG ignores
-    if (isolate != 0) ring_request(KIND_WRITE, REGISTER_DEBUG, 32'h0000_0001);
+    // Set ISOLATE where asked and read it back
+    // A layout without DEBUG ignores the write and reads 0 there, so the run fails rather than pass as not isolated.
+    if (isolate != 0) begin
+      ring_request(KIND_WRITE, REGISTER_DEBUG, 32'h0000_0001);
+      ring_read(REGISTER_VERSION, version, answered);
+      if (!answered) fail("no response to a VERSION read");
+      ring_read(REGISTER_DEBUG, debug, answered);
+      if (!answered) begin
+        fail("no response to a DEBUG read");
+      end else if (debug[0] !== 1'b1) begin
+        fail($sformatf("DEBUG reads %h after ISOLATE was written, so VERSION %h has no ISOLATE", debug, version));
+      end else begin
+        $display("fourstate: VERSION %h, DEBUG reads %h", version, debug);
+      end
+    end
     ring_request(KIND_WRITE, REGISTER_CONTROL, 32'h0000_0001);
     while (ring_queue.size() > 0) @(posedge ring_clk);
     walk_started = 1;

@@ -8,7 +8,8 @@ ASSERTIONS_RUN   := +test=four_fragments +period_ns=0.943
 
 # Faults: the file that each changes, the Perl edit that plants it, and the assertion that must fire, which
 # stands in the changed file unless another file is named
-ASSERTIONS_FAULTS ?= fill-queue write-queue fetch-scheduler buffer-state outstanding-count read-limit
+ASSERTIONS_FAULTS ?= fill-queue write-queue fetch-scheduler buffer-state outstanding-count read-limit \
+                     stage-count tiles-left
 
 ASSERTIONS_FILE_fill-queue  := tlu_fill_queue.sv
 ASSERTIONS_EDIT_fill-queue  := s/assign credit_double = [^;]*;/assign credit_double = credit;/
@@ -36,6 +37,15 @@ ASSERTIONS_FILE_read-limit  := tlu_axi_read_master.sv
 ASSERTIONS_EDIT_read-limit  := s/\(issue_fire \? reached_with_issue : reached_without_issue\)/(outstanding_q >= read_limit)/
 ASSERTIONS_LABEL_read-limit := a_read_limit
 ASSERTIONS_RUN_read-limit   := +test=start_pending +period_ns=0.943
+
+ASSERTIONS_FILE_stage-count  := tlu_axi_read_master.sv
+ASSERTIONS_EDIT_stage-count  := s/assign stage_count = 3\x27\(handshake_valid_q\) \+ /assign stage_count = /
+ASSERTIONS_LABEL_stage-count := a_reached
+ASSERTIONS_RUN_stage-count   := +test=start_pending +period_ns=0.943
+
+ASSERTIONS_FILE_tiles-left  := tlu_tile_control.sv
+ASSERTIONS_EDIT_tiles-left  := s/tiles_left_q <= tiles_started_q \+ 16\x27d1 != tile_count_q;/tiles_left_q <= tiles_started_q != tile_count_q;/
+ASSERTIONS_LABEL_tiles-left := a_tiles_left
 
 .PHONY: assertions $(addprefix assertion-,$(ASSERTIONS_FAULTS))
 

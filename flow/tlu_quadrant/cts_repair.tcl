@@ -100,6 +100,13 @@ source $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Bring the port registers' clock to the registers' mean
+# Gated write-queue entries on the fill inputs' paths reached their clock up to 48 ps after the mean at SS in the
+# first layout at 833 ps, over the 41.65 ps that sign-off allows.
+source [file join [file dirname [info script]] ../common/port_clocks.tcl]
+detailed_placement
+estimate_parasitics -placement
+
 # Report the tree before repair
 report_clock_skew -setup -digits 1
 report_clock_skew -hold -digits 1

@@ -13,6 +13,14 @@ foreach library $::env(TIMING_LIBERTY) {
 read_db $database
 
 # Time a database with its clock tree against the propagated clocks, with port budgets from the built tree
+# The constraints are read once the wires are estimated, so that the budgets count from the register that stands at
+# the registers' mean on those wires.
+source $platform/setRC.tcl
+if {[info exists ::env(TIMING_GLOBAL_ROUTE)] && $::env(TIMING_GLOBAL_ROUTE)} {
+    estimate_parasitics -global_routing
+} else {
+    estimate_parasitics -placement
+}
 set propagated [expr {[info exists ::env(TIMING_PROPAGATED)] && $::env(TIMING_PROPAGATED)}]
 if {$propagated} {
     set ::clock_tree_built 1
@@ -20,12 +28,6 @@ if {$propagated} {
 read_sdc $sdc
 if {$propagated} {
     set_propagated_clock [all_clocks]
-}
-source $platform/setRC.tcl
-if {[info exists ::env(TIMING_GLOBAL_ROUTE)] && $::env(TIMING_GLOBAL_ROUTE)} {
-    estimate_parasitics -global_routing
-} else {
-    estimate_parasitics -placement
 }
 
 # Report setup at the slow corner

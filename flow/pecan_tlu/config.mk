@@ -115,7 +115,7 @@ export SKIP_PIN_SWAP = 1
 # A route with overflow is accepted so that its congestion report and timing are written. The detailed router
 # then judges it: the kept route has 37 tracks over the derated capacity, one or two at each of 36 gcell edges,
 # and routed without a marker.
-export PRE_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/route_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/global_route_hooks.tcl)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
 # Detailed route, with a repair of hold and setup on extracted wires after it

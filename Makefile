@@ -152,6 +152,7 @@ include $(ROOT)/tests/fourstate/fourstate.mk
 
 # Planted faults for the RTL's simulation-only assertions
 include $(ROOT)/tests/assertions/assertions.mk
+include $(ROOT)/tests/walks/walks.mk
 
 # Scan shift simulation of routed netlists
 include $(ROOT)/tests/scan/scan.mk

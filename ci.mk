@@ -10,7 +10,7 @@ CI_FUNCTION  := lock,design,bench,mutants,coverage
 # Run every CI check; each prints its own verdict
 ci:
 	@passed=0; failed=0; names=""; \
-	for step in ci-docs ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-flow ci-early-quadrant ci-early-top ci-equivalence-top; do \
+	for step in ci-docs ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-walks ci-flow ci-early-quadrant ci-early-top ci-equivalence-top; do \
 	    echo "ci: $$step ..."; \
 	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
@@ -45,6 +45,10 @@ ci-fourstate: fourstate fourstate-mutant
 
 # Planted faults of the RTL's assertions: each must fire
 ci-assertions: assertions
+
+# Gap bench of dropped starts and resets
+ci-walks:
+	$(MAKE) --no-print-directory walks
 
 # Constraints and taps before routing: the partition on its global placement, the top on its netlist
 ci-early-quadrant:

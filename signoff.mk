@@ -13,7 +13,7 @@ signoff:
 	            signoff-quadrant-1200 signoff-quadrant scan-quadrant \
 	            synth-top place-top final-top check-top-floorplan-final check-frozen check-spares-quadrant check-spares-top \
 	            check-spares-bad check-gate-enables-quadrant check-gate-enables-top check-gate-enables-bad \
-	            flat-timing scan-top fourstate fourstate-netlist bumps-top signoff-top-1200 signoff-top; do \
+	            flat-timing scan-top fourstate fourstate-netlist walks bumps-top signoff-top-1200 signoff-top; do \
 	    echo "signoff: $$step ..."; \
 	    if $(MAKE) --no-print-directory $$step; then \
 	        echo "signoff: $$step passed"; \

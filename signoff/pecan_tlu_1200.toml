@@ -140,3 +140,22 @@ fails = "bench"
 name = "isolate_no_colors_idle"
 patch = "tests/faults/isolate_no_colors_idle.patch"
 fails = "bench:run/test=four_fragments"
+
+# Planted faults of the gap bench, each failing the case aimed at it
+[[fault]]
+name = "walks_isolate_any_start"
+patch = "tests/faults/walks_isolate_any_start.patch"
+command = "make walks"
+says = "walks: start_dropped FAIL"
+
+[[fault]]
+name = "walks_old_beats_owned"
+patch = "tests/faults/walks_old_beats_owned.patch"
+command = "make walks"
+says = "walks: same_surface FAIL"
+
+[[fault]]
+name = "walks_ring_reset_late"
+patch = "tests/faults/walks_ring_reset_late.patch"
+command = "make walks"
+says = "walks: ring_reset_early FAIL"

@@ -1,0 +1,909 @@
+// Pecan-TLU walk testbench
+`timescale 1ns/1ps
+
+module pecan_tlu_walks_tb;
+
+  import tlu_reference_pkg::*;
+  import tlu_tb_pkg::*;
+  import tlu_walks_pkg::*;
+
+  localparam realtime RING_PERIOD = 5.0;
+  localparam realtime RING_PHASE = 1.237;
+  localparam realtime PIN_SKEW = 0.010;
+  localparam longint WATCHDOG_CYCLES = 20000;
+  localparam longint RUN_LIMIT_CYCLES = 200000;
+  localparam int WINDOW_CYCLES = 30;
+
+  localparam int REGISTER_CONTROL = 1;
+  localparam int REGISTER_META_LO = 2;
+  localparam int REGISTER_META_HI = 3;
+  localparam int REGISTER_COLOR_LO = 4;
+  localparam int REGISTER_COLOR_HI = 5;
+  localparam int REGISTER_TILE_COUNT = 6;
+  localparam int REGISTER_STATUS = 7;
+  localparam int REGISTER_READ_LIMIT = 8;
+  localparam int REGISTER_DEBUG = 9;
+
+  // Clocks and resets
+  logic core_clk;
+  logic ring_clk;
+  logic core_rst_n;
+  logic ring_rst_n;
+  logic axi_aresetn;
+  realtime core_period;
+  realtime core_high;
+  realtime core_edge_time;
+  string test_name;
+  int walk_count;
+  logic [31:0] run_seed;
+  logic [31:0] random_state;
+
+  // Design ports
+  logic         axi_arvalid;
+  logic         axi_arready;
+  logic [6:0]   axi_arid;
+  logic [39:0]  axi_araddr;
+  logic         axi_rvalid;
+  logic         axi_rready;
+  logic [6:0]   axi_rid;
+  logic [511:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+  logic [3:0]   read_ready;
+  logic [3:0]   read_req_valid;
+  logic [3:0]   read_req_buffer;
+  logic [5:0]   read_req_quad [4];
+  logic [3:0]   read_req_pair;
+  logic [3:0]   read_release_valid;
+  logic [3:0]   read_release_buffer;
+  logic [3:0]   read_data_valid;
+  logic [255:0] read_port_data [4];
+  logic [1:0]   read_full [4];
+  logic [3:0]   read_older;
+  logic [288:0] wb_in;
+  logic [288:0] wb_out;
+  logic         ring_in_valid;
+  logic [31:0]  ring_in_data;
+  logic         ring_out_valid;
+  logic [31:0]  ring_out_data;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]   scan_out;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  pecan_tlu dut (
+    .core_clk            (core_clk),
+    .core_rst_n          (core_rst_n),
+    .ring_clk            (ring_clk),
+    .ring_rst_n          (ring_rst_n),
+    .axi_aresetn         (axi_aresetn),
+    .axi_arvalid         (axi_arvalid),
+    .axi_arready         (axi_arready),
+    .axi_arid            (axi_arid),
+    .axi_araddr          (axi_araddr),
+    .axi_rvalid          (axi_rvalid),
+    .axi_rready          (axi_rready),
+    .axi_rid             (axi_rid),
+    .axi_rdata           (axi_rdata),
+    .axi_rresp           (axi_rresp),
+    .axi_rlast           (axi_rlast),
+    .read0_ready         (read_ready[0]),
+    .read0_req_valid     (read_req_valid[0]),
+    .read0_req_buffer    (read_req_buffer[0]),
+    .read0_req_quad      (read_req_quad[0]),
+    .read0_req_pair      (read_req_pair[0]),
+    .read0_release_valid (read_release_valid[0]),
+    .read0_release_buffer(read_release_buffer[0]),
+    .read0_data_valid    (read_data_valid[0]),
+    .read0_data          (read_port_data[0]),
+    .read0_full          (read_full[0]),
+    .read0_older         (read_older[0]),
+    .read1_ready         (read_ready[1]),
+    .read1_req_valid     (read_req_valid[1]),
+    .read1_req_buffer    (read_req_buffer[1]),
+    .read1_req_quad      (read_req_quad[1]),
+    .read1_req_pair      (read_req_pair[1]),
+    .read1_release_valid (read_release_valid[1]),
+    .read1_release_buffer(read_release_buffer[1]),
+    .read1_data_valid    (read_data_valid[1]),
+    .read1_data          (read_port_data[1]),
+    .read1_full          (read_full[1]),
+    .read1_older         (read_older[1]),
+    .read2_ready         (read_ready[2]),
+    .read2_req_valid     (read_req_valid[2]),
+    .read2_req_buffer    (read_req_buffer[2]),
+    .read2_req_quad      (read_req_quad[2]),
+    .read2_req_pair      (read_req_pair[2]),
+    .read2_release_valid (read_release_valid[2]),
+    .read2_release_buffer(read_release_buffer[2]),
+    .read2_data_valid    (read_data_valid[2]),
+    .read2_data          (read_port_data[2]),
+    .read2_full          (read_full[2]),
+    .read2_older         (read_older[2]),
+    .read3_ready         (read_ready[3]),
+    .read3_req_valid     (read_req_valid[3]),
+    .read3_req_buffer    (read_req_buffer[3]),
+    .read3_req_quad      (read_req_quad[3]),
+    .read3_req_pair      (read_req_pair[3]),
+    .read3_release_valid (read_release_valid[3]),
+    .read3_release_buffer(read_release_buffer[3]),
+    .read3_data_valid    (read_data_valid[3]),
+    .read3_data          (read_port_data[3]),
+    .read3_full          (read_full[3]),
+    .read3_older         (read_older[3]),
+    .wb_in               (wb_in),
+    .wb_out              (wb_out),
+    .ring_in_valid       (ring_in_valid),
+    .ring_in_data        (ring_in_data),
+    .ring_out_valid      (ring_out_valid),
+    .ring_out_data       (ring_out_data),
+    .scan_en             (1'b0),
+    .test_mode           (1'b0),
+    .scan_in             (9'd0),
+    .scan_out            (scan_out)
+  );
+
+  // Bench models
+  tlu_walks_l2 u_l2 (
+    .clk     (core_clk),
+    .arvalid (axi_arvalid),
+    .arready (axi_arready),
+    .arid    (axi_arid),
+    .araddr  (axi_araddr),
+    .rvalid  (axi_rvalid),
+    .rready  (axi_rready),
+    .rid     (axi_rid),
+    .rdata   (axi_rdata),
+    .rresp   (axi_rresp),
+    .rlast   (axi_rlast)
+  );
+
+  for (genvar port = 0; port < PORTS; port++) begin : g_shader
+    tlu_tb_shader #(
+      .PORT (port),
+      .SEED (32'h5a1e_77ed + 32'h0101 * port)
+    ) u_shader (
+      .clk            (core_clk),
+      .ready          (read_ready[port]),
+      .req_valid      (read_req_valid[port]),
+      .req_buffer     (read_req_buffer[port]),
+      .req_quad       (read_req_quad[port]),
+      .req_pair       (read_req_pair[port]),
+      .release_valid  (read_release_valid[port]),
+      .release_buffer (read_release_buffer[port]),
+      .data_valid     (read_data_valid[port]),
+      .data           (read_port_data[port]),
+      .full           (read_full[port]),
+      .older          (read_older[port])
+    );
+  end
+
+  tlu_tb_writeback u_writeback (
+    .clk     (core_clk),
+    .bus_in  (wb_in),
+    .bus_out (wb_out)
+  );
+
+  tlu_tb_ring u_ring (
+    .clk       (ring_clk),
+    .in_valid  (ring_in_valid),
+    .in_data   (ring_in_data),
+    .out_valid (ring_out_valid),
+    .out_data  (ring_out_data)
+  );
+
+  // Generate the core clock
+  initial begin
+    realtime plusarg_period;
+    initialize();
+    clear_records();
+    core_clk = 1'b0;
+    ring_clk = 1'b0;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    core_period = 0.943;
+    core_edge_time = 0.0;
+    test_name = "start_dropped";
+    walk_count = 0;
+    run_seed = 32'h1;
+    if ($value$plusargs("period_ns=%f", plusarg_period)) begin
+      core_period = plusarg_period;
+    end
+    core_high = realtime'(int'(core_period * 500.0)) / 1000.0;
+    /* verilator lint_off ZERODLY */
+    forever begin
+      #(core_period - core_high) core_clk = 1'b1;
+      #(core_high) core_clk = 1'b0;
+    end
+    /* verilator lint_on ZERODLY */
+  end
+
+  // Generate the ring clock
+  initial begin
+    #(RING_PHASE);
+    forever begin
+      #(RING_PERIOD / 2.0) ring_clk = ~ring_clk;
+    end
+  end
+
+  // Count edges and reset samples
+  always begin
+    @(posedge core_clk);
+    core_cycle++;
+    core_edge_time = $realtime;
+    if (core_rst_n) begin
+      core_reset_high_edges++;
+      core_reset_low_edges = 0;
+    end else begin
+      core_reset_low_edges++;
+      core_reset_high_edges = 0;
+    end
+  end
+
+  always begin
+    @(posedge ring_clk);
+    ring_cycle++;
+    if (ring_rst_n) begin
+      ring_reset_high_edges++;
+      ring_reset_low_edges = 0;
+    end else begin
+      ring_reset_low_edges++;
+      ring_reset_high_edges = 0;
+    end
+  end
+
+  // Stop a stuck run
+  always begin
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (!finished && core_cycle - last_progress_cycle > WATCHDOG_CYCLES) begin
+      fail($sformatf("watchdog: no progress for %0d cycles", WATCHDOG_CYCLES));
+      stop_run("watchdog");
+    end
+    if (!finished && core_cycle > RUN_LIMIT_CYCLES) begin
+      fail("watchdog: run limit reached");
+      stop_run("watchdog");
+    end
+  end
+
+  function automatic int draw(input int low, input int high);
+    random_state = next_state(random_state);
+    return low + int'(random_state % 32'(high - low + 1));
+  endfunction
+
+  // Ring access
+  task automatic ring_send(input logic [31:0] word);
+    ring_item_t item;
+    item.valid = 1'b1;
+    item.word = word;
+    item.dropped = 1'b0;
+    item.send_cycle = '0;
+    ring_send_queue.push_back(item);
+  endtask
+
+  task automatic ring_take(output logic [31:0] data);
+    int waited;
+    waited = 0;
+    data = '0;
+    while (ring_results.size() == 0) begin
+      @(posedge ring_clk);
+      waited++;
+      if (waited > 400) begin
+        fail("ring: no response to a request");
+        return;
+      end
+    end
+    data = ring_results.pop_front();
+    note_progress();
+  endtask
+
+  task automatic ring_write(input int index, input logic [31:0] data);
+    logic [31:0] echo;
+    ring_send({2'b01, 6'd0, 16'd0, 8'(index)});
+    ring_send(data);
+    ring_take(echo);
+    if (echo !== data) begin
+      fail($sformatf("ring: write of register %0d echoed %h, sent %h", index, echo, data));
+    end
+  endtask
+
+  // The ring model compares every read with its copy of the registers
+  task automatic ring_read(input int index, output logic [31:0] data);
+    ring_send({2'b10, 6'd0, 16'd0, 8'(index)});
+    ring_send(32'h600d_cafe);
+    ring_take(data);
+  endtask
+
+  task automatic ring_quiet();
+    while (ring_send_queue.size() > 0) begin
+      @(posedge ring_clk);
+    end
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  // Read STATUS once the snapshot is fresh and compare the fields given (-1 for any value)
+  task automatic check_status(input string label, input int busy, input int pending, input int dropped,
+                              input int tiles);
+    logic [31:0] status;
+    repeat (12) @(posedge ring_clk);
+    ring_read(REGISTER_STATUS, status);
+    $display("[%0t] status %s: %h (busy %0d, start pending %0d, start dropped %0d, tiles completed %0d)", $realtime,
+             label, status, status[0], status[1], status[4], status[31:16]);
+    if (busy >= 0 && status[0] != 1'(busy)) begin
+      fail($sformatf("status %s: busy %0d, expected %0d", label, status[0], busy));
+    end
+    if (pending >= 0 && status[1] != 1'(pending)) begin
+      fail($sformatf("status %s: start pending %0d, expected %0d", label, status[1], pending));
+    end
+    if (dropped >= 0 && status[4] != 1'(dropped)) begin
+      fail($sformatf("status %s: start dropped %0d, expected %0d", label, status[4], dropped));
+    end
+    if (tiles >= 0 && int'(status[31:16]) != tiles) begin
+      fail($sformatf("status %s: %0d tiles completed, expected %0d", label, status[31:16], tiles));
+    end
+    if (status[3:2] != 2'b00 || status[5] != 1'b0 || status[15:6] != '0) begin
+      fail($sformatf("status %s: error or unused bits set in %h", label, status));
+    end
+  endtask
+
+  // Surfaces and walks
+  function automatic surface_t build_surface(input int index, input fragment_mix_t mix, input int tiles);
+    surface_t surface;
+    surface.meta_base = {8'(40 + 7 * index), 32'(32'h0020_0000 * (index + 1) + 32'h0000_0800 * (5 * index))};
+    surface.color_base = {8'(160 + 3 * index), 32'(32'h0400_0000 * (index + 1) + 32'h0000_4000 * (9 * index))};
+    surface.tile_count = 16'(tiles);
+    surface.seed = mix32(run_seed ^ (32'h9e37_79b9 * 32'(index + 1)));
+    surface.mix = mix;
+    surface.invalid_rate = 8'd0;
+    return surface;
+  endfunction
+
+  function automatic surface_t make_surface(input int index, input fragment_mix_t mix, input int tiles);
+    surface_t surface;
+    surface = build_surface(index, mix, tiles);
+    surfaces.push_back(surface);
+    return surface;
+  endfunction
+
+  function automatic int walk_color_beats(input surface_t surface);
+    int beats;
+    beats = 0;
+    for (int tile = 0; tile < int'(surface.tile_count); tile++) begin
+      beats += tile_color_beats(surface, tile);
+    end
+    return beats;
+  endfunction
+
+  function automatic int surface_index_of(input surface_t surface);
+    foreach (surfaces[i]) begin
+      if (surfaces[i] == surface) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  task automatic write_surface(input surface_t surface);
+    ring_write(REGISTER_META_LO, surface.meta_base[31:0]);
+    ring_write(REGISTER_META_HI, {24'd0, surface.meta_base[39:32]});
+    ring_write(REGISTER_COLOR_LO, surface.color_base[31:0]);
+    ring_write(REGISTER_COLOR_HI, {24'd0, surface.color_base[39:32]});
+    ring_write(REGISTER_TILE_COUNT, {16'd0, surface.tile_count});
+  endtask
+
+  task automatic write_configuration(input surface_t surface, input int isolate, input int limit);
+    write_surface(surface);
+    ring_write(REGISTER_READ_LIMIT, 32'(limit));
+    ring_write(REGISTER_DEBUG, 32'(isolate));
+  endtask
+
+  // Record a walk that a start command has put into the pending set, with the tiles that the ports must show
+  function automatic int expect_walk(input surface_t surface, input int isolate, input int limit);
+    walk_t walk;
+    tile_entry_t entry;
+    walk_count++;
+    walk.surface_index = surface_index_of(surface);
+    walk.number = walk_count;
+    walk.epoch = reset_epoch;
+    walk.isolate = isolate;
+    walk.limit = limit;
+    walk.tiles = int'(surface.tile_count);
+    walks.push_back(walk);
+    for (int tile = 0; tile < walk.tiles; tile++) begin
+      entry.surface = surface;
+      entry.tile = 16'(tile);
+      entry.walk = 8'(walk_count);
+      tile_stream.push_back(entry);
+    end
+    return walks.size() - 1;
+  endfunction
+
+  task automatic start_walk(input surface_t surface, input int isolate, input int limit, output int walk);
+    write_configuration(surface, isolate, limit);
+    ring_write(REGISTER_CONTROL, 32'd1);
+    walk = expect_walk(surface, isolate, limit);
+    $display("[%0t] walk %0d started: %0d tiles, metadata at %h, colors at %h, read limit %0d, ISOLATE %0d",
+             $realtime, walk_count, surface.tile_count, surface.meta_base, surface.color_base, limit, isolate);
+  endtask
+
+  // Drop the tiles of a walk from the first one that the ports will never show
+  function automatic void stop_stream(input int walk, input int started);
+    tile_entry_t kept[$];
+    foreach (tile_stream[i]) begin
+      if (int'(tile_stream[i].walk) != walks[walk].number || int'(tile_stream[i].tile) < started) begin
+        kept.push_back(tile_stream[i]);
+      end
+    end
+    tile_stream = kept;
+  endfunction
+
+  task automatic wait_consumed(input string label);
+    while (min_consumed() < tile_stream.size()) begin
+      @(posedge core_clk);
+    end
+    $display("[%0t] %s: all %0d tiles checked at every port", $realtime, label, tile_stream.size());
+  endtask
+
+  task automatic wait_presented(input int walk, input int tile);
+    while (!tile_first_presented.exists(tile_key(walk, tile))) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  task automatic wait_reads_returned();
+    while (reads_outstanding > 0) begin
+      @(posedge core_clk);
+    end
+  endtask
+
+  // Resets
+  task automatic power_up();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    repeat (6) @(posedge ring_clk);
+    repeat (10) @(posedge core_clk);
+    @(negedge core_clk);
+    axi_aresetn = 1'b1;
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    @(posedge ring_clk);
+    #(RING_PERIOD / 2.0);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    repeat (4) @(posedge core_clk);
+    l2_power_up = 0;
+    $display("[%0t] out of power-up reset", $realtime);
+  endtask
+
+  task automatic core_reset_assert();
+    @(negedge core_clk);
+    #(0.1);
+    core_rst_n = 1'b0;
+    restart_stream();
+    $display("[%0t] core reset asserted with %0d reads outstanding", $realtime, reads_outstanding);
+  endtask
+
+  task automatic core_reset_release();
+    @(negedge core_clk);
+    /* verilator lint_off ZERODLY */
+    #(core_high - PIN_SKEW);
+    /* verilator lint_on ZERODLY */
+    core_rst_n = 1'b1;
+    core_release_cycle = core_cycle;
+    $display("[%0t] core reset released", $realtime);
+  endtask
+
+  // Time of the first ring_clk rising edge at or after a given time
+  function automatic realtime ring_edge_after(input realtime moment);
+    realtime first;
+    first = RING_PHASE + RING_PERIOD / 2.0;
+    return first + RING_PERIOD * $ceil((moment - first) / RING_PERIOD);
+  endfunction
+
+  // Place the fall of the ring reset pin a given time after a ring edge, in the cycle after a core edge no
+  // earlier than the one given and clear of both of its core edges. Call it just after a core edge.
+  function automatic void plan_ring_reset(input longint earliest, input realtime after_ring_edge,
+                                          output longint pin_edge, output realtime pin_time);
+    realtime cycle_start;
+    pin_edge = earliest;
+    while (1) begin
+      cycle_start = core_edge_time + real'(pin_edge - core_cycle) * core_period;
+      pin_time = ring_edge_after(cycle_start + 0.05 - after_ring_edge) + after_ring_edge;
+      if (pin_time < cycle_start + core_period - 0.05) begin
+        break;
+      end
+      pin_edge++;
+    end
+  endfunction
+
+  // Pull the ring reset pin low at the planned time
+  task automatic ring_reset_fall(input realtime pin_time, input realtime after_ring_edge);
+    /* verilator lint_off ZERODLY */
+    #(pin_time - $realtime);
+    /* verilator lint_on ZERODLY */
+    ring_rst_n = 1'b0;
+    $display("[%0t] ring reset pin falls %0.2f ns after a ring edge, in the cycle after core edge %0d", $realtime,
+             after_ring_edge, core_cycle);
+  endtask
+
+  // Release the ring reset and send nothing over the next three ring cycles
+  task automatic ring_reset_rise();
+    @(posedge ring_clk);
+    #(RING_PERIOD / 2.0);
+    ring_rst_n = 1'b1;
+    repeat (4) @(posedge ring_clk);
+    $display("[%0t] ring reset released", $realtime);
+  endtask
+
+  // Check a walk that ran to its end against the ISOLATE and read limit of its start, and against a limit
+  // that it must not have taken (0 for none)
+  function automatic void check_walk(input string label, input int walk, input int other_limit);
+    surface_t surface;
+    int expected;
+    int peak;
+    int overlaps;
+    surface = surfaces[walks[walk].surface_index];
+    expected = 0;
+    for (int tile = 0; tile < walks[walk].tiles; tile++) begin
+      expected += METADATA_LINES + tile_color_beats(surface, tile);
+    end
+    peak = peak_of(walk);
+    overlaps = overlaps_of(walk);
+    $display("[%0t] %s: walk %0d at ISOLATE %0d and read limit %0d presented %0d reads (%0d expected), %0d beside a read of another tile, at most %0d outstanding",
+             $realtime, label, walks[walk].number, walks[walk].isolate, walks[walk].limit, reads_of(walk), expected,
+             overlaps, peak);
+    if (reads_of(walk) != expected || repeats_of(walk) != 0) begin
+      fail($sformatf("%s: walk %0d presented %0d reads, %0d of an address it had read, expected %0d reads of its own lines",
+                     label, walks[walk].number, reads_of(walk), repeats_of(walk), expected));
+    end
+    if (walks[walk].isolate != 0 && overlaps != 0) begin
+      fail($sformatf("%s: the walk at ISOLATE 1 presented %0d reads beside reads of another tile", label, overlaps));
+    end
+    if (walks[walk].isolate == 0 && overlaps == 0) begin
+      fail($sformatf("%s: the walk at ISOLATE 0 kept every tile apart, as a walk at ISOLATE 1 would", label));
+    end
+    if (walks[walk].limit != 0 && peak != walks[walk].limit) begin
+      fail($sformatf("%s: at most %0d reads outstanding, though the walk's read limit is %0d", label, peak,
+                     walks[walk].limit));
+    end
+    if (walks[walk].limit == 0 && other_limit != 0 && peak <= other_limit) begin
+      fail($sformatf("%s: at most %0d reads outstanding with no read limit, as with a limit of %0d", label, peak,
+                     other_limit));
+    end
+    if (tiles_started(walk) != walks[walk].tiles) begin
+      fail($sformatf("%s: %0d tiles of walk %0d started, expected %0d", label, tiles_started(walk),
+                     walks[walk].number, walks[walk].tiles));
+    end
+  endfunction
+
+  // A start that finds another pending, with DEBUG and the rest of the configuration changed between the two.
+  // A start after both walks then takes the registers as the dropped start found them.
+  task automatic dropped_start_round(input string label, input int index, input int isolate, input int limit,
+                                     input int dropped_isolate, input int dropped_limit);
+    surface_t running;
+    surface_t taken;
+    surface_t dropped;
+    int running_walk;
+    int taken_walk;
+    int next_walk;
+    logic [31:0] value;
+
+    // Start a walk, which the core loads at once, and wait for its first read
+    running = make_surface(index, FRAGMENTS_TWO, 4);
+    start_walk(running, 1 - isolate, 0, running_walk);
+    check_status($sformatf("%s, after the start of the running walk", label), 1, -1, 0, -1);
+    wait_presented(running_walk, 0);
+
+    // Start the walk that waits in the pending set
+    taken = make_surface(index + 1, FRAGMENTS_TWO, 3);
+    start_walk(taken, isolate, limit, taken_walk);
+    check_status($sformatf("%s, with a start pending", label), 1, 1, 0, -1);
+
+    // Change every register of the pending set, then start again
+    dropped = make_surface(index + 2, FRAGMENTS_ONE, 4);
+    write_configuration(dropped, dropped_isolate, dropped_limit);
+    ring_write(REGISTER_CONTROL, 32'd1);
+    $display("[%0t] %s: start with ISOLATE %0d and read limit %0d while the start with ISOLATE %0d and read limit %0d is pending",
+             $realtime, label, dropped_isolate, dropped_limit, isolate, limit);
+    check_status($sformatf("%s, after a start that found one pending", label), 1, 1, 1, -1);
+    ring_read(REGISTER_DEBUG, value);
+    $display("[%0t] %s: DEBUG reads %h after the dropped start", $realtime, label, value);
+
+    // Let both walks run
+    wait_consumed($sformatf("%s, running and pending walks", label));
+    check_status($sformatf("%s, after the pending walk", label), 0, 0, 1, 3);
+    check_walk($sformatf("%s, pending walk", label), taken_walk, dropped_limit);
+
+    // Start again without a register write
+    ring_write(REGISTER_CONTROL, 32'd1);
+    next_walk = expect_walk(dropped, dropped_isolate, dropped_limit);
+    $display("[%0t] walk %0d started from the registers that the dropped start found: %0d tiles, read limit %0d, ISOLATE %0d",
+             $realtime, walk_count, dropped.tile_count, dropped_limit, dropped_isolate);
+    wait_consumed($sformatf("%s, walk from the dropped start's registers", label));
+    check_status($sformatf("%s, after the walk from the dropped start's registers", label), 0, 0, 0, 4);
+    check_walk($sformatf("%s, walk from the dropped start's registers", label), next_walk, limit);
+    if (unowned_reads != 0) begin
+      fail($sformatf("%s: %0d reads of no accepted start", label, unowned_reads));
+    end
+  endtask
+
+  task automatic test_start_dropped();
+    surface_t last;
+    int walk;
+    longint pin_edge;
+    realtime pin_time;
+    logic [31:0] value;
+    dropped_start_round("accepted at ISOLATE 1", 0, 1, 0, 0, 2);
+    dropped_start_round("accepted at ISOLATE 0", 3, 0, 6, 1, 0);
+
+    // Drop a start while the core is held in reset, so that the first stays pending, and clear both by a ring reset
+    core_reset_assert();
+    ring_write(REGISTER_TILE_COUNT, 32'd0);
+    ring_write(REGISTER_DEBUG, 32'd0);
+    ring_write(REGISTER_CONTROL, 32'd1);
+    ring_write(REGISTER_DEBUG, 32'd1);
+    ring_write(REGISTER_READ_LIMIT, 32'd3);
+    ring_write(REGISTER_CONTROL, 32'd1);
+    check_status("in a core reset, after a start that found one pending", 0, 1, 1, 0);
+    ring_quiet();
+    @(posedge core_clk);
+    #(0.02);
+    plan_ring_reset(core_cycle + 1, 2.5, pin_edge, pin_time);
+    ring_reset_fall(pin_time, 2.5);
+    repeat (8) @(posedge ring_clk);
+    ring_reset_rise();
+    check_status("after the ring reset", 0, 0, 0, 0);
+    ring_read(REGISTER_DEBUG, value);
+    ring_read(REGISTER_READ_LIMIT, value);
+    core_reset_release();
+    repeat (40) @(posedge core_clk);
+    check_status("after the core reset", 0, 0, 0, 0);
+
+    // Run a walk at the DEBUG and READ_LIMIT that the ring reset left
+    last = make_surface(6, FRAGMENTS_TWO, 2);
+    write_surface(last);
+    ring_write(REGISTER_CONTROL, 32'd1);
+    walk = expect_walk(last, 0, 0);
+    $display("[%0t] walk %0d started after the ring reset without a write of DEBUG or READ_LIMIT", $realtime,
+             walk_count);
+    wait_consumed("walk after the ring reset");
+    check_status("after the walk after the ring reset", 0, 0, 0, 2);
+    check_walk("walk after the ring reset", walk, 3);
+  endtask
+
+  // Ring reset in an isolated walk while a tile waits for the beats of the tile before. The beats return from a
+  // given edge after the pin falls, so that the waiting tile becomes free to start inside the 30-cycle window or
+  // just after it.
+  task automatic early_release_round(input int round, input int low, input int high, input realtime after_ring_edge);
+    surface_t surface;
+    int walk;
+    int parked_tile;
+    int colors;
+    int target;
+    longint pin_edge;
+    realtime pin_time;
+    longint release_edge;
+    longint returned;
+    int started;
+    int waited;
+    string outcome;
+    logic [31:0] value;
+    parked_tile = 1 + round % 2;
+    target = draw(low, high);
+
+    // Start an isolated walk in which the color beats of one tile are parked, so that the next tile waits
+    surface = make_surface(10 + round, FRAGMENTS_ONE, 6);
+    colors = tile_color_beats(surface, parked_tile);
+    park_walk = walks.size();
+    park_tile = parked_tile;
+    park_release = 0;
+    start_walk(surface, 1, 0, walk);
+    waited = 0;
+    while (parked_beats < colors && waited < 4000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (60) @(posedge core_clk);
+    $display("[%0t] ring reset %0d: %0d color beats of tile %0d parked, %0d tiles started, %0d reads outstanding",
+             $realtime, round, parked_beats, parked_tile, tiles_started(walk), reads_outstanding);
+    if (parked_beats != colors || tiles_started(walk) != parked_tile + 1 || reads_outstanding != colors) begin
+      fail($sformatf("ring reset %0d: tile %0d of the walk is not the one waiting", round, parked_tile + 1));
+    end
+
+    // Let the parked beats go back to back, so that the last is taken at the target edge after the pin falls
+    ring_quiet();
+    @(posedge core_clk);
+    #(0.02);
+    plan_ring_reset(core_cycle + longint'(colors) + 10 + longint'(draw(0, 5)), after_ring_edge, pin_edge, pin_time);
+    release_edge = pin_edge + longint'(target) - longint'(colors);
+    stop_walk = walk;
+    stop_pin_edge = pin_edge;
+    stop_last_start = pin_edge + longint'(WINDOW_CYCLES);
+    while (core_cycle < pin_edge) begin
+      @(posedge core_clk);
+      #(0.02);
+      if (core_cycle == release_edge) begin
+        park_release = 1;
+      end
+    end
+    ring_reset_fall(pin_time, after_ring_edge);
+
+    // Count the tiles started once the window has passed
+    repeat (WINDOW_CYCLES + 10) @(posedge core_clk);
+    started = tiles_started(walk);
+    returned = 0;
+    if (tile_last_returned.exists(tile_key(walk, parked_tile))) begin
+      returned = tile_last_returned[tile_key(walk, parked_tile)];
+    end
+    if (started > parked_tile + 1) begin
+      outcome = $sformatf("tile %0d started at edge %0d", parked_tile + 1,
+                          tile_first_presented[tile_key(walk, parked_tile + 1)] - 1 - pin_edge);
+    end else begin
+      outcome = $sformatf("tile %0d not started", parked_tile + 1);
+    end
+    $display("[%0t] ring reset %0d: last beat of tile %0d taken at edge %0d after the pin fell, %s", $realtime, round,
+             parked_tile, returned - pin_edge, outcome);
+    if (returned - pin_edge != longint'(target)) begin
+      fail($sformatf("ring reset %0d: last beat of tile %0d taken at edge %0d, planned for edge %0d", round,
+                     parked_tile, returned - pin_edge, target));
+    end
+    stop_stream(walk, started);
+
+    // Release the ring reset and let the started tiles finish
+    repeat (8) @(posedge ring_clk);
+    ring_reset_rise();
+    ring_read(REGISTER_DEBUG, value);
+    wait_consumed($sformatf("walk stopped by ring reset %0d", round));
+    repeat (600) @(posedge core_clk);
+    $display("[%0t] ring reset %0d: %0d of 6 tiles started, %0d reads outstanding", $realtime, round,
+             tiles_started(walk), reads_outstanding);
+    if (tiles_started(walk) != started) begin
+      fail($sformatf("ring reset %0d: %0d tiles started, %0d when the window closed", round, tiles_started(walk),
+                     started));
+    end
+    check_status($sformatf("after ring reset %0d", round), 0, 0, 0, started);
+    stop_walk = -1;
+    park_walk = -1;
+    park_release = 0;
+  endtask
+
+  task automatic test_ring_reset_early();
+    surface_t last;
+    int walk;
+    return_latency_low = 16;
+    return_latency_high = 32;
+    early_release_round(0, 1, 6, 0.15 + real'(draw(0, 470)) / 100.0);
+    early_release_round(1, 10, 16, 0.15 + real'(draw(0, 470)) / 100.0);
+
+    // Free the waiting tile one edge too late to start, with the pin just after a ring edge, where the ring
+    // domain sees it last
+    early_release_round(2, 26, 26, 0.2);
+
+    // Run an isolated walk after the stopped ones
+    last = make_surface(14, FRAGMENTS_TWO, 2);
+    start_walk(last, 1, 0, walk);
+    wait_consumed("isolated walk after the ring resets");
+    check_status("after the isolated walk", 0, 0, 0, 2);
+    check_walk("isolated walk after the ring resets", walk, 0);
+  endtask
+
+  // Core reset in a walk with many reads at the L2, then a walk of the same surface. A walk of one tile first
+  // moves the slot ring's head and the buffer half away from where the reset puts them, so that the two walks
+  // read the same addresses under other IDs. The old reads are slow, so that the new walk reads their
+  // addresses while they are still outstanding. With colors outstanding only the colors are slow, because old
+  // metadata of the next tile would hold the IDs that the new walk needs first.
+  task automatic same_surface_round(input string label, input int index, input surface_t surface, input bit colors,
+                                    input int head_low, input int head_high, inout int head);
+    surface_t first;
+    int walk;
+    int old_walk;
+    int new_walk;
+    int outstanding;
+    int wanted;
+    int returned;
+    int aliased;
+    int aliased_reads;
+    int next;
+
+    // Pick the walk of one tile that leaves the slot ring's head in the range given
+    next = index;
+    first = build_surface(next, FRAGMENTS_ANY, 1);
+    while ((head + walk_color_beats(first)) % 64 < head_low || (head + walk_color_beats(first)) % 64 > head_high) begin
+      next++;
+      first = build_surface(next, FRAGMENTS_ANY, 1);
+    end
+    surfaces.push_back(first);
+    return_latency_low = 16;
+    return_latency_high = 40;
+    color_delay = 0;
+    start_walk(first, 0, 0, walk);
+    wait_consumed($sformatf("%s, walk of one tile", label));
+    head = (head + walk_color_beats(first)) % 64;
+
+    // Reset the walk once it has presented part of its metadata, or its first colors
+    returned = old_beats_returned;
+    aliased = old_beats_aliased;
+    aliased_reads = new_reads_aliased;
+    if (colors) begin
+      color_delay = 400;
+    end else begin
+      return_latency_low = 400;
+      return_latency_high = 500;
+    end
+    start_walk(surface, 0, 0, old_walk);
+    $display("[%0t] %s: walk %0d starts at slot %0d and buffer half 1, the walk after the core reset at slot 0 and half 0",
+             $realtime, label, walks[old_walk].number, head);
+    wanted = colors ? 16 + draw(0, 24) : 10 + draw(0, 8);
+    while ((colors ? colors_of(old_walk) : reads_of(old_walk)) < wanted) begin
+      @(posedge core_clk);
+    end
+    outstanding = reads_outstanding;
+    core_reset_assert();
+    repeat (12) @(posedge core_clk);
+    start_walk(surface, 0, 0, new_walk);
+    return_latency_low = 8;
+    return_latency_high = 40;
+    color_delay = 0;
+    core_reset_release();
+    wait_consumed($sformatf("%s, walk after the core reset", label));
+    head = walk_color_beats(surface) % 64;
+    wait_reads_returned();
+
+    // Check that old beats met reads of the same address
+    $display("[%0t] %s: %0d reads of walk %0d outstanding at the core reset, %0d of its beats returned after it",
+             $realtime, label, outstanding, walks[old_walk].number, old_beats_returned - returned);
+    $display("[%0t] %s: %0d reads of walk %0d presented while a read of the same address from before the reset was outstanding, %0d old beats returned while walk %0d's read of their address was",
+             $realtime, label, new_reads_aliased - aliased_reads, walks[new_walk].number, old_beats_aliased - aliased,
+             walks[new_walk].number);
+    if (old_beats_returned == returned) begin
+      fail($sformatf("%s: no beat from before the core reset returned after it", label));
+    end
+    if (old_beats_aliased == aliased && new_reads_aliased == aliased_reads) begin
+      fail($sformatf("%s: no read of the new walk met an old read of the same address", label));
+    end
+    check_status($sformatf("%s, after the walk of the same surface", label), 0, 0, 0, int'(surface.tile_count));
+    check_walk($sformatf("%s, walk after the core reset", label), new_walk, 0);
+  endtask
+
+  task automatic test_same_surface();
+    surface_t surface;
+    int head;
+    head = 0;
+    surface = make_surface(21, FRAGMENTS_TWO, 4);
+    same_surface_round("metadata outstanding", 30, surface, 0, 16, 48, head);
+    same_surface_round("colors outstanding", 40, surface, 1, 4, 20, head);
+    $display("[%0t] %0d addresses read both before and after a core reset", $realtime, shared_addresses());
+  endtask
+
+  // Run the selected test
+  initial begin
+    logic [31:0] plusarg_seed;
+    #(0.001);
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", plusarg_seed)) begin
+      run_seed = plusarg_seed;
+    end
+    random_state = mix32(run_seed) | 32'h1;
+    $display("[%0t] test %s, seed %0d, core clock %0.3f ns, ring clock %0.1f ns", $realtime, test_name, run_seed,
+             core_period, RING_PERIOD);
+    power_up();
+    case (test_name)
+      "start_dropped": test_start_dropped();
+      "ring_reset_early": test_ring_reset_early();
+      "same_surface": test_same_surface();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    finished = 1;
+    repeat (20) @(posedge core_clk);
+    $display("[%0t] test %s done: %0d errors, %0d walks, %0d write-back beats, %0d ring words", $realtime, test_name,
+             errors, walks.size(), writeback_beats, ring_words_out);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+      $finish(0);
+    end else begin
+      stop_run($sformatf("%0d errors", errors));
+    end
+  end
+
+endmodule

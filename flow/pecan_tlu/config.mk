@@ -31,7 +31,7 @@ export CORE_AREA = 1.08 1.08 400.68 199.8
 # Floorplan, pins and grid
 export FOOTPRINT_TCL       = $(abspath $(FLOW_DIR)/floorplan.tcl)
 export PDN_TCL             = $(abspath $(FLOW_DIR)/grid.tcl)
-export POST_PDN_TCL        = $(abspath $(FLOW_DIR)/partition_stacks.tcl)
+export POST_PDN_TCL        = $(abspath $(FLOW_DIR)/post_pdn.tcl)
 export MACRO_PLACE_HALO    = 1.0 1.0
 export MACRO_ROWS_HALO_X   = 1.0
 export MACRO_ROWS_HALO_Y   = 1.0

@@ -260,6 +260,9 @@ foreach quadrant {0 1 2 3} {
 # Bring the port registers' clock to the registers' mean
 source [file join [file dirname [info script]] ../common/port_clocks.tcl]
 
+# Feed the late branches from higher in the tree
+source [file join [file dirname [info script]] late_branches.tcl]
+
 # Legalize the delay buffers and report the balance
 detailed_placement
 estimate_parasitics -placement

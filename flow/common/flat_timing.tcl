@@ -163,6 +163,41 @@ foreach {check delay} {setup max hold min} {
         [get_property $path slack]]
 }
 
+# Report the worst setup slack of each listed group of paths
+# Each line of FLAT_FIX_PATHS names a group, whether it runs from or to the pins, and the pins; a group that
+# matches no pin or has no timed path stops the run.
+if {[info exists ::env(FLAT_FIX_PATHS)] && $::env(FLAT_FIX_PATHS) ne ""} {
+    set input [open $::env(FLAT_FIX_PATHS)]
+    set listing [open $reports/fix_paths.txt w]
+    foreach line [split [read $input] \n] {
+        if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+            continue
+        }
+        set patterns [lassign $line name direction]
+        set pins {}
+        foreach pattern $patterns {
+            set found [get_ports -quiet $pattern]
+            if {![llength $found]} {
+                set found [get_pins -quiet $pattern]
+            }
+            if {![llength $found]} {
+                error "flat: paths $name: nothing matches $pattern"
+            }
+            lappend pins {*}$found
+        }
+        set path [lindex [find_timing_paths -$direction $pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+        if {$path eq ""} {
+            error "flat: paths $name: no timed path $direction $patterns"
+        }
+        set text [format "%-14s %7.1f ps  %s to %s" $name [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+        puts $listing $text
+        puts "flat: paths $text"
+    }
+    close $input
+    close $listing
+}
+
 # Hold the top's ports to their own budgets
 # A budget counts from the mean clock arrival, so a port meets it when its paths have slack. The time inside the
 # outline is the period less the budget and the slack, the setup uncertainty included.

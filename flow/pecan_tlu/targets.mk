@@ -135,6 +135,8 @@ flat-timing:
 FLAT_GRADE ?= 1200
 
 flat-timing-one: export SPEED_GRADE = $(FLAT_GRADE)
+# In the functional mode the paths of the RTL changes for timing are reported too
+flat-timing-one: export FLAT_FIX_PATHS = $(if $(filter func,$(FLAT_MODE)),$(ROOT)/flow/pecan_tlu/timing_fix_paths.txt)
 flat-timing-one:
 	$(call flat_timing,$(FLAT_CORNER),$(FLAT_MODE),$(FLAT_CORNER_LIBERTY) $(FLAT_LIBRARIES),$(FLAT_TOP).v,$(FLAT_TOP).spef,$(FLAT_PARTITION).v,$(FLAT_PARTITION).spef,$(ROOT)/constraints/tlu_quadrant.sdc,$(FLAT_REPORTS)/$(FLAT_GRADE)_$(FLAT_CORNER)_$(FLAT_MODE),$(FLAT_SKEW_PS))
 

@@ -54,6 +54,17 @@ proc spare_inside {x y boxes} {
     return 0
 }
 
+proc spare_outside_point {x y boxes} {
+    foreach box $boxes {
+        lassign $box left bottom right top
+        if {$x < $left || $x > $right || $y < $bottom || $y > $top} {
+            continue
+        }
+        set x [expr {$x - $left < $right - $x ? $left - 1 : $right + 1}]
+    }
+    list $x $y
+}
+
 proc spare_centre {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -136,9 +147,13 @@ foreach inst [$block getInsts] {
         continue
     }
     lassign [spare_legal_point $x $y [$core yMin]] x y
+
+    # Take a cell that would land in a fence it does not belong to to the fence's nearer end
+    # The excluded fences span the channel's height, and such a cell stays out of them once placed: a scheduler
+    # register that global placement left over a partition beside the top's west station fence was legalized
+    # 11 um east of the fence, and the islands chosen without it left it 25.3 um from the nearest spare.
     if {[spare_inside $x $y $excluded_boxes]} {
-        incr left_out
-        continue
+        lassign [spare_outside_point $x $y $excluded_boxes] x y
     }
     lappend logic [list $x $y]
 }

@@ -1,12 +1,13 @@
 # Rail stacks in the channel's west end
 
-# Keep the M2 to M5 stacks of every fourth M5 strap of each net in the channel's west end
+# Keep the M2 to M5 stacks of every second M5 strap of each net in the channel's west end
 # The write-back bus enters there from its pins, and its station, its hold cells and the bus itself need the
-# horizontal tracks of M2 and M4 that the stacks at every strap and rail block. On the first layout at 833 ps,
-# a global route without the stacks west of 60 um left no gcell edge short of tracks there, against 1,204 with
-# them. Every fourth strap of each net keeps its stacks, 21.6 um apart, so no rail there is fed from further than
-# about 11 um along M2. The count starts at each net's westmost strap, the only one that the short rails of the
-# rows beside the partitions' halos reach.
+# horizontal tracks of M2 and M4 that the stacks at every strap and rail block: in the first layouts at 833 ps,
+# a trial with every stack kept overflowed the global route there by 1,049 tracks over the derated capacity,
+# against 643 with the stacks of every fourth strap. With every fourth strap, 21.6 um apart, sign-off's static IR
+# drop at 1.2 GHz power read 3.06% of VDD at x = 32 um in the west station, over the 2.5% that the top allows, so
+# every second strap of each net keeps its stacks, 10.8 um apart. The count starts at each net's westmost strap,
+# the only one that the short rails of the rows beside the partitions' halos reach.
 set block [ord::get_db_block]
 set channel_bottom [[[$block findInst u_quadrant2] getBBox] yMax]
 set channel_top [[[$block findInst u_quadrant0] getBBox] yMin]
@@ -45,11 +46,11 @@ foreach name {VDD VSS} {
         }
     }
 
-    # Keep the westmost strap of the net and every fourth after it
+    # Keep the westmost strap of the net and every second after it
     set net_columns [lsort -integer [dict keys $stacks]]
     incr columns [llength $net_columns]
     foreach x $net_columns index [lsearch -all $net_columns *] {
-        if {$index % 4 == 0} {
+        if {$index % 2 == 0} {
             incr kept [llength [dict get $stacks $x]]
             continue
         }

@@ -43,6 +43,12 @@ define layout
 	    $(5)
 endef
 
+# A project script in a layout session of its own, which prints to standard output:
+# $(call layout_session,SCRIPT,THREADS)
+define layout_session
+$(LAYPNR) -threads $(2) -exit $(1)
+endef
+
 # Placed timing: $(call placed_timing,DATABASE,SDC,REPORTS,EXTRA_LIBERTY)
 define placed_timing
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 TIMING_DB=$(1) TIMING_SDC=$(2) TIMING_REPORTS=$(3) \

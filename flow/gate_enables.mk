@@ -26,7 +26,7 @@ define gate_enables
 	mkdir -p $(3); \
 	ENABLES_TOP=$(1) ENABLES_NETLIST=$(2) ENABLES_WORK=$(3) ENABLES_SDC=$(ROOT)/constraints/$(1).sdc \
 	ENABLES_LEFS='$(ENABLES_LEFS_$(1))' ENABLES_LIBERTY='$(ENABLES_LIBERTY_$(1))' ENABLES_BOXES='$(ENABLES_BOXES_$(1))' \
-	$(LAYPNR) -threads 1 -exit $(ENABLES_SCRIPT) > $(3)/enables.log 2>&1; status=$$?; \
+	$(call layout_session,$(ENABLES_SCRIPT),1) > $(3)/enables.log 2>&1; status=$$?; \
 	grep '^gate enables:' $(3)/enables.log; \
 	if ! tail -n 1 $(3)/enables.log | grep -q '^gate enables: \(PASS\|FAIL\)'; then \
 	    tail -n 5 $(3)/enables.log; echo "gate enables: FAIL (the run stopped, log $(3)/enables.log)"; exit 1; \

@@ -139,7 +139,8 @@ fails = "bench"
 [[fault]]
 name = "isolate_no_colors_idle"
 patch = "tests/faults/isolate_no_colors_idle.patch"
-fails = "bench:run/test=four_fragments"
+command = "make walks"
+says = "walks: slot_wait FAIL"
 
 # Planted faults of the gap bench, each failing the case aimed at it
 [[fault]]

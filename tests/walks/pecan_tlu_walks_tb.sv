@@ -13,6 +13,7 @@ module pecan_tlu_walks_tb;
   localparam longint WATCHDOG_CYCLES = 20000;
   localparam longint RUN_LIMIT_CYCLES = 200000;
   localparam int WINDOW_CYCLES = 30;
+  localparam int SLOT_WAIT_CYCLES = 12;
 
   localparam int REGISTER_CONTROL = 1;
   localparam int REGISTER_META_LO = 2;
@@ -37,6 +38,10 @@ module pecan_tlu_walks_tb;
   int walk_count;
   logic [31:0] run_seed;
   logic [31:0] random_state;
+  int slot_wait_walk;
+  int slot_wait_run;
+  int slot_wait_longest;
+  int slot_waits;
 
   // Design ports
   logic         axi_arvalid;
@@ -205,6 +210,7 @@ module pecan_tlu_walks_tb;
     core_edge_time = 0.0;
     test_name = "start_dropped";
     walk_count = 0;
+    slot_wait_walk = -1;
     run_seed = 32'h1;
     if ($value$plusargs("period_ns=%f", plusarg_period)) begin
       core_period = plusarg_period;
@@ -263,6 +269,38 @@ module pecan_tlu_walks_tb;
     if (!finished && core_cycle > RUN_LIMIT_CYCLES) begin
       fail("watchdog: run limit reached");
       stop_run("watchdog");
+    end
+  end
+
+  // Time the waits of an isolated walk's latest tile that has every metadata line and at least 64 colors presented,
+  // colors left and no read outstanding. After 64 of its colors every reorder slot of the tiles before it has been
+  // freed, so the next tile is held only until these colors have been presented and returned.
+  always begin
+    int walk;
+    int tile;
+    bit waiting;
+    @(posedge core_clk);
+    waiting = 0;
+    walk = slot_wait_walk;
+    if (walk >= 0) begin
+      tile = tiles_started(walk) - 1;
+      if (tile >= 0 && tile + 1 < walks[walk].tiles && tile_metadata_of(walk, tile) == METADATA_LINES) begin
+        waiting = reads_outstanding == 0
+                  && tile_reads_of(walk, tile) >= METADATA_LINES + 64
+                  && tile_reads_of(walk, tile)
+                     < METADATA_LINES + tile_color_beats(surfaces[walks[walk].surface_index], tile);
+      end
+    end
+    if (waiting) begin
+      slot_wait_run++;
+      if (slot_wait_run > slot_wait_longest) begin
+        slot_wait_longest = slot_wait_run;
+      end
+    end else begin
+      if (slot_wait_run >= SLOT_WAIT_CYCLES) begin
+        slot_waits++;
+      end
+      slot_wait_run = 0;
     end
   end
 
@@ -876,6 +914,38 @@ module pecan_tlu_walks_tb;
     $display("[%0t] %0d addresses read both before and after a core reset", $realtime, shared_addresses());
   endtask
 
+  // Isolated walk of four-fragment tiles behind a slow shader. A tile has 256 color reads against 64 reorder slots,
+  // and the partitions take a block only after the shader releases a buffer, so the colors of a tile wait for
+  // slots while none of its reads is outstanding. The next tile must not start until they have all returned.
+  task automatic slot_wait_round(input string label, input int index, input int tiles, input int release_delay);
+    surface_t surface;
+    int walk;
+    shader_release_delay = release_delay;
+    slot_wait_run = 0;
+    slot_wait_longest = 0;
+    slot_waits = 0;
+    surface = make_surface(index, FRAGMENTS_FOUR, tiles);
+    start_walk(surface, 1, 0, walk);
+    slot_wait_walk = walk;
+    wait_consumed(label);
+    slot_wait_walk = -1;
+    $display("[%0t] %s: %0d waits of %0d cycles or more with colors left and no read outstanding, the longest %0d cycles",
+             $realtime, label, slot_waits, SLOT_WAIT_CYCLES, slot_wait_longest);
+    if (slot_waits == 0) begin
+      fail($sformatf("%s: no tile waited %0d cycles for reorder slots with no read outstanding", label,
+                     SLOT_WAIT_CYCLES));
+    end
+    check_status($sformatf("after the %s", label), 0, 0, 0, tiles);
+    check_walk(label, walk, 0);
+    shader_release_delay = 0;
+  endtask
+
+  task automatic test_slot_wait();
+    return_latency_low = 8;
+    return_latency_high = 16;
+    slot_wait_round("isolated walk behind a slow shader", 50, 4, 600);
+  endtask
+
   // Run the selected test
   initial begin
     logic [31:0] plusarg_seed;
@@ -892,6 +962,7 @@ module pecan_tlu_walks_tb;
       "start_dropped": test_start_dropped();
       "ring_reset_early": test_ring_reset_early();
       "same_surface": test_same_surface();
+      "slot_wait": test_slot_wait();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1;

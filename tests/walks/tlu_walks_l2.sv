@@ -240,8 +240,11 @@ module tlu_walks_l2 #(
     outstanding[id] = 1;
     reads_outstanding++;
     walk_reads[walk] = reads_of(walk) + 1;
+    tile_reads[key] = tile_reads_of(walk, tile) + 1;
     if (found.kind == LINE_COLOR) begin
       walk_colors[walk] = colors_of(walk) + 1;
+    end else begin
+      tile_metadata_reads[key] = tile_metadata_of(walk, tile) + 1;
     end
     if (reads_outstanding > peak_of(walk)) begin
       walk_peak[walk] = reads_outstanding;

@@ -35,6 +35,8 @@ package tlu_walks_pkg;
   int walk_colors[int];
   int walk_repeats[int];
   bit walk_addresses[longint];
+  int tile_reads[int];
+  int tile_metadata_reads[int];
 
   // A walk stopped by a ring reset, whose tiles may start up to a given edge after the pin falls
   int stop_walk;
@@ -67,6 +69,8 @@ package tlu_walks_pkg;
     walk_colors.delete();
     walk_repeats.delete();
     walk_addresses.delete();
+    tile_reads.delete();
+    tile_metadata_reads.delete();
     stop_walk = -1;
     stop_pin_edge = 0;
     stop_last_start = 0;
@@ -109,6 +113,15 @@ package tlu_walks_pkg;
 
   function automatic int repeats_of(input int walk);
     return walk_repeats.exists(walk) ? walk_repeats[walk] : 0;
+  endfunction
+
+  // Reads of one tile presented so far, and the metadata reads among them
+  function automatic int tile_reads_of(input int walk, input int tile);
+    return tile_reads.exists(tile_key(walk, tile)) ? tile_reads[tile_key(walk, tile)] : 0;
+  endfunction
+
+  function automatic int tile_metadata_of(input int walk, input int tile);
+    return tile_metadata_reads.exists(tile_key(walk, tile)) ? tile_metadata_reads[tile_key(walk, tile)] : 0;
   endfunction
 
   // Addresses read by the walks after the last core reset that a beat from before it also carried

@@ -3,7 +3,7 @@
 WALKS_BUILD   ?= $(ROOT)/build/walks
 WALKS_LIST    := $(ROOT)/tests/walks/walks.f
 WALKS_TOP     := pecan_tlu_walks_tb
-WALKS_CASES   ?= start_dropped ring_reset_early same_surface
+WALKS_CASES   ?= start_dropped ring_reset_early same_surface slot_wait
 WALKS_PERIODS ?= 0.833 0.943
 WALKS_SEED    ?= 1
 WALKS_RUNS    := $(WALKS_BUILD)/runs

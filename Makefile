@@ -146,6 +146,8 @@ include $(ROOT)/flow/tlu_quadrant/targets.mk
 
 # Loader top level after placement
 include $(ROOT)/flow/pecan_tlu/targets.mk
+include $(ROOT)/flow/pecan_tlu/clock_plan.mk
+include $(ROOT)/flow/pecan_tlu/overflow.mk
 
 # Four-state simulation of the top
 include $(ROOT)/tests/fourstate/fourstate.mk

@@ -4,14 +4,14 @@ Pecan-TLU design review
 
 This table keeps the findings of the plan's review (R1 to R11), the cases
 of its second review, the findings of release 1.1's review (E1 to E5) and
-those of release 1.2's review (P1 to P5) and release 1.3's (S1 to S5),
-each with its failing case, severity, fix and the test or run that covers
-it. The fixes are part of *Pecan-TLU specification* and
-*Pecan-TLU interface*.
+those of release 1.2's review (P1 to P5), release 1.3's (S1 to S5) and
+release 1.4's (T1 to T4), each with its failing case, severity, fix and the
+test or run that covers it. The fixes are part of *Pecan-TLU specification*
+and *Pecan-TLU interface*.
 
 Most findings are covered by runs of the top-level testbench, which are
 named by their ``+test`` plusarg, and a few by runs of the partition
-testbench. All twelve top-level runs and
+testbench or by cases of the gap bench. All twelve top-level runs and
 all four partition runs pass in the sign-off run quad_r6 of the partition
 (``signoff run signoff/tlu_quadrant.toml``, every check), which runs the
 top-level testbench around the partition, and the twelve top-level runs pass
@@ -185,6 +185,36 @@ is free, no run tells it apart, and it stays listed. Later runs set it aside
 by the sign-off command's rule for memory pins, and *Pecan-TLU
 specification*, section Verification, gives the reason that no test can
 catch it.
+
+
+Gap bench
+=========
+
+The gap bench stands beside the locked testbench and drives the top from its
+pins in three cases that the locked runs do not reach. *Pecan-TLU
+specification* (Verification, Gap bench) describes the bench, and *Dropped
+starts and resets* gives its rules, its planted faults and its weaknesses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Case
+     - What it adds
+   * - ``start_dropped``
+     - A start dropped while another is pending, with DEBUG and READ_LIMIT
+       written between them, in two rounds and once in a core reset. The
+       waiting walk must run at its own ISOLATE and limit, and the walk
+       after it at those of the registers.
+   * - ``ring_reset_early``
+     - Three isolated walks in which a ring reset falls while a tile waits,
+       with the last parked beat of the tile before it accepted 1 to 6, 10
+       to 16 or 26 edges after ``ring_rst_n`` falls. No tile may start after
+       edge 30, and each started tile is sent whole.
+   * - ``same_surface``
+     - Walks of one surface on both sides of a core reset, with old reads
+       outstanding while the new walk reads their addresses under other
+       IDs.
 
 
 Plan review
@@ -662,7 +692,9 @@ five findings are below. None eases a requirement or a target.
        while a tile waits, twice (beats released long after the reset, and
        two cycles after the pin falls), with the 30-cycle rule checked.
        Pipeline model fault I1. The early-release case, in which the waiting
-       tile may legally start within the 30 cycles, did not occur.
+       tile may legally start within the 30 cycles, did not occur there.
+       The gap bench's ``ring_reset_early`` runs it, and its planted fault
+       ``walks_ring_reset_late`` fails that case.
      - pass
    * - S2
      - A core reset cuts an isolated walk with 40 color reads at the L2. It
@@ -720,6 +752,67 @@ five findings are below. None eases a requirement or a target.
        side took 31 gates and 2 flops of the ring corner's 120 gates and 20
        flops.
      - pass
+
+
+Release 1.4 review
+==================
+
+The plan of release 1.4 (the 1.2 GHz grade at 833 ps, with ISOLATE in the
+RTL and the same layouts signed off at 943 ps) gave the four findings below.
+None eases a limit of either grade.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - T1
+     - At 1.2 GHz the write-back bus misses by 110 ps between the loader and
+       its neighbours, because the neighbours' 493 ps outside each edge and
+       the loader's 450 ps inside fill a 943 ps period.
+     - high
+     - The neighbours keep 493 ps outside each edge and the loader has
+       340 ps inside. ``wb_in`` joins the inputs that may not reach a clock
+       gate enable, and the stations register the whole bus in every
+       cycle.
+     - ``make check-gate-enables-top`` (no input reaches a gate enable),
+       flat timing of the ``wb_`` ports at 833 ps, and sign-off of
+       ``pecan_tlu_1200``
+     - @@T1@@
+   * - T2
+     - The top's IR drop at 1.2 GHz could read the partition's power at
+       1.06 GHz.
+     - medium
+     - Each top configuration names its own grade's partition run in the
+       partition's macro entry (``report``), and the IR record names the
+       run that it read.
+     - Sign-off runs of ``pecan_tlu_1200`` and ``pecan_tlu`` with their
+       ``report`` entries
+     - pass: ``pecan_tlu_1200`` reads ``tlu_quadrant_1200`` (IR 2.27% at 1.2 GHz) and ``pecan_tlu`` reads ``tlu_quadrant``; the IR record names each run
+   * - T3
+     - One partition pin moved for timing would make "pins equal release
+       1.1's" impossible to meet, or would hide the move.
+     - low
+     - The top's ports, pins, pin order, outline and partition placements
+       equal release 1.1's, and the partition's pins equal a regenerated
+       list with each move recorded.
+     - ``make check-frozen``
+     - pass: equal, and no partition pin moved, so the partition's list is release 1.1's
+   * - T4
+     - Release 1.3 rebuilt beside the new lock fails the lock's comparison
+       of ``tb/``, because its ``tb/`` is release 1.2's testbench.
+     - low
+     - The README's recipe names release 1.3's commit (0d2fbda) and says
+       that beside the new lock its ``tb/`` comparison fails and nothing
+       else does, and that figures from such a rebuild come from runs that
+       leave the lock out.
+     - The README's recipe (Earlier releases)
+     - run on a checkout of 0d2fbda beside the new lock: the lock's file item lists the four changed ``tb/`` files and the two 1.2 GHz limits files that release 1.3 lacks; its pending and limits items pass. The rest of a rebuild was not run
 
 
 Protocol models

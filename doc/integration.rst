@@ -124,9 +124,9 @@ its outline, which is the ``SIZE`` of the abstract.
 The top's timing views see each partition through its own timing view, as
 the top's layout and sign-off do, so the paths across a partition pin use
 the partition's arcs. Paths inside a partition never appear in the top's
-view. In the views of commit 416b7bc the top's minimum period at SS, 912.3
-ps, is set by its own paths and lies above the partition's, 853.4 ps, and
-the same holds at TT and FF.
+view. In the release layouts at 833 ps, setup at SS keeps 38.0 ps in the
+partition's sign-off run (r14_quadrant) and 14.9 ps in flat timing of the
+top with its partitions (r14_top).
 
 The top reaches its layout through ``make synth-top place-top final-top``
 once the partition is built (``make synth-quadrant place-quadrant
@@ -220,9 +220,11 @@ Timing at the boundary
 ======================
 
 Each port's budget is counted from the mean clock arrival at the registers
-behind it. The block is timed at SS (0.63 V, 100 C) for setup with 5% OCV
-and at SS and FF for hold, with 30 ps of setup uncertainty on ``core_clk``,
-150 ps on ``ring_clk`` and 8 ps for hold.
+behind it. The block is built with ``core_clk`` at 833 ps (1.2 GHz) and is
+also signed off at 943 ps (1.06 GHz). It is timed at SS (0.63 V, 100 C) for
+setup with 5% OCV and at SS and FF for hold, with 30 ps of setup uncertainty
+on ``core_clk``, 150 ps on ``ring_clk`` and 8 ps for hold. The delays
+outside the block below are the same in both grades.
 
 .. list-table::
    :header-rows: 1
@@ -238,7 +240,8 @@ and at SS and FF for hold, with 30 ps of setup uncertainty on ``core_clk``,
      - 350 ps input and output
      - Request to data in exactly five cycles at the pins
    * - ``wb_in``, ``wb_out``
-     - 493 ps, so 450 ps inside the outline
+     - 493 ps at each edge, so 340 ps inside the outline at 833 ps (450 ps
+       at 943 ps)
      - Exactly two stations inside the block
    * - ``ring_in_``, ``ring_out_``
      - 2.0 ns input and output
@@ -255,10 +258,13 @@ MY, ``u_quadrant1`` and ``u_quadrant3`` at R0) share one abstract, one set of
 timing views and one constraint set. Each port group's budget is the time
 that the top may spend outside the partition's pins, counted from the mean
 clock arrival at the partition's registers, so the insertion delay of the
-clock tree is part of no budget. The partition keeps the rest of the 943 ps
-period, less the 30 ps setup uncertainty. The budgets stand in one table,
+clock tree is part of no budget. The partition keeps the rest of the
+period, less the 30 ps setup uncertainty, which is 833 - 30 - budget at
+1.2 GHz. The budgets stand in one table,
 ``constraints/tlu_quadrant_budgets.txt``. The partition's constraints read
-it in every mode, and flat timing holds each copy's pins to the same rows.
+it in every mode and in both grades, and flat timing holds each copy's pins
+to the same rows. Because both grades share the table, the 943 ps grade has
+110 ps more on every partition path than the figures below.
 
 The top's share is the estimated outside path. It takes a repeated M4 to M7
 wire at SS as 1.5 ps/um, a register's clock to output at SS as 60 ps and the
@@ -275,7 +281,7 @@ the top, as *Pecan-TLU specification* (Partition port budgets) measures it.
      - Budget, minimum (ps)
      - Top's share (ps)
      - Wire in the top
-     - Partition keeps (ps)
+     - Partition keeps at 833 ps (ps)
    * - ``core_rst_n``, ``fill_valid``, ``fill_buffer``, ``fill_block``,
        ``fill_pair``, ``fill_last``, ``fill_count``, ``fill_pointer``,
        ``fill_color``
@@ -283,14 +289,14 @@ the top, as *Pecan-TLU specification* (Partition port budgets) measures it.
      - 400, -10
      - 298: clock to output 60, wire 188, skew 50
      - 125 um to the distributor and reset synchronizer in the spine
-     - 513
+     - 403
    * - ``fill_ready``
      - output
-     - 750, 0
+     - 660, 0
      - 623: wire 188, the distributor's issue logic about 350, skew 50,
        setup 35
      - 125 um
-     - 163
+     - 143
    * - ``read_req_valid``, ``read_req_buffer``, ``read_req_quad``,
        ``read_req_pair``, ``read_release_valid``, ``read_release_buffer``
      - input
@@ -298,26 +304,34 @@ the top, as *Pecan-TLU specification* (Partition port budgets) measures it.
      - 256: clock to output 60, wire 146, skew 50
      - 97 um to the read stations in the south strip, on M7 over the
        lower partition
-     - 463
+     - 353
    * - ``read_ready``, ``read_data_valid``, ``read_data``, ``read_full``,
        ``read_older``
      - output
      - 450, 0
      - 231: wire 146, skew 50, station setup 35
      - 97 um
-     - 463
+     - 353
    * - ``scan_in``
      - input
      - 400, -25; 4,500 in ``shift``
      - A chain link to the neighbouring partition or the top
      - Up to a partition width
-     - 513; 5,470 in ``shift``
+     - 403; 5,470 in ``shift``
    * - ``scan_out``
      - output
      - 400, 0; 4,500 in ``shift``
      - A chain link, as ``scan_in``
      - Up to a partition width
-     - 513; 5,470 in ``shift``
+     - 403; 5,470 in ``shift``
+
+The budget of ``fill_ready`` is 660 ps. It was 750 ps up to release 1.3,
+but at 833 ps that leaves the partition 53 ps, less than its own path from
+the ``fill_ready`` register through an inverter and the port buffer takes,
+because that register is clocked after the partition's mean. At 660 ps the
+partition keeps 143 ps, and the top's estimated 623 ps still fits.
+*Pecan-TLU specification* (Partition port budgets) gives the misses that
+were measured.
 
 The minimum input delay of the fill and read inputs comes from the clock
 plan of the top. The top's flow brings the partitions' registers to the
@@ -339,54 +353,154 @@ functional mode ``scan_en`` holds every chain, so flat timing judges the
 scan ports in ``shift`` only. ``scan_en`` and ``test_mode`` are held at
 their mode's value and have no budget.
 
-The margins below were measured by ``make flat-timing`` on the layouts of
-sign-off runs quad_r6 and top_release4 (*Flat timing of both levels*). Each
-is the least margin of any pin of the group in that copy over SS and FF in
-both modes. An input's margin is the smaller of the budget less its outside
-time and its earliest arrival less the minimum delay. In every input group
-the earliest arrival sets the least margin, which is found at FF except in
-the ``fill_`` and ``read_req_`` rows of ``u_quadrant3``, where it is found at
-SS. An output's margin is the budget less its outside time, least at SS.
+The margins below come from flat timing (``make flat-timing``) at 833 ps on
+the release layouts of run r14, by port group and copy. Each is the least
+margin of any pin of the group in that copy over SS and FF in both modes.
+An input's margin is the smaller of the budget less its outside time and its
+earliest arrival less the minimum delay. An output's margin is the budget
+less its outside time.
 
-.. list-table::
+.. list-table:: Least margin of each port group by copy at 833 ps, SS and FF, both modes (ps), run r14_top
    :header-rows: 1
-   :widths: 36 16 16 16 16
 
-   * - Ports
-     - ``u_quadrant0`` (MY)
-     - ``u_quadrant1`` (R0)
-     - ``u_quadrant2`` (MY)
-     - ``u_quadrant3`` (R0)
-   * - ``fill_`` inputs and ``core_rst_n``
-     - 16.8
-     - 16.8
-     - 10.6
-     - 10.8
-   * - ``fill_ready``
-     - 127.7
-     - 142.4
-     - 120.3
-     - 163.3
-   * - ``read_req_``, ``read_release_``
-     - 7.7
-     - 12.8
-     - 8.3
-     - 14.0
-   * - ``read_`` outputs
-     - 53.2
-     - 9.1
-     - 199.0
-     - 181.2
-   * - ``scan_in`` (``shift``)
-     - 46.5
-     - 54.9
-     - 91.9
-     - 56.3
-   * - ``scan_out`` (``shift``)
-     - 3,961.6
-     - 161.6
-     - 3,966.5
-     - 3,996.4
+   * - Group
+     - Budget (ps)
+     - ``u_quadrant0``
+     - ``u_quadrant1``
+     - ``u_quadrant2``
+     - ``u_quadrant3``
+   * - ``core_rst_n`` (input)
+     - 400
+     - 109.3
+     - 65.1
+     - 89.7
+     - 100.6
+   * - ``fill_valid`` (input)
+     - 400
+     - 22.8
+     - 46.6
+     - 43.9
+     - 43.8
+   * - ``fill_buffer`` (input)
+     - 400
+     - 42.3
+     - 85.9
+     - 40.7
+     - 43.5
+   * - ``fill_block`` (input)
+     - 400
+     - 20.2
+     - 32.0
+     - 38.8
+     - 34.4
+   * - ``fill_pair`` (input)
+     - 400
+     - 51.1
+     - 37.9
+     - 27.9
+     - 34.7
+   * - ``fill_last`` (input)
+     - 400
+     - 68.9
+     - 53.6
+     - 33.3
+     - 39.9
+   * - ``fill_count`` (input)
+     - 400
+     - 50.7
+     - 30.0
+     - 30.7
+     - 36.4
+   * - ``fill_pointer`` (input)
+     - 400
+     - 43.6
+     - 33.1
+     - 28.2
+     - 30.5
+   * - ``fill_color`` (input)
+     - 400
+     - 17.0
+     - 18.8
+     - 25.8
+     - 26.4
+   * - ``fill_ready`` (output)
+     - 660
+     - 74.4
+     - 131.9
+     - 131.9
+     - 130.3
+   * - ``read_req_valid`` (input)
+     - 450
+     - 46.9
+     - 48.8
+     - 34.1
+     - 32.5
+   * - ``read_req_buffer`` (input)
+     - 450
+     - 46.0
+     - 47.6
+     - 33.3
+     - 34.5
+   * - ``read_req_quad`` (input)
+     - 450
+     - 43.5
+     - 46.0
+     - 32.0
+     - 25.0
+   * - ``read_req_pair`` (input)
+     - 450
+     - 50.1
+     - 47.8
+     - 35.9
+     - 24.8
+   * - ``read_release_valid`` (input)
+     - 450
+     - 46.9
+     - 46.7
+     - 34.6
+     - 25.1
+   * - ``read_release_buffer`` (input)
+     - 450
+     - 49.3
+     - 19.6
+     - 24.6
+     - 28.1
+   * - ``read_data_valid`` (output)
+     - 450
+     - 151.4
+     - 107.0
+     - 198.3
+     - 208.3
+   * - ``read_data`` (output)
+     - 450
+     - 156.1
+     - 179.9
+     - 297.9
+     - 301.7
+   * - ``read_full`` (output)
+     - 450
+     - 195.4
+     - 197.9
+     - 212.3
+     - 240.0
+   * - ``read_older`` (output)
+     - 450
+     - 227.1
+     - 226.9
+     - 274.6
+     - 272.2
+   * - ``scan_in`` (input)
+     - 4500
+     - 43.9
+     - 62.5
+     - 83.6
+     - 68.4
+   * - ``scan_out`` (output)
+     - 4500
+     - 4055.3
+     - 129.1
+     - 4058.4
+     - 4055.3
 
 ``read_ready`` has no timed path in any copy, because the top leaves the
 partitions' ready unused, and ``core_rst_n`` has none in ``shift``, where the
@@ -408,13 +522,15 @@ Supply and bumps
 ================
 
 The block has one supply, ``VDD`` and ``VSS``, at 0.7 V. Its grid has
-followpin rails on M1 and M2, 0.216 um straps on M5 in the spine, and a mesh
-of 1.6 um straps over the whole block: on M8 one of each rail every 10.8 um,
-on M9 one of each rail every 5.4 um, the rails 2.7 um apart. The whole grid
-is built before placement. Each partition's supply pins are 1.6 um sites on
-its M6 straps, every 5.4 um under the M9 straps of their rail, and each site
-is joined to its strap by one via stack. The partition's own IR drop is
-computed fed at the same sites.
+followpin rails on M1 and M2, 0.216 um straps on M5 in the spine and the
+channel, and a mesh of 1.6 um straps over the whole block: on M8 one of each
+rail every 10.8 um, on M9 one of each rail every 5.4 um, the rails 2.7 um
+apart. In the west end of the channel, where ``wb_in`` enters, only every
+second M5 strap of each rail is joined down to the rails, to leave M2 and M4
+tracks for the bus. The whole grid is built before placement. Each
+partition's supply pins are 1.6 um sites on its M6 straps, every 5.4 um under
+the M9 straps of their rail, and each site is joined to its strap by one via
+stack. The partition's own IR drop is computed fed at the same sites.
 
 The IR drop of the top is judged with the chip's bumps as the only feeds.
 The sign-off configuration assumes the following bump map, and

@@ -31,7 +31,8 @@ Clocks and resets
    * - ``core_clk``
      - in
      - 1
-     - Core clock, 943 ps
+     - Core clock, 833 ps in the 1.2 GHz grade and 943 ps in the 1.06 GHz
+       grade
    * - ``core_rst_n``
      - in
      - 1
@@ -507,9 +508,9 @@ Registers
      - VERSION
      - RO
      - 32'h0001_0002
-     - Constant. The base layout of release 1.3, which has no DEBUG, reads
-       32'h0001_0001, as do releases 1.1 and 1.2. Release 1.0, which has no
-       READ_LIMIT, reads 32'h0001_0000.
+     - Constant, as in release 1.3's ECO'd top. Releases 1.1 and 1.2 and
+       release 1.3's base layout, which have no DEBUG, read 32'h0001_0001.
+       Release 1.0, which has no READ_LIMIT, reads 32'h0001_0000.
    * - 1
      - CONTROL
      - WO
@@ -555,8 +556,9 @@ Registers
      - DEBUG
      - RW
      - 0
-     - Bit 0 is ISOLATE (see Isolated tiles). Other bits read 0. The base
-       layout reads 0 here and ignores writes.
+     - Bit 0 is ISOLATE (see Isolated tiles). Other bits read 0. Releases
+       1.0 to 1.2 and release 1.3's base layout read 0 here and ignore
+       writes.
    * - 10 to 255
      - none
      - none
@@ -664,7 +666,7 @@ Isolated tiles
 
 A walk runs with the ISOLATE bit that DEBUG held when its start was taken
 into the pending set, so a write in mid-walk acts from the next start. With
-ISOLATE at 0 the loader behaves cycle for cycle as with the base layout. With
+ISOLATE at 0 the loader behaves cycle for cycle as release 1.2. With
 ISOLATE at 1 the reads of one tile are seen on the L2 apart from those of any
 other tile:
 

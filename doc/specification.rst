@@ -8,7 +8,8 @@ samples, and holds it in four quadrant buffers that the shader core reads
 through four quad read ports. Each of the GPU's ten shader cores carries one
 loader.
 
-The design is built in ASAP7 at 1.06 GHz (943 ps). The top level,
+The design is built in ASAP7 at 1.2 GHz (833 ps) and is also signed off at
+1.06 GHz (943 ps), so one layout serves both speed grades. The top level,
 ``pecan_tlu``, holds the AXI read master, the metadata and reorder buffers,
 the scheduler and the distributor, and places one hardened partition,
 ``tlu_quadrant``, four times. Each partition owns one quadrant of the tile
@@ -146,8 +147,9 @@ Top units
        show full, and the output stage masks the full flag of a buffer that
        is being released, as *Pecan-TLU interface* describes.
    * - Write-back stations
-     - The two 289-bit pipeline stations of the west-to-east bus. They have
-       no reset, and the bus keeps its beats through a core reset.
+     - The two 289-bit pipeline stations of the west-to-east bus. Each
+       registers all 289 bits in every cycle. They have no reset, and the
+       bus keeps its beats through a core reset.
    * - Wrappers
      - SRAMs, clock gates, reset synchronizers and the ring-to-core
        synchronizers.
@@ -401,7 +403,7 @@ Clocks and modes
      - Setup uncertainty
    * - ``core_clk``
      - North edge, over the spine
-     - 943 ps
+     - 833 ps (943 ps in the 1.06 GHz grade)
      - 10 ns
      - 30 ps
    * - ``ring_clk``
@@ -411,7 +413,9 @@ Clocks and modes
      - 150 ps
 
 Hold uncertainty is 8 ps on both clocks. The constraints name each clock
-after its port in every mode. The two clocks are asynchronous.
+after its port in every mode. The two clocks are asynchronous. The
+constraints take the core clock's period from ``SPEED_GRADE``: 1200, the
+default and the grade that the layout is built at, or 1060.
 
 .. list-table::
    :header-rows: 1
@@ -562,9 +566,12 @@ end in a partition whose scan pins face the north strip, and one ring-domain
 chain. A
 lockup latch is placed where a chain changes clock, and no chain ends on a
 synchronizer's first stage. Clock gates are the ASAP7 integrated clock gate
-behind a wrapper, with the test enable driven by ``scan_en``, on the write
-queues, the stations and the output registers. The write-back stations load
-their payload only with a valid beat.
+behind a wrapper, with the test enable driven by ``scan_en``. In the
+partition they gate the write queues and the read port's output register.
+At the top they gate the read stations' data, the R beat register, the beat
+write register ahead of the reorder buffer, and the distributor's fill
+queues and record store. No input port reaches an enable (see Inputs with
+less than half the period), and the write-back stations have no clock gate.
 
 
 Memories
@@ -707,16 +714,48 @@ partition clock pins. Each pin lies at the middle of its partition's
 spine-facing edge, so the four pins are symmetric about the centre of the die
 (to within 24 nm as placed) and the branches to them are of equal length. The
 top balances its flops to the partitions' insertion delay, so that skew at
-flops stays within 100 ps across both levels. The west write-back station is
-fed from the trunk and then delayed in steps of one buffer, to keep the hold
-cells of ``wb_in`` few. After the tree is built, the four partition clock
-pins get the same number of delay buffers, until the partitions' registers
-lie near the top's mean. The tree builder reaches the two partition rows
-over branches that differ by 10 to 15 ps, less than one buffer, so the last
-buffer of a copy that arrives over 4 ps after the earliest one is swapped to
-its LVT and then its SLVT twin. The repairs after the tree also bound each
-partition output by its budget from the pin on, counted from its copy's
-register mean, which flat timing checks (see Partition port budgets).
+flops stays within 100 ps across both levels. After the tree is built, the
+four partition clock pins get the same number of delay buffers, until the
+partitions' registers lie near the top's mean. The tree builder reaches the
+two partition rows over branches that differ by 10 to 15 ps, less than one
+buffer, so the last buffer of a copy that arrives over 4 ps after the
+earliest one is swapped to its LVT and then its SLVT twin. The repairs after
+the tree also bound each partition output by its budget from the pin on,
+counted from its copy's register mean, which flat timing checks (see
+Partition port budgets).
+
+The port budgets of each level count from the mean clock arrival at that
+level's registers, so a port register that its clock reaches late loses
+setup on an output and needs hold cells on an input. Once its tree is built,
+each level runs the same step on the registers behind its ports, against its
+own mean:
+
+* A clock gate that clocks port registers is fed from one buffer level
+  higher, at most three levels up, while its port registers arrive more than
+  15 ps after the registers' mean and the upper buffer stands within 150 um
+  of the gate. A move that puts the registers further before the mean than
+  they were after it is undone, and the gate goes back to the lower buffer.
+* The driver of a leaf that clocks a port register more than 15 ps after the
+  mean is swapped to its LVT and then its SLVT twin.
+
+In the partition the step follows the banks' own clock buffers. At the top it
+follows the delay buffers of the partition clock pins, and the top's tree
+also treats its registers as follows:
+
+* The write-back stations' registers hang on the tree directly, with no
+  clock gate.
+* Every clock gate and clock buffer whose registers arrive at a mean more
+  than 20 ps after the top's mean is swapped to its LVT and then its SLVT
+  twin. The twins keep the cell's pins and load, and the nets above the
+  branch are left as they were.
+* The repairs of the tree stage and of global route keep 15 ps of setup in
+  hand, and the routed repair 10 ps, so hold repair pads only the paths that
+  can spare the delay.
+
+The hold cells that remain on ``wb_in`` are moved into the west side strip,
+level with their pins, so that only one wire a bit runs on into the channel.
+The 1.2 GHz speed grade (Clock plan and skew) gives the reasons for these
+steps.
 
 ``ring_clk`` enters at the west corner and drives the ring node, the register
 file and the ring side of the crossings, which sit in the north strip by that
@@ -960,6 +999,12 @@ Routing and pins
      - About 80 um of the 86.4 um spine on M5, controls on every other
        track next to the clock and read data on every third
 
+Overflow is judged on the global route before detailed routing, against the
+router's derated capacity. ``make measure-overflow-quadrant`` and ``make
+measure-overflow-top`` read the router's count from the last route of the
+global-route stage that printed one, check the congestion report against
+it, and fail when no route printed a count.
+
 
 IR drop
 -------
@@ -976,6 +1021,24 @@ builds the whole grid before placement: 1.6 um M8 straps every 10.8 um and
 1.6 um M9 straps every 5.4 um for each rail, the two rails' M9 straps 2.7 um
 apart. M8 stays at 10.8 um, because denser M8 put a via stack through the
 channel's and the spine's M6 and M7 every 5.4 um.
+
+The M5 straps reach the M1 and M2 rails through via stacks. In the west end
+of the channel (west of x = 60 um) only every second M5 strap of each net
+keeps its M2 to M5 stacks, 10.8 um apart, counted from the net's westmost
+strap. The short M3 patches of the stacks that are taken out go with them.
+The count starts at the westmost strap because it is the only one that the
+short rails of the rows beside the partitions' halos reach. The write-back
+bus enters the channel there, and the bus, its west station and the hold
+cells of ``wb_in`` need the horizontal M2 and M4 tracks that a stack at
+every strap and rail blocks. In the first layouts at 833 ps, the global route
+of that end was 1,049 tracks over the derated capacity with every stack kept
+(run r14_t2_stacks), against 643 with a quarter of them (run r14_t2). With
+the stacks of every fourth strap, 21.6 um apart, sign-off's static IR drop
+at 1.2 GHz read 3.06% of ``VDD`` at x = 32 um in the west station (run
+r14_t6), over the top's 2.5%. On the release layout
+the west end is 788 tracks over the derated
+capacity, and the top's static IR drop at 1.2 GHz reads
+2.10% on ``VDD`` and 2.27% on ``VSS``.
 
 Each partition is fed through stacks from the M9 straps down to its M6
 straps. The partition's supply pins are 1.6 um sites on its M6 straps, each
@@ -1007,23 +1070,32 @@ The partition is closed with its own drop computed fed at the same sites.
 Top boundary
 ------------
 
+The neighbours keep the same delays outside the outline in both grades, so
+at 833 ps every inside share is the full 110 ps shorter than at 943 ps. The
+setup uncertainty comes off each inside share.
+
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Outside the outline
-     - Left inside, less uncertainty
+     - Left inside at 833 ps, less uncertainty
+     - Left inside at 943 ps, less uncertainty
    * - ``axi_``
      - 500 ps input and output
-     - 413 ps
+     - 303 ps of 333 ps
+     - 413 ps of 443 ps
    * - ``read0_`` to ``read3_``
      - 350 ps input and output
-     - 563 ps
+     - 453 ps of 483 ps
+     - 563 ps of 593 ps
    * - ``wb_in``, ``wb_out``
-     - 493 ps
-     - 420 ps of the 450 ps inside the outline
+     - 493 ps at each edge
+     - 310 ps of 340 ps
+     - 420 ps of 450 ps
    * - ``ring_in_``, ``ring_out_``
      - 2.0 ns input and output
+     - 2.85 ns
      - 2.85 ns
 
 Partition port budgets
@@ -1032,9 +1104,10 @@ Partition port budgets
 The partition is timed against one constraint set in all four placements.
 Its port delays are counted from the mean clock arrival at the partition's
 registers, so the insertion delay of the clock tree is part of no budget.
-Each budget is the share of the 943 ps period that the top may spend outside
-the partition's pins. The partition keeps the rest, less the 30 ps setup
-uncertainty.
+Each budget is the share of the period that the top may spend outside the
+partition's pins. The partition keeps the rest, less the 30 ps setup
+uncertainty. Both grades use the same budgets, so every partition path has
+110 ps more at 943 ps than at 833 ps.
 
 The ``fill_`` pins and the clock pin are on the spine-facing edge (west in R0,
 east in MY), and the ``read_`` pins are centred on the south edge. Mirroring
@@ -1074,13 +1147,24 @@ and skew*) found ``fill_ready``'s outside path at 650 ps, over its first
 budget of 600 ps, while the partition drove the pin 152 ps after its mean.
 Later layouts of the top put it between 642 and 711 ps, because the ready
 fans out through the distributor's shifting output queue to every entry's
-load. The budget is now 750 ps, and the partition keeps 163 ps. Its register
-and port buffer drive the pin about 110 ps after the mean into the 4 fF load
-of its own constraints (sign-off run quad_r4), and 152 ps in the top. The same
-run found fill data reaching a partition 8 ps before its mean at FF, which
-set the minimum input delay of release 1.0 (-25 ps). Release 1.2 plans it at
--10 ps for the fill and read inputs, and the top's layout holds every such
-pin of every copy to it (*Pecan-TLU integration notes*, Partition budgets).
+load. The budget was then raised to 750 ps, which left the partition 163 ps
+at 943 ps. Its register and port buffer drove the pin about 110 ps after the
+mean into the 4 fF load of its own constraints (sign-off run quad_r4), and
+152 ps in the top. The same run found fill data reaching a partition 8 ps
+before its mean at FF, which set the minimum input delay of release 1.0
+(-25 ps). Release 1.2 plans it at -10 ps for the fill and read inputs, and
+the top's layout holds every such pin of every copy to it (*Pecan-TLU
+integration notes*, Partition budgets).
+
+At 833 ps a budget of 750 ps leaves the partition only 53 ps. In the
+partition's first layouts at 833 ps (before commit 5a69a1e) its path from the
+``fill_ready`` register through an inverter and the output buffer missed a
+750 ps budget by 44.5 ps and a 680 ps budget by 0.8 ps, because that
+register is clocked about 38 ps after the partition's mean. The budget is
+now 660 ps, so the partition keeps 143 ps at 833 ps (253 ps at 943 ps). The
+top's side of the path is estimated at 623 ps (*Pecan-TLU integration
+notes*, Partition budgets), and it took 587 to 630 ps in the flat timing of
+release 1.0's layouts (sign-off runs quad_r6 and top_release4).
 
 
 Protocol models
@@ -1162,20 +1246,21 @@ Verification
 
 The RTL is checked by the top-level testbench (twelve runs), by the
 partition testbench (four runs, which drive the partition's ports
-directly), by the four-state run of the top, and by the sign-off command's
-coverage and mutants at both levels. Seven of the twelve top-level runs
-include walks at a read limit. *Pecan-TLU design review* names the run that
-covers each case and the limits that each run uses.
+directly), by the gap bench (three cases), by the four-state run of the top,
+and by the sign-off command's coverage and mutants at both levels. Seven of
+the twelve top-level runs include walks at a read limit. *Pecan-TLU design
+review* names the run that covers each case and the limits that each run
+uses.
 
 Assertions
 ----------
 
-Six immediate assertions check rules that no port shows directly. Each stands
-under ``ifndef SYNTHESIS``, with a flag that starts at 0 and is set at the
-first clock edge at which its reset is low (``axi_aresetn`` for the two in the
-AXI read master). Synthesis and the reference of the equivalence check define
-``SYNTHESIS`` and so build the same logic as without them, and no check runs
-before a reset has acted on the registers that it reads.
+Eight immediate assertions check rules that no port shows directly. Each
+stands under ``ifndef SYNTHESIS``, with a flag that starts at 0 and is set at
+the first clock edge at which its reset is low (``axi_aresetn`` for the three
+in the AXI read master). Synthesis and the reference of the equivalence check
+define ``SYNTHESIS`` and so build the same logic as without them, and no check
+runs before a reset has acted on the registers that it reads.
 
 .. list-table::
    :header-rows: 1
@@ -1206,15 +1291,86 @@ before a reset has acted on the registers that it reads.
      - ``tlu_axi_read_master``
      - At each new presentation on AR with L other than 0, the count plus
        the registered handshake is below L.
+   * - ``a_reached``
+     - ``tlu_axi_read_master``
+     - The compare that the AR stage's flags select, without the issue,
+       equals ``requests_ahead >= L``.
+   * - ``a_tiles_left``
+     - ``tlu_tile_control``
+     - ``tiles_left_q`` equals the compare of the started tiles with the
+       tile count.
 
 ``a_full_one_at_a_time`` holds at the top only. The partition testbench makes
 both buffers full in one cycle on purpose and does not contain the top.
-``make assertions`` plants a fault for each assertion in a copy of the RTL and
-passes only when that assertion fires, among them a count that falls with stray beats
-(``+test=l2_stress``) and a flag loaded from the count alone
-(``+test=start_pending``, finding E1). The faults and their runs are in
-*Assertions and planted faults*. The sign-off command's mutants are made from
-the RTL without assertions, so an assertion never catches a mutant there.
+``make assertions`` plants a fault for each of the eight assertions in a
+copy of the RTL and passes only when that assertion fires. Among the faults
+are a count that falls with stray beats (``+test=l2_stress``), a flag loaded
+from the count alone (``+test=start_pending``, finding E1), a stage count
+that leaves out the registered handshake (``a_reached``,
+``+test=start_pending``) and ``tiles_left_q`` loaded from the started tiles
+before the increment (``a_tiles_left``, ``+test=four_fragments``). A target
+also fails when its edit plants nothing or when the run passes with the
+fault. The faults and their runs are in *Assertions and planted faults*.
+``a_reached`` checks only the compare selected without the issue, so a
+fault in the compare that the issue selects (``reached_with_issue``) is
+caught by ``a_read_limit`` and the L2 model, not by ``a_reached``. The
+sign-off command's mutants are made from the RTL without assertions, so an
+assertion never catches a mutant there.
+
+Gap bench
+---------
+
+The gap bench drives the top from its pins in three cases that the locked
+testbench does not reach: a start dropped while another is pending with
+DEBUG and READ_LIMIT changed between them (``start_dropped``), a ring reset
+at ISOLATE 1 while a tile waits, in the early-release case with the 30-cycle
+rule (``ring_reset_early``), and walks of one surface before and after a
+core reset (``same_surface``). It uses the locked testbench's ring, shader
+and write-back models and its reference package unchanged, with an L2 model
+of its own that ties each read to a walk by its ID and by the core reset in
+which it was presented, never by its address.
+
+``make walks`` runs each case at 833 ps and at 943 ps and ends with
+``walks: PASS``, or with ``walks: FAIL`` and the runs that failed. CI and
+``make signoff`` run it. *Pecan-TLU design review* (Gap bench) describes the
+cases, and *Dropped starts and resets* gives the bench's rules and its
+weaknesses.
+
+Planted faults
+--------------
+
+Both top configurations, ``pecan_tlu_1200`` and ``pecan_tlu``, hold the
+planted faults below as fault entries. Each is a patch of one RTL file, and
+the entry passes only when the run aimed at it fails.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 42 30
+
+   * - Fault
+     - Change
+     - Run aimed at
+   * - ``isolate_no_reads_idle``
+     - The tile hold leaves out ``reads_idle``.
+     - The top-level testbench
+   * - ``isolate_no_colors_idle``
+     - The tile hold leaves out ``colors_idle``.
+     - ``slot_wait`` of the gap bench
+   * - ``walks_isolate_any_start``
+     - Every start loads the pending copy of ISOLATE, also a start that is
+       dropped.
+     - ``start_dropped`` of the gap bench
+   * - ``walks_old_beats_owned``
+     - A beat whose ID is in flight is used whether the ID is owned or not.
+     - ``same_surface`` of the gap bench
+   * - ``walks_ring_reset_late``
+     - The ring reset's flag passes three more ``ring_clk`` flops ahead of
+       its synchronizer into the core.
+     - ``ring_reset_early`` of the gap bench
+
+With each of the gap bench's patches, ``make walks`` failed in the case
+aimed at it and passed the other two, at both periods and at seeds 1 to 12
+(*Dropped starts and resets*, Planted faults).
 
 Mutants that survive
 --------------------
@@ -1353,8 +1509,12 @@ and from the request issued in the same cycle (``issue_fire``)::
 
     limit_reached_q <= (L != 0) & (requests_ahead + issue_fire >= L)
 
-L is ``start_read_limit``. The late ``issue_fire`` only selects between two
-compares of ``requests_ahead``. The flag therefore rises at the edge at which
+L is ``start_read_limit``. The RTL does not add the four terms ahead of one
+compare. It compares ``outstanding_q`` plus k with L for each k from 0 to 4
+in parallel, and the number of the AR stage's flags that are set, plus the
+late ``issue_fire``, selects among the five results (``reached_at``). The
+assertion ``a_reached`` checks the selection without the issue against the
+sum. The flag therefore rises at the edge at which
 the last allowed request issues, and no request issues while it is high.
 While L is not 0 and no reads are left from before a core reset,
 ``requests_ahead`` never exceeds L. It changes only when a request moves
@@ -1384,8 +1544,9 @@ The flag gates the handshake between the scheduler and the read master
 on ``issue_valid`` into the master and one on ``issue_ready`` into the
 scheduler, in ``tlu_loader_core``, so that neither side sees a transfer while
 the flag is high. The flag and its gates act only on the issue input of the
-AR stage's enable, and nothing of the limit lies between ``axi_arready`` and
-the AR channel's clock gate, the worst path of release 1.0 in flat timing.
+AR stage's load, and nothing of the limit lies on the path of
+``axi_arready``, which only selects the last multiplexer ahead of each field
+of the AR register.
 
 Cell estimate
 -------------
@@ -1451,20 +1612,28 @@ Isolated tiles
 ==============
 
 The GPU's debug flow must be able to see the L2 reads of one tile at a time.
-Release 1.3 adds the ring register DEBUG for this (index 9, bit 0 ISOLATE).
-With ISOLATE at 1, no read of a tile is presented on AR while a read of an
-earlier tile of the walk, or a read presented before the walk's start, is
-outstanding. *Pecan-TLU interface* (Isolated tiles) states the rule at the
-ports, and VERSION reads 32'h0001_0002. With ISOLATE at 0 the loader runs
-cycle for cycle as release 1.2. The change lies wholly in the top's logic.
+The ring register DEBUG serves this (index 9, bit 0 ISOLATE). With ISOLATE
+at 1, no read of a tile is presented on AR while a read of an earlier tile of
+the walk, or a read presented before the walk's start, is outstanding.
+*Pecan-TLU interface* (Isolated tiles) states the rule at the ports, and
+VERSION reads 32'h0001_0002. With ISOLATE at 0 the loader runs cycle for
+cycle as release 1.2. The function lies wholly in the top's logic, and both
+levels are synthesized and laid out with it from the sources.
 
-Release 1.3 is made like release 1.1. The base layout is built from release
-1.2's RTL with spare cells at both levels, and the change is a metal-only ECO
-on the routed top, built from those spares. The RTL change is kept as a
-patch. ``make eco-source`` applies it to a copy of the sources under
-``build/eco/isolate/source``, and ``make eco-synth`` synthesizes the copy as
-synth-top does, which gives the reference netlist for the ECO and for the
-equivalence check.
+ISOLATE is built from four parts:
+
+* the register DEBUG in the ring registers, cleared by a ring reset,
+* a pending copy, which a start takes with the rest of the pending set, and
+  the core's copy, loaded with the walk's configuration,
+* a hold flag in tile control, registered in every cycle, which keeps the
+  next tile from being offered while any earlier read is left to issue or
+  to return,
+* the two conditions that the flag reads: ``reads_idle`` from the AXI read
+  master, which also sees the reads that outlive a core reset, and
+  ``colors_idle`` from the fetch scheduler.
+
+Release 1.3 made the same function as a metal-only ECO on spare cells (How
+release 1.3 made it, below).
 
 Registers and signals
 ---------------------
@@ -1522,7 +1691,7 @@ offer::
     reads_idle      = (outstanding_q == 0) & ~handshake_valid_q & ~ar_valid_q & ~skid_valid_q
     colors_idle     = (color_todo_q == 2'b00)
     isolate_hold_q <= start_isolate & ~(reads_idle & colors_idle)
-    tile_valid      = walk_active_q & (tiles_started_q != tile_count_q) & ~ring_in_reset
+    tile_valid      = walk_active_q & tiles_left_q & ~ring_in_reset
                       & ~walk_stopping_q & ~isolate_hold_q
 
 ``reads_idle`` is ``requests_ahead == 0`` of the read limit, written term by
@@ -1532,6 +1701,8 @@ count falls), the registered handshake, the AR register and the buffer behind
 it. The count, the registered handshake and the AR register are reset by
 ``axi_aresetn`` alone, so reads that outlive a core reset are seen.
 ``colors_idle`` is 1 when no tile has a color request left to issue.
+``tiles_left_q`` holds the compare of the started tiles with the tile count
+(see The 1.2 GHz speed grade).
 
 Why every earlier read is seen
 ------------------------------
@@ -1606,12 +1777,10 @@ Timing
 
 The flag's fan-in starts at flops (``start_isolate``, ``outstanding_q``,
 ``handshake_valid_q``, ``ar_valid_q``, ``skid_valid_q`` and ``color_todo_q``)
-and ends at ``isolate_hold_q``. The gate on the offer is one AND fed by that
-flop, on ``tile_valid`` in the RTL and on the tile take in the routed top,
-where synthesis folded the offer into it (The change in metal). ``tile_valid`` reaches only the tile take
-(``tile_fire``) in tile control and the scheduler. It is off the path from
-the ID table through the issue decision to the AR channel's clock gate, the
-worst path of release 1.0 in flat timing.
+and ends at ``isolate_hold_q``. The gate on the offer is one AND on
+``tile_valid`` fed by that flop. ``tile_valid`` reaches only the tile take
+(``tile_fire``) in tile control and the scheduler, and it is off the issue
+decision and the AR stage.
 
 Verification
 ------------
@@ -1624,85 +1793,51 @@ faults make it fail: the flag from the scheduler alone, the flag from the
 ISOLATE of the cycle before, and the flag without its ISOLATE term. The model
 leaves out ring resets and writes of DEBUG in mid-walk, for which the
 argument above and the testbench stand.
-The testbench tests of isolated walks are release 1.3's testbench change,
-which the build applies to the copy after the RTL's patch. They sit in the
-twelve existing runs: DEBUG and VERSION in ``+test=ring_registers``, mid-walk
-writes of DEBUG in ``+test=start_pending``, READ_LIMIT 1 and 16 in
-``+test=two_planes``, the ring reset while a tile waits in
-``+test=ring_reset``, the core reset with reads outstanding in
-``+test=core_reset``, stray beats in ``+test=l2_stress``, and an isolated walk
-after the limited one in ``+test=workload``. The L2 model fails a read of an
-isolated walk that is presented while a read of another tile, another walk
-or a time before a core reset is outstanding, or after a read of a later
-tile. The workload gives 152.1 cycles a tile at ISOLATE 0, as release 1.2,
-and prints the isolated walk's rate (235.9 cycles) as its own figure. Two
-planted faults, the flag without ``reads_idle`` and without ``colors_idle``,
-fail the bench; the second is caught only by ``+test=four_fragments``.
 
-The change in metal
--------------------
+The testbench tests isolated walks in its twelve top-level runs: DEBUG and
+VERSION in ``+test=ring_registers``, mid-walk writes of DEBUG in
+``+test=start_pending``, READ_LIMIT 1 and 16 in ``+test=two_planes``, the
+ring reset while a tile waits in ``+test=ring_reset``, the core reset with
+reads outstanding in ``+test=core_reset``, stray beats in
+``+test=l2_stress``, and an isolated walk after the limited one in
+``+test=workload``. The L2 model fails a read of an isolated walk that is
+presented while a read of another tile, another walk or a time before a core
+reset is outstanding, or after a read of a later tile. The workload prints
+the isolated walk's rate as its own figure (see The 1.2 GHz speed grade,
+Verification). The gap bench adds a start dropped with DEBUG changed while
+another is pending, and the early-release case of a ring reset while a tile
+waits (Verification, Gap bench).
 
-Every gate of the change is drawn from the base's spare cells by the stage
-``eco/isolate/stage.tcl``, from the table ``eco/isolate/patch.txt``. No cell is
-added, removed, moved or resized, and the fill stays as the base has it. The
-table names each gate's kind and inputs, and each input is a register of the
-base (its QN), a new gate, a new flop, or a net of the base that
-``eco/isolate/hooks.py`` finds by its function in the routed netlist. The
-same script models the table on the routed netlist and compares the next
-state of every register with the reference netlist over random values, and
-the equivalence check of sign-off proves the result.
+Two planted faults, the flag without ``reads_idle``
+(``tests/faults/isolate_no_reads_idle.patch``) and the flag without
+``colors_idle`` (``tests/faults/isolate_no_colors_idle.patch``), are fault
+entries of both top configurations, ``pecan_tlu_1200`` and ``pecan_tlu``
+(Verification, Planted faults).
 
-Synthesis folded ``tile_valid`` into the tile take. The routed base has no
-net for the offer alone: an AND2x4 (``_41316_``) forms ``tile_fire`` from the
-count compare and the rest of the offer and ``tile_ready``, and drives net
-``_23467_``, which tile control and the scheduler both read (four loads). The
-offer gate therefore stands on that net, and its loads move behind one spare
-AND2 whose other input is the flag's QN. Because ``tile_valid`` reaches
-nothing but the take, the result equals the reference.
+How release 1.3 made it
+-----------------------
 
-.. list-table:: Hooks in the routed base
-   :header-rows: 1
-   :widths: 26 20 54
-
-   * - Function
-     - Net
-     - Taken as
-   * - ``tile_fire``
-     - ``_23467_``
-     - the take's only root; the offer gate goes on it
-   * - not ``register_write``
-     - ``_23789_``
-     - the ring's write strobe, only as its complement
-   * - not ``start_accept``
-     - ``_24487_``
-     - enable of the pending set, only as its complement
-   * - not ``load``
-     - ``_24427_``
-     - enable of the core's copy, only as its complement
-   * - ``ring_in_valid``, ``ring_in_data[0]``
-     - ``net602``, ``net570``
-     - the input buffers' outputs
-   * - ``ar_valid_q``, ``skid_valid_q``
-     - ``net948``, ``_13884_``
-     - copies with the fewest loads, to keep the load off ``ar_valid_q``'s
-       QN, on the read limit's slowest path
-   * - internal core and ring resets
-     - ``net19154``, ``net18836``
-     - leaf copies, because the core reset's root also drives the
-       partitions' reset pins
-
-The change takes 53 spares: 4 SDFH flops, 14 NAND2, 10 NOR2, 8 AND2, 11
-inverters, 3 OAI22, 2 AOI22 and one BUFx4. The ring side (DEBUG, the pending
-copy, the decode of index 9 and index 0, the read-back of DEBUG and the new
-VERSION bits 0 and 1 in ``ring_out_data``) takes 31 gates and 2 flops from
-the ring corner's islands. The core's copy takes 6 gates and a flop there
-too, next to the load enable, and a BUFx4 drives ``start_isolate`` to the
-flag. The flag and its fan-in take 11 gates and a flop in the channel and
-spine, and the offer one AND2. Each register with reset costs a flop, an
-OAI22 as the 2:1 mux with an inverter for the select, an inverter for QN and
-a NOR2 for the reset, as *Spare cells* counts. The flops are clocked from the
-nearest leaf of their own clock's tree and stitched into a chain of that
-clock ahead of the nearest register.
+Release 1.3 kept ISOLATE out of the sources. Its base layout was built from
+release 1.2's RTL with spare cells at both levels, read VERSION
+32'h0001_0001 and had no DEBUG. ISOLATE was then added to the routed top as
+a metal-only ECO on those spares, in the sign-off configuration
+``pecan_tlu_isolate``. The RTL and testbench changes stood as patches, which
+``make eco-source`` applied to a copy of the sources, and ``make eco-synth``
+synthesized the copy into the reference netlist for the ECO and for its
+equivalence check. The ECO stage (``make eco``) took its gates from a table,
+found its hooks in the routed netlist by their function, routed only the
+nets that it touched, and added, removed, moved and resized no cell.
+Synthesis had folded ``tile_valid`` into the tile take, so the offer gate
+was one spare AND2 on the take's only root, net ``_23467_``. The change took
+53 spares (4 SDFH flops, 14 NAND2, 10 NOR2, 8 AND2, 11 inverters, 3 OAI22,
+2 AOI22 and one BUFx4), of which the ring side took 31 gates and 2 flops in
+the ring corner's islands. It changed M1 to M7 and V1 to V6 and left M8, M9,
+V7 and V8 as they were. The run record *ISOLATE in metal* gives the hooks
+and the spares taken (Hooks and spares), the layers (Layers), flat timing
+before and after (Timing before and after) and the failures on the way
+(What failed on the way). Release 1.4 builds ISOLATE from the sources, and
+the ECO stage, its patches and the ``pecan_tlu_isolate`` configuration have
+left the build.
 
 Targets
 =======
@@ -1712,6 +1847,8 @@ Targets
 
    * - Target
      - Limit
+   * - Core clock
+     - 833 ps (1.2 GHz), and 943 ps (1.06 GHz) on the same layouts
    * - Setup
      - SS, 0.63 V, 100 C, 5% OCV
    * - Hold
@@ -1965,8 +2102,9 @@ port paths, +25 ps at the write-back stations, -3.8 ps on partition inputs
 and +2 to +3 ps on scan hops and other paths. The repair after the clock tree
 therefore takes the core ports' minimum delays 10 ps later than their
 budgets (``wb_in`` aside, whose hold cells are moved into the side strip)
-and asks 5 ps more of the partition inputs. The repairs at global route and
-after routing judge every path against its budget alone.
+and asks 5 ps more of the partition inputs. The routed repair judges every
+path against its budget alone. Since release 1.4 the repair at global route
+repairs setup only (The 1.2 GHz speed grade, Repairs after the tree).
 
 Scan chains
 -----------
@@ -2022,7 +2160,8 @@ Spare cells
 ===========
 
 Release 1.3 lays out both levels again from release 1.2's RTL and flow, with
-islands of spare cells in the base layers. A later fix then costs metal only:
+islands of spare cells in the base layers, and release 1.4's layouts keep
+them. A later fix then costs metal only:
 you connect spares that already stand near the logic to change, and no cell
 is added or moved. The spares change no function. Every input is tied low,
 every output is open, and the scan chains, equivalence, gate-level runs and
@@ -2132,8 +2271,8 @@ registers and about 20 gates (the decode of index 9, DEBUG's read-back,
 VERSION and the copy of the pending set), counted as 2 flops and 25 gates.
 The ring corner must hold at least twice that, 4 flops and 50 gates. Its five
 doubled islands hold 20 flops and 120 gates, and the change as built took 2
-flops and 31 gates of them on the ring side (Isolated tiles, The change in
-metal).
+flops and 31 gates of them on the ring side (Isolated tiles, How release
+1.3 made it).
 
 Grid
 ----
@@ -2158,6 +2297,15 @@ than 5 um from global placement to the final layout. A cell that no candidate re
 20 um is taken at 25 um. A candidate that falls in a macro, a partition, a
 fence or a place kept free moves to the nearest spot on a row outside it,
 2 um from the row's ends.
+
+Each logic cell is taken at its global-placement point, moved onto the
+nearest row as legalization will move it. A point that then falls in a
+write-back station's fence, which the cell does not belong to, is taken at
+the fence's nearer end instead. The fences span the channel's height, and
+legalization keeps such a cell out of them: a scheduler register that global
+placement left over a partition beside the west station's fence was
+legalized 11 um east of the fence, and the islands chosen without this rule
+left it 25.3 um from the nearest spare (run r14_t6).
 
 The partition's lattice has a column in the middle of the west bank channel
 (x = 75.708 um) and a row at y = 8.64 um. The top's lattice lies a quarter pitch
@@ -2224,10 +2372,13 @@ their own.
 final layout: every logic cell's distance to the nearest spare of each kind,
 and for each clock's logic the distance to the nearest spare flop. They also
 check each island's mix, its tie and that no spare drives a net, and fail
-when any distance exceeds R. ``make check-spares-bad`` takes ``spare_12`` out
-of a copy of the top's layout and passes only if the check fails on the
-distance. ``make signoff`` runs all three beside ``check-frozen``, and the
-hand-off manifest lists every spare with its master, place and island.
+when any distance exceeds R. ``make check-spares-bad`` works on a copy of
+each level's layout. It measures the layout, takes out the island whose loss
+leaves the largest distance from a logic cell to its nearest spare of a
+kind, and passes only if the layout as it is passes and the copy fails on
+distance alone, with that distance and cell in the row of that kind.
+``make signoff`` runs all three beside ``check-frozen``, and the hand-off
+manifest lists every spare with its master, place and island.
 
 Measured
 --------
@@ -2266,3 +2417,295 @@ the working build (*Spare cells in the base layouts*).
    * - Spares' own power at TT, all leakage
      - 39.7 nW a copy
      - 71.0 nW
+
+The 1.2 GHz speed grade
+=======================
+
+A second GPU part runs its shader cores at 1.2 GHz (833 ps), with the same
+loader slot, the same neighbours and the same L2. Release 1.4 builds both
+levels at 833 ps with ISOLATE in the RTL and signs off the same layouts at
+943 ps too, so one implementation serves both grades. What you see at the
+ports does not change: a read takes five cycles from request to data, the
+write-back bus has two stations, and the ring's rules and the register
+interface are those of *Pecan-TLU interface*.
+
+Configurations
+--------------
+
+The constraints of both levels take the core clock's period from
+``SPEED_GRADE`` (Clocks and modes). Each grade has a sign-off configuration
+for each level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 12 16 32
+
+   * - Configuration
+     - Level
+     - Period
+     - ``SPEED_GRADE``
+     - Partition run that the top reads
+   * - ``tlu_quadrant_1200``
+     - partition
+     - 833 ps
+     - 1200
+     - -
+   * - ``pecan_tlu_1200``
+     - top
+     - 833 ps
+     - 1200
+     - ``tlu_quadrant_1200``
+   * - ``tlu_quadrant``
+     - partition
+     - 943 ps
+     - 1060
+     - -
+   * - ``pecan_tlu``
+     - top
+     - 943 ps
+     - 1060
+     - ``tlu_quadrant``
+
+Each top configuration names its own grade's partition run in the
+partition's macro entry (``report``), so the top's power and IR drop count
+the partitions at that grade's power. The SRAMs' power estimates scale with
+the clock to 3.4 mW (fakeram7_128x64), 6.8 mW (fakeram7_64x256) and 2.3 mW
+(fakeregfile_64x64) at 1.2 GHz, so the SRAMs draw about 141 mW where they
+drew 124 mW. The IR drop limits stay at 0.5% in a partition and 2.5% at the
+top.
+
+Port budgets
+------------
+
+The neighbours keep their delays on every port, so each of the loader's
+inside shares shrinks by the full 110 ps, as Top boundary gives them. The
+ring keeps 2.0 ns outside against its own 5 ns clock as before, and the scan
+ports take 40% of the period outside in ``func``.
+
+Inputs with less than half the period
+-------------------------------------
+
+Half the period is 416.5 ps, and the AXI inputs and ``wb_in`` have less than
+that inside. Such an input may reach only the D inputs of flops, through a
+few gate levels, and never the enable of a clock gate. The enable must settle
+before the clock reaches the gate, which is earlier than the gate's
+registers by the gate and its branch of the tree, so a path into it loses
+that time as well. In the first layout at 833 ps, both ``axi_arready`` into
+the AR register's clock gate and ``wb_in`` bit 288 into the west station's
+gate missed by far (see RTL changes for timing).
+
+``make check-gate-enables-quadrant`` and ``make check-gate-enables-top`` list
+every path from a data input port to a clock gate's enable (the test enable
+aside) in the level's synthesized netlist, read with the ``func`` mode's
+constraints, and fail on any one. They therefore hold every input, not only
+the short ones. At the top each partition is a box with its ports, and the
+partition is checked on its own. ``make check-gate-enables-bad`` joins
+``read_req_valid`` to the enable of the partition's read port output gate in
+a copy of the partition's netlist, and passes only when the check fails on
+the copy and the one path that it lists beyond the netlist's own is that
+one. ``make signoff`` runs all three. The checks do not count gate levels,
+which timing judges. A port and an enable that are connected but have no
+timed path between them are printed apart and do not fail the check.
+
+The checks follow the timing graph, and the ``func`` mode's case analysis
+holds ``scan_en`` and ``test_mode`` constant, so a path from either port
+drops out. A netlist in which the test enable is joined to an ENA pin
+therefore passes the check, which is a known weakness of it.
+
+Partition budgets
+-----------------
+
+The budget table keeps its values in both grades, apart from
+``fill_ready``, whose budget falls from 750 ps to 660 ps (Partition port
+budgets). At 833 ps the partition therefore keeps 403 ps from its fill
+inputs (513 ps at 943 ps), 353 ps from its read requests and to its read
+outputs (463 ps), and 143 ps for ``fill_ready``. *Pecan-TLU integration
+notes* (Partition budgets) gives the table.
+
+Clock plan and skew
+-------------------
+
+Skew at flops must stay within 100 ps across both levels, and the top's tree
+aims at 80 ps. The budgets still give the top 50 ps of skew, half the limit.
+Sign-off holds the registers on port paths of each level within 5% of the
+period of that level's mean clock arrival, 41.65 ps at 833 ps.
+
+In release 1.3's top (run r13_top) the AXI read data and the read stations'
+data reached their clock about 70 ps after the registers' mean, behind clock
+gates deep in the tree, and hold repair padded those ports' input paths. At
+833 ps these paths cannot spare the delay, so the tree now feeds port
+registers early and the repairs keep setup in hand (Clocking). The
+figures of the plan come from runs r14_base (commit 4513846, after the tree and at global route, never routed) and r14_top (the release layout), measured by ``make clock-plan-top`` (*Clock plan at 833 ps*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Before the plan
+     - After
+   * - Latest port register against the registers' mean, SS
+     - +12.4 ps after the tree, +26.1 ps at global route (r14_base)
+     - +19.1 ps after the tree, +21.7 ps routed (r14_top)
+   * - Skew at flops across both levels, SS
+     - 50.8 ps after the tree, 84.1 ps at global route (r14_base)
+     - 71.2 ps after the tree, 92.2 ps routed (r14_top)
+   * - Hold cells at the top
+     - 2,820 after the tree, 3,905 at global route (r14_base); 5,576 routed in release 1.3 (r13)
+     - 2,976 after the tree, 3,595 at global route, 6,953 routed, 2,232 of them on paths under 50 ps of setup slack (r14_top)
+
+The partition runs the same step on its own port registers. In its first
+layouts at 833 ps the gated write-queue entries on the fill paths reached
+their clock up to 54 ps after the partition's mean (run
+r14_q1), over the 41.65 ps of sign-off's clock check.
+In the release layout the partition's port registers lie within 35.5 ps of
+its mean at every corner (sign-off's clock check, run r14_quadrant).
+
+The step on port registers leaves the rest of the top's tree as the tree
+builder made it. The builder balances a clock gate's pin, and the gate and
+the buffers below it come on top. In the first layouts at 833 ps about 1,500
+of the top's 8,824 registers, behind the distributor's queue gates and on
+leaves around them, reached their clock 25 to 57 ps after the mean at
+placement estimates, and routed flat timing read 86 to 114 ps of skew at
+flops between layouts that differed only in the grid (runs
+r14_t3 and r14_t4). The top's tree therefore swaps the gates and clock
+buffers of branches over 20 ps late to faster twins (Clocking). Feeding such
+branches from higher in the tree instead was tried. It loaded the nets
+above, made other branches later and read 136 ps of skew (run r14_t5).
+
+Repairs after the tree
+----------------------
+
+Each port budget counts from the clock pin of the register nearest the
+registers' mean, which the constraints find when they are read. The tree
+stage reads them on placement estimates. In the first layout at 833 ps
+(run r14_t1) the register found there
+(``u_read_station1.shader_data[227]``) stood 23 ps before the mean on the
+global route's wires and 20 ps before it once extracted, so every later
+repair would have timed the ports about 20 ps off. The repair at global
+route therefore reads the top's constraints again on the global route's
+wires, and the routed repair reads them again on its extracted wires before
+it repairs.
+
+The repair at global route repairs setup only, and hold is left mainly to
+the tree stage and the routed repair. The global route's estimates put the
+west write-back station's clock 24 ps after the mean, where placement
+estimates and extraction both put it 11 to 12 ps before, so hold cells
+placed against those estimates on ``wb_in`` cost setup once the top is
+extracted.
+
+SRAM paths
+----------
+
+The SRAMs take 218 ps from clock to output in their views (240 ps with the
+10% derate), need 50 ps of setup and have a minimum period of 157 ps, so
+they run at 833 ps with room to spare. A bank read leaves 833 - 240 - 30 =
+563 ps for the buffer select and the output register's setup between edges 3
+and 4 of the read path (Pipeline and cycle budgets).
+
+RTL changes for timing
+----------------------
+
+The first layout at 833 ps was synthesized and placed from the sources of
+commit 4513846, with scan, clock gates, OCV and the uncertainty. Its path
+reports called for the changes below, each of which stays behind the ports.
+Slacks are at SS. "Placement" means ideal clocks after placement, "post-CTS"
+propagated clocks after the tree, and "global route" the timing after the
+flow's repairs at global route.
+
+In the functional mode ``make flat-timing`` reports the worst setup slack of
+each group of paths that a change addressed, from the groups listed in
+``flow/pecan_tlu/timing_fix_paths.txt``, and stops when a group matches no
+pin or has no timed path. The slack after each change is that report at SS
+and 833 ps on the release layouts (run r14_top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 34 16
+
+   * - Change
+     - Unit
+     - Path report and slack before
+     - Slack after
+   * - AR stage: the fields load through a multiplexer that
+       ``axi_arready`` selects, and the AR register's clock gate
+       (``u_ar_gate``) is gone
+     - ``tlu_axi_read_master``
+     - ``axi_arready`` into the enable of ``u_ar_gate``: -204.3 ps
+       post-CTS, -73.5 ps at global route as the flow reported it
+     - +17.5 ps, ``axi_arready`` into the AR registers' D inputs
+   * - R beat register: its eight 64-bit clock gates take
+       ``~reads_idle``, a function of registers, in place of ``r_fire``
+     - ``tlu_axi_read_master``
+     - ``axi_rvalid & rready`` into the gates' enables: -12.4 ps post-CTS
+     - +203.9 ps into the gates' enables
+   * - Write-back stations: all 289 bits are registered in every cycle,
+       with no payload clock gate
+     - ``tlu_writeback_station``
+     - ``wb_in`` bit 288 into the west station's gate enable: -56.1 ps at
+       global route. Hold cells on ``wb_in`` cost the payload -279.3 ps in
+       a timing report of the global route
+     - +14.9 ps, ``wb_in`` into the west station's D inputs
+   * - Tile offer: the compare of the started tiles with the tile count is
+       kept in a register (``tiles_left_q``)
+     - ``tlu_tile_control``
+     - The 16-bit compare on the offer into the scheduler's take: -186.7 ps
+       at placement
+     - +164.5 ps into ``color_todo_q``
+   * - Block look-up: the look-ups of the current and the next block are
+       both registered in every cycle, and the next cycle selects between
+       the registers
+     - ``tlu_fetch_scheduler``
+     - The issue decision choosing the index of the 128-entry plane table's
+       look-up: -91.0 ps at placement
+     - +117.1 ps into the look-up registers
+   * - Read limit: the count is compared with the limit for each of the
+       five possible additions in parallel, and the AR stage's flags and
+       the issue select among the results
+     - ``tlu_axi_read_master``
+     - The sum of the count and the stage's three flags ahead of the
+       compare: -71.1 ps at placement
+     - +104.7 ps into ``limit_reached_q``
+   * - Beat write register: its clock gates take the registered beat flag
+       ``rvalid_q`` (``beat_arriving``) in place of ``beat_valid``
+     - ``tlu_beat_steer``
+     - ``beat_valid``, through the 128-entry ID table's look-up, into the
+       gates' enables: -82.8 ps post-CTS
+     - +322.0 ps into the gates' enables
+
+The gates and registers that now load more often hold nothing that is read
+outside the old cases:
+
+* ``~reads_idle`` is 1 in every cycle in which a beat can arrive, because a
+  beat returns only for a read that ``requests_ahead`` counts, and the R
+  beat register is used only under ``rvalid_q``.
+* The beat write register is read only in the cycle after an accepted beat,
+  under ``slice_write_enable``.
+* The interface leaves the write-back payload undefined while bit 288 is 0,
+  so the stations need no load enable.
+
+``tiles_left_q`` is loaded at a start from the start's tile count and at each
+tile take from the compare that the next count will give, both from
+registers. The assertion ``a_tiles_left`` checks it against the counts, and
+``a_reached`` checks the read limit's selection against the sum (see
+Assertions). The first form of the block look-up change selected between two
+look-ups after them, and synthesis folded the select back into the table's
+decode, so that path still missed by 67.6 ps at global route. The R beat
+register and the stations' payload now clock in cycles without a beat. The
+clock power that this adds lies within the sign-off runs' power figures and
+was not measured apart.
+
+Verification
+------------
+
+On the sources of commit 5a69a1e the locked testbench passes all 16 of its
+runs. In the bench run of configuration ``pecan_tlu_1200`` on those
+sources, the workload gives 152.3 cycles a tile at ISOLATE 0 and 234.3
+cycles for the isolated walk. Release 1.3's records give 152.1 and 235.9
+cycles at 943 ps (run r13_isolate). The bench's L2 model counts its latency
+in ns, so the cycle figures move a little with the period.
+
+On the same RTL ``make assertions`` passes all eight of its targets
+(*Assertions and planted faults*, Run record). On the clean sources the gap
+bench passed all 72 runs of its three cases at seeds 1 to 12 and both
+periods (*Dropped starts and resets*, Planted faults).

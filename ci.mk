@@ -5,7 +5,7 @@ CI_SIGNOFF   := $(ROOT)/build/ci/signoff
 CI_CORES     ?= 8
 CI_FUNCTION  := lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-early-quadrant ci-early-top ci-equivalence-top ci-docs
+.PHONY: ci ci-function-top ci-function-quadrant ci-fourstate ci-assertions ci-walks ci-early-quadrant ci-early-top ci-equivalence-top ci-docs
 
 # Run every CI check; each prints its own verdict
 ci:

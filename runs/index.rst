@@ -804,6 +804,149 @@ level's core area. A dash means the stage did not produce the figure.
      - 79,409
      - 37,493
      - eco_isolate.rst
+   * - r14_base (commit 4513846), 833 ps
+     - tlu_quadrant
+     - placement
+     - -31.8
+     - -31.8
+     - -
+     - -
+     - -
+     - 12,555
+     - 17,090
+     - first_833_paths.rst
+   * - r14_base (commit 4513846), 833 ps
+     - pecan_tlu
+     - global route
+     - -279.3
+     - -8,579.7
+     - -
+     - 1,007 edges, 1,256 tracks
+     - -
+     - 79,409
+     - 37,065
+     - first_833_paths.rst
+   * - r14_q1, the partition's port clock step, first form
+     - tlu_quadrant
+     - clock tree, one gate moved past the mean
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 12,555
+     - -
+     - release.rst
+   * - r14_quadrant (release 1.4)
+     - tlu_quadrant
+     - sign-off, SIGNOFF PASS at 833 and 943 ps
+     - +38.0 (833 ps)
+     - 0
+     - +8.6
+     - 2 edges, 2 tracks
+     - 0 router markers
+     - 12,555
+     - 18,711
+     - release.rst
+   * - r14_t1, RTL changes for timing
+     - pecan_tlu
+     - routed, final report stopped (VDD cut off), flat timing FAIL
+     - -17.1 (flat)
+     - -1,856.9
+     - +10.5 (flat FF)
+     - 661 edges, 685 tracks
+     - -
+     - 79,409
+     - -
+     - west_end_overflow.rst
+   * - r14_t2, constraints read again, setup-only global route
+     - pecan_tlu
+     - routed, final report stopped (VDD cut off)
+     - +13.9 (flat)
+     - 0
+     - -
+     - 790 edges, 883 tracks
+     - -
+     - 79,409
+     - -
+     - west_end_overflow.rst
+   * - r14_t2_stacks, every rail stack kept
+     - pecan_tlu
+     - global route
+     - -
+     - -
+     - -
+     - 1,275 edges, 1,538 tracks
+     - -
+     - 79,409
+     - -
+     - west_end_overflow.rst
+   * - r14_t3, VDD stacks kept
+     - pecan_tlu
+     - routed, final report stopped (floating M3 patches)
+     - +13.1 (flat)
+     - 0
+     - -
+     - -
+     - -
+     - 79,409
+     - -
+     - clock_plan_833.rst
+   * - r14_t4, patches taken out
+     - pecan_tlu
+     - GDS, flat timing FAIL (setup, skew 114.2 ps)
+     - -3.9 (flat)
+     - -9.1
+     - +9.1 (flat FF)
+     - -
+     - -
+     - 79,409
+     - -
+     - clock_plan_833.rst
+   * - r14_t5, late branches fed from higher
+     - pecan_tlu
+     - GDS, flat timing FAIL (setup, skew 135.5 ps)
+     - -11.7 (flat)
+     - -74.4
+     - +8.4 (flat SS)
+     - -
+     - -
+     - 79,409
+     - -
+     - clock_plan_833.rst
+   * - r14_t6, late branches sped up, stacks at every fourth strap
+     - pecan_tlu
+     - sign-off FAIL (IR 3.06%, faults), spare coverage FAIL (25.3 um)
+     - +2.2 (flat)
+     - 0
+     - +5.4 (flat FF)
+     - -
+     - -
+     - 79,409
+     - -
+     - west_end_overflow.rst
+   * - r14_t7, r14_t6 with a shorter spare keepout
+     - pecan_tlu
+     - GDS, the same layout as r14_t6
+     - +2.2 (flat)
+     - 0
+     - +5.4 (flat FF)
+     - -
+     - -
+     - 79,409
+     - -
+     - release.rst
+   * - r14_top (trial r14_t8, release 1.4)
+     - pecan_tlu
+     - sign-off at 833 and 943 ps
+     - +12.6 (833 ps)
+     - 0
+     - +3.2
+     - 1,247 edges, 1,285 tracks
+     - 0 router markers
+     - 79,409
+     - 38,431
+     - release.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions
@@ -820,5 +963,7 @@ Other records: ``throughput.rst`` (tile rate and the bench's L2 model),
 their port check), ``mutants.rst`` (the mutants and the assertions' planted
 faults), ``release.rst`` (``make signoff`` of the releases), ``baseline.rst``
 (release 1.1 measured for release 1.2), ``spares.rst`` (the spare cells of
-release 1.3),
+release 1.3), ``first_833_paths.rst``, ``clock_plan_833.rst``,
+``west_end_overflow.rst`` and ``measure_r14.rst`` (the 1.2 GHz grade of
+release 1.4),
 ``eco_read_limit.rst`` (release 1.1's ECO).

@@ -1,49 +1,67 @@
 name,figure,value
 pecan_tlu,bench_tile_cycles,152.1
+pecan_tlu,bench_tile_cycles_isolate,235.9
 pecan_tlu,bench_tile_cycles_limit_16,410.4
 pecan_tlu,bench_workload_unlimited_end_ns,6184
-pecan_tlu,cell_area_um2,5764.29
+pecan_tlu,cell_area_um2,5809.43
 pecan_tlu,core_area_um2,79408.5
 pecan_tlu,die_area_um2,80705.5
-pecan_tlu,excepted_endpoints,2793
+pecan_tlu,excepted_endpoints,2887
 pecan_tlu,exceptions,21
-pecan_tlu,hold_slack_ns,0.009316
+pecan_tlu,hold_slack_ns,0.003234
 pecan_tlu,max_delays_ns,15.943
 pecan_tlu,period_ns,0.943
-pecan_tlu,power_mw,328.151
-pecan_tlu,setup_slack_ns,0.038297
-pecan_tlu,synth_cells,26933
-pecan_tlu,timed_endpoints,43847
-pecan_tlu,wire_length_um,558429
-pecan_tlu_isolate,bench_tile_cycles,152.1
-pecan_tlu_isolate,bench_tile_cycles_isolate,235.9
-pecan_tlu_isolate,bench_tile_cycles_limit_16,410.4
-pecan_tlu_isolate,bench_workload_unlimited_end_ns,6184
-pecan_tlu_isolate,cell_area_um2,5764.29
-pecan_tlu_isolate,core_area_um2,79408.5
-pecan_tlu_isolate,die_area_um2,80705.5
-pecan_tlu_isolate,excepted_endpoints,2801
-pecan_tlu_isolate,exceptions,23
-pecan_tlu_isolate,hold_slack_ns,0.009309
-pecan_tlu_isolate,max_delays_ns,15.943
-pecan_tlu_isolate,period_ns,0.943
-pecan_tlu_isolate,power_mw,328.159
-pecan_tlu_isolate,setup_slack_ns,0.038435
-pecan_tlu_isolate,synth_cells,27027
-pecan_tlu_isolate,timed_endpoints,43863
-pecan_tlu_isolate,wire_length_um,559926
+pecan_tlu,power_mw,328.227
+pecan_tlu,setup_slack_ns,0.122584
+pecan_tlu,synth_cells,26803
+pecan_tlu,timed_endpoints,43877
+pecan_tlu,wire_length_um,562858
+pecan_tlu_1200,bench_tile_cycles,152.3
+pecan_tlu_1200,bench_tile_cycles_isolate,234.3
+pecan_tlu_1200,bench_tile_cycles_limit_16,409.3
+pecan_tlu_1200,bench_workload_unlimited_end_ns,5499
+pecan_tlu_1200,cell_area_um2,5809.43
+pecan_tlu_1200,core_area_um2,79408.5
+pecan_tlu_1200,die_area_um2,80705.5
+pecan_tlu_1200,excepted_endpoints,2887
+pecan_tlu_1200,exceptions,21
+pecan_tlu_1200,hold_slack_ns,0.003234
+pecan_tlu_1200,max_delays_ns,15.833
+pecan_tlu_1200,period_ns,0.833
+pecan_tlu_1200,power_mw,371.008
+pecan_tlu_1200,setup_slack_ns,0.012584
+pecan_tlu_1200,synth_cells,26803
+pecan_tlu_1200,timed_endpoints,43877
+pecan_tlu_1200,wire_length_um,562858
 tlu_quadrant,bench_tile_cycles,152.1
+tlu_quadrant,bench_tile_cycles_isolate,235.9
 tlu_quadrant,bench_tile_cycles_limit_16,410.4
 tlu_quadrant,bench_workload_unlimited_end_ns,6184
-tlu_quadrant,cell_area_um2,4056.81
+tlu_quadrant,cell_area_um2,4071.99
 tlu_quadrant,core_area_um2,12555.1
 tlu_quadrant,die_area_um2,13063.7
 tlu_quadrant,excepted_endpoints,0
 tlu_quadrant,exceptions,4
-tlu_quadrant,hold_slack_ns,0.010137
+tlu_quadrant,hold_slack_ns,0.008647
 tlu_quadrant,period_ns,0.943
-tlu_quadrant,power_mw,54.9722
-tlu_quadrant,setup_slack_ns,0.060749
-tlu_quadrant,synth_cells,14731
+tlu_quadrant,power_mw,54.8492
+tlu_quadrant,setup_slack_ns,0.148002
+tlu_quadrant,synth_cells,14724
 tlu_quadrant,timed_endpoints,33834
-tlu_quadrant,wire_length_um,191346
+tlu_quadrant,wire_length_um,197237
+tlu_quadrant_1200,bench_tile_cycles,152.3
+tlu_quadrant_1200,bench_tile_cycles_isolate,234.3
+tlu_quadrant_1200,bench_tile_cycles_limit_16,409.3
+tlu_quadrant_1200,bench_workload_unlimited_end_ns,5499
+tlu_quadrant_1200,cell_area_um2,4071.99
+tlu_quadrant_1200,core_area_um2,12555.1
+tlu_quadrant_1200,die_area_um2,13063.7
+tlu_quadrant_1200,excepted_endpoints,0
+tlu_quadrant_1200,exceptions,4
+tlu_quadrant_1200,hold_slack_ns,0.008647
+tlu_quadrant_1200,period_ns,0.833
+tlu_quadrant_1200,power_mw,61.9566
+tlu_quadrant_1200,setup_slack_ns,0.038002
+tlu_quadrant_1200,synth_cells,14724
+tlu_quadrant_1200,timed_endpoints,33834
+tlu_quadrant_1200,wire_length_um,197237

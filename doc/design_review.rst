@@ -783,7 +783,7 @@ None eases a limit of either grade.
      - ``make check-gate-enables-top`` (no input reaches a gate enable),
        flat timing of the ``wb_`` ports at 833 ps, and sign-off of
        ``pecan_tlu_1200``
-     - @@T1@@
+     - pass: ``make check-gate-enables-top`` finds no input at a gate enable and ``-bad`` fails on its joined copy; flat timing at 833 ps keeps ``wb_in`` at +14.9 ps at SS with every ``wb_`` port inside its budget (r14_top); ``pecan_tlu_1200`` SIGNOFF PASS in the clean-clone run of release 1.4
    * - T2
      - The top's IR drop at 1.2 GHz could read the partition's power at
        1.06 GHz.

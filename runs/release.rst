@@ -2,6 +2,111 @@
 Release sign-off
 ==================
 
+Release 1.4
+===========
+
+Release 1.4 signs off one layout of each level in four configurations:
+``tlu_quadrant_1200`` and ``pecan_tlu_1200`` at 833 ps, ``tlu_quadrant`` and
+``pecan_tlu`` at 943 ps. Its layouts are runs r14_quadrant and r14_top of the
+working build. The partition was laid out once more after its first layout
+at 833 ps, and the top eight times. Each trial changed what the one before it
+showed, and every figure below is from flat timing at 833 ps SS (hold at FF)
+or from the sign-off command:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 46 42
+
+   * - Run
+     - Change
+     - Result
+   * - r14_q1
+     - The partition's tree brings its port registers' clock to the mean
+     - A write-queue gate clocking 134 port registers moved two levels up,
+       from 54.1 ps after the mean to 58.2 ps before it; a move that
+       overshoots is now undone
+   * - r14_quadrant
+     - The same, with the undo
+     - The gate ends 26.8 ps after the mean; ``SIGNOFF PASS`` at 833 ps
+       (setup +38.0 ps, port registers within 35.5 ps) and at 943 ps
+   * - r14_t1
+     - The RTL changes for timing, the repairs' 15 ps setup margin, the west
+       end's rail stacks thinned
+     - Setup -17.1 ps on 341 input ports (AXI read data, ``wb_in``), skew
+       95.9 ps; the final report found ``VDD`` rails cut off
+   * - r14_t2
+     - The repairs at global route and after routing read the constraints
+       again on their own wires; global route repairs setup alone
+     - Setup +13.9 ps, no port missed; ``VDD`` still cut off, because the
+       thinning kept ``VSS`` stacks only
+   * - r14_t3
+     - Stacks counted for each net apart
+     - Setup +13.1 ps, skew 85.5 ps; the final report failed on the M3
+       patches left by the removed stacks
+   * - r14_t4
+     - The patches go with their stacks
+     - Skew 114.2 ps and setup -3.9 ps on a layout that differed only in the
+       grid: the distributor's gated branches came 25 to 57 ps late
+   * - r14_t5
+     - Late branches fed from one level higher in the tree
+     - Skew 135.5 ps: the moves loaded the nets above; taken back
+   * - r14_t6
+     - Late branches sped up to their LVT and SLVT twins
+     - Flat timing passes (setup +2.2 ps, hold +5.4 ps, skew 94.9 ps);
+       sign-off at 833 ps fails IR drop (3.06% on ``VDD`` in the west
+       station), and spare coverage fails (a scheduler register 25.3 um
+       from the nearest island)
+   * - r14_t7
+     - The spare keepout at the west end shortened from 60 to 48 um
+     - The same layout as r14_t6, because no lattice point falls between
+       48 and 60 um there; taken back
+   * - r14_t8 (r14_top)
+     - Stacks at every second strap of each net; a cell over a fence it does
+       not belong to counted at the fence's nearer end for the islands
+     - Flat timing passes at both grades (setup +14.9 ps, hold +5.4 ps,
+       skew 92.2 ps); spare coverage 19.1 um; IR 2.27%
+
+``make signoff`` ran on a clean clone of commit 8781074 (sources of the
+layouts as in commit 580ce50, with the sign-off record of the four
+configurations), in an empty build folder beside the locked limits, with the
+layouts on four threads and the sign-off command on eight
+(``SIGNOFF_CORES=8``). It built both levels, rebuilt both layouts byte for
+byte (the DEFs of the partition and of the top equal the working build's),
+ran the sign-off command on all four configurations with the lock, and ran
+the project's own checks, in 77.5 minutes::
+
+    SIGNOFF PASS tlu_quadrant_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tlu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    scan: tlu_quadrant PASS in 4 s
+    frozen: tlu_quadrant PASS
+    frozen: pecan_tlu PASS
+    check-spares-bad: pecan_tlu without spare_35 caught by the coverage check PASS
+    check-spares-bad: tlu_quadrant without spare_22 caught by the coverage check PASS
+    gate enables: PASS, no input port reaches the enable of any of the 49 clock gates
+    gate enables: PASS, no input port reaches the enable of any of the 48 clock gates
+    flat: PASS
+    scan: pecan_tlu PASS in 24 s
+    fourstate-netlist: PASS (ISOLATE 0 1, READ_LIMIT 0 4) after 17 s
+    walks: start_dropped at 0.833 ns PASS (done: 0 errors, 7 walks, 8543 write-back beats, 160 ring words)
+    ...
+    PASS  faults       5 of 5 items passed, 125 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pecan_tlu_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    PASS  faults       5 of 5 items passed, 120 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS pecan_tlu: 31 passed; not applicable: frozen, antenna, rebuilt
+    signoff: PASS
+
+``make views`` in the same clone then wrote the hand-off views of the
+1.2 GHz grade in 42 s, with the spares of both levels in the manifest
+(``tree: clean``) and the port check passing on every view. In the working
+build, the last run of ``pecan_tlu_1200`` before commit f9c11e9 failed its
+faults check alone: the locked bench no longer reaches the state that the
+planted fault ``isolate_no_colors_idle`` needs at 833 ps, and the gap bench's
+``slot_wait`` case, which that commit adds, catches it. The two targets in
+``tb/pending`` (the top's hold cells and the overflow of both levels) stay
+open, so the release is not signed off as a whole.
+
 Release 1.3
 ===========
 

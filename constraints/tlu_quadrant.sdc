@@ -67,12 +67,24 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 
+# Select the budget table of the product
+# The compact derivative's partition has a table of its own, for the longer fill wires of its lower pair.
+set budget_table tlu_quadrant_budgets.txt
+if {[info exists ::BUDGET_TABLE]} {
+    set budget_table $::BUDGET_TABLE
+} elseif {[info exists ::env(BUDGET_TABLE)]} {
+    set budget_table $::env(BUDGET_TABLE)
+}
+if {$budget_table ni {tlu_quadrant_budgets.txt tlu_quadrant_compact_budgets.txt}} {
+    error "tlu_quadrant.sdc: unknown budget table $budget_table"
+}
+
 # Read the budget table beside these constraints
 # The layout flow and the timing views read copies of this file from their own folders. Where a copy has no
 # table beside it, the table is read from beside the committed file, which SDC_FILE names.
-set budget_file [file join [file dirname [file normalize [info script]]] tlu_quadrant_budgets.txt]
+set budget_file [file join [file dirname [file normalize [info script]]] $budget_table]
 if {![file exists $budget_file] && [info exists ::env(SDC_FILE)]} {
-    set budget_file [file join [file dirname $::env(SDC_FILE)] tlu_quadrant_budgets.txt]
+    set budget_file [file join [file dirname $::env(SDC_FILE)] $budget_table]
 }
 set budget_channel [open $budget_file]
 set budget_lines [split [read $budget_channel] "\n"]

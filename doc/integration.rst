@@ -579,3 +579,47 @@ bits 1 to 7 stay unknown after the reset until the last flops of their
 chains, data registers without a reset, first load (*Four-state output
 check*, section Routed netlists). Leave ``scan_out`` unread outside shift
 mode.
+
+Compact derivative
+==================
+
+The compact derivative is a second product: the same RTL in a 4:3 slot of
+325.296 x 244.08 um at 1.06 GHz, with the top's logic in a band along the
+north edge and the four partitions in two rows under it (*Pecan-TLU
+specification*, Compact derivative). Its hand-off views have the same names
+and kinds as release 1.4's and are written by the compact targets of ``make
+views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Compact derivative
+   * - Outline
+     - 325.296 x 244.08 um, aspect 1.3327, 79,398 um2
+   * - Partition placements
+     - ``u_quadrant0`` MY at (6.024, 105.84), ``u_quadrant1`` R0 at
+       (168.000, 105.84), ``u_quadrant2`` MY at (6.024, 8.64),
+       ``u_quadrant3`` R0 at (168.000, 8.64) um
+   * - Partition pins
+     - ``fill_``, ``core_clk``, ``core_rst_n``, ``scan_`` and ``test_mode``
+       on the north edge, ``read_`` on the south edge, all on M5
+   * - Top pins
+     - ``axi_`` and ``core_clk`` north, ring, reset, scan, test and
+       ``wb_in`` west at the band's height, ``wb_out`` east, read ports
+       south
+   * - M9 straps
+     - ``VSS`` centres at 3.312 um and ``VDD`` at 6.012 um plus multiples
+       of 5.4 um
+
+The compact partition's constraints read their own budget table,
+``constraints/tlu_quadrant_compact_budgets.txt``, when ``BUDGET_TABLE``
+names it, as the compact configurations and layouts do. It equals release
+1.4's table but for ``fill_ready``, 700 ps instead of 660 ps. The lower
+pair's ``fill_`` wires reach about 150 um from the distributor's registers in
+the band to the farthest north pin, against about 125 um in release 1.4, so
+the top's share of ``fill_ready`` comes to 225 ps of wire, about 350 ps of
+the distributor's issue logic, 50 ps of skew and 35 ps of setup, 660 ps in
+all. At 700 ps the partition keeps 213 ps at 943 ps. The inputs keep 400 ps,
+against an estimated 335 ps for the far pair.

@@ -2709,3 +2709,268 @@ On the same RTL ``make assertions`` passes all eight of its targets
 (*Assertions and planted faults*, Run record). On the clean sources the gap
 bench passed all 72 runs of its three cases at seeds 1 to 12 and both
 periods (*Dropped starts and resets*, Planted faults).
+
+
+Compact derivative
+==================
+
+A smaller GPU places the loader in a squarer slot. The L2 still lies along
+the loader's north edge, the shader core along its south edge, the blend
+unit to the west and the L2's write-back port to the east, but the slot is a
+4:3 rectangle (width over height 1.320 to 1.346) of at most 80,706 um2, the
+area of release 1.4's outline. The compact derivative implements release
+1.4's RTL, unchanged, in that slot at 1.06 GHz (943 ps) as a second pair of
+layouts. The 2:1 outline of Outline at RTL freeze holds for release 1.4's
+layouts, and the 4:3 slot holds for the derivative's. Every other target of
+the loader holds in both: port budgets, clocks, modes, corners, OCV and
+uncertainty, five cycles from read request to data at the pins, exactly two
+write-back stations, partition utilization of 54%, plain channels of at most
+12 um, skew at flops of at most 100 ps, SLVT at most 32% of cells, static IR
+drop of 0.5% in a partition and 2.5% at the top, and one tile per 160 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - Configuration
+     - Level
+     - Layout
+   * - ``tlu_quadrant_compact``
+     - partition
+     - ``flow/tlu_quadrant_compact``: release 1.4's partition outline, with
+       its ``fill_`` port on the north edge
+   * - ``pecan_tlu_compact``
+     - top
+     - ``flow/pecan_tlu_compact``: the 4:3 outline, with the top's logic in
+       a band along the north edge
+
+Both are laid out at ``SPEED_GRADE`` 1060 from release 1.4's synthesized
+netlists, which the two products share. The module names stay
+``tlu_quadrant`` and ``pecan_tlu``. The top configuration names the compact
+partition's sign-off run in its macro entry.
+
+Compact floorplan
+-----------------
+
+::
+
+          north: axi_ pins and core_clk over the middle of the band
+   +--------------------------------------------------------------+
+   | ring    ROB  slices | metadata | metadata |  ROB  slices     |
+   | corner   distributor|  low  MY |  high R0 | distributor      |
+   |W wb_in       north band, write-back bus on M4 and M6  wb_out E|
+   |   +--fill pins----------+     +----------fill pins--+        |
+   |   | u_quadrant0  MY     |     | u_quadrant1  R0     |        |
+   |   +-read pins--+ +-read-+  V  +-read-+ +--read pins-+        |
+   |            H: horizontal channel, plain                      |
+   |   +--fill pins----------+  V  +----------fill pins--+        |
+   |   | u_quadrant2  MY     |     | u_quadrant3  R0     |        |
+   |   +-read pins--+ +-read-+     +-read-+ +--read pins-+        |
+   |               south strip, read stations                     |
+   +--------------------------------------------------------------+
+          south: read0_ and read2_ west, read1_ and read3_ east
+
+The top's logic and its ten SRAMs lie in a band along the north edge, and the
+four partitions sit under it in two rows around a vertical channel. Quadrant q
+keeps tile quadrant q, and the west partitions are mirrored (MY), as in
+release 1.4. The outline follows from the partition, the band and the 4:3
+slot:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Item
+     - Size (um)
+     - Derivation
+   * - Height
+     - 244.08
+     - South strip 8.64, two partitions of 86.4, channel H of 10.8 and the
+       band of 51.84. The band is the least that holds a metadata macro
+       (46.8 um high) 1.0 um clear of the upper partitions and inside the
+       core's 1.08 um margin, on the 2.16 um grid of rows and M4 tracks
+       (113 x 2.16 um)
+   * - Width
+     - 325.296
+     - The multiple of 0.432 um nearest 4/3 of the height (753 x 0.432 um)
+   * - Aspect, area
+     - 1.3327, 79,398 um2
+     - Locked goals 1.320 to 1.346 and at most 80,706 um2
+   * - Channel H
+     - 10.8, from y = 95.04 to 105.84
+     - Release 1.4's channel, so the partition rows stand at release 1.4's
+       y (8.64 and 105.84 um) and meet the M8 straps as there
+   * - Channel V
+     - 10.776, from x = 157.224 to 168.000
+     - See below; under the 12 um limit
+   * - West and east strips
+     - 6.024 and 6.096
+     - The rest of the width, with the copies on their track grids
+   * - Band
+     - y = 192.24 to 244.08
+     - Metadata macros at y = 194.4, 2.16 um above the upper partitions
+
+The partitions stand at (6.024, 105.84) MY for ``u_quadrant0``,
+(168.000, 105.84) R0 for ``u_quadrant1``, (6.024, 8.64) MY for
+``u_quadrant2`` and (168.000, 8.64) R0 for ``u_quadrant3``. Two grids fix
+the columns. A partition's M5 pins lie on the top's 0.048 um tracks (offset
+0.012 um) in both orientations when a MY copy's left edge is 0.024 um and an
+R0 copy's is 0 modulo 0.048 um. The partition's M6 supply sites lie at
+partition x 0.012 um (``VDD``) and 2.712 um (``VSS``) plus multiples of
+5.4 um, and they fall under the same M9 straps in a MY and an R0 copy when
+the distance between the copies' left edges, 151.2 um plus channel V, is
+-0.024 um modulo 5.4 um. Channel V is therefore 10.776 um. The top's M9
+straps then have their ``VSS`` centres at 3.312 um and their ``VDD`` centres
+at 6.012 um plus multiples of 5.4 um (release 1.4: 3.792 and 6.492 um).
+
+The metadata macros stand in the middle of the band by the AXI pins, so the
+dependent fetch loop stays by the north edge, with their pins facing a logic
+channel of about 20 um over channel V. The reorder buffer's slices stand in
+two groups of four at the top of the band, west and east of the metadata
+macros, each pair of slices facing an 8 um logic channel. The distributor
+then lies between the slices and the upper partitions' ``fill_`` pins, and
+its output registers drive the upper pair directly below the band and the
+lower pair about 98 um further south, over the upper partitions on M7. The
+write-back bus enters on the west edge at the height of the band and crosses
+it on its horizontal layers, M4 beside the macros and M6 over them (the
+macros block M1 to M4 only). Its stations are fenced by the west and east
+edges inside the band. The read stations are fenced in the south strip under
+the read pins, as in release 1.4. Both channels hold no register of the
+design, only wires, repeaters, clock buffers and hold cells.
+
+Compact pins
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 10 12 36
+
+   * - Edge
+     - Pins
+     - Layer
+     - Count
+     - Span against the edge
+   * - Top, north
+     - ``axi_``, ``core_clk`` at the middle
+     - M5
+     - 575
+     - 79.8 um of 325.3 um, over the metadata macros
+   * - Top, west
+     - ring, reset, scan and test pins from the north-west corner, then
+       ``wb_in``
+     - M4
+     - 89 and 289
+     - 17.1 um at 4 tracks and 27.7 um at 2 tracks, inside the band's
+       50.8 um
+   * - Top, east
+     - ``wb_out``
+     - M4
+     - 289
+     - 27.7 um at ``wb_in``'s height
+   * - Top, south
+     - ``read0_`` to ``read3_``
+     - M5
+     - 1,088
+     - Under the partitions' read pins, the upper partition's on its pins'
+       tracks and the lower one's two tracks east
+   * - Partition, north
+     - ``fill_``, ``core_clk`` at the middle, ``core_rst_n``, ``scan_``,
+       ``test_mode``
+     - M5
+     - 307
+     - About 59 um of 151.2 um at 4 tracks (0.192 um), centred
+   * - Partition, south
+     - ``read_``
+     - M5
+     - 272
+     - About 78 um at 6 tracks (0.288 um), in a low half at the west end
+       and a high half at the east end
+
+An upper partition's read wires leave its south edge into channel H and
+continue south over the lower partition on M7, while the lower partition's
+``fill_`` wires come south over the upper partition on M7 and drop to its
+north pins in channel H. A wire that rises from M5 to M7 and one that drops
+from M7 to M5 cannot share a track column in the channel, so the ``fill_``
+span and the two read spans take disjoint x ranges of the partition.
+
+Inside the partition the eight banks stand in release 1.4's block of two
+rows and four columns, each buffer's four banks facing one 16 um logic
+channel, but in the middle of the partition. Data enters from the north
+edge, so the fill input, the pointer expansion and the write queues lie
+between the north edge and the banks, and the read port's registers lie
+between the banks and the south edge. The scan chains end by the scan pins
+on the north edge.
+
+Compact clock tree
+------------------
+
+``core_clk`` enters at the middle of the north edge. The tree reaches the
+band's registers and the four partition clock pins, each at the middle of its
+partition's north edge: (81.624, 192.24) and (243.600, 192.24) um for the
+upper pair, and the same x 97.2 um further south for the lower pair. The
+branches to the lower pair run down channel V and are about 97 um longer, so
+the delay buffers of the partition clock pins (Clocking) balance the pairs,
+with fewer buffers on the lower pair. The tree is balanced at the
+partitions' own insertion delay, and the port clock step runs at both levels
+as in release 1.4.
+
+Compact grid
+------------
+
+The grid is release 1.4's: 1.6 um M8 straps every 10.8 um, 1.6 um M9 straps
+every 5.4 um for each rail at the offset above, one stack from M9 to every
+partition supply site (432 ``VDD`` and 448 ``VSS`` a copy), and the SRAMs
+strapped on M5. The band's SRAMs draw 28 mW (2 x 6 and 8 x 2 mW), the same as
+release 1.4's spine, but along the north edge and under one row of the
+assumed bump map (rows 50 um apart from 25 um in from the south edge, five
+rows in the 244 um height). The IR drop shares stay 0.5% inside a partition
+and 2.5% at the top. Release 1.4's reduced rail stacks at the west end of
+its channel are not used, because the write-back bus no longer shares a
+channel with the rest of the top.
+
+Compact budgets
+---------------
+
+The partition keeps one constraint set in all four placements. Its ``fill_``
+budget must cover the far pair's longest delay and the near pair's shortest,
+with both channels plain. With *Pecan-TLU integration notes*' figures (a
+repeated wire at 1.5 ps/um at SS, a register's clock to output of 60 ps and
+a skew share of 50 ps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 26 22
+
+   * - Ports
+     - Worst case
+     - Estimate
+     - Budget
+   * - ``fill_`` inputs, ``core_rst_n``
+     - Lower pair: from the band's registers about 150 um to the farthest
+       north pin
+     - 60 + 225 + 50 = 335 ps
+     - 400 ps (release 1.4's), minimum -10 ps
+   * - ``fill_`` inputs
+     - Upper pair: a register in the band a few um above its pin
+     - held to -10 ps by the top's hold repair, as in release 1.4
+     - -10 ps
+   * - ``fill_ready``
+     - Lower pair: about 150 um back to the distributor's issue logic
+     - 225 + 350 + 50 + 35 = 660 ps
+     - 700 ps
+   * - ``read_``
+     - Upper pair: 97 um to the read stations, as release 1.4
+     - as release 1.4
+     - 450 ps
+
+Release 1.4's worst distance was about 125 um (Partition port budgets), so
+the far pair's worst wire grows by about 25 um, some 35 ps. In release 1.4's
+flat timing at 943 ps (run r14_top, SS, func) the ``fill_`` inputs took at
+most 311.0 ps outside the pins, ``fill_ready`` 528.1 to 585.6 ps and
+``core_rst_n`` 193.9 to 283.9 ps, so the same paths 35 ps longer still fit
+the inputs' 400 ps. The estimate for ``fill_ready`` equals release 1.4's
+budget of 660 ps, so the compact partition's budget table (``constraints/tlu_quadrant_compact_budgets.txt``,
+which its constraints read when ``BUDGET_TABLE`` names it) raises that one
+row to 700 ps. The partition then keeps 943 - 30 - 700 = 213 ps on the
+path, against the 110 to 152 ps that its register and port buffer took in
+release 1.4. Every other row equals release 1.4's table.

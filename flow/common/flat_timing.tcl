@@ -248,7 +248,8 @@ note $summary [format "flat: top ports %d met, %d missed, %d without a timed pat
     [dict get $port_counts no_budget] $worst_port $worst_port_slack]
 
 # Read the partition's port budgets from the table that its constraints read
-set budget_file [file join [file dirname $::env(FLAT_PARTITION_SDC)] tlu_quadrant_budgets.txt]
+set budget_table [expr {[info exists ::env(BUDGET_TABLE)] ? $::env(BUDGET_TABLE) : "tlu_quadrant_budgets.txt"}]
+set budget_file [file join [file dirname $::env(FLAT_PARTITION_SDC)] $budget_table]
 set input [open $budget_file]
 set partition_budgets {}
 foreach line [split [read $input] "\n"] {

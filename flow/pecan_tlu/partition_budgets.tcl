@@ -13,7 +13,8 @@ close $channel
 if {![regexp {set_clock_uncertainty -setup ([0-9.]+)} $text -> uncertainty]} {
     error "budgets: no setup uncertainty in $::env(PARTITION_SDC_FILE)"
 }
-set table [file join [file dirname $::env(PARTITION_SDC_FILE)] tlu_quadrant_budgets.txt]
+set table_name [expr {[info exists ::env(BUDGET_TABLE)] ? $::env(BUDGET_TABLE) : "tlu_quadrant_budgets.txt"}]
+set table [file join [file dirname $::env(PARTITION_SDC_FILE)] $table_name]
 set channel [open $table]
 set partition_budgets {}
 foreach line [split [read $channel] "\n"] {

@@ -655,10 +655,10 @@ protocol models' counterexamples further down keep their own IDs.
      - medium
      - The earlier releases' lock was the two limits files alone, which are
        unchanged. Baseline figures come from runs that leave the lock out,
-       and the README's recipe names each release's commit.
+       and the recipe in *Pecan-TLU releases* names each release's commit.
      - *Release 1.1 baseline* record, whose sign-off runs ran the power,
        IR and LVS groups of the partition and the power and IR groups of the
-       top, without the lock; the README's Earlier releases.
+       top, without the lock; *Pecan-TLU releases*, Earlier releases.
      - pass
 
 
@@ -807,11 +807,11 @@ None eases a limit of either grade.
      - Release 1.3 rebuilt beside the new lock fails the lock's comparison
        of ``tb/``, because its ``tb/`` is release 1.2's testbench.
      - low
-     - The README's recipe names release 1.3's commit (0d2fbda) and says
-       that beside the new lock its ``tb/`` comparison fails and nothing
-       else does, and that figures from such a rebuild come from runs that
-       leave the lock out.
-     - The README's recipe (Earlier releases)
+     - The recipe in *Pecan-TLU releases* names release 1.3's commit
+       (0d2fbda) and says that beside the new lock its ``tb/`` comparison
+       fails and nothing else does, and that figures from such a rebuild
+       come from runs that leave the lock out.
+     - *Pecan-TLU releases*, Earlier releases
      - run on a checkout of 0d2fbda beside the new lock: the lock's file item lists the four changed ``tb/`` files and the two 1.2 GHz limits files that release 1.3 lacks; its pending and limits items pass. The rest of a rebuild was not run
 
 

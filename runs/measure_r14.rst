@@ -139,13 +139,14 @@ run's ``power/instances.tsv``, because the target does not print it.
      - 2.27% (2.5%)
      -
 
-Release 1.3's groups and spares' leakage are the README's Release 1.3 table,
-its totals the rows of ``signoff.csv`` that r13_quadrant and r13_top wrote
-(commits 45d4e75 and 66ec3ea, 54.9722 and 328.151 mW). The working tree's
-``tlu_quadrant`` rows now hold the 943 ps run of r14_quadrant. Release
-1.3's SRAMs and partitions are derived: the partitions are four times
-54.97 mW, and the SRAMs are the total less the other groups. Its IR drops
-are from *Spare cells in the base layouts*, Cost against release 1.2.
+Release 1.3's groups and spares' leakage are the Release 1.3 table of
+*Pecan-TLU releases*, its totals the rows of ``signoff.csv`` that
+r13_quadrant and r13_top wrote (commits 45d4e75 and 66ec3ea, 54.9722 and
+328.151 mW). The working tree's ``tlu_quadrant`` rows now hold the 943 ps
+run of r14_quadrant. Release 1.3's SRAMs and partitions are derived: the
+partitions are four times 54.97 mW, and the SRAMs are the total less the
+other groups. Its IR drops are from *Spare cells in the base layouts*, Cost
+against release 1.2.
 
 Energy per tile is the run's mean power over its window times the time of
 one tile in the sustained workload::
@@ -513,14 +514,14 @@ table gives how many each stage's database holds.
      -
      - 6,953
 
-Release 1.3's top had 5,576 hold cells (README, Release 1.3), with no split
-by stage in its records. In r14_top the routed repair added 1,651 of the
-named cells and left 1,707 more HB cells under other names. Its log reads a
-worst routed hold of -3.4 ps with 46 endpoints to repair, and +5.2 ps after
-a round that inserted 1,607 hold buffers and resized 1,784 cells. A second
-round inserted 44 more. The repair at global route, which repairs setup
-alone, still added 189. The partition's 1,258 are all buffers, 699
-from the clock tree and 559 from global route. ``make measure-hold-top``
+Release 1.3's top had 5,576 hold cells (*Pecan-TLU releases*, Release 1.3),
+with no split by stage in its records. In r14_top the routed repair added
+1,651 of the named cells and left 1,707 more HB cells under other names. Its
+log reads a worst routed hold of -3.4 ps with 46 endpoints to repair, and
++5.2 ps after a round that inserted 1,607 hold buffers and resized 1,784
+cells. A second round inserted 44 more. The repair at global route, which
+repairs setup alone, still added 189. The partition's 1,258 are all buffers,
+699 from the clock tree and 559 from global route. ``make measure-hold-top``
 reads the routed top's worst hold at FF as +5.4 ps over both levels.
 
 Overflow is the router's count of gcell edges and tracks over the derated
@@ -544,8 +545,9 @@ The congestion report of that route agrees with it in both levels.
      - 1,247 / 1,285
      - +657 / +648
 
-Release 1.3's figures are the README's Release 1.3 table and *Spare cells
-in the base layouts*, Overflow by place. The measurement reads::
+Release 1.3's figures are the Release 1.3 table of *Pecan-TLU releases* and
+*Spare cells in the base layouts*, Overflow by place. The measurement
+reads::
 
     overflow: PASS, 2 gcell edges over the adjusted capacity by 2 tracks, in 2 gcells, after route 2 of 4
     overflow: PASS, 1247 gcell edges over the adjusted capacity by 1285 tracks, in 755 gcells

@@ -254,7 +254,8 @@ The sign-off command passes both levels, but three of release 1.2's targets
 stand open in ``tb/pending`` after three attempts each: the top's hold cells
 (4,940 against 2,777) and global-route overflow before detailed routing at
 both levels (partition 2 edges, top 513). Release 1.2 is therefore not
-signed off; the README gives the targets beside release 1.1's figures.
+signed off; *Pecan-TLU releases*, Release 1.2, gives the targets beside
+release 1.1's figures.
 
 The working build's first release layouts failed the top's sign-off on two
 checks, both mended before commit 1f84154: DRC found 1,265 M4.W.3 markers
@@ -398,8 +399,8 @@ checkout it passes (``LOCK PASS``, 2 of 2 locked files equal). ``make ci``
 passed on a clean clone of the same commit in 7.5 minutes (8 passed, 0
 failed).
 
-What the run does not cover is listed in the README (Status): global route
-leaves 5 tracks of overflow before detailed routing, the partition's own IR
-drop is 0.497% of its 0.5%, sign-off's DRC samples 173 of the die's 861
-windows, and two mutants of the top survive on the argument of the
-specification.
+What the run does not cover is listed in *Pecan-TLU releases* (Status):
+global route leaves 5 tracks of overflow before detailed routing, the
+partition's own IR drop is 0.497% of its 0.5%, sign-off's DRC samples 173 of
+the die's 861 windows, and two mutants of the top survive on the argument of
+the specification.

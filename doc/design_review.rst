@@ -5,7 +5,7 @@ Pecan-TLU design review
 This table keeps the findings of the plan's review (R1 to R11), the cases
 of its second review, the findings of release 1.1's review (E1 to E5) and
 those of release 1.2's review (P1 to P5), release 1.3's (S1 to S5) and
-release 1.4's (T1 to T4), each with its failing case, severity, fix and the
+release 1.4's (T1 to T4) and release 1.5's (C1 to C4), each with its failing case, severity, fix and the
 test or run that covers it. The fixes are part of *Pecan-TLU specification*
 and *Pecan-TLU interface*.
 
@@ -813,6 +813,75 @@ None eases a limit of either grade.
        come from runs that leave the lock out.
      - *Pecan-TLU releases*, Earlier releases
      - run on a checkout of 0d2fbda beside the new lock: the lock's file item lists the four changed ``tb/`` files and the two 1.2 GHz limits files that release 1.3 lacks; its pending and limits items pass. The rest of a rebuild was not run
+
+
+Release 1.5 review
+==================
+
+The plan of release 1.5 (the compact derivative: release 1.4's RTL in a 4:3
+slot at 943 ps, with the top's logic in a band along the north edge) and its
+locked limits gave the four findings below. None eases a limit or a target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 25 26 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+     - Result
+   * - C1
+     - The requirements fix a 2:1 outline that never grows, and the largest
+       4:3 rectangle of 80,706 um2 (about 328.0 x 246.0 um) has a ratio of
+       1.333, so by the plan's own rule the derivative's floorplan was
+       invalid.
+     - high
+     - The derivative is a second product with its own slot. The 2:1
+       outline holds for release 1.4's layouts and the 4:3 slot of at most
+       80,706 um2 for the derivative's, and every other target holds in
+       both.
+     - The outline goals of ``pecan_tlu_compact`` and of release 1.4's
+       ``pecan_tlu``, and the top floorplan check of each
+     - not yet run
+   * - C2
+     - A 2:1 layout of 80,706 um2 passed the compact configuration's only
+       outline goal, the area. One frozen pin list for both pairs fails by
+       construction, since the compact partition has its ``fill_`` pins on
+       its north edge.
+     - medium
+     - The locked compact limits bound width over height from 1.320 to
+       1.346 beside the area. The frozen pin check keeps release 1.1's
+       lists for release 1.4's pair and a list from the first accepted
+       compact layouts for the compact pair.
+     - The ``die_aspect`` goal of ``pecan_tlu_compact``, ``make
+       check-frozen`` and ``make check-frozen-compact``
+     - not yet run
+   * - C3
+     - A fill stage for the lower pair in the channel would add about 574
+       flops, and its registers would drive the lower pins from about 6 um
+       and the upper ones from up to 157 um, so one constraint set would
+       take the shortest of one and the longest of the other.
+     - medium
+     - Both channels stay plain, and the extra length is budgeted in the
+       partition's budgets (*Pecan-TLU specification*, Compact budgets).
+       A register is added only where a path report calls for it.
+     - Flat timing of the compact pair (every partition pin of the four
+       copies inside its budget)
+     - not yet run
+   * - C4
+     - Release 1.4 rebuilt beside the new lock fails its lock check, because
+       its checkout lacks the two compact limits files.
+     - low
+     - The recipe in *Pecan-TLU releases* (Rebuilding release 1.4) names
+       the commit, and the record gives the lock check's result.
+     - ``signoff run --only lock`` on a worktree of c3e930e, all four
+       configurations (*Release sign-off*, Release 1.4 beside the compact
+       limits)
+     - fails as stated: 2 of 3 lock items pass, and the file item lists
+       exactly the two compact limits files. Nothing else of a rebuild was
+       run
 
 
 Protocol models

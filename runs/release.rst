@@ -2,6 +2,25 @@
 Release sign-off
 ==================
 
+Release 1.4 beside the compact limits
+=====================================
+
+Release 1.5 adds the locked limits of the compact derivative
+(``signoff/tlu_quadrant_compact.limits.toml`` and
+``signoff/pecan_tlu_compact.limits.toml``), which release 1.4's checkout
+lacks. In a worktree of commit c3e930e beside the current locked limits,
+``signoff run signoff/NAME.toml --only lock`` was run for all four of
+release 1.4's configurations. Each ended the same way, with the lock's other
+two items passing and no other check run::
+
+    FAIL  lock         2 of 3 items passed, 0 s
+            fail files: 2 of 17 locked files are missing or changed: signoff/pecan_tlu_compact.limits.toml, signoff/tlu_quadrant_compact.limits.toml
+
+A rebuild of release 1.4 from its commit therefore fails the lock check on
+those two files and nothing else that the lock check compares. Figures taken
+from such a rebuild come from ``signoff run --only`` groups that leave the
+lock out.
+
 Release 1.4
 ===========
 

@@ -218,3 +218,10 @@ define mode_sdc
 	grep -E '^(sdc:|worst slack)' $(8).log; \
 	if [ $$status -ne 0 ]; then tail -n 5 $(8).log; echo "sdc: $(6) FAIL (the run stopped)"; exit 1; fi
 endef
+
+# Hold requirement of an input port group at the fast corner, part by part:
+# $(call hold_parts,DATABASE,SPEF,SDC,LIBERTY,PORT_PATTERN,TABLE)
+define hold_parts
+	PARTS_DB=$(1) PARTS_SPEF=$(2) PARTS_SDC=$(3) PARTS_LIBERTY='$(4)' PARTS_PORTS='$(5)' PARTS_OUTPUT=$(6) \
+	$(LAYPNR) -threads 2 -exit $(ROOT)/flow/common/hold_parts.tcl 2>&1 | tee $(basename $(6)).log; test $${PIPESTATUS[0]} -eq 0
+endef

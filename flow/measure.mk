@@ -227,3 +227,33 @@ measure-hold-fault:
 	else \
 	    echo "hold: the comparison failed for another reason, FAIL (log $(MEASURE_FAULTS)/hold_shift.log)"; exit 1; \
 	fi
+
+# Hold requirement of the axi_rdata group at FF, part by part, and the hold cells by the start of their chain
+# The period does not enter a hold check, so both products are measured at the 1.06 GHz grade.
+HOLD_PARTS_LIBERTY = $(subst _SS_,_FF_,$(SLOW_LIBERTY)) $(ASAP7_LIB)/fakeram7_64x256.lib $(ASAP7_LIB)/fakeregfile_64x64.lib
+
+.PHONY: hold-parts-top hold-parts-bad hold-chains-top
+
+hold-parts-top: export SPEED_GRADE = 1060
+hold-parts-top: export SIGNOFF_MODE = func
+hold-parts-top:
+	mkdir -p $(MEASURE_OUT)/hold
+	$(call hold_parts,$(MEASURE_TOP_LAYOUT)/6_final.odb,$(MEASURE_TOP_LAYOUT)/6_final.spef,$(MEASURE_CONSTRAINTS)/pecan_tlu.sdc,$(HOLD_PARTS_LIBERTY) $(MEASURE_QUADRANT_VIEWS)/tlu_quadrant_fast.lib,axi_rdata*,$(MEASURE_OUT)/hold/axi_rdata_parts.tsv)
+
+# Show the breakdown stopping on a group that names no port
+hold-parts-bad: export SPEED_GRADE = 1060
+hold-parts-bad: export SIGNOFF_MODE = func
+hold-parts-bad:
+	mkdir -p $(MEASURE_OUT)/hold
+	@if ( $(call hold_parts,$(MEASURE_TOP_LAYOUT)/6_final.odb,$(MEASURE_TOP_LAYOUT)/6_final.spef,$(MEASURE_CONSTRAINTS)/pecan_tlu.sdc,$(HOLD_PARTS_LIBERTY) $(MEASURE_QUADRANT_VIEWS)/tlu_quadrant_fast.lib,axi_rdate*,$(MEASURE_OUT)/hold/bad_parts.tsv) ) > /dev/null; then \
+	    echo "hold parts: a group of no port was broken down, FAIL"; exit 1; \
+	fi; \
+	if grep -q '^hold parts: FAIL, no port matches axi_rdate\*' $(MEASURE_OUT)/hold/bad_parts.log; then \
+	    echo "hold parts: a group of no port stopped the breakdown, PASS"; \
+	else echo "hold parts: the breakdown failed for another reason, FAIL (log $(MEASURE_OUT)/hold/bad_parts.log)"; exit 1; fi
+
+# Every hold cell of the routed top by the start of its chain, from the clock plan's flat session at FF
+hold-chains-top:
+	$(MAKE) --no-print-directory clock-plan-one CLOCK_PLAN_KIND=flat CLOCK_PLAN_STAGE=6_final CLOCK_PLAN_CORNER=fast \
+	    CLOCK_PLAN_HOLD_SETUP_PS=100000 CLOCK_PLAN_LABEL=$(MEASURE_LABEL)_chains
+	grep 'by the start of their chain\|hold cells at the top' $(ROOT)/build/clock_plan/$(MEASURE_LABEL)_chains/6_final_fast/summary.txt

@@ -339,11 +339,38 @@ if {![llength $hold_cells]} {
 }
 
 # Trace each hold cell back through buffers to the port or cell that feeds its chain
+# A chain that a register starts is named by the register's unit, the first two levels of its name. Behind a
+# logic cell, whose flat name tells no unit, the chain is named by the start of the worst hold path through it.
+proc unit_of {name} {
+    set parts [split $name .]
+    if {[llength $parts] < 2} {
+        return top
+    }
+    join [lrange $parts 0 [expr {min(1, [llength $parts] - 2)}]] .
+}
+
+proc start_of {pin} {
+    set ends [find_timing_paths -path_delay min -through $pin -group_path_count 1]
+    if {![llength $ends]} {
+        return "logic, no hold path"
+    }
+    set start [[lindex $ends 0] startpoint]
+    set name [plain $start]
+    if {[llength [get_ports -quiet $name]]} {
+        return "logic after [regsub {\[[0-9]+\]$} $name {}]"
+    }
+    if {[regexp {^(u_quadrant[0-9]+)/} $name]} {
+        return "logic after partition"
+    }
+    return "logic after register [unit_of $name]"
+}
+
 proc chain_origin {cell} {
+    set first $cell
     for {set step 0} {$step < 64} {incr step} {
         set input [get_pins -of_objects $cell -filter "direction == input"]
         if {[llength $input] != 1} {
-            return logic
+            return [start_of [get_pins -of_objects $first -filter "direction == output"]]
         }
         set net [get_nets -of_objects $input]
         set port [get_ports -quiet -of_objects $net]
@@ -360,13 +387,13 @@ proc chain_origin {cell} {
             return partition
         }
         if {[regexp {^(SDF|DFF)} $master]} {
-            return register
+            return "register [unit_of [plain $cell]]"
         }
         if {![regexp {^(HB|BUF)} $master]} {
-            return logic
+            return [start_of [get_pins -of_objects $first -filter "direction == output"]]
         }
     }
-    return logic
+    return [start_of [get_pins -of_objects $first -filter "direction == output"]]
 }
 
 # Bin the hold cells by their setup slack and list each one

@@ -146,6 +146,10 @@ include $(ROOT)/flow/tlu_quadrant/targets.mk
 
 # Loader top level after placement
 include $(ROOT)/flow/pecan_tlu/targets.mk
+
+# Compact derivative of both levels
+include $(ROOT)/flow/tlu_quadrant_compact/targets.mk
+include $(ROOT)/flow/pecan_tlu_compact/targets.mk
 include $(ROOT)/flow/pecan_tlu/clock_plan.mk
 include $(ROOT)/flow/pecan_tlu/overflow.mk
 
@@ -167,6 +171,9 @@ include $(ROOT)/views.mk
 
 # Frozen outline and pins of both levels against release 1.1
 include $(ROOT)/flow/frozen.mk
+
+# Scan, four-state and frozen pin checks of the compact derivative
+include $(ROOT)/flow/compact.mk
 
 # Spare cell coverage of both levels
 include $(ROOT)/flow/spares.mk

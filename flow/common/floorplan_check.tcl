@@ -41,6 +41,36 @@ foreach name {MAX_ROUTING_LAYER MIN_ROUTING_LAYER MACRO_ROWS_HALO_X MACRO_ROWS_H
     }
 }
 
+# Read the floorplan's own settings, where a layout gives them
+# Release 1.4's partition gives none: its fill port faces the spine on the west edge, and its bank places and chain
+# ends are left unchecked.
+set fill_edge west
+if {[dict exists $settings CHECK_FILL_EDGE]} {
+    set fill_edge [dict get $settings CHECK_FILL_EDGE]
+    if {$fill_edge ni {north west}} {
+        error "floorplan: $config sets CHECK_FILL_EDGE to $fill_edge, expected north or west"
+    }
+}
+set bank_columns {}
+set bank_rows {}
+if {[dict exists $settings CHECK_BANK_COLUMNS] || [dict exists $settings CHECK_BANK_ROWS]} {
+    foreach name {CHECK_BANK_COLUMNS CHECK_BANK_ROWS} count {4 2} {
+        if {![dict exists $settings $name] || [llength [dict get $settings $name]] != $count} {
+            error "floorplan: $config needs $count values in $name"
+        }
+    }
+    set bank_columns [dict get $settings CHECK_BANK_COLUMNS]
+    set bank_rows [dict get $settings CHECK_BANK_ROWS]
+}
+set chain_end_edge ""
+if {[dict exists $settings CHECK_CHAIN_END_EDGE]} {
+    set chain_end_edge [dict get $settings CHECK_CHAIN_END_EDGE]
+    if {$chain_end_edge ni {north south east west} || ![dict exists $settings CHECK_CHAIN_END_REACH]} {
+        error "floorplan: $config needs an edge in CHECK_CHAIN_END_EDGE and a distance in CHECK_CHAIN_END_REACH"
+    }
+    set chain_end_reach [dict get $settings CHECK_CHAIN_END_REACH]
+}
+
 read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -151,8 +181,29 @@ foreach bank $banks {
 }
 verdict "bank orientation" $problems
 
-# Check the pin sides: fill on the spine-facing west edge, read on the south edge, the rest west
-# The clock may sit at most one M4 track (0.048 um) from the middle of the west edge.
+# Check the bank block's places, where the layout gives its columns and rows
+# Each bank's lower left corner stands on one of the four columns and two rows, and each place holds one bank.
+if {[llength $bank_columns]} {
+    set problems {}
+    set taken [dict create]
+    foreach bank $banks {
+        set box [$bank getBBox]
+        set column [lsearch -exact [lmap x $bank_columns {ord::microns_to_dbu $x}] [$box xMin]]
+        set row [lsearch -exact [lmap y $bank_rows {ord::microns_to_dbu $y}] [$box yMin]]
+        if {$column < 0 || $row < 0} {
+            lappend problems "[$bank getName] stands at ([microns [$box xMin]], [microns [$box yMin]]), off the block's columns and rows"
+        } elseif {[dict exists $taken "$column $row"]} {
+            lappend problems "[$bank getName] shares column $column and row $row with [dict get $taken "$column $row"]"
+        } else {
+            dict set taken "$column $row" [$bank getName]
+        }
+    }
+    puts "floorplan: bank block columns at x = [join $bank_columns {, }] um, rows at y = [join $bank_rows {, }] um"
+    verdict "bank block" $problems
+}
+
+# Check the pin sides: read on the south edge, the rest on the fill edge (the spine-facing west edge by default)
+# The clock may sit at most one track (0.048 um) from the middle of the fill edge.
 set problems {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -175,7 +226,7 @@ foreach bterm [$block getBTerms] {
     } elseif {[$box yMax] == [$die yMax]} {
         set edge north
     }
-    set expected [expr {[string match read_* $name] ? "south" : "west"}]
+    set expected [expr {[string match read_* $name] ? "south" : $fill_edge}]
     if {$edge ne $expected} {
         lappend problems "$name lies $edge, expected $expected"
     }
@@ -185,9 +236,13 @@ if {$clock eq "NULL"} {
     lappend problems "no core_clk port"
 } else {
     set box [$clock getBBox]
-    set offset [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0)}]
+    if {$fill_edge eq "west"} {
+        set offset [expr {abs(([$box yMin] + [$box yMax]) / 2.0 - ([$die yMin] + [$die yMax]) / 2.0)}]
+    } else {
+        set offset [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - ([$die xMin] + [$die xMax]) / 2.0)}]
+    }
     if {$offset > [ord::microns_to_dbu 0.048]} {
-        lappend problems "core_clk lies [microns $offset] um from the middle of the west edge"
+        lappend problems "core_clk lies [microns $offset] um from the middle of the $fill_edge edge"
     }
 }
 verdict "pin sides" $problems
@@ -291,6 +346,7 @@ proc scan_sinks {net} {
 set problems {}
 set visited [dict create]
 set lengths {}
+set chain_ends {}
 for {set chain 0} {$chain < 8} {incr chain} {
     set input [$block findBTerm "scan_in\[$chain\]"]
     if {$input eq "NULL" || [$input getNet] eq "NULL"} {
@@ -310,6 +366,9 @@ for {set chain 0} {$chain < 8} {incr chain} {
             if {$target ne "scan_out\[$chain\]"} {
                 lappend problems "chain $chain ends at $target"
             }
+            if {$length > 0} {
+                dict lappend chain_ends $chain $last_flop
+            }
             break
         }
         if {[dict exists $visited $target]} {
@@ -317,6 +376,10 @@ for {set chain 0} {$chain < 8} {incr chain} {
             break
         }
         dict set visited $target $chain
+        if {$length == 0} {
+            dict lappend chain_ends $chain $target
+        }
+        set last_flop $target
         incr length
         set net [[$target findITerm QN] getNet]
         if {$net eq "NULL"} {
@@ -334,6 +397,46 @@ if {[llength $lengths] == 8 && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc
 }
 puts "floorplan: chain lengths $lengths"
 verdict "scan chains" $problems
+
+# Check that each chain begins and ends by the edge of the scan pins, where the layout asks for it
+# The tree stage orders each chain by clock arrival, which moves its ends, so a finished database is reported and
+# not judged.
+if {$chain_end_edge ne ""} {
+    set problems {}
+    set farthest 0.0
+    dict for {chain ends} $chain_ends {
+        if {[llength $ends] != 2} {
+            lappend problems "chain $chain has no first and last flop"
+            continue
+        }
+        foreach end $ends which {first last} {
+            set box [$end getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+            switch $chain_end_edge {
+                north {set distance [expr {[$die yMax] - $y}]}
+                south {set distance [expr {$y - [$die yMin]}]}
+                east {set distance [expr {[$die xMax] - $x}]}
+                west {set distance [expr {$x - [$die xMin]}]}
+            }
+            set distance [ord::dbu_to_microns [expr {round($distance)}]]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $chain_end_reach} {
+                lappend problems [format "chain %d: %s flop %s lies %.3f um from the %s edge, over %s um" \
+                    $chain $which [$end getName] $distance $chain_end_edge $chain_end_reach]
+            }
+        }
+    }
+    if {[dict size $chain_ends] != 8} {
+        lappend problems "found the ends of [dict size $chain_ends] chains, expected 8"
+    }
+    puts [format "floorplan: chain ends at most %.3f um from the %s edge" $farthest $chain_end_edge]
+    if {$stage eq "final"} {
+        puts "floorplan: chain ends not judged on a finished database"
+    } else {
+        verdict "chain ends" $problems
+    }
+}
 
 # Check the routing layers: M2 to M6, supply pins on M6, nothing above M6
 set problems {}

@@ -1,0 +1,66 @@
+# Checks of the compact derivative that reuse release 1.4's targets on the compact layouts
+
+COMPACT_PARTITION_BASE := $(BUILD)/tlu_quadrant_compact/results/asap7/tlu_quadrant_compact/base
+COMPACT_TOP_BASE       := $(BUILD)/pecan_tlu_compact/results/asap7/pecan_tlu_compact/base
+
+.PHONY: scan-quadrant-compact scan-top-compact fourstate-netlist-compact frozen-lists-compact check-frozen-compact \
+        check-frozen-compact-moved
+
+# Flush every chain of the routed compact partition, and of the compact top through it
+scan-quadrant-compact:
+	$(MAKE) --no-print-directory scan-quadrant SCAN_WORK=$(ROOT)/build/scan_compact \
+	    SCAN_QUADRANT_NETLIST=$(COMPACT_PARTITION_BASE)/6_final.v
+
+scan-top-compact:
+	$(MAKE) --no-print-directory scan-top SCAN_WORK=$(ROOT)/build/scan_compact \
+	    SCAN_QUADRANT_NETLIST=$(COMPACT_PARTITION_BASE)/6_final.v SCAN_TOP_NETLIST=$(COMPACT_TOP_BASE)/6_final.v
+
+# Four-state run of the compact pair's routed netlists at ISOLATE 0 and 1 and READ_LIMIT 0 and 4
+fourstate-netlist-compact:
+	$(MAKE) --no-print-directory fourstate-netlist FOURSTATE_NETLIST_WORK=$(ROOT)/build/fourstate_compact/netlist \
+	    FOURSTATE_TOP_NETLIST=$(COMPACT_TOP_BASE)/6_final.v FOURSTATE_PARTITION_NETLIST=$(COMPACT_PARTITION_BASE)/6_final.v
+
+# Frozen outline and pins of the compact pair, against lists from its first accepted layouts
+FROZEN_COMPACT_RELEASE ?= release 1.5's first compact layouts
+FROZEN_COMPACT_COMMIT  ?= $(shell git -C $(ROOT) rev-parse --short HEAD 2>/dev/null || echo unknown)
+FROZEN_COMPACT_QUADRANT_LIST := $(ROOT)/flow/tlu_quadrant_compact/frozen.txt
+FROZEN_COMPACT_TOP_LIST      := $(ROOT)/flow/pecan_tlu_compact/frozen.txt
+FROZEN_COMPACT_QUADRANT_DEF  ?= $(COMPACT_PARTITION_BASE)/6_final.def
+FROZEN_COMPACT_TOP_DEF       ?= $(COMPACT_TOP_BASE)/6_final.def
+
+frozen-lists-compact:
+	python3 $(FROZEN_SCRIPT) list --def $(FROZEN_COMPACT_QUADRANT_DEF) --lef $(FROZEN_SITES) \
+	    --release "$(FROZEN_COMPACT_RELEASE)" --commit $(FROZEN_COMPACT_COMMIT) --supply-sites --output $(FROZEN_COMPACT_QUADRANT_LIST)
+	python3 $(FROZEN_SCRIPT) list --def $(FROZEN_COMPACT_TOP_DEF) --lef $(FROZEN_SITES) \
+	    --release "$(FROZEN_COMPACT_RELEASE)" --commit $(FROZEN_COMPACT_COMMIT) \
+	    $(foreach instance,$(FROZEN_TOP_INSTANCES),--instance $(instance)) --output $(FROZEN_COMPACT_TOP_LIST)
+
+check-frozen-compact:
+	@mkdir -p $(FROZEN_WORK); failed=0; \
+	python3 $(FROZEN_SCRIPT) check --level tlu_quadrant_compact --list $(FROZEN_COMPACT_QUADRANT_LIST) \
+	    --def $(FROZEN_COMPACT_QUADRANT_DEF) --lef $(FROZEN_SITES) 2>&1 | tee $(FROZEN_WORK)/tlu_quadrant_compact.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	python3 $(FROZEN_SCRIPT) check --level pecan_tlu_compact --list $(FROZEN_COMPACT_TOP_LIST) \
+	    --def $(FROZEN_COMPACT_TOP_DEF) --lef $(FROZEN_SITES) 2>&1 | tee $(FROZEN_WORK)/pecan_tlu_compact.log; \
+	[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
+	exit $$failed
+
+# The check failing on a copy of the compact partition with core_clk moved one track
+check-frozen-compact-moved:
+	$(MAKE) --no-print-directory check-frozen-moved FROZEN_MOVED_LEVEL=tlu_quadrant_compact \
+	    FROZEN_MOVED_DEF=$(FROZEN_COMPACT_QUADRANT_DEF)
+
+# Hold breakdown of axi_rdata and hold cells by the start of their chain on the compact top
+COMPACT_PARTITION_VIEWS := $(BUILD)/tlu_quadrant_compact/views
+
+.PHONY: hold-parts-top-compact hold-chains-top-compact
+
+hold-parts-top-compact: export BUDGET_TABLE = tlu_quadrant_compact_budgets.txt
+hold-parts-top-compact:
+	$(MAKE) --no-print-directory hold-parts-top MEASURE_LABEL=compact MEASURE_TOP_LAYOUT=$(COMPACT_TOP_BASE) \
+	    MEASURE_QUADRANT_VIEWS=$(COMPACT_PARTITION_VIEWS)
+
+hold-chains-top-compact: export BUDGET_TABLE = tlu_quadrant_compact_budgets.txt
+hold-chains-top-compact:
+	$(MAKE) --no-print-directory hold-chains-top MEASURE_LABEL=compact CLOCK_PLAN_TOP=$(COMPACT_TOP_BASE) \
+	    CLOCK_PLAN_QUADRANT=$(COMPACT_PARTITION_BASE) CLOCK_PLAN_VIEWS=$(COMPACT_PARTITION_VIEWS)

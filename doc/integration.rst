@@ -616,10 +616,11 @@ views``.
 The compact partition's constraints read their own budget table,
 ``constraints/tlu_quadrant_compact_budgets.txt``, when ``BUDGET_TABLE``
 names it, as the compact configurations and layouts do. It equals release
-1.4's table but for ``fill_ready``, 700 ps instead of 660 ps. The lower
+1.4's table but for ``fill_ready``, 680 ps instead of 660 ps. The lower
 pair's ``fill_`` wires reach about 150 um from the distributor's registers in
 the band to the farthest north pin, against about 125 um in release 1.4, so
 the top's share of ``fill_ready`` comes to 225 ps of wire, about 350 ps of
 the distributor's issue logic, 50 ps of skew and 35 ps of setup, 660 ps in
-all. At 700 ps the partition keeps 213 ps at 943 ps. The inputs keep 400 ps,
+all. At 680 ps the partition keeps 233 ps at 943 ps, where its own path took
+202.3 ps in its first placement. The inputs keep 400 ps,
 against an estimated 335 ps for the far pair.

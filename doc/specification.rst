@@ -2756,9 +2756,9 @@ Compact floorplan
 
           north: axi_ pins and core_clk over the middle of the band
    +--------------------------------------------------------------+
-   | ring    ROB  slices | metadata | metadata |  ROB  slices     |
-   | corner   distributor|  low  MY |  high R0 | distributor      |
-   |W wb_in       north band, write-back bus on M4 and M6  wb_out E|
+   | ring   | metadata |  eight reorder slices   | metadata |      |
+   | corner | low  MY  |  distributor below them | high R0  |      |
+   |W wb_in     north band, write-back bus on M4 and M6     wb_out E|
    |   +--fill pins----------+     +----------fill pins--+        |
    |   | u_quadrant0  MY     |     | u_quadrant1  R0     |        |
    |   +-read pins--+ +-read-+  V  +-read-+ +--read pins-+        |
@@ -2823,20 +2823,27 @@ the distance between the copies' left edges, 151.2 um plus channel V, is
 straps then have their ``VSS`` centres at 3.312 um and their ``VDD`` centres
 at 6.012 um plus multiples of 5.4 um (release 1.4: 3.792 and 6.492 um).
 
-The metadata macros stand in the middle of the band by the AXI pins, so the
-dependent fetch loop stays by the north edge, with their pins facing a logic
-channel of about 20 um over channel V. The reorder buffer's slices stand in
-two groups of four at the top of the band, west and east of the metadata
-macros, each pair of slices facing an 8 um logic channel. The distributor
-then lies between the slices and the upper partitions' ``fill_`` pins, and
-its output registers drive the upper pair directly below the band and the
-lower pair about 98 um further south, over the upper partitions on M7. The
-write-back bus enters on the west edge at the height of the band and crosses
-it on its horizontal layers, M4 beside the macros and M6 over them (the
-macros block M1 to M4 only). Its stations are fenced by the west and east
-edges inside the band. The read stations are fenced in the south strip under
-the read pins, as in release 1.4. Both channels hold no register of the
-design, only wires, repeaters, clock buffers and hold cells.
+The reorder buffer's eight slices stand in one row at the top of the middle
+of the band, under the AXI pins, each pair of slices facing an 8 um logic
+channel. The distributor reads all eight slices for every quadrant, so it
+lies under the slices in the middle of the band, and its output registers
+drive the upper pair directly below the band and the lower pair about 98 um
+further south, over the upper partitions on M7. The metadata macros stand
+toward the band's ends, west and east of the slices across 20 um logic
+channels, with their pins facing the slices. The scheduler takes its plane
+counts as the beats are written and never reads the macros, so the fetch
+loop stays by the AXI pins. In the first placement the metadata macros stood
+in the middle of the band beside channel V with the slices outside them, and
+the fill buses and the colors that cross between the halves could pass the
+macros only on M6: the global route there ran 73,533 tracks over capacity
+(*Compact derivative: first layouts*). The write-back bus enters on the west
+edge at the height of the band and crosses it on its horizontal layers, M4
+beside the macros and M6 over them (the macros block M1 to M4 only). Its
+stations are fenced by the west and east edges inside the band. The read
+stations are fenced in the south strip under the read pins, as in release
+1.4, and the core reset synchronizer is fenced at the foot of the band just
+above channel V. Both channels are plain: no stage is added for the lower
+pair, and no station or synchronizer is fenced in them.
 
 Compact pins
 ------------
@@ -2957,7 +2964,7 @@ a skew share of 50 ps):
    * - ``fill_ready``
      - Lower pair: about 150 um back to the distributor's issue logic
      - 225 + 350 + 50 + 35 = 660 ps
-     - 700 ps
+     - 680 ps
    * - ``read_``
      - Upper pair: 97 um to the read stations, as release 1.4
      - as release 1.4
@@ -2971,6 +2978,9 @@ most 311.0 ps outside the pins, ``fill_ready`` 528.1 to 585.6 ps and
 the inputs' 400 ps. The estimate for ``fill_ready`` equals release 1.4's
 budget of 660 ps, so the compact partition's budget table (``constraints/tlu_quadrant_compact_budgets.txt``,
 which its constraints read when ``BUDGET_TABLE`` names it) raises that one
-row to 700 ps. The partition then keeps 943 - 30 - 700 = 213 ps on the
-path, against the 110 to 152 ps that its register and port buffer took in
-release 1.4. Every other row equals release 1.4's table.
+row to 680 ps. The partition then keeps 943 - 30 - 680 = 233 ps on the
+path. In the compact partition's first placement its register, inverter and
+port buffer took 202.3 ps, because the register drives 10.8 fF, so a budget
+of 700 ps left it 10.7 ps before the tree and 1.3 ps after it. At 680 ps the
+top keeps 20 ps over the estimate and about 60 ps over release 1.4's
+measured paths grown by 35 ps. Every other row equals release 1.4's table.

@@ -6,6 +6,8 @@ import sys
 from pathlib import Path
 
 def_path, output_path = sys.argv[1], sys.argv[2]
+# A third argument names the make target that writes the file, for its header
+target = sys.argv[3] if len(sys.argv) > 3 else "bumps-top"
 
 # Bump map assumed for the chip
 # Pads stand in rows 50 um apart, from 25 um in from the south edge. Along each row the two rails alternate
@@ -44,7 +46,7 @@ for rail in FIRST_X:
 
 # Place the pads and collect the points on the straps under each
 lines = ["# Supply feed points at the bump pads, written by flow/pecan_tlu/bumps.py from the routed top's DEF.",
-         "# Do not edit: run 'make bumps-top' after the grid changes.", "", "[power]"]
+         f"# Do not edit: run 'make {target}' after the grid changes.", "", "[power]"]
 for rail, row_starts in FIRST_X.items():
     points = []
     pads = 0

@@ -8,8 +8,13 @@ from pathlib import Path
 
 import numpy
 
-report_path, def_path, lef_paths, output_stem = sys.argv[1], sys.argv[2], sys.argv[3].split(), sys.argv[4]
-spares_path = sys.argv[5] if len(sys.argv) > 5 else None
+# --compact takes the regions of the compact floorplan, with the band above the partitions
+arguments = sys.argv[1:]
+compact = "--compact" in arguments
+if compact:
+    arguments.remove("--compact")
+report_path, def_path, lef_paths, output_stem = arguments[0], arguments[1], arguments[2].split(), arguments[3]
+spares_path = arguments[4] if len(arguments) > 4 else None
 
 # Read macro sizes from their LEFs
 sizes = {}
@@ -41,9 +46,29 @@ lower, upper = quadrants[0], quadrants[2]
 channel = (lower[3] + lower[5], upper[3])
 spine = (min(m[2] + m[4] for m in quadrants if m[2] < die[2] / 2), max(m[2] for m in quadrants if m[2] > die[2] / 2))
 slices = [m for m in macros if m[1] == "fakeregfile_64x64"]
-band = (max(m[3] + m[5] for m in slices if m[3] < channel[0]), min(m[3] for m in slices if m[3] >= channel[1]))
+if compact:
+    # Channel V lies between the columns and the band above the upper row; its ends hold the write-back stations
+    band_bottom = upper[3] + upper[5]
+    metadata = [m for m in macros if m[1] == "fakeram7_64x256"]
+    between = (min(m[2] + m[4] for m in metadata), max(m[2] for m in metadata))
+    regions = {
+        "band": (0.0, band_bottom, die[2], die[3]),
+        "band's west end": (0.0, band_bottom, min(m[2] for m in slices), die[3]),
+        "band's east end": (max(m[2] + m[4] for m in slices), band_bottom, die[2], die[3]),
+        "band under the west slices": (min(m[2] for m in slices), band_bottom, min(m[2] for m in metadata), die[3]),
+        "channel between the metadata macros": (between[0], band_bottom, between[1], die[3]),
+        "band under the east slices": (max(m[2] + m[4] for m in metadata), band_bottom, max(m[2] + m[4] for m in slices), die[3]),
+        "channel H": (0.0, channel[0], die[2], channel[1]),
+        "channel V": (spine[0], lower[3], spine[1], band_bottom),
+        "south strip": (0.0, 0.0, die[2], lower[3]),
+        "west strip": (0.0, lower[3], min(m[2] for m in quadrants), band_bottom),
+        "east strip": (max(m[2] + m[4] for m in quadrants), lower[3], die[2], band_bottom),
+        "over the partitions": (min(m[2] for m in quadrants), lower[3], max(m[2] + m[4] for m in quadrants), band_bottom),
+    }
+else:
+    band = (max(m[3] + m[5] for m in slices if m[3] < channel[0]), min(m[3] for m in slices if m[3] >= channel[1]))
 west_end = 60.0
-regions = {
+regions = regions if compact else {
     "band across the spine": (spine[0], band[0], spine[1], band[1]),
     "channel west of the spine": (0.0, channel[0], spine[0], channel[1]),
     "channel east of the spine": (spine[1], channel[0], die[2], channel[1]),

@@ -1,0 +1,3 @@
+# After the compact grid
+
+source [file join [file dirname [info script]] .. pecan_tlu partition_stacks.tcl]

@@ -28,27 +28,29 @@ FROZEN_COMPACT_TOP_LIST      := $(ROOT)/flow/pecan_tlu_compact/frozen.txt
 FROZEN_COMPACT_QUADRANT_DEF  ?= $(COMPACT_PARTITION_BASE)/6_final.def
 FROZEN_COMPACT_TOP_DEF       ?= $(COMPACT_TOP_BASE)/6_final.def
 
+# The top's list waits for its first accepted layout
 frozen-lists-compact:
 	python3 $(FROZEN_SCRIPT) list --def $(FROZEN_COMPACT_QUADRANT_DEF) --lef $(FROZEN_SITES) \
-	    --release "$(FROZEN_COMPACT_RELEASE)" --commit $(FROZEN_COMPACT_COMMIT) --supply-sites --output $(FROZEN_COMPACT_QUADRANT_LIST)
+	    --release "$(FROZEN_COMPACT_RELEASE)" --commit $(FROZEN_COMPACT_COMMIT) --target frozen-lists-compact --supply-sites --output $(FROZEN_COMPACT_QUADRANT_LIST)
 	python3 $(FROZEN_SCRIPT) list --def $(FROZEN_COMPACT_TOP_DEF) --lef $(FROZEN_SITES) \
-	    --release "$(FROZEN_COMPACT_RELEASE)" --commit $(FROZEN_COMPACT_COMMIT) \
+	    --release "$(FROZEN_COMPACT_RELEASE)" --commit $(FROZEN_COMPACT_COMMIT) --target frozen-lists-compact \
 	    $(foreach instance,$(FROZEN_TOP_INSTANCES),--instance $(instance)) --output $(FROZEN_COMPACT_TOP_LIST)
 
 check-frozen-compact:
 	@mkdir -p $(FROZEN_WORK); failed=0; \
-	python3 $(FROZEN_SCRIPT) check --level tlu_quadrant_compact --list $(FROZEN_COMPACT_QUADRANT_LIST) \
+	python3 $(FROZEN_SCRIPT) check --level tlu_quadrant --list $(FROZEN_COMPACT_QUADRANT_LIST) \
 	    --def $(FROZEN_COMPACT_QUADRANT_DEF) --lef $(FROZEN_SITES) 2>&1 | tee $(FROZEN_WORK)/tlu_quadrant_compact.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
-	python3 $(FROZEN_SCRIPT) check --level pecan_tlu_compact --list $(FROZEN_COMPACT_TOP_LIST) \
+	python3 $(FROZEN_SCRIPT) check --level pecan_tlu --list $(FROZEN_COMPACT_TOP_LIST) \
 	    --def $(FROZEN_COMPACT_TOP_DEF) --lef $(FROZEN_SITES) 2>&1 | tee $(FROZEN_WORK)/pecan_tlu_compact.log; \
 	[ $${PIPESTATUS[0]} -eq 0 ] || failed=1; \
 	exit $$failed
 
 # The check failing on a copy of the compact partition with core_clk moved one track
 check-frozen-compact-moved:
-	$(MAKE) --no-print-directory check-frozen-moved FROZEN_MOVED_LEVEL=tlu_quadrant_compact \
-	    FROZEN_MOVED_DEF=$(FROZEN_COMPACT_QUADRANT_DEF)
+	$(MAKE) --no-print-directory check-frozen-moved FROZEN_MOVED_LEVEL=tlu_quadrant \
+	    FROZEN_MOVED_LIST=$(FROZEN_COMPACT_QUADRANT_LIST) FROZEN_MOVED_DEF=$(FROZEN_COMPACT_QUADRANT_DEF) \
+	    FROZEN_MOVED_COPY=$(FROZEN_WORK)/tlu_quadrant_compact_moved.def FROZEN_MOVED_LOG=$(FROZEN_WORK)/tlu_quadrant_compact_moved.log
 
 # Hold breakdown of axi_rdata and hold cells by the start of their chain on the compact top
 COMPACT_PARTITION_VIEWS := $(BUILD)/tlu_quadrant_compact/views

@@ -47,6 +47,7 @@ check-frozen:
 FROZEN_MOVED_LEVEL ?= tlu_quadrant
 FROZEN_MOVED_PIN   ?= core_clk
 FROZEN_MOVED_DEF   ?= $(if $(filter pecan_tlu,$(FROZEN_MOVED_LEVEL)),$(FROZEN_TOP_SOURCE),$(FROZEN_QUADRANT_SOURCE))
+FROZEN_MOVED_LIST  ?= $(ROOT)/flow/$(FROZEN_MOVED_LEVEL)/frozen.txt
 FROZEN_MOVED_COPY  := $(FROZEN_WORK)/$(FROZEN_MOVED_LEVEL)_moved.def
 FROZEN_MOVED_LOG   := $(FROZEN_WORK)/$(FROZEN_MOVED_LEVEL)_moved.log
 
@@ -54,7 +55,7 @@ check-frozen-moved:
 	mkdir -p $(FROZEN_WORK)
 	python3 $(FROZEN_SCRIPT) move --def $(FROZEN_MOVED_DEF) --lef $(FROZEN_SITES) --pin '$(FROZEN_MOVED_PIN)' \
 	    --output $(FROZEN_MOVED_COPY)
-	@if python3 $(FROZEN_SCRIPT) check --level $(FROZEN_MOVED_LEVEL) --list $(ROOT)/flow/$(FROZEN_MOVED_LEVEL)/frozen.txt \
+	@if python3 $(FROZEN_SCRIPT) check --level $(FROZEN_MOVED_LEVEL) --list $(FROZEN_MOVED_LIST) \
 	        --def $(FROZEN_MOVED_COPY) --lef $(FROZEN_SITES) > $(FROZEN_MOVED_LOG) 2>&1; then \
 	    cat $(FROZEN_MOVED_LOG); echo "frozen: $(FROZEN_MOVED_PIN) moved one track passed the check FAIL"; exit 1; \
 	fi; \

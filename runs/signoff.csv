@@ -65,3 +65,19 @@ tlu_quadrant_1200,setup_slack_ns,0.038002
 tlu_quadrant_1200,synth_cells,14724
 tlu_quadrant_1200,timed_endpoints,33834
 tlu_quadrant_1200,wire_length_um,197237
+tlu_quadrant_compact,bench_tile_cycles,152.1
+tlu_quadrant_compact,bench_tile_cycles_isolate,235.9
+tlu_quadrant_compact,bench_tile_cycles_limit_16,410.4
+tlu_quadrant_compact,bench_workload_unlimited_end_ns,6184
+tlu_quadrant_compact,cell_area_um2,4097.37
+tlu_quadrant_compact,core_area_um2,12555.1
+tlu_quadrant_compact,die_area_um2,13063.7
+tlu_quadrant_compact,excepted_endpoints,0
+tlu_quadrant_compact,exceptions,4
+tlu_quadrant_compact,hold_slack_ns,0.009995
+tlu_quadrant_compact,period_ns,0.943
+tlu_quadrant_compact,power_mw,54.8723
+tlu_quadrant_compact,setup_slack_ns,0.07764
+tlu_quadrant_compact,synth_cells,14724
+tlu_quadrant_compact,timed_endpoints,33834
+tlu_quadrant_compact,wire_length_um,199094

@@ -88,21 +88,48 @@ foreach inst $quadrants index {0 1 2 3} {
     }
 }
 
-# Place the metadata macros by the band's ends, pins facing the middle
+# Place the reorder slices in one row at the top of the middle of the band, under the AXI pins
+# The distributor reads all eight slices for every quadrant, so the slices, the distributor below them and the read
+# data's pins share the middle of the band, and the fill buses fan out from there to both columns. Each pair of
+# slices faces one 8 um logic channel, and the pairs stand 8 um apart. Of the layouts tried this one overflowed
+# least at global route (13,210 tracks), against 17,788 with the pairs spread over the band's middle and 17,358
+# with 12 um pair channels 10 um apart (Compact derivative: first layouts).
+set slices [find_by_master $block fakeregfile_64x64 8]
+set slice_master [[lindex $slices 0] getMaster]
+set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
+set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
+set slice_gap 8.0
+set row_width [expr {8 * $slice_width + 7 * $slice_gap}]
+set slice_y [snap_down [expr {$core_top - 1.08 - $slice_height}] 2.16]
+set row_left [snap_down [expr {$channel_middle - $row_width / 2}] 0.108]
+if {$slice_y < $band_bottom + 2.16} {
+    error [format "macros: reorder slices at %.2f um reach the upper partitions" $slice_y]
+}
+foreach inst $slices index {0 1 2 3 4 5 6 7} {
+    set x [expr {round(($row_left + $index * ($slice_width + $slice_gap)) / 0.108) * 0.108}]
+    place_at $inst $x $slice_y [expr {$index % 2 == 0 ? "MY" : "R0"}]
+}
+set row_right [expr {$row_left + $row_width}]
+
+# Place the metadata macros west and east of the slices, pins facing them across 20 um logic channels
 # In the middle of the band, beside channel V with the slices outside them, the fill buses and the colors that
 # cross between the halves could pass the macros only on M6, and the first global route ran 73,533 tracks over
-# capacity there. By the ends only the write-back bus crosses them. The scheduler never reads the macros, so the
-# fetch loop stays by the pins. Each end keeps 20 um for its write-back station and the ring corner.
+# capacity there. Outside the slices only the write-back bus crosses them. The scheduler never reads the macros,
+# so the fetch loop stays by the pins.
 set metadata [find_by_master $block fakeram7_64x256 2]
 set metadata_master [[lindex $metadata 0] getMaster]
 set metadata_width [ord::dbu_to_microns [$metadata_master getWidth]]
 set metadata_height [ord::dbu_to_microns [$metadata_master getHeight]]
-set end_room 20.0
+set logic_channel 20.0
 set metadata_y [expr {$band_bottom + 2.16}]
-set left_x [snap_up [expr {[ord::dbu_to_microns [$core xMin]] + $end_room}] 0.108]
-set right_x [snap_down [expr {$core_right - $end_room - $metadata_width}] 0.108]
+set left_x [snap_down [expr {$row_left - $logic_channel - $metadata_width}] 0.108]
+set right_x [snap_up [expr {$row_right + $logic_channel}] 0.108]
 if {$metadata_y + $metadata_height + 1.0 > $core_top} {
     error [format "macros: the band from %.2f um is too low for the metadata macros" $band_bottom]
+}
+if {$left_x < [ord::dbu_to_microns [$core xMin]] + 30.0 || $right_x + $metadata_width > $core_right - 30.0} {
+    error [format "macros: metadata macros from %.3f to %.3f um leave no room for the stations and the ring corner" \
+        $left_x [expr {$right_x + $metadata_width}]]
 }
 # The low half of each beat lies west, under the low half of the AXI read data pins.
 foreach inst $metadata {
@@ -114,32 +141,8 @@ foreach inst $metadata {
         error "macros: [$inst getName] is neither half of the metadata buffer"
     }
 }
-
-# Spread the reorder slices in four pairs over the middle of the band, at its top
-# Each pair faces one 8 um logic channel. With the eight slices in one row 8 um apart, the first layout of this
-# floorplan ran 13,207 tracks over capacity around them, where only M6 crosses a slice; equal gaps between the
-# pairs and beside the macros give the distributor's buses M2 and M4 between them.
-set slices [find_by_master $block fakeregfile_64x64 8]
-set slice_master [[lindex $slices 0] getMaster]
-set slice_width [ord::dbu_to_microns [$slice_master getWidth]]
-set slice_height [ord::dbu_to_microns [$slice_master getHeight]]
-set pair_channel 8.0
-set pair_width [expr {2 * $slice_width + $pair_channel}]
-set middle_left [expr {$left_x + $metadata_width}]
-set middle_right $right_x
-set pair_gap [expr {($middle_right - $middle_left - 4 * $pair_width) / 5}]
-if {$pair_gap < 8.0} {
-    error [format "macros: the middle of the band leaves %.2f um between slice pairs" $pair_gap]
-}
-set slice_y [snap_down [expr {$core_top - 1.08 - $slice_height}] 2.16]
-foreach inst $slices index {0 1 2 3 4 5 6 7} {
-    set pair [expr {$index / 2}]
-    set x [expr {$middle_left + $pair_gap + $pair * ($pair_width + $pair_gap) + ($index % 2) * ($slice_width + $pair_channel)}]
-    set x [expr {round($x / 0.108) * 0.108}]
-    place_at $inst $x $slice_y [expr {$index % 2 == 0 ? "MY" : "R0"}]
-}
-puts [format "macros: metadata macros at x = %.3f and %.3f um, slice pairs %.2f um apart at y = %.2f um" \
-    $left_x $right_x $pair_gap $slice_y]
+puts [format "macros: reorder slices from %.3f to %.3f um at y = %.2f um, metadata macros at x = %.3f and %.3f um" \
+    $row_left $row_right $slice_y $left_x $right_x]
 
 # Check that no two blocks overlap
 set placed [concat $quadrants $metadata $slices]

@@ -948,6 +948,62 @@ level's core area. A dash means the stage did not produce the figure.
      - 38,431
      - release.rst
 
+   * - compact_q3 (tlu_quadrant_compact)
+     - tlu_quadrant
+     - sign-off at 943 ps
+     - +77.6
+     - 0
+     - +10.0
+     - 1 edge, 1 track
+     - 0 router markers
+     - 12,555
+     - 16,983 placed
+     - compact_first.rst
+   * - compact_t1
+     - pecan_tlu
+     - global route
+     - -318.4 (tree)
+     - -1,327.1
+     - -226.7
+     - 121,042 tracks
+     - -
+     - 78,173
+     - 46,541
+     - compact_first.rst
+   * - compact_t2
+     - pecan_tlu
+     - detailed route, 1,340 violations
+     - -96.7 (tree)
+     - -186.8
+     - +4.0
+     - 10,234 edges, 13,210 tracks
+     - 1,340 router violations
+     - 78,173
+     - 32,571 placed
+     - compact_first.rst
+   * - compact_t3
+     - pecan_tlu
+     - global route
+     - -3.4 (tree)
+     - -
+     - +1.1
+     - 13,836 edges, 17,788 tracks
+     - -
+     - 78,173
+     - -
+     - compact_first.rst
+   * - compact_t4
+     - pecan_tlu
+     - global route
+     - -111.5 (tree)
+     - -327.1
+     - +0.8
+     - 13,313 edges, 17,358 tracks
+     - -
+     - 78,173
+     - -
+     - compact_first.rst
+
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die; its cells are its own, the partitions
 aside.
@@ -966,4 +1022,5 @@ faults), ``release.rst`` (``make signoff`` of the releases), ``baseline.rst``
 release 1.3), ``first_833_paths.rst``, ``clock_plan_833.rst``,
 ``west_end_overflow.rst`` and ``measure_r14.rst`` (the 1.2 GHz grade of
 release 1.4),
-``eco_read_limit.rst`` (release 1.1's ECO).
+``eco_read_limit.rst`` (release 1.1's ECO), ``compact_first.rst`` (the
+compact derivative's first layouts).

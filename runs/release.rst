@@ -2,6 +2,26 @@
 Release sign-off
 ==================
 
+Release 1.5
+===========
+
+Release 1.5 is not signed off. ``make signoff`` with the compact pair's
+steps was not run on a clean clone in this release, because the compact top
+has no routed database: its detailed route did not close
+(*Compact derivative: first layouts*). What was run on the working build:
+
+* ``signoff run signoff/tlu_quadrant_compact.toml`` (whole, with the lock
+  and ``--record``): ``SIGNOFF PASS tlu_quadrant_compact``, 27 passed.
+* ``signoff run signoff/pecan_tlu_compact.toml --early`` on the placed DEF
+  of compact_t2: lock, placement, constrained, exceptions and sdc pass; the
+  run is partial by design.
+* Release 1.4's layouts were built again from placement in the working
+  build after the release's shared changes (the budget table selector, the
+  check scripts' settings): both final DEFs equal the ones before, SHA-256
+  ``a874ce7f976b3fec`` (partition) and ``adca6b3f5ab13708`` (top), first 16
+  digits. Release 1.4's four configurations were not signed off again in
+  this release.
+
 Release 1.4 beside the compact limits
 =====================================
 

@@ -159,6 +159,23 @@ foreach inst [$block getInsts] {
 }
 puts "spares: [llength $logic] logic cells to cover, $left_out in or behind the excluded fences left out"
 
+# Cover the rows of the listed boxes in full, as if logic stood on them every 5 um
+# Repairs after placement move cells where the rows allow: on the compact top the global route's repair moved an
+# inverter 113 um from channel H into channel V, where it stood 26.5 um from the nearest island chosen on the
+# placement. The boxes are in um, four numbers each.
+set cover_points 0
+foreach {left bottom right top} [expr {[info exists ::env(SPARE_COVER_BOXES)] ? $::env(SPARE_COVER_BOXES) : ""}] {
+    for {set y $bottom} {$y <= $top + 1e-6} {set y [expr {$y + 5.0}]} {
+        for {set x $left} {$x <= $right + 1e-6} {set x [expr {$x + 5.0}]} {
+            lappend logic [spare_legal_point [ord::microns_to_dbu $x] [ord::microns_to_dbu $y] [$core yMin]]
+            incr cover_points
+        }
+    }
+}
+if {$cover_points} {
+    puts "spares: $cover_points points on the rows of the boxes to cover in full"
+}
+
 # Cut the rows into spans where an island may stand, clear of the kept places
 set spans {}
 foreach row [$block getRows] {

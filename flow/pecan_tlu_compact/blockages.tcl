@@ -17,13 +17,19 @@ set core_right [ord::dbu_to_microns [$core xMax]]
 set west_edge [ord::dbu_to_microns [[dict get $boxes u_quadrant0] xMin]]
 set east_edge [ord::dbu_to_microns [[dict get $boxes u_quadrant1] xMax]]
 
-# Keep the top's logic out of the side strips
+# Keep the top's logic out of the side strips, beside each partition row
 # The strips hold no pins, and their rows are too short for a spare island: in the first placement a logic cell
 # that global placement left in the west strip stood 45 um from the nearest place for one, and with soft blockages
-# two cells still stood there in the placement of the CI flow. The blockages stay for good; the taps are placed
-# before them.
-foreach {left right} [list $core_left $west_edge $east_edge $core_right] {
-    create_blockage -region [list $left $strip_bottom $right $strip_top]
-    puts [format "blockages: side strip from %.3f to %.3f um kept clear of the top's logic" $left $right]
+# two cells still stood there in the placement of the CI flow. Hard blockages keep every cell out. They end at the
+# partitions' rows, so that the rows of channel H and the band keep their end cells; the rows under them lose
+# theirs after the taps are placed (post_tapcell.tcl), since the detailed placer stops on an end cell under a hard
+# blockage.
+foreach row {u_quadrant0 u_quadrant2} {
+    set bottom [ord::dbu_to_microns [[dict get $boxes $row] yMin]]
+    set top [ord::dbu_to_microns [[dict get $boxes $row] yMax]]
+    foreach {left right} [list $core_left $west_edge $east_edge $core_right] {
+        create_blockage -region [list $left $bottom $right $top]
+        puts [format "blockages: %.3f to %.3f um beside the partitions from %.2f to %.2f um kept clear of the top's logic" \
+            $left $right $bottom $top]
+    }
 }
-

@@ -19,15 +19,18 @@ export SPEED_GRADE     = 1060
 # The compact partition's budget table, whose fill_ready allows for the lower pair's longer wire
 export BUDGET_TABLE = tlu_quadrant_compact_budgets.txt
 
-# Outline: 4:3, two partition rows around a 10.8 um channel and two columns around a 10.776 um channel, under a
-# 51.84 um band for the macros and the top's logic; the die is a multiple of 2.16 um high and of 0.432 um wide.
-export DIE_AREA  = 0 0 325.296 244.08
-export CORE_AREA = 1.08 1.08 324.216 243.0
+# Outline: 4:3, two partition rows around an 8.64 um channel over a 6.48 um south strip and two columns around a
+# 10.776 um channel, under a 58.32 um band for the macros and the top's logic; the die is a multiple of 2.16 um high
+# and of 0.432 um wide. The first band of 51.84 um (a 244.08 um die with a 10.8 um channel and an 8.64 um strip)
+# left 1,340 detailed-route violations in the middle of the band (Compact derivative: first layouts).
+export DIE_AREA  = 0 0 325.296 246.24
+export CORE_AREA = 1.08 1.08 324.216 245.16
 
 # Floorplan, pins and grid
 export FOOTPRINT_TCL = $(abspath $(COMPACT_DIR)/floorplan.tcl)
 export PDN_TCL       = $(abspath $(COMPACT_DIR)/grid.tcl)
 export POST_PDN_TCL  = $(abspath $(COMPACT_DIR)/post_pdn.tcl)
+export POST_TAPCELL_TCL = $(abspath $(COMPACT_DIR)/post_tapcell.tcl)
 
 # Spare cells, set down after the scan chains are stitched
 # The lattice is the partition's, a quarter pitch south-west of the die centre. The write-back stations' fences
@@ -36,10 +39,12 @@ export POST_PDN_TCL  = $(abspath $(COMPACT_DIR)/post_pdn.tcl)
 export SPARE_RADIUS           = 25.0
 export SPARE_MARGIN           = 5.0
 export SPARE_PITCH            = 35.37
-export SPARE_ORIGIN           = 153.806 113.198
+export SPARE_ORIGIN           = 153.806 114.278
 export SPARE_LATTICE_OFFSETS  = 0.0 0.5
 export SPARE_EXCLUDED_REGIONS = writeback_west_region writeback_east_region
-export SPARE_KEEPOUT          = 1.08 192.24 8.0 243.0
+export SPARE_KEEPOUT          = 1.08 187.92 8.0 245.16
+# Channel V's rows are covered in full: the global route's repair moves cells into it after the islands are chosen.
+export SPARE_COVER_BOXES      = 157.224 101.52 168.0 187.92 157.224 6.48 168.0 92.88
 export SPARE_DOUBLE_CLOCK     = ring_clk
 export SPARE_TIE              = TIELOx1_ASAP7_75t_R
 export SPARE_MIX              = flop SDFHx1_ASAP7_75t_R 2 nand NAND2xp5_ASAP7_75t_R 2 nor NOR2xp67_ASAP7_75t_R 2 \

@@ -48,8 +48,10 @@ set quadrants [find_by_master $block tlu_quadrant 4]
 set quadrant_master [[lindex $quadrants 0] getMaster]
 set quadrant_width [ord::dbu_to_microns [$quadrant_master getWidth]]
 set quadrant_height [ord::dbu_to_microns [$quadrant_master getHeight]]
-set south_strip 8.64
-set channel_h 10.8
+# Channel H and the south strip are as narrow as their rows allow, so that the band gains their height: every
+# horizontal bus of the top crosses the band beside the SRAMs, which block M1 to M4.
+set south_strip 6.48
+set channel_h 8.64
 set west_strip 6.024
 set channel_v 10.776
 set lower_row $south_strip

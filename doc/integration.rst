@@ -584,7 +584,7 @@ Compact derivative
 ==================
 
 The compact derivative is a second product: the same RTL in a 4:3 slot of
-325.296 x 244.08 um at 1.06 GHz, with the top's logic in a band along the
+325.296 x 246.24 um at 1.06 GHz, with the top's logic in a band along the
 north edge and the four partitions in two rows under it (*Pecan-TLU
 specification*, Compact derivative). Its hand-off views have the same names
 and kinds as release 1.4's and are written by the compact targets of ``make
@@ -597,11 +597,11 @@ views``.
    * - Item
      - Compact derivative
    * - Outline
-     - 325.296 x 244.08 um, aspect 1.3327, 79,398 um2
+     - 325.296 x 246.24 um, aspect 1.3211, 80,101 um2
    * - Partition placements
-     - ``u_quadrant0`` MY at (6.024, 105.84), ``u_quadrant1`` R0 at
-       (168.000, 105.84), ``u_quadrant2`` MY at (6.024, 8.64),
-       ``u_quadrant3`` R0 at (168.000, 8.64) um
+     - ``u_quadrant0`` MY at (6.024, 101.52), ``u_quadrant1`` R0 at
+       (168.000, 101.52), ``u_quadrant2`` MY at (6.024, 6.48),
+       ``u_quadrant3`` R0 at (168.000, 6.48) um
    * - Partition pins
      - ``fill_``, ``core_clk``, ``core_rst_n``, ``scan_`` and ``test_mode``
        on the north edge, ``read_`` on the south edge, all on M5

@@ -2784,35 +2784,51 @@ slot:
      - Size (um)
      - Derivation
    * - Height
-     - 244.08
-     - South strip 8.64, two partitions of 86.4, channel H of 10.8 and the
-       band of 51.84. The band is the least that holds a metadata macro
-       (46.8 um high) 1.0 um clear of the upper partitions and inside the
-       core's 1.08 um margin, on the 2.16 um grid of rows and M4 tracks
-       (113 x 2.16 um)
+     - 246.24
+     - South strip 6.48, two partitions of 86.4, channel H of 8.64 and the
+       band of 58.32 (114 x 2.16 um). The strip and the channel are as
+       narrow as their rows and pins allow, and the outline is as tall as
+       the locked aspect and area allow at this width, so that the band
+       gains their height (see below)
    * - Width
      - 325.296
-     - The multiple of 0.432 um nearest 4/3 of the height (753 x 0.432 um)
+     - The least width on the 0.432 um grid that holds two partitions,
+       channel V and 6 um strips (753 x 0.432 um)
    * - Aspect, area
-     - 1.3327, 79,398 um2
-     - Locked goals 1.320 to 1.346 and at most 80,706 um2
+     - 1.3211, 80,101 um2
+     - Locked goals 1.320 to 1.346 and at most 80,706 um2; a wider outline
+       at this height would break the area goal before it neared 4/3
    * - Channel H
-     - 10.8, from y = 95.04 to 105.84
-     - Release 1.4's channel, so the partition rows stand at release 1.4's
-       y (8.64 and 105.84 um) and meet the M8 straps as there
+     - 8.64, from y = 92.88 to 101.52
+     - Carries no horizontal bus: the upper partitions' read wires cross it
+       on M7 and the lower partitions' ``fill_`` wires drop to their pins
+       in it
    * - Channel V
      - 10.776, from x = 157.224 to 168.000
      - See below; under the 12 um limit
    * - West and east strips
      - 6.024 and 6.096
      - The rest of the width, with the copies on their track grids
+   * - South strip
+     - 6.48
+     - The read stations' fences and eight rows for the port buffers
    * - Band
-     - y = 192.24 to 244.08
-     - Metadata macros at y = 194.4, 2.16 um above the upper partitions
+     - y = 187.92 to 246.24
+     - Metadata macros at y = 190.08, 2.16 um above the upper partitions;
+       reorder slices at y = 216.0, 1.08 um under the core's top
 
-The partitions stand at (6.024, 105.84) MY for ``u_quadrant0``,
-(168.000, 105.84) R0 for ``u_quadrant1``, (6.024, 8.64) MY for
-``u_quadrant2`` and (168.000, 8.64) R0 for ``u_quadrant3``. Two grids fix
+The first outline (325.296 x 244.08 um, aspect 1.3327, 79,398 um2) had a
+band of 51.84 um over release 1.4's channel of 10.8 um and strip of
+8.64 um. Its best layout left 1,340 detailed-route violations in the middle
+of the band, where the buses that cross between the band's halves pass the
+reorder slices on M6 alone and the logic rows under them (*Compact
+derivative: first layouts*). The taller band adds 6.48 um of rows under the
+slices, where M2 and M4 are free, and the same layout then routed without a
+violation.
+
+The partitions stand at (6.024, 101.52) MY for ``u_quadrant0``,
+(168.000, 101.52) R0 for ``u_quadrant1``, (6.024, 6.48) MY for
+``u_quadrant2`` and (168.000, 6.48) R0 for ``u_quadrant3``. Two grids fix
 the columns. A partition's M5 pins lie on the top's 0.048 um tracks (offset
 0.012 um) in both orientations when a MY copy's left edge is 0.024 um and an
 R0 copy's is 0 modulo 0.048 um. The partition's M6 supply sites lie at
@@ -2827,7 +2843,7 @@ The reorder buffer's eight slices stand in one row at the top of the middle
 of the band, under the AXI pins, each pair of slices facing an 8 um logic
 channel. The distributor reads all eight slices for every quadrant, so it
 lies under the slices in the middle of the band, and its output registers
-drive the upper pair directly below the band and the lower pair about 98 um
+drive the upper pair directly below the band and the lower pair about 95 um
 further south, over the upper partitions on M7. The metadata macros stand
 toward the band's ends, west and east of the slices across 20 um logic
 channels, with their pins facing the slices. The scheduler takes its plane
@@ -2868,7 +2884,7 @@ Compact pins
      - M4
      - 89 and 289
      - 17.1 um at 4 tracks and 27.7 um at 2 tracks, inside the band's
-       50.8 um
+       57.2 um
    * - Top, east
      - ``wb_out``
      - M4
@@ -2913,9 +2929,9 @@ Compact clock tree
 
 ``core_clk`` enters at the middle of the north edge. The tree reaches the
 band's registers and the four partition clock pins, each at the middle of its
-partition's north edge: (81.624, 192.24) and (243.600, 192.24) um for the
-upper pair, and the same x 97.2 um further south for the lower pair. The
-branches to the lower pair run down channel V and are about 97 um longer, so
+partition's north edge: (81.624, 187.92) and (243.600, 187.92) um for the
+upper pair, and the same x 95.04 um further south for the lower pair. The
+branches to the lower pair run down channel V and are about 95 um longer, so
 the delay buffers of the partition clock pins (Clocking) balance the pairs,
 with fewer buffers on the lower pair. The tree is balanced at the
 partitions' own insertion delay, and the port clock step runs at both levels
@@ -2930,7 +2946,7 @@ partition supply site (432 ``VDD`` and 448 ``VSS`` a copy), and the SRAMs
 strapped on M5. The band's SRAMs draw 28 mW (2 x 6 and 8 x 2 mW), the same as
 release 1.4's spine, but along the north edge and under one row of the
 assumed bump map (rows 50 um apart from 25 um in from the south edge, five
-rows in the 244 um height). The IR drop shares stay 0.5% inside a partition
+rows in the 246 um height). The IR drop shares stay 0.5% inside a partition
 and 2.5% at the top. Release 1.4's reduced rail stacks at the west end of
 its channel are not used, because the write-back bus no longer shares a
 channel with the rest of the top.
@@ -2966,7 +2982,7 @@ a skew share of 50 ps):
      - 225 + 350 + 50 + 35 = 660 ps
      - 680 ps
    * - ``read_``
-     - Upper pair: 97 um to the read stations, as release 1.4
+     - Upper pair: about 95 um to the read stations, as release 1.4
      - as release 1.4
      - 450 ps
 

@@ -60,3 +60,7 @@ export CHECK_BAND          = north
 export CHECK_WRITEBACK     = band
 export CHECK_MACRO_ORIENT  = fakeram7_64x256 u_low MY fakeram7_64x256 u_high R0 fakeregfile_64x64 * MY,R0,MY,R0
 export CHECK_SCAN_CHAINS   = 9
+
+# Detailed route: release 1.4's routed repair, then the ECO of eco_pins.txt on the routed database
+export COMPACT_ROUTED_REPAIR_TCL := $(POST_DETAIL_ROUTE_TCL)
+export POST_DETAIL_ROUTE_TCL      = $(abspath $(COMPACT_DIR)/post_route.tcl)

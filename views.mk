@@ -18,6 +18,12 @@ VIEWS_TOP_TIMING       := $(TOP_VIEWS)
 VIEWS_RTL_tlu_quadrant := $(ROOT)/rtl/tlu_quadrant.sv
 VIEWS_RTL_pecan_tlu    := $(ROOT)/rtl/pecan_tlu.sv
 VIEWS_SPARES_USED      :=
+# Steps that write the views of each level, and files copied in beside them (DEST=SOURCE, DEST under build/views)
+VIEWS_QUADRANT_LAYOUT  := synth-quadrant place-quadrant final-quadrant
+VIEWS_QUADRANT_VIEW    := views-quadrant
+VIEWS_QUADRANT_MODES   := modes-quadrant
+VIEWS_TOP_STEPS        := views-top modes-top
+VIEWS_EXTRA            :=
 
 # What the port check asks of each abstract beside its ports: the supply layer, and the layers obstructed and open
 VIEW_CHECK_tlu_quadrant := --supply-layer M6 --obstructed M1,M2,M3,M4,M5,M6
@@ -52,21 +58,24 @@ endef
 views:
 	rm -rf $(VIEWS) $(VIEWS_WORK) && mkdir -p $(VIEWS) $(VIEWS_WORK) && date +%s > $(VIEWS_WORK)/start
 	if test -f $(QUADRANT_RESULTS)/6_final.gds; then echo "tlu_quadrant layout: reused from build/flow, not built in this run" >> $(VIEWS_WORK)/layouts; \
-	else $(MAKE) --no-print-directory synth-quadrant && $(MAKE) --no-print-directory place-quadrant && \
-	     $(MAKE) --no-print-directory final-quadrant && echo "tlu_quadrant layout: built in this run" >> $(VIEWS_WORK)/layouts; fi
-	test -f $(QUADRANT_RESULTS)/tlu_quadrant.lef $(foreach lib,$(QUADRANT_LIBS),-a -f $(lib)) || $(MAKE) --no-print-directory views-quadrant
+	else for target in $(VIEWS_QUADRANT_LAYOUT); do $(MAKE) --no-print-directory $$target || exit 1; done && \
+	     echo "tlu_quadrant layout: built in this run" >> $(VIEWS_WORK)/layouts; fi
+	test -f $(QUADRANT_RESULTS)/tlu_quadrant.lef $(foreach lib,$(QUADRANT_LIBS),-a -f $(lib)) || $(MAKE) --no-print-directory $(VIEWS_QUADRANT_VIEW)
 	if test -f $(VIEWS_TOP_RESULTS)/6_final.gds; then echo "pecan_tlu layout: reused from $(VIEWS_TOP_FROM), not built in this run" >> $(VIEWS_WORK)/layouts; \
 	else for target in $(VIEWS_TOP_LAYOUT); do $(MAKE) --no-print-directory $$target || exit 1; done && \
 	     echo "pecan_tlu layout: built in this run" >> $(VIEWS_WORK)/layouts; fi
-	$(MAKE) --no-print-directory views-top TOP_FINAL=$(VIEWS_TOP_RESULTS)/6_final TOP_VIEWS=$(VIEWS_TOP_TIMING)
-	$(MAKE) --no-print-directory modes-top TOP_FINAL=$(VIEWS_TOP_RESULTS)/6_final TOP_VIEWS=$(VIEWS_TOP_TIMING)
-	$(MAKE) --no-print-directory modes-quadrant
+	for step in $(VIEWS_TOP_STEPS); do \
+	    $(MAKE) --no-print-directory $$step TOP_FINAL=$(VIEWS_TOP_RESULTS)/6_final TOP_VIEWS=$(VIEWS_TOP_TIMING) || exit 1; \
+	done
+	$(MAKE) --no-print-directory $(VIEWS_QUADRANT_MODES)
 	test "$$(grep -c '^DensityModel' $(RCX_RULES))" -eq 1 || \
 	    { echo "views: $(RCX_RULES) holds several extraction models; extract each corner on its own"; exit 1; }
 	$(call collect_views,tlu_quadrant,$(QUADRANT_RESULTS),$(QUADRANT_RESULTS)/tlu_quadrant.lef,$(QUADRANT_VIEWS))
 	$(call collect_views,pecan_tlu,$(VIEWS_TOP_RESULTS),$(VIEWS_TOP_TIMING)/pecan_tlu.lef,$(VIEWS_TOP_TIMING))
 	$(call list_spares,tlu_quadrant,$(QUADRANT_RESULTS)/6_final.def,$(QUADRANT_CONFIG),$(SPARES_QUADRANT_ARGS))
 	$(call list_spares,pecan_tlu,$(VIEWS_TOP_RESULTS)/6_final.def,$(TOP_CONFIG),$(SPARES_TOP_ARGS) $(if $(VIEWS_SPARES_USED),--used $(VIEWS_SPARES_USED)))
+	$(foreach extra,$(VIEWS_EXTRA),mkdir -p $(dir $(VIEWS)/$(firstword $(subst =, ,$(extra)))) && \
+	    cp $(lastword $(subst =, ,$(extra))) $(VIEWS)/$(firstword $(subst =, ,$(extra)));)
 	@{ echo "Pecan-TLU hand-off views, written by make $(VIEWS_TARGET) on $$(date -u '+%Y-%m-%d %H:%M UTC')"; \
 	  $(if $(VIEWS_RELEASE),echo "release: $(VIEWS_RELEASE)";) \
 	  echo "commit: $$(git -C $(ROOT) rev-parse HEAD 2>/dev/null || echo unknown)"; \

@@ -66,3 +66,45 @@ hold-chains-top-compact: export BUDGET_TABLE = tlu_quadrant_compact_budgets.txt
 hold-chains-top-compact:
 	$(MAKE) --no-print-directory hold-chains-top MEASURE_LABEL=compact CLOCK_PLAN_TOP=$(COMPACT_TOP_BASE) \
 	    CLOCK_PLAN_QUADRANT=$(COMPACT_PARTITION_BASE) CLOCK_PLAN_VIEWS=$(COMPACT_PARTITION_VIEWS)
+
+# Hand-off views of the compact pair into build/views_compact, by the steps of make views: GDS, LEF, Liberty and
+# SPEF of each corner, netlist and mode constraints of both levels, the pin order files of both levels and the
+# partition's budget table, spares with their coverage verdict in the manifest, and the port check
+.PHONY: views-compact
+
+views-compact:
+	$(MAKE) --no-print-directory views VIEWS=$(ROOT)/build/views_compact VIEWS_WORK=$(BUILD)/views_compact \
+	    VIEWS_TARGET=views-compact VIEWS_RELEASE="1.5, compact derivative" \
+	    QUADRANT_RESULTS=$(COMPACT_PARTITION_BASE) QUADRANT_VIEWS=$(COMPACT_PARTITION_VIEWS) \
+	    QUADRANT_CONFIG=$(ROOT)/flow/tlu_quadrant_compact/config.mk \
+	    VIEWS_QUADRANT_LAYOUT="synth-quadrant place-quadrant-compact final-quadrant-compact" VIEWS_QUADRANT_VIEW=views-quadrant-compact VIEWS_QUADRANT_MODES=modes-quadrant-compact \
+	    VIEWS_TOP_RESULTS=$(COMPACT_TOP_BASE) VIEWS_TOP_FROM=build/flow/pecan_tlu_compact \
+	    VIEWS_TOP_LAYOUT="place-top-compact final-top-compact" VIEWS_TOP_TIMING=$(BUILD)/pecan_tlu_compact/views \
+	    VIEWS_TOP_STEPS="views-top-compact modes-top-compact" TOP_CONFIG=$(ROOT)/flow/pecan_tlu_compact/config.mk \
+	    TOP_MACRO_LEFS="$(COMPACT_PARTITION_BASE)/tlu_quadrant.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef" \
+	    VIEWS_EXTRA="tlu_quadrant/tlu_quadrant_pin_order.txt=$(ROOT)/flow/tlu_quadrant_compact/pin_order.txt \
+	                 pecan_tlu/pecan_tlu_pin_order.txt=$(ROOT)/flow/pecan_tlu_compact/pin_order.txt \
+	                 tlu_quadrant/tlu_quadrant_budgets.txt=$(ROOT)/constraints/tlu_quadrant_compact_budgets.txt"
+
+# Cells by unit and kind of both compact levels after layout, beside release 1.4's, which cell-counts-top and the
+# partition's count below write from the release 1.4 layouts in build/flow
+COMPACT_COUNTS := $(BUILD)/pecan_tlu_compact/counts
+
+.PHONY: cell-counts-compact
+
+cell-counts-compact:
+	mkdir -p $(COMPACT_COUNTS)
+	$(call cell_counts,$(COMPACT_TOP_BASE)/6_final.odb,$(COMPACT_COUNTS)/top_compact.rst,Compact top-level cells after layout)
+	$(call cell_counts,$(COMPACT_PARTITION_BASE)/6_final.odb,$(COMPACT_COUNTS)/partition_compact.rst,Compact partition cells after layout)
+	$(call cell_counts,$(TOP_RESULTS)/6_final.odb,$(COMPACT_COUNTS)/top_r14.rst,Release 1.4 top-level cells after layout)
+	$(call cell_counts,$(QUADRANT_RESULTS)/6_final.odb,$(COMPACT_COUNTS)/partition_r14.rst,Release 1.4 partition cells after layout)
+
+# Nets through the compact top's overflowing gcell edges at global route, by release 1.4's trace, in the band
+# between the metadata macros, where the overflow lies
+.PHONY: overflow-nets-top-compact
+
+overflow-nets-top-compact:
+	$(MAKE) --no-print-directory overflow-nets-top OVERFLOW_WORK=$(ROOT)/build/overflow/top_compact \
+	    OVERFLOW_RESULTS=$(COMPACT_TOP_BASE) OVERFLOW_REPORTS=$(BUILD)/pecan_tlu_compact/reports/asap7/pecan_tlu_compact/base \
+	    OVERFLOW_REGION="101.0 187.92 224.0 246.24" \
+	    OVERFLOW_LEFS="$(COMPACT_PARTITION_BASE)/tlu_quadrant.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef"

@@ -245,8 +245,11 @@ quadrants = sorted((name for name, entry in components.items() if entry[0] == "t
 if len(quadrants) != 4 or "tlu_quadrant" not in sizes:
     fail("the DEF needs four tlu_quadrant partitions and a LEF that gives their size")
 width, height = sizes["tlu_quadrant"]
-lower = [name for name in quadrants if components[name][2] < die[3] / 2]
-upper = [name for name in quadrants if components[name][2] >= die[3] / 2]
+rows = sorted(set(components[name][2] for name in quadrants))
+if len(rows) != 2:
+    fail(f"the partitions stand in {len(rows)} rows, not two")
+lower = [name for name in quadrants if components[name][2] == rows[0]]
+upper = [name for name in quadrants if components[name][2] == rows[1]]
 channel = (max(components[name][2] + height for name in lower), min(components[name][2] for name in upper))
 west_column = min(components[name][1] for name in quadrants)
 fence = regions.get("writeback_west_region", [[None] * 4])[0]

@@ -91,9 +91,9 @@ foreach {key label pattern} $units {
 # Cells that the layout flow adds, by the names it gives them
 set origins [list \
     ports   "port buffers"      {^(input|output)[0-9]+$} \
-    repair  "repair buffers"    {^(load_slew|rebuffer|wire|split|max_cap|max_length)[0-9]+$} \
+    repair  "repair buffers"    {^(load_slew|rebuffer|wire|split|max_cap|max_length|eco_slew)[0-9]+$} \
     rebuilt "rebuilt logic"     $rebuilt_pattern \
-    hold    "hold repair cells" {^hold[0-9]+$} \
+    hold    "hold repair cells" {^(eco_)?hold[0-9]+$} \
     clock   "clock-tree cells"  $clock_pattern \
     scan    "scan buffers"      $scan_pattern \
     ties    "tie copies"        {}]
@@ -170,7 +170,7 @@ proc kind_of_cell {name master type added} {
         return hold
     }
     if {[regexp {^BUFx} $master]} {
-        if {[regexp {^hold[0-9]+$} $name]} {
+        if {[regexp {^(eco_)?hold[0-9]+$} $name]} {
             return hold
         }
         return buffer

@@ -844,7 +844,7 @@ locked limits gave the four findings below. None eases a limit or a target.
        both.
      - The outline goals of ``pecan_tlu_compact`` and of release 1.4's
        ``pecan_tlu``, and the top floorplan check of each
-     - partly run: the compact top floorplan check passes its outline goals on the CI flow's placed compact top and fails on a copy whose aspect goal names the 2:1 outline; the compact top was not signed off, so its goals check has not run
+     - run: sign-off's goals check passed on ``pecan_tlu_compact`` (run compact_top, outline 325.296 x 246.24 um, aspect 1.3211, 80,101 um2), and release 1.4's four configurations passed theirs; the compact top floorplan check passes on the routed compact top and fails on a copy whose aspect goal names the 2:1 outline
    * - C2
      - A 2:1 layout of 80,706 um2 passed the compact configuration's only
        outline goal, the area. One frozen pin list for both pairs fails by
@@ -857,7 +857,7 @@ locked limits gave the four findings below. None eases a limit or a target.
        compact layouts for the compact pair.
      - The ``die_aspect`` goal of ``pecan_tlu_compact``, ``make
        check-frozen`` and ``make check-frozen-compact``
-     - partly run: ``make check-frozen-compact`` passes on the compact partition's list from its first accepted layout and fails with ``core_clk`` moved one track; the top's list waits for a routed compact top, and the ``die_aspect`` goal has not run in sign-off
+     - run: ``make check-frozen-compact`` passes on both compact lists, each from its level's first accepted layout (compact_q3, compact_top), and fails with ``core_clk`` moved one track at either level; the ``die_aspect`` goal passed in sign-off of compact_top
    * - C3
      - A fill stage for the lower pair in the channel would add about 574
        flops, and its registers would drive the lower pins from about 6 um
@@ -869,7 +869,7 @@ locked limits gave the four findings below. None eases a limit or a target.
        A register is added only where a path report calls for it.
      - Flat timing of the compact pair (every partition pin of the four
        copies inside its budget)
-     - not run: the compact top does not route, so no flat timing of the compact pair exists; the budgets are derived in *Pecan-TLU specification* (Compact budgets)
+     - run: flat timing of compact_top with compact_q3 in all four corner and mode pairs puts all 2,236 partition pins of the four copies inside their budgets (worst margin 12.6 ps at FF, 20.6 ps at SS) with no stage in the channels
    * - C4
      - Release 1.4 rebuilt beside the new lock fails its lock check, because
        its checkout lacks the two compact limits files.

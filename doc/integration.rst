@@ -587,7 +587,7 @@ The compact derivative is a second product: the same RTL in a 4:3 slot of
 325.296 x 246.24 um at 1.06 GHz, with the top's logic in a band along the
 north edge and the four partitions in two rows under it (*Pecan-TLU
 specification*, Compact derivative). Its hand-off views have the same names
-and kinds as release 1.4's and are written by the compact targets of ``make
+and kinds as release 1.4's and are written by ``make views-compact`` into ``build/views_compact``, by the steps of ``make
 views``.
 
 .. list-table::

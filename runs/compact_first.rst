@@ -123,9 +123,207 @@ height. Release 1.4's spine carried the same buses over its 86 um width and
 its length. No layout of the band tried here routes, so the compact top's
 global-route overflow and routing stay open.
 
+Top level: the band made taller
+===============================
+
+The detailed router's 1,340 violations in compact_t2 lay in one column of
+the band, from x = 150 to 180 um over its whole height: over the two middle
+slices, where the buses that cross between the band's halves have M6 alone,
+and at the mouth of channel V below them. A count of the global route's
+guides across vertical cuts of the band read 2,300 to 2,900 horizontal wires
+between x = 95 and 240 um, against some 2,700 tracks where no macro stands
+and some 1,600 over the slices (M6 over 28 um and M2, M4 and M6 over the
+20 um under them). Six more layouts of the band were judged at global route,
+each from the congestion report by region and its picture:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 41 13 16 21
+
+   * - Run
+     - Change against compact_t2
+     - Worst slack after the tree (flow)
+     - Global route overflow
+     - Result
+   * - compact_t5
+     - Metadata macros at the band's ends beside the write-back stations,
+       slices with 9 um pair channels, 6 um gaps and a 20 um middle gap,
+       channel V kept clear of cells
+     - -112.3 ps
+     - 22,157 tracks on 8,883 gcells
+     - Worse: the metadata macros' 1,024 data wires then cross the fill
+       spans and the middle
+   * - compact_t6
+     - Slices as compact_t5, metadata macros as compact_t2, channel V kept
+       clear
+     - -99.1 ps
+     - 23,025 tracks on 10,693 gcells
+     - Worse: the fill queues that the placer had put in channel V move
+       into the band, and the overflow stands over the middle slices
+   * - compact_t7
+     - Outline 325.296 x 246.24 um: south strip 6.48 um and channel H
+       8.64 um, so that the band is 58.32 um high; macros as compact_t2
+     - -106.5 ps
+     - 6,838 tracks on 3,488 gcells
+     - Routed without a violation; sign-off passed every check but its own
+       record (not a recorded run); spares 26.5 um from one cell
+   * - compact_t8
+     - As compact_t7 with channel V kept clear
+     - -47.2 ps
+     - 46,163 tracks on 10,199 gcells
+     - Worse, as compact_t6
+   * - compact_t9
+     - As compact_t7 with a 20 um middle gap between the slice pairs
+     - -60.5 ps
+     - 6,660 tracks on 3,591 gcells
+     - Stopped at global route: no better than compact_t7
+   * - compact_t10
+     - As compact_t7 with channel V's rows covered in full by the spare
+       islands
+     - -46.2 ps
+     - 5,535 tracks on 2,980 gcells
+     - Routed without a violation; taken as the compact top
+
+The flow's worst slack after the tree counts the layout's own limits on the
+partition output pins, which sign-off and flat timing do not read.
+
+compact_t7's spare check found an inverter 26.5 um from the nearest spare
+flop: the global route's repair had moved it 113 um, from channel H at
+(70.7, 96.4) um into channel V at (163.8, 140.9) um, after the islands had
+been chosen on the placement. compact_t10 lets the islands cover channel V's
+rows in full (``SPARE_COVER_BOXES``), and its spare check passes at 19.4 um.
+
+compact_t10's sign-off failed one check, electrical, on one net: net24412, a
+246 um branch of the test-mode tree from ``load_slew24411`` at (99.1, 215.5)
+um to the core reset synchronizer's bypass at (157.6, 198.7) um and on to
+``load_slew24412`` at (242.4, 198.2) um, reached 0.408 ns at
+``load_slew24412/A`` and 0.341 ns at the bypass's select against the
+0.32 ns limit at SS, where the flow's own extraction had kept it under its
+20% margin. Its flat timing held 4.7 ps at FF on ``axi_rdata[183]``, with
+fourteen ``axi_rdata`` inputs from 4.7 to 5.0 ps against the specification's
+5 ps. Both were fixed by an ECO on the routed database, a scripted step after
+the routed repair (``flow/pecan_tlu_compact/post_route.tcl`` reading
+``eco_pins.txt``): a buffer at the synchronizer that drives its two pins and
+the branch east, and a delay cell in front of each of the fourteen registers.
+The ECO added 15 cells (one BUFx4f, fourteen HB1xp67 delay cells); with the
+layout's cells locked, the detailed placer moved only those, the most by
+4.6 um, and the router closed from 78 markers to none. The layout after the
+ECO is run compact_top.
+
+Compact top: the signed-off layout
+==================================
+
+Run compact_top is compact_t10 with its ECO (layout scripts of commit
+75f07ea), measured on the working build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Item
+     - compact_top
+   * - Sign-off
+     - ``SIGNOFF PASS pecan_tlu_compact``: 30 passed with the lock, against the compact partition's run compact_q3; setup +46.3 ps, hold +3.8 ps (sign-off's figures, on the partition's views)
+   * - Flat timing, four corner and mode pairs (``make flat-timing-compact``)
+     - Setup +45.0 ps at SS (``axi_rdata[152]``), hold +6.2 ps at FF
+       (``axi_rdata[254]``), skew 61.9 ps at SS and 31.7 ps at FF; all
+       2,236 partition pins (2,296 in shift mode) inside their budgets,
+       worst margin 12.6 ps at FF; no top port missed (10 without a timed
+       path in the functional mode, 6 without a budget)
+   * - Before the ECO (compact_t10)
+     - Setup +44.9 ps, hold +4.7 ps at FF
+   * - Global route overflow
+     - 5,535 tracks on 2,980 gcells; 5,302 in the band between the
+       metadata macros, 1,218 of 1,864 wires over capacity on M6, in the
+       columns x = 146 to 176 um over the two middle slices (``make
+       overflow-nets-top-compact``); detailed routing left no violation
+   * - Spares (``make check-spares-top-compact``)
+     - 52 islands; worst logic cell 19.4 um from a spare flop
+   * - SLVT (the top's floorplan check)
+     - 2,693 of 36,981 cells, 7.28%
+   * - Scan shift, four-state run of the routed netlists
+     - all nine chains shift; ``make fourstate-netlist-compact`` passes
+   * - Frozen pins
+     - list generated from this layout; the check passes and fails with
+       ``core_clk`` moved one track
+   * - IR drop
+     - 1.98% static drop (13.9 mV) at the top with the assumed bump map, reading the partition of run compact_q3 (its own 0.342%)
+   * - Power, energy per tile
+     - 330.1 mW over the unlimited walk (release 1.4's pecan_tlu at 943 ps: 328.2 mW): partitions and SRAMs 301.0, the top's registers 12.9, logic 11.0, clock tree 5.2, leakage 1.3; 47.35 nJ per tile (330.1 mW x 152.1 cycles x 0.943 ns; release 1.4: 47.08 nJ)
+
+Hold cells at the top by the start of their chain (``make
+hold-chains-top-compact``; the tool's period setting reads 833 ps, which no
+hold figure uses): 3,373 in all, of which ``axi_rdata`` 1,023, logic after
+the distributor's registers 1,094, ``wb_in`` 600, logic after the beat
+steer's registers 283, every other start under 100 (release 1.4's r14_top:
+6,953; ``axi_rdata`` 1,578, distributor 1,081, ``wb_in`` 646, beat steer
+613, read stations 240 to 576 each). The distributor's chains lead to the
+partitions' ``fill_`` pins, whose inputs the layout holds to the partition's
+minimum budget at FF from the copy's mean clock arrival (*Pecan-TLU
+specification*, Compact budgets), as in release 1.4; ``wb_in``'s lead from
+the port to the west station, whose input budget asks the same hold. The
+read stations' chains of release 1.4 are nearly absent here (2 to 6 cells
+each); the cause was not traced.
+
+The ``axi_rdata`` hold requirement at FF, in parts over its 512 ports
+(``make hold-parts-top-compact``): uncertainty 8.0 ps, OCV on the clock paths
+26.2 ps, the capture register's clock 20.5 ps after the budgets' reference,
+its hold time 6.1 ps, against a bare path of 17.3 ps: the mean bit needs
+43.4 ps of delay cells (release 1.4: 51.9 ps), and 1,023 cells stand on the
+group's shortest paths.
+
+Cells by unit and kind after layout (``make cell-counts-compact``), against
+release 1.4's layouts at 943 ps; units whose counts differ by over 10% are
+named, every other unit is within 1%:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 36
+
+   * - Level, kind
+     - Release 1.4
+     - Compact
+     - Cause
+   * - Top, spare cells
+     - 640 (40 islands)
+     - 822 (52 islands)
+     - The islands cover channel V's rows in full and the new outline's
+       lattice
+   * - Top, buffers and repeaters
+     - 3,594
+     - 5,573
+     - Port buffers: 1,975 of release 1.4's were resized to delay cells
+       (counted as hold cells), 104 here; repair buffers 2,882 against
+       3,132 for the longer crossings of the band and the lower pair's
+       95 um wires
+   * - Top, hold cells
+     - 6,953
+     - 3,373
+     - As above: 2,956 hold repair cells against 4,668, and 431 delay
+       cells under other names against 2,285
+   * - Top, total
+     - 38,431
+     - 36,981
+     - -3.8%
+   * - Partition, hold cells
+     - 1,258
+     - 1,642
+     - Chains from the ``fill_`` pins 119 against 242 (the near pair's
+       shortest ``fill_`` delay), from ``scan_in`` 17 against 39 (the
+       chains end by the north edge), after unnamed logic 497 against 723
+       (not traced further)
+   * - Partition, total
+     - 18,711
+     - 19,016
+     - +1.6%
+
+
 What was not run
 ================
 
-compact_t3 and compact_t4 were stopped at global route. compact_t1 used a
+compact_t3, compact_t4, compact_t5, compact_t6, compact_t8 and compact_t9
+were stopped at global route. compact_t7 and compact_t10 were signed off
+without recording (compact_t7 failed its own record check alone, compact_t10
+also electrical), from worktrees of their own. compact_t1 used a
 stand-in partition abstract and release 1.4's partition views, because the
 compact partition's abstract was not yet written.

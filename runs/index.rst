@@ -1003,10 +1003,88 @@ level's core area. A dash means the stage did not produce the figure.
      - 78,173
      - -
      - compact_first.rst
+   * - compact_t5
+     - pecan_tlu
+     - global route
+     - -112.3 (tree)
+     - -
+     - +0.8
+     - 8,883 gcells, 22,157 tracks
+     - -
+     - 78,173
+     - -
+     - compact_first.rst
+   * - compact_t6
+     - pecan_tlu
+     - global route
+     - -99.1 (tree)
+     - -
+     - +0.2
+     - 10,693 gcells, 23,025 tracks
+     - -
+     - 78,173
+     - -
+     - compact_first.rst
+   * - compact_t7
+     - pecan_tlu
+     - sign-off, not recorded
+     - +66.6 (sign-off)
+     - -
+     - +3.0 (sign-off)
+     - 3,488 gcells, 6,838 tracks
+     - 0 router violations
+     - 78,871
+     - -
+     - compact_first.rst
+   * - compact_t8
+     - pecan_tlu
+     - global route
+     - -47.2 (tree)
+     - -
+     - -3.4
+     - 10,199 gcells, 46,163 tracks
+     - -
+     - 78,871
+     - -
+     - compact_first.rst
+   * - compact_t9
+     - pecan_tlu
+     - global route
+     - -60.5 (tree)
+     - -
+     - +7.0
+     - 3,591 gcells, 6,660 tracks
+     - -
+     - 78,871
+     - -
+     - compact_first.rst
+   * - compact_t10
+     - pecan_tlu
+     - sign-off, not recorded, electrical failed
+     - +44.9 (flat)
+     - -
+     - +4.7 (flat FF)
+     - 2,980 gcells, 5,535 tracks
+     - 0 router violations
+     - 78,871
+     - -
+     - compact_first.rst
+   * - compact_top
+     - pecan_tlu
+     - sign-off, SIGNOFF PASS
+     - +45.0 (flat)
+     - -
+     - +6.2 (flat FF)
+     - 2,980 gcells, 5,535 tracks
+     - 0 router violations, sign-off drc passed
+     - 78,871
+     - 36,981 after layout
+     - compact_first.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
-inside the 401.76 x 200.88 um die; its cells are its own, the partitions
-aside.
+inside the 401.76 x 200.88 um die (the compact rows: inside the 325.296 x
+244.08 um die to compact_t6, 325.296 x 246.24 um from compact_t7 on); its
+cells are its own, the partitions aside.
 
 Setup and hold of the sign-off rows are sign-off's figures (setup_slack_ns,
 hold_slack_ns), which time the top on the partition's views; flat rows are

@@ -5,22 +5,39 @@ Release sign-off
 Release 1.5
 ===========
 
-Release 1.5 is not signed off. ``make signoff`` with the compact pair's
-steps was not run on a clean clone in this release, because the compact top
-has no routed database: its detailed route did not close
-(*Compact derivative: first layouts*). What was run on the working build:
+Both compact layouts pass the sign-off command in the working build:
+``signoff run signoff/tlu_quadrant_compact.toml`` (whole, with the lock and
+``--record``): ``SIGNOFF PASS tlu_quadrant_compact``, 27 passed (run
+compact_q3), and ``signoff run signoff/pecan_tlu_compact.toml`` (whole, with
+the lock and ``--record``): ``SIGNOFF PASS pecan_tlu_compact``, 30 passed
+(run compact_top, layout scripts of commit 75f07ea)::
 
-* ``signoff run signoff/tlu_quadrant_compact.toml`` (whole, with the lock
-  and ``--record``): ``SIGNOFF PASS tlu_quadrant_compact``, 27 passed.
-* ``signoff run signoff/pecan_tlu_compact.toml --early`` on the placed DEF
-  of compact_t2: lock, placement, constrained, exceptions and sdc pass; the
-  run is partial by design.
-* Release 1.4's layouts were built again from placement in the working
-  build after the release's shared changes (the budget table selector, the
-  check scripts' settings): both final DEFs equal the ones before, SHA-256
-  ``a874ce7f976b3fec`` (partition) and ``adca6b3f5ab13708`` (top), first 16
-  digits. Release 1.4's four configurations were not signed off again in
-  this release.
+    SIGNOFF PASS pecan_tlu_compact: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+Clean clone of e65fb7f
+----------------------
+
+``make signoff`` ran on a clean clone of commit e65fb7f (the compact top's
+first band, before it routed), beside the locked limits, with the layouts on
+four threads and the sign-off command on six, in 123.3 minutes. It ended
+``signoff: FAIL`` on the compact top's steps alone::
+
+    SIGNOFF PASS tlu_quadrant_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tlu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pecan_tlu_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS pecan_tlu: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS tlu_quadrant_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    signoff: FAIL: place-top-compact final-top-compact check-top-compact-floorplan-final check-frozen-compact check-spares-top-compact flat-timing-compact scan-top-compact fourstate-netlist-compact bumps-top-compact signoff-top-compact
+
+The compact top's placement stopped in the spare step (``spares: 2 logic
+cells beyond reach of every lattice point, one at (5.02, 149.99) um``): the
+hard side-strip blockages of commit db9fdd6 held no cell out of the strips'
+rows at global placement, and the CI flow, which stops before the spares,
+had not shown it. Commit 7a591eb removes those rows instead. Every project
+check of the other levels passed in the same run, and release 1.4's final
+DEFs equal the working build's byte for byte (SHA-256 ``a874ce7f976b3fec``
+and ``adca6b3f5ab13708``), as does the compact partition's
+(``48e6ebd47b2b0549``).
 
 Release 1.4 beside the compact limits
 =====================================

@@ -108,3 +108,13 @@ overflow-nets-top-compact:
 	    OVERFLOW_RESULTS=$(COMPACT_TOP_BASE) OVERFLOW_REPORTS=$(BUILD)/pecan_tlu_compact/reports/asap7/pecan_tlu_compact/base \
 	    OVERFLOW_REGION="101.0 187.92 224.0 246.24" \
 	    OVERFLOW_LEFS="$(COMPACT_PARTITION_BASE)/tlu_quadrant.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef"
+
+# The spare coverage check failing on copies of both compact levels with their most needed island taken out
+.PHONY: check-spares-bad-compact
+
+check-spares-bad-compact:
+	$(MAKE) --no-print-directory check-spares-bad-top SPARES_TOP_DEF=$(COMPACT_TOP_BASE)/6_final.def \
+	    TOP_CONFIG=$(ROOT)/flow/pecan_tlu_compact/config.mk SPARES_BAD=$(ROOT)/build/spares/bad_compact \
+	    TOP_MACRO_LEFS="$(COMPACT_PARTITION_BASE)/tlu_quadrant.lef $(PLATFORM_LEF)/fakeram7_64x256.lef $(PLATFORM_LEF)/fakeregfile_64x64.lef"
+	$(MAKE) --no-print-directory check-spares-bad-quadrant SPARES_QUADRANT_DEF=$(COMPACT_PARTITION_BASE)/6_final.def \
+	    QUADRANT_CONFIG=$(ROOT)/flow/tlu_quadrant_compact/config.mk SPARES_BAD=$(ROOT)/build/spares/bad_compact

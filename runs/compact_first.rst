@@ -238,7 +238,10 @@ Run compact_top is compact_t10 with its ECO (layout scripts of commit
        columns x = 146 to 176 um over the two middle slices (``make
        overflow-nets-top-compact``); detailed routing left no violation
    * - Spares (``make check-spares-top-compact``)
-     - 52 islands; worst logic cell 19.4 um from a spare flop
+     - 52 islands; worst logic cell 19.4 um from a spare flop; the check
+       fails on a copy without spare_21 (41.1 um), and on a copy of the
+       compact partition without spare_15 (32.3 um) (``make
+       check-spares-bad-compact``)
    * - SLVT (the top's floorplan check)
      - 2,693 of 36,981 cells, 7.28%
    * - Scan shift, four-state run of the routed netlists
@@ -248,6 +251,13 @@ Run compact_top is compact_t10 with its ECO (layout scripts of commit
        ``core_clk`` moved one track
    * - IR drop
      - 1.98% static drop (13.9 mV) at the top with the assumed bump map, reading the partition of run compact_q3 (its own 0.342%)
+   * - Hand-off views (``make views-compact``)
+     - GDS, LEF, Liberty and SPEF of each corner, netlist and both modes'
+       constraints of both levels, both pin order files and the partition's
+       budget table in ``build/views_compact``, spares with their coverage
+       verdict in the manifest; the port check passes all eight LEF and
+       Liberty views and fails on each of three edited copies (``make
+       views-check-bad`` on ``build/views_compact``)
    * - Power, energy per tile
      - 330.1 mW over the unlimited walk (release 1.4's pecan_tlu at 943 ps: 328.2 mW): partitions and SRAMs 301.0, the top's registers 12.9, logic 11.0, clock tree 5.2, leakage 1.3; 47.35 nJ per tile (330.1 mW x 152.1 cycles x 0.943 ns; release 1.4: 47.08 nJ)
 

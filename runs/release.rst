@@ -14,6 +14,34 @@ the lock and ``--record``): ``SIGNOFF PASS pecan_tlu_compact``, 30 passed
 
     SIGNOFF PASS pecan_tlu_compact: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
+Clean clone of 00c1106
+----------------------
+
+``make signoff`` ran on a clean clone of commit 00c1106 (layout sources as
+in commit 75f07ea, with the compact top's frozen list and the recorded
+sign-off row), in an empty build folder beside the locked limits, with the
+layouts on four threads and the sign-off command on eight, while ``make ci``
+ran on another clone. It built every level of both products, signed off all
+six configurations with the lock and ran the project's own checks, in 148.2
+minutes::
+
+    SIGNOFF PASS tlu_quadrant_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tlu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pecan_tlu_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS pecan_tlu: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS tlu_quadrant_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pecan_tlu_compact: 31 passed; not applicable: frozen, antenna, rebuilt
+    signoff: PASS
+
+The record check compared the compact top's recorded row there. The final
+DEFs equal the working build's byte for byte: release 1.4's partition and
+top (SHA-256 ``a874ce7f976b3fec``, ``adca6b3f5ab13708``), the compact
+partition (``48e6ebd47b2b0549``) and the compact top after its ECO
+(``70b662a2faf386f0``), first 16 digits. ``make check-spares-bad-compact``
+and ``make views-compact`` were added or run after the clone's commit, on the
+working build only. ``make ci`` on a clean clone of 00c1106 with an empty
+HOME passed, 11 of 11, in 22.6 minutes.
+
 Clean clone of e65fb7f
 ----------------------
 

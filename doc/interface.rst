@@ -437,6 +437,8 @@ out of reset. The order of requests on AR is free, within these rules:
 * Plane k of block b of tile t is read from COLOR_BASE + 16384t + 4096k + 64b
   under a color ID.
 
+Addresses wrap at 2^40.
+
 The outcome of stray and error beats is given under Requests that meet.
 
 
@@ -623,11 +625,14 @@ All registers are cleared by a ring reset, and by nothing else.
 The core-domain bits of STATUS come from a snapshot that is refreshed about
 every seven ``ring_clk`` cycles, so they are at most eight cycles old when
 they are read. After a ring reset they read 0 until the first snapshot
-arrives. During a core reset they show the loader's reset values.
+arrives. During a core reset they show the loader's reset values, except
+that bit 0 also reads 1 until the ring side has seen a load made before the
+reset.
 
 A start command copies META_BASE, COLOR_BASE, TILE_COUNT, READ_LIMIT and
-DEBUG into the pending set. The core takes the pending set as its walk once it is idle, within a
-few ``ring_clk`` cycles if no walk is running. A start with TILE_COUNT of 0
+DEBUG into the pending set. The core takes the pending set as its walk once
+it is idle, within eight ``ring_clk`` cycles of the start's data word if no
+walk is running and the core is out of reset. A start with TILE_COUNT of 0
 is taken like any other (bit 4 is cleared), loads the configuration and
 clears the core STATUS bits, but fetches nothing. Bit 0 then reads 1 only
 until the ring side has seen the load.
@@ -656,7 +661,8 @@ which has no read limit. With L from 1 to 127 the rule is:
 
 The loader may present a read up to four cycles after the rule first allows
 it, because its count of outstanding reads falls three edges after a beat is
-accepted, but it never presents one that the rule forbids. The loader can keep up to
+accepted, and a metadata read up to seven, because metadata reads are kept
+four issue cycles apart. It never presents one that the rule forbids. The loader can keep up to
 108 reads in flight (64 color slots and 44 metadata lines), so a limit of 108
 or more has no effect.
 
@@ -681,7 +687,8 @@ other tile:
   that the walk may still start after a ring reset (see Resets).
 
 READ_LIMIT applies within a tile as before. The loader starts the next tile
-a few cycles after the last beat of the tile before it is accepted, and each
+six cycles after the last beat of the tile before it is accepted, or later
+while the tile two before it is still being sent to the quadrants, and each
 tile then waits for its own metadata before its colors, so an isolated walk
 runs at well under one tile per 160 cycles. ISOLATE serves debug, not
 sustained traffic.

@@ -71,8 +71,9 @@ address order feed the four quadrants in turn.
    * - Metadata
      - 22 lines of 64 bytes per tile. Line i holds the twelve quad records
        of blocks 3i to 3i+2. Records 0 to 5 lie in bits 239 to 0 and records
-       6 to 11 in bits 495 to 256, 40 bits each from the low end. Bits 255
-       to 240 and 511 to 496 are zero. Records 4 to 11 of line 21 belong to
+       6 to 11 in bits 495 to 256, 40 bits each from the low end. Record
+       4j + q holds quad q of block 3i + j. Bits 255 to 240 and 511 to 496
+       are zero. Records 4 to 11 of line 21 belong to
        no block and are ignored.
    * - Color plane k
      - 64 lines of 64 bytes per tile. Line b holds the 16 pixels of block b,
@@ -374,6 +375,8 @@ workload's L2 model returns reads after 32 to 48 cycles, one beat per cycle.
 It serves the beats that are due oldest first and picks at random among beats
 due in the same cycle, so the order still varies across IDs and each beat
 keeps near its drawn latency. This leaves at least eight cycles of margin.
+Its shader reads the 128 words of each full buffer once, one a cycle, and
+releases the buffer two cycles after its last word returns.
 
 The scheduler issues the planes of a block together and the blocks in order,
 because a block whose planes were requested far apart would hold its first

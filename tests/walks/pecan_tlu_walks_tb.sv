@@ -14,6 +14,11 @@ module pecan_tlu_walks_tb;
   localparam longint RUN_LIMIT_CYCLES = 200000;
   localparam int WINDOW_CYCLES = 30;
   localparam int SLOT_WAIT_CYCLES = 12;
+  localparam int STATUS_AGE_RING_CYCLES = 8;
+  localparam int STATUS_FIRST_SNAPSHOT_EDGE = 12;
+  localparam int QUIET_CYCLES = 2000;
+  localparam int RELOAD_POSITIONS = 30;
+  localparam int HOLD_CYCLES = 1000000;
 
   localparam int REGISTER_CONTROL = 1;
   localparam int REGISTER_META_LO = 2;
@@ -42,6 +47,32 @@ module pecan_tlu_walks_tb;
   int slot_wait_run;
   int slot_wait_longest;
   int slot_waits;
+
+  // L2 reset samples and the arvalid check
+  int axi_reset_low_edges;
+  int axi_reset_high_edges;
+  bit arvalid_check;
+  int arvalid_low_edge;
+
+  // Loader state as the pins show it, for the age of the STATUS snapshot
+  typedef struct {
+    realtime moment;
+    int busy_low;
+    int busy_high;
+    int count_low;
+    int count_high;
+  } loader_state_t;
+
+  loader_state_t state_history[$];
+  bit status_watch;
+  int status_walk;
+  int status_previous_count;
+  realtime ring_rise_time;
+  realtime status_zero_until;
+  realtime status_read_times[$];
+  realtime start_word_times[$];
+  bit ring_monitor_data_next;
+  logic [31:0] ring_monitor_header;
 
   // Design ports
   logic         axi_arvalid;
@@ -150,6 +181,7 @@ module pecan_tlu_walks_tb;
   // Bench models
   tlu_walks_l2 u_l2 (
     .clk     (core_clk),
+    .rst_n   (axi_aresetn),
     .arvalid (axi_arvalid),
     .arready (axi_arready),
     .arid    (axi_arid),
@@ -211,6 +243,17 @@ module pecan_tlu_walks_tb;
     test_name = "start_dropped";
     walk_count = 0;
     slot_wait_walk = -1;
+    axi_reset_low_edges = 0;
+    axi_reset_high_edges = 0;
+    arvalid_check = 0;
+    arvalid_low_edge = 0;
+    status_watch = 0;
+    status_walk = -1;
+    status_previous_count = 0;
+    ring_rise_time = 0.0;
+    status_zero_until = 0.0;
+    ring_monitor_data_next = 0;
+    ring_monitor_header = '0;
     run_seed = 32'h1;
     if ($value$plusargs("period_ns=%f", plusarg_period)) begin
       core_period = plusarg_period;
@@ -301,6 +344,64 @@ module pecan_tlu_walks_tb;
         slot_waits++;
       end
       slot_wait_run = 0;
+    end
+  end
+
+  // Check that arvalid is low from the first edge that samples axi_aresetn low, and rises no earlier than the edge
+  // after the first that samples it high
+  always begin
+    @(posedge core_clk);
+    if (axi_aresetn) begin
+      axi_reset_high_edges++;
+      axi_reset_low_edges = 0;
+    end else begin
+      axi_reset_low_edges++;
+      axi_reset_high_edges = 0;
+    end
+    @(negedge core_clk);
+    if (arvalid_check && axi_reset_low_edges > 0) begin
+      if (axi_arvalid !== 1'b0) begin
+        fail($sformatf("axi_arvalid %b (ID %0d) after edge %0d of the L2 reset, which samples axi_aresetn low",
+                       axi_arvalid, axi_arid, axi_reset_low_edges));
+      end else if (arvalid_low_edge == 0) begin
+        arvalid_low_edge = axi_reset_low_edges;
+      end
+    end
+    if (arvalid_check && axi_reset_high_edges == 1 && axi_arvalid !== 1'b0) begin
+      fail($sformatf("axi_arvalid %b (ID %0d) after the first edge that samples axi_aresetn high", axi_arvalid,
+                     axi_arid));
+    end
+  end
+
+  // Time the data word of each STATUS read and each start command at the ring input
+  always begin
+    @(posedge ring_clk);
+    if (!ring_rst_n) begin
+      ring_monitor_data_next = 0;
+    end else if (ring_in_valid) begin
+      if (!ring_monitor_data_next) begin
+        ring_monitor_header = ring_in_data;
+        ring_monitor_data_next = ring_in_data[31:30] != 2'b00;
+      end else begin
+        ring_monitor_data_next = 0;
+        if (ring_monitor_header[31:30] == 2'b10 && ring_monitor_header[29:24] == '0
+            && int'(ring_monitor_header[7:0]) == REGISTER_STATUS) begin
+          status_read_times.push_back($realtime);
+        end
+        if (ring_monitor_header[31:30] == 2'b01 && ring_monitor_header[29:24] == '0
+            && int'(ring_monitor_header[7:0]) == REGISTER_CONTROL && ring_in_data[0]) begin
+          start_word_times.push_back($realtime);
+        end
+      end
+    end
+  end
+
+  // Record the bounds of busy and the completed-tile count at each core edge
+  always begin
+    @(posedge core_clk);
+    @(negedge core_clk);
+    if (status_watch) begin
+      record_loader_state();
     end
   end
 
@@ -460,6 +561,7 @@ module pecan_tlu_walks_tb;
     write_configuration(surface, isolate, limit);
     ring_write(REGISTER_CONTROL, 32'd1);
     walk = expect_walk(surface, isolate, limit);
+    track_status(walk);
     $display("[%0t] walk %0d started: %0d tiles, metadata at %h, colors at %h, read limit %0d, ISOLATE %0d",
              $realtime, walk_count, surface.tile_count, surface.meta_base, surface.color_base, limit, isolate);
   endtask
@@ -511,6 +613,7 @@ module pecan_tlu_walks_tb;
     repeat (4) @(posedge ring_clk);
     repeat (4) @(posedge core_clk);
     l2_power_up = 0;
+    arvalid_check = 1;
     $display("[%0t] out of power-up reset", $realtime);
   endtask
 
@@ -530,6 +633,21 @@ module pecan_tlu_walks_tb;
     core_rst_n = 1'b1;
     core_release_cycle = core_cycle;
     $display("[%0t] core reset released", $realtime);
+  endtask
+
+  task automatic axi_reset_assert();
+    @(negedge core_clk);
+    #(0.1);
+    axi_aresetn = 1'b0;
+    arvalid_low_edge = 0;
+    $display("[%0t] axi_aresetn asserted with the L2's reset, %0d reads outstanding", $realtime, reads_outstanding);
+  endtask
+
+  task automatic axi_reset_release();
+    @(negedge core_clk);
+    #(0.1);
+    axi_aresetn = 1'b1;
+    $display("[%0t] axi_aresetn released", $realtime);
   endtask
 
   // Time of the first ring_clk rising edge at or after a given time
@@ -570,6 +688,8 @@ module pecan_tlu_walks_tb;
     @(posedge ring_clk);
     #(RING_PERIOD / 2.0);
     ring_rst_n = 1'b1;
+    ring_rise_time = $realtime;
+    status_zero_until = $realtime - RING_PERIOD / 2.0 + real'(STATUS_FIRST_SNAPSHOT_EDGE) * RING_PERIOD;
     repeat (4) @(posedge ring_clk);
     $display("[%0t] ring reset released", $realtime);
   endtask
@@ -946,6 +1066,567 @@ module pecan_tlu_walks_tb;
     slot_wait_round("isolated walk behind a slow shader", 50, 4, 600);
   endtask
 
+  // Loader state at the pins
+  function automatic void track_status(input int walk);
+    if (state_history.size() > 0) begin
+      status_previous_count = state_history[$].count_high;
+    end
+    status_walk = walk;
+  endfunction
+
+  function automatic int tiles_shown_full();
+    int shown;
+    shown = full_rise_cycle[0].size();
+    for (int port = 1; port < PORTS; port++) begin
+      if (full_rise_cycle[port].size() < shown) begin
+        shown = full_rise_cycle[port].size();
+      end
+    end
+    return shown;
+  endfunction
+
+  // Tiles of a walk that every port has shown full
+  function automatic int tiles_full(input int walk);
+    int full;
+    full = 0;
+    for (int n = 0; n < tiles_shown_full() && n < tile_stream.size(); n++) begin
+      if (int'(tile_stream[n].walk) == walks[walk].number) begin
+        full++;
+      end
+    end
+    return full;
+  endfunction
+
+  // Tiles of a walk whose reads have all been presented and returned
+  function automatic int tiles_returned(input int walk);
+    surface_t surface;
+    int returned;
+    surface = surfaces[walks[walk].surface_index];
+    returned = 0;
+    for (int tile = 0; tile < tiles_started(walk); tile++) begin
+      if (tile_reads_of(walk, tile) == METADATA_LINES + tile_color_beats(surface, tile)
+          && tile_outstanding_of(walk, tile) == 0) begin
+        returned++;
+      end
+    end
+    return returned;
+  endfunction
+
+  // Bound busy and the completed-tile count from the pins. A tile is completed no earlier than its last beat is
+  // accepted and no later than every port shows it full. Busy is certain while a started tile has reads left,
+  // and possible until every tile that the walk can still start is shown full.
+  function automatic void record_loader_state();
+    loader_state_t state;
+    int walk;
+    int started;
+    int full;
+    int returned;
+    bit stopped;
+    bit ended;
+    if (core_reset_low_edges >= 4) begin
+      status_walk = -1;
+    end
+    state.moment = core_edge_time;
+    state.busy_low = 0;
+    state.busy_high = 0;
+    state.count_low = 0;
+    state.count_high = 0;
+    walk = status_walk;
+    if (walk >= 0) begin
+      started = tiles_started(walk);
+      full = tiles_full(walk);
+      returned = tiles_returned(walk);
+      stopped = stop_walk == walk && core_cycle > stop_pin_edge;
+      ended = full == walks[walk].tiles || stopped && core_cycle > stop_last_start && full == started;
+      if (started == 0) begin
+        state.busy_high = 1;
+        state.count_high = status_previous_count;
+      end else begin
+        state.busy_low = int'(returned < started || !stopped && started < walks[walk].tiles);
+        state.busy_high = int'(!ended);
+        state.count_low = full;
+        state.count_high = returned > full ? returned : full;
+      end
+    end
+
+    // Edge 3 of a core reset may or may not clear the state
+    if (core_reset_low_edges == 3) begin
+      state.busy_low = 0;
+      state.count_low = 0;
+    end
+    state_history.push_back(state);
+    while (state_history.size() > 0 && state_history[0].moment < core_edge_time - 200.0) begin
+      void'(state_history.pop_front());
+    end
+  endfunction
+
+  function automatic string range_text(input int low, input int high);
+    return low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d", low, high);
+  endfunction
+
+  // Compare a STATUS read with the loader's state over the eight ring cycles before the node took the read's data
+  // word. One more core period is allowed, because the snapshot register samples the state a cycle late. All core
+  // bits at 0 pass up to edge 12 after the ring reset pin rises, before the first snapshot must have arrived. Only
+  // the first stale read of a burst counts as an error, so that a run reaches its later rounds.
+  function automatic bit check_status_age(input string label, input logic [31:0] value, input realtime moment,
+                                          input bit count_error);
+    int busy;
+    int count;
+    bit matched;
+    bit seen;
+    int busy_low;
+    int busy_high;
+    int count_low;
+    int count_high;
+    busy = int'(value[0]);
+    count = int'(value[31:16]);
+    matched = 0;
+    seen = 0;
+    busy_low = 1;
+    busy_high = 0;
+    count_low = 65535;
+    count_high = 0;
+    foreach (state_history[i]) begin
+      if (state_history[i].moment >= moment - real'(STATUS_AGE_RING_CYCLES) * RING_PERIOD - core_period
+          && state_history[i].moment <= moment) begin
+        seen = 1;
+        busy_low = state_history[i].busy_low < busy_low ? state_history[i].busy_low : busy_low;
+        busy_high = state_history[i].busy_high > busy_high ? state_history[i].busy_high : busy_high;
+        count_low = state_history[i].count_low < count_low ? state_history[i].count_low : count_low;
+        count_high = state_history[i].count_high > count_high ? state_history[i].count_high : count_high;
+        if (busy >= state_history[i].busy_low && busy <= state_history[i].busy_high
+            && count >= state_history[i].count_low && count <= state_history[i].count_high) begin
+          matched = 1;
+        end
+      end
+    end
+    if (value[31:16] == '0 && value[5] == 1'b0 && value[3:2] == 2'b00 && value[0] == 1'b0
+        && moment <= status_zero_until) begin
+      matched = 1;
+    end
+    $display("[%0t] status %s: %h read %0.1f ns after the ring reset pin rose (busy %0d, %0d tiles completed), loader busy %s with %s tiles completed over the eight ring cycles before",
+             $realtime, label, value, moment - ring_rise_time, busy, count, range_text(busy_low, busy_high),
+             range_text(count_low, count_high));
+    if (!seen) begin
+      fail($sformatf("status %s: no record of the loader's state before the read", label));
+    end else if (!matched && count_error) begin
+      fail($sformatf("status %s: %h read %0.1f ns after the ring reset pin rose shows busy %0d with %0d tiles completed, but over the eight ring cycles before the loader was busy %s with %s tiles completed",
+                     label, value, moment - ring_rise_time, busy, count, range_text(busy_low, busy_high),
+                     range_text(count_low, count_high)));
+    end else if (!matched) begin
+      $display("[%0t] status %s: stale as well", $realtime, label);
+    end
+    if (value[3:2] != 2'b00 || value[5] != 1'b0 || value[15:6] != '0) begin
+      fail($sformatf("status %s: error or unused bits set in %h", label, value));
+    end
+    return matched;
+  endfunction
+
+  // Send STATUS reads back to back and check each against the loader's state
+  task automatic read_status_burst(input string label, input int reads);
+    logic [31:0] value;
+    bit fresh;
+    fresh = 1;
+    status_read_times.delete();
+    for (int i = 0; i < reads; i++) begin
+      ring_send({2'b10, 6'd0, 16'd0, 8'(REGISTER_STATUS)});
+      ring_send(32'h600d_cafe);
+    end
+    for (int i = 0; i < reads; i++) begin
+      ring_take(value);
+      if (status_read_times.size() == 0) begin
+        fail($sformatf("status %s: read %0d answered with no data word seen at the ring input", label, i));
+      end else begin
+        fresh &= check_status_age($sformatf("%s, read %0d", label, i), value, status_read_times.pop_front(), fresh);
+      end
+    end
+  endtask
+
+  task automatic wait_first_read(input int walk, input string label, output bit presented);
+    int waited;
+    waited = 0;
+    while (!tile_first_presented.exists(tile_key(walk, 0)) && waited < QUIET_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    presented = tile_first_presented.exists(tile_key(walk, 0));
+    if (!presented) begin
+      fail($sformatf("%s: no read of walk %0d presented within %0d cycles of its start", label, walks[walk].number,
+                     QUIET_CYCLES));
+    end
+  endtask
+
+  // Reset the core a set number of ring cycles after a start's data word, but no earlier than five cycles after
+  // the start's first read is on AR, with an L2 reset inside the core reset. The start was loaded, so nothing may be
+  // presented afterwards until the next start.
+  task automatic reload_round(input int position, input surface_t surface);
+    int walk;
+    longint presented;
+    longint fall_edge;
+    int reads;
+    int quiet_reads;
+    int resets;
+    realtime word_time;
+    realtime fall_time;
+    bit seen;
+    logic [31:0] echo;
+    string label;
+    label = $sformatf("core reset %0d", position);
+
+    // Start with the loader idle
+    ar_quiet = 0;
+    start_word_times.delete();
+    ring_send({2'b01, 6'd0, 16'd0, 8'(REGISTER_CONTROL)});
+    ring_send(32'd1);
+    walk = expect_walk(surface, 0, 0);
+    track_status(walk);
+    wait_first_read(walk, label, seen);
+    if (!seen) begin
+      return;
+    end
+
+    // Reset the core, then the L2 inside the core reset
+    presented = tile_first_presented[tile_key(walk, 0)] - 1;
+    word_time = start_word_times.size() > 0 ? start_word_times[0] : 0.0;
+    if (start_word_times.size() == 0) begin
+      fail($sformatf("%s: no start command seen at the ring input", label));
+    end
+    while (core_cycle < presented + 5 || $realtime < word_time + real'(position) * RING_PERIOD) begin
+      @(posedge core_clk);
+    end
+    fall_edge = core_cycle;
+    reads = reads_of(walk);
+    resets = l2_resets;
+    core_reset_assert();
+    fall_time = $realtime;
+    repeat (2) @(negedge core_clk);
+    axi_reset_assert();
+    repeat (6) @(negedge core_clk);
+    axi_reset_release();
+    ar_quiet = 1;
+    quiet_reads = reads_of(walk);
+    repeat (2) @(negedge core_clk);
+    core_reset_release();
+
+    // Watch AR stay quiet
+    repeat (QUIET_CYCLES) @(posedge core_clk);
+    $display("[%0t] %s: core_rst_n fell %0.1f ns after the start's data word and %0d cycles after walk %0d's first read was on AR, after %0d of its reads, %0d more presented until axi_aresetn rose, %0d in the %0d cycles after",
+             $realtime, label, fall_time - word_time, fall_edge - presented,
+             walks[walk].number, reads, quiet_reads - reads, reads_of(walk) - quiet_reads, QUIET_CYCLES);
+    if (l2_resets != resets + 1) begin
+      fail($sformatf("%s: the L2 model was not reset", label));
+    end
+    ring_take(echo);
+    if (echo !== 32'd1) begin
+      fail($sformatf("ring: write of register %0d echoed %h, sent %h", REGISTER_CONTROL, echo, 32'd1));
+    end
+    check_status($sformatf("%s, %0d cycles after it", label, QUIET_CYCLES), 0, 0, 0, 0);
+  endtask
+
+  task automatic test_start_not_reloaded();
+    surface_t surface;
+    surface_t last;
+    int walk;
+    return_latency_low = 16;
+    return_latency_high = 32;
+    surface = make_surface(60, FRAGMENTS_ONE, 2);
+    write_configuration(surface, 0, 0);
+    for (int position = 0; position < RELOAD_POSITIONS; position++) begin
+      reload_round(position, surface);
+    end
+
+    // Run a walk after the resets
+    ar_quiet = 0;
+    last = make_surface(61, FRAGMENTS_TWO, 2);
+    start_walk(last, 0, 0, walk);
+    wait_consumed("walk after the core and L2 resets");
+    check_status("after the walk after the core and L2 resets", 0, 0, 0, 2);
+    check_walk("walk after the core and L2 resets", walk, 0);
+  endtask
+
+  // Ring reset with a core reset inside it, while a walk is held busy by a shader that keeps both buffers
+  task automatic status_hold_round(input int position, input surface_t surface);
+    int walk;
+    int waited;
+    longint pin_edge;
+    realtime pin_time;
+    longint fall_ring_edge;
+    string label;
+    label = $sformatf("held walk %0d", position);
+
+    // Keep both buffers. The shader draws its release delay up to this bound, so the round checks that they stay
+    // full before the resets.
+    shader_release_delay = HOLD_CYCLES;
+    start_walk(surface, 0, 0, walk);
+
+    // Wait until both buffers of every port hold a tile of the walk
+    waited = 0;
+    while (tiles_full(walk) < 2 && waited < 10000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (12 + position) @(posedge ring_clk);
+    $display("[%0t] %s: %0d tiles shown full at every port, full flags %b %b %b %b", $realtime, label,
+             tiles_full(walk), read_full[0], read_full[1], read_full[2], read_full[3]);
+    if (tiles_full(walk) != 2 || read_full[0] != 2'b11 || read_full[1] != 2'b11 || read_full[2] != 2'b11
+        || read_full[3] != 2'b11) begin
+      fail($sformatf("%s: the walk is not held with both buffers full", label));
+    end
+
+    // Reset the ring for 10 ring cycles, and the core for 10 core cycles from two ring cycles in
+    @(posedge core_clk);
+    #(0.02);
+    plan_ring_reset(core_cycle + 1, 1.0, pin_edge, pin_time);
+    ring_reset_fall(pin_time, 1.0);
+    fall_ring_edge = ring_cycle;
+    repeat (2) @(posedge ring_clk);
+    core_reset_assert();
+    repeat (9) @(negedge core_clk);
+    core_reset_release();
+    while (ring_cycle < fall_ring_edge + 9) begin
+      @(posedge ring_clk);
+    end
+    ring_reset_rise();
+    read_status_burst(label, 4);
+  endtask
+
+  // Ring reset alone in mid-walk, held until the walk has ended with its started tiles
+  task automatic status_stop_round(input int position, input surface_t surface);
+    int walk;
+    int waited;
+    int started;
+    longint pin_edge;
+    realtime pin_time;
+    string label;
+    label = $sformatf("stopped walk %0d", position);
+    start_walk(surface, 0, 0, walk);
+    waited = 0;
+    while (tiles_full(walk) < 1 && waited < 10000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    repeat (position) @(posedge ring_clk);
+
+    // Reset the ring and let the started tiles finish
+    @(posedge core_clk);
+    #(0.02);
+    plan_ring_reset(core_cycle + 1, 1.0, pin_edge, pin_time);
+    stop_walk = walk;
+    stop_pin_edge = pin_edge;
+    stop_last_start = pin_edge + longint'(WINDOW_CYCLES);
+    ring_reset_fall(pin_time, 1.0);
+    repeat (WINDOW_CYCLES + 10) @(posedge core_clk);
+    started = tiles_started(walk);
+    stop_stream(walk, started);
+    wait_consumed(label);
+    $display("[%0t] %s: walk %0d ended with %0d of %0d tiles started", $realtime, label, walks[walk].number, started,
+             walks[walk].tiles);
+
+    // Read STATUS well after the walk's end
+    repeat (10) @(posedge ring_clk);
+    ring_reset_rise();
+    read_status_burst(label, 4);
+    check_status($sformatf("%s, after the walk", label), 0, 0, 0, started);
+    stop_walk = -1;
+  endtask
+
+  task automatic test_status_after_ring_reset();
+    surface_t held;
+    surface_t stopped;
+    return_latency_low = 16;
+    return_latency_high = 32;
+    status_watch = 1;
+    held = make_surface(70, FRAGMENTS_ONE, 4);
+    for (int position = 0; position < 10; position++) begin
+      status_hold_round(position, held);
+    end
+    shader_release_delay = 0;
+    stopped = make_surface(71, FRAGMENTS_ONE, 6);
+    for (int position = 0; position < 4; position++) begin
+      status_stop_round(position, stopped);
+    end
+    status_watch = 0;
+  endtask
+
+  // Ring reset while the next tile has been offered but cannot yet issue its first metadata read, behind a read
+  // limit of 1 or a stalled AR
+  task automatic late_tile_round(input string label, input int index, input int limit, input int latency,
+                                 input int stall, input int delay);
+    surface_t surface;
+    int walk;
+    int waited;
+    int started;
+    int stream_base;
+    int expected;
+    longint presented;
+    longint pin_edge;
+    realtime pin_time;
+    string outcome;
+    logic [31:0] value;
+    surface = make_surface(index, FRAGMENTS_ONE, 3);
+    return_latency_low = latency;
+    return_latency_high = latency;
+    if (stall > 0) begin
+      stall_walk = walks.size();
+      stall_tile = 0;
+      stall_line = METADATA_LINES - 1;
+      stall_edges = stall;
+    end
+    start_walk(surface, 0, limit, walk);
+    stream_base = tile_stream.size() - walks[walk].tiles;
+
+    // Wait for tile 0's last metadata line
+    waited = 0;
+    while (!metadata_presented.exists(line_key(walk, 0, METADATA_LINES - 1)) && waited < 20000) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (!metadata_presented.exists(line_key(walk, 0, METADATA_LINES - 1))) begin
+      fail($sformatf("%s: metadata line %0d of tile 0 never presented", label, METADATA_LINES - 1));
+      return;
+    end
+    presented = metadata_presented[line_key(walk, 0, METADATA_LINES - 1)];
+
+    // Reset the ring for six ring cycles, with the pin clear of both clocks' edges
+    while (core_cycle < presented + longint'(delay)) begin
+      @(posedge core_clk);
+    end
+    pin_edge = core_cycle;
+    pin_time = $realtime + 0.3;
+    if (pin_time > ring_edge_after(pin_time) - 0.1) begin
+      pin_time += 0.2;
+    end
+    stop_walk = walk;
+    stop_pin_edge = pin_edge;
+    stop_last_start = pin_edge + longint'(WINDOW_CYCLES);
+    #(pin_time - $realtime);
+    ring_rst_n = 1'b0;
+    $display("[%0t] %s: ring reset pin falls in the cycle after core edge %0d, %0d cycles after line %0d of tile 0 was on AR",
+             $realtime, label, pin_edge, pin_edge - presented, METADATA_LINES - 1);
+    repeat (5) @(posedge ring_clk);
+    ring_reset_rise();
+    ring_read(REGISTER_DEBUG, value);
+
+    // Let the tiles started in time be sent, then any tile started late
+    while (core_cycle < pin_edge + longint'(WINDOW_CYCLES) + 10 || core_cycle < presented + longint'(stall) + 10) begin
+      @(posedge core_clk);
+    end
+    started = tiles_started(walk);
+    while (min_consumed() < stream_base + started) begin
+      @(posedge core_clk);
+    end
+    started = tiles_started(walk);
+    stop_stream(walk, started);
+    wait_consumed(label);
+    repeat (600) @(posedge core_clk);
+    if (started > 1) begin
+      outcome = $sformatf("tile 1 first on AR at edge %0d", tile_first_presented[tile_key(walk, 1)] - 1 - pin_edge);
+    end else begin
+      outcome = "tile 1 not started";
+    end
+    $display("[%0t] %s: %0d of %0d tiles started, %s after the pin fell", $realtime, label, started,
+             walks[walk].tiles, outcome);
+    if (tiles_started(walk) != started) begin
+      fail($sformatf("%s: %0d tiles started, %0d once the started tiles were sent", label, tiles_started(walk),
+                     started));
+    end
+    for (int tile = 0; tile < started; tile++) begin
+      expected = METADATA_LINES + tile_color_beats(surface, tile);
+      if (tile_reads_of(walk, tile) != expected) begin
+        fail($sformatf("%s: tile %0d presented %0d reads, expected %0d", label, tile, tile_reads_of(walk, tile),
+                       expected));
+      end
+    end
+    check_status($sformatf("after the %s", label), 0, 0, 0, started);
+    stop_walk = -1;
+    stall_walk = -1;
+  endtask
+
+  task automatic test_late_tile_after_ring_reset();
+    surface_t last;
+    int walk;
+    late_tile_round("walk at read limit 1", 80, 1, 200, 0, 20);
+    late_tile_round("walk behind a stalled AR", 81, 0, 20, 80, 3);
+
+    // Run a walk after the stopped ones
+    return_latency_low = 16;
+    return_latency_high = 32;
+    last = make_surface(82, FRAGMENTS_TWO, 2);
+    start_walk(last, 0, 0, walk);
+    wait_consumed("walk after the ring resets");
+    check_status("after the walk after the ring resets", 0, 0, 0, 2);
+    check_walk("walk after the ring resets", walk, 0);
+  endtask
+
+  // Core reset while a read waits on AR, then the L2 reset a set number of cycles later
+  task automatic arvalid_round(input int gap, input surface_t surface);
+    int walk;
+    int waited;
+    bit seen;
+    int id;
+    string label;
+    label = $sformatf("L2 reset %0d cycles in", gap);
+    start_walk(surface, 0, 0, walk);
+    wait_first_read(walk, label, seen);
+    if (!seen) begin
+      return;
+    end
+
+    // Hold arready low until a read waits on AR
+    waited = 0;
+    while (reads_of(walk) < 4 && waited < QUIET_CYCLES) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    arready_low = 1;
+    waited = 0;
+    do begin
+      @(negedge core_clk);
+      waited++;
+    end while (!(axi_arvalid && !axi_arready) && waited < 200);
+    repeat (2) @(negedge core_clk);
+    if (axi_arvalid !== 1'b1 || axi_arready !== 1'b0) begin
+      fail($sformatf("%s: no read waits on AR", label));
+    end
+    id = int'(axi_arid);
+
+    // Reset the core, then the L2
+    core_reset_assert();
+    repeat (gap - 1) @(negedge core_clk);
+    axi_reset_assert();
+    repeat (6) @(negedge core_clk);
+    axi_reset_release();
+    repeat (2) @(negedge core_clk);
+    core_reset_release();
+    if (arvalid_low_edge > 0) begin
+      $display("[%0t] %s: ID %0d waited on AR, axi_arvalid low from edge %0d of the L2 reset", $realtime, label, id,
+               arvalid_low_edge);
+    end else begin
+      $display("[%0t] %s: ID %0d waited on AR, axi_arvalid never low in the L2 reset", $realtime, label, id);
+    end
+  endtask
+
+  task automatic test_arvalid_in_reset();
+    surface_t surface;
+    surface_t last;
+    int walk;
+    bit seen;
+    return_latency_low = 16;
+    return_latency_high = 32;
+    surface = make_surface(90, FRAGMENTS_ONE, 2);
+    for (int gap = 1; gap <= 6; gap++) begin
+      arvalid_round(gap, surface);
+    end
+
+    // Run a walk after the resets
+    last = make_surface(91, FRAGMENTS_TWO, 2);
+    start_walk(last, 0, 0, walk);
+    wait_first_read(walk, "walk after the L2 resets", seen);
+    wait_consumed("walk after the L2 resets");
+    check_status("after the walk after the L2 resets", 0, 0, 0, 2);
+    check_walk("walk after the L2 resets", walk, 0);
+  endtask
+
   // Run the selected test
   initial begin
     logic [31:0] plusarg_seed;
@@ -955,6 +1636,7 @@ module pecan_tlu_walks_tb;
       run_seed = plusarg_seed;
     end
     random_state = mix32(run_seed) | 32'h1;
+    arvalid_check = test_name == "arvalid_in_reset";
     $display("[%0t] test %s, seed %0d, core clock %0.3f ns, ring clock %0.1f ns", $realtime, test_name, run_seed,
              core_period, RING_PERIOD);
     power_up();
@@ -963,6 +1645,10 @@ module pecan_tlu_walks_tb;
       "ring_reset_early": test_ring_reset_early();
       "same_surface": test_same_surface();
       "slot_wait": test_slot_wait();
+      "start_not_reloaded": test_start_not_reloaded();
+      "status_after_ring_reset": test_status_after_ring_reset();
+      "late_tile_after_ring_reset": test_late_tile_after_ring_reset();
+      "arvalid_in_reset": test_arvalid_in_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     finished = 1;

@@ -5,6 +5,7 @@ module tlu_walks_l2 #(
   parameter logic [31:0] SEED = 32'h71e5_0a2b
 ) (
   input  logic         clk,
+  input  logic         rst_n,
   input  logic         arvalid,
   output logic         arready,
   input  logic [6:0]   arid,
@@ -45,6 +46,10 @@ module tlu_walks_l2 #(
   logic [39:0] previous_araddr;
   bit presenting;
   int current;
+  longint ar_first_edge;
+  bit ar_waited;
+  longint stall_end;
+  bit in_reset;
 
   function automatic int draw(input int low, input int high);
     random_state = next_state(random_state);
@@ -64,6 +69,10 @@ module tlu_walks_l2 #(
     previous_araddr = '0;
     presenting = 0;
     current = 0;
+    ar_first_edge = 0;
+    ar_waited = 0;
+    stall_end = 0;
+    in_reset = 0;
     arready = 1'b0;
     rvalid = 1'b0;
     rid = '0;
@@ -97,12 +106,8 @@ module tlu_walks_l2 #(
     return reads[id].walk >= 0 && walks[reads[id].walk].epoch != reset_epoch;
   endfunction
 
-  function automatic longint line_key(input int walk, input int tile, input int line);
-    return 64'(walk) * 64'd4194304 + 64'(tile) * 64'd32 + 64'(line);
-  endfunction
-
-  // Check a read that is presented for the first time
-  function automatic void present(input int id, input logic [39:0] address);
+  // Check a read that is presented for the first time, and was issued no earlier than the edge given
+  function automatic void present(input int id, input logic [39:0] address, input longint earliest_issue);
     int surface_index;
     line_ref_t found;
     int walk;
@@ -113,6 +118,10 @@ module tlu_walks_l2 #(
     longint edge_cycle;
     longint walk_address;
     edge_cycle = core_cycle + 1;
+    if (ar_quiet) begin
+      fail($sformatf("l2: ID %0d (address %h) presented %0d cycles after core_rst_n rose, with no start since the resets",
+                     id, address, edge_cycle - 1 - core_release_cycle));
+    end
 
     // Find the line and the walk. A read of neither is still answered, with a beat of zeros.
     walk = -1;
@@ -214,13 +223,27 @@ module tlu_walks_l2 #(
       end
     end
 
-    // Check the start of a tile against the ring reset. The read is on AR from the edge before the one that
-    // takes it, and arready is always high, so that edge is the one at which the tile's first request issued.
+    // Check the start of a tile against the ring reset, at the earliest edge at which its first request can
+    // have issued
     if (!tile_first_presented.exists(key)) begin
       tile_first_presented[key] = edge_cycle;
-      if (walk == stop_walk && edge_cycle - 1 > stop_last_start) begin
-        fail($sformatf("l2: walk %0d tile %0d started at edge %0d after the ring reset pin fell, later than edge %0d",
-                       walks[walk].number, tile, edge_cycle - 1 - stop_pin_edge, stop_last_start - stop_pin_edge));
+      if (walk == stop_walk && earliest_issue > stop_last_start) begin
+        if (earliest_issue == edge_cycle - 1) begin
+          fail($sformatf("l2: walk %0d tile %0d started at edge %0d after the ring reset pin fell, later than edge %0d",
+                         walks[walk].number, tile, edge_cycle - 1 - stop_pin_edge, stop_last_start - stop_pin_edge));
+        end else begin
+          fail($sformatf("l2: walk %0d tile %0d started at edge %0d or later after the ring reset pin fell (ID %0d on AR from edge %0d), later than edge %0d",
+                         walks[walk].number, tile, earliest_issue - stop_pin_edge, id, edge_cycle - 1 - stop_pin_edge,
+                         stop_last_start - stop_pin_edge));
+        end
+      end
+    end
+    if (found.kind == LINE_METADATA) begin
+      metadata_presented[line_key(walk, tile, int'(found.line))] = edge_cycle - 1;
+      if (walk == stall_walk && tile == stall_tile && int'(found.line) == stall_line) begin
+        stall_end = edge_cycle + longint'(stall_edges);
+        $display("[%0t] l2: arready low for %0d edges from the presentation of walk %0d tile %0d line %0d (ID %0d)",
+                 $realtime, stall_edges, walks[walk].number, tile, found.line, id);
       end
     end
 
@@ -241,6 +264,7 @@ module tlu_walks_l2 #(
     reads_outstanding++;
     walk_reads[walk] = reads_of(walk) + 1;
     tile_reads[key] = tile_reads_of(walk, tile) + 1;
+    tile_outstanding[key] = tile_outstanding_of(walk, tile) + 1;
     if (found.kind == LINE_COLOR) begin
       walk_colors[walk] = colors_of(walk) + 1;
     end else begin
@@ -313,6 +337,7 @@ module tlu_walks_l2 #(
       return;
     end
     tile_last_returned[tile_key(walk, int'(reads[id].line.tile))] = edge_cycle;
+    tile_outstanding[tile_key(walk, int'(reads[id].line.tile))]--;
     if (stale(id)) begin
       old_beats_returned++;
       old_addresses[longint'(reads[id].address)] = 1;
@@ -327,20 +352,53 @@ module tlu_walks_l2 #(
     end
   endfunction
 
+  // Drop every read in the L2's own reset
+  function automatic void drop_reads();
+    int dropped;
+    dropped = 0;
+    for (int id = 0; id < 128; id++) begin
+      if (outstanding[id]) begin
+        dropped++;
+        outstanding[id] = 0;
+      end
+    end
+    returns.delete();
+    tile_outstanding.delete();
+    reads_outstanding = 0;
+    parked_beats = 0;
+    presenting = 0;
+    stall_end = 0;
+    arready_low = 0;
+    if (!in_reset) begin
+      l2_resets++;
+      $display("[%0t] l2: reset, %0d reads dropped", $realtime, dropped);
+    end
+  endfunction
+
   always begin
     int chosen;
     bit ready_now;
+    bit reset_sampled;
+    longint earliest_issue;
     @(posedge clk);
+    reset_sampled = !rst_n;
     @(negedge clk);
 
-    // Stay idle until the power-up reset has acted
-    if (l2_power_up) begin
+    // Stay idle until the power-up reset has acted, and in the L2's own reset
+    if (l2_power_up || reset_sampled) begin
+      if (!l2_power_up) begin
+        drop_reads();
+      end
+      in_reset = !l2_power_up;
       arready <= 1'b0;
       rvalid <= 1'b0;
       previous_arvalid = 0;
       previous_arready = 0;
     end else begin
-      // Check that a waiting request holds still, and take in a new one
+      in_reset = 0;
+
+      // Check that a waiting request holds still, and take in a new one. A request that follows one which waited
+      // on AR may have waited in the buffer behind the AR register since that one was first presented.
       if (previous_arvalid && !previous_arready) begin
         if (!arvalid) begin
           fail($sformatf("l2: axi_arvalid withdrawn before arready (ID %0d)", previous_arid));
@@ -348,7 +406,10 @@ module tlu_walks_l2 #(
           fail($sformatf("l2: AR request changed before arready (ID %0d to %0d)", previous_arid, arid));
         end
       end else if (arvalid) begin
-        present(int'(arid), araddr);
+        earliest_issue = (previous_arvalid && ar_waited) ? ar_first_edge : core_cycle;
+        present(int'(arid), araddr, earliest_issue);
+        ar_first_edge = core_cycle;
+        ar_waited = 0;
       end
 
       // Let parked beats go, back to back
@@ -383,7 +444,10 @@ module tlu_walks_l2 #(
       end
 
       // Take a request at the next edge
-      ready_now = 1'b1;
+      ready_now = !arready_low && core_cycle + 1 >= stall_end;
+      if (arvalid && !ready_now) begin
+        ar_waited = 1;
+      end
       arready <= ready_now;
       if (arvalid && ready_now && outstanding[arid] && !reads[arid].accepted) begin
         accept(int'(arid));

@@ -23,6 +23,16 @@ package tlu_walks_pkg;
   int park_tile;
   bit park_release;
 
+  // Stalls of arready, held by the bench or for a number of edges from the first presentation of one metadata line
+  bit arready_low;
+  int stall_walk;
+  int stall_tile;
+  int stall_line;
+  int stall_edges;
+
+  // No read may be presented while this is set, because no start has been made since a core reset
+  bit ar_quiet;
+
   // L2 records
   int parked_beats;
   int reads_outstanding;
@@ -37,6 +47,9 @@ package tlu_walks_pkg;
   bit walk_addresses[longint];
   int tile_reads[int];
   int tile_metadata_reads[int];
+  int tile_outstanding[int];
+  longint metadata_presented[longint];
+  int l2_resets;
 
   // A walk stopped by a ring reset, whose tiles may start up to a given edge after the pin falls
   int stop_walk;
@@ -58,6 +71,12 @@ package tlu_walks_pkg;
     park_walk = -1;
     park_tile = -1;
     park_release = 0;
+    arready_low = 0;
+    stall_walk = -1;
+    stall_tile = -1;
+    stall_line = -1;
+    stall_edges = 0;
+    ar_quiet = 0;
     parked_beats = 0;
     reads_outstanding = 0;
     unowned_reads = 0;
@@ -71,6 +90,9 @@ package tlu_walks_pkg;
     walk_addresses.delete();
     tile_reads.delete();
     tile_metadata_reads.delete();
+    tile_outstanding.delete();
+    metadata_presented.delete();
+    l2_resets = 0;
     stop_walk = -1;
     stop_pin_edge = 0;
     stop_last_start = 0;
@@ -83,6 +105,10 @@ package tlu_walks_pkg;
 
   function automatic int tile_key(input int walk, input int tile);
     return 65536 * walk + tile;
+  endfunction
+
+  function automatic longint line_key(input int walk, input int tile, input int line);
+    return 64'(walk) * 64'd4194304 + 64'(tile) * 64'd32 + 64'(line);
   endfunction
 
   // Tiles of a walk whose first read has been presented, counted from tile 0
@@ -122,6 +148,10 @@ package tlu_walks_pkg;
 
   function automatic int tile_metadata_of(input int walk, input int tile);
     return tile_metadata_reads.exists(tile_key(walk, tile)) ? tile_metadata_reads[tile_key(walk, tile)] : 0;
+  endfunction
+
+  function automatic int tile_outstanding_of(input int walk, input int tile);
+    return tile_outstanding.exists(tile_key(walk, tile)) ? tile_outstanding[tile_key(walk, tile)] : 0;
   endfunction
 
   // Addresses read by the walks after the last core reset that a beat from before it also carried

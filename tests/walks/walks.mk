@@ -3,7 +3,8 @@
 WALKS_BUILD   ?= $(ROOT)/build/walks
 WALKS_LIST    := $(ROOT)/tests/walks/walks.f
 WALKS_TOP     := pecan_tlu_walks_tb
-WALKS_CASES   ?= start_dropped ring_reset_early same_surface slot_wait
+WALKS_CASES   ?= start_dropped ring_reset_early same_surface slot_wait start_not_reloaded status_after_ring_reset \
+                 late_tile_after_ring_reset arvalid_in_reset
 WALKS_PERIODS ?= 0.833 0.943
 WALKS_SEED    ?= 1
 WALKS_RUNS    := $(WALKS_BUILD)/runs

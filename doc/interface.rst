@@ -739,9 +739,10 @@ and ``ring_out_data`` are 0 from edge 3 or 4 after ``ring_rst_n`` falls until
 the first accepted word leaves the node.
 
 ``axi_aresetn`` is sampled by a register (bypassed when ``test_mode`` is 1),
-so the ID table and the AR register are cleared at the second edge after it
-falls, and ``axi_arvalid`` rises no earlier than the second edge after it
-rises. Integration must assert ``axi_aresetn`` only while ``core_rst_n`` is
+so the ID table and the AR register's fields are cleared at the second edge
+after it falls. The register's valid bit is also cleared from the pin, so
+``axi_arvalid`` is low from the first edge that samples ``axi_aresetn`` low,
+and rises no earlier than the second edge after it rises. Integration must assert ``axi_aresetn`` only while ``core_rst_n`` is
 low, and hold ``core_rst_n`` low for as long as ``axi_aresetn`` is low. The
 L2 drops all reads in flight with its own reset, and ``axi_aresetn`` alone in
 mid-walk would clear the table under reads that the loader still waits for,

@@ -497,11 +497,15 @@ clears the state that tracks them.
    * - Core side of the start and status handshakes
      - kept
      - kept
-     - cleared
+     - cleared while ``ring_rst_n`` is low too
    * - Ring registers, pending-start flag and its request, ring STATUS bit,
        ring output register
      - kept
      - cleared
+     - kept
+   * - Status acknowledge and the status request's synchronizer, ring side
+     - kept
+     - set to 1
      - kept
    * - Data of the pending set
      - kept
@@ -527,7 +531,18 @@ reset is synchronized into the core domain, which sees the reset about one
 ring cycle and two core cycles after the internal ring reset asserts. The
 core latches it, requests no new tile and ends the walk once the tiles
 already started have been sent, even if the ring reset is over by then. A
-tile is started once its first metadata request has been issued.
+tile is started once its first metadata request has been issued. A tile that
+the scheduler has taken but whose first metadata request has not issued when
+the core sees the ring reset is dropped, with its buffer half, and is not
+counted as started.
+
+The core side of the two handshakes is cleared only while ``axi_aresetn``
+and the synchronized ring-reset level are both asserted, as at power-up. The
+ring side's status acknowledge and the status request's synchronizer are set
+by a ring reset, so the core withdraws a request that may be older than the
+reset and takes a fresh snapshot once the acknowledge falls. After any reset
+the ring therefore captures only a snapshot taken after that reset, and the
+snapshot is held whenever the ring can capture it.
 
 Overlapping core and ring resets do no more than the two alone, and neither
 clears the IDs in flight.

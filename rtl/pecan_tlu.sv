@@ -253,6 +253,7 @@ module pecan_tlu (
     .clk              (core_clk),
     .rst_n            (core_reset_n),
     .axi_rst_n        (axi_reset_n),
+    .axi_reset_pin_n  (axi_aresetn),
     .scan_en          (scan_en),
     .start            (start),
     .start_meta_base  (start_meta_base),

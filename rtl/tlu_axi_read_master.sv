@@ -3,6 +3,7 @@ module tlu_axi_read_master (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         axi_rst_n,
+  input  logic         axi_reset_pin_n,
   input  logic         scan_en,
 
   input  logic [6:0]   read_limit,
@@ -98,9 +99,10 @@ module tlu_axi_read_master (
     end
   end
 
-  // Hold the AR register until the L2 accepts it, through a core reset
+  // Hold the AR register until the L2 accepts it, through a core reset. Its valid bit also clears from the pin, so
+  // that arvalid is low from the first edge that samples axi_aresetn low, as AXI requires of a master in reset.
   always_ff @(posedge clk) begin
-    if (!axi_rst_n) begin
+    if (!axi_rst_n || !axi_reset_pin_n) begin
       ar_valid_q <= 1'b0;
     end else if (out_free) begin
       ar_valid_q <= skid_valid_q | issue_fire;

@@ -56,6 +56,7 @@ module tlu_config_crossing (
   logic        status_request;
   logic        status_acknowledge_synced;
   logic [20:0] status_snapshot;
+  logic        handshake_reset_n;
 
   // Accept a start only when no earlier one is pending
   assign start_accept = start_command & ~pending;
@@ -107,12 +108,15 @@ module tlu_config_crossing (
     end
   end
 
-  // Synchronize the start request into the core domain. The core side of both
-  // handshakes runs on the power-up reset alone. A core reset alone then never
-  // loads a start twice, and never changes a snapshot that the ring is still capturing.
+  // Clear the core side of both handshakes only while the ring side is in reset too, as at power-up. A core
+  // reset, with or without the L2 interface reset, then never loads a start twice, and never changes a snapshot
+  // that the ring is still capturing.
+  assign handshake_reset_n = handshake_rst_n | ~ring_in_reset;
+
+  // Synchronize the start request into the core domain
   tlu_sync_2ff #(.WIDTH(1)) u_start_request_sync (
     .clk      (core_clk),
-    .rst_n    (handshake_rst_n),
+    .rst_n    (handshake_reset_n),
     .async_in (start_request),
     .sync_out (start_request_synced)
   );
@@ -121,7 +125,7 @@ module tlu_config_crossing (
   assign load = core_rst_n & start_request_synced & ~start_acknowledge & ~busy;
 
   always_ff @(posedge core_clk) begin
-    if (!handshake_rst_n) begin
+    if (!handshake_reset_n) begin
       start_acknowledge <= 1'b0;
     end else if (load) begin
       start_acknowledge <= 1'b1;
@@ -160,9 +164,11 @@ module tlu_config_crossing (
     ring_reset_level <= ~ring_rst_n;
   end
 
+  // Leave the level's synchronizer out of every reset, because the core side of the handshakes takes its reset
+  // from it, during a core reset too
   tlu_sync_2ff #(.WIDTH(1)) u_ring_reset_sync (
     .clk      (core_clk),
-    .rst_n    (core_rst_n),
+    .rst_n    (1'b1),
     .async_in (ring_reset_level),
     .sync_out (ring_in_reset)
   );
@@ -177,15 +183,17 @@ module tlu_config_crossing (
   end
 
   always_ff @(posedge core_clk) begin
-    if (!handshake_rst_n) begin
+    if (!handshake_reset_n) begin
       status_request <= 1'b0;
     end else begin
       status_request <= ~status_acknowledge_synced;
     end
   end
 
-  // Synchronize the status request into the ring domain
-  tlu_sync_2ff #(.WIDTH(1)) u_status_request_sync (
+  // Synchronize the status request into the ring domain. A ring reset sets the synchronizer and the acknowledge,
+  // so that the core withdraws a request that may be older than the reset, and the ring captures only a snapshot
+  // taken after the acknowledge falls again.
+  tlu_sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) u_status_request_sync (
     .clk      (ring_clk),
     .rst_n    (ring_rst_n),
     .async_in (status_request),
@@ -195,7 +203,7 @@ module tlu_config_crossing (
   // Capture the snapshot under the synchronized request, and acknowledge it
   always_ff @(posedge ring_clk) begin
     if (!ring_rst_n) begin
-      status_acknowledge <= 1'b0;
+      status_acknowledge <= 1'b1;
     end else begin
       status_acknowledge <= status_request_synced;
     end
@@ -214,10 +222,10 @@ module tlu_config_crossing (
     end
   end
 
-  // Synchronize the status acknowledge into the core domain
-  tlu_sync_2ff #(.WIDTH(1)) u_status_acknowledge_sync (
+  // Synchronize the status acknowledge into the core domain, starting from the value that the ring side resets to
+  tlu_sync_2ff #(.WIDTH(1), .RESET_VALUE(1'b1)) u_status_acknowledge_sync (
     .clk      (core_clk),
-    .rst_n    (handshake_rst_n),
+    .rst_n    (handshake_reset_n),
     .async_in (status_acknowledge),
     .sync_out (status_acknowledge_synced)
   );

@@ -5,6 +5,8 @@ module tlu_fetch_scheduler (
 
   input  logic         tile_valid,
   output logic         tile_ready,
+  input  logic         ring_in_reset,
+  output logic         tile_drop,
   output logic         colors_idle,
   input  logic [28:0]  tile_meta_address,
   input  logic [25:0]  tile_color_address,
@@ -83,6 +85,11 @@ module tlu_fetch_scheduler (
   assign tile_ready = ~meta_active_q & ~half_busy_q[meta_half_q];
   assign tile_fire = tile_valid & tile_ready;
 
+  // Drop a taken tile whose first metadata request has not issued once a ring reset is seen, because a tile
+  // taken before the reset can wait on the read limit, a full AR stage or the metadata spacing for hundreds of
+  // cycles. The walk then ends with the tiles already started.
+  assign tile_drop = ring_in_reset & meta_active_q & (meta_line_q == 5'd0);
+
   // Free a half once the distributor has sent its tile's last group and every color request of
   // the tile has issued
   always_ff @(posedge clk) begin
@@ -109,6 +116,8 @@ module tlu_fetch_scheduler (
       for (int h = 0; h < 2; h++) begin
         if (tile_fire && meta_half_q == 1'(h)) begin
           half_busy_q[h] <= 1'b1;
+        end else if (tile_drop && meta_half_q == 1'(h)) begin
+          half_busy_q[h] <= 1'b0;
         end else if (release_now[h]) begin
           half_busy_q[h] <= 1'b0;
         end
@@ -123,6 +132,8 @@ module tlu_fetch_scheduler (
       for (int h = 0; h < 2; h++) begin
         if (tile_fire && meta_half_q == 1'(h)) begin
           color_todo_q[h] <= 1'b1;
+        end else if (tile_drop && meta_half_q == 1'(h)) begin
+          color_todo_q[h] <= 1'b0;
         end else if (color_issue && last_plane && color_block_q == 6'd63 && color_half_q == 1'(h)) begin
           color_todo_q[h] <= 1'b0;
         end
@@ -182,6 +193,8 @@ module tlu_fetch_scheduler (
     end else if (tile_fire) begin
       meta_active_q <= 1'b1;
       meta_line_q <= '0;
+    end else if (tile_drop) begin
+      meta_active_q <= 1'b0;
     end else if (meta_issue) begin
       if (meta_line_q == 5'd21) begin
         meta_active_q <= 1'b0;
@@ -253,7 +266,7 @@ module tlu_fetch_scheduler (
 
   // Space metadata requests at least four issue cycles apart, so that metadata writes never
   // hold the buffer port long enough to starve the distributor's record reads
-  assign pick_meta = meta_candidate & (meta_gap_q == 2'd3);
+  assign pick_meta = meta_candidate & (meta_gap_q == 2'd3) & ~tile_drop;
   assign pick_color = color_candidate & ~pick_meta;
   assign meta_issue = pick_meta & issue_ready;
   assign color_issue = pick_color & issue_ready;

@@ -3,6 +3,7 @@ module tlu_loader_core (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              axi_rst_n,
+  input  logic              axi_reset_pin_n,
   input  logic              scan_en,
 
   input  logic              start,
@@ -42,6 +43,7 @@ module tlu_loader_core (
 
   logic         tile_valid;
   logic         tile_ready;
+  logic         tile_drop;
   logic [28:0]  tile_meta_address;
   logic [25:0]  tile_color_address;
   logic         tile_done;
@@ -112,6 +114,7 @@ module tlu_loader_core (
     .colors_idle         (colors_idle),
     .tile_valid          (tile_valid),
     .tile_ready          (tile_ready),
+    .tile_drop           (tile_drop),
     .tile_meta_address   (tile_meta_address),
     .tile_color_address  (tile_color_address),
     .tile_done           (tile_done),
@@ -130,6 +133,8 @@ module tlu_loader_core (
     .rst_n              (rst_n),
     .tile_valid         (tile_valid),
     .tile_ready         (tile_ready),
+    .ring_in_reset      (ring_in_reset),
+    .tile_drop          (tile_drop),
     .colors_idle        (colors_idle),
     .tile_meta_address  (tile_meta_address),
     .tile_color_address (tile_color_address),
@@ -164,6 +169,7 @@ module tlu_loader_core (
     .clk             (clk),
     .rst_n           (rst_n),
     .axi_rst_n       (axi_rst_n),
+    .axi_reset_pin_n (axi_reset_pin_n),
     .scan_en         (scan_en),
     .read_limit      (start_read_limit),
     .issue_allowed   (issue_allowed),

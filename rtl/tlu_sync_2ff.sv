@@ -1,6 +1,7 @@
 // Two-stage synchronizer
 module tlu_sync_2ff #(
-  parameter int WIDTH = 1
+  parameter int              WIDTH       = 1,
+  parameter logic [WIDTH-1:0] RESET_VALUE = '0
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -13,8 +14,8 @@ module tlu_sync_2ff #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage1 <= '0;
-      stage2 <= '0;
+      stage1 <= RESET_VALUE;
+      stage2 <= RESET_VALUE;
     end else begin
       stage1 <= async_in;
       stage2 <= stage1;

@@ -14,6 +14,7 @@ module tlu_tile_control (
 
   output logic        tile_valid,
   input  logic        tile_ready,
+  input  logic        tile_drop,
   output logic [28:0] tile_meta_address,
   output logic [25:0] tile_color_address,
 
@@ -70,6 +71,8 @@ module tlu_tile_control (
       end
       if (tile_fire) begin
         tiles_started_q <= tiles_started_q + 16'd1;
+      end else if (tile_drop) begin
+        tiles_started_q <= tiles_started_q - 16'd1;
       end
       if (tile_done) begin
         tiles_done_q <= tiles_done_q + 16'd1;
@@ -87,6 +90,8 @@ module tlu_tile_control (
       tiles_left_q <= start_tile_count != 16'd0;
     end else if (tile_fire) begin
       tiles_left_q <= tiles_started_q + 16'd1 != tile_count_q;
+    end else if (tile_drop) begin
+      tiles_left_q <= 1'b1;
     end
   end
 

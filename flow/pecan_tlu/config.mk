@@ -118,9 +118,10 @@ export SKIP_PIN_SWAP = 1
 export PRE_GLOBAL_ROUTE_TCL = $(abspath $(FLOW_DIR)/global_route_hooks.tcl)
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
 
-# Detailed route, with a repair of hold and setup on extracted wires after it
+# Detailed route, with a repair of hold and setup on extracted wires after it, and the ECO of eco_ports.txt
 # The repair routes each of its rounds again, on the routed database, before filler cells.
-export POST_DETAIL_ROUTE_TCL = $(abspath $(FLOW_DIR)/../../tools/top_routed_repair.tcl)
+export TOP_ROUTED_REPAIR_TCL := $(abspath $(FLOW_DIR)/../../tools/top_routed_repair.tcl)
+export POST_DETAIL_ROUTE_TCL  = $(abspath $(FLOW_DIR)/post_route.tcl)
 
 # Final report and layout
 # The grid is complete from the floorplan on, so the final stage edits nothing; its hook only gives M8 and M9

@@ -33,3 +33,15 @@ foreach row {u_quadrant0 u_quadrant2} {
             $left $right $bottom $top]
     }
 }
+
+# Cap the cell density in channel V from channel H's level up to 21.6 um below the band's foot
+# The channel carries the lower row's fill buses on its vertical layers, and the fill queues gather in its last
+# 21.6 um under the band, which stay uncapped. A placement without the cap let the beat steering spill down the
+# channel, 113 um2 of cells in the 20 um below that, and detailed routing stopped with 773 violations at the
+# channel's mouth. The layout before had at most 25 um2 in any 20 um of this stretch.
+set channel_v_west [ord::dbu_to_microns [[dict get $boxes u_quadrant0] xMax]]
+set channel_v_east [ord::dbu_to_microns [[dict get $boxes u_quadrant1] xMin]]
+set channel_v_bottom [ord::dbu_to_microns [[dict get $boxes u_quadrant0] yMin]]
+set channel_v_top [expr {[ord::dbu_to_microns [[dict get $boxes u_quadrant0] yMax]] - 21.6}]
+create_blockage -region [list $channel_v_west $channel_v_bottom $channel_v_east $channel_v_top] -max_density 20
+puts [format "blockages: channel V from %.2f to %.2f um held to 20%% density" $channel_v_bottom $channel_v_top]

@@ -98,3 +98,9 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
     detailed_route -droute_end_iter 64 -verbose 1
     puts "eco: round $round, [dict size $swaps] cells swapped and routed again"
 }
+
+# Repair once more after the rounds
+# Their routing lengthened a neighbour's wire: the final extraction read 339 ps of slew at two loads of net23532, a
+# 102 um branch along channel H, against the 320 ps limit, and sign-off 373 ps. The routed repair mends slew and
+# capacitance with its 20% margins, and routes what it changes.
+source $::env(TOP_ROUTED_REPAIR_TCL)

@@ -12,12 +12,10 @@ set_propagated_clock [all_clocks]
 
 # Repair the routed top against its extracted parasitics, routing each round again
 # Global-route estimates left hold misses of up to 5 ps at FF inside the spine in flat timing, and a margin of
-# 3 ps here still left -0.1 ps in flat timing, so the repair aims for 5 ps unless ROUTED_HOLD_MARGIN sets more,
-# and setup for 10 ps. Each round is extracted, repaired at both corners, routed and extracted again, and a round
-# that loses is undone. Pins are not swapped and no logic is rebuilt, as in the flow's own repairs, and electrical
-# repair keeps the same 20% margin.
-set hold_margin [expr {[info exists ::env(ROUTED_HOLD_MARGIN)] ? $::env(ROUTED_HOLD_MARGIN) : 5.0}]
-repair_routed_timing -rounds 3 -hold_margin $hold_margin -setup_margin 10.0 \
+# 3 ps here still left -0.1 ps in flat timing, so the repair aims for 5 ps, and setup for 10 ps. Each round is
+# extracted, repaired at both corners, routed and extracted again, and a round that loses is undone. Pins are not
+# swapped and no logic is rebuilt, as in the flow's own repairs, and electrical repair keeps the same 20% margin.
+repair_routed_timing -rounds 3 -hold_margin 5.0 -setup_margin 10.0 \
     -extract_args [list -ext_model_file $::env(RCX_RULES)] -repair_args [list -skip_pin_swap] \
     -design_args [list -slew_margin 20 -cap_margin 20]
 

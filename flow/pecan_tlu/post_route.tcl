@@ -44,7 +44,7 @@ proc slowest_delay_cell {block path} {
 # at most six.
 set rounds 6
 for {set round 1} {$round <= $rounds + 1} {incr round} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
     source $::env(TOP_SDC_FILE)
     set_propagated_clock [all_clocks]
     set paths [find_timing_paths -from [all_inputs] -path_delay max -group_path_count 5000 -slack_max $setup_target]
@@ -104,3 +104,10 @@ for {set round 1} {$round <= $rounds + 1} {incr round} {
 # 102 um branch along channel H, against the 320 ps limit, and sign-off 373 ps. The routed repair mends slew and
 # capacitance with its 20% margins, and routes what it changes.
 source $::env(TOP_ROUTED_REPAIR_TCL)
+
+# Put delay cells in front of the register inputs still short of hold
+# Sign-off's own extraction read wb_in[222] at -0.9 ps of hold at FF where flat timing read +6.0 ps and the repair
+# +6.7 ps, so the top aims for 10 ps on extracted wires. An HB1xp67 adds about 12 ps at FF and 35 ps at SS.
+set hold_target 10.0
+set setup_floor 45.0
+source [file join [file dirname [info script]] .. common hold_cells.tcl]

@@ -61,9 +61,7 @@ export CHECK_WRITEBACK     = band
 export CHECK_MACRO_ORIENT  = fakeram7_64x256 u_low MY fakeram7_64x256 u_high R0 fakeregfile_64x64 * MY,R0,MY,R0
 export CHECK_SCAN_CHAINS   = 9
 
-# Detailed route: release 1.4's routed repair alone, aiming for 8 ps of hold
-# With the usual 5 ps, flat timing read 3.4 ps at FF on the read stations' inputs from the partitions, whose
-# views the repair reads, against the 5 ps that the release holds flat timing to. post_route.tcl and eco_pins.txt
-# beside this file hold the ECO of the compact top laid out from commit 5ee4d6d, and run at that commit.
-export POST_DETAIL_ROUTE_TCL = $(TOP_ROUTED_REPAIR_TCL)
-export ROUTED_HOLD_MARGIN    = 8.0
+# Detailed route: release 1.4's routed repair, then delay cells in front of the register inputs still short of hold
+# post_route.tcl and eco_pins.txt beside this file hold the ECO of the compact top laid out from commit 5ee4d6d,
+# and run at that commit.
+export POST_DETAIL_ROUTE_TCL = $(abspath $(COMPACT_DIR)/hold_eco.tcl)

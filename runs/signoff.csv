@@ -6,13 +6,13 @@ pecan_tlu,bench_workload_unlimited_end_ns,6184
 pecan_tlu,cell_area_um2,5809.43
 pecan_tlu,core_area_um2,79408.5
 pecan_tlu,die_area_um2,80705.5
-pecan_tlu,excepted_endpoints,2887
+pecan_tlu,excepted_endpoints,2883
 pecan_tlu,exceptions,21
-pecan_tlu,hold_slack_ns,0.003234
+pecan_tlu,hold_slack_ns,0.005443
 pecan_tlu,max_delays_ns,15.943
 pecan_tlu,period_ns,0.943
 pecan_tlu,power_mw,328.227
-pecan_tlu,setup_slack_ns,0.122584
+pecan_tlu,setup_slack_ns,0.115572
 pecan_tlu,synth_cells,26803
 pecan_tlu,timed_endpoints,43877
 pecan_tlu,wire_length_um,562858
@@ -23,13 +23,13 @@ pecan_tlu_1200,bench_workload_unlimited_end_ns,5499
 pecan_tlu_1200,cell_area_um2,5809.43
 pecan_tlu_1200,core_area_um2,79408.5
 pecan_tlu_1200,die_area_um2,80705.5
-pecan_tlu_1200,excepted_endpoints,2887
+pecan_tlu_1200,excepted_endpoints,2883
 pecan_tlu_1200,exceptions,21
-pecan_tlu_1200,hold_slack_ns,0.003234
+pecan_tlu_1200,hold_slack_ns,0.005443
 pecan_tlu_1200,max_delays_ns,15.833
 pecan_tlu_1200,period_ns,0.833
 pecan_tlu_1200,power_mw,371.008
-pecan_tlu_1200,setup_slack_ns,0.012584
+pecan_tlu_1200,setup_slack_ns,0.005572
 pecan_tlu_1200,synth_cells,26803
 pecan_tlu_1200,timed_endpoints,43877
 pecan_tlu_1200,wire_length_um,562858

@@ -34,14 +34,17 @@ foreach row {u_quadrant0 u_quadrant2} {
     }
 }
 
-# Cap the cell density in channel V from channel H's level up to 21.6 um below the band's foot
+# Keep channel V clear of cells from channel H's level up to 21.6 um below the band's foot
 # The channel carries the lower row's fill buses on its vertical layers, and the fill queues gather in its last
-# 21.6 um under the band, which stay uncapped. A placement without the cap let the beat steering spill down the
-# channel, 113 um2 of cells in the 20 um below that, and detailed routing stopped with 773 violations at the
-# channel's mouth. The layout before had at most 25 um2 in any 20 um of this stretch.
+# 21.6 um under the band, which stay open. A placement with the whole channel open let the beat steering spill
+# down it, 113 um2 of cells in the 20 um below that, and detailed routing stopped with 773 violations at the
+# channel's mouth. The blockage is not soft, so post_tapcell.tcl takes the channel's rows out from under it, and
+# the stretch holds no cell: its density figure of 20% is what global placement reads, and no row is left to fill.
+# With the rows kept, a 20% cap and a full blockage inset from the rows' end cells both left over 290 violations
+# in routing. Sign-off's placement check gives no verdict on a die with such a band of no row (tb/pending).
 set channel_v_west [ord::dbu_to_microns [[dict get $boxes u_quadrant0] xMax]]
 set channel_v_east [ord::dbu_to_microns [[dict get $boxes u_quadrant1] xMin]]
 set channel_v_bottom [ord::dbu_to_microns [[dict get $boxes u_quadrant0] yMin]]
 set channel_v_top [expr {[ord::dbu_to_microns [[dict get $boxes u_quadrant0] yMax]] - 21.6}]
 create_blockage -region [list $channel_v_west $channel_v_bottom $channel_v_east $channel_v_top] -max_density 20
-puts [format "blockages: channel V from %.2f to %.2f um held to 20%% density" $channel_v_bottom $channel_v_top]
+puts [format "blockages: channel V from %.2f to %.2f um blocked, its rows to be taken out" $channel_v_bottom $channel_v_top]

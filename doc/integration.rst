@@ -124,9 +124,8 @@ its outline, which is the ``SIZE`` of the abstract.
 The top's timing views see each partition through its own timing view, as
 the top's layout and sign-off do, so the paths across a partition pin use
 the partition's arcs. Paths inside a partition never appear in the top's
-view. In the release layouts at 833 ps, setup at SS keeps 38.0 ps in the
-partition's sign-off run (r14_quadrant) and 14.9 ps in flat timing of the
-top with its partitions (r14_top).
+view. In the layouts at 833 ps, setup at SS keeps 4.5 ps in flat timing of
+the top with its partitions (run resets_top).
 
 The top reaches its layout through ``make synth-top place-top final-top``
 once the partition is built (``make synth-quadrant place-quadrant
@@ -354,13 +353,14 @@ scan ports in ``shift`` only. ``scan_en`` and ``test_mode`` are held at
 their mode's value and have no budget.
 
 The margins below come from flat timing (``make flat-timing``) at 833 ps on
-the release layouts of run r14, by port group and copy. Each is the least
+the layouts of run resets_top, by port group and copy, and ``make
+port-margins-top`` writes the table from its reports. Each is the least
 margin of any pin of the group in that copy over SS and FF in both modes.
 An input's margin is the smaller of the budget less its outside time and its
 earliest arrival less the minimum delay. An output's margin is the budget
 less its outside time.
 
-.. list-table:: Least margin of each port group by copy at 833 ps, SS and FF, both modes (ps), run r14_top
+.. list-table:: Least margin of each port group by copy at 833 ps, SS and FF, both modes (ps), run resets_top
    :header-rows: 1
 
    * - Group
@@ -371,136 +371,136 @@ less its outside time.
      - ``u_quadrant3``
    * - ``core_rst_n`` (input)
      - 400
-     - 109.3
-     - 65.1
-     - 89.7
-     - 100.6
+     - 101.7
+     - 91.0
+     - 79.5
+     - 82.7
    * - ``fill_valid`` (input)
      - 400
-     - 22.8
-     - 46.6
-     - 43.9
-     - 43.8
+     - 41.6
+     - 23.1
+     - 31.6
+     - 39.9
    * - ``fill_buffer`` (input)
      - 400
-     - 42.3
-     - 85.9
-     - 40.7
-     - 43.5
+     - 56.4
+     - 41.5
+     - 34.8
+     - 31.0
    * - ``fill_block`` (input)
      - 400
-     - 20.2
-     - 32.0
-     - 38.8
-     - 34.4
+     - 32.4
+     - 21.6
+     - 35.7
+     - 34.7
    * - ``fill_pair`` (input)
      - 400
-     - 51.1
-     - 37.9
-     - 27.9
-     - 34.7
+     - 33.5
+     - 25.2
+     - 34.8
+     - 36.8
    * - ``fill_last`` (input)
      - 400
-     - 68.9
-     - 53.6
-     - 33.3
-     - 39.9
+     - 61.4
+     - 43.4
+     - 51.1
+     - 45.1
    * - ``fill_count`` (input)
      - 400
-     - 50.7
-     - 30.0
-     - 30.7
-     - 36.4
+     - 31.3
+     - 34.3
+     - 29.4
+     - 35.3
    * - ``fill_pointer`` (input)
      - 400
-     - 43.6
-     - 33.1
-     - 28.2
-     - 30.5
+     - 29.5
+     - 25.4
+     - 27.8
+     - 34.1
    * - ``fill_color`` (input)
      - 400
-     - 17.0
-     - 18.8
-     - 25.8
-     - 26.4
+     - 23.5
+     - 23.3
+     - 24.6
+     - 25.9
    * - ``fill_ready`` (output)
      - 660
-     - 74.4
-     - 131.9
-     - 131.9
-     - 130.3
+     - 95.5
+     - 83.2
+     - 100.9
+     - 90.8
    * - ``read_req_valid`` (input)
      - 450
-     - 46.9
-     - 48.8
-     - 34.1
-     - 32.5
+     - 41.3
+     - 46.3
+     - 36.4
+     - 29.1
    * - ``read_req_buffer`` (input)
      - 450
-     - 46.0
-     - 47.6
-     - 33.3
-     - 34.5
+     - 13.9
+     - 23.8
+     - 35.0
+     - 31.1
    * - ``read_req_quad`` (input)
      - 450
-     - 43.5
-     - 46.0
-     - 32.0
-     - 25.0
+     - 15.8
+     - 22.8
+     - 26.0
+     - 31.2
    * - ``read_req_pair`` (input)
      - 450
-     - 50.1
-     - 47.8
-     - 35.9
-     - 24.8
+     - 32.3
+     - 24.5
+     - 28.1
+     - 39.0
    * - ``read_release_valid`` (input)
      - 450
-     - 46.9
-     - 46.7
-     - 34.6
-     - 25.1
+     - 45.0
+     - 23.2
+     - 27.5
+     - 38.0
    * - ``read_release_buffer`` (input)
      - 450
-     - 49.3
-     - 19.6
-     - 24.6
-     - 28.1
+     - 28.9
+     - 39.8
+     - 31.5
+     - 37.9
    * - ``read_data_valid`` (output)
      - 450
-     - 151.4
-     - 107.0
-     - 198.3
-     - 208.3
+     - 129.4
+     - 52.1
+     - 212.2
+     - 196.8
    * - ``read_data`` (output)
      - 450
-     - 156.1
-     - 179.9
-     - 297.9
-     - 301.7
+     - 202.5
+     - 180.0
+     - 303.7
+     - 295.2
    * - ``read_full`` (output)
      - 450
-     - 195.4
-     - 197.9
-     - 212.3
-     - 240.0
+     - 157.5
+     - 178.1
+     - 230.3
+     - 250.6
    * - ``read_older`` (output)
      - 450
-     - 227.1
-     - 226.9
-     - 274.6
-     - 272.2
+     - 207.3
+     - 203.0
+     - 261.6
+     - 280.4
    * - ``scan_in`` (input)
      - 4500
-     - 43.9
-     - 62.5
-     - 83.6
-     - 68.4
+     - 52.2
+     - 77.1
+     - 83.9
+     - 76.9
    * - ``scan_out`` (output)
      - 4500
-     - 4055.3
-     - 129.1
-     - 4058.4
-     - 4055.3
+     - 4042.7
+     - 250.3
+     - 4093.1
+     - 4071.4
 
 ``read_ready`` has no timed path in any copy, because the top leaves the
 partitions' ready unused, and ``core_rst_n`` has none in ``shift``, where the

@@ -2736,9 +2736,9 @@ A smaller GPU places the loader in a squarer slot. The L2 still lies along
 the loader's north edge, the shader core along its south edge, the blend
 unit to the west and the L2's write-back port to the east, but the slot is a
 4:3 rectangle (width over height 1.320 to 1.346) of at most 80,706 um2, the
-area of release 1.4's outline. The compact derivative implements release
-1.4's RTL, unchanged, in that slot at 1.06 GHz (943 ps) as a second pair of
-layouts. The 2:1 outline of Outline at RTL freeze holds for release 1.4's
+area of release 1.4's outline. The compact derivative implements the same
+RTL as release 1.4's layouts in that slot at 1.06 GHz (943 ps) as a second
+pair of layouts. The 2:1 outline of Outline at RTL freeze holds for release 1.4's
 layouts, and the 4:3 slot holds for the derivative's. Every other target of
 the loader holds in both: port budgets, clocks, modes, corners, OCV and
 uncertainty, five cycles from read request to data at the pins, exactly two
@@ -2877,7 +2877,11 @@ stations are fenced by the west and east edges inside the band. The read
 stations are fenced in the south strip under the read pins, as in release
 1.4, and the core reset synchronizer is fenced at the foot of the band just
 above channel V. Both channels are plain: no stage is added for the lower
-pair, and no station or synchronizer is fenced in them.
+pair, and no station or synchronizer is fenced in them. The fill queues of
+the lower pair gather in the last 21.6 um of channel V under the band. Below
+that, down to channel H's level, the channel has no rows and holds no cell,
+so that the band's logic does not spill down the wires of the lower pair's
+fill buses (*Top resets and handshakes: new layouts*).
 
 Compact pins
 ------------

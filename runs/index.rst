@@ -1080,6 +1080,94 @@ level's core area. A dash means the stage did not produce the figure.
      - 78,871
      - 36,981 after layout
      - compact_first.rst
+   * - resets_top, before its ECO
+     - pecan_tlu
+     - routed, flat timing
+     - -5.5 (flat, 833 ps)
+     - -38.5
+     - +19.6 (flat SS)
+     - 877 edges, 944 tracks
+     - 0 router violations
+     - 79,409
+     - -
+     - reset_layouts.rst
+   * - resets_top
+     - pecan_tlu
+     - sign-off at 833 and 943 ps
+     - +5.6 (833 ps)
+     - 0
+     - +5.4
+     - 877 edges, 944 tracks
+     - 0 router violations
+     - 79,409
+     - 37,675
+     - reset_layouts.rst
+   * - Compact top, mended RTL, scripts unchanged
+     - pecan_tlu
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 3,414 gcells, 6,839 tracks
+     - 773 router violations
+     - 78,871
+     - -
+     - reset_layouts.rst
+   * - Compact top, channel V capped at 15%
+     - pecan_tlu
+     - global route, stopped
+     - -
+     - -
+     - -
+     - 6,058 gcells, 22,074 tracks
+     - -
+     - 78,871
+     - -
+     - reset_layouts.rst
+   * - Compact top, fence of the read master and beat steering
+     - pecan_tlu
+     - placement, stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - 78,871
+     - -
+     - reset_layouts.rst
+   * - Compact top, mouth of channel V capped
+     - pecan_tlu
+     - detailed route, stopped
+     - -
+     - -
+     - -
+     - 11,800 tracks (router's total)
+     - 3,091 router violations
+     - 78,871
+     - -
+     - reset_layouts.rst
+   * - cv_upper
+     - pecan_tlu
+     - routed, flat timing
+     - +79.3 (flat)
+     - 0
+     - +3.4 (flat FF)
+     - 5,839 tracks (router's total)
+     - 0 router violations
+     - 78,871
+     - -
+     - reset_layouts.rst
+   * - resets_compact
+     - pecan_tlu
+     - sign-off, SIGNOFF OPEN (placement, tool)
+     - +85.1
+     - 0
+     - +5.1
+     - 3,301 gcells, 6,088 tracks
+     - 0 router violations
+     - 78,871
+     - 36,258
+     - reset_layouts.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die (the compact rows: inside the 325.296 x
@@ -1101,4 +1189,5 @@ release 1.3), ``first_833_paths.rst``, ``clock_plan_833.rst``,
 ``west_end_overflow.rst`` and ``measure_r14.rst`` (the 1.2 GHz grade of
 release 1.4),
 ``eco_read_limit.rst`` (release 1.1's ECO), ``compact_first.rst`` (the
-compact derivative's first layouts).
+compact derivative's first layouts), ``reset_layouts.rst`` (both tops laid
+out again from the RTL with the reset and handshake mends).

@@ -2,6 +2,37 @@
 Release sign-off
 ==================
 
+Reset and handshake mends
+=========================
+
+The steps of ``make signoff`` ran on a clean clone of commit 6b09e04 (the
+RTL of commit 9caf63c, the layout scripts of commit d397268 and the recorded
+rows of ``pecan_tlu_1200`` and ``pecan_tlu``), in an empty build folder beside
+the locked limits, with the layouts on four threads. They ran in chains side
+by side rather than one after another: both syntheses, then each level's
+layouts, the three partition configurations (three threads each) beside the
+two tops' layouts and their own checks, then the tops' configurations (five
+threads each). The run took 63 minutes::
+
+    SIGNOFF PASS tlu_quadrant_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tlu_quadrant_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tlu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pecan_tlu_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS pecan_tlu: 31 passed; not applicable: frozen, antenna, rebuilt
+
+Every project check of ``make signoff`` that the commit held passed (36
+steps, both products' floorplan, frozen, spare, gate-enable, scan, four-state,
+flat timing and gap-bench checks among them). The final DEFs of all four
+layouts equal the working build's (SHA-256 ``a874ce7f976b3fec``,
+``48e6ebd47b2b0549``, ``726a4b396628d0d9``, ``06e6276aa82c9f15``).
+``signoff-top-compact`` was left out there, because the commit held neither
+its recorded row nor its ``tool:`` row. In the working build, on the same
+compact layout, it gave ``SIGNOFF OPEN pecan_tlu_compact``, 29 passed, with
+the placement check open (*Top resets and handshakes: new layouts*), and the
+placement legality check that stands in for it was added to ``make signoff``
+after this clone's commit. ``make ci`` passed 11 of 11 steps in 24 minutes
+on a clean clone of commit 7f0e760 with an empty HOME.
+
 Release 1.5
 ===========
 

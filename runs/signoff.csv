@@ -37,20 +37,20 @@ pecan_tlu_compact,bench_tile_cycles,152.1
 pecan_tlu_compact,bench_tile_cycles_isolate,235.9
 pecan_tlu_compact,bench_tile_cycles_limit_16,410.4
 pecan_tlu_compact,bench_workload_unlimited_end_ns,6184
-pecan_tlu_compact,cell_area_um2,5756.24
+pecan_tlu_compact,cell_area_um2,5732.36
 pecan_tlu_compact,core_area_um2,78871
 pecan_tlu_compact,die_area_um2,80100.9
 pecan_tlu_compact,die_aspect,1.32105
-pecan_tlu_compact,excepted_endpoints,2887
+pecan_tlu_compact,excepted_endpoints,2883
 pecan_tlu_compact,exceptions,21
-pecan_tlu_compact,hold_slack_ns,0.003816
+pecan_tlu_compact,hold_slack_ns,0.005072
 pecan_tlu_compact,max_delays_ns,15.943
 pecan_tlu_compact,period_ns,0.943
-pecan_tlu_compact,power_mw,330.135
-pecan_tlu_compact,setup_slack_ns,0.046262
-pecan_tlu_compact,synth_cells,26803
+pecan_tlu_compact,power_mw,330.178
+pecan_tlu_compact,setup_slack_ns,0.085124
+pecan_tlu_compact,synth_cells,26861
 pecan_tlu_compact,timed_endpoints,43877
-pecan_tlu_compact,wire_length_um,663359
+pecan_tlu_compact,wire_length_um,659086
 tlu_quadrant,bench_tile_cycles,152.1
 tlu_quadrant,bench_tile_cycles_isolate,235.9
 tlu_quadrant,bench_tile_cycles_limit_16,410.4

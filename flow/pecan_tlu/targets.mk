@@ -140,6 +140,16 @@ flat-timing-one: export FLAT_FIX_PATHS = $(if $(filter func,$(FLAT_MODE)),$(ROOT
 flat-timing-one:
 	$(call flat_timing,$(FLAT_CORNER),$(FLAT_MODE),$(FLAT_CORNER_LIBERTY) $(FLAT_LIBRARIES),$(FLAT_TOP).v,$(FLAT_TOP).spef,$(FLAT_PARTITION).v,$(FLAT_PARTITION).spef,$(ROOT)/constraints/tlu_quadrant.sdc,$(FLAT_REPORTS)/$(FLAT_GRADE)_$(FLAT_CORNER)_$(FLAT_MODE),$(FLAT_SKEW_PS))
 
+# Least margin of each partition port group by copy at 833 ps, for the integration notes
+.PHONY: port-margins-top
+
+port-margins-top:
+	python3 $(ROOT)/flow/pecan_tlu/port_margins.py \
+	    "Least margin of each port group by copy at 833 ps, SS and FF, both modes (ps), run $(PORT_MARGINS_RUN)" \
+	    $(FLAT_REPORTS)/port_margins.rst $(foreach run,slow_func slow_shift fast_func fast_shift,$(FLAT_REPORTS)/1200_$(run)/partition_pins.txt)
+
+PORT_MARGINS_RUN ?= resets_top
+
 # Supply feed points at the assumed bump pads, from the routed top's grid, for sign-off's IR check
 .PHONY: bumps-top
 

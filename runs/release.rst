@@ -33,6 +33,14 @@ placement legality check that stands in for it was added to ``make signoff``
 after this clone's commit. ``make ci`` passed 11 of 11 steps in 24 minutes
 on a clean clone of commit 7f0e760 with an empty HOME.
 
+The compact pair's steps then ran on a clean clone of commit 1234545, which
+holds the recorded row, the ``tool:`` row and the stand-in check, in 31
+minutes: both layouts were rebuilt byte for byte, ``make
+check-placement-compact`` and its bad-input check passed, and::
+
+    SIGNOFF PASS tlu_quadrant_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF OPEN pecan_tlu_compact (not signed off): 30 passed; open: placement; not applicable: frozen, antenna, rebuilt
+
 Release 1.5
 ===========
 

@@ -347,5 +347,5 @@ Not run or open
 * The gap bench's new cases were not run in Verilator.
 * The compact top is not signed off: sign-off's placement check gives no
   verdict on it (above).
-* ``pecan_tlu_compact`` was not run in the clean clone, whose commit predates
-  its recorded row and its ``tool:`` row.
+* ``pecan_tlu_compact`` ran in a second clean clone (commit 1234545), apart
+  from the first: ``SIGNOFF OPEN``, 30 passed, the placement check open.

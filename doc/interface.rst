@@ -819,8 +819,9 @@ header or data word is dropped by the reset is lost, with no response.
 Overlapping resets
 ------------------
 
-When both resets overlap, each domain behaves as in its own reset, and the
-loader is idle with the ring registers at 0 once both end. No combination of
+When both resets overlap, each domain behaves as in its own reset. The ring
+registers are at 0 once both end, and the loader is idle unless it has taken a
+pending start whole, as under Ring reset alone. No combination of
 core and ring resets clears the IDs in flight, so reads that were in flight
 are still discarded when they return. Only ``axi_aresetn`` clears them.
 

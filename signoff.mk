@@ -17,7 +17,7 @@ signoff:
 	            flat-timing scan-top fourstate fourstate-netlist walks bumps-top signoff-top-1200 signoff-top \
 	            place-quadrant-compact final-quadrant-compact check-quadrant-compact-floorplan-final \
 	            signoff-quadrant-compact scan-quadrant-compact place-top-compact final-top-compact \
-	            check-top-compact-floorplan-final check-placement-compact check-placement-compact-bad check-frozen-compact check-spares-quadrant-compact \
+	            check-top-compact-floorplan-final check-frozen-compact check-spares-quadrant-compact \
 	            check-spares-top-compact flat-timing-compact scan-top-compact fourstate-netlist-compact \
 	            bumps-top-compact signoff-top-compact; do \
 	    echo "signoff: $$step ..."; \

@@ -2879,9 +2879,12 @@ stations are fenced in the south strip under the read pins, as in release
 above channel V. Both channels are plain: no stage is added for the lower
 pair, and no station or synchronizer is fenced in them. The fill queues of
 the lower pair gather in the last 21.6 um of channel V under the band. Below
-that, down to channel H's level, the channel has no rows and holds no cell,
-so that the band's logic does not spill down the wires of the lower pair's
-fill buses (*Top resets and handshakes: new layouts*).
+that, down to channel H's level, the channel holds no cell, so that the
+band's logic does not spill down the wires of the lower pair's fill buses
+(*Top resets and handshakes: new layouts*). Its rows, and those of the side
+strips beside the partitions, are taken out during placement, so that no end
+cell stands under a blockage, and are back, empty and under their
+blockages, in the final database.
 
 Compact pins
 ------------

@@ -41,7 +41,7 @@ foreach row {u_quadrant0 u_quadrant2} {
 # channel's mouth. The blockage is not soft, so post_tapcell.tcl takes the channel's rows out from under it, and
 # the stretch holds no cell: its density figure of 20% is what global placement reads, and no row is left to fill.
 # With the rows kept, a 20% cap and a full blockage inset from the rows' end cells both left over 290 violations
-# in routing. Sign-off's placement check gives no verdict on a die with such a band of no row (tb/pending).
+# in routing. The final database gets the rows back empty (final.tcl).
 set channel_v_west [ord::dbu_to_microns [[dict get $boxes u_quadrant0] xMax]]
 set channel_v_east [ord::dbu_to_microns [[dict get $boxes u_quadrant1] xMin]]
 set channel_v_bottom [ord::dbu_to_microns [[dict get $boxes u_quadrant0] yMin]]

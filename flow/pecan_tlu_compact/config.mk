@@ -65,3 +65,6 @@ export CHECK_SCAN_CHAINS   = 9
 # post_route.tcl and eco_pins.txt beside this file hold the ECO of the compact top laid out from commit 5ee4d6d,
 # and run at that commit.
 export POST_DETAIL_ROUTE_TCL = $(abspath $(COMPACT_DIR)/hold_eco.tcl)
+
+# Final database: release 1.4's wire values, and the rows under the hard blockages put back empty
+export PRE_FINAL_REPORT_TCL = $(abspath $(COMPACT_DIR)/final.tcl)

@@ -2,7 +2,8 @@
 
 # The blockages beside the partitions (blockages.tcl) hold no cells, but the tap step cuts the rows at the
 # partitions' halos and ends each cut row with end cells, which the detailed placer then finds under a blockage.
-# Rows that lie wholly under a hard blockage go, with the tap and end cells on them.
+# Rows that lie wholly under a hard blockage go, with the tap and end cells on them, until the final database
+# (final.tcl).
 set block [ord::get_db_block]
 set boxes {}
 foreach blockage [$block getBlockages] {

@@ -163,22 +163,3 @@ check-spares-top-compact:
 	python3 $(SPARES_SCRIPT) $(COMPACT_RESULTS)/6_final.def $(COMPACT_CONFIG) $(SPARES_CELLS) \
 	    $(foreach lef,$(COMPACT_MACRO_LEFS),--lef $(lef)) --clock core_clk --clock ring_clk \
 	    --table $(SPARES_WORK)/pecan_tlu_compact.txt --listing $(SPARES_WORK)/pecan_tlu_compact.tsv
-
-# Placement legality of the finished compact top, and the check failing with one spare moved onto another
-# Sign-off's placement check gives no verdict on this database (tb/pending), so this check stands in for it.
-.PHONY: check-placement-compact check-placement-compact-bad
-
-check-placement-compact:
-	LEGAL_DB=$(COMPACT_RESULTS)/6_final.odb $(call layout_session,$(ROOT)/flow/common/placement_legal.tcl,1)
-
-check-placement-compact-bad:
-	@if LEGAL_DB=$(COMPACT_RESULTS)/6_final.odb LEGAL_OVERLAP="spare_10_flop0 spare_10_nand0" \
-	    $(call layout_session,$(ROOT)/flow/common/placement_legal.tcl,1) > $(COMPACT_WORK)/legal_bad.log 2>&1; then \
-	    echo "legal: a spare moved onto another passed the check FAIL"; exit 1; \
-	fi; \
-	grep '^legal:' $(COMPACT_WORK)/legal_bad.log; \
-	if grep -q '^legal: FAIL (DPL-0033)$$' $(COMPACT_WORK)/legal_bad.log; then \
-	    echo "legal: the overlap was caught PASS"; \
-	else \
-	    echo "legal: the check failed for another reason FAIL (log $(COMPACT_WORK)/legal_bad.log)"; exit 1; \
-	fi

@@ -1168,6 +1168,17 @@ level's core area. A dash means the stage did not produce the figure.
      - 78,871
      - 36,258
      - reset_layouts.rst
+   * - resets_compact, rows back
+     - pecan_tlu
+     - sign-off, SIGNOFF PASS
+     - +85.1
+     - 0
+     - +5.1
+     - 3,301 gcells, 6,088 tracks
+     - 0 router violations
+     - 78,871
+     - 36,258
+     - compact_rows.rst
 
 Cells are placed cells with taps and fill aside. The top's area is its core
 inside the 401.76 x 200.88 um die (the compact rows: inside the 325.296 x
@@ -1190,4 +1201,5 @@ release 1.3), ``first_833_paths.rst``, ``clock_plan_833.rst``,
 release 1.4),
 ``eco_read_limit.rst`` (release 1.1's ECO), ``compact_first.rst`` (the
 compact derivative's first layouts), ``reset_layouts.rst`` (both tops laid
-out again from the RTL with the reset and handshake mends).
+out again from the RTL with the reset and handshake mends), ``compact_rows.rst``
+(the compact top's rows put back under its blockages).

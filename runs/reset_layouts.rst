@@ -345,7 +345,8 @@ Not run or open
   by sign-off's own extraction, which read wb_in[222] 6.9 ps less kindly than
   flat timing on an earlier version of resets_top.
 * The gap bench's new cases were not run in Verilator.
-* The compact top is not signed off: sign-off's placement check gives no
-  verdict on it (above).
+* The compact top was not signed off here: sign-off's placement check gave
+  no verdict on it (above). The rows were later put back in the final
+  database, and it passed (*Compact top: rows back under the blockages*).
 * ``pecan_tlu_compact`` ran in a second clean clone (commit 1234545), apart
   from the first: ``SIGNOFF OPEN``, 30 passed, the placement check open.

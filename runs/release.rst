@@ -2,6 +2,27 @@
 Release sign-off
 ==================
 
+Compact top's rows put back
+===========================
+
+The same chains ran on a clean clone of commit 852ee01, whose compact top
+puts the rows under its hard blockages back in the final database, with the
+stand-in placement check gone from ``make signoff`` (*Compact top: rows back
+under the blockages*). They took 71 minutes. Every layout was rebuilt byte for
+byte against the working build's (final DEFs ``a874ce7f976b3fec``,
+``48e6ebd47b2b0549``, ``726a4b396628d0d9``, ``83336beb940109f7``), all 42
+steps passed, and all six configurations gave ``SIGNOFF PASS``::
+
+    SIGNOFF PASS tlu_quadrant_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tlu_quadrant_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS tlu_quadrant: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS pecan_tlu_1200: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS pecan_tlu_compact: 31 passed; not applicable: frozen, antenna, rebuilt
+    SIGNOFF PASS pecan_tlu: 31 passed; not applicable: frozen, antenna, rebuilt
+
+The two targets in ``tb/pending`` (the top's hold cells and global-route
+overflow) stay missed, so the design is not signed off as a whole.
+
 Reset and handshake mends
 =========================
 

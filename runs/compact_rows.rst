@@ -1,6 +1,6 @@
-=========================================
+==========================================
 Compact top: rows back under the blockages
-=========================================
+==========================================
 
 Sign-off's placement check stopped without a verdict on the compact top of
 run resets_compact, which was therefore not signed off::

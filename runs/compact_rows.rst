@@ -66,6 +66,10 @@ before; the recorded figures did not change)::
     PASS  drc          3 of 3 items passed, 1446 s
     SIGNOFF PASS pecan_tlu_compact: 30 passed; not applicable: frozen, antenna, rebuilt, record
 
+``make views-compact`` then wrote the compact pair's hand-off views from the
+new database in the working build, and their port check passed on all four
+views of each level.
+
 Not run or checked
 ==================
 
